@@ -1,0 +1,604 @@
+Issime-MDE interface
+====================
+
+This page gives everything that is seen at the ports and registers of
+``mde_top`` and of the evaluator tile ``mde_tile``. A testbench can be written
+from it alone. The cost arithmetic and the JND model are given in
+:doc:`specification`, sections "Cost" and "JND model".
+
+Cycles are counted on ``core_clk`` unless a port belongs to ``ahb_clk``. A
+transfer is *accepted in cycle c* when its valid and ready are both high at the
+rising edge that ends cycle c. "In cycle c+n" means sampled high at the edge
+that ends cycle c+n.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 16 (8 is the only other legal value)
+     - samples a tile takes per cycle
+   * - ``TILE_SCAN_CHAINS`` (K)
+     - 16
+     - scan chains of one tile
+   * - ``TOP_SCAN_CHAINS``
+     - 32
+     - scan chains of the top's own logic
+   * - ``SCAN_CHAINS`` (S)
+     - 160
+     - top scan ports, 8 x K + 32
+   * - ``BCAST_DEPTH``
+     - 12
+     - broadcast FIFO entries in each tile, and the credit count at reset
+
+Top ports
+---------
+
+Candidate links
+~~~~~~~~~~~~~~~
+
+Each tile ``t`` (0 to 7) has its own link, which goes straight to the tile's
+pins. Tiles 0 to 3 are on the north edge and 4 to 7 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``cand<t>_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``cand<t>_ready``
+     - out
+     - 1
+     - the tile takes the beat; driven by a register
+   * - ``cand<t>_first``
+     - in
+     - 1
+     - first beat of a candidate
+   * - ``cand<t>_samples``
+     - in
+     - 10 x LANES
+     - predicted samples; lane ``j`` is bits ``10j+9:10j``
+   * - ``cand<t>_rate``
+     - in
+     - 16
+     - rate estimate, unsigned, 4 fraction bits
+   * - ``cand<t>_mode``
+     - in
+     - 6
+     - mode code, returned in the decision
+   * - ``cand<t>_empty``
+     - in
+     - 1
+     - the slot holds no candidate
+
+A candidate is 256/LANES beats, in block raster order: at 16 lanes beat ``r``
+is row ``r`` of the block, and at 8 lanes beat ``2r`` holds columns 0 to 7 and
+beat ``2r+1`` columns 8 to 15 of row ``r``. Lane ``j`` is the leftmost sample
+plus ``j``. ``cand<t>_first`` is high on beat 0 only. Rate, mode and empty are
+taken from beat 0, and the sender holds them for all the beats of the
+candidate. A slot with no candidate is still sent as a full candidate with
+``cand<t>_empty`` high, and its samples are don't-care.
+
+Tile ``t`` takes candidates in a fixed order. After a core reset, its ``k``-th
+candidate (counting from 0) belongs to the ``k/4``-th block broadcast since the
+reset, in round ``k mod 4``, and fills slot ``s = 8 x round + t``.
+
+After a core reset a tile discards every beat until it sees a beat with
+``cand<t>_first`` high. ``cand<t>_ready`` is low while the core is in reset.
+
+Source
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``src_valid``
+     - in
+     - 1
+     - four samples are offered
+   * - ``src_ready``
+     - out
+     - 1
+     - driven by a register
+   * - ``src_samples``
+     - in
+     - 40
+     - four 10-bit luma samples, sample ``i`` in bits ``10i+9:10i``
+   * - ``src_first``
+     - in
+     - 1
+     - first beat of a CTU
+   * - ``src_qp``
+     - in
+     - 6
+     - QP of the CTU, taken on the first beat
+   * - ``src_tag``
+     - in
+     - 16
+     - tag of the CTU, taken on the first beat and returned in its decisions
+
+A CTU is 1,024 beats in raster order inside the 64x64 CTU: beat ``k`` holds
+row ``k/16``, columns ``4(k mod 16)`` to ``4(k mod 16)+3``, with sample ``i``
+at column ``4(k mod 16)+i``. ``src_first`` is high on beat 0 of every CTU and
+on no other beat. After a core reset the engine discards beats until one with
+``src_first`` high. The sender pads a picture to whole CTUs.
+
+``src_ready`` is low while the core is in reset, while the core waits for its
+configuration (``CORE_CFG_NEEDED``, below), and while the fill half of the
+source buffer can take no more. In a sustained stream with no stall on any
+link it stays high.
+
+Decision
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dec_valid``
+     - out
+     - 1
+     - one cycle for each block
+   * - ``dec_tag``
+     - out
+     - 16
+     - ``src_tag`` of the block's CTU
+   * - ``dec_block``
+     - out
+     - 4
+     - block in the CTU, ``4 x (y/16) + x/16``
+   * - ``dec_slot``
+     - out
+     - 5
+     - winning slot, ``8 x round + tile``
+   * - ``dec_mode``
+     - out
+     - 6
+     - ``cand_mode`` of the winning slot
+   * - ``dec_cost``
+     - out
+     - 32
+     - its cost
+   * - ``dec_empty``
+     - out
+     - 1
+     - all 32 slots were empty
+
+The decision port has no backpressure. Decisions leave in block order, one for
+each block whose 32 candidates were all accepted. The winner is the non-empty
+slot of lowest cost, and equal costs go to the lower slot. When all 32 slots
+are empty, ``dec_empty`` is high and ``dec_slot``, ``dec_mode`` and
+``dec_cost`` are zero. All decision outputs are driven by registers, and they
+are zero while ``dec_valid`` is low.
+
+The decision latency is counted from the cycle in which the last beat of the
+block's last candidate is accepted on its ``cand<t>`` link (the latest over the
+32 slots) to the cycle in which ``dec_valid`` is high. It is never more than
+14 cycles.
+
+Above row
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``above_wr_valid``
+     - in
+     - 1
+     - a write is offered
+   * - ``above_wr_ready``
+     - out
+     - 1
+     - driven by a register
+   * - ``above_wr_addr``
+     - in
+     - 10
+     - word address
+   * - ``above_wr_data``
+     - in
+     - 128
+     - the word
+   * - ``above_rd_valid``
+     - in
+     - 1
+     - a read is offered
+   * - ``above_rd_ready``
+     - out
+     - 1
+     - driven by a register
+   * - ``above_rd_addr``
+     - in
+     - 10
+     - word address
+   * - ``above_rd_data_valid``
+     - out
+     - 1
+     - read data is returned
+   * - ``above_rd_data``
+     - out
+     - 128
+     - the word; zero while ``above_rd_data_valid`` is low
+
+Words 0 to 767 are stored, 256 in each of three SRAMs: SRAM ``addr[9:8]``,
+row ``addr[7:0]``. A write to words 768 to 1023 is accepted and has no effect,
+and a read of them returns zero. The words are opaque to the engine; the
+intra predictor stores the 64 bottom-line samples of a CTU column in five
+words.
+
+Both readies are high except in the cycle after a *collision* and while the
+core is in reset. A collision is a read and a write accepted in the same cycle
+whose addresses fall in the same SRAM (equal ``addr[9:8]``, both below 768).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write accepted in cycle c
+     - the word is written at the end of cycle c+1; a read accepted in cycle
+       c+1 or later returns the new word
+   * - read accepted in cycle c, no collision
+     - ``above_rd_data_valid`` and the word in cycle c+3
+   * - read and write accepted in cycle c, collision
+     - the write goes first; the read returns in cycle c+4, and if the
+       addresses are equal it returns the word just written; both readies are
+       low in cycle c+1
+   * - read and write accepted in cycle c, different SRAMs
+     - both proceed; the read returns in cycle c+3
+   * - several reads in a row
+     - one a cycle; data returns in the order of acceptance
+
+A request is therefore never overtaken by a later one: the order of the
+SRAM accesses is the order of acceptance, and within one cycle the write comes
+before the read.
+
+AHB-Lite
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - transfer size
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - burst type; not used
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - protection; not used
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - previous transfer complete
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - this slave's transfer complete; driven by a register
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - always 0 (OKAY)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data; driven by a register
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase is
+the next cycle. Every transfer ends OKAY with no wait state, except that a data
+phase waits while the AHB side's synchronized reset is still asserted (see
+"Resets"). Only word transfers (``ahb_hsize`` = 2) write; a narrower write has
+no effect. Reads return the whole word at any size. A write to an unmapped or
+read-only address has no effect, and a read of it returns zero.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 1.125 GHz (0.888 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous, active low; synchronized inside
+   * - ``ahb_clk``
+     - in
+     - 1
+     - 500 MHz, asynchronous to ``core_clk``
+   * - ``ahb_rst_n``
+     - in
+     - 1
+     - active low, asserted at any time, released synchronously to ``ahb_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - holds the synchronized resets inactive; low in function
+   * - ``scan_in``
+     - in
+     - S
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - S
+     - chain outputs; driven low until the chains are stitched
+
+Registers
+---------
+
+All registers are 32 bits wide, at word addresses, and reset to zero by an AHB
+reset. Fields not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - ``0x000 + 4q``
+     - ``LAMBDA[q]``, q = 0 to 63
+     - RW
+     - ``[23:0]`` lambda for QP q, 6 fraction bits
+   * - ``0x100``
+     - ``JND_LA_KNEE``
+     - RW
+     - ``[9:0]`` background level of the knee
+   * - ``0x104``
+     - ``JND_LA_DARK``
+     - RW
+     - ``[7:0]`` threshold at the knee, dark side
+   * - ``0x108``
+     - ``JND_LA_DARK_SLOPE``
+     - RW
+     - ``[7:0]`` slope below the knee, 8 fraction bits
+   * - ``0x10C``
+     - ``JND_LA_BRIGHT``
+     - RW
+     - ``[7:0]`` threshold at the knee, bright side
+   * - ``0x110``
+     - ``JND_LA_BRIGHT_SLOPE``
+     - RW
+     - ``[7:0]`` slope above the knee, 8 fraction bits
+   * - ``0x114``
+     - ``JND_CM_SLOPE``
+     - RW
+     - ``[7:0]`` contrast masking slope, 8 fraction bits
+   * - ``0x118``
+     - ``JND_EDGE_THRESHOLD``
+     - RW
+     - ``[9:0]`` gradient at which a sample counts as edge
+   * - ``0x11C``
+     - ``JND_EDGE_WEIGHT``
+     - RW
+     - ``[4:0]`` masking kept at an edge, in sixteenths (16 keeps all)
+   * - ``0x140``
+     - ``COMMIT``
+     - W
+     - ``[0]`` write 1 to commit; reads zero
+   * - ``0x144``
+     - ``STATUS``
+     - R
+     - ``[0]`` ``COMMIT_PENDING``, ``[1]`` ``CORE_IN_RESET``,
+       ``[2]`` ``CORE_CFG_NEEDED``, ``[3]`` ``HANDSHAKE_BUSY``
+
+Lambda and the JND constants together are the *configuration*. It passes to
+the core domain by a commit:
+
+1. Software writes the parameter registers. They never stall a write.
+2. Writing 1 to ``COMMIT`` sets ``COMMIT_PENDING``. While it is set, writes to
+   the parameter registers have no effect, and a further commit has no further
+   effect.
+3. When no handshake is busy, the parameter registers are copied into the
+   crossing set, ``COMMIT_PENDING`` clears, and the request rises. A commit
+   written while a handshake is busy therefore waits, and the copy holds the
+   values that the registers had at the commit write.
+4. The core synchronizes the request, loads its own copy from the crossing
+   set, clears ``CORE_CFG_NEEDED`` and raises the acknowledge. The AHB side
+   then lowers the request, and the core lowers the acknowledge.
+   ``HANDSHAKE_BUSY`` is high from the request's rise until the synchronized
+   acknowledge has fallen.
+
+The core uses a loaded configuration from the next CTU that the JND builder
+starts. Every CTU is built and scored with one configuration, and its lambda
+is ``LAMBDA[qp]`` of that configuration.
+
+``CORE_CFG_NEEDED`` rises with a core reset and stays high until the core has
+loaded a configuration. While it is high, ``src_ready`` is low. The AHB side
+sees it through a synchronizer and, when a commit has completed since the last
+AHB reset, repeats the last commit: it raises the request again without
+copying, so the core reloads the crossing set as it stands. The repeat may
+happen once more than needed, which reloads the same values. After power-up,
+or after an AHB reset followed by a core reset, software must commit before
+the core takes source samples.
+
+``CORE_IN_RESET`` is the core reset seen through a synchronizer. It reads 1
+from shortly after ``core_rst_n`` falls until shortly after the core has left
+reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - every core-domain register: tiles, source and JND buffers' state, the
+       selector, the above-row requests, the core's configuration copy and the
+       acknowledge
+     - SRAM contents, the crossing set, every AHB-domain register
+   * - ``ahb_rst_n``
+     - 4 ``ahb_clk`` cycles
+     - the software registers, ``COMMIT_PENDING``, the request and the
+       acknowledge synchronizer
+     - the crossing set, the core's copy and all core-domain state; the core
+       keeps running with its copy
+
+``core_rst_n`` is synchronized by two flip-flops and then distributed through
+registers, so the core leaves reset a fixed number of cycles after the pin
+rises. The first cycle in which any core port accepts a transfer is the cycle
+in which its ready is first high after reset. A testbench must wait for the
+ready, not count cycles. Source samples are taken only after the core has
+loaded a configuration.
+
+The AHB slave captures the address phase on the pin ``ahb_rst_n`` directly, so
+a transfer whose address phase is in the first cycle after the release is
+taken. Its registers, the commit logic and the request are reset by a copy of
+``ahb_rst_n`` through a two-stage synchronizer. This keeps an assertion of
+``ahb_rst_n`` close to a clock edge from resetting some bits of a register and
+not others, or from copying part of a set into the crossing set. A data phase
+waits (``ahb_hreadyout`` low) while that copy is still asserted, which adds one
+or two wait states to a transfer in the first two cycles after release. While
+``ahb_rst_n`` is low, ``ahb_hreadyout`` is high.
+
+A core reset alone in mid-traffic discards every block in flight: no decision
+is given for a block whose candidates were not all accepted before the reset.
+The sender, the candidate sources and the decision consumer share
+``core_rst_n`` and restart with it. An AHB access during a core reset behaves
+as at any other time: writes take effect, a commit is copied into the crossing
+set and waits for the core, and ``STATUS`` reads ``CORE_IN_RESET`` and
+``CORE_CFG_NEEDED``.
+
+In shift mode (``scan_mode`` high) both synchronized resets are held inactive.
+
+Tile ports
+----------
+
+The tile's ports are those of one candidate link plus the broadcast, credit
+and cost ports that face the spine. Every input is registered at the edge and
+every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous, active low, driven by a register in the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, K, K
+     - scan; ``scan_out`` driven low until the chains are stitched
+   * - ``cand_valid``, ``cand_ready``, ``cand_first``, ``cand_samples``,
+       ``cand_rate``, ``cand_mode``, ``cand_empty``
+     - as the top's
+     - as the top's
+     - candidate link, north edge
+   * - ``bcast_valid``
+     - in
+     - 1
+     - a broadcast beat
+   * - ``bcast_first``
+     - in
+     - 1
+     - first beat of a block's round
+   * - ``bcast_samples``
+     - in
+     - 10 x LANES
+     - source samples, lanes as the candidate's
+   * - ``bcast_jnd``
+     - in
+     - 8 x LANES
+     - thresholds, lane ``j`` in bits ``8j+7:8j``
+   * - ``bcast_lambda``
+     - in
+     - 24
+     - lambda of the block's CTU, valid with every beat
+   * - ``bcast_credit``
+     - out
+     - 1
+     - one cycle for each FIFO entry freed
+   * - ``cost_valid``
+     - out
+     - 1
+     - one cycle for each candidate
+   * - ``cost_value``
+     - out
+     - 32
+     - the candidate's cost
+   * - ``cost_mode``
+     - out
+     - 6
+     - its ``cand_mode``
+   * - ``cost_empty``
+     - out
+     - 1
+     - its ``cand_empty``
+
+The broadcast sends a beat only when every tile has a credit. A tile starts
+from reset with ``BCAST_DEPTH`` credits, pairs each accepted candidate beat
+with the oldest FIFO beat, and returns one credit for each FIFO beat that it
+pairs. Costs leave each tile in the order of its candidates.
