@@ -252,7 +252,10 @@ The modes are ``func`` and ``shift``. ASAP7's scan flop has no asynchronous
 reset, so no flop uses one and every reset acts at a clock edge. The crossings
 are the core reset input, the commit request, acknowledge and crossing set,
 and the ``CORE_IN_RESET`` and ``CORE_CFG_NEEDED`` status bits, each bounded by
-a maximum delay of one core period, and the synchronizer of ``ahb_rst_n``.
+a maximum delay of one core period. ``ahb_rst_n`` is released synchronously,
+so it is timed as an input of ``ahb_clk`` with the AHB budget of 800 ps. Its
+two-stage synchronizer only keeps an assertion near a clock edge from
+splitting a register.
 
 Test
 ----

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was read against the requirements before design work started, for
+ordinary operation, for limits and mode changes, and for its budgets. A second
+reading covered the above-row ports, the configuration crossing and the AHB
+reset. Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run (``+test=NAME``) or flow run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The JND builder needs the row below, so its fill half completes a CTU
+       row after the source's. A swap that waits for both costs 65 cycles a
+       block instead of 64.
+     - serious
+     - The source buffer takes each sample as it leaves the window's centre,
+       so both fill halves complete together and the port runs ahead by the
+       lag. The builder repeats the CTU's edges and finishes the bottom row
+       alone.
+     - ``workload`` (``block_cycles`` exactly 64 over at least four CTUs)
+   * - 2
+     - Lambda at QP 51 is about 75,000, beyond a 16-bit lambda with 8
+       fraction bits.
+     - serious
+     - Lambda 24 bits with 6 fraction bits, rate 16 with 4, the product kept
+       at 40 bits and shifted by 10. The cost fits 32 bits.
+     - ``extremes``
+   * - 3
+     - An 8K picture is 67.5 CTU rows, so its last CTU row never fills a bank
+       and the next frame's CTU fills it under the wrong tag.
+     - serious
+     - The sender pads to whole CTUs and sends the padding with empty slots.
+       An all-empty block is reported with ``dec_empty``.
+     - ``empty``
+   * - 4
+     - LANES from 9 to 15 cannot meet the throughput. At 12 lanes a row takes
+       beats of 12 and 4, a block 128 cycles, and block cycles times lanes is
+       1,536 against 1,024.
+     - serious
+     - LANES is 8 or 16, and the candidate link is ``10 x LANES`` bits.
+     - first synthesis (both values counted); ``workload`` prints ``lanes``
+   * - 5
+     - Holding a colliding above-row read in the same cycle makes the ready a
+       port-to-port path with 99 ps of negative budget.
+     - serious
+     - Requests are registered, the read waits one cycle behind the write,
+       and the readies come from registers.
+     - ``above``; placed timing of the above-row ports
+   * - 6
+     - At 12 samples a word, one above-row word holds samples of two CTUs, and
+       a whole-word write destroys the neighbour's.
+     - serious
+     - Words are opaque, and a CTU column is exactly five words.
+     - ``above`` (two adjacent CTU columns written and read back)
+   * - 7
+     - A synchronizer on the AHB reset drops a transfer in the first cycle
+       after release.
+     - serious
+     - The address phase is captured on the pin's reset, and the data phase
+       waits for the synchronized reset. The transfer is taken.
+     - ``resets`` (AHB write and read in the first cycle after release)
+   * - 8
+     - An AHB reset during the core's copy lets the core load a mixed set.
+     - serious
+     - The crossing set has no reset, the handshake is four-phase on levels,
+       and an AHB reset clears only the request, the acknowledge path and the
+       software registers.
+     - ``resets`` (AHB reset in each cycle of the handshake)
+   * - 9
+     - A commit during a core reset hangs the bus or drops the write, and a
+       core reset alone loses the configuration.
+     - serious
+     - Writes never stall. ``COMMIT_PENDING``, ``CORE_IN_RESET`` and
+       ``CORE_CFG_NEEDED`` are readable, and the AHB side repeats the last
+       commit after a core reset.
+     - ``resets`` (configuration during a core reset, core reset alone in
+       mid-traffic)
+   * - 10
+     - After a core reset in mid-candidate, a source that kept its state
+       offers a middle beat, which pairs with beat 0.
+     - serious
+     - ``cand<t>_first`` marks beat 0, the sources share ``core_rst_n``, and a
+       tile discards beats until a first beat.
+     - ``resets`` (core reset in the middle of a candidate)
+   * - 11
+     - With 1.5% at the tile pins and 0.6% at the tile's clock cells, a clock
+       buffer sees 2.1% against 1.6%.
+     - serious
+     - The top holds 1.0% at the tile pins and its clock cells, the tile 0.6%
+       at its clock cells, and a summing script checks every copy.
+     - the project's IR summing script, from the first routed pair of levels
+   * - 12
+     - M5 and M7 both run vertically, so the top's M7 straps never reach an
+       M5 macro grid and the spine's cells have no grid.
+     - serious
+     - The spine gets M1 and M2 rails with M5 and M6 straps, the macro grid
+       joins the spine's M6, and M7 crosses M6.
+     - the flow's unconnected-supply check after global placement
+   * - 13
+     - A FIFO only as deep as the credit round trip gives no stall tolerance.
+     - minor
+     - None. The engine has no rate margin, and throughput is measured with
+       sources that never stall.
+     - ``stalls`` (every decision checked under random stalls)
+   * - 14
+     - Ready outputs had no output budget.
+     - minor
+     - Each ready takes its link's budget, and scan outputs in function take
+       355 ps.
+     - sign-off's early run of the constraints
+   * - 15
+     - Each 256x32 is analysed at 3.16 mW, not 2 mW, because the model's
+       clock power cannot be taken out.
+     - minor
+     - None. The drop is pessimistic by about 12 mW over the source block.
+     - the first power run, which lists each SRAM instance
+   * - 16
+     - The last decision of a CTU can leave after the read half has swapped.
+     - minor
+     - The selector keeps the tag and block number of each block it scores.
+     - ``workload`` (``dec_tag`` of every block checked)
+   * - 17
+     - The JND constants could change between the source and JND halves of
+       one CTU.
+     - minor
+     - Both halves are written together, and a configuration is applied when
+       the builder starts a CTU.
+     - ``commit``
+   * - 18
+     - The 13-cycle latency holds only if the last beat never waits.
+     - minor
+     - The candidate skid is one register and one entry.
+     - ``decision_latency`` over every run, ``stalls`` included
+   * - 19
+     - The top's tree must balance to the tiles' internal registers, not
+       their clock pins.
+     - minor
+     - The top balances against the latency in the tile's timing views, and
+       skew is measured flat.
+     - the project's flat timing and skew script
+   * - 20
+     - A read delayed by a collision meets a later write to its address and
+       returns data written after it was accepted; a run of writes delays it
+       without bound.
+     - serious
+     - A collision lowers both readies for the next cycle, so no request is
+       accepted while the read waits. Accesses follow the order of
+       acceptance, the write first within one cycle.
+     - ``above`` (read A and write B, then write A offered in the next cycle)
+   * - 21
+     - After a core reset alone, the first CTU starts before the repeated
+       commit arrives and is scored with the reset configuration.
+     - serious
+     - ``CORE_CFG_NEEDED`` is set from reset until the core has loaded a
+       configuration, the AHB side repeats the commit on it, and
+       ``src_ready`` stays low while it is set.
+     - ``resets`` (first CTU after a core reset checked against the committed
+       configuration)
+   * - 22
+     - ``ahb_rst_n`` is timed with the 355 ps default input delay, not the
+       800 ps of the AHB interface.
+     - serious
+     - The constraints give ``ahb_rst_n`` 800 ps like the other AHB inputs,
+       which is tighter than the default that sign-off requires.
+     - sign-off's early run of the constraints
+   * - 23
+     - The result of a commit written while a handshake is busy was open.
+     - minor
+     - The commit stays pending and is copied when the handshake ends.
+       Parameter writes have no effect while it is pending, so the copy holds
+       the values of the commit write.
+     - ``resets`` (commit during a repeated commit)
+   * - 24
+     - An assertion of ``ahb_rst_n`` close to a clock edge resets some bits
+       of a register and not others, and a copy into the crossing set can
+       take a partly cleared set.
+     - serious
+     - The registers, the commit logic and the request are reset by a
+       synchronized copy of ``ahb_rst_n``. Only the address-phase capture
+       uses the pin, and the data phase waits for the synchronized reset.
+     - the crossing check of sign-off (synchronizer on ``ahb_rst_n``);
+       ``resets`` for the wait states. A zero-delay simulation cannot show
+       the fault itself.

@@ -1,0 +1,34 @@
+# Evaluator tile placement
+
+source flow/mde_tile/setup.tcl
+load_stage 2_pdn
+
+# Check the constraints before placing
+read_constraints constraints/mde_tile.func.sdc 3_place
+check_constraints 3_place
+
+# Estimate wires
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Leave a third of M6 to the top
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.5
+
+# Bar the cells that synthesis bars, but let scan flops change size
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Buffer the ports and place
+buffer_ports
+buffer_held_ports {scan_en} BUFx4_ASAP7_75t_R
+global_placement -timing_driven -routability_driven -density 0.62
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+improve_placement
+
+check_placed 3_place {VDD VSS}
+report_stage_timing 3_place
+save_stage 3_place

@@ -1,0 +1,152 @@
+# Engine top floorplan
+
+source flow/mde_top/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design mde_top
+
+# Size the die from four tiles and three channels across, two tile rows and the spine up
+# The core is the spine alone, so rows and the spine's grid stay off the tiles.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tile_master [[ord::get_db] findMaster mde_tile]
+set tile_width [expr {[$tile_master getWidth] / double($units)}]
+set tile_height [expr {[$tile_master getHeight] / double($units)}]
+set channel 5.4
+set spine 110.16
+set width [expr {4 * $tile_width + 3 * $channel}]
+set height [expr {2 * $tile_height + $spine}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $tile_height $width [expr {$tile_height + $spine}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.2f x %.2f um, spine %.2f to %.2f um" $width $height $tile_height [expr {$tile_height + $spine}]]
+
+# Place the tiles against the die edges, north row R0 and south row MX
+# The tiles lie outside the core, where place_macro refuses them, so they are
+# placed through the database.
+set tiles [lsort -dictionary [get_cells -filter "ref_name == mde_tile" *]]
+foreach tile $tiles {
+  set inst [$block findInst [get_full_name $tile]]
+  regexp {(\d+)$} [$inst getName] -> index
+  set x [expr {($index % 4) * ($tile_width + $channel)}]
+  if {$index < 4} {
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $units)}] [expr {round(($height - $tile_height) * $units)}]
+  } else {
+    $inst setOrient MX
+    $inst setLocation [expr {round($x * $units)}] 0
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# Place the SRAMs in the spine, upright and ordered by data flow
+# The above-row SRAMs face their west ports. Around the centre line the source
+# columns (bank 0 over bank 1) and the JND SRAMs face the broadcast root,
+# mirrored on its west side so that every pin edge looks at it.
+set centre [expr {$width / 2}]
+set root 21.6
+set gap 4.32
+set floor [expr {$tile_height + ($spine - 84.0) / 2}]
+set floor [expr {round($floor / 0.27) * 0.27}]
+proc snap {x} { expr {round($x / 0.054) * 0.054} }
+
+set x 12.0
+foreach sram [lsort -dictionary [get_cells -filter "ref_name == fakeram_256x128" u_above_buf.*]] {
+  place_macro -macro_name [get_full_name $sram] -location [list [snap $x] $floor] -orientation R0 -exact
+  set x [expr {$x + 16.72 + 12.0}]
+}
+
+set west [expr {$centre - $root / 2}]
+set east [expr {$centre + $root / 2}]
+foreach part {1 0} {
+  set west [expr {$west - 8.36}]
+  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_src${part}.*]] -location [list [snap $west] [expr {$floor + 42.39}]] -orientation MY -exact
+  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank1_src${part}.*]] -location [list [snap $west] $floor] -orientation MY -exact
+  set west [expr {$west - $gap}]
+}
+place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_jnd.*]] -location [list [snap [expr {$west - 16.72}]] $floor] -orientation MY -exact
+foreach part {2 3 4} {
+  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_src${part}.*]] -location [list [snap $east] [expr {$floor + 42.39}]] -orientation R0 -exact
+  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank1_src${part}.*]] -location [list [snap $east] $floor] -orientation R0 -exact
+  set east [expr {$east + 8.36 + $gap}]
+}
+place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank1_jnd.*]] -location [list [snap $east] $floor] -orientation R0 -exact
+
+# Run every candidate link straight out from the tile pins to the die edge
+edge_slots top M5 1 {} 0
+edge_slots bottom M5 1 {} 0
+foreach tile $tiles {
+  set inst [$block findInst [get_full_name $tile]]
+  set edge [expr {[$inst getOrient] eq "R0" ? "top" : "bottom"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match cand* [[$iterm getMTerm] getName]]} continue
+    foreach bterm [$net getBTerms] {
+      set box [$iterm getBBox]
+      place_pin_group $edge [list [$bterm getName]] [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    }
+  }
+}
+
+# Place source, decision, above row, clock, reset and scan on the west edge and AHB on the east
+set middle [expr {$tile_height + $spine / 2}]
+edge_slots left M4 2 {} [expr {$tile_height + 1.0}]
+edge_slots right M4 2 {} [expr {$tile_height + 1.0}]
+place_pin_group left {core_clk core_rst_n scan_en scan_mode} $middle
+place_pin_group left [port_names {src_*}] [expr {$middle + 6}]
+place_pin_group left [port_names {dec_*}] [expr {$middle - 6}]
+place_pin_group left [port_names {above_rd_*}] [expr {$middle - 30}]
+place_pin_group left [port_names {above_wr_*}] [expr {$middle + 30}]
+place_pin_group left [port_names {scan_in* scan_out*}] $middle 0
+place_pin_group right {ahb_clk ahb_rst_n} $middle
+place_pin_group right [port_names ahb_h*] $middle 0
+
+# Block M1 to M4 over the tiles, which the routed tile fills
+# The abstract of a placed tile shows only its rails and grid on these
+# layers, so global routing would count free tracks that routing takes later.
+foreach tile $tiles {
+  set box [[$block findInst [get_full_name $tile]] getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Swap flops for scan flops before placement
+swap_scan_flops scan_en
+
+# Insert taps, cutting rows around the SRAMs
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+# Put the AHB reset synchronizer beside its pin
+# Its bound of one core period counts from the port's 800 ps input delay,
+# which leaves the port buffer and the wire about 40 ps.
+set pin [[[$block findBTerm ahb_rst_n] getBPins] getBBox]
+set flop [$block findInst [get_full_name [get_cells u_cfg_ahb.u_rst_sync.stage1*]]]
+set flop_width [[$flop getMaster] getWidth]
+set nearest {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > [$pin yMin] || [$box yMax] < [$pin yMin]} continue
+  set distance [expr {abs([$box xMax] - [$pin xMin])}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $row]
+  }
+}
+set row [lindex $nearest 1]
+set box [$row getBBox]
+set site [[$row getSite] getWidth]
+set x [expr {[$box xMax] - 8 * $site - $flop_width}]
+foreach inst [$block getInsts] {
+  set other [$inst getBBox]
+  if {$inst eq $flop || [$other yMin] != [$box yMin]} continue
+  if {[$other xMax] > $x && [$other xMin] < $x + $flop_width} {
+    set x [expr {[$other xMin] - $flop_width - $site}]
+  }
+}
+$flop setOrient [$row getOrient]
+$flop setLocation $x [$box yMin]
+$flop setPlacementStatus FIRM
+puts [format "floorplan: %s fixed at %.2f %.2f" [$flop getName] [expr {$x / double($units)}] [expr {[$box yMin] / double($units)}]]
+
+save_stage 2_floorplan

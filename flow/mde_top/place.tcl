@@ -1,0 +1,42 @@
+# Engine top placement
+
+source flow/mde_top/setup.tcl
+load_stage 2_pdn
+
+# Check the constraints before placing
+# Until its chains are stitched a tile ties its scan outputs low, and its
+# timing view has no arc to them. Hold them at 0 here, so that the top's scan
+# outputs behind them count as constant rather than untimed.
+read_constraints constraints/mde_top.func.sdc 3_place
+set_case_analysis 0 [instance_pins mde_tile scan_out*]
+check_constraints 3_place
+
+# Estimate wires
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Route signals up to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Bar the cells that synthesis bars, but let scan flops change size
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Keep the candidate links as plain wires from the die edge to the tile pins
+set links [get_nets -of_objects [get_ports cand*]]
+set_dont_touch $links
+puts "flow: [llength $links] candidate link nets left unbuffered"
+
+# Buffer the other ports and place
+buffer_ports
+buffer_held_ports {scan_en scan_mode} BUFx4_ASAP7_75t_R
+global_placement -timing_driven -routability_driven -density 0.6
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+improve_placement
+
+check_placed 3_place {VDD VSS}
+report_stage_timing 3_place
+save_stage 3_place
