@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. WNS and TNS are
+setup at the slow corner in function mode, hold is the worst hold slack at
+the fast corner, both before any hold repair unless the stage repairs it.
+Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - tile 2,890, top 6,479
+     - :doc:`001_first_synthesis`
+   * - 2
+     - ``mde_tile``
+     - global and detailed placement
+     - +17.6
+     - 0
+     - -0.6
+     -
+     -
+     -
+     - :doc:`002_first_placement`
+   * - 2
+     - ``mde_top``
+     - global and detailed placement
+     - +31.0
+     - 0
+     - -7.5
+     -
+     -
+     -
+     - :doc:`002_first_placement`
