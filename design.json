@@ -50,6 +50,7 @@
     "top": "mde_tb",
     "files": [
       "model/mde_model_pkg.sv",
+      "tb/mde_stim_pkg.sv",
       "tb/mde_tb.sv"
     ],
     "inc": [],
@@ -58,18 +59,22 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
-      "+test=empty +seed=3",
-      "+test=extremes +seed=4",
-      "+test=above +seed=5",
-      "+test=resets +seed=6",
-      "+test=commit +seed=7"
+      "+test=stalls +seed=3",
+      "+test=empty +seed=4",
+      "+test=extremes +seed=5",
+      "+test=above +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=commit +seed=9",
+      "+test=regs +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mde_model_pkg.sv",
   "macros": [
     "fakeram7_256x32",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mde_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -38,6 +38,7 @@
       "rtl/top/select.sv",
       "rtl/top/mde_top.sv",
       "model/mde_model_pkg.sv",
+      "tb/mde_stim_pkg.sv",
       "tb/mde_tb.sv"
     ],
     "inc": [],
@@ -46,11 +47,14 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
-      "+test=empty +seed=3",
-      "+test=extremes +seed=4",
-      "+test=above +seed=5",
-      "+test=resets +seed=6",
-      "+test=commit +seed=7"
+      "+test=stalls +seed=3",
+      "+test=empty +seed=4",
+      "+test=extremes +seed=5",
+      "+test=above +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=commit +seed=9",
+      "+test=regs +seed=10"
     ],
     "instance": "dut.u_tile0"
   },

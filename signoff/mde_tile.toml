@@ -15,6 +15,13 @@ sdc = ["constraints/mde_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/mde_tile.shift.sdc"]
 
+# SRAMs of the top, which the top's testbench instantiates around the tile
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
