@@ -520,9 +520,12 @@ A core reset alone in mid-traffic discards every block in flight: no decision
 is given for a block whose candidates were not all accepted before the reset.
 The sender, the candidate sources and the decision consumer share
 ``core_rst_n`` and restart with it. An AHB access during a core reset behaves
-as at any other time: writes take effect, a commit is copied into the crossing
-set and waits for the core, and ``STATUS`` reads ``CORE_IN_RESET`` and
-``CORE_CFG_NEEDED``.
+as at any other time, and ``STATUS`` reads ``CORE_IN_RESET`` and
+``CORE_CFG_NEEDED``. A commit written during a core reset is copied into the
+crossing set at once when no handshake is busy, and its request waits for the
+core. When an earlier commit is being repeated, that handshake stays busy
+until the core leaves reset, so the new commit stays pending behind it (and
+parameter writes have no effect) until the repeat completes.
 
 In shift mode (``scan_mode`` high) both synchronized resets are held inactive.
 
