@@ -70,6 +70,21 @@ $(BUILD)/%/pdn.md5: $(BUILD)/%/2_floorplan.odb flow/%/setup.tcl flow/%/pdn.tcl $
 $(BUILD)/%/place.md5: $(BUILD)/%/2_pdn.odb flow/%/setup.tcl flow/%/place.tcl constraints/%.func.sdc $(FLOW_LIB) $$(EXTRA_PLACE_$$*) FORCE
 	$(stamp)
 
+$(BUILD)/%/cts.md5: $(BUILD)/%/3_place.odb flow/%/setup.tcl flow/%/cts.tcl constraints/%.func.sdc constraints/%.shift.sdc $(FLOW_LIB) $$(EXTRA_CTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/grt.md5: $(BUILD)/%/4_cts.odb flow/%/setup.tcl flow/%/grt.tcl constraints/%.func.sdc constraints/%.shift.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/%/route.md5: $(BUILD)/%/5_1_grt.odb flow/%/setup.tcl flow/%/route.tcl constraints/%.func.sdc constraints/%.shift.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/%/eco.md5: $(BUILD)/%/5_2_route.odb flow/%/setup.tcl flow/%/eco.tcl constraints/%.func.sdc constraints/%.shift.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/%/finish.md5: $(BUILD)/%/5_3_eco.odb flow/%/setup.tcl flow/%/finish.tcl constraints/%.func.sdc constraints/%.shift.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.md5
 	$(call logged,$(BUILD)/$*/2_floorplan.log,$(call layout,flow/$*/floorplan.tcl))
 
@@ -78,6 +93,38 @@ $(BUILD)/%/2_pdn.odb: $(BUILD)/%/pdn.md5
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.md5
 	$(call logged,$(BUILD)/$*/3_place.log,$(call layout,flow/$*/place.tcl))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.md5
+	$(call logged,$(BUILD)/$*/4_cts.log,$(call layout,flow/$*/cts.tcl))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/grt.md5
+	$(call logged,$(BUILD)/$*/5_1_grt.log,$(call layout,flow/$*/grt.tcl))
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/route.md5
+	$(call logged,$(BUILD)/$*/5_2_route.log,$(call layout,flow/$*/route.tcl))
+
+# The top takes a second ECO round on the first one's result
+ECO_ROUNDS_mde_tile := 1
+ECO_ROUNDS_mde_top := 2
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/eco.md5
+	$(foreach round,$(shell seq 1 $(ECO_ROUNDS_$*)),$(call logged,$(BUILD)/$*/5_3_eco_$(round).log,ECO_ROUND=$(round) $(call layout,flow/$*/eco.tcl));)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/finish.md5
+	$(call logged,$(BUILD)/$*/6_final.log,$(call layout,flow/$*/finish.tcl))
+
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
+# Stream a level with its cells' layouts, the SRAMs staying abstracts
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_mde_top := $(SRAM_LEFS) $(BUILD)/mde_tile/mde_tile.lef
+GDS_CELLS_mde_top := $(BUILD)/mde_tile/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb scripts/merge_gds.py $$(GDS_CELLS_$$*)
+	$(call logged,$(BUILD)/$*/6_final_gds.log,klayout -zz -r scripts/merge_gds.py -rd def=$(BUILD)/$*/6_final.def -rd out=$@ \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(GDS_LEFS_$*)" \
+		-rd gds="$(CELL_GDS) $(GDS_CELLS_$*)" -rd empty='fakeram.*')
 
 # DEF is written beside each database
 $(BUILD)/%.def: $(BUILD)/%.odb ;
@@ -91,16 +138,17 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 $(BUILD)/mde_tile/views.sdc: constraints/mde_tile.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/3_place.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(FLOW_LIB) FORCE
+$(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_tile/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_tile/views.tcl));)
 
-$(BUILD)/mde_tile/mde_tile_%.lib: $(BUILD)/mde_tile/mde_tile.lef ;
+$(BUILD)/mde_tile/mde_tile_%.lib $(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency: $(BUILD)/mde_tile/mde_tile.lef ;
 
 EXTRA_FLOORPLAN_mde_top := $(BUILD)/mde_tile/mde_tile.lef
 EXTRA_PLACE_mde_top := $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_FF.lib
+EXTRA_CTS_mde_top := $(BUILD)/mde_tile/mde_tile_SS.latency
 
 # Hold a placed level to its floorplan and scan targets
 check-tile: $(BUILD)/mde_tile/3_place.def scripts/check_floorplan.tcl
@@ -109,10 +157,26 @@ check-tile: $(BUILD)/mde_tile/3_place.def scripts/check_floorplan.tcl
 check-top: $(BUILD)/mde_top/3_place.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=mde_top CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl
 
-all: place-tile place-top count
+# Hold the routed tile and its abstract to a third of the M6 tracks left free for the top
+check-tile-m6: $(BUILD)/mde_tile/6_final.def $(BUILD)/mde_tile/mde_tile.lef scripts/check_m6.py
+	python3 scripts/check_m6.py $(BUILD)/mde_tile/6_final.def
+	python3 scripts/check_m6.py $(BUILD)/mde_tile/mde_tile.lef
+
+# Print the stage summaries of both levels
+STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco_before 5_3_eco 5_3_eco_2_before 5_3_eco_2 6_final
+summary:
+	@for level in mde_tile mde_top; do \
+		echo "$$level"; \
+		for stage in $(STAGES); do cat $(BUILD)/$$level/reports/$${stage}_summary.txt 2>/dev/null | sed 's/^/  /'; done; \
+		grep -h 'took' $(BUILD)/$$level/*.log 2>/dev/null | sed 's/^/  /'; \
+	done
+
+all: route-tile route-top count
 
 place-tile: $(BUILD)/mde_tile/3_place.odb $(BUILD)/mde_tile/3_place.png check-tile
 place-top: $(BUILD)/mde_top/3_place.odb $(BUILD)/mde_top/3_place.png check-top
+route-tile: place-tile $(BUILD)/mde_tile/6_final.gds $(BUILD)/mde_tile/6_final.png views-tile check-tile-m6
+route-top: place-top $(BUILD)/mde_top/6_final.gds $(BUILD)/mde_top/6_final.png
 views-tile: $(BUILD)/mde_tile/mde_tile.lef
 
 # Cell counts of the synthesized levels
@@ -121,6 +185,8 @@ count: $(BUILD)/synth/mde_tile.v $(BUILD)/synth/mde_top.v
 		printf '%-9s %s\n' $$level "$$(grep -E '^(cells|registers|area) ' $(BUILD)/synth/$$level/results.txt | tr '\n' ' ')"; \
 	done
 
-.PHONY: all synth-tile synth-top place-tile place-top views-tile count check-tile check-top
+.PHONY: all synth-tile synth-top place-tile place-top route-tile route-top views-tile count check-tile check-top check-tile-m6 summary
 .SECONDARY:
 .DELETE_ON_ERROR:
+include ci.mk
+include own.mk

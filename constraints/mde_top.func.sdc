@@ -56,12 +56,31 @@ set above_out [get_ports {above_wr_ready above_rd_ready above_rd_data_valid abov
 set_output_delay {*}$core_outside -max 480 $above_out
 set_output_delay {*}$core_outside -min 0 $above_out
 
-# reset and scan, west edge
-set core_control [get_ports {core_rst_n scan_en scan_mode scan_in*}]
+# reset and scan enables, west edge
+set core_control [get_ports {core_rst_n scan_en scan_mode}]
 set_input_delay {*}$core_outside -max 355 $core_control
 set_input_delay {*}$core_outside -min 0 $core_control
-set_output_delay {*}$core_outside -max 355 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# scan chains, west edge
+# The layout stitches the AHB flops into the last nine chains (bits 151 to
+# 159), so those ports are timed on ahb_clk and the others on core_clk.
+set core_chains {}
+set ahb_chains {}
+for {set bit 0} {$bit < 160} {incr bit} {
+  lappend [expr {$bit >= 151 ? "ahb_chains" : "core_chains"}] $bit
+}
+set core_scan_in [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
+set core_scan_out [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
+set ahb_scan_in [get_ports [lmap bit $ahb_chains {format {scan_in[%d]} $bit}]]
+set ahb_scan_out [get_ports [lmap bit $ahb_chains {format {scan_out[%d]} $bit}]]
+set_input_delay {*}$core_outside -max 355 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 355 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ahb_outside -max 355 $ahb_scan_in
+set_input_delay {*}$ahb_outside -min 0 $ahb_scan_in
+set_output_delay {*}$ahb_outside -max 355 $ahb_scan_out
+set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
 
 # AHB-Lite and its reset, east edge
 set ahb_in [get_ports -filter "direction == input" {ahb_h* ahb_rst_n}]

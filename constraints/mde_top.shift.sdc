@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 10 [get_clocks ahb_clk]
 # Hold scan_mode high in shift, so that the synchronized resets stay inactive
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold both reset inputs inactive, as the tester does while shifting
+# The core reset path is bounded by one period in function, so hold
+# buffers for a shift-mode check on it would break that bound.
+set_case_analysis 1 [get_ports {core_rst_n ahb_rst_n}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -29,24 +34,32 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ahb_outside [at_mean_arrival ahb_clk]
 
+# Split the scan ports by clock, the AHB flops being stitched into chains 151 to 159
+set core_chains {}
+set ahb_chains {}
+for {set bit 0} {$bit < 160} {incr bit} {
+  lappend [expr {$bit >= 151 ? "ahb_chains" : "core_chains"}] $bit
+}
+set core_scan_in [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
+set core_scan_out [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
+set ahb_scan_in [get_ports [lmap bit $ahb_chains {format {scan_in[%d]} $bit}]]
+set ahb_scan_out [get_ports [lmap bit $ahb_chains {format {scan_out[%d]} $bit}]]
+
 # core ports at 40% of the shift period
-set core_in [get_ports -filter "direction == input" {cand* src_* above_* core_rst_n scan_*}]
-set core_out [get_ports -filter "direction == output" {cand* src_* dec_* above_* scan_out*}]
+set core_in [concat [get_ports -filter "direction == input" {cand* src_* above_* core_rst_n scan_en scan_mode}] $core_scan_in]
+set core_out [concat [get_ports -filter "direction == output" {cand* src_* dec_* above_*}] $core_scan_out]
 set_input_delay {*}$core_outside -max 4000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max 4000 $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
 # AHB ports at 40% of the shift period
-set ahb_in [get_ports -filter "direction == input" {ahb_h* ahb_rst_n}]
-set ahb_out [get_ports -filter "direction == output" ahb_h*]
+set ahb_in [concat [get_ports -filter "direction == input" {ahb_h* ahb_rst_n}] $ahb_scan_in]
+set ahb_out [concat [get_ports -filter "direction == output" ahb_h*] $ahb_scan_out]
 set_input_delay {*}$ahb_outside -max 4000 $ahb_in
 set_input_delay {*}$ahb_outside -min 0 $ahb_in
 set_output_delay {*}$ahb_outside -max 4000 $ahb_out
 set_output_delay {*}$ahb_outside -min 0 $ahb_out
-
-# The tester holds both reset inputs while shifting, so they are timed as
-# plain inputs of their clocks here and only the crossings inside keep a bound.
 
 # Bound the commit request into its synchronizer by one core period
 set request [get_cells u_cfg_ahb.cross_req*]

@@ -33,3 +33,167 @@ proc swap_scan_flops {enable} {
     error "flops without a scan twin remain"
   }
 }
+
+# Scan chain stitching
+
+# Follow a net back through buffers and inverters to the port that drives it
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# A synchronizer flop must not start or end a chain
+proc synchronizer_flop {inst} {
+  regexp {sync\.stage[12]} [$inst getName]
+}
+
+# Order flops along horizontal bands, each band run the other way from the last
+proc serpentine {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+# Move synchronizer flops off both ends of a chain
+proc clear_chain_ends {chain} {
+  foreach end {0 end} {
+    if {![synchronizer_flop [lindex $chain $end]]} continue
+    set inner [expr {$end eq "0" ? [lrange $chain 1 end] : [lrange $chain 0 end-1]}]
+    set swap -1
+    for {set index 0} {$index < [llength $inner]} {incr index} {
+      set candidate [expr {$end eq "0" ? $index : [llength $inner] - 1 - $index}]
+      if {![synchronizer_flop [lindex $inner $candidate]]} {
+        set swap $candidate
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "scan: a chain of synchronizer flops alone cannot be stitched"
+    }
+    set position [expr {$end eq "0" ? $swap + 1 : $swap}]
+    set flop [lindex $chain $end]
+    lset chain $end [lindex $chain $position]
+    lset chain $position $flop
+  }
+  return $chain
+}
+
+# Stitch the scan flops of each clock domain into chains by location
+# domains is a list of {clock_port first_chain chain_count}; chain k of a
+# domain runs from scan_in[first + k] to scan_out[first + k]. SDFH has only
+# QN, so every hop inverts the shifted data.
+proc stitch_scan_chains {domains limit listing} {
+  set block [ord::get_db_block]
+  set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set by_clock {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    dict lappend by_clock [driving_port [[$inst findITerm CLK] getNet]] $inst
+  }
+  set file [open $listing w]
+  puts $file "# chain, scan input, scan output, flops from input to output (each hop inverts)"
+  set stitched 0
+  foreach domain $domains {
+    lassign $domain clock first count
+    if {![dict exists $by_clock $clock]} {
+      error "scan: no scan flops on $clock"
+    }
+    set ordered [serpentine [dict get $by_clock $clock] $band]
+    set length [expr {([llength $ordered] + $count - 1) / $count}]
+    if {$length > $limit} {
+      error "scan: $clock needs chains of $length flops, over $limit"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set chain [lrange $ordered [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+      if {![llength $chain]} continue
+      set chain [clear_chain_ends $chain]
+      set bit [expr {$first + $index}]
+      connect_chain $chain "scan_in\[$bit\]" "scan_out\[$bit\]"
+      puts $file "chain $bit scan_in\[$bit\] scan_out\[$bit\] [llength $chain]"
+      foreach flop $chain {
+        puts $file "  [$flop getName]"
+      }
+      incr stitched [llength $chain]
+    }
+    puts "scan: $clock [llength $ordered] flops in $count chains of at most $length"
+    dict unset by_clock $clock
+  }
+  close $file
+  if {[dict size $by_clock]} {
+    error "scan: flops on clocks without chains: [dict keys $by_clock]"
+  }
+  puts "scan: $stitched flops stitched, chains in $listing"
+}
+
+# Wire one chain from its input port to its output port
+# The output port is driven by a buffer of a tie cell until now, which the
+# chain's last QN replaces.
+proc connect_chain {chain input output} {
+  set block [ord::get_db_block]
+  set in_term [$block findBTerm $input]
+  set in_net [$in_term getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block $input]
+    $in_term connect $in_net
+  }
+  set previous $in_net
+  foreach flop $chain {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  set out_net [[$block findBTerm $output] getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan: $output is not driven by a port buffer"
+  }
+  set feed [$driver findITerm A]
+  set tie_net [$feed getNet]
+  $feed disconnect
+  $feed connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# Buffer the chain inputs that drive a scan flop directly
+proc buffer_scan_inputs {cell} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]
+    if {$loads ne "SI"} continue
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports [$bterm getName]]]
+    incr buffered
+  }
+  puts "scan: buffered $buffered chain inputs"
+}

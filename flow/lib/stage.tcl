@@ -74,17 +74,120 @@ proc check_placed {stage nets} {
   puts "flow: placement legal, supplies [join $nets {, }] connected"
 }
 
-# Report setup at the slow corner and hold at the fast one
+# Read function and shift constraints, each timed at the slow and fast corners
+# The function mode takes the scenes of the corners, and shift gets its own.
+proc read_modes {level} {
+  read_sdc -mode func constraints/$level.func.sdc
+  read_sdc -mode shift constraints/$level.shift.sdc
+  if {[sta::find_scene ss_shift] ne "NULL"} return
+  foreach {corner tag} {ss SS ff FF} {
+    set libs {}
+    foreach lib [get_libs *] {
+      set name [get_name $lib]
+      if {[string match *_${tag}_* $name] || [string match fakeram* $name] || $name eq "mde_tile_$corner"} {
+        lappend libs $name
+      }
+    }
+    define_scene ${corner}_shift -mode shift -liberty [lsort -unique $libs]
+  }
+}
+
+# Read the constraints again behind a built tree, so that port budgets count
+# from the mean arrival at the registers
+proc read_modes_behind_tree {level} {
+  set ::clock_tree_built 1
+  read_modes $level
+  set_propagated_clock [all_clocks]
+}
+
+# Report setup at the slow corner and hold at the fast one, in every mode
 proc report_stage_timing {stage} {
   global build
   set report $build/reports/${stage}_timing.rpt
+  set scenes [lmap scene [sta::scenes] {$scene name}]
   report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
   report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 >> $report
-  foreach {corner side check} {ss max setup ff min hold ss min hold} {
+  if {"ff_shift" in $scenes} {
+    report_checks -path_delay min -scenes ff_shift -group_path_count 5 -digits 1 >> $report
+  }
+  set summary [open $build/reports/${stage}_summary.txt w]
+  foreach {corner side check} {ss max setup ff min hold ss min hold ss_shift max setup ff_shift min hold} {
+    if {$corner ni $scenes} continue
     set scene [sta::find_scene $corner]
     set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    puts [format "flow: %s %s %s WNS %.1f ps TNS %.1f ps" $stage $corner $check $wns $tns]
+    set line [format "%s %s %s WNS %.1f ps TNS %.1f ps" $stage $corner $check $wns $tns]
+    puts "flow: $line"
+    puts $summary $line
   }
+  set line [cell_summary $stage]
+  puts "flow: $line"
+  puts $summary $line
+  close $summary
   report_design_area
+}
+
+# Count cells, their area, the SLVT share and the utilization of the rows
+proc cell_summary {stage} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    if {[string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [$box dx] * [$box dy] / $units / $units}]
+  }
+  format "%s cells %d area %.1f um2 utilization %.1f%% slvt %.1f%%" $stage $cells $area \
+    [expr {100.0 * $area / $rows}] [expr {100.0 * $slvt / max($cells, 1)}]
+}
+
+# Record the insertion delay and skew of a clock at the slow and fast corners
+proc report_clock_tree {stage clock} {
+  global build
+  set report $build/reports/${stage}_clock.rpt
+  set file [open $report w]
+  foreach scene {ss ff} {
+    puts $file "scene $scene"
+    with_output_to_variable text [list report_clock_skew -clock $clock -scenes $scene]
+    puts $file $text
+    with_output_to_variable text [list report_clock_latency -clock $clock -scenes $scene]
+    puts $file $text
+  }
+  close $file
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^scene|latency$|skew$} [string trim $line]]} {
+      puts "flow: [string trim $line]"
+    }
+  }
+  close $file
+}
+
+# Count the markers in a router report, none if it was not written
+proc count_markers {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Extract the routed wires and annotate them through a SPEF, which the timer
+# reads where the extractor's own results would stay unseen
+proc extract_for_timing {stage} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
+  puts "flow: wrote and read $build/$stage.spef"
 }

@@ -23,6 +23,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFAS
 buffer_ports
 buffer_held_ports {scan_en} BUFx4_ASAP7_75t_R
 global_placement -timing_driven -routability_driven -density 0.62
+
+# Stitch sixteen chains by location and buffer their inputs
+stitch_scan_chains {{core_clk 0 16}} 400 $build/scan_chains.txt
+buffer_scan_inputs BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

@@ -30,3 +30,12 @@ foreach {corner tag} $corners {
     }
   }
 }
+
+# Ask 30 ps more hold of the candidate inputs than their budget does
+# The top feeds them straight from the die edge, with no room for its own
+# hold buffers, and its registers may be clocked this much before the tile's.
+proc widen_candidate_hold {} {
+  set_mode func
+  set_input_delay {*}[at_mean_arrival core_clk] -min -30 \
+    [get_ports {cand_valid cand_first cand_samples* cand_rate* cand_mode* cand_empty}]
+}

@@ -1,20 +1,39 @@
 # Evaluator tile views for the top
 
 source flow/mde_tile/setup.tcl
-load_stage 3_place
+load_stage 6_final
+
+# Extract the wires once for this corner
+set corner $::env(VIEW_CORNER)
+set tag [string toupper $corner]
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/mde_tile_$tag.spef
+read_spef $build/mde_tile_$tag.spef
+puts "flow: wrote $build/mde_tile_$tag.spef"
 
 # Time the tile without the board's driving cell, whose delay the top adds itself
-set corner $::env(VIEW_CORNER)
+set ::clock_tree_built 1
 read_sdc $build/views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
-set view $build/mde_tile_[string toupper $corner].lib
+set view $build/mde_tile_$tag.lib
 write_timing_model -corner $corner -library_name mde_tile_$corner $view
 puts "flow: wrote $view"
 
-# Write the abstract once, with the slow corner
+# Record the mean clock arrival at the registers, which the top's tree balances against
+set latency [mean_clock_arrival core_clk $corner]
+set file [open $build/mde_tile_$tag.latency w]
+puts $file [format %.1f $latency]
+close $file
+puts [format "flow: mean clock arrival %.1f ps at %s" $latency $corner]
+
+# Write the abstract and netlist once, with the slow corner
+# The shapes are written as they are. Any bloat merges the wires behind the
+# dense pin rows into one strip that shuts the pins off from the top's router,
+# and the default one also closes the M6 tracks left for the top.
 if {$corner eq "ss"} {
-  write_abstract_lef $build/mde_tile.lef
-  puts "flow: wrote $build/mde_tile.lef"
+  write_abstract_lef -bloat_factor 0 $build/mde_tile.lef
+  write_verilog $build/mde_tile.v
+  puts "flow: wrote $build/mde_tile.lef and $build/mde_tile.v"
 }

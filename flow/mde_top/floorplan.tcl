@@ -46,8 +46,11 @@ foreach tile $tiles {
 set centre [expr {$width / 2}]
 set root 21.6
 set gap 4.32
+# Rows lie on 0.27 um and the SRAMs' M4 pins need the 0.048 um M4 tracks, so
+# the SRAM rows lie on their common multiple of 2.16 um, one such step apart.
 set floor [expr {$tile_height + ($spine - 84.0) / 2}]
-set floor [expr {round($floor / 0.27) * 0.27}]
+set floor [expr {round($floor / 2.16) * 2.16}]
+set upper [expr {$floor + 43.2}]
 proc snap {x} { expr {round($x / 0.054) * 0.054} }
 
 set x 12.0
@@ -60,13 +63,13 @@ set west [expr {$centre - $root / 2}]
 set east [expr {$centre + $root / 2}]
 foreach part {1 0} {
   set west [expr {$west - 8.36}]
-  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_src${part}.*]] -location [list [snap $west] [expr {$floor + 42.39}]] -orientation MY -exact
+  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_src${part}.*]] -location [list [snap $west] $upper] -orientation MY -exact
   place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank1_src${part}.*]] -location [list [snap $west] $floor] -orientation MY -exact
   set west [expr {$west - $gap}]
 }
 place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_jnd.*]] -location [list [snap [expr {$west - 16.72}]] $floor] -orientation MY -exact
 foreach part {2 3 4} {
-  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_src${part}.*]] -location [list [snap $east] [expr {$floor + 42.39}]] -orientation R0 -exact
+  place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank0_src${part}.*]] -location [list [snap $east] $upper] -orientation R0 -exact
   place_macro -macro_name [get_full_name [get_cells u_src_buf.u_bank1_src${part}.*]] -location [list [snap $east] $floor] -orientation R0 -exact
   set east [expr {$east + 8.36 + $gap}]
 }

@@ -4,11 +4,7 @@ source flow/mde_top/setup.tcl
 load_stage 2_pdn
 
 # Check the constraints before placing
-# Until its chains are stitched a tile ties its scan outputs low, and its
-# timing view has no arc to them. Hold them at 0 here, so that the top's scan
-# outputs behind them count as constant rather than untimed.
 read_constraints constraints/mde_top.func.sdc 3_place
-set_case_analysis 0 [instance_pins mde_tile scan_out*]
 check_constraints 3_place
 
 # Estimate wires
@@ -31,6 +27,12 @@ puts "flow: [llength $links] candidate link nets left unbuffered"
 buffer_ports
 buffer_held_ports {scan_en scan_mode} BUFx4_ASAP7_75t_R
 global_placement -timing_driven -routability_driven -density 0.6
+
+# Stitch the top's own chains, core flops on scan bits 128 to 150 and AHB flops on 151 to 159
+# The constraints time the ports of each chain on its own clock by these bits.
+stitch_scan_chains {{core_clk 128 23} {ahb_clk 151 9}} 400 $build/scan_chains.txt
+buffer_scan_inputs BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

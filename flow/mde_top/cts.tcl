@@ -1,0 +1,146 @@
+# Engine top clock tree
+
+source flow/mde_top/setup.tcl
+load_stage 3_place
+
+# Read function and shift constraints
+read_modes mde_top
+
+# Estimate wires, clocks on M5
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Take the SRAM and tile clock pins off the clock net
+# The tree builder would clock the SRAMs well ahead of the registers, and it
+# leaves the tiles' own insertion delay unbalanced, so both get a tree of
+# their own below.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set srams {}
+set tiles {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  } elseif {$master eq "mde_tile"} {
+    [$inst findITerm core_clk] disconnect
+    lappend tiles $inst
+  }
+}
+puts "flow: [llength $srams] SRAM and [llength $tiles] tile clock pins taken off the tree"
+
+# Build the register trees
+# No skew limit, so that timing repair keeps the trees as built.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers -max_skew 0
+set register_root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set root_net [[$register_root findITerm Y] getNet]
+
+# Build a tree for the tiles from beside the register tree's root
+set tile_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] tile_clock_root]
+$tile_root setLocation {*}[$register_root getLocation]
+$tile_root setPlacementStatus PLACED
+set tile_net [odb::dbNet_create $block tile_clock]
+$tile_net setSigType CLOCK
+[$tile_root findITerm A] connect $root_net
+[$tile_root findITerm Y] connect $tile_net
+foreach tile $tiles {
+  [$tile findITerm core_clk] connect $tile_net
+}
+global_connect
+# Its few sinks lie far apart, so the largest buffers keep the way short.
+clock_tree_synthesis -clk_nets tile_clock -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 0
+
+# Hang each SRAM on the nearest leaf of the core register tree, one SRAM a leaf
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [driving_port $net] ne "core_clk"} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$driver ne "" && $registers} {
+    lappend leaves [list $net {*}[$driver getLocation]]
+  }
+}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked [lsort -real -index 0 [lmap leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    list [expr {hypot($leaf_x - $x, $leaf_y - $y)}] $net
+  }]]
+  lassign [lindex $ranked 0] distance net
+  $pin connect $net
+  set leaves [lsearch -all -inline -not -index 0 $leaves $net]
+  puts [format "flow: %s clock on %s, %.1f um from its driver" [$sram getName] [$net getName] [expr {$distance / $units}]]
+}
+detailed_placement
+
+# Time the ports from the trees
+read_modes_behind_tree mde_top
+estimate_parasitics -placement
+
+# Delay the earlier of the two trees until the tiles' registers meet the top's
+# The tiles' registers count with the mean clock arrival of the tile's own
+# layout at the slow corner. Each step puts one buffer ahead of the earlier
+# tree, the register tree's below its root so that the tiles' tree keeps its start.
+set file [open build/mde_tile/mde_tile_SS.latency]
+set tile_latency [string trim [read $file]]
+close $file
+proc tile_lag {tiles tile_latency} {
+  set top [mean_clock_arrival core_clk ss]
+  set sum 0.0
+  foreach tile $tiles {
+    with_output_to_variable text [list report_arrival -scene ss [$tile getName]/core_clk]
+    regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  expr {$sum / [llength $tiles] + $tile_latency - $top}
+}
+set register_loads [lmap iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $tile_root} continue
+  get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}]
+set delays [list $tile_root]
+for {set step 0} {$step < 8} {incr step} {
+  set lag [tile_lag $tiles $tile_latency]
+  puts [format "flow: tile registers %.1f ps after the top's at the slow corner" $lag]
+  if {abs($lag) < 12} break
+  if {$lag > 0} {
+    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_loads -load_pins_on_diff_nets \
+      -buffer_name register_delay -net_name register_delay]
+    set register_loads [list [get_full_name $delay]/A]
+  } else {
+    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$tile_root getName]/A] \
+      -buffer_name tile_delay -net_name tile_delay]
+  }
+  lappend delays $delay
+  estimate_parasitics -placement
+}
+foreach delay $delays {
+  set_dont_touch $delay
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_cts core_clk
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+improve_placement
+
+check_placed 4_cts {VDD VSS}
+report_stage_timing 4_cts
+report_clock_tree 4_cts_ahb ahb_clk
+save_stage 4_cts

@@ -1,0 +1,38 @@
+# Engine top ECO on the routed top
+
+source flow/mde_top/setup.tcl
+
+# Take the routed top in the first round and the last round's result after it
+# Each round times the layout afresh, because a repair judged in the session
+# that routed it can read a few picoseconds off what a new session reads.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set stage [expr {$round > 1 ? "5_3_eco_$round" : "5_3_eco"}]
+load_stage [expr {$round > 1 ? "5_3_eco" : "5_2_route"}]
+
+# Time the extracted wires in both modes
+# The shift scenes are made before extraction, so that the SPEF reaches them,
+# and the constraints are read again on the real wires, so that the port
+# budgets count from the mean arrival there.
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+read_modes_behind_tree mde_top
+extract_for_timing ${stage}_before
+read_modes_behind_tree mde_top
+report_stage_timing ${stage}_before
+
+# Repair the last misses on the extracted wires and route the touched nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+puts "flow: $stage [count_markers $build/reports/${stage}_drc.rpt] router violations"
+save_stage 5_3_eco
+
+# Time the new wires
+extract_for_timing $stage
+read_modes_behind_tree mde_top
+report_stage_timing $stage

@@ -1,0 +1,127 @@
+# Checks of our own, beside sign-off
+
+include tools/sim.mk
+
+OWN := $(BUILD)/own
+OWN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v))
+FLAT_SESSIONS := SS:func SS:shift FF:func FF:shift
+
+# Fail when a fault left its file unchanged
+# $(call own_planted,ORIGINAL,COPY)
+own_planted = if cmp -s $(1) $(2); then echo "$(2) equals $(1), the fault was not planted"; exit 1; fi
+
+# Run a check on a bad input, which must fail for the reason given
+# $(call own_expect_failure,NAME,LOG,PATTERN,COMMAND)
+own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(2); \
+	if [ $$status -eq 0 ]; then echo "$(1): passed on its bad input"; exit 1; fi; \
+	if ! grep -Eq '$(3)' $(2); then echo "$(1): failed, but not with '$(3)'"; exit 1; fi; \
+	echo "$(1): failed on its bad input as it must (exit $$status)"
+
+OWN_CHECKS := scan-shift-tile scan-shift-top xcheck flat-timing ir-sum targets
+OWN_FAULTS := scan-shift-fault xcheck-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault
+
+# Run a list of targets past failures and count them at the end
+# $(call own_run_all,NAME,TARGETS)
+own_run_all = failed=""; for target in $(2); do \
+	echo "$(1): $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "$(1) FAIL:$$failed"; exit 1; fi; echo "$(1) PASS: $(words $(2)) targets"
+
+# All checks on the built results
+own-checks:
+	@$(call own_run_all,own-checks,$(OWN_CHECKS))
+
+# Each check on its bad input
+own-faults:
+	@$(call own_run_all,own-faults,$(OWN_FAULTS))
+
+# Scan shift through the chains of each level
+
+scan-shift-tile:
+	python3 scripts/scan_shift.py mde_tile
+
+scan-shift-top:
+	python3 scripts/scan_shift.py mde_top
+
+# Break one flop's enable in a copy of the tile netlist
+scan-shift-fault:
+	rm -rf $(OWN)/scan_shift-fault
+	mkdir -p $(OWN)/scan_shift-fault
+	sed -f tests/cases/scan_shift_enable.sed $(BUILD)/mde_tile/6_final.v > $(OWN)/scan_shift-fault/6_final.v
+	$(call own_planted,$(BUILD)/mde_tile/6_final.v,$(OWN)/scan_shift-fault/6_final.v)
+	@$(call own_expect_failure,scan-shift-fault,$(OWN)/scan_shift-fault/run.log,chains wrong,\
+		python3 scripts/scan_shift.py mde_tile --netlist $(OWN)/scan_shift-fault/6_final.v --out $(OWN)/scan_shift-fault/run)
+
+# Control outputs of the RTL known after reset
+
+xcheck:
+	@mkdir -p $(OWN)/xcheck
+	@printf '%s\n' $(OWN_RTL) tests/xcheck_tb.sv > $(OWN)/xcheck/files.f
+	$(call simulate,$(OWN)/xcheck/files.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck/sim.log
+	@grep -q '^xcheck PASS' $(OWN)/xcheck/sim.log
+
+# Leave the source lead counter without reset in a copy of the RTL
+xcheck-fault:
+	rm -rf $(OWN)/xcheck-fault
+	mkdir -p $(OWN)/xcheck-fault
+	sed -f tests/cases/xcheck_unreset.sed rtl/top/jnd_build.sv > $(OWN)/xcheck-fault/jnd_build.sv
+	$(call own_planted,rtl/top/jnd_build.sv,$(OWN)/xcheck-fault/jnd_build.sv)
+	printf '%s\n' $(subst rtl/top/jnd_build.sv,$(OWN)/xcheck-fault/jnd_build.sv,$(OWN_RTL)) tests/xcheck_tb.sv > $(OWN)/xcheck-fault/files.f
+	@$(call own_expect_failure,xcheck-fault,$(OWN)/xcheck-fault/sim.log,xcheck: src_ready unknown,\
+		$(call simulate,$(OWN)/xcheck-fault/files.f,xcheck_tb))
+
+# Flat timing of the whole hierarchy, one corner and mode a session
+
+flat-timing:
+	@mkdir -p $(OWN)/flat
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+		corner=$${session%:*}; mode=$${session#*:}; log=$(OWN)/flat/$${corner}_$${mode}.log; \
+		echo "flat-timing: $$corner $$mode, log in $$log"; \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(OWN)/flat $(call layout,scripts/flat_timing.tcl) > $$log 2>&1 || true; \
+		grep -E '^flat: (SS|FF)|^flat_timing' $$log || echo "flat_timing FAIL: $$corner $$mode gave no verdict"; \
+		grep -q '^flat_timing PASS' $$log || failed=$$((failed + 1)); \
+	done; \
+	echo "flat-timing: $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; test $$failed -eq 0
+
+# Time the function mode with a core clock a third faster than specified
+flat-timing-fault:
+	rm -rf $(OWN)/flat-fault
+	mkdir -p $(OWN)/flat-fault
+	sed -f tests/cases/flat_timing_fast_clock.sed constraints/mde_top.func.sdc > $(OWN)/flat-fault/mde_top.func.sdc
+	$(call own_planted,constraints/mde_top.func.sdc,$(OWN)/flat-fault/mde_top.func.sdc)
+	@$(call own_expect_failure,flat-timing-fault,$(OWN)/flat-fault/run.log,flat_timing FAIL: SS func setup WNS -,\
+		FLAT_CORNER=SS FLAT_MODE=func FLAT_OUT=$(OWN)/flat-fault FLAT_SDC=$(OWN)/flat-fault/mde_top.func.sdc \
+		$(call layout,scripts/flat_timing.tcl))
+
+# Static drop of both levels on every tile copy
+
+ir-sum:
+	python3 scripts/ir_sum.py
+
+# The small made-up case passes, and fails once its clock gate droops
+ir-sum-case:
+	python3 scripts/ir_sum.py --tile-run tests/cases/ir_sum/mde_tile --top-run tests/cases/ir_sum/mde_top
+
+ir-sum-fault:
+	rm -rf $(OWN)/ir_sum-fault
+	mkdir -p $(OWN)/ir_sum-fault
+	cp -r tests/cases/ir_sum/mde_tile tests/cases/ir_sum/mde_top $(OWN)/ir_sum-fault/
+	sed -f tests/cases/ir_sum_clock_drop.sed tests/cases/ir_sum/mde_tile/ir/VDD.voltage.csv > $(OWN)/ir_sum-fault/mde_tile/ir/VDD.voltage.csv
+	$(call own_planted,tests/cases/ir_sum/mde_tile/ir/VDD.voltage.csv,$(OWN)/ir_sum-fault/mde_tile/ir/VDD.voltage.csv)
+	@$(call own_expect_failure,ir-sum-fault,$(OWN)/ir_sum-fault/run.log,FAIL VDD tile clock cells,\
+		python3 scripts/ir_sum.py --tile-run $(OWN)/ir_sum-fault/mde_tile --top-run $(OWN)/ir_sum-fault/mde_top)
+
+# Targets that sign-off leaves to us
+
+targets:
+	python3 scripts/targets.py
+
+# Widen a copy of the routed tile past the aspect ratio limit
+targets-fault:
+	rm -rf $(OWN)/targets-fault
+	mkdir -p $(OWN)/targets-fault
+	sed -f tests/cases/targets_wide_tile.sed $(BUILD)/mde_tile/6_final.def > $(OWN)/targets-fault/mde_tile.def
+	$(call own_planted,$(BUILD)/mde_tile/6_final.def,$(OWN)/targets-fault/mde_tile.def)
+	@$(call own_expect_failure,targets-fault,$(OWN)/targets-fault/run.log,FAIL mde_tile aspect_ratio,\
+		python3 scripts/targets.py --tile-def $(OWN)/targets-fault/mde_tile.def)
+
+.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS)

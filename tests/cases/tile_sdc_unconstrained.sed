@@ -1,0 +1,2 @@
+# Deliberate test bug: cost_value loses its output delays
+s/ cost_value\*//
