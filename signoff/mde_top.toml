@@ -48,3 +48,9 @@ reason = "level handshake and status bits between the AHB and core clocks"
 scheme = "qualified"
 from = ["u_cfg_ahb.cross_lambda", "u_cfg_ahb.cross_jnd"]
 reason = "crossing set held stable while the synchronized request loads it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronized core reset inactive while shifting"
