@@ -167,8 +167,11 @@ STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco_before 5_3_eco 5_3_eco_2_befor
 summary:
 	@for level in mde_tile mde_top; do \
 		echo "$$level"; \
-		for stage in $(STAGES); do cat $(BUILD)/$$level/reports/$${stage}_summary.txt 2>/dev/null | sed 's/^/  /'; done; \
-		grep -h 'took' $(BUILD)/$$level/*.log 2>/dev/null | sed 's/^/  /'; \
+		for stage in $(STAGES); do \
+			report=$(BUILD)/$$level/reports/$${stage}_summary.txt; \
+			if [ -f $$report ]; then sed 's/^/  /' $$report; fi; \
+		done; \
+		grep -h '^make: .* took' $(BUILD)/$$level/[0-9]*.log $(BUILD)/$$level/views_*.log 2>/dev/null | sed 's/^/  /' || true; \
 	done
 
 all: route-tile route-top count
