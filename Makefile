@@ -174,6 +174,31 @@ summary:
 		grep -h '^make: .* took' $(BUILD)/$$level/[0-9]*.log $(BUILD)/$$level/views_*.log 2>/dev/null | sed 's/^/  /' || true; \
 	done
 
+# The top's views for chip integration, one corner a session
+$(BUILD)/mde_top/views.sdc: constraints/mde_top.func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/mde_top/views.md5: $(BUILD)/mde_top/6_final.odb $(BUILD)/mde_top/views.sdc flow/mde_top/views.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/views.md5
+	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_top/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_top/views.tcl));)
+
+# Gather the hand-off views of both levels
+handoff: route-tile route-top $(BUILD)/handoff/mde_top.lef
+	cp $(BUILD)/mde_top/6_final.gds $(BUILD)/handoff/mde_top.gds
+	cp constraints/mde_top.func.sdc constraints/mde_top.shift.sdc $(BUILD)/handoff/
+	cp $(BUILD)/mde_tile/mde_tile.lef $(BUILD)/mde_tile/mde_tile.v $(BUILD)/handoff/
+	cp $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/handoff/
+	cp $(BUILD)/mde_tile/mde_tile_SS.spef $(BUILD)/mde_tile/mde_tile_TT.spef $(BUILD)/mde_tile/mde_tile_FF.spef $(BUILD)/handoff/
+	ls -l $(BUILD)/handoff
+
+# Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
+signoff: all handoff
+	signoff run signoff/mde_tile.toml
+	signoff run signoff/mde_top.toml
+	$(MAKE) own-checks
+
 all: route-tile route-top count
 
 place-tile: $(BUILD)/mde_tile/3_place.odb $(BUILD)/mde_tile/3_place.png check-tile
@@ -188,7 +213,7 @@ count: $(BUILD)/synth/mde_tile.v $(BUILD)/synth/mde_top.v
 		printf '%-9s %s\n' $$level "$$(grep -E '^(cells|registers|area) ' $(BUILD)/synth/$$level/results.txt | tr '\n' ' ')"; \
 	done
 
-.PHONY: all synth-tile synth-top place-tile place-top route-tile route-top views-tile count check-tile check-top check-tile-m6 summary
+.PHONY: handoff signoff all synth-tile synth-top place-tile place-top route-tile route-top views-tile count check-tile check-top check-tile-m6 summary
 .SECONDARY:
 .DELETE_ON_ERROR:
 include ci.mk

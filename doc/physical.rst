@@ -206,8 +206,9 @@ The tile's own budgets follow from the top's wires.
      - the spine register at each tile pair, up to 110 um of wire through the
        spine and the channel
    * - scan
-     - 560 ps
-     - the top's 355 ps west ports, plus up to 180 um of buffered wire
+     - 620 ps
+     - the top's 355 ps west ports, plus up to 300 um of buffered wire to the
+       far tiles
 
 Every tile input is registered at its pin and every output comes from a
 register, so the tile keeps more than 250 ps for the register behind each
