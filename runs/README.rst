@@ -49,3 +49,23 @@ Each row names its record.
      -
      -
      - :doc:`002_first_placement`
+   * - 3
+     - ``mde_tile``
+     - routed, ECO, sign-off
+     - +30.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,588
+     - :doc:`003_tile_signoff`, :doc:`004_route_both_levels`
+   * - 4
+     - ``mde_top``
+     - routed, ECO, sign-off
+     - +5.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,447
+     - :doc:`004_route_both_levels`, :doc:`005_top_signoff`

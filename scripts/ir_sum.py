@@ -21,6 +21,7 @@ TILE_CLOCK = 0.6
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 class Failure(Exception):
@@ -176,6 +177,19 @@ def main():
         say("%s: reading %s and %s" % (net, tile_file, top_file))
         tile_drop, tile_segments = read_voltages(tile_file, nominal)
         top_drop, top_segments = read_voltages(top_file, nominal)
+
+        # Keep the netlist's logic cells, without fill and taps, which draw no current
+        # Rows that the netlist lacks are physical cells of the layout alone.
+        for level, cells, drops in (("tile", tile_cells, tile_drop), ("top", top_cells, top_drop)):
+            logic = {name for name, master in cells.items() if not PHYSICAL_CELL.match(master)}
+            kept = {name: drop for name, drop in drops.items() if name in logic}
+            if len(kept) < 0.9 * len(logic):
+                raise Failure("%s: %s voltages name %d of the netlist's %d logic cells, so the names do not match"
+                              % (net, level, len(kept), len(logic)))
+            say("%s: %s: %d logic cells with a voltage, %d other rows left out"
+                % (net, level, len(kept), len(drops) - len(kept)))
+            drops.clear()
+            drops.update(kept)
         say("%s: %d tile instances and %d segments, %d top instances and %d segments"
             % (net, len(tile_drop), tile_segments, len(top_drop), top_segments))
 
