@@ -8,7 +8,7 @@ CI_THREADS ?= 4
 CI_STEP := CI_DIR=$(CI) scripts/ci_step.sh
 
 # Mutants add about 4 minutes to the tile's bench run and 10 to the top's
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Steps start in this order as slots free up
 CI_STEPS := bench-top place-tile synth-top views-tile early-top early-tile bench-tile \
