@@ -2,21 +2,11 @@
 
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
-set platform $::env(PLATFORM_DIR)
 puts "check: $level from $def"
 
 # Read the views and the layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-if {$level eq "mde_top"} {
-  foreach sram {fakeram7_256x32 fakeram_256x128} {
-    read_lef $platform/lef/$sram.lef
-  }
-  read_lef build/mde_tile/mde_tile.lef
-}
-read_def $def
+source scripts/read_layout.tcl
+read_level_layout $level $def
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
