@@ -148,10 +148,17 @@ $(BUILD)/mde_tile/views.sdc: constraints/mde_tile.func.sdc
 $(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 
-$(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/views.md5
+$(BUILD)/mde_tile/mde_tile_SS.lib: $(BUILD)/mde_tile/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_tile/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_tile/views.tcl));)
 
-$(BUILD)/mde_tile/mde_tile_%.lib $(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency: $(BUILD)/mde_tile/mde_tile.lef ;
+$(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency $(BUILD)/mde_tile/mde_tile.v: $(BUILD)/mde_tile/mde_tile_SS.lib ;
+
+# The tile's abstract, drawn from its routed layout
+$(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abstract.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/abstract.md5
+	$(call logged,$(BUILD)/mde_tile/abstract.log,ABSTRACT_LEF=$@ $(call layout,flow/mde_tile/abstract.tcl))
 
 EXTRA_FLOORPLAN_mde_top := $(BUILD)/mde_tile/mde_tile.lef
 EXTRA_PLACE_mde_top := $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_FF.lib
@@ -212,7 +219,7 @@ place-tile: $(BUILD)/mde_tile/3_place.odb $(BUILD)/mde_tile/3_place.png check-ti
 place-top: $(BUILD)/mde_top/3_place.odb $(BUILD)/mde_top/3_place.png check-top
 route-tile: place-tile $(BUILD)/mde_tile/6_final.gds $(BUILD)/mde_tile/6_final.png views-tile check-tile-m6
 route-top: place-top $(BUILD)/mde_top/6_final.gds $(BUILD)/mde_top/6_final.png
-views-tile: $(BUILD)/mde_tile/mde_tile.lef
+views-tile: $(BUILD)/mde_tile/mde_tile.lef $(BUILD)/mde_tile/mde_tile_SS.lib
 
 # Cell counts of the synthesized levels
 count: $(BUILD)/synth/mde_tile.v $(BUILD)/synth/mde_top.v

@@ -28,12 +28,8 @@ puts $file [format %.1f $latency]
 close $file
 puts [format "flow: mean clock arrival %.1f ps at %s" $latency $corner]
 
-# Write the abstract and netlist once, with the slow corner
-# The shapes are written as they are. Any bloat merges the wires behind the
-# dense pin rows into one strip that shuts the pins off from the top's router,
-# and the default one also closes the M6 tracks left for the top.
+# Write the netlist once, with the slow corner
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_factor 0 $build/mde_tile.lef
   write_verilog $build/mde_tile.v
-  puts "flow: wrote $build/mde_tile.lef and $build/mde_tile.v"
+  puts "flow: wrote $build/mde_tile.v"
 }
