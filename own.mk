@@ -34,6 +34,17 @@ own-checks:
 own-faults:
 	@$(call own_run_all,own-faults,$(OWN_FAULTS))
 
+# Time one tile copy's ports by the tile's views and flat, and print both side by side
+view-compare:
+	rm -rf $(OWN)/view_compare
+	mkdir -p $(OWN)/view_compare
+	@for corner in SS FF; do for kind in flat view; do \
+		echo "view-compare: $$corner $$kind"; \
+		COMPARE_CORNER=$$corner COMPARE_KIND=$$kind COMPARE_OUT=$(OWN)/view_compare \
+			$(call layout,scripts/view_compare.tcl) > $(OWN)/view_compare/$${corner}_$$kind.log 2>&1 & \
+	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; test $$failed -eq 0
+	python3 scripts/view_compare.py $(OWN)/view_compare | tee $(OWN)/view_compare/table.txt
+
 # Scan shift through the chains of each level
 
 scan-shift-tile:
@@ -147,4 +158,4 @@ floorplan-fault:
 	@$(call own_expect_failure,floorplan-fault,$(OWN)/floorplan-fault/run.log,FAIL +straight_links,\
 		CHECK_LEVEL=mde_top CHECK_DEF=$(OWN)/floorplan-fault/3_place.def openroad -exit scripts/check_floorplan.tcl)
 
-.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS)
+.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS) view-compare
