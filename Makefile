@@ -151,7 +151,8 @@ $(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/vie
 $(BUILD)/mde_tile/mde_tile_SS.lib: $(BUILD)/mde_tile/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_tile/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_tile/views.tcl));)
 
-$(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency $(BUILD)/mde_tile/mde_tile.v: $(BUILD)/mde_tile/mde_tile_SS.lib ;
+$(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency: $(BUILD)/mde_tile/mde_tile_SS.lib ;
+$(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/mde_tile/mde_tile.v: $(BUILD)/mde_tile/mde_tile_SS.lib ;
 
 # The tile's abstract, drawn from its routed layout
 $(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abstract.tcl $(FLOW_LIB) FORCE

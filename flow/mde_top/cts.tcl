@@ -55,7 +55,9 @@ global_connect
 clock_tree_synthesis -clk_nets tile_clock -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 0
 
-# Hang each SRAM on the nearest leaf of the core register tree, one SRAM a leaf
+# Hang each SRAM on a leaf of the core register tree, one SRAM a leaf
+# The closest pairs of SRAM and leaf go first, so that no SRAM is left with a
+# distant leaf whose slew its large clock pin would break.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [driving_port $net] ne "core_clk"} continue
@@ -69,19 +71,59 @@ foreach net [$block getNets] {
     lappend leaves [list $net {*}[$driver getLocation]]
   }
 }
+set pairs {}
 foreach sram $srams {
-  set pin [$sram findITerm clk]
-  set box [$pin getBBox]
+  set box [[$sram findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set ranked [lsort -real -index 0 [lmap leaf $leaves {
+  foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
-    list [expr {hypot($leaf_x - $x, $leaf_y - $y)}] $net
-  }]]
-  lassign [lindex $ranked 0] distance net
-  $pin connect $net
-  set leaves [lsearch -all -inline -not -index 0 $leaves $net]
+    lappend pairs [list [expr {hypot($leaf_x - $x, $leaf_y - $y)}] $sram $net]
+  }
+}
+set hung {}
+set used {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance sram net
+  if {$sram in $hung || $net in $used} continue
+  [$sram findITerm clk] connect $net
+  lappend hung $sram
+  lappend used $net
   puts [format "flow: %s clock on %s, %.1f um from its driver" [$sram getName] [$net getName] [expr {$distance / $units}]]
+
+  # Give a leaf that reaches over 15 um to its SRAM the largest leaf buffer
+  if {$distance > 15 * $units} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] }
+    }
+  }
+}
+
+# Split the trunks from the west edge to the first branches
+# The roots stand beside the clock port, and a single wire of about 165 um to
+# the die's centre breaks the clock slew limit at the typical corner.
+foreach {net driver} [list $root_net $register_root $tile_net $tile_root] {
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $units} {
+      lappend far [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      set far_x $x
+      set far_y $y
+    }
+  }
+  if {![llength $far]} continue
+  set repeater [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far \
+    -buffer_name trunk_repeater -net_name trunk]
+  set inst [$block findInst [get_full_name $repeater]]
+  $inst setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+  $inst setPlacementStatus PLACED
+  puts [format "flow: %s split by %s at %.1f %.1f um" [$net getName] [$inst getName] \
+    [expr {($driver_x + $far_x) / 2.0 / $units}] [expr {($driver_y + $far_y) / 2.0 / $units}]]
 }
 detailed_placement
 

@@ -1,6 +1,41 @@
 # Engine top ECO on the routed top
 
+# Load the typical corner too, where the clock pins' slew limit applies
+set corners {ss SS tt TT ff FF}
 source flow/mde_top/setup.tcl
+
+# List every clock net's input pins with their worst slew at a scene, worst first
+proc clock_pin_slews {scene} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend nets [$net getName] }
+  }
+  set slews {}
+  foreach pin [get_pins -of_objects [get_nets $nets] -filter "direction == input"] {
+    with_output_to_variable text [list report_slews -scenes $scene $pin]
+    set worst 0.0
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] 0]] {
+      set worst [expr {max($worst, $value)}]
+    }
+    lappend slews [list $worst [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  }
+  lsort -real -decreasing -index 0 $slews
+}
+
+# Print and record the worst clock-pin slew at the typical corner
+proc report_clock_slew {stage limit} {
+  global build
+  set slews [clock_pin_slews tt]
+  set over [llength [lmap entry $slews { if {[lindex $entry 0] <= $limit} continue; set entry }]]
+  lassign [lindex $slews 0] worst pin
+  set line [format "%s tt clock slew worst %.1f ps at %s, %d of %d clock pins over %.0f ps" \
+    $stage $worst $pin $over [llength $slews] $limit]
+  puts "flow: $line"
+  set summary [open $build/reports/${stage}_summary.txt a]
+  puts $summary $line
+  close $summary
+  return $slews
+}
 
 # Take the routed top in the first round and the last round's result after it
 # Each round times the layout afresh, because a repair judged in the session
@@ -17,33 +52,48 @@ load_stage [expr {$round > 1 ? "5_3_eco" : "5_2_route"}]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set clock_slew_limit 60
 read_modes_behind_tree mde_top
 extract_for_timing ${stage}_before
 read_modes_behind_tree mde_top
 report_stage_timing ${stage}_before
-
-# Repair the tiles' scan ports against 15 ps more delay in function mode
-# The tile's view reads the setup of a scan input about 13 ps easier than flat
-# timing of both levels does, on the long wires to the eastern tiles. The scan
-# outputs cross the die on the same wires, and hold repair lengthens them. The
-# last round keeps the plain budgets, because a margin that the repair cannot
-# meet makes it give up on the other paths too.
-if {$round < $rounds} {
-  set_mode func
-  set tile_scan_in {}
-  set tile_scan_out {}
-  for {set bit 0} {$bit < 128} {incr bit} {
-    lappend tile_scan_in [format {scan_in[%d]} $bit]
-    lappend tile_scan_out [format {scan_out[%d]} $bit]
-  }
-  set_input_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_in]
-  set_output_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_out]
-}
+set clock_slews [report_clock_slew ${stage}_before $clock_slew_limit]
 
 # Let the repair trade more area for slack
 # The spine has nearly twice its cell area free, and at the default trade the
 # repair stopped short of the last long port paths.
 set_opt_config -area_per_period 20
+
+# Upsize the driver of every clock net whose pins come within 3 ps of the slew limit
+# The repairs leave clock nets alone, and a leaf that carries a distant SRAM
+# clock pin can drift over the limit as its neighbours grow. The last round
+# does it ahead of its repairs, so that they time the new clock.
+if {$round == $rounds} {
+  set clock_slews [clock_pin_slews tt]
+  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set resized {}
+  foreach entry $clock_slews {
+    lassign $entry slew pin net
+    if {$slew <= $clock_slew_limit - 3} break
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set name [get_full_name $driver]
+    if {$name in $resized} continue
+    set master [get_property $driver ref_name]
+    set next [lindex $ladder [expr {[lsearch $ladder $master] + 1}]]
+    if {[lsearch $ladder $master] < 0 || $next eq ""} {
+      puts [format "flow: clock net %s at %.1f ps, driver %s (%s) has no larger size" $net $slew $name $master]
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set touched [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $next
+    $inst setDoNotTouch $touched
+    lappend resized $name
+    puts [format "flow: clock net %s at %.1f ps, driver %s from %s to %s" $net $slew $name $master $next]
+  }
+  puts "flow: [llength $resized] clock drivers upsized"
+}
 
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental
@@ -60,3 +110,4 @@ save_stage 5_3_eco
 extract_for_timing $stage
 read_modes_behind_tree mde_top
 report_stage_timing $stage
+report_clock_slew $stage $clock_slew_limit

@@ -23,8 +23,11 @@ read_lef $tile/mde_tile.lef
 
 # Read the slow and fast corners of every Vt
 # The SRAM models have one typical view, which serves both corners under a
-# wider derate in the constraints.
-set corners {ss SS ff FF}
+# wider derate in the constraints. A stage that judges clock slew at the
+# typical corner sets its own list ahead of this file.
+if {![info exists corners]} {
+  set corners {ss SS ff FF}
+}
 define_corners {*}[dict keys $corners]
 foreach {corner tag} $corners {
   foreach vt {RVT LVT SLVT} {
