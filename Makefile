@@ -199,15 +199,6 @@ $(BUILD)/mde_top/views.md5: $(BUILD)/mde_top/6_final.odb $(BUILD)/mde_top/views.
 $(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_top/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_top/views.tcl));)
 
-# Gather the hand-off views of both levels
-handoff: route-tile route-top $(BUILD)/handoff/mde_top.lef
-	cp $(BUILD)/mde_top/6_final.gds $(BUILD)/handoff/mde_top.gds
-	cp constraints/mde_top.func.sdc constraints/mde_top.shift.sdc $(BUILD)/handoff/
-	cp $(BUILD)/mde_tile/mde_tile.lef $(BUILD)/mde_tile/mde_tile.v $(BUILD)/handoff/
-	cp $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/handoff/
-	cp $(BUILD)/mde_tile/mde_tile_SS.spef $(BUILD)/mde_tile/mde_tile_TT.spef $(BUILD)/mde_tile/mde_tile_FF.spef $(BUILD)/handoff/
-	ls -l $(BUILD)/handoff
-
 # Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
 signoff: all handoff
 	signoff run signoff/mde_tile.toml
@@ -233,3 +224,5 @@ count: $(BUILD)/synth/mde_tile.v $(BUILD)/synth/mde_top.v
 .DELETE_ON_ERROR:
 include ci.mk
 include own.mk
+include handoff.mk
+include ir.mk

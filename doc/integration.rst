@@ -1,67 +1,1255 @@
-Integration notes
+Integration guide
 =================
 
 The engine is delivered as one hard macro, ``mde_top``, of 366.12 x 264.06 um
-with its own power grid up to M9. Two copies serve the encoder, one for each
-encode pipe. This page tells you how to place, supply, clock and bring up a
-copy.
+with its own power grid up to M9. It holds eight copies of the hardened
+evaluator tile ``mde_tile`` and 15 SRAMs. Two copies of the engine serve the
+encoder, one for each encode pipe. This guide tells you which views you
+receive, how to place, supply and clock a copy, which budgets its ports need,
+and what was not checked.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``.
+``make handoff`` writes the views of both levels into ``build/handoff/``, and
+``make handoff-readback`` reads every abstract and Liberty back in a fresh
+OpenROAD session (``scripts/read_views.tcl``). The read-back holds each
+abstract to the die of its level's final layout and each Liberty's pins to its
+abstract, and links a netlist with one copy of each level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
-     - Notes
+     - Corner
+     - Mode
+     - Rests on
    * - layout
-     - ``mde_top.gds``
-     - tiles and SRAMs merged in
+     - ``mde_top.gds``, ``mde_tile.gds``
+     - all
+     - all
+     - the routed layouts with the cells' GDS merged in. The top's GDS holds
+       the tile's full layout. The kit has no layout for the SRAMs
+       (``fakeram7_256x32``, ``fakeram_256x128``), so their cells are empty
+       and you must merge your own SRAM layouts.
    * - abstract
      - ``mde_top.lef``, ``mde_tile.lef``
-     - pins and obstructions as routed
+     - all
+     - all
+     - the shapes as routed, with no bloat
    * - timing
-     - ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one corner written per session; the SRAM models are typical-only, so
-       every figure that passes through an SRAM is an estimate
+     - ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the tile's alike
+     - one a file
+     - function
+     - the function SDC without its driving cell, the wires extracted at that
+       corner and the clock propagated through the built tree. The top's view
+       times each tile by the tile's Liberty of the same corner.
    * - netlist
      - ``mde_top.v``, ``mde_tile.v``
-     - final netlists with scan
+     - all
+     - all
+     - the final netlists with scan flops and chains
    * - parasitics
-     - ``mde_top_SS.spef``, ``_TT.spef``, ``_FF.spef`` and the tile's
-     - the tile's SPEF is read once for each of its eight instances
+     - ``mde_top_SS.spef``, ``_TT.spef``, ``_FF.spef`` and the tile's alike
+     - one a file
+     - all
+     - ASAP7's single set of RC rules, so the three files hold the same
+       extraction. Read the tile's SPEF once for each of its eight instances
+       (``-path u_tile0`` to ``u_tile7``).
    * - constraints
-     - ``mde_top.func.sdc``, ``mde_top.shift.sdc``
-     - as in ``constraints/``
+     - ``mde_top.func.sdc``, ``mde_top.shift.sdc``, ``mde_tile.func.sdc``,
+       ``mde_tile.shift.sdc``
+     - all
+     - one a file
+     - the committed constraints. They source ``/opt/signoff/sdc.tcl`` for
+       ``at_mean_arrival``, which sets each port delay against the mean clock
+       arrival at the registers. You need that file, or an equivalent
+       ``-clock`` with a ``-reference_pin`` or latency, to read them.
 
-Placement and supply
---------------------
+Note that every Liberty view is written in function mode only. The sign-off
+configuration takes one Liberty per corner for a macro, not one per mode, so
+the top's shift-mode sign-off times each tile by its function-mode view. The
+shift paths inside the tiles are therefore timed only by the project's flat
+timing of both levels in shift mode at SS and FF (``make flat-timing``), which
+stands in for them. Time the shift mode of a chip from the netlists, SPEF and
+``mde_top.shift.sdc``, not from the Liberty views.
+
+Placement
+---------
 
 Candidate links leave through the north edge (tiles 0 to 3) and the south
-edge (tiles 4 to 7), each pin right above or below its tile pin. Source,
+edge (tiles 4 to 7), each pin straight above or below its tile pin. Source,
 decision, above-row, ``core_clk``, ``core_rst_n`` and scan ports are on the
 west edge, and the AHB ports with ``ahb_clk`` and ``ahb_rst_n`` on the east
-edge. Signals route on M1 to M7, so the chip's own routing over the macro
-must stay on M8 and M9, where the engine has its supply straps.
+edge. Signals route on M1 to M7 and the supply grid takes M7 to M9, which are
+near their densest, so the abstract obstructs M1 to M9 over the whole macro.
+Route the chip's signals around the macro, not over it.
 
-Supply comes from flip-chip bumps on a 50 um checkerboard of VDD and VSS,
-each landing a 16 um square on M9 and covering at least two M9 straps of its
-own net. The IR analysis assumes exactly that bump pattern (see
-``scripts/bumps.py`` for the feed points), so a different pitch needs a new
-analysis.
+Supply
+------
+
+Supply comes from flip-chip bumps on a 50 um pitch, VDD and VSS alternating as
+a checkerboard. Each bump lands a 16 um square on M9 and must cover at least
+two M9 straps of its own net. The supply pins are the straps of the grid (M9
+and M8 over the whole die). The static drop analysis feeds each strap under a
+landing at points 2 um apart (``scripts/bumps.py`` writes them from the routed
+layout), so a different bump pitch or landing needs a new analysis.
+
+The specification allows a static drop of 3% of 0.7 V at 1.25 times the
+power-virus load, which is 2.4% at the virus load. The drop is counted from
+the bumps inward and the engine uses all of it, as :doc:`physical` derives in
+section "Power grid": 1.5% in the top (bumps to its cells and the tiles'
+pins) and 0.9% in the tile. No share is left to the chip, so you must hold
+the bumps at 0.7 V. Any drop in the package and the chip's bump network comes
+on top of the engine's and is not covered by its analysis.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1.125 GHz and ``ahb_clk`` at 500 MHz, asynchronous to
-each other. The port budgets are in :doc:`physical`, section "Timing
-budgets". ``core_rst_n`` may fall and rise at any time and is synchronized
-inside. ``ahb_rst_n`` may fall at any time but must rise synchronously to
-``ahb_clk``, as AMBA requires. The minimum lengths are 16 ``core_clk`` cycles
-and 4 ``ahb_clk`` cycles.
+``core_clk`` runs at 1.125 GHz (0.888 ns) and ``ahb_clk`` at 500 MHz
+(2.0 ns), asynchronous to each other. The uncertainties in the SDC are 27 ps
+for setup and 10 ps for hold on ``core_clk``, and 60 ps and 10 ps on
+``ahb_clk``. In shift mode both clocks run at 10 ns.
+
+Every port budget counts from the mean clock arrival at the registers behind
+the clock pin, so balance the chip's clock tree to the macro's insertion delay
+in the table "Clock arrival at the registers" below. The Liberty views carry
+that delay as their clock tree path. The tiles' registers are clocked later
+than the top's own, and the flat rows of that table give the spread over both
+levels and the SRAMs.
+
+``core_rst_n`` may fall and rise at any time and is synchronized inside. It is
+bounded by one core period into its synchronizer. ``ahb_rst_n`` may fall at
+any time but must rise synchronously to ``ahb_clk``, as AMBA requires, so it
+takes the AHB budget. The minimum reset lengths are 16 ``core_clk`` cycles and
+4 ``ahb_clk`` cycles.
+
+Port budgets
+------------
+
+The budgets are the delays outside the macro that its SDC assumes, from a
+``BUFx4_ASAP7_75t_R`` driver into every input and with a 5 fF load on every
+output. The table "Port budgets of mde_top" below gives them for each group
+of ports with the slack that the group has left. Every minimum delay is zero,
+so the chip must not change an input before the mean clock arrival. Note the
+following exceptions to the grouping by name:
+
+* ``ahb_rst_n`` takes the AHB budget on ``ahb_clk``.
+* Scan chains 151 to 159 hold the AHB flops, so ``scan_in[151]`` to
+  ``scan_in[159]`` and the matching outputs are timed on ``ahb_clk``, and the
+  other chains on ``core_clk``.
+* In shift mode every port has 40% of the 10 ns period.
+
+The tile's own budgets, for a top built around the tile, are in the table
+"Port budgets of mde_tile" and are derived in :doc:`physical`, section
+"Timing budgets".
+
+Timing
+------
+
+The tables below are written by ``make timing-tables``
+(``scripts/timing_report.py``) from the sign-off runs of both levels under
+``build/signoff`` and the flat timing under ``build/own/flat``. Each figure
+names the run folder or report it came from, and the table "Runs" gives the
+date and verdict of each run. Sign-off reports are in ns and the flat reports
+in ps. The tables are replaced as a whole when the runs are repeated.
+
+.. timing tables begin
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks not passed
+     - Written
+     - DEF (sha256)
+   * - build/signoff/mde_tile
+     - PASS
+     - none
+     - 2026-12-23 01:50 UTC
+     - 033f1dfc6948
+   * - build/signoff/mde_top
+     - FAIL
+     - clocks fail, routing open
+     - 2026-12-23 08:59 UTC
+     - 19d651fcb45d
+   * - build/own/flat/SS_func.log
+     - flat_timing PASS
+     -  
+     - 2026-12-23 07:54 UTC
+     -  
+   * - build/own/flat/FF_func.log
+     - flat_timing PASS
+     -  
+     - 2026-12-23 07:55 UTC
+     -  
+   * - build/own/flat/SS_shift.log
+     - flat_timing PASS
+     -  
+     - 2026-12-23 07:54 UTC
+     -  
+   * - build/own/flat/FF_shift.log
+     - flat_timing PASS
+     -  
+     - 2026-12-23 07:56 UTC
+     -  
+
+Worst slack (ps)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup SS
+     - Setup TT
+     - Hold FF
+     - Hold TT
+     - Run
+   * - mde_tile
+     - func
+     - 30.6
+     - 117.4
+     - 10.5
+     - 19.8
+     - build/signoff/mde_tile/timing/func
+   * - mde_tile
+     - shift
+     - 5058.0
+     - 5350.2
+     - 10.5
+     - 19.8
+     - build/signoff/mde_tile/timing/shift
+   * - mde_top
+     - func
+     - 6.4
+     - 128.7
+     - 8.9
+     - 16.1
+     - build/signoff/mde_top/timing/func
+   * - mde_top
+     - shift
+     - 627.8
+     - 721.0
+     - 8.9
+     - 16.1
+     - build/signoff/mde_top/timing/shift
+   * - flat, both levels
+     - func
+     - 5.5
+     - not run
+     - 9.1
+     - not run
+     - build/own/flat
+   * - flat, both levels
+     - shift
+     - 626.7
+     - not run
+     - 9.1
+     - not run
+     - build/own/flat
+
+Worst slack by path group (ps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Path group
+     - Setup SS
+     - Hold FF
+     - Report
+   * - mde_tile
+     - func
+     - core_clk
+     - 30.6
+     - 10.5
+     - build/signoff/mde_tile/timing/func/SS/setup.rpt, build/signoff/mde_tile/timing/func/FF/hold.rpt
+   * - mde_tile
+     - shift
+     - core_clk
+     - 5058.0
+     - 10.5
+     - build/signoff/mde_tile/timing/shift/SS/setup.rpt, build/signoff/mde_tile/timing/shift/FF/hold.rpt
+   * - mde_top
+     - func
+     - ahb_clk
+     - 400.5
+     - 12.2
+     - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
+   * - mde_top
+     - func
+     - core_clk
+     - 6.4
+     - 8.9
+     - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
+   * - mde_top
+     - func
+     - path delay
+     - 73.6
+     - none reported
+     - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
+   * - mde_top
+     - shift
+     - ahb_clk
+     - 3741.4
+     - 12.2
+     - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
+   * - mde_top
+     - shift
+     - core_clk
+     - 3967.3
+     - 8.9
+     - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
+   * - mde_top
+     - shift
+     - path delay
+     - 627.8
+     - none reported
+     - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
+   * - flat
+     - func
+     - ahb_clk
+     - 386.5
+     - 12.5
+     - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
+   * - flat
+     - func
+     - core_clk
+     - 5.5
+     - 9.1
+     - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
+   * - flat
+     - func
+     - path delay
+     - 75.5
+     - none reported
+     - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
+   * - flat
+     - shift
+     - ahb_clk
+     - 3705.2
+     - 12.5
+     - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
+   * - flat
+     - shift
+     - core_clk
+     - 3572.9
+     - 9.1
+     - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
+   * - flat
+     - shift
+     - path delay
+     - 626.7
+     - none reported
+     - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
+
+Clock arrival at the registers (ps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Pins
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+     - Run
+   * - mde_tile
+     - core_clk
+     - SS
+     - 5003
+     - 145.7
+     - 148.4
+     - 150.8
+     - 5.0
+     - build/signoff/mde_tile/timing/func/SS
+   * - mde_tile
+     - core_clk
+     - TT
+     - 5003
+     - 104.9
+     - 107.6
+     - 110.5
+     - 5.6
+     - build/signoff/mde_tile/timing/func/TT
+   * - mde_tile
+     - core_clk
+     - FF
+     - 5003
+     - 81.9
+     - 84.9
+     - 88.2
+     - 6.3
+     - build/signoff/mde_tile/timing/func/FF
+   * - mde_top
+     - ahb_clk
+     - SS
+     - 3259
+     - 146.4
+     - 149.0
+     - 151.3
+     - 4.9
+     - build/signoff/mde_top/timing/func/SS
+   * - mde_top
+     - core_clk
+     - SS
+     - 8656
+     - 383.0
+     - 390.9
+     - 418.8
+     - 35.8
+     - build/signoff/mde_top/timing/func/SS
+   * - mde_top
+     - ahb_clk
+     - TT
+     - 3259
+     - 105.3
+     - 107.6
+     - 109.7
+     - 4.5
+     - build/signoff/mde_top/timing/func/TT
+   * - mde_top
+     - core_clk
+     - TT
+     - 8656
+     - 286.2
+     - 294.2
+     - 315.2
+     - 29.0
+     - build/signoff/mde_top/timing/func/TT
+   * - mde_top
+     - ahb_clk
+     - FF
+     - 3259
+     - 82.4
+     - 85.0
+     - 87.2
+     - 4.8
+     - build/signoff/mde_top/timing/func/FF
+   * - mde_top
+     - core_clk
+     - FF
+     - 8656
+     - 228.8
+     - 238.1
+     - 255.8
+     - 27.0
+     - build/signoff/mde_top/timing/func/FF
+   * - flat (top 8656, tiles 40024, SRAMs 15)
+     - core_clk
+     - SS
+     - 48695
+     - 381.8
+     -  
+     - 430.2
+     - 48.3
+     - build/own/flat/SS_func.log
+   * - flat (top 8656, tiles 40024, SRAMs 15)
+     - core_clk
+     - FF
+     - 48695
+     - 230.5
+     -  
+     - 263.9
+     - 33.5
+     - build/own/flat/FF_func.log
+
+The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
+every register, so it bounds the skew between any two of them.
+
+Worst paths
+~~~~~~~~~~~
+
+Setup of mde_tile in func at SS: slack 30.6 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_rate_term.rate_q[10]$_DFFE_PP_
+   Endpoint: u_rate_term.high_q[25]$_DFF_P_
+   Path Group: core_clk
+   Path Type: max
+                                           0.9819   data required time
+                                           0.9513   data arrival time
+                                           0.0306   slack (MET)
+
+Hold of mde_tile in func at FF: slack 10.5 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_rate_term.high_q[0]$_DFF_P_
+   Endpoint: u_bcast_fifo.in_beat[72]$_DFF_P_
+   Path Group: core_clk
+   Path Type: min
+                                           0.0974   data required time
+                                           0.1078   data arrival time
+                                           0.0105   slack (MET)
+
+Setup of mde_tile in shift at SS: slack 5058.0 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: scan_en (input port clocked by core_clk)
+   Endpoint: u_bcast_fifo.store[7][244]$_DFFE_PP_
+   Path Group: core_clk
+   Path Type: max
+                                          10.0486   data required time
+                                           4.9906   data arrival time
+                                           5.0580   slack (MET)
+
+Hold of mde_tile in shift at FF: slack 10.5 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_rate_term.high_q[0]$_DFF_P_
+   Endpoint: u_bcast_fifo.in_beat[72]$_DFF_P_
+   Path Group: core_clk
+   Path Type: min
+                                           0.0974   data required time
+                                           0.1078   data arrival time
+                                           0.0105   slack (MET)
+
+Setup of mde_top in func at SS: slack 6.4 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: scan_in[57] (input port clocked by core_clk)
+   Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+                                           1.0748   data required time
+                                           1.0684   data arrival time
+                                           0.0064   slack (MET)
+
+Hold of mde_top in func at FF: slack 8.9 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_jnd_build.b_bg_q[3][1]$_DFFE_PP_
+   Endpoint: u_jnd_build.b_bg_q[3][2]$_DFFE_PP_
+   Path Group: core_clk
+   Path Type: min
+                                           0.2444   data required time
+                                           0.2533   data arrival time
+                                           0.0089   slack (MET)
+
+Setup of mde_top in shift at SS: slack 627.8 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_cfg_ahb.cross_lambda[428]$_DFFE_PP_
+   Endpoint: u_cfg_core.lambda_copy[428]$_DFFE_PP_
+   Path Group: path delay
+   Path Type: max
+                                           0.8558   data required time
+                                           0.2279   data arrival time
+                                           0.6278   slack (MET)
+
+Hold of mde_top in shift at FF: slack 8.9 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_jnd_build.b_bg_q[3][1]$_DFFE_PP_
+   Endpoint: u_jnd_build.b_bg_q[3][2]$_DFFE_PP_
+   Path Group: core_clk
+   Path Type: min
+                                           0.2444   data required time
+                                           0.2533   data arrival time
+                                           0.0089   slack (MET)
+
+Setup of mde_top on ahb_clk in func at SS: slack 400.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: ahb_hready (input port clocked by ahb_clk)
+   Endpoint: u_cfg_ahb.ahb_hrdata[15]$_SDFF_PP0_
+   Path Group: ahb_clk
+   Path Type: max
+                                           2.0601   data required time
+                                           1.6596   data arrival time
+                                           0.4005   slack (MET)
+
+Hold of mde_top on ahb_clk in func at FF: slack 12.2 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+
+.. code-block:: none
+
+   Startpoint: u_cfg_ahb.cross_lambda[914]$_DFFE_PP_
+   Endpoint: u_cfg_ahb.lambda_regs[914]$_DFF_P_
+   Path Group: ahb_clk
+   Path Type: min
+                                           0.1035   data required time
+                                           0.1157   data arrival time
+                                           0.0122   slack (MET)
+
+Flat setup in func at SS: slack 5.5 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: scan_in[57] (input port clocked by core_clk)
+   Endpoint: u_tile3/g_lane[14].u_lane.square[15]$_DFF_P_
+   Path Group: core_clk
+   Path Type: max
+          1206.8   data required time
+          1201.3   data arrival time
+             5.5   slack (MET)
+
+Flat hold in func at FF: slack 9.1 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: u_select.done_q[4][17]$_DFFE_PP_
+   Endpoint: u_select.done_q[4][43]$_DFFE_PP_
+   Path Group: core_clk
+   Path Type: min
+           246.2   data required time
+           255.3   data arrival time
+             9.1   slack (MET)
+
+Flat setup in shift at SS: slack 626.7 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: u_cfg_ahb.cross_lambda[428]$_DFFE_PP_
+   Endpoint: u_cfg_core.lambda_copy[428]$_DFFE_PP_
+   Path Group: path delay
+   Path Type: max
+           856.2   data required time
+           229.5   data arrival time
+           626.7   slack (MET)
+
+Flat hold in shift at FF: slack 9.1 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: u_select.done_q[4][17]$_DFFE_PP_
+   Endpoint: u_select.done_q[4][43]$_DFFE_PP_
+   Path Group: core_clk
+   Path Type: min
+           246.2   data required time
+           255.3   data arrival time
+             9.1   slack (MET)
+
+Port budgets of mde_tile (ps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Direction
+     - Clock
+     - Ports
+     - Budget (max)
+     - Budget (min)
+     - Setup slack at SS
+     - Hold slack at FF
+     - Ports on record
+   * - candidate link
+     - func
+     - input
+     - core_clk
+     - 185
+     - 440.0
+     - 0.0
+     - 162.0 (cand_valid)
+     - 42.9 (cand_valid)
+     - 185, 174
+   * - candidate link
+     - func
+     - output
+     - core_clk
+     - 1
+     - 440.0
+     - 0.0
+     - 196.2 (cand_ready)
+     - 79.8 (cand_ready)
+     - 1, 1
+   * - broadcast and reset
+     - func
+     - input
+     - core_clk
+     - 315
+     - 600.0
+     - 0.0
+     - 74.2 (bcast_samples[3])
+     - 13.0 (bcast_samples[98])
+     - 315, 315
+   * - credit and cost
+     - func
+     - output
+     - core_clk
+     - 41
+     - 600.0
+     - 0.0
+     - 99.2 (cost_mode[5])
+     - 47.5 (cost_valid)
+     - 41, 41
+   * - scan
+     - func
+     - input
+     - core_clk
+     - 17
+     - 620.0
+     - 0.0
+     - 56.5 (scan_in[14])
+     - 16.4 (scan_in[10])
+     - 16, 16
+   * - scan
+     - func
+     - output
+     - core_clk
+     - 16
+     - 620.0
+     - 0.0
+     - 77.0 (scan_out[14])
+     - 42.5 (scan_out[2])
+     - 16, 16
+   * - clock
+     - func
+     - input
+     - none
+     - 1
+     - none
+     - none
+     - no path
+     - no path
+     - 0, 0
+   * - candidate link
+     - shift
+     - input
+     - core_clk
+     - 185
+     - 4000.0
+     - 0.0
+     - 5714.0 (cand_valid)
+     - 42.9 (cand_valid)
+     - 185, 174
+   * - candidate link
+     - shift
+     - output
+     - core_clk
+     - 1
+     - 4000.0
+     - 0.0
+     - 5748.2 (cand_ready)
+     - 79.8 (cand_ready)
+     - 1, 1
+   * - broadcast and reset
+     - shift
+     - input
+     - core_clk
+     - 315
+     - 4000.0
+     - 0.0
+     - 5786.2 (bcast_samples[3])
+     - 13.0 (bcast_samples[98])
+     - 315, 315
+   * - credit and cost
+     - shift
+     - output
+     - core_clk
+     - 41
+     - 4000.0
+     - 0.0
+     - 5811.2 (cost_mode[5])
+     - 47.5 (cost_valid)
+     - 41, 41
+   * - scan
+     - shift
+     - input
+     - core_clk
+     - 17
+     - 4000.0
+     - 0.0
+     - 5058.0 (scan_en)
+     - 16.4 (scan_in[10])
+     - 17, 17
+   * - scan
+     - shift
+     - output
+     - core_clk
+     - 16
+     - 4000.0
+     - 0.0
+     - 5809.0 (scan_out[14])
+     - 42.5 (scan_out[2])
+     - 16, 16
+   * - clock
+     - shift
+     - input
+     - none
+     - 1
+     - none
+     - none
+     - no path
+     - no path
+     - 0, 0
+
+From build/signoff/mde_tile/timing/MODE/SS and FF.
+
+Port budgets of mde_top (ps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Direction
+     - Clock
+     - Ports
+     - Budget (max)
+     - Budget (min)
+     - Setup slack at SS
+     - Hold slack at FF
+     - Ports on record
+   * - candidate links
+     - func
+     - input
+     - core_clk
+     - 1480
+     - 400.0
+     - 0.0
+     - 130.6 (cand5_valid)
+     - 33.6 (cand6_valid)
+     - 1480, 1480
+   * - candidate links
+     - func
+     - output
+     - core_clk
+     - 8
+     - 400.0
+     - 0.0
+     - 208.5 (cand6_ready)
+     - 92.2 (cand5_ready)
+     - 8, 8
+   * - source
+     - func
+     - input
+     - core_clk
+     - 64
+     - 355.0
+     - 0.0
+     - 54.9 (src_valid)
+     - 24.1 (src_samples[36])
+     - 8, 58
+   * - source
+     - func
+     - output
+     - core_clk
+     - 1
+     - 355.0
+     - 0.0
+     - 208.2 (src_ready)
+     - 111.9 (src_ready)
+     - 1, 1
+   * - decision
+     - func
+     - output
+     - core_clk
+     - 65
+     - 445.0
+     - 0.0
+     - 78.1 (dec_cost[10])
+     - 53.9 (dec_tag[6])
+     - 65, 65
+   * - above row
+     - func
+     - input
+     - core_clk
+     - 150
+     - 480.0
+     - 0.0
+     - 31.1 (above_rd_addr[8])
+     - 25.7 (above_wr_data[46])
+     - 150, 150
+   * - above row
+     - func
+     - output
+     - core_clk
+     - 131
+     - 480.0
+     - 0.0
+     - 137.5 (above_rd_data[67])
+     - 57.6 (above_rd_data[39])
+     - 131, 131
+   * - AHB
+     - func
+     - input
+     - ahb_clk
+     - 60
+     - 800.0
+     - 0.0
+     - 400.5 (ahb_hready)
+     - 16.1 (ahb_hwdata[18])
+     - 27, 35
+   * - AHB
+     - func
+     - output
+     - ahb_clk
+     - 34
+     - 800.0
+     - 0.0
+     - 853.1 (ahb_hrdata[8])
+     - 52.4 (ahb_hrdata[30])
+     - 33, 33
+   * - core reset, scan enables
+     - func
+     - input
+     - core_clk
+     - 3
+     - 355.0
+     - 0.0
+     - 73.6 (core_rst_n)
+     - no path
+     - 1, 0
+   * - scan chains
+     - func
+     - input
+     - ahb_clk
+     - 9
+     - 355.0
+     - 0.0
+     - 1084.4 (scan_in[158])
+     - 109.0 (scan_in[156])
+     - 9, 9
+   * - scan chains
+     - func
+     - input
+     - core_clk
+     - 151
+     - 355.0
+     - 0.0
+     - 6.4 (scan_in[57])
+     - 24.7 (scan_in[150])
+     - 151, 151
+   * - scan chains
+     - func
+     - output
+     - ahb_clk
+     - 9
+     - 355.0
+     - 0.0
+     - 970.0 (scan_out[159])
+     - 205.2 (scan_out[156])
+     - 9, 9
+   * - scan chains
+     - func
+     - output
+     - core_clk
+     - 151
+     - 355.0
+     - 0.0
+     - 53.9 (scan_out[126])
+     - 55.2 (scan_out[143])
+     - 151, 151
+   * - clocks
+     - func
+     - input
+     - none
+     - 2
+     - none
+     - none
+     - no path
+     - no path
+     - 0, 0
+   * - candidate links
+     - shift
+     - input
+     - core_clk
+     - 1480
+     - 4000.0
+     - 0.0
+     - 5642.6 (cand5_valid)
+     - 33.6 (cand6_valid)
+     - 1480, 1480
+   * - candidate links
+     - shift
+     - output
+     - core_clk
+     - 8
+     - 4000.0
+     - 0.0
+     - 5720.5 (cand6_ready)
+     - 92.2 (cand5_ready)
+     - 8, 8
+   * - source
+     - shift
+     - input
+     - core_clk
+     - 64
+     - 4000.0
+     - 0.0
+     - 5521.9 (src_valid)
+     - 24.1 (src_samples[36])
+     - 8, 58
+   * - source
+     - shift
+     - output
+     - core_clk
+     - 1
+     - 4000.0
+     - 0.0
+     - 5675.2 (src_ready)
+     - 111.9 (src_ready)
+     - 1, 1
+   * - decision
+     - shift
+     - output
+     - core_clk
+     - 65
+     - 4000.0
+     - 0.0
+     - 5635.1 (dec_cost[10])
+     - 53.9 (dec_tag[6])
+     - 65, 65
+   * - above row
+     - shift
+     - input
+     - core_clk
+     - 150
+     - 4000.0
+     - 0.0
+     - 5623.1 (above_rd_addr[8])
+     - 25.7 (above_wr_data[46])
+     - 150, 150
+   * - above row
+     - shift
+     - output
+     - core_clk
+     - 131
+     - 4000.0
+     - 0.0
+     - 5729.5 (above_rd_data[67])
+     - 57.6 (above_rd_data[39])
+     - 131, 131
+   * - AHB
+     - shift
+     - input
+     - ahb_clk
+     - 60
+     - 4000.0
+     - 0.0
+     - 5200.5 (ahb_hready)
+     - 16.1 (ahb_hwdata[18])
+     - 26, 36
+   * - AHB
+     - shift
+     - output
+     - ahb_clk
+     - 34
+     - 4000.0
+     - 0.0
+     - 5653.1 (ahb_hrdata[8])
+     - 52.4 (ahb_hrdata[30])
+     - 33, 33
+   * - core reset, scan enables
+     - shift
+     - input
+     - core_clk
+     - 3
+     - 4000.0
+     - 0.0
+     - 3741.4 (scan_en)
+     - 25.9 (scan_en)
+     - 1, 1
+   * - scan chains
+     - shift
+     - input
+     - ahb_clk
+     - 9
+     - 4000.0
+     - 0.0
+     - 5439.4 (scan_in[158])
+     - 109.0 (scan_in[156])
+     - 9, 9
+   * - scan chains
+     - shift
+     - input
+     - core_clk
+     - 151
+     - 4000.0
+     - 0.0
+     - 5473.4 (scan_in[57])
+     - 24.7 (scan_in[150])
+     - 151, 151
+   * - scan chains
+     - shift
+     - output
+     - ahb_clk
+     - 9
+     - 4000.0
+     - 0.0
+     - 5325.0 (scan_out[159])
+     - 205.2 (scan_out[156])
+     - 9, 9
+   * - scan chains
+     - shift
+     - output
+     - core_clk
+     - 151
+     - 4000.0
+     - 0.0
+     - 5520.9 (scan_out[126])
+     - 55.2 (scan_out[143])
+     - 151, 151
+   * - clocks
+     - shift
+     - input
+     - none
+     - 2
+     - none
+     - none
+     - no path
+     - no path
+     - 0, 0
+
+From build/signoff/mde_top/timing/MODE/SS and FF.
+
+A budget is the delay outside the block, counted from the mean clock arrival at the registers.
+Each slack is the worst among the endpoint paths that sign-off recorded from an input or into an
+output of the group. Sign-off records one path for each endpoint, so an input whose endpoints all
+have a worse path from elsewhere has no path on record. The last column counts the ports with a
+setup and a hold path on record.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 28 8
+
+   * - Where
+     - Exception
+     - Written reason
+     - Proof or testbench check
+     - Status
+   * - mde_tile.func.sdc:17
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - Hold scan_en low in function, where shift mode times the scan paths
+     - The function testbench ties scan_en low (mde_tb), and shift mode times the scan paths.
+     - mode
+   * - mde_top.func.sdc:13
+     - ``set_case_analysis 0 [get_ports {scan_mode scan_en}]``
+     - Hold scan_mode and scan_en low in function. The synchronized resets must act, and the scan paths are timed in shift mode.
+     - The function testbench ties scan_mode and scan_en low (mde_tb), and shift mode times the scan paths.
+     - mode
+   * - mde_top.func.sdc:94
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]``
+     - Bound the core reset input by one core period into its synchronizer, because it falls at any time
+     - Sign-off's crossing check finds the two-flop synchronizer (synchroniser/core_rst_n). The testbench moves core_rst_n between clock edges (core_reset_assert) and fails when a ready is still high after 16 cycles of reset (check_in_reset).
+     - covered
+   * - mde_top.func.sdc:95
+     - ``set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]``
+     - Bound the core reset input by one core period into its synchronizer, because it falls at any time
+     - Sign-off's crossing check finds the two-flop synchronizer (synchroniser/core_rst_n). The testbench moves core_rst_n between clock edges (core_reset_assert) and fails when a ready is still high after 16 cycles of reset (check_in_reset).
+     - covered
+   * - mde_top.func.sdc:100
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
+     - Bound the commit request into its synchronizer by one core period
+     - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
+     - covered
+   * - mde_top.func.sdc:101
+     - ``set_false_path -hold -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
+     - Bound the commit request into its synchronizer by one core period
+     - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
+     - covered
+   * - mde_top.func.sdc:108
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
+     - open
+   * - mde_top.func.sdc:109
+     - ``set_false_path -hold -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
+     - open
+   * - mde_top.func.sdc:114
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
+     - Bound the acknowledge and the two status bits into their synchronizers by one core period
+     - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
+     - covered
+   * - mde_top.func.sdc:115
+     - ``set_false_path -hold -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
+     - Bound the acknowledge and the two status bits into their synchronizers by one core period
+     - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
+     - covered
+   * - mde_top.shift.sdc:12
+     - ``set_case_analysis 1 [get_ports scan_mode]``
+     - Hold scan_mode high in shift, so that the synchronized resets stay inactive
+     - make scan-shift-top shifts all 160 chains of the final netlist with scan_mode and scan_en tied high (scripts/scan_shift.py).
+     - covered
+   * - mde_top.shift.sdc:17
+     - ``set_case_analysis 1 [get_ports {core_rst_n ahb_rst_n}]``
+     - Hold both reset inputs inactive, as the tester does while shifting. The core reset path is bounded by one period in function, so hold. buffers for a shift-mode check on it would break that bound.
+     - Rests on the tester. make scan-shift-top leaves both reset inputs unconnected and every chain still shifts, but nothing checks that a tester holds them high.
+     - open
+   * - mde_top.shift.sdc:67
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
+     - Bound the commit request into its synchronizer by one core period
+     - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
+     - covered
+   * - mde_top.shift.sdc:68
+     - ``set_false_path -hold -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
+     - Bound the commit request into its synchronizer by one core period
+     - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
+     - covered
+   * - mde_top.shift.sdc:75
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
+     - open
+   * - mde_top.shift.sdc:76
+     - ``set_false_path -hold -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
+     - open
+   * - mde_top.shift.sdc:81
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
+     - Bound the acknowledge and the two status bits into their synchronizers by one core period
+     - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
+     - covered
+   * - mde_top.shift.sdc:82
+     - ``set_false_path -hold -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
+     - Bound the acknowledge and the two status bits into their synchronizers by one core period
+     - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
+     - covered
+
+.. timing tables end
+
+What was not checked
+--------------------
+
+* Sign-off times the top with each tile as its Liberty view, and does not
+  judge that view against the tile's layout or the two levels' budgets
+  against each other. The flat timing covers both, at SS and FF only, and for
+  ``core_clk`` arrival only. It reports no arrival figures for ``ahb_clk``.
+* The shift paths inside the tiles are timed only by the flat timing.
+* The SRAM models have a typical view only and are derated by 10%, so every
+  figure through an SRAM is an estimate, and the SRAM cells in the GDS are
+  empty.
+* An input group's slack counts only the endpoints whose worst recorded path
+  starts at that group. The column "Ports on record" shows how many ports of
+  the group this covers.
+* The exceptions whose status is "open" in the table "Timing exceptions"
+  have no proof or testbench assertion. The stability of the crossing set
+  while the core's copy loads is argued in the SDC's comment only, and that
+  the tester holds both reset inputs high in shift rests on the tester.
+* The read-back reads the abstracts and Liberty views. It does not read the
+  GDS, netlists or SPEF.
 
 Bring-up
 --------
@@ -86,5 +1274,6 @@ Scan has 160 chains: chain ``k`` of tile ``t`` on ``scan_in[16t+k]`` and
 ``scan_out[16t+k]``, and the top's own chains on bits 128 to 159. Each chain
 stays inside one partition and one clock domain and holds at most 400 flops.
 Hold ``scan_mode`` high for the whole test, which keeps both synchronized
-resets inactive, and shift at up to 100 MHz with ``scan_en`` high. In
-function both are low.
+resets inactive, hold ``core_rst_n`` and ``ahb_rst_n`` high while shifting,
+and shift at up to 100 MHz with ``scan_en`` high. In function both
+``scan_mode`` and ``scan_en`` are low.
