@@ -67,12 +67,9 @@ threshold bits on the south edge. Link controls, rate and mode are at the
 middle of the north edge; cost, credit, lambda, clock, reset and scan at the
 middle of the south edge.
 
-The tile routes on M1 to M6. Its grid has M1 and M2 rails, M5 straps at a
-5.4 um pitch and M6 straps at 5.4 um, with four more M6 straps between them
-over the squarers and adder trees (38 to 60 um up the tile), where the
-current is highest. The supply pins are the M6 straps. A third of the M6
-tracks is left to the top by a routing capacity cut of half on M6 for the
-tile's own signals, on top of the straps.
+The tile routes on M1 to M6, and its grid is given under "Power integrity"
+below. A third of the M6 tracks is left to the top by a routing capacity cut
+of half on M6 for the tile's own signals, on top of the supply straps.
 
 Top
 ---
@@ -97,54 +94,53 @@ Source, decision and above-row ports, ``core_clk``, ``core_rst_n`` and the
 scan ports are on the west edge, the AHB ports on the east edge. Each
 candidate pin sits on the die edge straight above or below its tile pin.
 
-Power grid
-----------
+Power integrity
+---------------
 
 Supply comes from flip-chip bumps at a 50 um pitch, VDD and VSS alternating
-as a checkerboard, each landing 16 um square on M9. ASAP7's odd layers above
-M2 run vertically and its even layers horizontally, so the grid alternates
-down the stack.
+as a checkerboard, each landing 16 um square on M9. The top carries the
+supply from the bumps down to its own cells, its SRAMs and the M6 supply pins
+of the tiles, and each tile carries it from those pins to its cells. Both
+levels are signed off for static drop at 0.7 V on a power-virus load.
 
-.. list-table::
-   :header-rows: 1
+Virus load
+~~~~~~~~~~
 
-   * - Layer
-     - Where
-     - Width, pitch
-   * - M9, M8
-     - whole die, under the bumps
-     - 1.9 um, each net every 6 um (every landing covers at least two straps
-       of its own net)
-   * - M7
-     - whole die, across the tiles' M6 supply pins
-     - 0.544 um, each net every 2.7 um
-   * - M6, M5
-     - spine
-     - 0.288 um with each net every 5.4 um, 0.12 um pairs at 2.58 um
-   * - M6, M5
-     - edge rows
-     - one M6 pair each, M5 pairs between the candidate pin groups
-   * - M5 macro grid
-     - over each SRAM's M4 supply pins, joined to the spine's M6
-     - 0.12 um, 2.16 um
-   * - M2, M1
-     - spine and edge rows
-     - rails
+The power and drop of both levels come from the testbench's ``workload`` test
+on the routed netlist, in function mode at the typical corner with
+``core_clk`` at 0.888 ns. The test commits a configuration with every JND
+constant zero, so every threshold is zero and every residual is squared. It
+then sends CTUs of full-scale random source and prediction samples with no
+empty candidate slot and no stall, so every tile evaluates a candidate in
+every cycle. The read half of the source and JND buffers is read in every
+cycle and the fill half written once every four cycles, which is the most
+the data flow allows, and the above-row port offers a read and a write to
+the three above-row SRAMs in every cycle. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
-The M5 pitch of 2.58 um divides the tile pitch of 92.88 um, so the edge row
-of every tile sees the same straps, and its offset puts each pair between two
-of the tile's groups of candidate pins. The deck caps M8 and M9 at 2.0 um wide
-with 1.0 um spacing and M7 at 0.64 um, so these layers are near their
-densest.
+The tile is analysed alone. In the top each tile copy counts with the power
+of the tile's own run, and each SRAM with what its model draws plus a fixed
+addition, as follows.
 
-A bump's landing shorts every M9 strap under it over its 16 um, so the
-sign-off analysis feeds each strap under a landing at points 2 um apart along
-that length (``scripts/bumps.py`` writes them from the routed layout).
+SRAM power
+~~~~~~~~~~
 
-Static drop is linear in current at a fixed supply, so the specification's 3%
-of 0.7 V at 1.25 times the power-virus load is 2.4% at the virus load, and its
-2% at clock buffers and gates is 1.6%. The drops of the two levels add, and
-the budget is shared as follows.
+The drop analysis counts each 256x128 SRAM at 5 mW and each 256x32 at 2 mW.
+The SRAM models already draw more than 3 mW each at 1.125 GHz, so the top's
+sign-off configuration adds 2.0 mW to each 256x128 to reach its figure. A
+256x32 cannot be brought down to 2 mW, so the source buffer is analysed
+pessimistic by the difference, which the SRAM table below gives. The SRAM
+models are typical-only and their layouts are empty, so every SRAM power and
+every drop near an SRAM is an estimate.
+
+Budget
+~~~~~~
+
+The specification allows a static drop of 3% of 0.7 V at 1.25 times the
+virus load, and 2% at clock buffers and gates. Static drop is linear in
+current at a fixed supply, so these are 2.4% and 1.6% at the virus load,
+which is what both levels are analysed at. The drops of the two levels add
+on every tile copy, and the budget is shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +162,358 @@ the budget is shared as follows.
      - 1.6%
      -
 
-For the drop, each 256x128 SRAM counts 5 mW and each 256x32 2 mW. The SRAM
-models already draw about 3.16 mW at 1.125 GHz, so 2.0 mW is added to each
-256x128. A 256x32 cannot be brought down to 2 mW, so the source block is
-analysed about 12 mW pessimistic.
+The sign-off checks each level's share of all instances (``ir_drop_pct`` in
+``signoff/mde_tile.limits.toml`` and ``signoff/mde_top.limits.toml``). The
+clock cell shares and the sums on every tile copy are checked by
+``make ir-sum``, which finds the clock cells by tracing each clock port
+through buffers, inverters and clock gates in the signed-off netlist.
+
+Tile grid
+~~~~~~~~~
+
+The tile's grid is built by ``flow/mde_tile/pdn.tcl``. Its supply pins are
+the M6 straps, 18 pin shapes a net, which the top's M7 straps land on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width, pitch
+   * - M6
+     - 0.288 um pairs, 0.096 um apart, every 5.4 um, with four more pairs
+       half a pitch between them from 41 um up, over the squarers and adder
+       trees (placed 38 to 60 um up the tile) where the current is highest
+   * - M5
+     - 0.12 um pairs, 0.072 um apart, every 5.4 um
+   * - M2, M1
+     - 0.018 um rails on every row
+
+Top grid
+~~~~~~~~
+
+The top's grid is built by ``flow/mde_top/pdn.tcl``. ASAP7's odd layers above
+M2 run vertically and its even layers horizontally, so the grid alternates
+down the stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width, pitch
+   * - M9, M8
+     - whole die, under the bumps, M8 also over the tiles
+     - 1.9 um, each net every 6 um, so every landing covers at least two
+       straps of its own net
+   * - M7
+     - whole die, across the tiles' M6 supply pins
+     - 0.544 um, each net every 2.7 um
+   * - M6
+     - spine
+     - 0.288 um, each net every 5.4 um, the two nets 2.7 um apart
+   * - M6
+     - edge rows
+     - one 0.288 um pair along each edge row
+   * - M5
+     - spine and edge rows
+     - 0.12 um pairs every 2.58 um
+   * - M5 macro grid
+     - over each SRAM's M4 supply pins, joined to the spine's M6
+     - 0.12 um, 2.16 um
+   * - M2, M1
+     - spine and edge rows
+     - 0.018 um rails
+
+The M5 pitch of 2.58 um divides the tile pitch of 92.88 um, so the edge row
+of every tile sees the same straps, and its offset puts each pair between
+two of the tile's groups of candidate pins. While the grid is drawn, the
+tiles and a 0.3 um column over every candidate pin are blocked on M5 (the
+tiles on M6 too), so that no strap lands on a tile and every candidate link
+stays straight. The rule deck caps M8 and M9 at 2.0 um wide with 1.0 um
+spacing and M7 at 0.64 um, so these layers are near their densest, and the
+vias above M6 are spaced as the deck requires.
+
+A bump's landing shorts every M9 strap under it over its 16 um, so the
+sign-off analysis feeds each strap under a landing at points 2 um apart
+along that length. ``scripts/bumps.py`` writes these points from the routed
+layout into ``[power]`` of ``signoff/mde_top.toml`` (352 for VDD and 312 for
+VSS). If you move the bumps or the M9 straps, rerun it.
+
+Fixes
+~~~~~
+
+The first full sign-off of the top (run 4, recorded in "First full sign-off
+of the top", ``runs/005_top_signoff.rst``) missed the top's share on both nets. Its M8 and M9 straps repeated every
+10 um for each net, so a 16 um landing covered one or two straps of its net,
+and the VSS bumps fell on one strap each (51 feed points against 108 for
+VDD). The worst drop was at the pins of the south-west tiles. Run 5 had M8
+and M9 at each net every 6 um and M7 every 5.4 um, but the edge rows' M5
+straps at a 5.4 um pitch fell into the candidate pin groups of tiles 2 and 3,
+whose fences let no strap through, so those rows hung on their rails. Run 6
+put the M5 pairs at 2.58 um between the pin groups and M7 at each net every
+2.7 um ("Edge rows, a denser upper grid and the second sign-off of the top",
+section "Run 5", ``runs/006_edge_rows_and_grid.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5
+     - Run 6
+     - Limit
+   * - top, all instances, VDD / VSS
+     - 2.50% / 4.19%
+     - 3.75% / 2.29%
+     - 0.78% / 0.85%
+     - 1.5%
+   * - top, clock cells, VDD / VSS
+     - 2.50% / 3.42%
+     - 1.36% / 1.11%
+     - 0.78% / 0.85%
+     - 1.0%
+   * - summed on the tiles, VSS
+     - 4.54%
+     - 1.40%
+     - 1.20%
+     - 2.4%
+   * - worst place
+     - pins of the south-west tiles
+     - east halves of the edge rows
+     - pins of ``u_tile6``
+     -
+
+.. image:: images/ir_before_top_VDD.png
+   :width: 340
+   :alt: Static drop of the top on VDD in run 4
+
+.. image:: images/ir_before_top_VSS.png
+   :width: 340
+   :alt: Static drop of the top on VSS in run 4
+
+Results
+~~~~~~~
+
+The tables below are exactly what ``make power-report``
+(``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
+``build/signoff/mde_top``. When this guide was written those folders held
+tile run 3 (DEF ``033f1dfc``) and top run 6 (DEF ``19d651fc``), and the
+title of each table names the folder and routed DEF it came from. After a
+new sign-off run, paste the new output in place of these tables and name the
+runs here. The clock cells are those that ``make ir-sum`` finds, and the
+summed drop of a copy adds the drop at its supply pins in the top to the
+tile's worst cell, or worst clock cell, in the tile's own run.
+
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+   :header-rows: 1
+
+   * - Group
+     - ``mde_tile``
+     - ``mde_top``
+   * - logic, sequential and combinational
+     - 10.72
+     - 25.73
+   * - clock network
+     - 2.70
+     - 6.58
+   * - SRAMs, as analysed
+     -
+     - 58.09
+   * - tiles, 8 copies
+     -
+     - 107.38
+   * - total
+     - 13.42
+     - 197.78
+
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 19d651fc)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Figure, each
+     - Model draws, each
+     - Added, each
+     - Analysed, each
+     - Analysed, all
+     - Over the figures
+   * - ``fakeram7_256x32``
+     - 10
+     - 2.00
+     - 3.17 to 3.19
+     - 0.00
+     - 3.17 to 3.19
+     - 31.81
+     - +11.81
+   * - ``fakeram_256x128``
+     - 5
+     - 5.00
+     - 3.19 to 3.33
+     - 2.00
+     - 5.19 to 5.33
+     - 26.29
+     - +1.29
+
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+   :header-rows: 1
+
+   * - Check
+     - ``mde_tile``
+     - ``mde_top``
+   * - grid
+     - pass, 7 of 7 items
+     - pass, 7 of 7 items
+   * - power
+     - pass, 3 of 3 items
+     - pass, 4 of 4 items
+   * - ir
+     - pass, 2 of 2 items
+     - pass, 2 of 2 items
+
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - All instances (sign-off)
+     - Limit
+     - Clock cells
+     - Limit
+   * - ``mde_tile``
+     - VDD
+     - 2.10 mV, 0.30% at ``u_bcast_fifo.store[8][148]$_DFFE_PP_``
+     - 0.9%
+     - 2.01 mV, 0.29% at ``clkbuf_leaf_151_core_clk``
+     - 0.6%
+   * - ``mde_top``
+     - VDD
+     - 5.48 mV, 0.78% at ``clkbuf_0_core_clk``
+     - 1.5%
+     - 5.48 mV, 0.78% at ``clkbuf_0_core_clk``
+     - 1.0%
+   * - ``mde_tile``
+     - VSS
+     - 2.46 mV, 0.35% at ``u_bcast_fifo.store[0][283]$_DFFE_PP_``
+     - 0.9%
+     - 2.33 mV, 0.33% at ``clkbuf_leaf_137_core_clk``
+     - 0.6%
+   * - ``mde_top``
+     - VSS
+     - 5.96 mV, 0.85% at ``u_tile6``
+     - 1.5%
+     - 5.92 mV, 0.85% at ``clkbuf_4_0__f_core_clk``
+     - 1.0%
+
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+   :header-rows: 1
+
+   * - Copy
+     - VDD pins
+     - VDD, all cells
+     - VDD, clock cells
+     - VSS pins
+     - VSS, all cells
+     - VSS, clock cells
+   * - ``u_tile0``
+     - 0.42
+     - 0.72
+     - 0.71
+     - 0.75
+     - 1.10
+     - 1.08
+   * - ``u_tile1``
+     - 0.36
+     - 0.66
+     - 0.65
+     - 0.63
+     - 0.98
+     - 0.96
+   * - ``u_tile2``
+     - 0.33
+     - 0.63
+     - 0.62
+     - 0.72
+     - 1.07
+     - 1.05
+   * - ``u_tile3``
+     - 0.46
+     - 0.76
+     - 0.75
+     - 0.62
+     - 0.97
+     - 0.95
+   * - ``u_tile4``
+     - 0.41
+     - 0.71
+     - 0.70
+     - 0.83
+     - 1.18
+     - 1.17
+   * - ``u_tile5``
+     - 0.34
+     - 0.64
+     - 0.63
+     - 0.76
+     - 1.11
+     - 1.10
+   * - ``u_tile6``
+     - 0.32
+     - 0.62
+     - 0.60
+     - 0.85
+     - 1.20
+     - 1.19
+   * - ``u_tile7``
+     - 0.46
+     - 0.76
+     - 0.74
+     - 0.71
+     - 1.06
+     - 1.04
+   * - worst copy
+     - 0.46
+     - 0.76
+     - 0.75
+     - 0.85
+     - 1.20
+     - 1.19
+   * - limit
+     - 1.0
+     - 2.4
+     - 1.6
+     - 1.0
+     - 2.4
+     - 1.6
+
+Maps
+~~~~
+
+``make ir-maps`` draws the maps of the latest sign-off of both levels with
+``scripts/ir_map.py``, and ``make ir-maps-before`` the run 4 maps above while
+run 4's folder lasts. Every map uses one colour scale, full red at 2.4% of
+0.7 V (the whole budget at the virus load) and above, with the colour bar
+drawn beneath it. Each map cell shows the worst drop of the instances in it,
+ring 1 marks the worst logic cell and ring 2 the worst clock cell, and the
+lines under the bar name both. In the top's maps the tiles and SRAMs are
+black, because each shows only as the one point of its supply pins. The
+older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
+run records cite, keep their old scale, full red at 5%.
+
+.. image:: images/ir_final_top_VDD.png
+   :width: 340
+   :alt: Static drop of the top on VDD
+
+.. image:: images/ir_final_top_VSS.png
+   :width: 340
+   :alt: Static drop of the top on VSS
+
+.. image:: images/ir_final_tile_VDD.png
+   :width: 340
+   :alt: Static drop of the tile on VDD
+
+.. image:: images/ir_final_tile_VSS.png
+   :width: 340
+   :alt: Static drop of the tile on VSS
 
 Timing budgets
 --------------

@@ -1,0 +1,34 @@
+# Static drop maps and power tables
+
+# One colour scale for every map: full red at the whole budget at virus power
+IR_SCALE := 2.4
+IR_TILE_RUN := $(BUILD)/signoff/mde_tile
+IR_TOP_RUN := $(BUILD)/signoff/mde_top
+IR_LEVEL_mde_tile := --bin 1.08 --pixel 8 --module mde_tile --clock core_clk
+IR_LEVEL_mde_top := --bin 1.08 --pixel 2 --module mde_top --clock core_clk --clock ahb_clk
+
+# Run 4 of the top, the first full sign-off, before the grid was fixed
+IR_BEFORE_RUN := $(BUILD)/so/top-full-run1
+
+# Draw one map
+# $(call ir_map,RUN,LEVEL,NET,PICTURE,TITLE)
+ir_map = python3 scripts/ir_map.py $(1)/ir/$(3).voltage.csv $(4) $(if $(filter VSS,$(3)),--ground) \
+	--scale $(IR_SCALE) $(IR_LEVEL_$(2)) --netlist $(1)/layout/final.v --title "$(5)"
+
+# Maps of the latest sign-off of both levels
+ir-maps:
+	$(call ir_map,$(IR_TILE_RUN),mde_tile,VDD,doc/images/ir_final_tile_VDD.png,mde_tile VDD from $(IR_TILE_RUN))
+	$(call ir_map,$(IR_TILE_RUN),mde_tile,VSS,doc/images/ir_final_tile_VSS.png,mde_tile VSS from $(IR_TILE_RUN))
+	$(call ir_map,$(IR_TOP_RUN),mde_top,VDD,doc/images/ir_final_top_VDD.png,mde_top VDD from $(IR_TOP_RUN))
+	$(call ir_map,$(IR_TOP_RUN),mde_top,VSS,doc/images/ir_final_top_VSS.png,mde_top VSS from $(IR_TOP_RUN))
+
+# Maps of the top before the grid fix, while run 4's folder lasts
+ir-maps-before:
+	$(call ir_map,$(IR_BEFORE_RUN),mde_top,VDD,doc/images/ir_before_top_VDD.png,mde_top VDD from run 4)
+	$(call ir_map,$(IR_BEFORE_RUN),mde_top,VSS,doc/images/ir_before_top_VSS.png,mde_top VSS from run 4)
+
+# Tables of the power integrity section
+power-report:
+	python3 scripts/power_report.py --tile-run $(IR_TILE_RUN) --top-run $(IR_TOP_RUN)
+
+.PHONY: ir-maps ir-maps-before power-report
