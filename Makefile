@@ -200,10 +200,14 @@ $(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_top/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_top/views.tcl));)
 
 # Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
+# Each step runs whatever the one before gave, and the target fails at the end if any did
 signoff: all handoff
-	signoff run signoff/mde_tile.toml
-	signoff run signoff/mde_top.toml
-	$(MAKE) own-checks
+	@mkdir -p $(BUILD)/own
+	status=0; \
+	signoff run signoff/mde_tile.toml || status=1; \
+	signoff run signoff/mde_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(BUILD)/own/own-checks.log || status=1; \
+	exit $$status
 
 all: route-tile route-top count
 

@@ -47,4 +47,9 @@ timing-tables: scripts/timing_report.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/timing_report.py --out $(HANDOFF)/timing.rst --splice doc/integration.rst
 
-.PHONY: handoff handoff-readback timing-tables
+# Targets table of the README from the sign-off runs and the own checks of the same build
+readme-targets: scripts/targets_table.py
+	python3 scripts/targets_table.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)" \
+		--own-log $(BUILD)/own/own-checks.log
+
+.PHONY: handoff handoff-readback timing-tables readme-targets
