@@ -59,6 +59,25 @@ read_modes_behind_tree mde_top
 report_stage_timing ${stage}_before
 set clock_slews [report_clock_slew ${stage}_before $clock_slew_limit]
 
+# Repair the tiles' scan ports against 15 ps more delay in function mode
+# The scan outputs of the eastern tiles cross the die to the west edge on
+# wires of about 300 um, and routing the last round's repairs takes back a
+# few picoseconds that its own timing does not see. The earlier rounds repair
+# these ports with margin, and the last round keeps the plain budgets,
+# because a margin that the repair cannot meet makes it give up on the other
+# paths too.
+if {$round < $rounds} {
+  set_mode func
+  set tile_scan_in {}
+  set tile_scan_out {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend tile_scan_in [format {scan_in[%d]} $bit]
+    lappend tile_scan_out [format {scan_out[%d]} $bit]
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_in]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_out]
+}
+
 # Let the repair trade more area for slack
 # The spine has nearly twice its cell area free, and at the default trade the
 # repair stopped short of the last long port paths.
@@ -66,34 +85,32 @@ set_opt_config -area_per_period 20
 
 # Upsize the driver of every clock net whose pins come within 3 ps of the slew limit
 # The repairs leave clock nets alone, and a leaf that carries a distant SRAM
-# clock pin can drift over the limit as its neighbours grow. The last round
-# does it ahead of its repairs, so that they time the new clock.
-if {$round == $rounds} {
-  set clock_slews [clock_pin_slews tt]
-  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  set resized {}
-  foreach entry $clock_slews {
-    lassign $entry slew pin net
-    if {$slew <= $clock_slew_limit - 3} break
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-    set name [get_full_name $driver]
-    if {$name in $resized} continue
-    set master [get_property $driver ref_name]
-    set next [lindex $ladder [expr {[lsearch $ladder $master] + 1}]]
-    if {[lsearch $ladder $master] < 0 || $next eq ""} {
-      puts [format "flow: clock net %s at %.1f ps, driver %s (%s) has no larger size" $net $slew $name $master]
-      continue
-    }
-    set inst [[ord::get_db_block] findInst $name]
-    set touched [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell $name $next
-    $inst setDoNotTouch $touched
-    lappend resized $name
-    puts [format "flow: clock net %s at %.1f ps, driver %s from %s to %s" $net $slew $name $master $next]
+# clock pin can drift over the limit as its neighbours grow. Each round does
+# it ahead of its repairs, so that they time the new clock.
+set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set resized {}
+foreach entry $clock_slews {
+  lassign $entry slew pin net
+  if {$slew <= $clock_slew_limit - 3} break
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set name [get_full_name $driver]
+  if {$name in $resized} continue
+  set master [get_property $driver ref_name]
+  set size [lsearch $ladder $master]
+  set next [lindex $ladder [expr {$size + 1}]]
+  if {$size < 0 || $next eq ""} {
+    puts [format "flow: clock net %s at %.1f ps, driver %s (%s) has no larger size" $net $slew $name $master]
+    continue
   }
-  puts "flow: [llength $resized] clock drivers upsized"
+  set inst [[ord::get_db_block] findInst $name]
+  set touched [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $name $next
+  $inst setDoNotTouch $touched
+  lappend resized $name
+  puts [format "flow: clock net %s at %.1f ps, driver %s from %s to %s" $net $slew $name $master $next]
 }
+puts "flow: [llength $resized] clock drivers upsized"
 
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental
