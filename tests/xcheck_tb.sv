@@ -14,104 +14,16 @@ module xcheck_tb;
   localparam int WAIT_LIMIT = 2000;
   localparam int CORE_OUTPUTS = 14;
   localparam int CONTROL_OUTPUTS = 16;
+  localparam int PORT_SOURCE = TILES;
+  localparam int PORT_AHB = TILES + 1;
 
-  // clocks and resets
-  logic core_clk = 1'b0;
-  logic ahb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ahb_rst_n = 1'b0;
+  `include "tb/mde_top_dut.svh"
+
+  // Tie ahb_hready to the slave's own, as a lone slave on the bus
+  assign ahb_hready = ahb_hreadyout;
 
   always #444ps core_clk = ~core_clk;
   always #1000ps ahb_clk = ~ahb_clk;
-
-  // candidate links
-  logic [TILES-1:0] cand_valid = '0;
-  logic [TILES-1:0] cand_first = '0;
-  logic [TILES-1:0] cand_empty = '0;
-  logic [10*LANES-1:0] cand_samples [TILES];
-  logic [15:0] cand_rate [TILES];
-  logic [5:0] cand_mode [TILES];
-  wire [TILES-1:0] cand_ready;
-
-  // source, decision and above row
-  logic src_valid = 1'b0;
-  logic src_first = 1'b0;
-  logic [39:0] src_samples = '0;
-  logic [5:0] src_qp = '0;
-  logic [15:0] src_tag = '0;
-  wire src_ready;
-  wire dec_valid;
-  wire [15:0] dec_tag;
-  wire [3:0] dec_block;
-  wire [4:0] dec_slot;
-  wire [5:0] dec_mode;
-  wire [31:0] dec_cost;
-  wire dec_empty;
-  logic above_wr_valid = 1'b0;
-  logic [9:0] above_wr_addr = '0;
-  logic [127:0] above_wr_data = '0;
-  logic above_rd_valid = 1'b0;
-  logic [9:0] above_rd_addr = '0;
-  wire above_wr_ready;
-  wire above_rd_ready;
-  wire above_rd_data_valid;
-  wire [127:0] above_rd_data;
-
-  // AHB-Lite
-  logic ahb_hsel = 1'b0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = '0;
-  logic ahb_hwrite = 1'b0;
-  logic [2:0] ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = '0;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire [31:0] ahb_hrdata;
-
-  // test
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  wire [SCAN_CHAINS-1:0] scan_out;
-
-  initial begin
-    for (int t = 0; t < TILES; t++) begin
-      cand_samples[t] = '0;
-      cand_rate[t] = '0;
-      cand_mode[t] = '0;
-    end
-  end
-
-  mde_top dut (
-    .cand0_valid (cand_valid[0]), .cand0_ready (cand_ready[0]), .cand0_first (cand_first[0]),
-    .cand0_samples (cand_samples[0]), .cand0_rate (cand_rate[0]), .cand0_mode (cand_mode[0]), .cand0_empty (cand_empty[0]),
-    .cand1_valid (cand_valid[1]), .cand1_ready (cand_ready[1]), .cand1_first (cand_first[1]),
-    .cand1_samples (cand_samples[1]), .cand1_rate (cand_rate[1]), .cand1_mode (cand_mode[1]), .cand1_empty (cand_empty[1]),
-    .cand2_valid (cand_valid[2]), .cand2_ready (cand_ready[2]), .cand2_first (cand_first[2]),
-    .cand2_samples (cand_samples[2]), .cand2_rate (cand_rate[2]), .cand2_mode (cand_mode[2]), .cand2_empty (cand_empty[2]),
-    .cand3_valid (cand_valid[3]), .cand3_ready (cand_ready[3]), .cand3_first (cand_first[3]),
-    .cand3_samples (cand_samples[3]), .cand3_rate (cand_rate[3]), .cand3_mode (cand_mode[3]), .cand3_empty (cand_empty[3]),
-    .cand4_valid (cand_valid[4]), .cand4_ready (cand_ready[4]), .cand4_first (cand_first[4]),
-    .cand4_samples (cand_samples[4]), .cand4_rate (cand_rate[4]), .cand4_mode (cand_mode[4]), .cand4_empty (cand_empty[4]),
-    .cand5_valid (cand_valid[5]), .cand5_ready (cand_ready[5]), .cand5_first (cand_first[5]),
-    .cand5_samples (cand_samples[5]), .cand5_rate (cand_rate[5]), .cand5_mode (cand_mode[5]), .cand5_empty (cand_empty[5]),
-    .cand6_valid (cand_valid[6]), .cand6_ready (cand_ready[6]), .cand6_first (cand_first[6]),
-    .cand6_samples (cand_samples[6]), .cand6_rate (cand_rate[6]), .cand6_mode (cand_mode[6]), .cand6_empty (cand_empty[6]),
-    .cand7_valid (cand_valid[7]), .cand7_ready (cand_ready[7]), .cand7_first (cand_first[7]),
-    .cand7_samples (cand_samples[7]), .cand7_rate (cand_rate[7]), .cand7_mode (cand_mode[7]), .cand7_empty (cand_empty[7]),
-    .src_valid (src_valid), .src_ready (src_ready), .src_samples (src_samples), .src_first (src_first),
-    .src_qp (src_qp), .src_tag (src_tag),
-    .dec_valid (dec_valid), .dec_tag (dec_tag), .dec_block (dec_block), .dec_slot (dec_slot),
-    .dec_mode (dec_mode), .dec_cost (dec_cost), .dec_empty (dec_empty),
-    .above_wr_valid (above_wr_valid), .above_wr_ready (above_wr_ready), .above_wr_addr (above_wr_addr),
-    .above_wr_data (above_wr_data), .above_rd_valid (above_rd_valid), .above_rd_ready (above_rd_ready),
-    .above_rd_addr (above_rd_addr), .above_rd_data_valid (above_rd_data_valid), .above_rd_data (above_rd_data),
-    .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
-    .ahb_hsize (ahb_hsize), .ahb_hburst (3'd0), .ahb_hprot (4'd0), .ahb_hwdata (ahb_hwdata),
-    .ahb_hready (ahb_hreadyout), .ahb_hreadyout (ahb_hreadyout), .ahb_hresp (ahb_hresp), .ahb_hrdata (ahb_hrdata),
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .ahb_clk (ahb_clk), .ahb_rst_n (ahb_rst_n),
-    .scan_en (scan_en), .scan_mode (scan_mode), .scan_in (scan_in), .scan_out (scan_out)
-  );
 
   // Control outputs and their X counts
   string names [CONTROL_OUTPUTS] = '{
@@ -172,31 +84,39 @@ module xcheck_tb;
     end
   end
 
+  // Ready of a candidate link, the source or the AHB slave
+  function automatic logic ready_of(int port);
+    if (port < TILES) return cand_ready[port];
+    return port == PORT_SOURCE ? src_ready : ahb_hreadyout;
+  endfunction
+
+  // Wait for a ready on its own clock, counting a stall when it stays low
+  task automatic wait_ready(int port, output bit stalled);
+    int waits = 0;
+    do begin
+      if (port == PORT_AHB) @(posedge ahb_clk);
+      else @(posedge core_clk);
+      waits++;
+    end while (ready_of(port) !== 1'b1 && waits < WAIT_LIMIT);
+    stalled = waits >= WAIT_LIMIT;
+    if (stalled) stalls++;
+  endtask
+
   // AHB transfers, one at a time
   task automatic ahb_transfer(logic write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
-    int waits;
+    bit stalled;
     @(negedge ahb_clk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_hwrite = write;
     ahb_haddr = addr;
     ahb_hsize = 3'd2;
-    waits = 0;
-    do begin
-      @(posedge ahb_clk);
-      waits++;
-    end while (ahb_hreadyout !== 1'b1 && waits < WAIT_LIMIT);
-    if (waits >= WAIT_LIMIT) stalls++;
+    wait_ready(PORT_AHB, stalled);
     @(negedge ahb_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
-    waits = 0;
-    do begin
-      @(posedge ahb_clk);
-      waits++;
-    end while (ahb_hreadyout !== 1'b1 && waits < WAIT_LIMIT);
-    if (waits >= WAIT_LIMIT) stalls++;
+    wait_ready(PORT_AHB, stalled);
     rdata = ahb_hrdata;
   endtask
 
@@ -207,18 +127,12 @@ module xcheck_tb;
 
   // Load a small configuration and commit it
   task automatic configure();
+    logic [31:0] jnd [8] = '{32'd512, 32'd6, 32'd16, 32'd4, 32'd8, 32'd32, 32'd100, 32'd12};
     logic [31:0] status;
     for (int q = 0; q < 4; q++) begin
       ahb_write(12'h000 + 12'(4 * q), 32'h40 * (q + 1));
     end
-    ahb_write(12'h100, 32'd512);
-    ahb_write(12'h104, 32'd6);
-    ahb_write(12'h108, 32'd16);
-    ahb_write(12'h10C, 32'd4);
-    ahb_write(12'h110, 32'd8);
-    ahb_write(12'h114, 32'd32);
-    ahb_write(12'h118, 32'd100);
-    ahb_write(12'h11C, 32'd12);
+    foreach (jnd[i]) ahb_write(12'h100 + 12'(4 * i), jnd[i]);
     ahb_write(12'h140, 32'd1);
     for (int poll = 0; poll < 100; poll++) begin
       ahb_transfer(1'b0, 12'h144, '0, status);
@@ -233,7 +147,7 @@ module xcheck_tb;
 
   // Send the first beats of a CTU
   task automatic send_source();
-    int waits;
+    bit stalled;
     for (int beat = 0; beat < SOURCE_BEATS; beat++) begin
       @(negedge core_clk);
       src_valid = 1'b1;
@@ -241,15 +155,8 @@ module xcheck_tb;
       src_qp = 6'd2;
       src_tag = 16'h0A5A;
       src_samples = {4{10'(beat * 7 + 3)}};
-      waits = 0;
-      do begin
-        @(posedge core_clk);
-        waits++;
-      end while (src_ready !== 1'b1 && waits < WAIT_LIMIT);
-      if (waits >= WAIT_LIMIT) begin
-        stalls++;
-        break;
-      end
+      wait_ready(PORT_SOURCE, stalled);
+      if (stalled) break;
     end
     @(negedge core_clk);
     src_valid = 1'b0;
@@ -258,7 +165,7 @@ module xcheck_tb;
 
   // Send the four candidates of the first block on a link
   task automatic send_candidates(int t);
-    int waits;
+    bit stalled;
     for (int beat = 0; beat < CANDIDATES * BEATS; beat++) begin
       @(negedge core_clk);
       cand_valid[t] = 1'b1;
@@ -267,15 +174,8 @@ module xcheck_tb;
       cand_rate[t] = 16'(40 * t + 16);
       cand_mode[t] = 6'(t + 8 * (beat / BEATS));
       cand_samples[t] = {LANES{10'(beat * 5 + t)}};
-      waits = 0;
-      do begin
-        @(posedge core_clk);
-        waits++;
-      end while (cand_ready[t] !== 1'b1 && waits < WAIT_LIMIT);
-      if (waits >= WAIT_LIMIT) begin
-        stalls++;
-        break;
-      end
+      wait_ready(t, stalled);
+      if (stalled) break;
     end
     @(negedge core_clk);
     cand_valid[t] = 1'b0;
