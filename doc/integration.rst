@@ -37,7 +37,12 @@ abstract, and links a netlist with one copy of each level.
      - ``mde_top.lef``, ``mde_tile.lef``
      - all
      - all
-     - the shapes as routed, with no bloat
+     - the tile's abstract is drawn from its layout by
+       ``flow/mde_tile/abstract.tcl``: its pins as routed with an open M5
+       corridor to the edge, one obstruction over the outline on M1 to M4,
+       M5 blocked but for the corridors, and M6 blocked only in bands over
+       the tracks the tile uses. The top's abstract carries every routed
+       shape as an obstruction, with no bloat, and is large (92 MB).
    * - timing
      - ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the tile's alike
      - one a file
@@ -153,7 +158,9 @@ The tables below are written by ``make timing-tables``
 ``build/signoff`` and the flat timing under ``build/own/flat``. Each figure
 names the run folder or report it came from, and the table "Runs" gives the
 date and verdict of each run. Sign-off reports are in ns and the flat reports
-in ps. The tables are replaced as a whole when the runs are repeated.
+in ps. The tables are replaced as a whole when the runs are repeated. The
+tables below are from run 7, ``make signoff`` from a clean checkout of commit
+``39ee9b4``, whose top failed only the ``record`` check (see the README).
 
 .. timing tables begin
 
@@ -171,32 +178,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-23 01:50 UTC
+     - 2026-12-23 13:28 UTC
      - 033f1dfc6948
    * - build/signoff/mde_top
      - FAIL
-     - clocks fail, routing open
-     - 2026-12-23 08:59 UTC
-     - 19d651fcb45d
+     - record fail
+     - 2026-12-23 14:17 UTC
+     - 3c671e0ceeab
    * - build/own/flat/SS_func.log
-     - flat_timing PASS
+     - flat_timing FAIL
      -  
-     - 2026-12-23 07:54 UTC
+     - 2026-12-23 14:18 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS
      -  
-     - 2026-12-23 07:55 UTC
+     - 2026-12-23 14:19 UTC
      -  
    * - build/own/flat/SS_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-23 07:54 UTC
+     - 2026-12-23 14:19 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-23 07:56 UTC
+     - 2026-12-23 14:20 UTC
      -  
 
 Worst slack (ps)
@@ -228,30 +235,30 @@ Worst slack (ps)
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 6.4
-     - 128.7
-     - 8.9
-     - 16.1
+     - 7.1
+     - 140.1
+     - 7.0
+     - 13.1
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 627.8
-     - 721.0
-     - 8.9
-     - 16.1
+     - 645.9
+     - 731.2
+     - 7.0
+     - 13.1
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 5.5
+     - -2.0
      - not run
-     - 9.1
+     - 7.2
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 626.7
+     - 643.0
      - not run
-     - 9.1
+     - 7.2
      - not run
      - build/own/flat
 
@@ -282,73 +289,73 @@ Worst slack by path group (ps)
    * - mde_top
      - func
      - ahb_clk
-     - 400.5
-     - 12.2
+     - 428.2
+     - 11.8
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 6.4
-     - 8.9
+     - 7.1
+     - 7.0
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 73.6
+     - 27.6
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 3741.4
-     - 12.2
+     - 4315.5
+     - 11.8
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 3967.3
-     - 8.9
+     - 4433.0
+     - 7.0
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 627.8
+     - 645.9
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 386.5
-     - 12.5
+     - 416.8
+     - 11.9
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 5.5
-     - 9.1
+     - -2.0
+     - 7.2
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 75.5
+     - 18.8
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 3705.2
-     - 12.5
+     - 4290.0
+     - 11.9
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 3572.9
-     - 9.1
+     - 3781.7
+     - 7.2
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 626.7
+     - 643.0
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
 
@@ -398,73 +405,73 @@ Clock arrival at the registers (ps)
      - ahb_clk
      - SS
      - 3259
-     - 146.4
-     - 149.0
-     - 151.3
-     - 4.9
+     - 151.0
+     - 154.7
+     - 156.7
+     - 5.8
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
      - 8656
-     - 383.0
-     - 390.9
-     - 418.8
-     - 35.8
+     - 370.7
+     - 383.1
+     - 406.0
+     - 35.3
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
      - 3259
-     - 105.3
-     - 107.6
-     - 109.7
-     - 4.5
+     - 108.1
+     - 111.5
+     - 113.7
+     - 5.6
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
      - 8656
-     - 286.2
-     - 294.2
-     - 315.2
-     - 29.0
+     - 277.3
+     - 288.7
+     - 306.2
+     - 28.9
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
      - 3259
-     - 82.4
-     - 85.0
-     - 87.2
-     - 4.8
+     - 84.5
+     - 87.6
+     - 90.4
+     - 5.9
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
      - 8656
-     - 228.8
-     - 238.1
-     - 255.8
-     - 27.0
+     - 223.4
+     - 234.3
+     - 249.2
+     - 25.8
      - build/signoff/mde_top/timing/func/FF
    * - flat (top 8656, tiles 40024, SRAMs 15)
      - core_clk
      - SS
      - 48695
-     - 381.8
+     - 374.2
      -  
-     - 430.2
-     - 48.3
+     - 409.7
+     - 35.5
      - build/own/flat/SS_func.log
    * - flat (top 8656, tiles 40024, SRAMs 15)
      - core_clk
      - FF
      - 48695
-     - 230.5
+     - 224.6
      -  
-     - 263.9
-     - 33.5
+     - 253.3
+     - 28.7
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -521,125 +528,125 @@ Hold of mde_tile in shift at FF: slack 10.5 ps, from ``build/signoff/mde_tile/ti
                                            0.1078   data arrival time
                                            0.0105   slack (MET)
 
-Setup of mde_top in func at SS: slack 6.4 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 7.1 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: scan_in[57] (input port clocked by core_clk)
+   Startpoint: scan_in[61] (input port clocked by core_clk)
    Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           1.0748   data required time
-                                           1.0684   data arrival time
-                                           0.0064   slack (MET)
+                                           1.0738   data required time
+                                           1.0667   data arrival time
+                                           0.0071   slack (MET)
 
-Hold of mde_top in func at FF: slack 8.9 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 7.0 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.b_bg_q[3][1]$_DFFE_PP_
-   Endpoint: u_jnd_build.b_bg_q[3][2]$_DFFE_PP_
+   Startpoint: u_jnd_build.a_diff_q[3][2]$_DFFE_PP_
+   Endpoint: u_jnd_build.a_diff_q[5][1]$_DFFE_PP_
    Path Group: core_clk
    Path Type: min
-                                           0.2444   data required time
-                                           0.2533   data arrival time
-                                           0.0089   slack (MET)
+                                           0.2380   data required time
+                                           0.2450   data arrival time
+                                           0.0070   slack (MET)
 
-Setup of mde_top in shift at SS: slack 627.8 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 645.9 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[428]$_DFFE_PP_
-   Endpoint: u_cfg_core.lambda_copy[428]$_DFFE_PP_
+   Startpoint: u_cfg_ahb.cross_lambda[577]$_DFFE_PP_
+   Endpoint: u_cfg_core.lambda_copy[577]$_DFFE_PP_
    Path Group: path delay
    Path Type: max
-                                           0.8558   data required time
-                                           0.2279   data arrival time
-                                           0.6278   slack (MET)
+                                           0.8562   data required time
+                                           0.2103   data arrival time
+                                           0.6459   slack (MET)
 
-Hold of mde_top in shift at FF: slack 8.9 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 7.0 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.b_bg_q[3][1]$_DFFE_PP_
-   Endpoint: u_jnd_build.b_bg_q[3][2]$_DFFE_PP_
+   Startpoint: u_jnd_build.a_diff_q[3][2]$_DFFE_PP_
+   Endpoint: u_jnd_build.a_diff_q[5][1]$_DFFE_PP_
    Path Group: core_clk
    Path Type: min
-                                           0.2444   data required time
-                                           0.2533   data arrival time
-                                           0.0089   slack (MET)
+                                           0.2380   data required time
+                                           0.2450   data arrival time
+                                           0.0070   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 400.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 428.2 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: ahb_hready (input port clocked by ahb_clk)
+   Startpoint: ahb_rst_n (input port clocked by ahb_clk)
    Endpoint: u_cfg_ahb.ahb_hrdata[15]$_SDFF_PP0_
    Path Group: ahb_clk
    Path Type: max
-                                           2.0601   data required time
-                                           1.6596   data arrival time
-                                           0.4005   slack (MET)
+                                           2.0651   data required time
+                                           1.6369   data arrival time
+                                           0.4282   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 12.2 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 11.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[914]$_DFFE_PP_
-   Endpoint: u_cfg_ahb.lambda_regs[914]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[1077]$_DFFE_PP_
+   Endpoint: u_cfg_ahb.lambda_regs[1140]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1035   data required time
-                                           0.1157   data arrival time
-                                           0.0122   slack (MET)
+                                           0.1065   data required time
+                                           0.1182   data arrival time
+                                           0.0118   slack (MET)
 
-Flat setup in func at SS: slack 5.5 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack -2.0 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: scan_in[57] (input port clocked by core_clk)
-   Endpoint: u_tile3/g_lane[14].u_lane.square[15]$_DFF_P_
+   Startpoint: scan_in[61] (input port clocked by core_clk)
+   Endpoint: u_tile3/u_cand_skid.skid_beat[108]$_DFFE_PP_
    Path Group: core_clk
    Path Type: max
-          1206.8   data required time
-          1201.3   data arrival time
-             5.5   slack (MET)
+          1201.9   data required time
+          1203.9   data arrival time
+            -2.0   slack (VIOLATED)
 
-Flat hold in func at FF: slack 9.1 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+Flat hold in func at FF: slack 7.2 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.done_q[4][17]$_DFFE_PP_
-   Endpoint: u_select.done_q[4][43]$_DFFE_PP_
+   Startpoint: u_select.done_q[0][41]$_DFFE_PP_
+   Endpoint: u_select.done_q[0][42]$_DFFE_PP_
    Path Group: core_clk
    Path Type: min
-           246.2   data required time
-           255.3   data arrival time
-             9.1   slack (MET)
+           236.8   data required time
+           243.9   data arrival time
+             7.2   slack (MET)
 
-Flat setup in shift at SS: slack 626.7 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat setup in shift at SS: slack 643.0 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[428]$_DFFE_PP_
-   Endpoint: u_cfg_core.lambda_copy[428]$_DFFE_PP_
+   Startpoint: u_cfg_ahb.cross_lambda[577]$_DFFE_PP_
+   Endpoint: u_cfg_core.lambda_copy[577]$_DFFE_PP_
    Path Group: path delay
    Path Type: max
-           856.2   data required time
-           229.5   data arrival time
-           626.7   slack (MET)
+           856.5   data required time
+           213.5   data arrival time
+           643.0   slack (MET)
 
-Flat hold in shift at FF: slack 9.1 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 7.2 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.done_q[4][17]$_DFFE_PP_
-   Endpoint: u_select.done_q[4][43]$_DFFE_PP_
+   Startpoint: u_select.done_q[0][41]$_DFFE_PP_
+   Endpoint: u_select.done_q[0][42]$_DFFE_PP_
    Path Group: core_clk
    Path Type: min
-           246.2   data required time
-           255.3   data arrival time
-             9.1   slack (MET)
+           236.8   data required time
+           243.9   data arrival time
+             7.2   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,8 +830,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 130.6 (cand5_valid)
-     - 33.6 (cand6_valid)
+     - 118.0 (cand2_valid)
+     - 27.9 (cand4_valid)
      - 1480, 1480
    * - candidate links
      - func
@@ -833,8 +840,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 208.5 (cand6_ready)
-     - 92.2 (cand5_ready)
+     - 194.7 (cand2_ready)
+     - 99.9 (cand7_ready)
      - 8, 8
    * - source
      - func
@@ -843,9 +850,9 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 54.9 (src_valid)
-     - 24.1 (src_samples[36])
-     - 8, 58
+     - 32.8 (src_valid)
+     - 25.4 (src_samples[0])
+     - 13, 56
    * - source
      - func
      - output
@@ -853,8 +860,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 208.2 (src_ready)
-     - 111.9 (src_ready)
+     - 207.6 (src_ready)
+     - 121.0 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -863,8 +870,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 78.1 (dec_cost[10])
-     - 53.9 (dec_tag[6])
+     - 137.0 (dec_cost[24])
+     - 59.1 (dec_tag[12])
      - 65, 65
    * - above row
      - func
@@ -873,8 +880,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 31.1 (above_rd_addr[8])
-     - 25.7 (above_wr_data[46])
+     - 25.0 (above_rd_addr[9])
+     - 25.0 (above_wr_data[21])
      - 150, 150
    * - above row
      - func
@@ -883,8 +890,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 137.5 (above_rd_data[67])
-     - 57.6 (above_rd_data[39])
+     - 153.1 (above_rd_ready)
+     - 55.8 (above_rd_data[2])
      - 131, 131
    * - AHB
      - func
@@ -893,9 +900,9 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 400.5 (ahb_hready)
-     - 16.1 (ahb_hwdata[18])
-     - 27, 35
+     - 428.2 (ahb_rst_n)
+     - 17.9 (ahb_hwdata[22])
+     - 26, 36
    * - AHB
      - func
      - output
@@ -903,8 +910,8 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 853.1 (ahb_hrdata[8])
-     - 52.4 (ahb_hrdata[30])
+     - 840.3 (ahb_hrdata[8])
+     - 52.4 (ahb_hrdata[31])
      - 33, 33
    * - core reset, scan enables
      - func
@@ -913,7 +920,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 73.6 (core_rst_n)
+     - 27.6 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -923,8 +930,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1084.4 (scan_in[158])
-     - 109.0 (scan_in[156])
+     - 1145.5 (scan_in[158])
+     - 108.2 (scan_in[154])
      - 9, 9
    * - scan chains
      - func
@@ -933,8 +940,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 6.4 (scan_in[57])
-     - 24.7 (scan_in[150])
+     - 7.1 (scan_in[61])
+     - 24.6 (scan_in[67])
      - 151, 151
    * - scan chains
      - func
@@ -943,8 +950,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 970.0 (scan_out[159])
-     - 205.2 (scan_out[156])
+     - 987.2 (scan_out[159])
+     - 182.6 (scan_out[155])
      - 9, 9
    * - scan chains
      - func
@@ -953,8 +960,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 53.9 (scan_out[126])
-     - 55.2 (scan_out[143])
+     - 50.1 (scan_out[116])
+     - 91.2 (scan_out[144])
      - 151, 151
    * - clocks
      - func
@@ -973,8 +980,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5642.6 (cand5_valid)
-     - 33.6 (cand6_valid)
+     - 5630.0 (cand2_valid)
+     - 27.9 (cand4_valid)
      - 1480, 1480
    * - candidate links
      - shift
@@ -983,8 +990,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5720.5 (cand6_ready)
-     - 92.2 (cand5_ready)
+     - 5706.7 (cand2_ready)
+     - 99.9 (cand7_ready)
      - 8, 8
    * - source
      - shift
@@ -993,9 +1000,9 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5521.9 (src_valid)
-     - 24.1 (src_samples[36])
-     - 8, 58
+     - 5499.8 (src_valid)
+     - 25.4 (src_samples[0])
+     - 13, 56
    * - source
      - shift
      - output
@@ -1003,8 +1010,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5675.2 (src_ready)
-     - 111.9 (src_ready)
+     - 5674.6 (src_ready)
+     - 121.0 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1013,8 +1020,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5635.1 (dec_cost[10])
-     - 53.9 (dec_tag[6])
+     - 5694.0 (dec_cost[24])
+     - 59.1 (dec_tag[12])
      - 65, 65
    * - above row
      - shift
@@ -1023,8 +1030,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5623.1 (above_rd_addr[8])
-     - 25.7 (above_wr_data[46])
+     - 5617.0 (above_rd_addr[9])
+     - 25.0 (above_wr_data[21])
      - 150, 150
    * - above row
      - shift
@@ -1033,8 +1040,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5729.5 (above_rd_data[67])
-     - 57.6 (above_rd_data[39])
+     - 5745.1 (above_rd_ready)
+     - 55.8 (above_rd_data[2])
      - 131, 131
    * - AHB
      - shift
@@ -1043,8 +1050,8 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5200.5 (ahb_hready)
-     - 16.1 (ahb_hwdata[18])
+     - 5239.9 (ahb_hready)
+     - 17.9 (ahb_hwdata[22])
      - 26, 36
    * - AHB
      - shift
@@ -1053,8 +1060,8 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5653.1 (ahb_hrdata[8])
-     - 52.4 (ahb_hrdata[30])
+     - 5640.3 (ahb_hrdata[8])
+     - 52.4 (ahb_hrdata[31])
      - 33, 33
    * - core reset, scan enables
      - shift
@@ -1063,8 +1070,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 3741.4 (scan_en)
-     - 25.9 (scan_en)
+     - 4315.5 (scan_en)
+     - 29.8 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1073,8 +1080,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5439.4 (scan_in[158])
-     - 109.0 (scan_in[156])
+     - 5500.5 (scan_in[158])
+     - 108.2 (scan_in[154])
      - 9, 9
    * - scan chains
      - shift
@@ -1083,8 +1090,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5473.4 (scan_in[57])
-     - 24.7 (scan_in[150])
+     - 5474.1 (scan_in[61])
+     - 24.6 (scan_in[67])
      - 151, 151
    * - scan chains
      - shift
@@ -1093,8 +1100,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5325.0 (scan_out[159])
-     - 205.2 (scan_out[156])
+     - 5342.2 (scan_out[159])
+     - 182.6 (scan_out[155])
      - 9, 9
    * - scan chains
      - shift
@@ -1103,8 +1110,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5520.9 (scan_out[126])
-     - 55.2 (scan_out[143])
+     - 5517.1 (scan_out[116])
+     - 91.2 (scan_out[144])
      - 151, 151
    * - clocks
      - shift

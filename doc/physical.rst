@@ -243,7 +243,7 @@ Fixes
 ~~~~~
 
 The first full sign-off of the top (run 4, recorded in "First full sign-off
-of the top", ``runs/005_top_signoff.rst``) missed the top's share on both nets. Its M8 and M9 straps repeated every
+of the top") missed the top's share on both nets. Its M8 and M9 straps repeated every
 10 um for each net, so a 16 um landing covered one or two straps of its net,
 and the VSS bumps fell on one strap each (51 feed points against 108 for
 VDD). The worst drop was at the pins of the south-west tiles. Run 5 had M8
@@ -252,7 +252,7 @@ straps at a 5.4 um pitch fell into the candidate pin groups of tiles 2 and 3,
 whose fences let no strap through, so those rows hung on their rails. Run 6
 put the M5 pairs at 2.58 um between the pin groups and M7 at each net every
 2.7 um ("Edge rows, a denser upper grid and the second sign-off of the top",
-section "Run 5", ``runs/006_edge_rows_and_grid.rst``).
+section "Run 5").
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +297,15 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held
-tile run 3 (DEF ``033f1dfc``) and top run 6 (DEF ``19d651fc``), and the
+the sign-off of both levels in run 7 (tile DEF ``033f1dfc``, top DEF
+``3c671e0c``), and the
 title of each table names the folder and routed DEF it came from. After a
 new sign-off run, paste the new output in place of these tables and name the
 runs here. The clock cells are those that ``make ir-sum`` finds, and the
 summed drop of a copy adds the drop at its supply pins in the top to the
 tile's worst cell, or worst clock cell, in the tile's own run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
    :header-rows: 1
 
    * - Group
@@ -312,21 +313,21 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - ``mde_top``
    * - logic, sequential and combinational
      - 10.72
-     - 25.73
+     - 25.72
    * - clock network
      - 2.70
-     - 6.58
+     - 6.46
    * - SRAMs, as analysed
      -
-     - 58.09
+     - 58.10
    * - tiles, 8 copies
      -
      - 107.38
    * - total
      - 13.42
-     - 197.78
+     - 197.66
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 19d651fc)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 3c671e0c)
    :header-rows: 1
 
    * - Macro
@@ -348,13 +349,13 @@ tile's worst cell, or worst clock cell, in the tile's own run.
    * - ``fakeram_256x128``
      - 5
      - 5.00
-     - 3.19 to 3.33
+     - 3.19 to 3.34
      - 2.00
-     - 5.19 to 5.33
+     - 5.19 to 5.34
      - 26.29
      - +1.29
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
    :header-rows: 1
 
    * - Check
@@ -370,7 +371,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
    :header-rows: 1
 
    * - Level
@@ -387,9 +388,9 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 5.48 mV, 0.78% at ``clkbuf_0_core_clk``
+     - 6.16 mV, 0.88% at ``clkbuf_0_tile_clock``
      - 1.5%
-     - 5.48 mV, 0.78% at ``clkbuf_0_core_clk``
+     - 6.16 mV, 0.88% at ``clkbuf_0_tile_clock``
      - 1.0%
    * - ``mde_tile``
      - VSS
@@ -401,10 +402,10 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - VSS
      - 5.96 mV, 0.85% at ``u_tile6``
      - 1.5%
-     - 5.92 mV, 0.85% at ``clkbuf_4_0__f_core_clk``
+     - 5.21 mV, 0.74% at ``clkbuf_leaf_13_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 19d651fc)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
    :header-rows: 1
 
    * - Copy
@@ -420,7 +421,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 0.71
      - 0.75
      - 1.10
-     - 1.08
+     - 1.09
    * - ``u_tile1``
      - 0.36
      - 0.66
@@ -434,7 +435,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 0.62
      - 0.72
      - 1.07
-     - 1.05
+     - 1.06
    * - ``u_tile3``
      - 0.46
      - 0.76
@@ -445,13 +446,13 @@ tile's worst cell, or worst clock cell, in the tile's own run.
    * - ``u_tile4``
      - 0.41
      - 0.71
-     - 0.70
+     - 0.69
      - 0.83
      - 1.18
      - 1.17
    * - ``u_tile5``
      - 0.34
-     - 0.64
+     - 0.65
      - 0.63
      - 0.76
      - 1.11
@@ -462,12 +463,12 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 0.60
      - 0.85
      - 1.20
-     - 1.19
+     - 1.18
    * - ``u_tile7``
-     - 0.46
-     - 0.76
+     - 0.45
+     - 0.75
      - 0.74
-     - 0.71
+     - 0.70
      - 1.06
      - 1.04
    * - worst copy
@@ -476,7 +477,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 0.75
      - 0.85
      - 1.20
-     - 1.19
+     - 1.18
    * - limit
      - 1.0
      - 2.4
@@ -484,6 +485,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 1.0
      - 2.4
      - 1.6
+
 
 Maps
 ~~~~
