@@ -201,11 +201,13 @@ $(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/views.md5
 
 # Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
 # Each step runs whatever the one before gave, and the target fails at the end if any did
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv for committing
+SIGNOFF_FLAGS ?=
 signoff: all handoff
 	@mkdir -p $(BUILD)/own
 	status=0; \
-	signoff run signoff/mde_tile.toml || status=1; \
-	signoff run signoff/mde_top.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/mde_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/mde_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(BUILD)/own/own-checks.log || status=1; \
 	exit $$status
 
