@@ -63,9 +63,9 @@ set clock_slews [report_clock_slew ${stage}_before $clock_slew_limit]
 # The scan outputs of the eastern tiles cross the die to the west edge on
 # wires of about 300 um, and routing the last round's repairs takes back a
 # few picoseconds that its own timing does not see. The earlier rounds repair
-# these ports with margin, and the last round keeps the plain budgets,
-# because a margin that the repair cannot meet makes it give up on the other
-# paths too.
+# these ports with margin, and the last round keeps the plain output
+# budgets, because a margin that the repair cannot meet makes it give up on
+# the other paths too.
 if {$round < $rounds} {
   set_mode func
   set tile_scan_in {}
@@ -76,6 +76,18 @@ if {$round < $rounds} {
   }
   set_input_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_in]
   set_output_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_out]
+} else {
+  # Repair the tiles' scan inputs against 7 ps more delay in the last round
+  # Flat timing of both levels counts the port budgets from the mean clock
+  # arrival over every register, about 7 ps later at SS than the mean that
+  # the tiles' views give here. An input's arrival moves with it, so these
+  # long inputs read that much worse flat. Outputs gain the same amount.
+  set_mode func
+  set tile_scan_in {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend tile_scan_in [format {scan_in[%d]} $bit]
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -max 362 [get_ports $tile_scan_in]
 }
 
 # Let the repair trade more area for slack
