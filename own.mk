@@ -17,8 +17,8 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	if ! grep -Eq '$(3)' $(2); then echo "$(1): failed, but not with '$(3)'"; exit 1; fi; \
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
-OWN_CHECKS := scan-shift-tile scan-shift-top xcheck flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault router-rules-fault
+OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing flat-timing ir-sum targets router-rules
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault router-rules-fault
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -79,6 +79,31 @@ xcheck-fault:
 	printf '%s\n' $(subst rtl/top/jnd_build.sv,$(OWN)/xcheck-fault/jnd_build.sv,$(OWN_RTL)) tests/xcheck_tb.sv > $(OWN)/xcheck-fault/files.f
 	@$(call own_expect_failure,xcheck-fault,$(OWN)/xcheck-fault/sim.log,xcheck: src_ready unknown,\
 		$(call simulate,$(OWN)/xcheck-fault/files.f,xcheck_tb))
+
+# Crossing set steady around every load of the core's copy
+# The check is bound into the core's copy, so the testbench stays at the ports.
+CROSSING_BENCH := model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv tests/crossing_check.sv
+CROSSING_RUNS := resets:7 commit:9
+
+crossing:
+	@mkdir -p $(OWN)/crossing
+	@printf '%s\n' $(OWN_RTL) $(CROSSING_BENCH) > $(OWN)/crossing/files.f
+	@failed=0; for run in $(CROSSING_RUNS); do \
+		log=$(OWN)/crossing/$${run%:*}.log; echo "crossing: +test=$${run%:*} +seed=$${run#*:}, log in $$log"; \
+		$(call simulate,$(OWN)/crossing/files.f,mde_tb) +test=$${run%:*} +seed=$${run#*:} > $$log 2>&1 || true; \
+		grep -E '^crossing|^BENCH' $$log || echo "crossing: no verdict in $$log"; \
+		{ grep -q '^BENCH PASS' $$log && grep -q '^crossing PASS' $$log; } || failed=$$((failed + 1)); \
+	done; echo "crossing: $$failed of $(words $(CROSSING_RUNS)) runs failed"; test $$failed -eq 0
+
+# Load the crossing set one AHB cycle after the request in a copy of the RTL
+crossing-fault:
+	rm -rf $(OWN)/crossing-fault
+	mkdir -p $(OWN)/crossing-fault
+	sed -f tests/cases/crossing_late_set.sed rtl/top/cfg_ahb.sv > $(OWN)/crossing-fault/cfg_ahb.sv
+	$(call own_planted,rtl/top/cfg_ahb.sv,$(OWN)/crossing-fault/cfg_ahb.sv)
+	printf '%s\n' $(subst rtl/top/cfg_ahb.sv,$(OWN)/crossing-fault/cfg_ahb.sv,$(OWN_RTL)) $(CROSSING_BENCH) > $(OWN)/crossing-fault/files.f
+	@$(call own_expect_failure,crossing-fault,$(OWN)/crossing-fault/sim.log,crossing: set changed within the two core edges before load,\
+		$(call simulate,$(OWN)/crossing-fault/files.f,mde_tb) +test=commit +seed=9)
 
 # Flat timing of the whole hierarchy, one corner and mode a session
 

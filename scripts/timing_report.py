@@ -55,7 +55,7 @@ COVERS = [
     (".*", r"(set_max_delay|set_false_path).*cross_ack.*stage1",
      "covered", "Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset."),
     (".*", r"(set_max_delay|set_false_path).*cross_lambda.*lambda_copy",
-     "open", "Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads."),
+     "covered", "Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request."),
 ]
 
 STA_KINDS = {"sdc", "call", "cell", "cell_arc", "width", "sink", "slack", "register", "port", "clock", "end",

@@ -1,0 +1,7 @@
+# Deliberate test bug: the crossing set loads one AHB cycle after the request rises
+/^  \/\/ Leave the crossing set without reset/i\
+  logic copy_late;\
+\
+  always_ff @(posedge ahb_clk) copy_late <= copy_now;\
+
+s/^    if (copy_now) begin$/    if (copy_late) begin/
