@@ -18,16 +18,16 @@ mde_top,bench_block_cycles,64
 mde_top,bench_decision_latency,12
 mde_top,bench_lanes,16
 mde_top,block_cycles_x_lanes,1024
-mde_top,cell_area_um2,9441.09
+mde_top,cell_area_um2,9330.7
 mde_top,core_area_um2,96677.6
 mde_top,die_area_um2,96677.6
 mde_top,excepted_endpoints,6422
 mde_top,exceptions,17
-mde_top,hold_slack_ns,0.008909
+mde_top,hold_slack_ns,0.007013
 mde_top,max_delays_ns,0.888
 mde_top,period_ns,0.888
-mde_top,power_mw,197.78
-mde_top,setup_slack_ns,0.006388
+mde_top,power_mw,197.661
+mde_top,setup_slack_ns,0.007064
 mde_top,synth_cells,45726
 mde_top,timed_endpoints,70827
-mde_top,wire_length_um,769972
+mde_top,wire_length_um,754135
