@@ -230,5 +230,6 @@ count: $(BUILD)/synth/mde_tile.v $(BUILD)/synth/mde_top.v
 .DELETE_ON_ERROR:
 include ci.mk
 include own.mk
+include formal.mk
 include handoff.mk
 include ir.mk

@@ -1,0 +1,5 @@
+# Fault for the proof: the rate term's lambda register never loads
+s/^module mde_tile$/module mde_tile_m103/
+s/^  tile_rate_term u_rate_term ($/  tile_rate_term_m103 u_rate_term (/
+s/^module tile_rate_term ($/module tile_rate_term_m103 (/
+/^      lambda_q <= lambda;$/d
