@@ -159,8 +159,8 @@ The tables below are written by ``make timing-tables``
 names the run folder or report it came from, and the table "Runs" gives the
 date and verdict of each run. Sign-off reports are in ns and the flat reports
 in ps. The tables are replaced as a whole when the runs are repeated. The
-tables below are from run 7, ``make signoff`` from a clean checkout of commit
-``39ee9b4``, whose top failed only the ``record`` check (see the README).
+tables below are from run 9, ``make signoff`` from a clean checkout of commit
+``c115a83``, in which both levels gave SIGNOFF PASS (release 1.0).
 
 .. timing tables begin
 
@@ -178,32 +178,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-23 13:28 UTC
+     - 2026-12-23 16:37 UTC
      - 033f1dfc6948
    * - build/signoff/mde_top
-     - FAIL
-     - record fail
-     - 2026-12-23 14:17 UTC
-     - 3c671e0ceeab
+     - PASS
+     - none
+     - 2026-12-23 17:05 UTC
+     - 67fd8fa51233
    * - build/own/flat/SS_func.log
-     - flat_timing FAIL
+     - flat_timing PASS
      -  
-     - 2026-12-23 14:18 UTC
+     - 2026-12-23 17:05 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS
      -  
-     - 2026-12-23 14:19 UTC
+     - 2026-12-23 17:06 UTC
      -  
    * - build/own/flat/SS_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-23 14:19 UTC
+     - 2026-12-23 17:05 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-23 14:20 UTC
+     - 2026-12-23 17:06 UTC
      -  
 
 Worst slack (ps)
@@ -235,8 +235,8 @@ Worst slack (ps)
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 7.1
-     - 140.1
+     - 12.8
+     - 139.8
      - 7.0
      - 13.1
      - build/signoff/mde_top/timing/func
@@ -249,7 +249,7 @@ Worst slack (ps)
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - -2.0
+     - 4.2
      - not run
      - 7.2
      - not run
@@ -295,7 +295,7 @@ Worst slack by path group (ps)
    * - mde_top
      - func
      - core_clk
-     - 7.1
+     - 12.8
      - 7.0
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
@@ -331,19 +331,19 @@ Worst slack by path group (ps)
    * - flat
      - func
      - core_clk
-     - -2.0
+     - 4.2
      - 7.2
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 18.8
+     - 18.7
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4290.0
+     - 4289.9
      - 11.9
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
@@ -528,17 +528,17 @@ Hold of mde_tile in shift at FF: slack 10.5 ps, from ``build/signoff/mde_tile/ti
                                            0.1078   data arrival time
                                            0.0105   slack (MET)
 
-Setup of mde_top in func at SS: slack 7.1 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 12.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: scan_in[61] (input port clocked by core_clk)
+   Startpoint: scan_in[53] (input port clocked by core_clk)
    Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           1.0738   data required time
-                                           1.0667   data arrival time
-                                           0.0071   slack (MET)
+                                           1.0777   data required time
+                                           1.0649   data arrival time
+                                           0.0128   slack (MET)
 
 Hold of mde_top in func at FF: slack 7.0 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
@@ -600,7 +600,7 @@ Hold of mde_top on ahb_clk in func at FF: slack 11.8 ps, from ``build/signoff/md
                                            0.1182   data arrival time
                                            0.0118   slack (MET)
 
-Flat setup in func at SS: slack -2.0 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 4.2 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
@@ -609,8 +609,8 @@ Flat setup in func at SS: slack -2.0 ps, from ``build/own/flat/SS_func_setup.rpt
    Path Group: core_clk
    Path Type: max
           1201.9   data required time
-          1203.9   data arrival time
-            -2.0   slack (VIOLATED)
+          1197.7   data arrival time
+             4.2   slack (MET)
 
 Flat hold in func at FF: slack 7.2 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
@@ -831,7 +831,7 @@ Port budgets of mde_top (ps)
      - 400.0
      - 0.0
      - 118.0 (cand2_valid)
-     - 27.9 (cand4_valid)
+     - 28.2 (cand4_valid)
      - 1480, 1480
    * - candidate links
      - func
@@ -841,7 +841,7 @@ Port budgets of mde_top (ps)
      - 400.0
      - 0.0
      - 194.7 (cand2_ready)
-     - 99.9 (cand7_ready)
+     - 99.6 (cand7_ready)
      - 8, 8
    * - source
      - func
@@ -851,8 +851,8 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - 32.8 (src_valid)
-     - 25.4 (src_samples[0])
-     - 13, 56
+     - 25.7 (src_samples[0])
+     - 13, 55
    * - source
      - func
      - output
@@ -861,7 +861,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - 207.6 (src_ready)
-     - 121.0 (src_ready)
+     - 120.8 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -871,7 +871,7 @@ Port budgets of mde_top (ps)
      - 445.0
      - 0.0
      - 137.0 (dec_cost[24])
-     - 59.1 (dec_tag[12])
+     - 58.8 (dec_tag[12])
      - 65, 65
    * - above row
      - func
@@ -881,7 +881,7 @@ Port budgets of mde_top (ps)
      - 480.0
      - 0.0
      - 25.0 (above_rd_addr[9])
-     - 25.0 (above_wr_data[21])
+     - 25.3 (above_wr_data[21])
      - 150, 150
    * - above row
      - func
@@ -891,7 +891,7 @@ Port budgets of mde_top (ps)
      - 480.0
      - 0.0
      - 153.1 (above_rd_ready)
-     - 55.8 (above_rd_data[2])
+     - 55.5 (above_rd_data[2])
      - 131, 131
    * - AHB
      - func
@@ -940,8 +940,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 7.1 (scan_in[61])
-     - 24.6 (scan_in[67])
+     - 12.8 (scan_in[53])
+     - 24.9 (scan_in[67])
      - 151, 151
    * - scan chains
      - func
@@ -961,7 +961,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - 50.1 (scan_out[116])
-     - 91.2 (scan_out[144])
+     - 90.9 (scan_out[144])
      - 151, 151
    * - clocks
      - func
@@ -981,7 +981,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5630.0 (cand2_valid)
-     - 27.9 (cand4_valid)
+     - 28.2 (cand4_valid)
      - 1480, 1480
    * - candidate links
      - shift
@@ -991,7 +991,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5706.7 (cand2_ready)
-     - 99.9 (cand7_ready)
+     - 99.6 (cand7_ready)
      - 8, 8
    * - source
      - shift
@@ -1001,8 +1001,8 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5499.8 (src_valid)
-     - 25.4 (src_samples[0])
-     - 13, 56
+     - 25.7 (src_samples[0])
+     - 13, 55
    * - source
      - shift
      - output
@@ -1011,7 +1011,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5674.6 (src_ready)
-     - 121.0 (src_ready)
+     - 120.8 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1021,7 +1021,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5694.0 (dec_cost[24])
-     - 59.1 (dec_tag[12])
+     - 58.8 (dec_tag[12])
      - 65, 65
    * - above row
      - shift
@@ -1031,7 +1031,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5617.0 (above_rd_addr[9])
-     - 25.0 (above_wr_data[21])
+     - 25.3 (above_wr_data[21])
      - 150, 150
    * - above row
      - shift
@@ -1041,7 +1041,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5745.1 (above_rd_ready)
-     - 55.8 (above_rd_data[2])
+     - 55.5 (above_rd_data[2])
      - 131, 131
    * - AHB
      - shift
@@ -1071,7 +1071,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 4315.5 (scan_en)
-     - 29.8 (scan_en)
+     - 30.1 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1090,8 +1090,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5474.1 (scan_in[61])
-     - 24.6 (scan_in[67])
+     - 5479.8 (scan_in[53])
+     - 24.9 (scan_in[67])
      - 151, 151
    * - scan chains
      - shift
@@ -1111,7 +1111,7 @@ Port budgets of mde_top (ps)
      - 4000.0
      - 0.0
      - 5517.1 (scan_out[116])
-     - 91.2 (scan_out[144])
+     - 90.9 (scan_out[144])
      - 151, 151
    * - clocks
      - shift
@@ -1176,14 +1176,14 @@ Timing exceptions
      - covered
    * - mde_top.func.sdc:108
      - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
-     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
-     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
-     - open
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
+     - covered
    * - mde_top.func.sdc:109
      - ``set_false_path -hold -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
-     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
-     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
-     - open
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
+     - covered
    * - mde_top.func.sdc:114
      - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
      - Bound the acknowledge and the two status bits into their synchronizers by one core period
@@ -1201,7 +1201,7 @@ Timing exceptions
      - covered
    * - mde_top.shift.sdc:17
      - ``set_case_analysis 1 [get_ports {core_rst_n ahb_rst_n}]``
-     - Hold both reset inputs inactive, as the tester does while shifting. The core reset path is bounded by one period in function, so hold. buffers for a shift-mode check on it would break that bound.
+     - Hold both reset inputs inactive, as the tester does while shifting. The core reset path is bounded by one period in function, so hold buffers for a shift-mode check on it would break that bound.
      - Rests on the tester. make scan-shift-top leaves both reset inputs unconnected and every chain still shifts, but nothing checks that a tester holds them high.
      - open
    * - mde_top.shift.sdc:67
@@ -1216,14 +1216,14 @@ Timing exceptions
      - covered
    * - mde_top.shift.sdc:75
      - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
-     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
-     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
-     - open
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
+     - covered
    * - mde_top.shift.sdc:76
      - ``set_false_path -hold -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
-     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after. the set last changed, so the set is stable when it is taken.
-     - Sign-off checks the structure only (qualified/u_cfg_ahb.cross_lambda) and leaves the set's stability to the testbench. No testbench assertion or proof checks that the set is stable while the core's copy loads.
-     - open
+     - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
+     - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
+     - covered
    * - mde_top.shift.sdc:81
      - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
      - Bound the acknowledge and the two status bits into their synchronizers by one core period
@@ -1251,10 +1251,9 @@ What was not checked
 * An input group's slack counts only the endpoints whose worst recorded path
   starts at that group. The column "Ports on record" shows how many ports of
   the group this covers.
-* The exceptions whose status is "open" in the table "Timing exceptions"
-  have no proof or testbench assertion. The stability of the crossing set
-  while the core's copy loads is argued in the SDC's comment only, and that
-  the tester holds both reset inputs high in shift rests on the tester.
+* The one exception whose status is "open" in the table "Timing
+  exceptions" has no proof or testbench check: that the tester holds both
+  reset inputs high in shift rests on the tester.
 * The read-back reads the abstracts and Liberty views. It does not read the
   GDS, netlists or SPEF.
 

@@ -297,15 +297,15 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held
-the sign-off of both levels in run 7 (tile DEF ``033f1dfc``, top DEF
-``3c671e0c``), and the
+the sign-off of both levels in run 9, the release run (tile DEF ``033f1dfc``, top DEF
+``67fd8fa5``), and the
 title of each table names the folder and routed DEF it came from. After a
 new sign-off run, paste the new output in place of these tables and name the
 runs here. The clock cells are those that ``make ir-sum`` finds, and the
 summed drop of a copy adds the drop at its supply pins in the top to the
 tile's worst cell, or worst clock cell, in the tile's own run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
    :header-rows: 1
 
    * - Group
@@ -327,7 +327,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 13.42
      - 197.66
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 3c671e0c)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 67fd8fa5)
    :header-rows: 1
 
    * - Macro
@@ -355,7 +355,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 26.29
      - +1.29
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
    :header-rows: 1
 
    * - Check
@@ -371,7 +371,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
    :header-rows: 1
 
    * - Level
@@ -405,7 +405,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 5.21 mV, 0.74% at ``clkbuf_leaf_13_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 3c671e0c)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
    :header-rows: 1
 
    * - Copy

@@ -89,3 +89,34 @@ Each row names its record.
      - 0
      - 9,441
      - :doc:`006_edge_rows_and_grid`
+   * - 7
+     - both
+     - ``make signoff`` from a clean checkout: drawn tile abstract, clock
+       slew repair, sign-off of both levels
+     - +7.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,331
+     - :doc:`007_closure`
+   * - 8
+     - both
+     - ``make signoff`` from a clean checkout, figures recorded
+     - +7.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,331
+     - :doc:`007_closure`
+   * - 9
+     - both
+     - ``make signoff`` from a clean checkout, release 1.0
+     - +12.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,331
+     - :doc:`007_closure`

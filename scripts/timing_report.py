@@ -299,8 +299,9 @@ def read_exceptions(folder):
                 continue
             if text.startswith("#"):
                 comment = text.lstrip("#").strip()
-                if comments and comments[-1][-1] not in ".,;:":
-                    comments[-1] += "."
+                # End the label line as a sentence, and let the lines under it run on
+                if len(comments) == 1 and comments[0][-1] not in ".,;:":
+                    comments[0] += "."
                 comments.append(comment)
                 continue
             match = re.match(r"^set (\w+) (\[.*\])$", text)
