@@ -4,9 +4,9 @@ Closure of the top and the clean sign-off runs
 Run 6 (:doc:`006_edge_rows_and_grid`) left the top with two classes of
 failure: clock-pin slew of 63.4 ps against 60 ps at four pins of one leaf,
 and a router rule check that did not finish. This record covers the fixes
-for both, the accuracy of the tile's timing views, and three runs of
-``make signoff`` from a clean checkout with an empty build folder (runs 7,
-8 and 9 in the table).
+for both, the accuracy of the tile's timing views, and four runs of
+``make signoff`` from a clean checkout with an empty build folder (runs 7
+to 10 in the table).
 
 The tile's abstract
 -------------------
@@ -248,8 +248,8 @@ passes only because the rate task then finds a counterexample from reset:
 Both targets are in ``make own-checks`` and ``make own-faults`` from commit
 ``cdc4b16``, after run 9.
 
-Runs 7, 8 and 9
----------------
+Runs 7 to 10
+------------
 
 Run 7 was ``make signoff`` from a clean checkout of commit ``39ee9b4``
 (89 minutes). The tile gave SIGNOFF PASS. The top failed only ``record``,
@@ -276,7 +276,7 @@ Run 9 was ``make signoff`` from a clean checkout of commit ``c115a83``
 beside the project's locked limits, so that ``lock`` compared them, with
 the figures of run 8 to compare against (46 minutes). Both levels gave
 SIGNOFF PASS with every check passed or not applicable, and every own check
-passed. Release 1.0 takes its figures from this run.
+passed.
 
 .. code-block:: none
 
@@ -332,3 +332,19 @@ passed. Release 1.0 takes its figures from this run.
 Not judged in these runs: the tile's shift-mode view (none is written), and
 the clock net into ``clkbuf_4_10__f_core_clk`` at 62.5 ps, which sign-off
 does not hold to the limit because it reaches no register.
+
+Run 10 was ``make signoff`` from a clean checkout of commit ``a41b6c0``,
+release 1.0, beside the locked limits. It gave the same routed DEFs as run 9
+(the top's DEF compares equal byte for byte), SIGNOFF PASS at both levels
+with the same checks, and every own check passed, now with the proof of
+mutant 103:
+
+.. code-block:: none
+
+   SIGNOFF PASS mde_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   formal-m103 PASS
+   own-checks PASS: 9 targets
+
+The README's targets table is written from run 10, and equals the table of
+run 9 in every figure.

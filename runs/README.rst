@@ -120,3 +120,13 @@ Each row names its record.
      - 0
      - 9,331
      - :doc:`007_closure`
+   * - 10
+     - both
+     - ``make signoff`` from a clean checkout of the release commit
+     - +12.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,331
+     - :doc:`007_closure`
