@@ -348,3 +348,7 @@ mutant 103:
 
 The README's targets table is written from run 10, and equals the table of
 run 9 in every figure.
+
+On run 10's build, ``signoff run --release`` of each level, which applies
+the release bars and fails any open item, also gave SIGNOFF PASS at both
+levels (28 and 30 checks passed).
