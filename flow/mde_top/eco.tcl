@@ -66,14 +66,14 @@ set clock_slews [report_clock_slew ${stage}_before $clock_slew_limit]
 # these ports with margin, and the last round keeps the plain output
 # budgets, because a margin that the repair cannot meet makes it give up on
 # the other paths too.
+set_mode func
+set tile_scan_in {}
+set tile_scan_out {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend tile_scan_in [format {scan_in[%d]} $bit]
+  lappend tile_scan_out [format {scan_out[%d]} $bit]
+}
 if {$round < $rounds} {
-  set_mode func
-  set tile_scan_in {}
-  set tile_scan_out {}
-  for {set bit 0} {$bit < 128} {incr bit} {
-    lappend tile_scan_in [format {scan_in[%d]} $bit]
-    lappend tile_scan_out [format {scan_out[%d]} $bit]
-  }
   set_input_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_in]
   set_output_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_out]
 } else {
@@ -82,11 +82,6 @@ if {$round < $rounds} {
   # arrival over every register, about 7 ps later at SS than the mean that
   # the tiles' views give here. An input's arrival moves with it, so these
   # long inputs read that much worse flat. Outputs gain the same amount.
-  set_mode func
-  set tile_scan_in {}
-  for {set bit 0} {$bit < 128} {incr bit} {
-    lappend tile_scan_in [format {scan_in[%d]} $bit]
-  }
   set_input_delay {*}[at_mean_arrival core_clk] -max 362 [get_ports $tile_scan_in]
 }
 
