@@ -47,7 +47,7 @@ module crossing_check
     if (failures == 0 && loads > 0)
       $display("crossing PASS: set steady from two core edges before to one edge after each of %0d loads", loads);
     else
-      $display("crossing FAIL: %0d of %0d loads", failures, loads);
+      $display("crossing FAIL: %0d failures over %0d loads", failures, loads);
   end
 
 endmodule
