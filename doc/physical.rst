@@ -55,10 +55,46 @@ of 1.5 times its planned 34,000 cells.
 Tile
 ----
 
-The tile is 87.48 x 74.25 um (aspect 1.18). Its core of 6,322 um2 was sized
-from the first synthesis: 2,890 um2 of cells, 365 um2 more for the scan flops
-and about 12% growth in repair and clock tree, at 58% utilization of the
-routed tile.
+Release 1.1 sizes the tile from its first synthesis with clock gates. The
+gates replace the multiplexers in front of 3,391 of the tile's 5,003 flops, so
+the synthesized tile fell from 2,892 um2 of cells in release 1.0 to
+2,426 um2, and in release 1.0's outline of 87.48 x 74.25 um it would sit near
+50% utilization instead of 58%. The outline follows from
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - cells after synthesis, gates included
+     - 2,426 um2
+   * - scan flops in place of plain ones, 5,003 flops
+     - +365 um2
+   * - growth in repair, clock tree and the gates' subtrees, 13.5%
+     - 3,168 um2
+   * - rows for 57.5% utilization, the middle of the 57% to 58% band
+     - 5,510 um2 or more
+   * - width, 16 lane columns of 4.86 um and a core margin of 0.54 um a side
+     - 78.84 um
+   * - height, 264 rows of 0.27 um (5,543 um2) and the same margin
+     - 72.36 um
+
+Release 1.0 grew by 10% from the scan netlist to the routed tile. Release 1.1
+allows 13.5%, because its clock tree builds a subtree below each of the 13
+gates and took 3.5 points more at the first clock tree. The lane column of
+4.86 um is the M5 strap pitch of the tile's grid, so each strap pair lies on a
+column edge, clear of the lane's pins. The tile is 78.84 x 72.36 um (aspect
+1.09).
+
+Each gate sits with its registers. The clock tree is built below every gate,
+and the gated and ungated registers are balanced against one insertion delay,
+so each gate's clock pin is reached earlier than its registers by its subtree,
+and its enable has less than a period to arrive. Every enable is a shallow
+function of registers of the same clock, so that costs little. The gating
+checks of every gate are timed with the other paths in both modes at SS and
+FF, and the integration guide lists them as their own group. The gates are
+clock cells for the drop limit at clock buffers and gates.
 
 The 16 lanes run as columns from the broadcast edge (south) to the candidate
 edge (north). The pins of lane ``j`` sit at the centre of column ``j`` on both

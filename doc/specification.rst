@@ -11,9 +11,11 @@ The engine is built in ASAP7 at 1.125 GHz as the top level ``mde_top``, which
 holds eight copies of the hardened evaluator tile ``mde_tile`` and a spine of
 15 SRAMs with the shared logic. Ports and registers are in :doc:`interface`.
 
-The RTL is frozen at commit ``c67644d``, the last commit that changed
-``rtl/``. After it, an RTL change needs a reason from a report, a review or a
-failing test, and the reason is recorded in ``runs/``.
+Release 1.0's RTL was frozen at commit ``c67644d``. The freeze was lifted for
+the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
+and holds again from release 1.1's first full sign-off run. After it, an RTL
+change needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 Cost
 ----
@@ -260,6 +262,291 @@ a maximum delay of one core period. ``ahb_rst_n`` is released synchronously,
 so it is timed as an input of ``ahb_clk`` with the AHB budget of 800 ps. Its
 two-stage synchronizer only keeps an assertion near a clock edge from
 splitting a register.
+
+Clock gating
+------------
+
+Release 1.1 gates the clock of every register group that loads rarely. Each
+gate is one ``clock_gate`` (``rtl/common/clock_gate.sv``), which wraps the
+kit's integrated clock gate ``ICGx2_ASAP7_75t_R``: a latch that is open while
+the clock is low, followed by an AND. Its test enable is ``scan_en``, so every
+gate is open during shift, and in capture every gate follows its functional
+enable. The enable of each gate is exactly the load condition that the
+group's multiplexer had in release 1.0, so no register loads in a different
+cycle and the decision latency stays at 12 cycles. A group with a synchronous
+reset keeps its gate open while its reset is asserted, because the reset acts
+only at a clock edge. Registers that load in the same cycles share one gate,
+and a gate serves at least 16 flops.
+
+The load rates below were measured on the RTL in the testbench's
+``workload`` test, the virus load, by ``make load-rates``, which binds a
+counter to every gate and to the larger groups that stay on multiplexers
+(``tests/load_rates.sv``). The rate is the share of the run's clock cycles in
+which the group loads, averaged over its copies. The store of the broadcast
+FIFO never loads at the virus load, because every beat passes straight to
+the head register while the lanes take a beat in every cycle.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Clock
+     - Gates
+     - Flops
+     - Load condition
+     - Load rate
+   * - broadcast FIFO store entries
+     - ``tile_bcast_fifo``
+     - core
+     - 11 a tile
+     - 288 a gate
+     - ``store_write`` and ``write_ptr`` at the entry
+     - 0.00%
+   * - candidate skid register
+     - ``tile_cand_skid``
+     - core
+     - 1 a tile
+     - 184
+     - ``skid_load``
+     - 0.01%
+   * - cost output register
+     - ``mde_tile``
+     - core
+     - 1 a tile
+     - 39
+     - ``total_done``, open in reset
+     - 5.34%
+   * - lambda register words
+     - ``cfg_ahb``
+     - AHB
+     - 64
+     - 24 a gate
+     - write of the word, open in reset
+     - 0.15%
+   * - JND registers
+     - ``cfg_ahb``
+     - AHB
+     - 1
+     - 65
+     - write to the JND page, open in reset
+     - 0.36%
+   * - crossing set
+     - ``cfg_ahb``
+     - AHB
+     - 1
+     - 1,601
+     - ``copy_now``
+     - 0.03%
+   * - core copy
+     - ``cfg_core``
+     - core
+     - 1
+     - 1,601
+     - ``load``
+     - 0.01%
+   * - spine cost registers
+     - ``select``
+     - core
+     - 8
+     - 39 a gate
+     - the tile's ``cost_valid``
+     - 5.12%
+   * - running best of each tile
+     - ``select``
+     - core
+     - 8
+     - 41 a gate
+     - spine valid in rounds 0 to 2
+     - 3.84%
+   * - finished best of each tile
+     - ``select``
+     - core
+     - 8
+     - 44 a gate
+     - spine valid in round 3
+     - 1.28%
+   * - best of each row of tiles
+     - ``select``
+     - core
+     - 1
+     - 88
+     - ``tree_load``
+     - 1.28%
+   * - best of the block
+     - ``select``
+     - core
+     - 1
+     - 44
+     - ``half_valid_q``
+     - 1.28%
+   * - block queue entries
+     - ``select``
+     - core
+     - 4
+     - 20 a gate
+     - ``block_start`` and the write pointer at the entry
+     - 0.32%
+   * - line buffer entries
+     - ``jnd_build``
+     - core
+     - 48
+     - 40 a gate
+     - ``write`` at the entry's slot and group
+     - 1.71%
+   * - next CTU tag and QP
+     - ``jnd_build``
+     - core
+     - 1
+     - 22
+     - ``write`` of a CTU's first beat
+     - 0.08%
+   * - CTU configuration, tag and lambda
+     - ``jnd_build``
+     - core
+     - 1
+     - 105
+     - ``read_start``
+     - 0.08%
+   * - adaptation constants
+     - ``jnd_build``
+     - core
+     - 1
+     - 42
+     - first beat of a CTU in stage b
+     - 0.08%
+   * - masking constants
+     - ``jnd_build``
+     - core
+     - 1
+     - 18
+     - first beat of a CTU in stage c
+     - 0.08%
+   * - block-row staging slots
+     - ``src_buf``
+     - core
+     - 3
+     - 72 a gate
+     - ``consume`` at the slot, not at a row's end
+     - 20.49%
+   * - fill tag and lambda
+     - ``src_buf``
+     - core
+     - 1
+     - 40
+     - first write of a CTU
+     - 0.08%
+   * - read tag and lambda
+     - ``src_buf``
+     - core
+     - 1
+     - 40
+     - ``swap``
+     - 0.08%
+
+Each tile has 13 gates over 3,391 of its 5,003 flops, and the top has 154
+gates over 8,410 of its own 11,915 flops.
+
+The groups of 16 flops or more that stay on multiplexers either load in more
+than half the cycles at the virus load, or load in every cycle already and
+have no enable to gate by, or save too little for a gate:
+
+.. list-table:: Groups left on multiplexers
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Flops
+     - Load rate
+     - Reason
+   * - broadcast head register
+     - ``tile_bcast_fifo``
+     - 288
+     - 81.97%
+     - loads in most cycles
+   * - candidate input register
+     - ``tile_cand_skid``
+     - 184
+     - 85.63%
+     - loads in most cycles
+   * - cost accumulator
+     - ``mde_tile``
+     - 32
+     - 81.97%
+     - loads in most cycles
+   * - lambda of the newest round and the rate term's operands
+     - ``tile_bcast_fifo``, ``tile_rate_term``
+     - 24 and 40
+     - 5.12%
+     - saves about 60 uW a tile against the gate's own power and an enable
+       path through the rate term's multiplier inputs
+   * - broadcast stage, pair and lambda registers
+     - ``bcast``
+     - 1,584
+     - 81.97%
+     - loads in most cycles
+   * - window and pipeline registers
+     - ``jnd_build``
+     - 1,000 or so
+     - 81.97% and 99.92%
+     - loads in most cycles
+   * - request, write data and read data registers
+     - ``above_buf``
+     - 276
+     - every cycle
+     - no enable in release 1.0
+   * - decision registers
+     - ``select``
+     - 65
+     - every cycle
+     - loaded or cleared in every cycle
+
+Power
+~~~~~
+
+A scan flop takes about 0.75 fJ a cycle at its clock pin at TT, about 0.84 uW
+at 1.125 GHz and 0.38 uW at 500 MHz, and its share of the leaf buffers adds
+about half as much again. A gated flop saves that share in every cycle in
+which its group does not load, less the gate's own power. By that measure the
+groups save:
+
+.. list-table:: Estimated saving at the virus load, TT
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Saving
+   * - broadcast FIFO store, each tile
+     - 3,168
+     - 4.0 mW
+   * - candidate skid and cost output, each tile
+     - 223
+     - 0.3 mW
+   * - lambda and JND registers, AHB side
+     - 1,601
+     - 0.9 mW
+   * - crossing set
+     - 1,601
+     - 0.9 mW
+   * - core copy
+     - 1,601
+     - 2.0 mW
+   * - selector
+     - 1,204
+     - 1.5 mW
+   * - JND line buffers and constants
+     - 2,107
+     - 2.6 mW
+   * - source staging, fill and read registers
+     - 296
+     - 0.3 mW
+
+Release 1.0 drew 13.42 mW a tile and 197.66 mW for the engine at the virus
+load on the routed netlist at TT. The estimate comes to about 9.1 mW a tile
+and 158 mW for the engine. The targets of release 1.1 are at most 10.7 mW a
+tile (20% below release 1.0) and at most 178 mW for the engine (10% below),
+both measured as above, with every other target of this specification still
+met.
 
 Test
 ----
