@@ -2,6 +2,7 @@
   "top": "mde_top",
   "files": [
     "rtl/common/mde_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/rst_sync.sv",
     "rtl/common/sync_bit.sv",
     "rtl/common/sram_256x32.sv",

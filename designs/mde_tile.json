@@ -2,6 +2,7 @@
   "top": "mde_tile",
   "files": [
     "rtl/common/mde_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/tile/tile_cand_skid.sv",
     "rtl/tile/tile_bcast_fifo.sv",
     "rtl/tile/tile_lane.sv",
