@@ -3,7 +3,8 @@
 include tools/sim.mk
 
 OWN := $(BUILD)/own
-OWN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v))
+OWN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v)) \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FLAT_SESSIONS := SS:func SS:shift FF:func FF:shift
 
 # Fail when a fault left its file unchanged
@@ -105,6 +106,16 @@ crossing-fault:
 	@$(call own_expect_failure,crossing-fault,$(OWN)/crossing-fault/sim.log,crossing: set changed within the two core edges before load,\
 		$(call simulate,$(OWN)/crossing-fault/files.f,mde_tb) +test=commit +seed=9)
 
+# Load rate of every clock gate and of the larger groups on multiplexers, at the virus load
+LOAD_RATE_BENCH := model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv tests/load_rates.sv
+
+load-rates:
+	@mkdir -p $(OWN)/load_rates
+	@printf '%s\n' $(OWN_RTL) $(LOAD_RATE_BENCH) > $(OWN)/load_rates/files.f
+	$(call simulate,$(OWN)/load_rates/files.f,mde_tb) +test=workload +seed=1 > $(OWN)/load_rates/sim.log 2>&1
+	@grep -q '^BENCH PASS' $(OWN)/load_rates/sim.log
+	python3 scripts/load_rates.py $(OWN)/load_rates/sim.log | tee $(OWN)/load_rates/table.txt
+
 # Flat timing of the whole hierarchy, one corner and mode a session
 
 flat-timing:
@@ -183,4 +194,4 @@ floorplan-fault:
 	@$(call own_expect_failure,floorplan-fault,$(OWN)/floorplan-fault/run.log,FAIL +straight_links,\
 		CHECK_LEVEL=mde_top CHECK_DEF=$(OWN)/floorplan-fault/3_place.def openroad -exit scripts/check_floorplan.tcl)
 
-.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS) view-compare
+.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS) view-compare load-rates
