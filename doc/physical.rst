@@ -71,21 +71,26 @@ these figures:
      - 2,426 um2
    * - scan flops in place of plain ones, 5,003 flops
      - +365 um2
-   * - growth in repair, clock tree and the gates' subtrees, 13.5%
-     - 3,168 um2
-   * - rows for 57.5% utilization, the middle of the 57% to 58% band
-     - 5,510 um2 or more
+   * - growth in repair, clock tree and the gates' subtrees, 14.5%
+     - 3,196 um2
+   * - free row area for 57.5% utilization, the middle of the 57% to 58% band
+     - 5,558 um2
+   * - rows, of which sign-off counts 0.8% as taken
+     - 5,603 um2 or more
    * - width, 16 lane columns of 4.86 um and a core margin of 0.54 um a side
      - 78.84 um
-   * - height, 264 rows of 0.27 um (5,543 um2) and the same margin
-     - 72.36 um
+   * - height, 267 rows of 0.27 um (5,606 um2) and the same margin
+     - 73.17 um
 
 Release 1.0 grew by 10% from the scan netlist to the routed tile. Release 1.1
-allows 13.5%, because its clock tree builds a subtree below each of the 13
-gates and took 3.5 points more at the first clock tree. The lane column of
-4.86 um is the M5 strap pitch of the tile's grid, so each strap pair lies on a
-column edge, clear of the lane's pins. The tile is 78.84 x 72.36 um (aspect
-1.09).
+grows by 14.5%, because its clock tree builds a subtree below each of the 13
+gates. A first outline of 264 rows, sized for 13.5%, routed at 3,196 um2 of
+cells and read 58.1% at sign-off, above the band, so the tile takes three rows
+more. Sign-off divides the cell area by the rows' area less about 0.8%, which
+it read on both the release 1.0 tile (6,274 of 6,322 um2) and the first
+outline of release 1.1 (5,496 of 5,543 um2). The lane column of 4.86 um is the M5 strap pitch of the tile's grid, so
+each strap pair lies on a column edge, clear of the lane's pins. The tile is
+78.84 x 73.17 um (aspect 1.08).
 
 Each gate sits with its registers. The clock tree is built below every gate,
 and the gated and ungated registers are balanced against one insertion delay,

@@ -89,6 +89,8 @@ proc source_port {net} {
       if {[regexp {^(BUF|INV)} $master -> kind]} {
         lassign [source_port [[$inst findITerm A] getNet]] port inversions
         set found [list $port [expr {$inversions + ($kind eq "INV")}]]
+      } elseif {[string match ICG* $master]} {
+        set found [source_port [[$inst findITerm CLK] getNet]]
       }
     }
   }
@@ -177,10 +179,13 @@ if {$level eq "mde_tile"} {
     set xs {}
     foreach flop $flops {
       set name [string map {\\ {}} [$flop getName]]
-      if {[regexp {^u_bcast_fifo\.store\[\d+\]\[(\d+)\]} $name -> bit] &&
+      if {[regexp {^u_bcast_fifo\.g_store\[\d+\]\.entry\[(\d+)\]} $name -> bit] &&
           ($bit < 160 ? $bit / 10 : ($bit - 160) / 8) == $lane} {
         lappend xs [um [lindex [$flop getLocation] 0]]
       }
+    }
+    if {![llength $xs]} {
+      error "no FIFO store registers of lane $lane found"
     }
     set median [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
     set offset [expr {abs($median - (0.54 + ($lane + 0.5) * $column)) / $column}]

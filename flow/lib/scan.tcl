@@ -36,7 +36,7 @@ proc swap_scan_flops {enable} {
 
 # Scan chain stitching
 
-# Follow a net back through buffers and inverters to the port that drives it
+# Follow a net back through buffers, inverters and clock gates to the port that drives it
 proc driving_port {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -46,13 +46,35 @@ proc driving_port {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set next [[$inst findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
       }
     }
     set net $next
   }
   return ""
+}
+
+# Tell whether a clock net lies below a clock gate
+proc behind_clock_gate {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        return 1
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
 }
 
 # A synchronizer flop must not start or end a chain

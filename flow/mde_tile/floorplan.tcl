@@ -6,15 +6,15 @@ read_verilog $build/1_synth.v
 link_design mde_tile
 
 # Size the die for 58% of the routed tile
-set die {0 0 87.48 74.25}
-set core {0.54 0.54 86.94 73.71}
+set die {0 0 78.84 73.17}
+set core {0.54 0.54 78.30 72.63}
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
 # Place lane pins in sixteen columns, clear of the M5 straps on the column edges
 set lanes 16
 set column [expr {([lindex $core 2] - [lindex $core 0]) / $lanes}]
-set straps {0.7 5.4 0.6}
+set straps [list 0.7 $column 0.6]
 edge_slots top M5 2 $straps
 edge_slots bottom M5 2 $straps
 for {set lane 0} {$lane < $lanes} {incr lane} {

@@ -55,12 +55,12 @@ global_connect
 clock_tree_synthesis -clk_nets tile_clock -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 0
 
-# Hang each SRAM on a leaf of the core register tree, one SRAM a leaf
+# Hang each SRAM on an ungated leaf of the core register tree, one SRAM a leaf
 # The closest pairs of SRAM and leaf go first, so that no SRAM is left with a
 # distant leaf whose slew its large clock pin would break.
 set leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [driving_port $net] ne "core_clk"} continue
+  if {[$net getSigType] ne "CLOCK" || [driving_port $net] ne "core_clk" || [behind_clock_gate $net]} continue
   set driver ""
   set registers 0
   foreach iterm [$net getITerms] {

@@ -12,16 +12,17 @@ set_voltage_domain -power VDD -ground VSS
 # Rails, spine straps and the edge rows' straps
 # M6 runs both nets 2.7 um apart over the spine. The edge rows under the
 # candidate ports get one M6 pair each, which the M7 straps feed. The M5 pitch
-# divides the tile pitch of 92.88 um, so every tile's edge row sees the same
-# straps, and the offset puts them between the tile's groups of candidate
-# pins, where the fences below let them through.
+# is a 36th of the tile pitch, so every tile's edge row sees the same straps,
+# and the fences below keep them off the tile's candidate pins.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set height [expr {[[$block getDieArea] yMax] / double($units)}]
+set tile_pitch [expr {[[[ord::get_db] findMaster mde_tile] getWidth] / double($units) + 5.4}]
+set m5_pitch [expr {round($tile_pitch / 36 * 1000) / 1000.0}]
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M5 -width 0.12 -spacing 0.072 -pitch 2.58 -offset 2.364
+add_pdn_stripe -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 2.364
 add_pdn_stripe -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
 add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$height - 2 * 0.9 - 0.672}] -offset 0.9 -number_of_straps 2
 
