@@ -167,6 +167,16 @@ def main():
     copies = sorted(name for name, master in top_cells.items() if master == "mde_tile")
     say("tile %s: %d cells, %d on the clock tree" % (tile_netlist, len(tile_cells), len(tile_clock)))
     say("top %s: %d cells, %d on the clock trees, %d tile copies" % (top_netlist, len(top_cells), len(top_clock), len(copies)))
+
+    # Count the clock gates as clock cells, every one of them
+    gates = {}
+    for level, cells, clock in (("tile", tile_cells, tile_clock), ("top", top_cells, top_clock)):
+        every = {name for name, master in cells.items() if master.startswith("ICG")}
+        astray = sorted(every - clock)
+        if astray:
+            raise Failure("%s: %d clock gates are not on a clock tree, such as %s" % (level, len(astray), astray[0]))
+        gates[level] = every
+        say("%s: %d clock gates counted as clock cells" % (level, len(every)))
     if len(copies) != TILES:
         raise Failure("%s has %d instances of mde_tile, %d expected" % (top_netlist, len(copies), TILES))
 
@@ -215,6 +225,11 @@ def main():
             ("sum, all cells", pin_drop + tile_drop[tile_worst], ALL_SUM, "%s/%s" % (copy_worst, tile_worst)),
             ("sum, clock cells", pin_drop + tile_drop[clock_worst], CLOCK_SUM, "%s/%s" % (copy_worst, clock_worst)),
         ]
+        for level, drops in (("tile", tile_drop), ("top", top_drop)):
+            if gates[level]:
+                worst_gate = max(gates[level], key=drops.get)
+                say("%s: %s worst clock gate %.2f mV (%.2f%%) at %s" % (
+                    net, level, 1e3 * drops[worst_gate], pct(drops[worst_gate]), worst_gate))
         for copy in copies:
             say("%s: %s pins %.2f mV, worst cell %.2f mV, worst clock cell %.2f mV" % (
                 net, copy, 1e3 * top_drop[copy], 1e3 * (top_drop[copy] + tile_drop[tile_worst]),
