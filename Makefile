@@ -155,7 +155,11 @@ $(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency: $(BUILD)
 $(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/mde_tile/mde_tile.v: $(BUILD)/mde_tile/mde_tile_SS.lib ;
 
 # The tile's abstract, drawn from its routed layout
-$(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abstract.tcl $(FLOW_LIB) FORCE
+# The procs shared by both levels' abstracts stand outside flow/lib, which
+# every layout stage hashes, so that a change to them redoes no layout.
+ABSTRACT_LIB := flow/common/abstract.tcl
+
+$(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abstract.tcl $(ABSTRACT_LIB) $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/abstract.md5
