@@ -200,8 +200,16 @@ $(BUILD)/mde_top/views.sdc: constraints/mde_top.func.sdc
 $(BUILD)/mde_top/views.md5: $(BUILD)/mde_top/6_final.odb $(BUILD)/mde_top/views.sdc flow/mde_top/views.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 
-$(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/views.md5
+$(BUILD)/handoff/mde_top_SS.lib: $(BUILD)/mde_top/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_top/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_top/views.tcl));)
+
+# The top's abstract, drawn from its routed layout like the tile's
+$(BUILD)/mde_top/abstract.md5: $(BUILD)/mde_top/6_final.odb flow/mde_top/abstract.tcl $(ABSTRACT_LIB) $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/abstract.md5
+	@mkdir -p $(dir $@)
+	$(call logged,$(BUILD)/mde_top/abstract.log,ABSTRACT_LEF=$@ $(call layout,flow/mde_top/abstract.tcl))
 
 # Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
 # Each step runs whatever the one before gave, and the target fails at the end if any did

@@ -12,8 +12,8 @@ define handoff_copy
 	cp $< $@
 endef
 
-# The top's views session writes the netlist, Liberty and SPEF with its abstract
-$(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS)): $(HANDOFF)/mde_top.lef ;
+# The sessions that write the top's slow Liberty write its other views too
+$(addprefix $(HANDOFF)/,$(filter-out mde_top_SS.lib,$(HANDOFF_TOP_VIEWS))): $(HANDOFF)/mde_top_SS.lib ;
 
 # Layouts
 # The top's GDS already holds the tile's layout. The SRAMs have none in the

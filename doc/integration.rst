@@ -41,8 +41,13 @@ abstract, and links a netlist with one copy of each level.
        ``flow/mde_tile/abstract.tcl``: its pins as routed with an open M5
        corridor to the edge, one obstruction over the outline on M1 to M4,
        M5 blocked but for the corridors, and M6 blocked only in bands over
-       the tracks the tile uses. The top's abstract carries every routed
-       shape as an obstruction, with no bloat, and is large (92 MB).
+       the tracks the tile uses. The top's abstract is drawn from its layout
+       in the same way by ``flow/mde_top/abstract.tcl``. It holds the signal
+       pins as routed on M4 and M5, each with an open corridor to its edge,
+       one obstruction over the outline on M1 to M3 and M6 to M8, M4 and M5
+       blocked but for the corridors, and the supply pins ``VDD`` and ``VSS``
+       as the M9 straps of the grid, with M9 blocked between them (0.47 MB
+       on the release 1.0 layout).
    * - timing
      - ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the tile's alike
      - one a file
@@ -96,10 +101,11 @@ Supply
 
 Supply comes from flip-chip bumps on a 50 um pitch, VDD and VSS alternating as
 a checkerboard. Each bump lands a 16 um square on M9 and must cover at least
-two M9 straps of its own net. The supply pins are the straps of the grid (M9
-and M8 over the whole die). The static drop analysis feeds each strap under a
-landing at points 2 um apart (``scripts/bumps.py`` writes them from the routed
-layout), so a different bump pitch or landing needs a new analysis.
+two M9 straps of its own net. The supply pins of the abstract are the M9
+straps of the grid, which run over the full height of the die. The static drop
+analysis feeds each strap under a landing at points 2 um apart
+(``scripts/bumps.py`` writes them from the routed layout), so a different bump
+pitch or landing needs a new analysis.
 
 The specification allows a static drop of 3% of 0.7 V at 1.25 times the
 power-virus load, which is 2.4% at the virus load. The drop is counted from

@@ -40,9 +40,8 @@ set_propagated_clock [all_clocks]
 write_timing_model -corner $corner -library_name mde_top_$corner $out/mde_top_$tag.lib
 puts "flow: wrote $out/mde_top_$tag.lib"
 
-# Write the abstract and netlist once, with the slow corner
+# Write the netlist once, with the slow corner
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_factor 0 $out/mde_top.lef
   write_verilog $out/mde_top.v
-  puts "flow: wrote $out/mde_top.lef and $out/mde_top.v"
+  puts "flow: wrote $out/mde_top.v"
 }
