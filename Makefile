@@ -155,7 +155,11 @@ $(BUILD)/mde_tile/mde_tile_%.spef $(BUILD)/mde_tile/mde_tile_%.latency: $(BUILD)
 $(BUILD)/mde_tile/mde_tile_TT.lib $(BUILD)/mde_tile/mde_tile_FF.lib $(BUILD)/mde_tile/mde_tile.v: $(BUILD)/mde_tile/mde_tile_SS.lib ;
 
 # The tile's abstract, drawn from its routed layout
-$(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abstract.tcl $(FLOW_LIB) FORCE
+# The procs shared by both levels' abstracts stand outside flow/lib, which
+# every layout stage hashes, so that a change to them redoes no layout.
+ABSTRACT_LIB := flow/common/abstract.tcl
+
+$(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abstract.tcl $(ABSTRACT_LIB) $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/abstract.md5
@@ -196,8 +200,16 @@ $(BUILD)/mde_top/views.sdc: constraints/mde_top.func.sdc
 $(BUILD)/mde_top/views.md5: $(BUILD)/mde_top/6_final.odb $(BUILD)/mde_top/views.sdc flow/mde_top/views.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 
-$(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/views.md5
+$(BUILD)/handoff/mde_top_SS.lib: $(BUILD)/mde_top/views.md5
 	$(foreach corner,ss tt ff,$(call logged,$(BUILD)/mde_top/views_$(corner).log,VIEW_CORNER=$(corner) $(call layout,flow/mde_top/views.tcl));)
+
+# The top's abstract, drawn from its routed layout like the tile's
+$(BUILD)/mde_top/abstract.md5: $(BUILD)/mde_top/6_final.odb flow/mde_top/abstract.tcl $(ABSTRACT_LIB) $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/abstract.md5
+	@mkdir -p $(dir $@)
+	$(call logged,$(BUILD)/mde_top/abstract.log,ABSTRACT_LEF=$@ $(call layout,flow/mde_top/abstract.tcl))
 
 # Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
 # Each step runs whatever the one before gave, and the target fails at the end if any did
