@@ -19,7 +19,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
 OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault router-rules-fault
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -184,6 +184,15 @@ router-rules-fault:
 	$(call own_planted,$(BUILD)/mde_top/6_final.log,$(OWN)/router-rules-fault/6_final.log)
 	@$(call own_expect_failure,router-rules-fault,$(OWN)/router-rules-fault/run.log,1 router violations in,\
 		python3 scripts/router_markers.py tests/cases/router_marker.rpt $(OWN)/router-rules-fault/6_final.log)
+
+# Take the test enable off one clock gate in a copy of the placed tile
+gate-enable-fault:
+	rm -rf $(OWN)/gate-enable-fault
+	mkdir -p $(OWN)/gate-enable-fault
+	sed -f tests/cases/floorplan_gate_enable.sed $(BUILD)/mde_tile/3_place.def > $(OWN)/gate-enable-fault/3_place.def
+	$(call own_planted,$(BUILD)/mde_tile/3_place.def,$(OWN)/gate-enable-fault/3_place.def)
+	@$(call own_expect_failure,gate-enable-fault,$(OWN)/gate-enable-fault/run.log,FAIL clock_gates,\
+		CHECK_LEVEL=mde_tile CHECK_DEF=$(OWN)/gate-enable-fault/3_place.def openroad -exit scripts/check_floorplan.tcl)
 
 # Move one candidate port off its tile pin in a copy of the placed top
 floorplan-fault:

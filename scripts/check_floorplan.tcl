@@ -132,6 +132,20 @@ foreach flop $flops {
   dict incr domains [lindex [source_port [[$flop findITerm CLK] getNet]] 0]
 }
 check scan_enable [expr {$astray == 0}] "$astray flops take SE other than from scan_en, uninverted"
+
+# Clock gates, each the cell of a clock_gate wrapper with scan_en as its test enable
+set gates 0
+set stray_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set name [string map {\\ {}} [$inst getName]]
+  set net [[$inst findITerm SE] getNet]
+  lassign [expr {$net eq "NULL" ? {"" 0} : [source_port $net]}] port inversions
+  if {![string match *u_icg $name] || $port ne "scan_en" || $inversions % 2} { lappend stray_gates $name }
+}
+check clock_gates [expr {$gates > 0 && [llength $stray_gates] == 0}] \
+  "$gates gates, [llength $stray_gates] outside a clock_gate wrapper or without scan_en as test enable [lrange $stray_gates 0 2]"
 set chains [expr {$level eq "mde_tile" ? 16 : 32}]
 set needed 0
 dict for {clock count} $domains {
@@ -266,8 +280,11 @@ if {$level eq "mde_tile"} {
   }
   check tile_rows [expr {[llength $tiles] == 8 && [llength $wrong] == 0}] \
     [format "%d tiles, edge rows of %.2f um (limit 3), out of place: %s" [llength $tiles] $edge_row $wrong]
-  check die_size [expr {abs($die_width - 365) <= 11 && abs($die_height - 2 * $edge_row - 255) <= 8}] \
-    [format "%.2f x %.2f um (about 365 x 255 and the two edge rows)" $die_width $die_height]
+  set tile_width [um [[[lindex $tiles 0] getBBox] getDX]]
+  set die_area [expr {$die_width * $die_height}]
+  check die_size [expr {$die_width <= 4 * $tile_width + 30.0 + 0.01 && $die_area <= 96700.0}] \
+    [format "%.2f x %.2f um, %.0f um2 (limit 96700), four tiles of %.2f um and three channels across" \
+      $die_width $die_height $die_area $tile_width]
   set widest 0.0
   dict for {row spans} $rows {
     set spans [lsort -real -index 0 $spans]
