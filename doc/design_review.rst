@@ -190,3 +190,150 @@ it.
      - the crossing check of sign-off (synchronizer on ``ahb_rst_n``);
        ``resets`` for the wait states. A zero-delay simulation cannot show
        the fault itself.
+
+Release 1.1: clock gating
+-------------------------
+
+The clock gating of release 1.1 was reviewed twice before its RTL was
+written. Rows 25 to 28 are the findings of the review of the changed plan.
+Rows 29 to 38 come from a reading of the changed specification, its clock
+gating section and the tile's outline in the physical guide, against the
+requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 25
+     - Gating removes the multiplexers in front of about 3,350 tile flops,
+       so the tile in its release 1.0 outline places near 53%, below the
+       58% of the specification.
+     - serious
+     - The tile is sized again from the first synthesis with gates
+       (78.84 x 73.17 um), and the top is floorplanned again around it by
+       the same scripts.
+     - sign-off's placement figures of both levels, ``make check-tile``,
+       ``make check-top`` and ``make targets``
+   * - 26
+     - A gate put in the tile's hot spot would fail the 0.6% share of the
+       clock cells.
+     - minor, not serious as first stated
+     - The worst drop anywhere in the release 1.0 tile is 0.35%, and the
+       gated tile draws less. The gates count as clock cells.
+     - ``make ir-sum``, which names the worst gate of each level, on every
+       sign-off run
+   * - 27
+     - The power estimate took every store flop as holding, and the AHB
+       groups at the core clock.
+     - minor
+     - One store entry at most loads in a cycle, and the AHB groups run at
+       500 MHz. The estimate is restated, and the targets stay at 10.7 mW a
+       tile and 178 mW for the engine.
+     - sign-off's power figures of both levels, and the table by group in
+       the run record
+   * - 28
+     - The skid register's load condition was stated as ready low, but ready
+       is registered, so the beat the skid must take arrives while ready is
+       still high, and a gate enabled by ready low would lose it.
+     - minor
+     - Every enable is exactly the release 1.0 load condition
+       (``skid_load`` for the skid).
+     - ``stalls`` (seeds 2 and 3), ``make formal-gating``, sign-off's
+       ``rtl`` and ``equiv``
+   * - 29
+     - One gate for the eight JND words clocks words that are not written,
+       and a byte or halfword write could load part of a word.
+     - serious as stated, no fault
+     - Each JND word keeps its multiplexer behind the page's gate, so a word
+       that is not written loads its own value. The slave takes only word
+       writes, as in release 1.0.
+     - ``regs``, ``make formal-gating`` (``cfg_ahb``)
+   * - 30
+     - The testbench might leave ``scan_en`` floating, and a cell model with
+       a delay on the gated clock would let gated registers sample values
+       that the same edge has already changed.
+     - serious as stated, no fault
+     - The testbench drives ``scan_en`` low. Sign-off simulates the cell
+       from its Liberty view with no delay, and the project's own
+       simulations take the kit's model, whose gated clock has no delay.
+     - sign-off's ``bench`` and ``gatesim`` at both levels (every run)
+   * - 31
+     - Nothing shows that the gated groups load in the same cycles as in
+       release 1.0. The store never loads at the virus load, so the workload
+       test cannot show a wrong store enable.
+     - serious
+     - Each gated module is proved equal to its release 1.0 form, register
+       by register in every cycle, from equal states.
+     - ``make formal-gating`` and its fault case; ``stalls`` and ``empty``,
+       which fill the store
+   * - 32
+     - A reset of one clock domain alone during a configuration copy could
+       let the core copy take a set that is changing.
+     - serious as stated, not a change of release 1.1
+     - The handshake, its resets and the crossing set are release 1.0's.
+       The gates open on the same ``copy_now`` and ``load`` as the
+       multiplexers did.
+     - ``resets`` (seeds 7 and 8), ``commit``, ``make crossing``, sign-off's
+       ``crossings``
+   * - 33
+     - An enable from a port or another partition has less than a period
+       once the gate is clocked early, and a gated valid flag would stay
+       set.
+     - minor
+     - Every enable comes from registers of its own clock. ``skid_load``
+       comes from ``in_valid``, ``skid_valid`` and ``head_pop``, and the
+       spine gates take the tiles' registered ``cost_valid``. No valid flag
+       is gated.
+     - sign-off's ``slack`` in both modes at SS and FF, which times the
+       gating checks, ``make flat-timing``, and the gating group of the
+       integration guide's timing tables
+   * - 34
+     - The functional tests hold ``scan_en`` low, so a gate whose test
+       enable is lost passes them.
+     - minor
+     - The scan shift simulations drive only the clocks and scan ports, so
+       every functional enable is unknown there and a gate passes the clock
+       through its test enable alone. The floorplan check holds every gate's
+       test enable to ``scan_en``.
+     - ``make scan-shift-tile``, ``make scan-shift-top``, ``make
+       check-tile`` and ``make check-top`` (``clock_gates``), ``make
+       gate-enable-fault``
+   * - 35
+     - Synthesis could add clock gates of its own outside ``clock_gate``.
+     - minor
+     - Synthesis is not asked to infer gates, and the floorplan check fails
+       on any gate that is not the cell of a ``clock_gate`` wrapper.
+     - ``make check-tile`` and ``make check-top`` (``clock_gates``)
+   * - 36
+     - The outline was sized for 57.5%, not 58%, and the top's channels and
+       outline were not derived again.
+     - minor
+     - The tile is held between 57% and 58% as sign-off reads it, the
+       figure of release 1.0's 57.2% taken to 58%. The top's die, channels
+       and pin positions follow the new tile in the floorplan script.
+     - sign-off's placement figures, ``make check-top`` (channels of at most
+       10 um)
+   * - 37
+     - The drop shares of the gates were not given, and a store gate cannot
+       sit beside all of its flops.
+     - minor
+     - The gates take the clock cells' shares of release 1.0 (0.6% in the
+       tile, 1.0% in the top, 1.6% summed). The placer puts each gate at the
+       centre of its registers.
+     - ``make ir-sum``
+   * - 38
+     - The engine estimate did not follow from the table, the gates' own
+       power was not taken off, and the cost register was gated while the
+       lambda registers of similar size were not.
+     - minor
+     - The estimate now follows from the table with the gates' power taken
+       off. Every group of 16 flops or more that loads in under half the
+       cycles is gated, but for the lambda registers that the plan leaves on
+       multiplexers.
+     - sign-off's power figures of both levels, the power table by group in
+       the run record

@@ -276,7 +276,11 @@ group's multiplexer had in release 1.0, so no register loads in a different
 cycle and the decision latency stays at 12 cycles. A group with a synchronous
 reset keeps its gate open while its reset is asserted, because the reset acts
 only at a clock edge. Registers that load in the same cycles share one gate,
-and a gate serves at least 16 flops.
+and a gate serves at least 16 flops. The eight JND words have one gate for the
+page, which opens on a write to any of them, and each word keeps its
+multiplexer behind it, so a word that is not written loads its own value.
+Every enable is a function of registers of the gate's own clock, and no valid
+flag is gated.
 
 The load rates below were measured on the RTL in the testbench's
 ``workload`` test, the virus load, by ``make load-rates``, which binds a
@@ -447,9 +451,12 @@ the head register while the lanes take a beat in every cycle.
 Each tile has 13 gates over 3,391 of its 5,003 flops, and the top has 154
 gates over 8,410 of its own 11,915 flops.
 
-The groups of 16 flops or more that stay on multiplexers either load in more
-than half the cycles at the virus load, or load in every cycle already and
-have no enable to gate by, or save too little for a gate:
+Every group of 16 flops or more that loads in under half the cycles at the
+virus load is gated, except the tile's lambda of the newest round and the rate
+term's operands, which are left on multiplexers because together they would
+save about 80 uW a tile, 0.6% of its power. The other groups that stay on
+multiplexers load in more than half the cycles, or in every cycle with no
+enable to gate by:
 
 .. list-table:: Groups left on multiplexers
    :header-rows: 1
@@ -478,8 +485,7 @@ have no enable to gate by, or save too little for a gate:
      - ``tile_bcast_fifo``, ``tile_rate_term``
      - 24 and 40
      - 5.12%
-     - saves about 60 uW a tile against the gate's own power and an enable
-       path through the rate term's multiplier inputs
+     - about 80 uW a tile, left on multiplexers
    * - broadcast stage, pair and lambda registers
      - ``bcast``
      - 1,584
@@ -507,8 +513,8 @@ Power
 A scan flop takes about 0.75 fJ a cycle at its clock pin at TT, about 0.84 uW
 at 1.125 GHz and 0.38 uW at 500 MHz, and its share of the leaf buffers adds
 about half as much again. A gated flop saves that share in every cycle in
-which its group does not load, less the gate's own power. By that measure the
-groups save:
+which its group does not load. A gate costs about as much as one flop, which
+is taken off each row. By that measure the groups save:
 
 .. list-table:: Estimated saving at the virus load, TT
    :header-rows: 1
@@ -533,17 +539,17 @@ groups save:
      - 2.0 mW
    * - selector
      - 1,204
-     - 1.5 mW
+     - 1.4 mW
    * - JND line buffers and constants
      - 2,107
-     - 2.6 mW
+     - 2.5 mW
    * - source staging, fill and read registers
      - 296
      - 0.3 mW
 
 Release 1.0 drew 13.42 mW a tile and 197.66 mW for the engine at the virus
 load on the routed netlist at TT. The estimate comes to about 9.1 mW a tile
-and 158 mW for the engine. The targets of release 1.1 are at most 10.7 mW a
+and 155 mW for the engine. The targets of release 1.1 are at most 10.7 mW a
 tile (20% below release 1.0) and at most 178 mW for the engine (10% below),
 both measured as above, with every other target of this specification still
 met.
