@@ -3,9 +3,10 @@
 equiv_comma := ,
 equiv_space := $(subst x, ,x)
 
-# equiv_reference TOP REFERENCE REMOVED_OUTPUTS SOURCES
+# equiv_reference TOP REFERENCE REMOVED_OUTPUTS SOURCES [LIBERTY]
+# The Liberty gives the kit cells that the RTL instantiates.
 equiv_reference = gatesyn ref --top $(1) -o $(2) --findings $(basename $(2)).findings \
-	$(addprefix --remove-port ,$(3)) $(4)
+	$(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(3)) $(4)
 
 # equiv_job TOP CLOCKS CONSTANTS LIBERTY THREADS BUDGET_S JOB
 # Constants are given as NAME=VALUE words.
