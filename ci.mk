@@ -100,7 +100,7 @@ equiv-tile: $(TILE_PLACED).def $(BUILD)/synth/mde_tile.v
 	mkdir -p $(EQUIV_TILE)/inputs
 	NETLIST_DEF=$< NETLIST_OUT=$(EQUIV_TILE)/inputs/mde_tile_placed.v openroad -exit scripts/ci_netlist.tcl
 	python3 scripts/ci_cut_ports.py $(EQUIV_TILE)/inputs/mde_tile_placed.v $(EQUIV_TILE)/inputs/mde_tile.v scan_out
-	$(call equiv_reference,mde_tile,$(EQUIV_TILE)/inputs/reference.v,scan_out,$(TILE_RTL))
+	$(call equiv_reference,mde_tile,$(EQUIV_TILE)/inputs/reference.v,scan_out,$(TILE_RTL),$(filter %SEQ_RVT_SS_nldm_220123.lib,$(CI_CELL_LIBS)))
 	cp -r $(BUILD)/synth/mde_tile/stages $(EQUIV_TILE)/inputs/stages
 	$(call equiv_job,mde_tile,core_clk,scan_en=0,$(realpath $(CI_CELL_LIBS)),$(CI_THREADS),600,$(EQUIV_TILE)/job.yaml)
 	$(call equiv_run,$(EQUIV_TILE))
