@@ -4,4 +4,4 @@
 \
   always_ff @(posedge ahb_clk) copy_late <= copy_now;\
 
-s/^    if (copy_now) begin$/    if (copy_late) begin/
+s/^    .enable      (copy_now),$/    .enable      (copy_late),/
