@@ -71,26 +71,37 @@ these figures:
      - 2,426 um2
    * - scan flops in place of plain ones, 5,003 flops
      - +365 um2
-   * - growth in repair, clock tree and the gates' subtrees, 14.5%
-     - 3,196 um2
+   * - growth in repair, clock tree and the gates' subtrees, 15.3%
+     - 3,219 um2
    * - free row area for 57.5% utilization, the middle of the 57% to 58% band
-     - 5,558 um2
+     - 5,598 um2
    * - rows, of which sign-off counts 0.8% as taken
-     - 5,603 um2 or more
-   * - width, 16 lane columns of 4.86 um and a core margin of 0.54 um a side
-     - 78.84 um
-   * - height, 267 rows of 0.27 um (5,606 um2) and the same margin
-     - 73.17 um
+     - 5,643 um2
+   * - width, 17 columns of 4.86 um (16 lanes and the control logic) and a
+       core margin of 0.54 um a side
+     - 83.70 um
+   * - height, 253 rows of 0.27 um (5,644 um2) and the same margin
+     - 69.39 um
 
 Release 1.0 grew by 10% from the scan netlist to the routed tile. Release 1.1
-grows by 14.5%, because its clock tree builds a subtree below each of the 13
-gates. A first outline of 264 rows, sized for 13.5%, routed at 3,196 um2 of
-cells and read 58.1% at sign-off, above the band, so the tile takes three rows
-more. Sign-off divides the cell area by the rows' area less about 0.8%, which
-it read on both the release 1.0 tile (6,274 of 6,322 um2) and the first
-outline of release 1.1 (5,496 of 5,543 um2). The lane column of 4.86 um is the M5 strap pitch of the tile's grid, so
-each strap pair lies on a column edge, clear of the lane's pins. The tile is
-78.84 x 73.17 um (aspect 1.08).
+grows by 15.3%, because its clock tree builds a subtree below each of the 13
+gates. Sign-off divides the cell area by the rows' area less about 0.8%, which
+it read on both the release 1.0 tile (6,274 of 6,322 um2) and the release 1.1
+tile (5,599 of 5,644 um2). The tile is 83.70 x 69.39 um (aspect 1.21).
+
+The lanes run in 16 columns of 4.86 um, eight either side of a middle column
+of the same width for the control logic: the rate term, the accumulator, the
+cost output and the link controls, whose pins sit at the middle of both
+edges. The column width is the M5 strap pitch of the tile's grid, so each
+strap pair lies on a column edge, clear of the lanes' pins. A first outline
+of 16 columns of 4.86 um with no middle column routed well, but the control
+logic pushed the middle lanes' registers up to 1.5 columns aside, where
+release 1.0's wider columns had kept them within one.
+
+Global placement takes the registers off their gated clocks and gives them
+back afterwards. The placer counts a clock net's wire like a data net's, and
+a store entry's gate reaches across all 16 lanes, so it pulled the lanes out
+of their columns.
 
 Each gate sits with its registers. The clock tree is built below every gate,
 and the gated and ungated registers are balanced against one insertion delay,
@@ -102,8 +113,8 @@ FF, and the integration guide lists them as their own group. The gates are
 clock cells for the drop limit at clock buffers and gates.
 
 The 16 lanes run as columns from the broadcast edge (south) to the candidate
-edge (north). The pins of lane ``j`` sit at the centre of column ``j`` on both
-edges, its ten candidate bits on the north edge and its ten source and eight
+edge (north). The pins of lane ``j`` sit at the centre of its column on both
+edges (column ``j`` for lanes 0 to 7, column ``j + 1`` for lanes 8 to 15), its ten candidate bits on the north edge and its ten source and eight
 threshold bits on the south edge. Link controls, rate and mode are at the
 middle of the north edge; cost, credit, lambda, clock, reset and scan at the
 middle of the south edge.

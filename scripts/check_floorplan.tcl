@@ -187,7 +187,7 @@ if {$level eq "mde_tile"} {
   check lane_order $ordered "candidate and broadcast pins rise with the lane"
 
   # Lanes as columns
-  set column [expr {($die_width - 1.08) / 16}]
+  set column [expr {($die_width - 1.08) / 17}]
   set worst 0.0
   for {set lane 0} {$lane < 16} {incr lane} {
     set xs {}
@@ -202,7 +202,7 @@ if {$level eq "mde_tile"} {
       error "no FIFO store registers of lane $lane found"
     }
     set median [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
-    set offset [expr {abs($median - (0.54 + ($lane + 0.5) * $column)) / $column}]
+    set offset [expr {abs($median - (0.54 + ($lane + ($lane >= 8) + 0.5) * $column)) / $column}]
     set worst [expr {max($worst, $offset)}]
   }
   check lane_columns [expr {$worst <= 1.0}] [format "each lane's FIFO registers within %.2f columns of their own" $worst]

@@ -191,3 +191,31 @@ proc extract_for_timing {stage} {
   read_spef $build/$stage.spef
   puts "flow: wrote and read $build/$stage.spef"
 }
+
+# Take the registers off their gated clocks for global placement, and give them back
+# The placer counts a gated clock's wire like a data net, and a store entry's
+# gate reaches across every lane, so it pulls the lanes out of their columns.
+# The tree is built on these nets later, as on the ungated clock.
+proc hold_gated_clocks {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend held [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "flow: [llength $held] register clock pins held off their gates for placement"
+  return $held
+}
+
+proc restore_gated_clocks {held} {
+  foreach pair $held {
+    [lindex $pair 0] connect [lindex $pair 1]
+  }
+  puts "flow: [llength $held] register clock pins back on their gates"
+}
+

@@ -14,8 +14,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFAS
 
 # Build the tree
 # Skew is bounded here because the builder would otherwise spend it on timing,
-# and the top adds its own share on the way to the tile's pin.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# and the top adds its own share on the way to the tile's pin. Every gate adds
+# a stage to its branch, so the builder balances the tree one level deeper
+# than without gates. The larger buffers take about 30 ps of that back, which
+# the tile's ports need, because the top sees the tile's latency in every
+# path from a tile output.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 25
 detailed_placement
 

@@ -6,19 +6,20 @@ read_verilog $build/1_synth.v
 link_design mde_tile
 
 # Size the die for 58% of the routed tile
-set die {0 0 78.84 73.17}
-set core {0.54 0.54 78.30 72.63}
+set die {0 0 83.70 69.39}
+set core {0.54 0.54 83.16 68.85}
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
-# Place lane pins in sixteen columns, clear of the M5 straps on the column edges
+# Place lane pins in sixteen columns around a middle column for the control logic
+# The pins are kept clear of the M5 straps on the column edges.
 set lanes 16
-set column [expr {([lindex $core 2] - [lindex $core 0]) / $lanes}]
+set column [expr {([lindex $core 2] - [lindex $core 0]) / ($lanes + 1)}]
 set straps [list 0.7 $column 0.6]
 edge_slots top M5 2 $straps
 edge_slots bottom M5 2 $straps
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set centre [expr {[lindex $core 0] + ($lane + 0.5) * $column}]
+  set centre [expr {[lindex $core 0] + ($lane + ($lane >= $lanes / 2) + 0.5) * $column}]
   place_pin_group top [bus_bits cand_samples [expr {10 * $lane}] [expr {10 * $lane + 9}]] $centre
   set bits [concat [bus_bits bcast_samples [expr {10 * $lane}] [expr {10 * $lane + 9}]] \
                    [bus_bits bcast_jnd [expr {8 * $lane}] [expr {8 * $lane + 7}]]]

@@ -22,7 +22,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFAS
 # Buffer the ports and place
 buffer_ports
 buffer_held_ports {scan_en} BUFx4_ASAP7_75t_R
+set held [hold_gated_clocks]
 global_placement -timing_driven -routability_driven -density 0.62
+restore_gated_clocks $held
 
 # Stitch sixteen chains by location and buffer their inputs
 stitch_scan_chains {{core_clk 0 16}} 400 $build/scan_chains.txt

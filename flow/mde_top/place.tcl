@@ -22,7 +22,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFAS
 # The candidate links get their buffers in the edge rows between port and tile.
 buffer_ports
 buffer_held_ports {scan_en scan_mode} BUFx4_ASAP7_75t_R
+set held [hold_gated_clocks]
 global_placement -timing_driven -routability_driven -density 0.6
+restore_gated_clocks $held
 
 # Stitch the top's own chains, core flops on scan bits 128 to 150 and AHB flops on 151 to 159
 # The constraints time the ports of each chain on its own clock by these bits.
