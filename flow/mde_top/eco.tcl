@@ -96,6 +96,7 @@ set_opt_config -area_per_period 20
 # it ahead of its repairs, so that they time the new clock.
 set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set resized {}
+set split {}
 foreach entry $clock_slews {
   lassign $entry slew pin net
   if {$slew <= $clock_slew_limit - 3} break
@@ -107,6 +108,7 @@ foreach entry $clock_slews {
   set next [lindex $ladder [expr {$size + 1}]]
   if {$size < 0 || $next eq ""} {
     puts [format "flow: clock net %s at %.1f ps, driver %s (%s) has no larger size" $net $slew $name $master]
+    lappend split $net
     continue
   }
   set inst [[ord::get_db_block] findInst $name]
@@ -118,6 +120,36 @@ foreach entry $clock_slews {
   puts [format "flow: clock net %s at %.1f ps, driver %s from %s to %s" $net $slew $name $master $next]
 }
 puts "flow: [llength $resized] clock drivers upsized"
+
+# Move the far half of a clock net's loads to a buffer of their own
+# A leaf that the repairs spread out can stay over the limit with the largest
+# driver. Its far loads then come about 20 ps later, which the repairs below
+# time.
+set block [ord::get_db_block]
+foreach net [lsort -unique $split] {
+  set driver [[get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]] name]
+  lassign [[$block findInst $driver] getLocation] driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [get_full_name $pin] $x $y]
+  }
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 2]}]
+    set sum_y [expr {$sum_y + [lindex $load 3]}]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 1}] \
+    -buffer_name clock_split -net_name clock_split]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $inst setPlacementStatus PLACED
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  puts [format "flow: clock net %s split, %d far loads on %s" $net [llength $far] [$inst getName]]
+}
 
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental

@@ -143,35 +143,38 @@ foreach tile $tiles {
   [$block findInst [get_full_name $tile]] setPlacementStatus FIRM
 }
 
-# Put the AHB reset synchronizer beside its pin
-# Its bound of one core period counts from the port's 800 ps input delay,
-# which leaves the port buffer and the wire about 40 ps.
-set pin [[[$block findBTerm ahb_rst_n] getBPins] getBBox]
-set flop [$block findInst [get_full_name [get_cells u_cfg_ahb.u_rst_sync.stage1*]]]
-set flop_width [[$flop getMaster] getWidth]
-set nearest {}
-foreach row [$block getRows] {
+# Put each reset synchronizer's first stage beside its pin
+# Its bound of one core period counts from the port's input delay at the mean
+# clock arrival, which leaves the port buffer and the wire about 40 ps.
+foreach {port pattern} {ahb_rst_n u_cfg_ahb.u_rst_sync.stage1* core_rst_n u_rst_sync.stage1*} {
+  set pin [[[$block findBTerm $port] getBPins] getBBox]
+  set west [expr {[$pin xMin] < [[$block getDieArea] xMax] / 2}]
+  set flop [$block findInst [get_full_name [get_cells $pattern]]]
+  set flop_width [[$flop getMaster] getWidth]
+  set nearest {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > [$pin yMin] || [$box yMax] < [$pin yMin]} continue
+    set distance [expr {$west ? abs([$box xMin] - [$pin xMax]) : abs([$box xMax] - [$pin xMin])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $row]
+    }
+  }
+  set row [lindex $nearest 1]
   set box [$row getBBox]
-  if {[$box yMin] > [$pin yMin] || [$box yMax] < [$pin yMin]} continue
-  set distance [expr {abs([$box xMax] - [$pin xMin])}]
-  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-    set nearest [list $distance $row]
+  set site [[$row getSite] getWidth]
+  set x [expr {$west ? [$box xMin] + 8 * $site : [$box xMax] - 8 * $site - $flop_width}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst eq $flop || [$other yMin] != [$box yMin]} continue
+    if {[$other xMax] > $x && [$other xMin] < $x + $flop_width} {
+      set x [expr {$west ? [$other xMax] + $site : [$other xMin] - $flop_width - $site}]
+    }
   }
+  $flop setOrient [$row getOrient]
+  $flop setLocation $x [$box yMin]
+  $flop setPlacementStatus FIRM
+  puts [format "floorplan: %s fixed at %.2f %.2f" [$flop getName] [expr {$x / double($units)}] [expr {[$box yMin] / double($units)}]]
 }
-set row [lindex $nearest 1]
-set box [$row getBBox]
-set site [[$row getSite] getWidth]
-set x [expr {[$box xMax] - 8 * $site - $flop_width}]
-foreach inst [$block getInsts] {
-  set other [$inst getBBox]
-  if {$inst eq $flop || [$other yMin] != [$box yMin]} continue
-  if {[$other xMax] > $x && [$other xMin] < $x + $flop_width} {
-    set x [expr {[$other xMin] - $flop_width - $site}]
-  }
-}
-$flop setOrient [$row getOrient]
-$flop setLocation $x [$box yMin]
-$flop setPlacementStatus FIRM
-puts [format "floorplan: %s fixed at %.2f %.2f" [$flop getName] [expr {$x / double($units)}] [expr {[$box yMin] / double($units)}]]
 
 save_stage 2_floorplan
