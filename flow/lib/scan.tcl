@@ -93,6 +93,27 @@ proc serpentine {flops band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
+# Split flops into strips across the x axis, each run up its left half and down its right half
+# Every chain then starts and ends at the south edge, where the scan pins are.
+proc upward_strips {flops count} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend keyed [list $x $y $flop]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set length [expr {([llength $keyed] + $count - 1) / $count}]
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set strip [lrange $keyed [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    lappend chains [lmap entry [concat $up $down] {lindex $entry 2}]
+  }
+  return $chains
+}
+
 # Move synchronizer flops off both ends of a chain
 proc clear_chain_ends {chain} {
   foreach end {0 end} {
@@ -121,7 +142,7 @@ proc clear_chain_ends {chain} {
 # domains is a list of {clock_port first_chain chain_count}; chain k of a
 # domain runs from scan_in[first + k] to scan_out[first + k]. SDFH has only
 # QN, so every hop inverts the shifted data.
-proc stitch_scan_chains {domains limit listing} {
+proc stitch_scan_chains {domains limit listing {order serpentine}} {
   set block [ord::get_db_block]
   set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set by_clock {}
@@ -137,13 +158,22 @@ proc stitch_scan_chains {domains limit listing} {
     if {![dict exists $by_clock $clock]} {
       error "scan: no scan flops on $clock"
     }
-    set ordered [serpentine [dict get $by_clock $clock] $band]
-    set length [expr {([llength $ordered] + $count - 1) / $count}]
+    set flops [dict get $by_clock $clock]
+    set length [expr {([llength $flops] + $count - 1) / $count}]
     if {$length > $limit} {
       error "scan: $clock needs chains of $length flops, over $limit"
     }
+    if {$order eq "strips"} {
+      set chains [upward_strips $flops $count]
+    } else {
+      set ordered [serpentine $flops $band]
+      set chains {}
+      for {set index 0} {$index < $count} {incr index} {
+        lappend chains [lrange $ordered [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+      }
+    }
     for {set index 0} {$index < $count} {incr index} {
-      set chain [lrange $ordered [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+      set chain [lindex $chains $index]
       if {![llength $chain]} continue
       set chain [clear_chain_ends $chain]
       set bit [expr {$first + $index}]
@@ -154,7 +184,7 @@ proc stitch_scan_chains {domains limit listing} {
       }
       incr stitched [llength $chain]
     }
-    puts "scan: $clock [llength $ordered] flops in $count chains of at most $length"
+    puts "scan: $clock [llength $flops] flops in $count chains of at most $length, $order"
     dict unset by_clock $clock
   }
   close $file

@@ -27,7 +27,11 @@ global_placement -timing_driven -routability_driven -density 0.62
 restore_gated_clocks $held
 
 # Stitch sixteen chains by location and buffer their inputs
-stitch_scan_chains {{core_clk 0 16}} 400 $build/scan_chains.txt
+# Each chain runs up and down a strip of the tile, so that both of its ends lie
+# at the south edge beside the scan pins. Chains along bands left the top
+# bands' outputs 60 um from their pins, which the top's long scan wires to its
+# west edge could not afford.
+stitch_scan_chains {{core_clk 0 16}} 400 $build/scan_chains.txt strips
 buffer_scan_inputs BUFx2_ASAP7_75t_R
 
 estimate_parasitics -placement
