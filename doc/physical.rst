@@ -126,10 +126,15 @@ of half on M6 for the tile's own signals, on top of the supply straps.
 Top
 ---
 
-The die is 366.12 x 264.06 um: four tiles and three channels of 5.4 um
-across, and up two tile rows, a spine of 110.16 um and an edge row of 2.7 um
-along the north and south edges. The north row is placed R0 and the south row
-MX, so every tile's candidate edge faces the die edge and its broadcast and
+The die is 351.97 x 254.34 um (89,521 um2): four tiles and three channels of
+5.724 um across, and up two tile rows, a spine of 110.16 um and an edge row of
+2.7 um along the north and south edges. The channel is the narrowest of at
+least 5.4 um that puts the tile pitch (89.424 um) on a multiple of 0.432 um,
+the common step of the 0.054 um sites and the 0.048 um M5 tracks, because the
+router reaches a tile's pins only where they lie on the top's tracks. Release
+1.0's tile pitch of 92.88 um met that step with channels of 5.4 um.
+
+The north row is placed R0 and the south row MX, so every tile's candidate edge faces the die edge and its broadcast and
 cost edge faces the spine. The edge rows hold the candidate links' port
 buffers, each straight between its port and its tile pin, so that every
 candidate port is buffered at the top and every link has wire to extract.
@@ -233,10 +238,11 @@ the M6 straps, 18 pin shapes a net, which the top's M7 straps land on.
      - Width, pitch
    * - M6
      - 0.288 um pairs, 0.096 um apart, every 5.4 um, with four more pairs
-       half a pitch between them from 41 um up, over the squarers and adder
-       trees (placed 38 to 60 um up the tile) where the current is highest
+       half a pitch between them from 41 um up, where release 1.0 placed the
+       squarers and adder trees and the current is highest
    * - M5
-     - 0.12 um pairs, 0.072 um apart, every 5.4 um
+     - 0.12 um pairs, 0.072 um apart, every 4.86 um, one pair on each column
+       edge
    * - M2, M1
      - 0.018 um rails on every row
 
@@ -268,7 +274,7 @@ down the stack.
      - one 0.288 um pair along each edge row
    * - M5
      - spine and edge rows
-     - 0.12 um pairs every 2.58 um
+     - 0.12 um pairs every 2.484 um
    * - M5 macro grid
      - over each SRAM's M4 supply pins, joined to the spine's M6
      - 0.12 um, 2.16 um
@@ -276,9 +282,8 @@ down the stack.
      - spine and edge rows
      - 0.018 um rails
 
-The M5 pitch of 2.58 um divides the tile pitch of 92.88 um, so the edge row
-of every tile sees the same straps, and its offset puts each pair between
-two of the tile's groups of candidate pins. While the grid is drawn, the
+The M5 pitch of 2.484 um is a 36th of the tile pitch of 89.424 um, so the
+edge row of every tile sees the same straps. While the grid is drawn, the
 tiles and a 0.3 um column over every candidate pin are blocked on M5 (the
 tiles on M6 too), so that no strap lands on a tile and every candidate link
 stays straight. The rule deck caps M8 and M9 at 2.0 um wide with 1.0 um

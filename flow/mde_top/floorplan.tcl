@@ -12,7 +12,10 @@ set units [$block getDbUnitsPerMicron]
 set tile_master [[ord::get_db] findMaster mde_tile]
 set tile_width [expr {[$tile_master getWidth] / double($units)}]
 set tile_height [expr {[$tile_master getHeight] / double($units)}]
-set channel 5.4
+# Channels of at least 5.4 um, with the tile pitch on the 0.432 um common
+# step of the sites and the M5 tracks, so that every tile's pins lie on the
+# top's tracks
+set channel [expr {ceil(($tile_width + 5.4) / 0.432 - 1e-6) * 0.432 - $tile_width}]
 set spine 110.16
 set margin 2.7
 set width [expr {4 * $tile_width + 3 * $channel}]
@@ -21,7 +24,7 @@ set south [expr {$margin + $tile_height}]
 set north [expr {$south + $spine}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: die %.2f x %.2f um, spine %.2f to %.2f um" $width $height $south $north]
+puts [format "floorplan: die %.2f x %.2f um, channels %.3f um, spine %.2f to %.2f um" $width $height $channel $south $north]
 
 # Remove the rows across the tile bands and the rows that touch a tile
 # A rail on a tile's edge would lie in the tile's routing blockage, which

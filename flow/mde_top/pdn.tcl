@@ -17,7 +17,7 @@ set_voltage_domain -power VDD -ground VSS
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set height [expr {[[$block getDieArea] yMax] / double($units)}]
-set tile_pitch [expr {[[[ord::get_db] findMaster mde_tile] getWidth] / double($units) + 5.4}]
+set tile_pitch [expr {([lindex [[$block findInst u_tile1] getLocation] 0] - [lindex [[$block findInst u_tile0] getLocation] 0]) / double($units)}]
 set m5_pitch [expr {round($tile_pitch / 36 * 1000) / 1000.0}]
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
