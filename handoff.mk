@@ -47,9 +47,13 @@ timing-tables: scripts/timing_report.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/timing_report.py --out $(HANDOFF)/timing.rst --splice doc/integration.rst
 
+# Pin positions of the top, written into the integration guide
+pin-table: scripts/pin_table.py $(BUILD)/mde_top/6_final.def
+	python3 scripts/pin_table.py $(BUILD)/mde_top/6_final.def --title "Pin positions of $(RUN)" --splice doc/integration.rst
+
 # Targets table of the README from the sign-off runs and the own checks of the same build
 readme-targets: scripts/targets_table.py
 	python3 scripts/targets_table.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)" \
 		--own-log $(BUILD)/own/own-checks.log
 
-.PHONY: handoff handoff-readback timing-tables readme-targets
+.PHONY: handoff handoff-readback timing-tables readme-targets pin-table

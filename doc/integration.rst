@@ -1,7 +1,7 @@
 Integration guide
 =================
 
-The engine is delivered as one hard macro, ``mde_top``, of 366.12 x 264.06 um
+The engine is delivered as one hard macro, ``mde_top``, of 351.97 x 254.34 um
 with its own power grid up to M9. It holds eight copies of the hardened
 evaluator tile ``mde_tile`` and 15 SRAMs. Two copies of the engine serve the
 encoder, one for each encode pipe. This guide tells you which views you
@@ -95,6 +95,16 @@ west edge, and the AHB ports with ``ahb_clk`` and ``ahb_rst_n`` on the east
 edge. Signals route on M1 to M7 and the supply grid takes M7 to M9, which are
 near their densest, so the abstract obstructs M1 to M9 over the whole macro.
 Route the chip's signals around the macro, not over it.
+
+Release 1.1 changed the outline from release 1.0's 366.12 x 264.06 um, and
+every pin with it. The table below gives each port group's edge, layer and
+span along its edge, measured from the south-west corner of the die. It is
+written by ``scripts/pin_table.py`` from the routed layout of the run named in
+its title.
+
+.. pin table begins
+
+.. pin table ends
 
 Supply
 ------
