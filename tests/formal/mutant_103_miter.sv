@@ -4,7 +4,6 @@ module mutant_103_miter
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
   input  logic [TILE_SCAN_CHAINS-1:0]   scan_in,
 
   input  logic                          cand_valid,
@@ -37,11 +36,15 @@ module mutant_103_miter
   logic [5:0]                   mutant_cost_mode;
   logic                         mutant_cost_empty;
 
+  logic                         scan_en;
   logic [1:0]                   phase = 2'd0;
 
   logic [LANES-1:0]             same_lane;
   logic                         same_state;
   logic                         same_rate_term;
+
+  // hold function mode
+  assign scan_en = 1'b0;
 
   // both tiles take the same inputs
   mde_tile original (

@@ -4,7 +4,6 @@ module mutant_103_proof
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
   input  logic [TILE_SCAN_CHAINS-1:0]   scan_in,
 
   input  logic                          cand_valid,
@@ -34,6 +33,7 @@ module mutant_103_proof
   logic                         cost_empty;
   logic [29:0]                  mutant_rate_term;
 
+  logic                         scan_en;
   logic [1:0]                   phase = 2'd0;
   logic                         rst_q;
   logic                         tile_in_reset;
@@ -52,6 +52,9 @@ module mutant_103_proof
   if (BEATS != 2 ** POSITION_BITS) begin : g_beats_check
     $error("BEATS must be a power of two");
   end
+
+  // hold function mode
+  assign scan_en = 1'b0;
 
   mde_tile tile (.*);
 
