@@ -37,4 +37,48 @@ formal-m103-fault:
 	@$(call own_expect_failure,formal-m103-fault,$(FORMAL)/m103-fault/run.log,formal: rate FAIL at mutant_103_proof.operands_same,\
 		$(call formal_prove,$(FORMAL)/m103-fault,mutant_103.sby,$(FORMAL_TASKS),formal-m103))
 
-.PHONY: formal-m103 formal-m103-fault
+# Clock gating of release 1.1 against the registers of release 1.0
+
+GATING := $(FORMAL)/gating
+GATING_RELEASE := a41b6c0
+GATING_TASKS := tile_bcast_fifo tile_cand_skid mde_tile cfg_ahb cfg_core select src_buf jnd_build
+GATING_CHANGED := rtl/tile/tile_bcast_fifo.sv rtl/tile/tile_cand_skid.sv rtl/tile/mde_tile.sv \
+	rtl/top/cfg_ahb.sv rtl/top/cfg_core.sv rtl/top/select.sv rtl/top/src_buf.sv rtl/top/jnd_build.sv
+GATING_SHARED := rtl/common/mde_pkg.sv rtl/common/rst_sync.sv rtl/common/sync_bit.sv \
+	rtl/tile/tile_adder_tree.sv rtl/tile/tile_lane.sv rtl/tile/tile_rate_term.sv
+
+# Gather the sources of both releases, with the release 1.0 modules renamed
+# Both releases share a module only where its source is unchanged.
+# $(call gating_sources,DIR)
+gating_sources = rm -rf $(1); mkdir -p $(1)/src; \
+	if ! git cat-file -e $(GATING_RELEASE)^{commit}; then echo "formal-gating: git cannot give commit $(GATING_RELEASE)"; exit 1; fi; \
+	for file in $(GATING_SHARED); do \
+		git diff --quiet $(GATING_RELEASE) -- $$file || { echo "formal-gating: $$file differs from $(GATING_RELEASE), so both releases cannot share it"; exit 1; }; \
+	done; \
+	cp $(GATING_SHARED) $(GATING_CHANGED) rtl/common/clock_gate.sv $(1)/src/; \
+	for file in $(GATING_CHANGED); do \
+		name=$$(basename $$file .sv); \
+		if ! git show $(GATING_RELEASE):$$file > $(1)/src/$$name.1v0; then echo "formal-gating: git cannot give $$file of $(GATING_RELEASE)"; exit 1; fi; \
+		sed -f tests/formal/gating/release_1v0.sed $(1)/src/$$name.1v0 > $(1)/src/$${name}_1v0.sv; \
+		grep -q "^module $${name}_1v0" $(1)/src/$${name}_1v0.sv || { echo "formal-gating: module $$name of $(GATING_RELEASE) was not renamed"; exit 1; }; \
+		if grep -q "^ *$$name u_" $(1)/src/*_1v0.sv; then echo "formal-gating: a release 1.0 module instantiates the gated $$name"; exit 1; fi; \
+	done; \
+	sed -e 's\#@ROOT@\#$(CURDIR)\#' -e 's\#@SOURCES@\#$(abspath $(1))/src\#' tests/formal/gating/gating.sby > $(1)/gating.sby
+
+# Every gated module keeps every register equal to release 1.0 and drives equal outputs
+formal-gating:
+	@$(call gating_sources,$(GATING))
+	@python3 scripts/formal_registers.py $(GATING)/gating.sby
+	@$(call formal_prove,$(GATING),gating.sby,$(GATING_TASKS),formal-gating)
+
+# A JND gate that stays closed in reset must give a counterexample
+# The task searches two cycles here, enough for a reset to clear the release 1.0 registers.
+formal-gating-fault:
+	@$(call gating_sources,$(GATING)-fault)
+	sed -f tests/formal/gating/jnd_gate_closed.sed rtl/top/cfg_ahb.sv > $(GATING)-fault/src/cfg_ahb.sv
+	$(call own_planted,rtl/top/cfg_ahb.sv,$(GATING)-fault/src/cfg_ahb.sv)
+	sed -i 's/^depth 1$$/depth 2/' $(GATING)-fault/gating.sby
+	@$(call own_expect_failure,formal-gating-fault,$(GATING)-fault/run.log,formal: cfg_ahb FAIL at gating_cfg_ahb.jnd_regs_equal,\
+		$(call formal_prove,$(GATING)-fault,gating.sby,cfg_ahb,formal-gating))
+
+.PHONY: formal-m103 formal-m103-fault formal-gating formal-gating-fault

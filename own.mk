@@ -18,8 +18,8 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	if ! grep -Eq '$(3)' $(2); then echo "$(1): failed, but not with '$(3)'"; exit 1; fi; \
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
-OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault router-rules-fault
+OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 formal-gating flat-timing ir-sum targets router-rules
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault router-rules-fault
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
