@@ -36,8 +36,8 @@ def plain(name):
     return name.strip().lstrip("\\").replace("\\", "")
 
 
-def clock_cells(path, module, clocks):
-    """Return the buffers, inverters and gates of the clock trees, and all cell names, of one module."""
+def read_netlist(path, module):
+    """Return the cells of one module, the cells that each net reaches at A or CLK, and the net each cell drives."""
     if not os.path.isfile(path):
         raise Failure("no netlist %s" % path)
     text = open(path).read()
@@ -62,8 +62,13 @@ def clock_cells(path, module, clocks):
                 drives[name] = net
     if not cells:
         raise Failure("%s: no cell in module %s" % (path, module))
+    return cells, loads, drives
+
+
+def clock_tree(cells, loads, drives, nets):
+    """Return the buffers, inverters and gates that the nets reach through each other."""
     found = set()
-    pending = list(clocks)
+    pending = list(nets)
     seen = set(pending)
     while pending:
         net = pending.pop()
@@ -75,6 +80,13 @@ def clock_cells(path, module, clocks):
             if output and output not in seen:
                 seen.add(output)
                 pending.append(output)
+    return found
+
+
+def clock_cells(path, module, clocks):
+    """Return the buffers, inverters and gates of the clock trees, and all cell names, of one module."""
+    cells, loads, drives = read_netlist(path, module)
+    found = clock_tree(cells, loads, drives, clocks)
     if not found:
         raise Failure("%s: no clock buffer on %s in %s" % (path, " ".join(clocks), module))
     return found, cells

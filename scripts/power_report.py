@@ -55,7 +55,8 @@ class Level:
             raise Failure("%s/report.json is of %s, not %s" % (run, self.report.get("name"), name))
         self.figures = self.report["figures"]
         self.tag = "%s, DEF %s" % (run, self.layout_hash())
-        self.config = read_config(config)
+        self.config = read_config(config) if config else {}
+        self.power_rows = None
 
     def layout_hash(self):
         for path, digest in self.report.get("inputs", {}).items():
@@ -95,13 +96,15 @@ class Level:
             raise Failure("%s: unread drop item %r" % (self.run, text))
         return float(match.group(1)), float(match.group(2)), float(match.group(3)), match.group(4)
 
-    def instances(self):
-        """Return {cell: [watts of each instance]} from the power run's table."""
+    def rows(self):
+        """Return (instance, cell, watts) of every row of the power run's table."""
+        if self.power_rows is not None:
+            return self.power_rows
         log = open(need(os.path.join(self.run, "power", "power.log"))).read()
         if "SCRIPT FINISHED" not in log:
             raise Failure("%s/power/power.log did not finish" % self.run)
         path = need(os.path.join(self.run, "power", "instances.tsv"))
-        cells = {}
+        rows = []
         with open(path) as handle:
             header = handle.readline().rstrip("\n").split("\t")
             if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -111,11 +114,19 @@ class Level:
                 try:
                     if len(fields) != 6:
                         raise ValueError
-                    cells.setdefault(fields[1], []).append(float(fields[5]))
+                    rows.append((fields[0], fields[1], float(fields[5])))
                 except ValueError:
                     raise Failure("%s:%d: unread line %r" % (path, number, line))
-        if not cells:
+        if not rows:
             raise Failure("%s holds no instance" % path)
+        self.power_rows = rows
+        return rows
+
+    def instances(self):
+        """Return {cell: [watts of each instance]} from the power run's table."""
+        cells = {}
+        for instance, cell, watts in self.rows():
+            cells.setdefault(cell, []).append(watts)
         return cells
 
 
