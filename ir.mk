@@ -31,4 +31,14 @@ ir-maps-before:
 power-report:
 	python3 scripts/power_report.py --tile-run $(IR_TILE_RUN) --top-run $(IR_TOP_RUN)
 
-.PHONY: ir-maps ir-maps-before power-report
+# Power of both levels and of each register group, before and after clock gating
+# BEFORE_TILE_RUN and BEFORE_TOP_RUN name the sign-off folders of the release before, and have no default.
+AFTER_TILE_RUN ?= $(IR_TILE_RUN)
+AFTER_TOP_RUN ?= $(IR_TOP_RUN)
+
+power-compare:
+	$(if $(and $(BEFORE_TILE_RUN),$(BEFORE_TOP_RUN)),,$(error power-compare needs BEFORE_TILE_RUN and BEFORE_TOP_RUN))
+	python3 scripts/power_compare.py --before-tile-run $(BEFORE_TILE_RUN) --before-top-run $(BEFORE_TOP_RUN) \
+		--after-tile-run $(AFTER_TILE_RUN) --after-top-run $(AFTER_TOP_RUN)
+
+.PHONY: ir-maps ir-maps-before power-report power-compare

@@ -19,7 +19,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
 OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault flat-timing-fault ir-sum-case ir-sum-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -156,6 +156,21 @@ ir-sum-fault:
 	$(call own_planted,tests/cases/ir_sum/mde_tile/ir/VDD.voltage.csv,$(OWN)/ir_sum-fault/mde_tile/ir/VDD.voltage.csv)
 	@$(call own_expect_failure,ir-sum-fault,$(OWN)/ir_sum-fault/run.log,FAIL VDD tile clock cells,\
 		python3 scripts/ir_sum.py --tile-run $(OWN)/ir_sum-fault/mde_tile --top-run $(OWN)/ir_sum-fault/mde_top)
+
+# Drop one gated group's flops from a copy of the tile's power table
+POWER_FAULT := $(OWN)/power-compare-fault
+
+power-compare-fault:
+	rm -rf $(POWER_FAULT)
+	mkdir -p $(POWER_FAULT)/mde_tile/power $(POWER_FAULT)/mde_tile/layout
+	cp $(AFTER_TILE_RUN)/report.json $(POWER_FAULT)/mde_tile/
+	cp $(AFTER_TILE_RUN)/power/power.log $(POWER_FAULT)/mde_tile/power/
+	cp $(AFTER_TILE_RUN)/layout/final.v $(POWER_FAULT)/mde_tile/layout/
+	sed -f tests/cases/power_compare_skid.sed $(AFTER_TILE_RUN)/power/instances.tsv > $(POWER_FAULT)/mde_tile/power/instances.tsv
+	$(call own_planted,$(AFTER_TILE_RUN)/power/instances.tsv,$(POWER_FAULT)/mde_tile/power/instances.tsv)
+	@$(call own_expect_failure,power-compare-fault,$(POWER_FAULT)/run.log,candidate skid register \(tile_cand_skid\) matches no register,\
+		python3 scripts/power_compare.py --before-tile-run $(AFTER_TILE_RUN) --before-top-run $(AFTER_TOP_RUN) \
+		--after-tile-run $(POWER_FAULT)/mde_tile --after-top-run $(AFTER_TOP_RUN))
 
 # Targets that sign-off leaves to us
 
