@@ -8,13 +8,12 @@ import re
 import sys
 
 import ir_sum
-from power_report import TILE, Failure, Level, mw, need, table
+from power_report import SRAM_FIGURE_MW, TILE, Failure, Level, mw, need, table
 
 TOP = "mde_top"
 CLOCKS = {TILE: ["core_clk"], TOP: ["core_clk", "ahb_clk"]}
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
-TILE_NOTE = re.compile(r"^each %s counts with the ([\d.]+) mW of its own run$" % TILE)
 
 # Sign-off's groups, which add up to each level's total
 FIGURES = [
@@ -286,13 +285,22 @@ def measure(run, groups):
 
 def check_tiles(tile, top):
     """Fail unless the top counted each tile copy with the power of the tile run it is paired with."""
-    notes = [TILE_NOTE.match(note) for note in top.check("power").get("notes", [])]
-    counted = [float(match.group(1)) for match in notes if match]
-    if not counted:
-        raise Failure("%s/report.json does not say what each tile copy counts with" % top.run)
-    if abs(counted[0] - tile.figure("power_mw")) > 0.006:
+    added = top.config.get("power", {}).get("macro_mw", {})
+    drawn = 0.0
+    copies = 0
+    for instance, cell, watts in top.rows():
+        if cell == TILE:
+            copies += 1
+            drawn += 1e3 * watts
+        elif cell in SRAM_FIGURE_MW:
+            drawn += 1e3 * watts + float(added.get(cell, 0.0))
+    if not copies:
+        raise Failure("%s/power/instances.tsv has no %s" % (top.run, TILE))
+    counted = (top.figure("macro_power_mw") - drawn) / copies
+    if abs(counted - tile.figure("power_mw")) > 0.01:
         raise Failure("%s counted each tile at %.2f mW, but %s gives %.2f mW, so the two runs are no pair"
-                      % (top.run, counted[0], tile.run, tile.figure("power_mw")))
+                      % (top.run, counted, tile.run, tile.figure("power_mw")))
+    say("%s counts each of %d tile copies at %.2f mW, as %s gives" % (top.run, copies, counted, tile.run))
 
 
 def signoff_table(pairs, tags):
@@ -384,6 +392,7 @@ def main():
     parser.add_argument("--before-top-run", required=True, help="the top's sign-off folder before")
     parser.add_argument("--after-tile-run", default="build/signoff/mde_tile", help="the tile's sign-off folder after")
     parser.add_argument("--after-top-run", default="build/signoff/mde_top", help="the top's sign-off folder after")
+    parser.add_argument("--top-config", default="signoff/mde_top.toml", help="gives the power added to each SRAM")
     args = parser.parse_args()
 
     # Read each folder once, even where before and after are the same
@@ -393,7 +402,7 @@ def main():
     def level(name, run):
         key = (name, os.path.realpath(run))
         if key not in levels:
-            levels[key] = Level(name, run, None)
+            levels[key] = Level(name, run, args.top_config if name == TOP else None)
         return levels[key]
 
     def measured(level_run, groups):
