@@ -41,4 +41,20 @@ power-compare:
 	python3 scripts/power_compare.py --before-tile-run $(BEFORE_TILE_RUN) --before-top-run $(BEFORE_TOP_RUN) \
 		--after-tile-run $(AFTER_TILE_RUN) --after-top-run $(AFTER_TOP_RUN)
 
-.PHONY: ir-maps ir-maps-before power-report power-compare
+# Power of both levels at a light load, each into a folder of its own
+# The top would count each tile copy with the tile's sign-off at the virus load,
+# so a configuration written here gives it the tile's light figure instead.
+# LIGHT_WORKLOAD can name another run of the testbench than the configurations' own.
+LIGHT_RUN := $(BUILD)/signoff-light
+LIGHT_THREADS ?= 4
+LIGHT_FLAGS = --only power -j $(LIGHT_THREADS) $(if $(LIGHT_WORKLOAD),-D workload=$(LIGHT_WORKLOAD))
+
+power-light:
+	signoff run signoff/mde_tile.light.toml $(LIGHT_FLAGS) --out $(LIGHT_RUN)/mde_tile
+	tile_mw=$$(python3 -c 'import json, sys; print("%.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(LIGHT_RUN)/mde_tile/report.json); \
+	printf '# Written by make power-light\ninclude = "signoff/mde_top.light.toml"\n\n[power]\nmacro_mw.mde_tile = %s\n' \
+		$$tile_mw > $(LIGHT_RUN)/mde_top.toml
+	signoff run $(LIGHT_RUN)/mde_top.toml $(LIGHT_FLAGS) --out $(LIGHT_RUN)/mde_top
+
+.PHONY: ir-maps ir-maps-before power-report power-compare power-light
