@@ -558,6 +558,114 @@ run records cite, keep their old scale, full red at 5%.
    :width: 340
    :alt: Static drop of the tile on VSS
 
+Clock gating
+~~~~~~~~~~~~
+
+``make power-compare`` (``scripts/power_compare.py``) sets the power of
+release 1.1 against that of the release before it, from the sign-off runs
+of both levels. You name the runs before with ``BEFORE_TILE_RUN`` and
+``BEFORE_TOP_RUN``, which have no default, and the runs after default to
+``build/signoff/mde_tile`` and ``build/signoff/mde_top``. All four runs must
+have used the same workload, and each top must have counted its tile copies
+with the power of the tile run it is paired with. The script prints three
+tables, with the runs and their routed DEFs in each title, as
+``make power-report`` does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Rows
+   * - Power by sign-off's groups
+     - clock network, sequential, combinational, macros and total of each
+       level, before, after and the change
+   * - Gated register groups
+     - each group of the specification's gated-groups table, with the
+       specification's estimated saving at the virus load as a change, the
+       groups of each row of its power table added up, and all groups of
+       each level
+   * - Register groups left on multiplexers
+     - each group of the specification's table of them, for information
+
+Groups are found by instance-name patterns that fit both releases, and the
+tile's groups are given for one tile. The columns of the group tables are
+the following, each in mW as the power run's ``instances.tsv`` gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Holds
+   * - Flops
+     - the registers that the group's patterns match (before / after where
+       the counts differ)
+   * - flops
+     - the power of those registers
+   * - gates
+     - the group's clock gates
+   * - below the gates
+     - the clock buffers whose input a gate's output drives, directly or
+       through other buffers, traced in the run's routed netlist
+   * - other clock buffers
+     - the share of every other clock buffer that drives the group's
+       registers or gates, in proportion to its loads among them
+   * - Before, clock
+     - gates, buffers below them and other clock buffers before, which is
+       only the share of other buffers for release 1.0
+   * - Change
+     - everything after less everything before
+
+The script stops with a message, and prints no table, on a group that
+matches no register in a run, on an instance that two groups claim, on a
+clock gate that belongs to no group, on a gated group without its gate in a
+run that has gates, on a register that its group's gates do not clock, and
+on runs of different workloads. ``make power-compare-fault`` drops the
+candidate skid register from a copy of the tile's power table and expects
+the script to stop. Release 1.0 set against itself reads 0.00 in every
+change column.
+
+Light load
+~~~~~~~~~~
+
+The virus load keeps almost every register group loading, so it shows the
+least that gating can save. ``make power-light`` also measures both levels at
+the testbench's ``test=stalls,seed=2`` run, which puts random stalls on every
+link. It decides 18 CTUs in 53,421 core cycles where the virus load decides 6
+in 7,495, about 40% of its CTU rate, with CTUs of mixed content in place of
+full-scale random samples, and its above-row port reads in 30% of the cycles
+in place of 97%. The ``empty`` run is not used, because it decides CTUs at
+the virus load's rate and differs only in its data.
+
+``signoff/mde_tile.light.toml`` and ``signoff/mde_top.light.toml`` include
+the sign-off configurations and set only the power workload, which
+``LIGHT_WORKLOAD`` can change. The target runs the tile's power check into
+``build/signoff-light/mde_tile`` and then the top's into
+``build/signoff-light/mde_top``. The top would count each tile copy with the
+tile's sign-off at the virus load, and a top pointed at a tile run of the
+power check alone counted the tiles at their Liberty power, which is zero.
+The target therefore
+writes ``build/signoff-light/mde_top.toml``, which includes the top's light
+configuration and gives the tile's light figure as
+``power.macro_mw.mde_tile``. ``make power-compare`` takes these folders as
+well, when both releases were measured at the same load. Release 1.0 gave:
+
+.. list-table:: Power of release 1.0 in mW, mode func, corner TT
+   :header-rows: 1
+
+   * - Level
+     - ``test=workload,seed=1``
+     - ``test=stalls,seed=2``
+   * - ``mde_tile``
+     - 13.42
+     - 11.13
+   * - ``mde_top``, with eight tiles
+     - 197.66
+     - 173.20
+
+In release 1.0 the clock network draws the same at both loads, 2.70 mW a
+tile and 6.46 mW in the top's own logic, because every register is clocked
+in every cycle.
+
 Timing budgets
 --------------
 
