@@ -168,6 +168,23 @@ for {set step 0} {$step < 8} {incr step} {
   lappend delays $delay
   estimate_parasitics -placement
 }
+# Take the last step's overshoot back with a small buffer ahead of the earlier tree
+# The steps above move the trees about 24 ps apart at a time, and a tile
+# clocked 10 ps before the top's registers left the scan inputs of the far
+# tiles short.
+set lag [tile_lag $tiles $tile_latency]
+if {abs($lag) > 5} {
+  if {$lag > 0} {
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $register_loads -load_pins_on_diff_nets \
+      -buffer_name register_trim -net_name register_trim]
+  } else {
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tile_root getName]/A] \
+      -buffer_name tile_trim -net_name tile_trim]
+  }
+  lappend delays $delay
+  estimate_parasitics -placement
+  puts [format "flow: tile registers %.1f ps after the top's at the slow corner, trimmed" [tile_lag $tiles $tile_latency]]
+}
 foreach delay $delays {
   set_dont_touch $delay
 }

@@ -87,8 +87,9 @@ if {$round < $rounds} {
 
 # Let the repair trade more area for slack
 # The spine has nearly twice its cell area free, and at the default trade the
-# repair stopped short of the last long port paths.
-set_opt_config -area_per_period 20
+# repair stopped short of the last long port paths and of the lambda lookup,
+# which crosses the die from the JND builder to the core's copy.
+set_opt_config -area_per_period 40
 
 # Upsize the driver of every clock net whose pins come within 3 ps of the slew limit
 # The repairs leave clock nets alone, and a leaf that carries a distant SRAM
@@ -127,7 +128,7 @@ puts "flow: [llength $resized] clock drivers upsized"
 # time.
 set block [ord::get_db_block]
 foreach net [lsort -unique $split] {
-  set driver [[get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]] name]
+  set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
   lassign [[$block findInst $driver] getLocation] driver_x driver_y
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -151,9 +152,39 @@ foreach net [lsort -unique $split] {
   puts [format "flow: clock net %s split, %d far loads on %s" $net [llength $far] [$inst getName]]
 }
 
+# Upsize the driver of every net that breaks a slew, load or fanout limit of the libraries
+# repair_design on the routed top also buffers every net into or over the
+# tiles for sharper edges, which no limit asks for: on the routed layout of
+# run 16 it took setup from -15 to -92 ps for one slew miss at an inverter.
+set block [ord::get_db_block]
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set upsized 0
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> instance pin]} continue
+  set pin [get_pins $instance/$pin]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size fast vt]} {
+    error "no size ladder for $master driving [get_full_name $pin]"
+  }
+  set larger {}
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+    if {[regexp "^${function}x(\\d+)f?_ASAP7_75t_$vt\$" [get_name $cell] -> other] && $other > $size} {
+      lappend larger [list $other [get_name $cell]]
+    }
+  }
+  if {![llength $larger]} {
+    error "$master driving [get_full_name $pin] has no larger size"
+  }
+  set next [lindex [lsort -integer -index 0 $larger] 0 1]
+  replace_cell [get_full_name $driver] $next
+  incr upsized
+  puts "flow: [get_full_name $pin] breaks a limit, driver [get_full_name $driver] from $master to $next"
+}
+puts "flow: $upsized drivers upsized for the libraries' limits"
+
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
