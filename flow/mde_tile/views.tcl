@@ -33,3 +33,28 @@ if {$corner eq "ss"} {
   write_verilog $build/mde_tile.v
   puts "flow: wrote $build/mde_tile.v"
 }
+
+# Record the worst slew at any clock pin at the typical corner, gates and buffers included
+if {$corner eq "tt"} {
+  set worst 0.0
+  set worst_pin ""
+  set pins 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      incr pins
+      with_output_to_variable text [list report_slews $pin]
+      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] 0]] {
+        if {$value > $worst} {
+          set worst $value
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  set line [format "tile tt clock slew worst %.1f ps at %s over %d clock pins" $worst $worst_pin $pins]
+  set file [open $build/reports/views_tt_clock_slew.txt w]
+  puts $file $line
+  close $file
+  puts "flow: $line"
+}
