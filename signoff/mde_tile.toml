@@ -66,3 +66,8 @@ output_ns = [0.0, 0.60]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.60]
+
+# Release 1.1's power target at the virus load, from the specification's clock gating section
+[[goal]]
+figure = "power_mw"
+max = 10.7
