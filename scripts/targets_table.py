@@ -12,6 +12,8 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("mde_tile", "mde_top")
+GATE = re.compile(r"/u_icg/ENA$")
+POWER_TARGET_MW = {"mde_tile": 10.7, "mde_top": 178.0}
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 
@@ -271,6 +273,37 @@ def read_endpoints(path):
     if not slacks["max"] or not (delays["input"] or delays["output"]):
         raise Failure("%s holds no port slack or no port delay" % path)
     return slacks, delays
+
+
+def gate_slacks(report):
+    """Return the worst setup at SS and hold at FF over the clock gates' enables, in both modes."""
+    worst = {}
+    for mode in MODES:
+        for corner, kind in (("SS", "max"), ("FF", "min")):
+            path = os.path.join(report.folder, "timing", mode, corner, "sta.tsv")
+            if not os.path.isfile(path):
+                raise Failure("no timing table %s" % path)
+            found = []
+            with open(path) as file:
+                for line in file:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] == "slack" and len(fields) == 7 and fields[1] == kind and GATE.search(fields[5]):
+                        found.append((float(fields[4]), fields[5]))
+            if not found:
+                raise Failure("%s records no clock gate enable" % path)
+            worst[(mode, kind)] = (min(found), len(found))
+    return worst
+
+
+def read_first(path, pattern, what):
+    """Return the match of a pattern in the first line of a report that has it."""
+    if not os.path.isfile(path):
+        raise Failure("no %s report %s" % (what, path))
+    for line in open(path):
+        match = re.search(pattern, line)
+        if match:
+            return match
+    raise Failure("%s gives no %s" % (path, what))
 
 
 class Timing:
@@ -599,6 +632,36 @@ def build_rows(reports, limits, timings, flat, scans, xcheck, own):
                      "%s (engine %s)" % (slvt("mde_top"), slvt("engine")), "own targets"))
     else:
         rows.append(("SLVT share of cells", "35%", own_missing("targets"), own_missing("targets"), "own targets"))
+
+    # Clock gates and clock slew
+    gates = {}
+    for report in (tile, top):
+        worst = gate_slacks(report)
+        parts = []
+        for mode in MODES:
+            (setup, _), gate_count = worst[(mode, "max")]
+            (hold, _), _ = worst[(mode, "min")]
+            parts.append("%s setup %s (SS), hold %s (FF)" % (mode, ps(setup), ps(hold)))
+        gates[report.level] = "%d gates; %s" % (gate_count, "; ".join(parts))
+    rows.append(("clock gating checks, every gate's enable", ">= 0", gates["mde_tile"], gates["mde_top"],
+                 "sign-off slack at the gates"))
+    build = os.path.dirname(os.path.dirname(tile.folder))
+    tile_slew = read_first(os.path.join(build, "mde_tile", "reports", "views_tt_clock_slew.txt"),
+                           r"worst ([\d.]+) ps at (\S+) over (\d+) clock pins", "clock slew")
+    top_slew = read_first(os.path.join(build, "mde_top", "reports", "5_3_eco_3_summary.txt"),
+                          r"tt clock slew worst ([\d.]+) ps at (\S+), (\d+) of (\d+) clock pins over", "clock slew")
+    rows.append(("clock slew at TT, every clock pin, gates and buffers included", "60 ps",
+                 "%s ps at ``%s``, %s pins" % (tile_slew.group(1), tile_slew.group(2), count(int(tile_slew.group(3)))),
+                 "%s ps at ``%s``, %s of %s pins over" % (top_slew.group(1), top_slew.group(2), top_slew.group(3),
+                                                        count(int(top_slew.group(4)))),
+                 "own clock-slew reports of the flow"))
+    power = {}
+    for report in (tile, top):
+        value = report.figure("power_mw")
+        power[report.level] = "%.2f mW%s" % (value, "" if value <= POWER_TARGET_MW[report.level] else ", over")
+    rows.append(("power at the virus load, routed netlist, TT", "tile %g mW, engine %g mW" % (
+        POWER_TARGET_MW["mde_tile"], POWER_TARGET_MW["mde_top"]), power["mde_tile"], power["mde_top"],
+        "sign-off power, goals"))
 
     # Static drop
     share = {}

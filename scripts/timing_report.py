@@ -16,6 +16,9 @@ FLAT_CORNERS = ["SS", "FF"]
 BEGIN = ".. timing tables begin"
 END = ".. timing tables end"
 
+# Enable pin of a clock gate's cell
+GATE = re.compile(r"/u_icg/ENA$")
+
 # Port groups of each level, by the patterns of its SDC
 PORT_GROUPS = {
     "mde_tile": [
@@ -176,6 +179,7 @@ def read_flat(folder, corner, mode):
          r"\(top (\d+), tiles (\d+), SRAMs (\d+)\)$", "arrival"),
         (r"^flat: (earliest|latest) at (\S+)$", "pin"),
         (r"^flat: (SS|FF) (func|shift) core_clk skew ([\d.]+) ps \(limit ([\d.]+)\)$", "skew"),
+        (r"^flat: (SS|FF) (func|shift) gating (setup|hold)\s+WNS\s+(-?[\d.]+) ps over (\d+) gates at (\S+)$", "gating"),
         (r"^flat_timing (PASS|FAIL): (.*)$", "verdict"),
     ]
     for number, line in enumerate(open(path), 1):
@@ -201,6 +205,11 @@ def read_flat(folder, corner, mode):
             figures["skew"] = float(match.group(3))
         elif name == "verdict":
             figures["verdict"] = match.group(1)
+        elif name == "gating":
+            figures.setdefault("gating", {})[match.group(3)] = (float(match.group(4)), int(match.group(5)),
+                                                                match.group(6))
+    if len(figures.get("gating", {})) != 2:
+        raise Failure("%s gives no setup and hold of the clock gates" % path)
     for key in ("setup", "hold", "arrival", "skew", "verdict"):
         if key not in figures:
             raise Failure("%s gives no %s" % (path, key))
@@ -363,6 +372,8 @@ def main():
             figures = read_flat(args.flat, corner, mode)
             figures["setup_paths"] = read_paths(os.path.join(args.flat, "%s_%s_setup.rpt" % (corner, mode)), 1)
             figures["hold_paths"] = read_paths(os.path.join(args.flat, "%s_%s_hold.rpt" % (corner, mode)), 1)
+            figures["gating_paths"] = read_paths(os.path.join(
+                args.flat, "%s_%s_gating_%s.rpt" % (corner, mode, "setup" if corner == "SS" else "hold")), 1)
             flat[(mode, corner)] = figures
 
     out = [BEGIN, ""]
@@ -414,6 +425,26 @@ def main():
     out += table("Worst slack by path group (ps)", ["Level", "Mode", "Path group", "Setup SS", "Hold FF", "Report"],
                  rows)
 
+    # Clock gating checks, the enable of every gate
+    rows = []
+    for level in LEVELS:
+        for mode in MODES:
+            slow, fast = sessions[(level, mode, "SS")], sessions[(level, mode, "FF")]
+            setup = [(slack, end) for check, slack, end, _ in slow["slacks"] if check == "setup" and GATE.search(end)]
+            hold = [(slack, end) for check, slack, end, _ in fast["slacks"] if check == "hold" and GATE.search(end)]
+            if not setup or not hold:
+                raise Failure("%s %s: sign-off recorded no clock gate enable" % (level, mode))
+            rows.append([level, mode, len(setup), ps(min(setup)[0]), "``%s``" % min(setup)[1], ps(min(hold)[0]),
+                         "``%s``" % min(hold)[1]])
+    for mode in MODES:
+        setup, hold = flat[(mode, "SS")]["gating"]["setup"], flat[(mode, "FF")]["gating"]["hold"]
+        rows.append(["flat, both levels", mode, setup[1], ps(setup[0]), "``%s``" % setup[2], ps(hold[0]),
+                     "``%s``" % hold[2]])
+    out += table("Clock gating checks (ps)", ["Level", "Mode", "Gates", "Setup SS", "At", "Hold FF", "At"], rows)
+    out += ["Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches",
+            "before the registers it serves. A level's own sign-off sees its own gates, so the top counts",
+            "only the 154 of the top, and flat timing all 258.", ""]
+
     # Clock arrival at the registers
     rows = []
     for level in LEVELS:
@@ -453,6 +484,8 @@ def main():
     for mode in MODES:
         picks.append(("Flat setup in %s at SS" % mode, flat[(mode, "SS")]["setup_paths"], None))
         picks.append(("Flat hold in %s at FF" % mode, flat[(mode, "FF")]["hold_paths"], None))
+    picks.append(("Flat setup of a clock gate's enable in func at SS", flat[("func", "SS")]["gating_paths"], None))
+    picks.append(("Flat hold of a clock gate's enable in func at FF", flat[("func", "FF")]["gating_paths"], None))
     for name, paths, group in picks:
         chosen = [path for path in paths if group is None or path["Path Group"] == group]
         if not chosen:
