@@ -64,13 +64,17 @@ module gating_jnd_build
     started <= 1'b1;
   end
 
+  // Release 1.0 holds these arrays unpacked, and the stream puts its entry 0 at the packed low end
+  logic [3*16*40-1:0] ungated_line;
+  assign ungated_line = {<<40{ungated.line_q}};
+
   // hold the input side and the read position equal
   always_comb begin
     `HOLD(src_ready_equal, gated.src_ready_q, ungated.src_ready_q)
     `HOLD(synced_equal, gated.synced_q, ungated.synced_q)
     `HOLD(in_group_equal, gated.in_group_q, ungated.in_group_q)
     `HOLD(in_slot_equal, gated.in_slot_q, ungated.in_slot_q)
-    `HOLD(line_equal, gated.line_q, ungated.line_q)
+    `HOLD(line_equal, gated.line_q, ungated_line)
     `HOLD(next_tag_equal, gated.next_tag_q, ungated.next_tag_q)
     `HOLD(next_qp_equal, gated.next_qp_q, ungated.next_qp_q)
     `HOLD(lead_equal, gated.lead_q, ungated.lead_q)

@@ -66,6 +66,22 @@ module gating_select
     started <= 1'b1;
   end
 
+  // Release 1.0 holds these arrays unpacked, and the stream puts its entry 0 at the packed low end
+  logic [TILES-1:0] ungated_run_empty;
+  logic [TILES*32-1:0] ungated_run_cost;
+  logic [TILES*6-1:0] ungated_run_mode;
+  logic [TILES*2-1:0] ungated_run_round;
+  logic [TILES*44-1:0] ungated_done;
+  logic [4*16-1:0] ungated_queue_tag;
+  logic [4*4-1:0] ungated_queue_block;
+  assign ungated_run_empty = {<<{ungated.run_empty_q}};
+  assign ungated_run_cost = {<<32{ungated.run_cost_q}};
+  assign ungated_run_mode = {<<6{ungated.run_mode_q}};
+  assign ungated_run_round = {<<2{ungated.run_round_q}};
+  assign ungated_done = {<<44{ungated.done_q}};
+  assign ungated_queue_tag = {<<16{ungated.queue_tag_q}};
+  assign ungated_queue_block = {<<4{ungated.queue_block_q}};
+
   // hold the spine and the best of each tile equal
   always_comb begin
     `HOLD(spine_valid_equal, gated.spine_valid_q, ungated.spine_valid_q)
@@ -73,12 +89,12 @@ module gating_select
     `HOLD(spine_mode_equal, gated.spine_mode_q, ungated.spine_mode_q)
     `HOLD(spine_empty_equal, gated.spine_empty_q, ungated.spine_empty_q)
     `HOLD(round_equal, gated.round_q, ungated.round_q)
-    `HOLD(run_empty_equal, gated.run_empty_q, ungated.run_empty_q)
-    `HOLD(run_cost_equal, gated.run_cost_q, ungated.run_cost_q)
-    `HOLD(run_mode_equal, gated.run_mode_q, ungated.run_mode_q)
-    `HOLD(run_round_equal, gated.run_round_q, ungated.run_round_q)
+    `HOLD(run_empty_equal, gated.run_empty_q, ungated_run_empty)
+    `HOLD(run_cost_equal, gated.run_cost_q, ungated_run_cost)
+    `HOLD(run_mode_equal, gated.run_mode_q, ungated_run_mode)
+    `HOLD(run_round_equal, gated.run_round_q, ungated_run_round)
     `HOLD(done_valid_equal, gated.done_valid_q, ungated.done_valid_q)
-    `HOLD(done_equal, gated.done_q, ungated.done_q)
+    `HOLD(done_equal, gated.done_q, ungated_done)
   end
 
   // hold the tree, the queue and the decision equal
@@ -87,8 +103,8 @@ module gating_select
     `HOLD(half_equal, gated.half_q, ungated.half_q)
     `HOLD(best_valid_equal, gated.best_valid_q, ungated.best_valid_q)
     `HOLD(best_equal, gated.best_q, ungated.best_q)
-    `HOLD(queue_tag_equal, gated.queue_tag_q, ungated.queue_tag_q)
-    `HOLD(queue_block_equal, gated.queue_block_q, ungated.queue_block_q)
+    `HOLD(queue_tag_equal, gated.queue_tag_q, ungated_queue_tag)
+    `HOLD(queue_block_equal, gated.queue_block_q, ungated_queue_block)
     `HOLD(queue_write_equal, gated.queue_write_q, ungated.queue_write_q)
     `HOLD(queue_read_equal, gated.queue_read_q, ungated.queue_read_q)
     `HOLD(queue_count_equal, gated.queue_count_q, ungated.queue_count_q)

@@ -60,6 +60,12 @@ module gating_src_buf (
   // give both copies of each SRAM the same read data
   // An SRAM's read data follows from the history of its ports, which the
   // bank_ports assertion below holds equal. Both copies start with the same
+  // Release 1.0 holds these arrays unpacked, and the stream puts its entry 0 at the packed low end
+  logic [3*40-1:0] ungated_gather_samples;
+  logic [3*32-1:0] ungated_gather_jnd;
+  assign ungated_gather_samples = {<<40{ungated.gather_samples_q}};
+  assign ungated_gather_jnd = {<<32{ungated.gather_jnd_q}};
+
   // contents, as every register does.
   always_comb begin
     sram_read_same: assume (gated.bank_samples == ungated.bank_samples
@@ -69,8 +75,8 @@ module gating_src_buf (
   // hold every register pair equal
   always_comb begin
     `HOLD(pos_equal, gated.pos_q, ungated.pos_q)
-    `HOLD(gather_samples_equal, gated.gather_samples_q, ungated.gather_samples_q)
-    `HOLD(gather_jnd_equal, gated.gather_jnd_q, ungated.gather_jnd_q)
+    `HOLD(gather_samples_equal, gated.gather_samples_q, ungated_gather_samples)
+    `HOLD(gather_jnd_equal, gated.gather_jnd_q, ungated_gather_jnd)
     `HOLD(fill_tag_equal, gated.fill_tag_q, ungated.fill_tag_q)
     `HOLD(fill_lambda_equal, gated.fill_lambda_q, ungated.fill_lambda_q)
     `HOLD(fill_sel_equal, gated.fill_sel_q, ungated.fill_sel_q)
