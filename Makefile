@@ -105,7 +105,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/route.md5
 
 # The top takes further ECO rounds, each on the last one's result
 ECO_ROUNDS_mde_tile := 1
-ECO_ROUNDS_mde_top := 3
+ECO_ROUNDS_mde_top := 4
 EXTRA_ECO_mde_top := $(BUILD)/mde_top/eco_rounds.txt
 
 # Keep the top's round count in a file, so that its ECO stage is redone when the count changes
@@ -182,7 +182,7 @@ check-tile-m6: $(BUILD)/mde_tile/6_final.def $(BUILD)/mde_tile/mde_tile.lef scri
 	python3 scripts/check_m6.py $(BUILD)/mde_tile/mde_tile.lef
 
 # Print the stage summaries of both levels
-STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco_before 5_3_eco 5_3_eco_2_before 5_3_eco_2 5_3_eco_3_before 5_3_eco_3 6_final
+STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco_before 5_3_eco 5_3_eco_2_before 5_3_eco_2 5_3_eco_3_before 5_3_eco_3 5_3_eco_4_before 5_3_eco_4 6_final
 summary:
 	@for level in mde_tile mde_top; do \
 		echo "$$level"; \

@@ -168,23 +168,25 @@ for {set step 0} {$step < 8} {incr step} {
   lappend delays $delay
   estimate_parasitics -placement
 }
-# Take the last step's overshoot back with a small buffer ahead of the earlier tree
+# Delay the tiles by one more small buffer where the last step left them early
 # The steps above move the trees about 24 ps apart at a time, and a tile
 # clocked 10 ps before the top's registers left the scan inputs of the far
-# tiles short.
+# tiles short. Tiles clocked a little late cost the paths out of them less.
 set lag [tile_lag $tiles $tile_latency]
-if {abs($lag) > 5} {
-  if {$lag > 0} {
-    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $register_loads -load_pins_on_diff_nets \
-      -buffer_name register_trim -net_name register_trim]
-  } else {
-    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tile_root getName]/A] \
-      -buffer_name tile_trim -net_name tile_trim]
-  }
+if {$lag < -5} {
+  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tile_root getName]/A] \
+    -buffer_name tile_trim -net_name tile_trim]
   lappend delays $delay
   estimate_parasitics -placement
   puts [format "flow: tile registers %.1f ps after the top's at the slow corner, trimmed" [tile_lag $tiles $tile_latency]]
 }
+
+# Clock the selector's row-best registers one buffer later than their gate's branch
+# The compare tree from the tiles' finished bests into them takes most of the
+# period, while the best of the block, which they feed, has over 90 ps to
+# spare (run 17).
+lappend delays [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_select.u_half_gate.u_icg/CLK] \
+  -buffer_name half_skew -net_name half_skew]
 foreach delay $delays {
   set_dont_touch $delay
 }

@@ -77,12 +77,20 @@ if {$round < $rounds} {
   set_input_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_in]
   set_output_delay {*}[at_mean_arrival core_clk] -max 370 [get_ports $tile_scan_out]
 } else {
-  # Repair the tiles' scan inputs against 7 ps more delay in the last round
+  # Repair the inputs into the tiles against 20 ps more delay in the last round
   # Flat timing of both levels counts the port budgets from the mean clock
-  # arrival over every register, about 7 ps later at SS than the mean that
-  # the tiles' views give here. An input's arrival moves with it, so these
-  # long inputs read that much worse flat. Outputs gain the same amount.
-  set_input_delay {*}[at_mean_arrival core_clk] -max 362 [get_ports $tile_scan_in]
+  # arrival over every register, 20 ps later at SS than the mean that the
+  # tiles' views give here, because the tiles' registers, four fifths of
+  # the engine's, are clocked about 14 ps after the top's (run 16). An
+  # input's arrival moves with that mean, so the inputs into the tiles read
+  # that much worse flat. Outputs gain the same amount.
+  set_input_delay {*}[at_mean_arrival core_clk] -max 375 [get_ports $tile_scan_in]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 420 \
+    [get_ports -filter "direction == input" {cand*_valid cand*_first cand*_samples* cand*_rate* cand*_mode* cand*_empty}]
+
+  # Ask 20 ps more hold of the core clock's outputs for the same reason
+  set_output_delay {*}[at_mean_arrival core_clk] -min 20 \
+    [get_ports -filter "direction == output" {dec_* above_* src_ready cand*_ready scan_out*}]
 }
 
 # Let the repair trade more area for slack
@@ -152,39 +160,37 @@ foreach net [lsort -unique $split] {
   puts [format "flow: clock net %s split, %d far loads on %s" $net [llength $far] [$inst getName]]
 }
 
-# Upsize the driver of every net that breaks a slew, load or fanout limit of the libraries
-# repair_design on the routed top also buffers every net into or over the
-# tiles for sharper edges, which no limit asks for: on the routed layout of
-# run 16 it took setup from -15 to -92 ps for one slew miss at an inverter.
-set block [ord::get_db_block]
-with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set upsized 0
-foreach line [split $violators \n] {
-  if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> instance pin]} continue
-  set pin [get_pins $instance/$pin]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set master [get_property $driver ref_name]
-  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size fast vt]} {
-    error "no size ladder for $master driving [get_full_name $pin]"
-  }
-  set larger {}
-  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
-    if {[regexp "^${function}x(\\d+)f?_ASAP7_75t_$vt\$" [get_name $cell] -> other] && $other > $size} {
-      lappend larger [list $other [get_name $cell]]
-    }
-  }
-  if {![llength $larger]} {
-    error "$master driving [get_full_name $pin] has no larger size"
-  }
-  set next [lindex [lsort -integer -index 0 $larger] 0 1]
-  replace_cell [get_full_name $driver] $next
-  incr upsized
-  puts "flow: [get_full_name $pin] breaks a limit, driver [get_full_name $driver] from $master to $next"
-}
-puts "flow: $upsized drivers upsized for the libraries' limits"
-
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental
+
+# Repair design rules on the nets that come near a limit of the libraries, and on no other
+# repair_design on the whole routed top also buffers every net into or over
+# the tiles for sharper edges, which no limit asks for: on the routed layout
+# of run 16 it took setup from -15 to -92 ps. Sign-off's extraction read two
+# pins of one 343 um net 40 to 50% slower than this session does, so every
+# net over 250 ps here, 78% of the 320 ps limit, is repaired.
+set block [ord::get_db_block]
+set_max_transition 250 [current_design]
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set repair_nets {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
+  lappend repair_nets [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
+}
+set repair_nets [lsort -unique $repair_nets]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getName] in $repair_nets} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "flow: [llength $repair_nets] nets over 250 ps of slew or over a load limit repaired: [lrange $repair_nets 0 5]"
+set_max_transition 320 [current_design]
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
