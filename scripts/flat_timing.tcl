@@ -103,19 +103,23 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $out/${corner}_${m
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/${corner}_${mode}_hold.rpt
 
 # Time the enables of every clock gate, in the tiles and the top alike
-set gate_pins [get_pins -hierarchical -filter "lib_pin_name == ENA" */u_icg/ENA]
+set gate_pins [get_pins -hierarchical -filter "lib_pin_name == ENA" *u_icg/ENA]
 set gates [llength $gate_pins]
 if {$gates != $tiles * 13 + 154} {
   puts "flat_timing FAIL: $corner $mode, $gates clock gates found, [expr {$tiles * 13 + 154}] expected"
   exit 1
 }
 foreach {check side} {setup max hold min} {
-  set path [lindex [find_timing_paths -to $gate_pins -path_delay $side -group_path_count 1] 0]
-  if {$path eq ""} {
+  set paths [find_timing_paths -to $gate_pins -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
     puts "flat_timing FAIL: $corner $mode, no $check path to a clock gate"
     exit 1
   }
-  set gating_$check [sta::time_sta_ui [get_property $path slack]]
+  set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} { set path $other }
+  }
+  set gating_$check [get_property $path slack]
   report_checks -to $gate_pins -path_delay $side -digits 1 > $out/${corner}_${mode}_gating_$check.rpt
   puts [format "flat: %s %s gating %-5s WNS %9.1f ps over %d gates at %s" $corner $mode $check \
     [set gating_$check] $gates [get_full_name [get_property $path endpoint]]]

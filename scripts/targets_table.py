@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import glob
 import hashlib
 import json
 import os
@@ -648,7 +649,12 @@ def build_rows(reports, limits, timings, flat, scans, xcheck, own):
     build = os.path.dirname(os.path.dirname(tile.folder))
     tile_slew = read_first(os.path.join(build, "mde_tile", "reports", "views_tt_clock_slew.txt"),
                            r"worst ([\d.]+) ps at (\S+) over (\d+) clock pins", "clock slew")
-    top_slew = read_first(os.path.join(build, "mde_top", "reports", "5_3_eco_3_summary.txt"),
+    rounds = sorted((path for path in glob.glob(os.path.join(build, "mde_top", "reports", "5_3_eco_*_summary.txt"))
+                     if re.search(r"5_3_eco_\d+_summary\.txt$", path)),
+                    key=lambda path: int(re.search(r"5_3_eco_(\d+)_summary", path).group(1)))
+    if not rounds:
+        raise Failure("no ECO round's summary in %s" % os.path.join(build, "mde_top", "reports"))
+    top_slew = read_first(rounds[-1],
                           r"tt clock slew worst ([\d.]+) ps at (\S+), (\d+) of (\d+) clock pins over", "clock slew")
     rows.append(("clock slew at TT, every clock pin, gates and buffers included", "60 ps",
                  "%s ps at ``%s``, %s pins" % (tile_slew.group(1), tile_slew.group(2), count(int(tile_slew.group(3)))),
