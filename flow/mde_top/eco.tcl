@@ -168,7 +168,9 @@ global_route -start_incremental
 # the tiles for sharper edges, which no limit asks for: on the routed layout
 # of run 16 it took setup from -15 to -92 ps. Sign-off's extraction read two
 # pins of one 343 um net 40 to 50% slower than this session does, so every
-# net over 250 ps here, 78% of the 320 ps limit, is repaired.
+# net over 250 ps here, 78% of the 320 ps limit, is repaired. So is every
+# signal net routed over 150 um: on a 306 um net that overloaded its
+# inverter, this session read 186 ps where sign-off read 820 ps (run 18).
 set block [ord::get_db_block]
 set_max_transition 250 [current_design]
 with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -176,6 +178,11 @@ set repair_nets {}
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
   lappend repair_nets [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [[$net getWire] getLength] > 150 * [$block getDbUnitsPerMicron]} {
+    lappend repair_nets [$net getName]
+  }
 }
 set repair_nets [lsort -unique $repair_nets]
 set held {}
@@ -188,7 +195,7 @@ repair_design
 foreach net $held {
   $net setDoNotTouch 0
 }
-puts "flow: [llength $repair_nets] nets over 250 ps of slew or over a load limit repaired: [lrange $repair_nets 0 5]"
+puts "flow: [llength $repair_nets] nets over 250 ps of slew, over a load limit or over 150 um repaired: [lrange $repair_nets 0 5]"
 set_max_transition 320 [current_design]
 
 repair_timing -setup -setup_margin 5
