@@ -37,7 +37,8 @@ ESTIMATES = {
 }
 
 # Gated register groups: name, unit, level, flops, registers, gates, estimate
-# Register patterns match the instance name up to its first $ in both releases.
+# Register patterns match the instance name up to its first $ in both releases,
+# whose arrays differ: release 1.1 packs some of them, with one index fewer.
 GATED = [
     ("broadcast FIFO store entries", "tile_bcast_fifo", TILE, 3168,
      r"u_bcast_fifo\.(store\[\d+\]|g_store\[\d+\]\.entry)\[\d+\]",
@@ -67,19 +68,19 @@ GATED = [
      r"u_select\.run_(empty|cost|mode|round)_q(\[\d+\]){1,2}",
      r"u_select\.g_tile_best\[\d+\]\.u_run_gate\.u_icg", "selector"),
     ("finished best of each tile", "select", TOP, 352,
-     r"u_select\.done_q\[\d+\]\[\d+\]",
+     r"u_select\.done_q(\[\d+\]){1,2}",
      r"u_select\.g_tile_best\[\d+\]\.u_done_gate\.u_icg", "selector"),
     ("best of each row of tiles", "select", TOP, 88,
-     r"u_select\.half_q\[\d+\]\[\d+\]",
+     r"u_select\.half_q(\[\d+\]){1,2}",
      r"u_select\.u_half_gate\.u_icg", "selector"),
     ("best of the block", "select", TOP, 44,
      r"u_select\.best_q\[\d+\]",
      r"u_select\.u_best_gate\.u_icg", "selector"),
     ("block queue entries", "select", TOP, 80,
-     r"u_select\.queue_(tag|block)_q\[\d+\]\[\d+\]",
+     r"u_select\.queue_(tag|block)_q(\[\d+\]){1,2}",
      r"u_select\.g_queue\[\d+\]\.u_gate\.u_icg", "selector"),
     ("line buffer entries", "jnd_build", TOP, 1920,
-     r"u_jnd_build\.line_q(\[\d+\]){2,3}",
+     r"u_jnd_build\.line_q(\[\d+\]){1,3}",
      r"u_jnd_build\.g_line\[\d+\]\.g_group\[\d+\]\.u_gate\.u_icg", "JND line buffers and constants"),
     ("next CTU tag and QP", "jnd_build", TOP, 22,
      r"u_jnd_build\.next_(tag|qp)_q\[\d+\]",
@@ -94,7 +95,7 @@ GATED = [
      r"u_jnd_build\.c_(cm_slope|edge_threshold)_q\[\d+\]",
      r"u_jnd_build\.u_mask_gate\.u_icg", "JND line buffers and constants"),
     ("block-row staging slots", "src_buf", TOP, 216,
-     r"u_src_buf\.gather_(samples|jnd)_q\[\d+\]\[\d+\]",
+     r"u_src_buf\.gather_(samples|jnd)_q(\[\d+\]){1,2}",
      r"u_src_buf\.g_gather\[\d+\]\.u_gate\.u_icg", "source staging, fill and read registers"),
     ("fill tag and lambda", "src_buf", TOP, 40,
      r"u_src_buf\.fill_(tag|lambda)_q\[\d+\]",

@@ -17,7 +17,7 @@ BEGIN = ".. timing tables begin"
 END = ".. timing tables end"
 
 # Enable pin of a clock gate's cell
-GATE = re.compile(r"/u_icg/ENA$")
+GATE = re.compile(r"(^|[./])u_icg/ENA$")
 
 # Port groups of each level, by the patterns of its SDC
 PORT_GROUPS = {
