@@ -141,6 +141,15 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(SRAM_LEFS) $(wildcard $(BUILD)/mde_tile/mde_tile.lef)" \
 		openroad -exit scripts/picture.tcl
 
+# Slew at every clock buffer and gate of the routed top at TT, by tree level
+clock-buffer-slew: $(BUILD)/mde_top/6_final.odb scripts/clock_buffer_slew.tcl
+	$(call logged,$(BUILD)/mde_top/clock_buffer_slew.log,$(call layout,scripts/clock_buffer_slew.tcl))
+
+# The committed pictures of both routed levels, made smaller for the documents
+doc-pictures: $(BUILD)/mde_tile/6_final.png $(BUILD)/mde_top/6_final.png
+	convert $(BUILD)/mde_tile/6_final.png -resize 560x -colors 256 doc/images/mde_tile.png
+	convert $(BUILD)/mde_top/6_final.png -resize 560x -colors 256 doc/images/mde_top.png
+
 # The tile's views for the top, one corner a session
 $(BUILD)/mde_tile/views.sdc: constraints/mde_tile.func.sdc
 	grep -v set_driving_cell $< > $@
@@ -237,7 +246,7 @@ count: $(BUILD)/synth/mde_tile.v $(BUILD)/synth/mde_top.v
 		printf '%-9s %s\n' $$level "$$(grep -E '^(cells|registers|area) ' $(BUILD)/synth/$$level/results.txt | tr '\n' ' ')"; \
 	done
 
-.PHONY: handoff signoff all synth-tile synth-top place-tile place-top route-tile route-top views-tile count check-tile check-top check-tile-m6 summary
+.PHONY: clock-buffer-slew doc-pictures handoff signoff all synth-tile synth-top place-tile place-top route-tile route-top views-tile count check-tile check-top check-tile-m6 summary
 .SECONDARY:
 .DELETE_ON_ERROR:
 include ci.mk

@@ -56,4 +56,10 @@ readme-targets: scripts/targets_table.py
 	python3 scripts/targets_table.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)" \
 		--own-log $(BUILD)/own/own-checks.log
 
-.PHONY: handoff handoff-readback timing-tables readme-targets pin-table
+# Targets of the release before and of the README as it stands, side by side
+# BEFORE names a commit whose README holds the release before's targets table.
+targets-compare: scripts/targets_compare.py
+	$(if $(BEFORE),,$(error targets-compare needs BEFORE, a commit))
+	python3 scripts/targets_compare.py --before $(BEFORE)
+
+.PHONY: handoff handoff-readback timing-tables readme-targets pin-table targets-compare
