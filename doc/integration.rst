@@ -104,6 +104,142 @@ its title.
 
 .. pin table begins
 
+.. list-table:: Pin positions of run 19 (die 351.97 x 254.34 um)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``above_rd_*``
+     - 141
+     - west
+     - M4
+     - 90.49
+     - 103.93
+   * - ``above_wr_*``
+     - 140
+     - west
+     - M4
+     - 150.49
+     - 163.84
+   * - ``ahb_clk``
+     - 1
+     - east
+     - M4
+     - 127.16
+     - 127.16
+   * - ``ahb_h*``
+     - 93
+     - east
+     - M4
+     - 122.65
+     - 131.68
+   * - ``ahb_rst_n``
+     - 1
+     - east
+     - M4
+     - 127.26
+     - 127.26
+   * - ``cand0_*``
+     - 186
+     - north
+     - M5
+     - 2.56
+     - 81.18
+   * - ``cand1_*``
+     - 186
+     - north
+     - M5
+     - 91.98
+     - 170.60
+   * - ``cand2_*``
+     - 186
+     - north
+     - M5
+     - 181.40
+     - 260.03
+   * - ``cand3_*``
+     - 186
+     - north
+     - M5
+     - 270.83
+     - 349.45
+   * - ``cand4_*``
+     - 186
+     - south
+     - M5
+     - 2.56
+     - 81.18
+   * - ``cand5_*``
+     - 186
+     - south
+     - M5
+     - 91.98
+     - 170.60
+   * - ``cand6_*``
+     - 186
+     - south
+     - M5
+     - 181.40
+     - 260.03
+   * - ``cand7_*``
+     - 186
+     - south
+     - M5
+     - 270.83
+     - 349.45
+   * - ``core_clk``
+     - 1
+     - west
+     - M4
+     - 127.07
+     - 127.07
+   * - ``core_rst_n``
+     - 1
+     - west
+     - M4
+     - 127.16
+     - 127.16
+   * - ``dec_*``
+     - 65
+     - west
+     - M4
+     - 118.14
+     - 124.28
+   * - ``scan_en``
+     - 1
+     - west
+     - M4
+     - 127.26
+     - 127.26
+   * - ``scan_in``
+     - 160
+     - west
+     - M4
+     - 105.47
+     - 126.97
+   * - ``scan_mode``
+     - 1
+     - west
+     - M4
+     - 127.36
+     - 127.36
+   * - ``scan_out``
+     - 160
+     - west
+     - M4
+     - 127.45
+     - 148.96
+   * - ``src_*``
+     - 65
+     - west
+     - M4
+     - 130.14
+     - 136.28
+
 .. pin table ends
 
 Supply
@@ -175,8 +311,8 @@ The tables below are written by ``make timing-tables``
 names the run folder or report it came from, and the table "Runs" gives the
 date and verdict of each run. Sign-off reports are in ns and the flat reports
 in ps. The tables are replaced as a whole when the runs are repeated. The
-tables below are from run 9, ``make signoff`` from a clean checkout of commit
-``c115a83``, in which both levels gave SIGNOFF PASS (release 1.0).
+tables below are from run 19, ``make signoff`` from a clean checkout of commit
+``471bc1d``, in which both levels gave SIGNOFF PASS (release 1.1).
 
 .. timing tables begin
 
@@ -194,32 +330,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-23 16:37 UTC
-     - 033f1dfc6948
+     - 2026-12-24 02:04 UTC
+     - ca55c23cd4ac
    * - build/signoff/mde_top
      - PASS
      - none
-     - 2026-12-23 17:05 UTC
-     - 67fd8fa51233
+     - 2026-12-24 02:29 UTC
+     - 1527ccb3abad
    * - build/own/flat/SS_func.log
      - flat_timing PASS
      -  
-     - 2026-12-23 17:05 UTC
+     - 2026-12-24 02:36 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS
      -  
-     - 2026-12-23 17:06 UTC
+     - 2026-12-24 02:37 UTC
      -  
    * - build/own/flat/SS_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-23 17:05 UTC
+     - 2026-12-24 02:36 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-23 17:06 UTC
+     - 2026-12-24 02:37 UTC
      -  
 
 Worst slack (ps)
@@ -237,44 +373,44 @@ Worst slack (ps)
      - Run
    * - mde_tile
      - func
-     - 30.6
-     - 117.4
-     - 10.5
-     - 19.8
+     - 23.5
+     - 112.7
+     - 7.9
+     - 15.7
      - build/signoff/mde_tile/timing/func
    * - mde_tile
      - shift
-     - 5058.0
-     - 5350.2
-     - 10.5
-     - 19.8
+     - 5253.5
+     - 5487.7
+     - 7.9
+     - 15.7
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 12.8
-     - 139.8
-     - 7.0
-     - 13.1
+     - 22.5
+     - 146.2
+     - 7.8
+     - 13.5
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 645.9
-     - 731.2
-     - 7.0
-     - 13.1
+     - 583.0
+     - 687.3
+     - 7.8
+     - 13.5
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 4.2
+     - 10.3
      - not run
-     - 7.2
+     - 4.8
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 643.0
+     - 581.7
      - not run
-     - 7.2
+     - 4.8
      - not run
      - build/own/flat
 
@@ -293,87 +429,147 @@ Worst slack by path group (ps)
    * - mde_tile
      - func
      - core_clk
-     - 30.6
-     - 10.5
+     - 23.5
+     - 7.9
      - build/signoff/mde_tile/timing/func/SS/setup.rpt, build/signoff/mde_tile/timing/func/FF/hold.rpt
    * - mde_tile
      - shift
      - core_clk
-     - 5058.0
-     - 10.5
+     - 5253.5
+     - 7.9
      - build/signoff/mde_tile/timing/shift/SS/setup.rpt, build/signoff/mde_tile/timing/shift/FF/hold.rpt
    * - mde_top
      - func
      - ahb_clk
-     - 428.2
-     - 11.8
+     - 376.8
+     - 12.1
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 12.8
-     - 7.0
+     - 22.5
+     - 7.8
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 27.6
+     - 67.4
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 4315.5
-     - 11.8
+     - 4364.1
+     - 12.1
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 4433.0
-     - 7.0
+     - 4575.3
+     - 7.8
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 645.9
+     - 583.0
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 416.8
-     - 11.9
+     - 365.3
+     - 12.2
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 4.2
-     - 7.2
+     - 10.3
+     - 4.8
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 18.7
+     - 58.2
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4289.9
-     - 11.9
+     - 4342.9
+     - 12.2
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 3781.7
-     - 7.2
+     - 4318.4
+     - 4.8
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 643.0
+     - 581.7
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
+
+Clock gating checks (ps)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Gates
+     - Setup SS
+     - At
+     - Hold FF
+     - At
+   * - mde_tile
+     - func
+     - 13
+     - 217.6
+     - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
+     - 99.7
+     - ``u_cost_gate.u_icg/ENA``
+   * - mde_tile
+     - shift
+     - 13
+     - 9329.6
+     - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
+     - 99.7
+     - ``u_cost_gate.u_icg/ENA``
+   * - mde_top
+     - func
+     - 154
+     - 54.9
+     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
+     - 93.6
+     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+   * - mde_top
+     - shift
+     - 154
+     - 5521.9
+     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
+     - 93.6
+     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+   * - flat, both levels
+     - func
+     - 258
+     - 42.1
+     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
+     - 95.4
+     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+   * - flat, both levels
+     - shift
+     - 258
+     - 5509.1
+     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
+     - 95.4
+     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+
+Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches
+before the registers it serves. A level's own sign-off sees its own gates, so the top counts
+only the 154 of the top, and flat timing all 258.
 
 Clock arrival at the registers (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,100 +590,100 @@ Clock arrival at the registers (ps)
      - core_clk
      - SS
      - 5003
-     - 145.7
-     - 148.4
-     - 150.8
-     - 5.0
+     - 159.5
+     - 167.3
+     - 174.5
+     - 15.0
      - build/signoff/mde_tile/timing/func/SS
    * - mde_tile
      - core_clk
      - TT
      - 5003
-     - 104.9
-     - 107.6
-     - 110.5
-     - 5.6
+     - 113.9
+     - 122.4
+     - 128.3
+     - 14.4
      - build/signoff/mde_tile/timing/func/TT
    * - mde_tile
      - core_clk
      - FF
      - 5003
-     - 81.9
-     - 84.9
-     - 88.2
-     - 6.3
+     - 88.8
+     - 98.0
+     - 104.9
+     - 16.1
      - build/signoff/mde_tile/timing/func/FF
    * - mde_top
      - ahb_clk
      - SS
      - 3259
-     - 151.0
-     - 154.7
-     - 156.7
-     - 5.8
+     - 199.2
+     - 204.6
+     - 209.5
+     - 10.2
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
      - 8656
-     - 370.7
-     - 383.1
-     - 406.0
-     - 35.3
+     - 373.0
+     - 393.8
+     - 439.4
+     - 66.4
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
      - 3259
-     - 108.1
-     - 111.5
-     - 113.7
-     - 5.6
+     - 141.1
+     - 146.3
+     - 150.8
+     - 9.7
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
      - 8656
-     - 277.3
-     - 288.7
-     - 306.2
-     - 28.9
+     - 277.7
+     - 292.2
+     - 324.1
+     - 46.4
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
      - 3259
-     - 84.5
-     - 87.6
-     - 90.4
-     - 5.9
+     - 109.1
+     - 114.1
+     - 118.8
+     - 9.7
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
      - 8656
-     - 223.4
-     - 234.3
-     - 249.2
-     - 25.8
+     - 222.3
+     - 233.7
+     - 257.6
+     - 35.3
      - build/signoff/mde_top/timing/func/FF
    * - flat (top 8656, tiles 40024, SRAMs 15)
      - core_clk
      - SS
      - 48695
-     - 374.2
+     - 373.3
      -  
-     - 409.7
-     - 35.5
+     - 440.7
+     - 67.4
      - build/own/flat/SS_func.log
    * - flat (top 8656, tiles 40024, SRAMs 15)
      - core_clk
      - FF
      - 48695
-     - 224.6
+     - 221.5
      -  
-     - 253.3
-     - 28.7
+     - 257.9
+     - 36.5
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -496,173 +692,197 @@ every register, so it bounds the skew between any two of them.
 Worst paths
 ~~~~~~~~~~~
 
-Setup of mde_tile in func at SS: slack 30.6 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_tile in func at SS: slack 23.5 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_rate_term.rate_q[10]$_DFFE_PP_
-   Endpoint: u_rate_term.high_q[25]$_DFF_P_
+   Startpoint: g_lane[8].u_lane.excess_q[0]$_DFF_P_
+   Endpoint: g_lane[8].u_lane.square[19]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                           0.9819   data required time
-                                           0.9513   data arrival time
-                                           0.0306   slack (MET)
+                                           1.0155   data required time
+                                           0.9920   data arrival time
+                                           0.0235   slack (MET)
 
-Hold of mde_tile in func at FF: slack 10.5 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_tile in func at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_rate_term.high_q[0]$_DFF_P_
-   Endpoint: u_bcast_fifo.in_beat[72]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[8].entry[191]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[9].entry[191]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.0974   data required time
-                                           0.1078   data arrival time
-                                           0.0105   slack (MET)
+                                           0.1203   data required time
+                                           0.1282   data arrival time
+                                           0.0079   slack (MET)
 
-Setup of mde_tile in shift at SS: slack 5058.0 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_tile in shift at SS: slack 5253.5 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
    Startpoint: scan_en (input port clocked by core_clk)
-   Endpoint: u_bcast_fifo.store[7][244]$_DFFE_PP_
+   Endpoint: u_bcast_fifo.g_store[0].entry[97]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                          10.0486   data required time
-                                           4.9906   data arrival time
-                                           5.0580   slack (MET)
+                                          10.0541   data required time
+                                           4.8006   data arrival time
+                                           5.2535   slack (MET)
 
-Hold of mde_tile in shift at FF: slack 10.5 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_tile in shift at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_rate_term.high_q[0]$_DFF_P_
-   Endpoint: u_bcast_fifo.in_beat[72]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[8].entry[191]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[9].entry[191]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.0974   data required time
-                                           0.1078   data arrival time
-                                           0.0105   slack (MET)
+                                           0.1203   data required time
+                                           0.1282   data arrival time
+                                           0.0079   slack (MET)
 
-Setup of mde_top in func at SS: slack 12.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 22.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: scan_in[53] (input port clocked by core_clk)
+   Startpoint: scan_in[58] (input port clocked by core_clk)
    Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           1.0777   data required time
-                                           1.0649   data arrival time
-                                           0.0128   slack (MET)
+                                           1.0810   data required time
+                                           1.0585   data arrival time
+                                           0.0225   slack (MET)
 
-Hold of mde_top in func at FF: slack 7.0 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 7.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.a_diff_q[3][2]$_DFFE_PP_
-   Endpoint: u_jnd_build.a_diff_q[5][1]$_DFFE_PP_
+   Startpoint: u_select.spine_value_q[104]$_DFF_P_
+   Endpoint: u_select.spine_value_q[100]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2380   data required time
-                                           0.2450   data arrival time
-                                           0.0070   slack (MET)
+                                           0.2434   data required time
+                                           0.2513   data arrival time
+                                           0.0078   slack (MET)
 
-Setup of mde_top in shift at SS: slack 645.9 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 583.0 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[577]$_DFFE_PP_
-   Endpoint: u_cfg_core.lambda_copy[577]$_DFFE_PP_
+   Startpoint: u_cfg_ahb.cross_jnd[3]$_DFF_P_
+   Endpoint: u_cfg_core.jnd_cfg[3]$_DFF_P_
    Path Group: path delay
    Path Type: max
-                                           0.8562   data required time
-                                           0.2103   data arrival time
-                                           0.6459   slack (MET)
+                                           0.8611   data required time
+                                           0.2780   data arrival time
+                                           0.5830   slack (MET)
 
-Hold of mde_top in shift at FF: slack 7.0 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 7.8 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.a_diff_q[3][2]$_DFFE_PP_
-   Endpoint: u_jnd_build.a_diff_q[5][1]$_DFFE_PP_
+   Startpoint: u_select.spine_value_q[104]$_DFF_P_
+   Endpoint: u_select.spine_value_q[100]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2380   data required time
-                                           0.2450   data arrival time
-                                           0.0070   slack (MET)
+                                           0.2434   data required time
+                                           0.2513   data arrival time
+                                           0.0078   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 428.2 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 376.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: ahb_rst_n (input port clocked by ahb_clk)
-   Endpoint: u_cfg_ahb.ahb_hrdata[15]$_SDFF_PP0_
+   Startpoint: ahb_hready (input port clocked by ahb_clk)
+   Endpoint: u_cfg_ahb.ahb_hrdata[10]$_SDFF_PP0_
    Path Group: ahb_clk
    Path Type: max
-                                           2.0651   data required time
-                                           1.6369   data arrival time
-                                           0.4282   slack (MET)
+                                           2.1080   data required time
+                                           1.7312   data arrival time
+                                           0.3768   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 11.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 12.1 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[1077]$_DFFE_PP_
-   Endpoint: u_cfg_ahb.lambda_regs[1140]$_DFF_P_
+   Startpoint: u_cfg_ahb.lambda_regs[106]$_DFF_P_
+   Endpoint: u_cfg_ahb.lambda_regs[133]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1065   data required time
-                                           0.1182   data arrival time
-                                           0.0118   slack (MET)
+                                           0.1284   data required time
+                                           0.1405   data arrival time
+                                           0.0121   slack (MET)
 
-Flat setup in func at SS: slack 4.2 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 10.3 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: scan_in[61] (input port clocked by core_clk)
-   Endpoint: u_tile3/u_cand_skid.skid_beat[108]$_DFFE_PP_
+   Startpoint: scan_in[58] (input port clocked by core_clk)
+   Endpoint: u_tile3/u_bcast_fifo.in_beat[236]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-          1201.9   data required time
-          1197.7   data arrival time
-             4.2   slack (MET)
+          1220.4   data required time
+          1210.1   data arrival time
+            10.3   slack (MET)
 
-Flat hold in func at FF: slack 7.2 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+Flat hold in func at FF: slack 4.8 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.done_q[0][41]$_DFFE_PP_
-   Endpoint: u_select.done_q[0][42]$_DFFE_PP_
+   Startpoint: u_above_buf.above_rd_data[49]$_DFF_P_
+   Endpoint: above_rd_data[49] (output port clocked by core_clk)
    Path Group: core_clk
    Path Type: min
-           236.8   data required time
-           243.9   data arrival time
-             7.2   slack (MET)
+           272.8   data required time
+           277.6   data arrival time
+             4.8   slack (MET)
 
-Flat setup in shift at SS: slack 643.0 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat setup in shift at SS: slack 581.7 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[577]$_DFFE_PP_
-   Endpoint: u_cfg_core.lambda_copy[577]$_DFFE_PP_
+   Startpoint: u_cfg_ahb.cross_jnd[3]$_DFF_P_
+   Endpoint: u_cfg_core.jnd_cfg[3]$_DFF_P_
    Path Group: path delay
    Path Type: max
-           856.5   data required time
-           213.5   data arrival time
-           643.0   slack (MET)
+           861.3   data required time
+           279.6   data arrival time
+           581.7   slack (MET)
 
-Flat hold in shift at FF: slack 7.2 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 4.8 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.done_q[0][41]$_DFFE_PP_
-   Endpoint: u_select.done_q[0][42]$_DFFE_PP_
+   Startpoint: u_above_buf.above_rd_data[49]$_DFF_P_
+   Endpoint: above_rd_data[49] (output port clocked by core_clk)
    Path Group: core_clk
    Path Type: min
-           236.8   data required time
-           243.9   data arrival time
-             7.2   slack (MET)
+           272.8   data required time
+           277.6   data arrival time
+             4.8   slack (MET)
+
+Flat setup of a clock gate's enable in func at SS: slack 42.1 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: src_first (input port clocked by core_clk)
+   Endpoint: u_jnd_build.g_line[0].g_group[11].u_gate.u_icg
+   Path Group: core_clk
+   Path Type: max
+          1061.0   data required time
+          1018.9   data arrival time
+            42.1   slack (MET)
+
+Flat hold of a clock gate's enable in func at FF: slack 95.4 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: u_select.spine_valid_q[4]$_DFF_P_
+   Endpoint: u_select.g_tile_best[4].u_run_gate.u_icg
+   Path Group: core_clk
+   Path Type: min
+           191.9   data required time
+           287.3   data arrival time
+            95.4   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -687,9 +907,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 440.0
      - 0.0
-     - 162.0 (cand_valid)
-     - 42.9 (cand_valid)
-     - 185, 174
+     - 100.4 (cand_valid)
+     - 44.4 (cand_mode[4])
+     - 185, 182
    * - candidate link
      - func
      - output
@@ -697,8 +917,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 440.0
      - 0.0
-     - 196.2 (cand_ready)
-     - 79.8 (cand_ready)
+     - 203.5 (cand_ready)
+     - 86.1 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - func
@@ -707,8 +927,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 600.0
      - 0.0
-     - 74.2 (bcast_samples[3])
-     - 13.0 (bcast_samples[98])
+     - 58.5 (bcast_samples[146])
+     - 12.9 (bcast_jnd[110])
      - 315, 315
    * - credit and cost
      - func
@@ -717,8 +937,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 600.0
      - 0.0
-     - 99.2 (cost_mode[5])
-     - 47.5 (cost_valid)
+     - 109.3 (bcast_credit)
+     - 43.3 (cost_value[15])
      - 41, 41
    * - scan
      - func
@@ -727,8 +947,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 620.0
      - 0.0
-     - 56.5 (scan_in[14])
-     - 16.4 (scan_in[10])
+     - 44.2 (scan_in[8])
+     - 13.5 (scan_in[5])
      - 16, 16
    * - scan
      - func
@@ -737,8 +957,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 620.0
      - 0.0
-     - 77.0 (scan_out[14])
-     - 42.5 (scan_out[2])
+     - 109.1 (scan_out[9])
+     - 39.5 (scan_out[6])
      - 16, 16
    * - clock
      - func
@@ -757,9 +977,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 4000.0
      - 0.0
-     - 5714.0 (cand_valid)
-     - 42.9 (cand_valid)
-     - 185, 174
+     - 5652.4 (cand_valid)
+     - 44.4 (cand_mode[4])
+     - 185, 182
    * - candidate link
      - shift
      - output
@@ -767,8 +987,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5748.2 (cand_ready)
-     - 79.8 (cand_ready)
+     - 5755.5 (cand_ready)
+     - 86.1 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - shift
@@ -777,8 +997,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 4000.0
      - 0.0
-     - 5786.2 (bcast_samples[3])
-     - 13.0 (bcast_samples[98])
+     - 5770.5 (bcast_samples[146])
+     - 12.9 (bcast_jnd[110])
      - 315, 315
    * - credit and cost
      - shift
@@ -787,8 +1007,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 4000.0
      - 0.0
-     - 5811.2 (cost_mode[5])
-     - 47.5 (cost_valid)
+     - 5821.3 (bcast_credit)
+     - 43.3 (cost_value[15])
      - 41, 41
    * - scan
      - shift
@@ -797,8 +1017,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 4000.0
      - 0.0
-     - 5058.0 (scan_en)
-     - 16.4 (scan_in[10])
+     - 5253.5 (scan_en)
+     - 13.5 (scan_in[5])
      - 17, 17
    * - scan
      - shift
@@ -807,8 +1027,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 4000.0
      - 0.0
-     - 5809.0 (scan_out[14])
-     - 42.5 (scan_out[2])
+     - 5841.1 (scan_out[9])
+     - 39.5 (scan_out[6])
      - 16, 16
    * - clock
      - shift
@@ -846,8 +1066,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 118.0 (cand2_valid)
-     - 28.2 (cand4_valid)
+     - 47.2 (cand7_valid)
+     - 27.3 (cand0_samples[5])
      - 1480, 1480
    * - candidate links
      - func
@@ -856,8 +1076,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 194.7 (cand2_ready)
-     - 99.6 (cand7_ready)
+     - 205.8 (cand6_ready)
+     - 109.4 (cand5_ready)
      - 8, 8
    * - source
      - func
@@ -866,9 +1086,9 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 32.8 (src_valid)
-     - 25.7 (src_samples[0])
-     - 13, 55
+     - 54.9 (src_first)
+     - 32.0 (src_qp[4])
+     - 63, 64
    * - source
      - func
      - output
@@ -876,8 +1096,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 207.6 (src_ready)
-     - 120.8 (src_ready)
+     - 220.3 (src_ready)
+     - 116.1 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -886,8 +1106,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 137.0 (dec_cost[24])
-     - 58.8 (dec_tag[12])
+     - 164.1 (dec_slot[0])
+     - 50.5 (dec_tag[4])
      - 65, 65
    * - above row
      - func
@@ -896,8 +1116,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 25.0 (above_rd_addr[9])
-     - 25.3 (above_wr_data[21])
+     - 48.7 (above_rd_addr[9])
+     - 28.3 (above_wr_data[43])
      - 150, 150
    * - above row
      - func
@@ -906,8 +1126,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 153.1 (above_rd_ready)
-     - 55.5 (above_rd_data[2])
+     - 180.9 (above_rd_data[127])
+     - 49.2 (above_rd_data[49])
      - 131, 131
    * - AHB
      - func
@@ -916,9 +1136,9 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 428.2 (ahb_rst_n)
-     - 17.9 (ahb_hwdata[22])
-     - 26, 36
+     - 376.8 (ahb_hready)
+     - 18.4 (ahb_hwdata[5])
+     - 26, 30
    * - AHB
      - func
      - output
@@ -926,8 +1146,8 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 840.3 (ahb_hrdata[8])
-     - 52.4 (ahb_hrdata[31])
+     - 853.2 (ahb_hrdata[7])
+     - 50.1 (ahb_hrdata[29])
      - 33, 33
    * - core reset, scan enables
      - func
@@ -936,7 +1156,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 27.6 (core_rst_n)
+     - 67.4 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -946,8 +1166,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1145.5 (scan_in[158])
-     - 108.2 (scan_in[154])
+     - 1172.8 (scan_in[155])
+     - 101.5 (scan_in[156])
      - 9, 9
    * - scan chains
      - func
@@ -956,8 +1176,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 12.8 (scan_in[53])
-     - 24.9 (scan_in[67])
+     - 22.5 (scan_in[58])
+     - 29.6 (scan_in[71])
      - 151, 151
    * - scan chains
      - func
@@ -966,8 +1186,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 987.2 (scan_out[159])
-     - 182.6 (scan_out[155])
+     - 911.4 (scan_out[159])
+     - 188.7 (scan_out[157])
      - 9, 9
    * - scan chains
      - func
@@ -976,8 +1196,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 50.1 (scan_out[116])
-     - 90.9 (scan_out[144])
+     - 115.5 (scan_out[127])
+     - 85.8 (scan_out[140])
      - 151, 151
    * - clocks
      - func
@@ -996,8 +1216,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5630.0 (cand2_valid)
-     - 28.2 (cand4_valid)
+     - 5559.2 (cand7_valid)
+     - 27.3 (cand0_samples[5])
      - 1480, 1480
    * - candidate links
      - shift
@@ -1006,8 +1226,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5706.7 (cand2_ready)
-     - 99.6 (cand7_ready)
+     - 5717.8 (cand6_ready)
+     - 109.4 (cand5_ready)
      - 8, 8
    * - source
      - shift
@@ -1016,9 +1236,9 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5499.8 (src_valid)
-     - 25.7 (src_samples[0])
-     - 13, 55
+     - 5521.9 (src_first)
+     - 32.0 (src_qp[4])
+     - 63, 64
    * - source
      - shift
      - output
@@ -1026,8 +1246,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5674.6 (src_ready)
-     - 120.8 (src_ready)
+     - 5687.3 (src_ready)
+     - 116.1 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1036,8 +1256,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5694.0 (dec_cost[24])
-     - 58.8 (dec_tag[12])
+     - 5721.1 (dec_slot[0])
+     - 50.5 (dec_tag[4])
      - 65, 65
    * - above row
      - shift
@@ -1046,8 +1266,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5617.0 (above_rd_addr[9])
-     - 25.3 (above_wr_data[21])
+     - 5640.7 (above_rd_addr[9])
+     - 28.3 (above_wr_data[43])
      - 150, 150
    * - above row
      - shift
@@ -1056,8 +1276,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5745.1 (above_rd_ready)
-     - 55.5 (above_rd_data[2])
+     - 5772.9 (above_rd_data[127])
+     - 49.2 (above_rd_data[49])
      - 131, 131
    * - AHB
      - shift
@@ -1066,9 +1286,9 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5239.9 (ahb_hready)
-     - 17.9 (ahb_hwdata[22])
-     - 26, 36
+     - 5176.8 (ahb_hready)
+     - 18.4 (ahb_hwdata[5])
+     - 26, 37
    * - AHB
      - shift
      - output
@@ -1076,8 +1296,8 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5640.3 (ahb_hrdata[8])
-     - 52.4 (ahb_hrdata[31])
+     - 5653.2 (ahb_hrdata[7])
+     - 50.1 (ahb_hrdata[29])
      - 33, 33
    * - core reset, scan enables
      - shift
@@ -1086,8 +1306,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 4315.5 (scan_en)
-     - 30.1 (scan_en)
+     - 4364.1 (scan_en)
+     - 43.9 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1096,8 +1316,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5500.5 (scan_in[158])
-     - 108.2 (scan_in[154])
+     - 5527.8 (scan_in[155])
+     - 101.5 (scan_in[156])
      - 9, 9
    * - scan chains
      - shift
@@ -1106,8 +1326,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5479.8 (scan_in[53])
-     - 24.9 (scan_in[67])
+     - 5489.5 (scan_in[58])
+     - 29.6 (scan_in[71])
      - 151, 151
    * - scan chains
      - shift
@@ -1116,8 +1336,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5342.2 (scan_out[159])
-     - 182.6 (scan_out[155])
+     - 5266.4 (scan_out[159])
+     - 188.7 (scan_out[157])
      - 9, 9
    * - scan chains
      - shift
@@ -1126,8 +1346,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5517.1 (scan_out[116])
-     - 90.9 (scan_out[144])
+     - 5582.5 (scan_out[127])
+     - 85.8 (scan_out[140])
      - 151, 151
    * - clocks
      - shift

@@ -123,6 +123,13 @@ The tile routes on M1 to M6, and its grid is given under "Power integrity"
 below. A third of the M6 tracks is left to the top by a routing capacity cut
 of half on M6 for the tile's own signals, on top of the supply straps.
 
+.. image:: images/mde_tile.png
+   :width: 480
+   :alt: Routed tile of run 19, candidate edge at the top
+
+The picture is the routed tile of run 19, drawn by the flow and made smaller
+by ``make doc-pictures``, which also draws the top's picture in the README.
+
 Top
 ---
 
@@ -150,6 +157,51 @@ west of it are mirrored (MY), so that every pin edge faces the root.
 Source, decision and above-row ports, ``core_clk``, ``core_rst_n`` and the
 scan ports are on the west edge, the AHB ports on the east edge. Each
 candidate pin sits on the die edge straight above or below its tile pin.
+The first stages of both reset synchronizers are fixed beside their pins,
+because a reset's bound of one core period counts from the port's input delay
+at the mean clock arrival.
+
+Clock tree and repairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top builds its register tree, with a subtree below each of its 154 gates,
+and a separate tree for the eight tiles, then delays the earlier of the two
+until the tiles' registers, clocked through the tile's own tree of 173 to
+186 ps, meet the top's. The steps are about 24 ps apart, and a last small
+buffer delays the tiles where the steps left them early, so that the tiles
+are clocked 0 to 14 ps after the top's registers. Tiles clocked early left the
+scan inputs of the far tiles short, whose wires cross the die from the west
+edge.
+
+One gate has a deliberate skew: the selector's row-best gate is clocked one
+buffer after its branch, because the compare tree from the tiles' finished
+bests into it takes most of the period, while the block best after it has
+over 90 ps to spare.
+
+The routed top goes through four ECO rounds. Each upsizes the clock drivers
+whose pins come within 3 ps of the 60 ps slew limit at TT, moves the far half
+of a clock net's loads to a buffer of its own where the largest driver is not
+enough, repairs design rules on the nets whose slew at SS is over 250 ps or
+that break a load limit, and then repairs setup and hold. The design-rule
+repair sees those nets alone. Run on the whole routed top it buffered every
+net into or over the tiles for sharper edges, which no limit asks for, and
+took setup from -15 to -92 ps. The 250 ps threshold is 78% of the 320 ps
+limit, because sign-off's extraction read one 343 um net 40 to 50% slower
+than the flow. Every signal net routed over 150 um is repaired as well,
+because on one 306 um net from an inverter the flow read 186 ps where
+sign-off read 820 ps (run 18). The last round repairs the inputs into the tiles against
+20 ps more delay and the core clock's outputs against 20 ps more hold,
+because flat timing counts the port budgets from the mean arrival over every
+register, which the tiles' registers, four fifths of the engine's, put about
+20 ps later at SS than the mean that the tiles' views give.
+
+``make clock-buffer-slew`` reports the slew at every clock buffer and gate of
+the routed top at TT, by tree level. In run 19 the worst was 55.9 ps at a leaf
+buffer (``clkbuf_leaf_2__13235_``), 44.6 ps at a level-4 buffer
+(``clkbuf_4_4__f_core_clk``) and 46.8 ps at a gate, all within the 60 ps that
+the specification allows. Release 1.0's worst net, into
+``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart: the 1.1 core
+clock tree has five level-4 buffers.
 
 Power integrity
 ---------------
@@ -354,37 +406,37 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held
-the sign-off of both levels in run 9, the release run (tile DEF ``033f1dfc``, top DEF
-``67fd8fa5``), and the
+the sign-off of both levels in run 19, release 1.1's run (tile DEF
+``ca55c23c``, top DEF ``1527ccb3``), and the
 title of each table names the folder and routed DEF it came from. After a
 new sign-off run, paste the new output in place of these tables and name the
 runs here. The clock cells are those that ``make ir-sum`` finds, and the
 summed drop of a copy adds the drop at its supply pins in the top to the
 tile's worst cell, or worst clock cell, in the tile's own run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
    :header-rows: 1
 
    * - Group
      - ``mde_tile``
      - ``mde_top``
    * - logic, sequential and combinational
-     - 10.72
-     - 25.72
+     - 6.43
+     - 18.68
    * - clock network
-     - 2.70
-     - 6.46
+     - 1.06
+     - 3.51
    * - SRAMs, as analysed
      -
-     - 58.10
+     - 58.12
    * - tiles, 8 copies
      -
-     - 107.38
+     - 59.93
    * - total
-     - 13.42
-     - 197.66
+     - 7.49
+     - 140.24
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 67fd8fa5)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 1527ccb3)
    :header-rows: 1
 
    * - Macro
@@ -401,18 +453,18 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 3.17 to 3.19
      - 0.00
      - 3.17 to 3.19
-     - 31.81
-     - +11.81
+     - 31.80
+     - +11.80
    * - ``fakeram_256x128``
      - 5
      - 5.00
-     - 3.19 to 3.34
+     - 3.19 to 3.39
      - 2.00
-     - 5.19 to 5.34
-     - 26.29
-     - +1.29
+     - 5.19 to 5.39
+     - 26.32
+     - +1.32
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
    :header-rows: 1
 
    * - Check
@@ -428,7 +480,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
    :header-rows: 1
 
    * - Level
@@ -439,30 +491,30 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - Limit
    * - ``mde_tile``
      - VDD
-     - 2.10 mV, 0.30% at ``u_bcast_fifo.store[8][148]$_DFFE_PP_``
+     - 1.83 mV, 0.26% at ``clkbuf_leaf_3_core_clk``
      - 0.9%
-     - 2.01 mV, 0.29% at ``clkbuf_leaf_151_core_clk``
+     - 1.83 mV, 0.26% at ``clkbuf_leaf_3_core_clk``
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 6.16 mV, 0.88% at ``clkbuf_0_tile_clock``
+     - 5.29 mV, 0.76% at ``clkbuf_leaf_52_core_clk``
      - 1.5%
-     - 6.16 mV, 0.88% at ``clkbuf_0_tile_clock``
+     - 5.29 mV, 0.76% at ``clkbuf_leaf_52_core_clk``
      - 1.0%
    * - ``mde_tile``
      - VSS
-     - 2.46 mV, 0.35% at ``u_bcast_fifo.store[0][283]$_DFFE_PP_``
+     - 1.70 mV, 0.24% at ``clkbuf_leaf_3_core_clk``
      - 0.9%
-     - 2.33 mV, 0.33% at ``clkbuf_leaf_137_core_clk``
+     - 1.70 mV, 0.24% at ``clkbuf_leaf_3_core_clk``
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 5.96 mV, 0.85% at ``u_tile6``
+     - 4.69 mV, 0.67% at ``clkbuf_leaf_1_core_clk``
      - 1.5%
-     - 5.21 mV, 0.74% at ``clkbuf_leaf_13_core_clk``
+     - 4.69 mV, 0.67% at ``clkbuf_leaf_1_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 033f1dfc; build/signoff/mde_top, DEF 67fd8fa5)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
    :header-rows: 1
 
    * - Copy
@@ -474,67 +526,67 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - VSS, clock cells
    * - ``u_tile0``
      - 0.42
-     - 0.72
-     - 0.71
-     - 0.75
-     - 1.10
-     - 1.09
-   * - ``u_tile1``
-     - 0.36
-     - 0.66
-     - 0.65
-     - 0.63
-     - 0.98
-     - 0.96
-   * - ``u_tile2``
-     - 0.33
-     - 0.63
-     - 0.62
-     - 0.72
-     - 1.07
-     - 1.06
-   * - ``u_tile3``
-     - 0.46
-     - 0.76
-     - 0.75
-     - 0.62
-     - 0.97
-     - 0.95
-   * - ``u_tile4``
-     - 0.41
-     - 0.71
      - 0.69
-     - 0.83
-     - 1.18
-     - 1.17
-   * - ``u_tile5``
-     - 0.34
-     - 0.65
-     - 0.63
-     - 0.76
-     - 1.11
-     - 1.10
-   * - ``u_tile6``
-     - 0.32
-     - 0.62
-     - 0.60
-     - 0.85
-     - 1.20
-     - 1.18
-   * - ``u_tile7``
-     - 0.45
-     - 0.75
-     - 0.74
-     - 0.70
-     - 1.06
-     - 1.04
-   * - worst copy
+     - 0.69
+     - 0.39
+     - 0.64
+     - 0.64
+   * - ``u_tile1``
+     - 0.24
+     - 0.50
+     - 0.50
+     - 0.37
+     - 0.61
+     - 0.61
+   * - ``u_tile2``
+     - 0.20
      - 0.46
-     - 0.76
-     - 0.75
-     - 0.85
-     - 1.20
-     - 1.18
+     - 0.46
+     - 0.45
+     - 0.69
+     - 0.69
+   * - ``u_tile3``
+     - 0.30
+     - 0.57
+     - 0.57
+     - 0.40
+     - 0.64
+     - 0.64
+   * - ``u_tile4``
+     - 0.42
+     - 0.68
+     - 0.68
+     - 0.40
+     - 0.65
+     - 0.65
+   * - ``u_tile5``
+     - 0.23
+     - 0.49
+     - 0.49
+     - 0.38
+     - 0.62
+     - 0.62
+   * - ``u_tile6``
+     - 0.19
+     - 0.45
+     - 0.45
+     - 0.45
+     - 0.70
+     - 0.70
+   * - ``u_tile7``
+     - 0.30
+     - 0.56
+     - 0.56
+     - 0.40
+     - 0.64
+     - 0.64
+   * - worst copy
+     - 0.42
+     - 0.69
+     - 0.69
+     - 0.45
+     - 0.70
+     - 0.70
    * - limit
      - 1.0
      - 2.4
@@ -640,6 +692,467 @@ candidate skid register from a copy of the tile's power table and expects
 the script to stop. Release 1.0 set against itself reads 0.00 in every
 change column.
 
+The tables below are what ``make power-compare`` printed with run 10's
+sign-off folders (release 1.0, commit ``a41b6c0``) as the runs before and
+run 19's (release 1.1, commit ``471bc1d``) as the runs after. The titles
+name the folders on the machine that ran them.
+
+.. list-table:: Power by sign-off's groups in mW, test=workload,seed=1, mode func, corner TT (before: /var/cache/r10/signoff/mde_tile, DEF 033f1dfc; /var/cache/r10/signoff/mde_top, DEF 67fd8fa5; after: build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+   :header-rows: 1
+
+   * - Group
+     - ``mde_tile`` before
+     - ``mde_tile`` after
+     - ``mde_tile`` change
+     - ``mde_top`` before
+     - ``mde_top`` after
+     - ``mde_top`` change
+   * - clock network
+     - 2.70
+     - 1.06
+     - -1.64
+     - 6.46
+     - 3.51
+     - -2.95
+   * - sequential
+     - 7.80
+     - 3.65
+     - -4.15
+     - 15.19
+     - 7.21
+     - -7.98
+   * - combinational
+     - 2.93
+     - 2.78
+     - -0.14
+     - 10.53
+     - 11.47
+     - +0.94
+   * - macros
+     - 0.00
+     - 0.00
+     - +0.00
+     - 165.48
+     - 118.05
+     - -47.43
+   * - total
+     - 13.42
+     - 7.49
+     - -5.93
+     - 197.66
+     - 140.24
+     - -57.42
+
+.. list-table:: Gated register groups in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r10/signoff/mde_tile, DEF 033f1dfc; /var/cache/r10/signoff/mde_top, DEF 67fd8fa5; after: build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Flops
+     - Before, flops
+     - Before, clock
+     - After, flops
+     - After, gates
+     - After, below the gates
+     - After, other clock buffers
+     - Change
+     - Estimate at the virus load
+   * - broadcast FIFO store entries
+     - ``tile_bcast_fifo``
+     - 3168
+     - 4.32
+     - 1.56
+     - 0.41
+     - 0.00
+     - 0.00
+     - 0.02
+     - -5.44
+     - -4.0
+   * - candidate skid register
+     - ``tile_cand_skid``
+     - 184
+     - 0.25
+     - 0.09
+     - 0.04
+     - 0.00
+     - 0.00
+     - 0.01
+     - -0.29
+     -
+   * - cost output register
+     - ``mde_tile``
+     - 39
+     - 0.05
+     - 0.02
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.05
+     -
+   * - *candidate skid and cost output, each tile*
+     -
+     - 223
+     - 0.30
+     - 0.11
+     - 0.05
+     - 0.00
+     - 0.00
+     - 0.02
+     - -0.34
+     - -0.3
+   * - **all tile groups, each tile**
+     -
+     - 3391
+     - 4.62
+     - 1.67
+     - 0.46
+     - 0.01
+     - 0.00
+     - 0.04
+     - -5.78
+     - -4.3
+   * - lambda register words
+     - ``cfg_ahb``
+     - 1536
+     - 0.93
+     - 0.35
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.08
+     - -1.18
+     -
+   * - JND registers
+     - ``cfg_ahb``
+     - 65
+     - 0.04
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.05
+     -
+   * - *lambda and JND registers, AHB side*
+     -
+     - 1601
+     - 0.97
+     - 0.36
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.09
+     - -1.23
+     - -0.9
+   * - crossing set
+     - ``cfg_ahb``
+     - 1601
+     - 0.97
+     - 0.37
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - -1.33
+     - -0.9
+   * - core copy
+     - ``cfg_core``
+     - 1601
+     - 2.17
+     - 0.88
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - -3.05
+     - -2.0
+   * - spine cost registers
+     - ``select``
+     - 312
+     - 0.41
+     - 0.16
+     - 0.04
+     - 0.00
+     - 0.01
+     - 0.03
+     - -0.49
+     -
+   * - running best of each tile
+     - ``select``
+     - 328
+     - 0.42
+     - 0.17
+     - 0.03
+     - 0.00
+     - 0.01
+     - 0.02
+     - -0.53
+     -
+   * - finished best of each tile
+     - ``select``
+     - 352
+     - 0.47
+     - 0.19
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.04
+     - -0.60
+     -
+   * - best of each row of tiles
+     - ``select``
+     - 88
+     - 0.11
+     - 0.05
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.16
+     -
+   * - best of the block
+     - ``select``
+     - 44
+     - 0.06
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - -0.07
+     -
+   * - block queue entries
+     - ``select``
+     - 80
+     - 0.10
+     - 0.04
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - -0.13
+     -
+   * - *selector*
+     -
+     - 1204
+     - 1.57
+     - 0.64
+     - 0.08
+     - 0.01
+     - 0.02
+     - 0.11
+     - -1.97
+     - -1.4
+   * - line buffer entries
+     - ``jnd_build``
+     - 1920
+     - 2.42
+     - 0.96
+     - 0.60
+     - 0.02
+     - 0.05
+     - 0.09
+     - -2.61
+     -
+   * - next CTU tag and QP
+     - ``jnd_build``
+     - 22
+     - 0.03
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.03
+     -
+   * - CTU configuration, tag and lambda
+     - ``jnd_build``
+     - 105
+     - 0.14
+     - 0.05
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.19
+     -
+   * - adaptation constants
+     - ``jnd_build``
+     - 42
+     - 0.06
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.08
+     -
+   * - masking constants
+     - ``jnd_build``
+     - 18
+     - 0.03
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - -0.03
+     -
+   * - *JND line buffers and constants*
+     -
+     - 2107
+     - 2.67
+     - 1.06
+     - 0.61
+     - 0.02
+     - 0.05
+     - 0.11
+     - -2.94
+     - -2.5
+   * - block-row staging slots
+     - ``src_buf``
+     - 216
+     - 0.31
+     - 0.14
+     - 0.10
+     - 0.00
+     - 0.06
+     - 0.01
+     - -0.26
+     -
+   * - fill tag and lambda
+     - ``src_buf``
+     - 40
+     - 0.05
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - -0.06
+     -
+   * - read tag and lambda
+     - ``src_buf``
+     - 40
+     - 0.05
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - -0.06
+     -
+   * - *source staging, fill and read registers*
+     -
+     - 296
+     - 0.41
+     - 0.18
+     - 0.10
+     - 0.00
+     - 0.06
+     - 0.03
+     - -0.39
+     - -0.3
+   * - **all of the top's own groups**
+     -
+     - 8410
+     - 8.76
+     - 3.49
+     - 0.80
+     - 0.05
+     - 0.14
+     - 0.34
+     - -10.91
+     - -8.0
+
+.. list-table:: Register groups left on multiplexers in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r10/signoff/mde_tile, DEF 033f1dfc; /var/cache/r10/signoff/mde_top, DEF 67fd8fa5; after: build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Flops
+     - Before, flops
+     - Before, clock
+     - After, flops
+     - After, clock
+     - Change
+   * - broadcast head register
+     - ``tile_bcast_fifo``
+     - 288
+     - 0.56
+     - 0.14
+     - 0.55
+     - 0.15
+     - +0.00
+   * - candidate input register
+     - ``tile_cand_skid``
+     - 184
+     - 0.36
+     - 0.09
+     - 0.36
+     - 0.09
+     - +0.00
+   * - cost accumulator
+     - ``mde_tile``
+     - 32
+     - 0.06
+     - 0.02
+     - 0.06
+     - 0.02
+     - +0.00
+   * - lambda of the newest round and the rate term's operands
+     - ``tile_bcast_fifo``, ``tile_rate_term``
+     - 64
+     - 0.09
+     - 0.03
+     - 0.09
+     - 0.03
+     - +0.00
+   * - broadcast stage, pair and lambda registers
+     - ``bcast``
+     - 1584
+     - 2.77
+     - 0.94
+     - 2.77
+     - 0.96
+     - +0.03
+   * - window and pipeline registers
+     - ``jnd_build``
+     - 1347
+     - 2.64
+     - 0.77
+     - 2.61
+     - 0.74
+     - -0.05
+   * - request, write data and read data registers
+     - ``above_buf``
+     - 276
+     - 0.64
+     - 0.14
+     - 0.63
+     - 0.15
+     - +0.00
+   * - decision registers
+     - ``select``
+     - 65
+     - 0.09
+     - 0.04
+     - 0.09
+     - 0.04
+     - +0.00
+
+At the virus load the gated groups save 5.78 mW in each tile and 10.91 mW in
+the top's own logic, against estimates of 4.3 and 8.0 mW. The estimate (specification,
+"Clock gating", "Power") took 0.84 uW for each flop's clock pin and half as
+much again for its share of the leaf buffers. In run 10 the 3,168 store
+flops of a tile drew 4.32 mW, 1.36 uW each, and their clock buffers 1.56 mW,
+0.49 uW a flop, so the estimate came in low on the flops. The top's
+combinational power rose by 0.94 mW; its netlist differs in its repair
+buffers and in the gates' enable logic, and these runs do not split the rise
+between them. The top's ``macros`` group holds the eight tiles, each at the
+tile's own figure, and the SRAMs, whose figure did not change.
+
 Light load
 ~~~~~~~~~~
 
@@ -663,24 +1176,33 @@ The target therefore
 writes ``build/signoff-light/mde_top.toml``, which includes the top's light
 configuration and gives the tile's light figure as
 ``power.macro_mw.mde_tile``. ``make power-compare`` takes these folders as
-well, when both releases were measured at the same load. Release 1.0 gave:
+well, when both releases were measured at the same load. Release 1.0 was
+measured on run 10's build and release 1.1 on run 19's, with
+``make power-light`` after the whole run:
 
-.. list-table:: Power of release 1.0 in mW, mode func, corner TT
+.. list-table:: Power in mW, mode func, corner TT
    :header-rows: 1
 
    * - Level
-     - ``test=workload,seed=1``
-     - ``test=stalls,seed=2``
+     - 1.0, ``test=workload,seed=1``
+     - 1.0, ``test=stalls,seed=2``
+     - 1.1, ``test=workload,seed=1``
+     - 1.1, ``test=stalls,seed=2``
    * - ``mde_tile``
      - 13.42
      - 11.13
+     - 7.49
+     - 5.35
    * - ``mde_top``, with eight tiles
      - 197.66
      - 173.20
+     - 140.24
+     - 116.49
 
 In release 1.0 the clock network draws the same at both loads, 2.70 mW a
 tile and 6.46 mW in the top's own logic, because every register is clocked
-in every cycle.
+in every cycle. At the light load release 1.1 draws 52% less than release 1.0
+in a tile and 33% less for the engine, against 44% and 29% at the virus load.
 
 Timing budgets
 --------------

@@ -130,3 +130,93 @@ Each row names its record.
      - 0
      - 9,331
      - :doc:`007_closure`
+   * - 11
+     - both
+     - ``make signoff`` from a clean checkout of release 1.0, rebuilt beside the locked testbench
+     - +12.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,331
+     - :doc:`008_clock_gating`
+   * - 12
+     - ``mde_tile``
+     - release 1.1's first tile, 264 rows, routed
+     - +24.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,196
+     - :doc:`008_clock_gating`
+   * - 13
+     - ``mde_top``
+     - first top around the 1.1 tile, routed, three ECO rounds
+     - -33.0
+     - -70.7
+     - +9.5
+     - 0
+     - 0
+     - 9,049
+     - :doc:`008_clock_gating`
+   * - 14
+     - ``mde_top``
+     - larger tile clock buffers, core reset synchronizer at its pin
+     - +16.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,961
+     - :doc:`008_clock_gating`
+   * - 15
+     - ``mde_top``
+     - tile control column, gated clocks off in placement, wider channels
+     - -11.2
+     - -12.9
+     - +7.5
+     - 0
+     - 0
+     - 9,437
+     - :doc:`008_clock_gating`
+   * - 16
+     - both
+     - tile chains in strips, narrow design repair, tile lag trimmed
+     - +19.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,291
+     - :doc:`008_clock_gating`
+   * - 17
+     - both
+     - sign-off of run 16's build: tile PASS, top FAIL (rtl, electrical, levels)
+     - +22.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,291
+     - :doc:`008_clock_gating`
+   * - 18
+     - both
+     - ``make signoff`` from a clean checkout of ``e3348f5``: tile PASS, top FAIL (electrical)
+     - +20.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,491
+     - :doc:`008_clock_gating`
+   * - 19
+     - both
+     - ``make signoff`` from a clean checkout of ``471bc1d`` (release 1.1): tile PASS, top PASS
+     - +22.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,492
+     - :doc:`008_clock_gating`
