@@ -163,9 +163,83 @@ SIGNOFF PASS and every own check passed:
    formal-gating PASS
    own-checks PASS: 10 targets
 
-``record`` had nothing to compare, because the layouts of release 1.1 moved
-the recorded figures by more than sign-off's 2%; ``--record`` wrote run 19's
-figures to ``runs/signoff.csv``. The mutation scores equal release 1.0's at
+Sign-off's line for each check, the tile first and then the top, in the order
+in which they finished:
+
+.. code-block:: none
+
+   mde_tile N/A   frozen       the configuration freezes nothing
+   mde_tile N/A   rebuilt      no [[rebuilt]] view is listed
+   mde_tile PASS  lock         3 of 3 items passed, 0 s
+   mde_tile N/A   antenna      the kit has no antenna rules
+   mde_tile N/A   macros       the layout holds no macro
+   mde_tile PASS  placement    4 of 4 items passed, 11 s
+   mde_tile PASS  size         2 of 2 items passed, 20 s
+   mde_tile PASS  structure    6 of 6 items passed, 20 s
+   mde_tile PASS  grid         7 of 7 items passed, 23 s
+   mde_tile PASS  crossings    4 of 4 items passed, 42 s
+   mde_tile PASS  design       14 of 14 items passed, 43 s
+   mde_tile PASS  equiv        5 of 5 items passed, 47 s
+   mde_tile PASS  parasitics   3 of 3 items passed, 54 s
+   mde_tile PASS  electrical   13 of 13 items passed, 54 s
+   mde_tile PASS  corners      11 of 11 items passed, 55 s
+   mde_tile PASS  slack        30 of 30 items passed, 56 s
+   mde_tile PASS  routing      6 of 6 items passed, 71 s
+   mde_tile PASS  lvs          7 of 7 items passed, 73 s
+   mde_tile PASS  rtl          6 of 6 items passed, 169 s
+   mde_tile PASS  bench        13 of 13 items passed, 197 s
+   mde_tile PASS  exceptions   3 of 3 items passed, 224 s
+   mde_tile PASS  clocks       10 of 10 items passed, 224 s
+   mde_tile PASS  constrained  19 of 19 items passed, 224 s
+   mde_tile PASS  sdc          20 of 20 items passed, 225 s
+   mde_tile PASS  coverage     3 of 3 items passed, 225 s
+   mde_tile PASS  drc          3 of 3 items passed, 277 s
+   mde_tile PASS  gatesim      20 of 20 items passed, 286 s
+   mde_tile PASS  mutants      2 of 2 items passed, 322 s
+   mde_tile PASS  power        3 of 3 items passed, 356 s
+   mde_tile PASS  ir           2 of 2 items passed, 380 s
+   mde_tile N/A   levels       no macro is a hardened block with a gds and no netlist
+   mde_tile PASS  goals        2 of 2 items passed, 0 s
+   mde_tile N/A   faults       no [[fault]] is listed for this run
+   mde_tile N/A   record       15 figures were written to runs/signoff.csv, not compared
+   mde_top  N/A   frozen       the configuration freezes nothing
+   mde_top  N/A   rebuilt      no [[rebuilt]] view is listed
+   mde_top  PASS  lock         3 of 3 items passed, 0 s
+   mde_top  PASS  size         2 of 2 items passed, 26 s
+   mde_top  PASS  structure    7 of 7 items passed, 28 s
+   mde_top  N/A   antenna      the kit has no antenna rules
+   mde_top  PASS  design       14 of 14 items passed, 94 s
+   mde_top  PASS  equiv        6 of 6 items passed, 103 s
+   mde_top  PASS  bench        14 of 14 items passed, 114 s
+   mde_top  PASS  coverage     3 of 3 items passed, 122 s
+   mde_top  PASS  rtl          6 of 6 items passed, 153 s
+   mde_top  PASS  crossings    7 of 7 items passed, 162 s
+   mde_top  PASS  placement    4 of 4 items passed, 181 s
+   mde_top  PASS  parasitics   3 of 3 items passed, 184 s
+   mde_top  PASS  electrical   13 of 13 items passed, 185 s
+   mde_top  PASS  slack        36 of 36 items passed, 188 s
+   mde_top  PASS  corners      11 of 11 items passed, 189 s
+   mde_top  PASS  grid         7 of 7 items passed, 231 s
+   mde_top  PASS  lvs          7 of 7 items passed, 437 s
+   mde_top  PASS  macros       15 of 15 items passed, 477 s
+   mde_top  PASS  power        4 of 4 items passed, 533 s
+   mde_top  PASS  gatesim      20 of 20 items passed, 576 s
+   mde_top  PASS  routing      6 of 6 items passed, 718 s
+   mde_top  PASS  ir           2 of 2 items passed, 765 s
+   mde_top  PASS  mutants      2 of 2 items passed, 817 s
+   mde_top  PASS  drc          3 of 3 items passed, 958 s
+   mde_top  PASS  clocks       16 of 16 items passed, 1502 s
+   mde_top  PASS  exceptions   3 of 3 items passed, 1502 s
+   mde_top  PASS  constrained  19 of 19 items passed, 1503 s
+   mde_top  PASS  sdc          23 of 23 items passed, 1504 s
+   mde_top  PASS  levels       1 of 1 items passed, 0 s
+   mde_top  PASS  goals        4 of 4 items passed, 0 s
+   mde_top  N/A   faults       no [[fault]] is listed for this run
+   mde_top  N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+The run used ``--record``, because release 1.1's layouts move release 1.0's
+recorded figures by more than sign-off's 2%, so ``record`` wrote run 19's
+figures to ``runs/signoff.csv`` and compared none. The mutation scores equal release 1.0's at
 both levels (run 10 gave the same counts), and the tile's one survivor is
 mutant 102, the same mutation as release 1.0's mutant 103, which
 ``make formal-m103`` proves changes no output of the tile.
