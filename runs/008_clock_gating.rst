@@ -565,3 +565,7 @@ What stays open:
 - The shift-mode reset case rests on the tester holding both resets.
 - The floorplan check finds each lane's FIFO registers within 0.94 columns
   of their own in run 19, close to its bound of one column.
+
+Continuous integration (``.ci/run``) passed 11 of 11 steps in 478 s from a
+fresh clone of commit ``7b6ac5d``, which holds release 1.1's design and the
+records above, with an empty ``HOME``.
