@@ -2,13 +2,13 @@
 """Power of both levels before and after clock gating."""
 
 import argparse
-import hashlib
 import os
 import re
 import sys
 
 import ir_sum
 from power_report import SRAM_FIGURE_MW, TILE, Failure, Level, mw, need, table
+from targets_table import sha256
 
 TOP = "mde_top"
 CLOCKS = {TILE: ["core_clk"], TOP: ["core_clk", "ahb_clk"]}
@@ -146,14 +146,6 @@ def say(text):
     print("power_compare: " + text, file=sys.stderr, flush=True)
 
 
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
-
-
 class Run:
     """One level's power run with its routed netlist and clock trees."""
 
@@ -185,7 +177,7 @@ class Run:
         wanted = [value for path, value in self.level.report.get("inputs", {}).items()
                   if path.endswith("/%s/6_final.def" % self.name)]
         if not wanted or not os.path.isfile(os.path.join(build, "6_final.def")) \
-                or digest(os.path.join(build, "6_final.def")) != wanted[0]:
+                or sha256(os.path.join(build, "6_final.def")) != wanted[0]:
             raise Failure("%s has no layout/final.v, and %s/6_final.def is not the DEF that the run read"
                           % (self.level.run, build))
         return need(os.path.join(build, "6_final.v"))

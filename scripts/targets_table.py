@@ -254,14 +254,18 @@ def read_groups(path):
 
 
 def read_endpoints(path):
-    """Return the worst slack at each port and the port delays that the SDC applied."""
+    """Return the worst slack at each port, the port delays that the SDC applied,
+    and the slack at every clock gate's enable."""
     slacks = {"max": {}, "min": {}}
     delays = {"input": {}, "output": {}}
+    gates = {"max": [], "min": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "slack" and len(fields) == 7:
                 kind, value, endpoint, startpoint = fields[1], float(fields[4]), fields[5], fields[6]
+                if GATE.search(endpoint):
+                    gates[kind].append((value, endpoint))
                 for pin in (endpoint, startpoint):
                     if "/" not in pin:
                         worst = slacks[kind]
@@ -273,27 +277,7 @@ def read_endpoints(path):
                     delays[side][port[6:]] = max(float(fields[2]), delays[side].get(port[6:], 0.0))
     if not slacks["max"] or not (delays["input"] or delays["output"]):
         raise Failure("%s holds no port slack or no port delay" % path)
-    return slacks, delays
-
-
-def gate_slacks(report):
-    """Return the worst setup at SS and hold at FF over the clock gates' enables, in both modes."""
-    worst = {}
-    for mode in MODES:
-        for corner, kind in (("SS", "max"), ("FF", "min")):
-            path = os.path.join(report.folder, "timing", mode, corner, "sta.tsv")
-            if not os.path.isfile(path):
-                raise Failure("no timing table %s" % path)
-            found = []
-            with open(path) as file:
-                for line in file:
-                    fields = line.rstrip("\n").split("\t")
-                    if fields[0] == "slack" and len(fields) == 7 and fields[1] == kind and GATE.search(fields[5]):
-                        found.append((float(fields[4]), fields[5]))
-            if not found:
-                raise Failure("%s records no clock gate enable" % path)
-            worst[(mode, kind)] = (min(found), len(found))
-    return worst
+    return slacks, delays, gates
 
 
 def read_first(path, pattern, what):
@@ -314,6 +298,7 @@ class Timing:
         self.level = report.level
         self.groups = {}
         self.endpoints = {}
+        self.gates = {}
         for mode in MODES:
             for corner in CORNERS:
                 folder = os.path.join(report.folder, "timing", mode, corner)
@@ -321,7 +306,9 @@ class Timing:
                 setup = read_groups(os.path.join(folder, "setup.rpt"))
                 hold = read_groups(os.path.join(folder, "hold.rpt"))
                 self.groups[(mode, corner)] = (setup, hold)
-                self.endpoints[(mode, corner)] = read_endpoints(os.path.join(folder, "sta.tsv"))
+                slacks, delays, gates = read_endpoints(os.path.join(folder, "sta.tsv"))
+                self.endpoints[(mode, corner)] = (slacks, delays)
+                self.gates[(mode, corner)] = (gates, os.path.join(folder, "sta.tsv"))
 
                 # Both reports must agree with the figures, to four digits
                 for side, groups in (("setup", setup), ("hold", hold)):
@@ -329,6 +316,17 @@ class Timing:
                     if abs(min(groups.values()) - figure) > 6e-5:
                         raise Failure("%s: worst %s path %.4f ns, the figure %.6f ns"
                                       % (folder, side, min(groups.values()), figure))
+
+    def gate_slacks(self):
+        """Return the worst setup at SS and hold at FF over the clock gates' enables, in both modes."""
+        worst = {}
+        for mode in MODES:
+            for corner, kind in (("SS", "max"), ("FF", "min")):
+                gates, path = self.gates[(mode, corner)]
+                if not gates[kind]:
+                    raise Failure("%s records no clock gate enable" % path)
+                worst[(mode, kind)] = (min(gates[kind]), len(gates[kind]))
+        return worst
 
     def group(self, mode, names):
         """Return the worst setup and hold slack, each with its corner, over the named groups."""
@@ -636,8 +634,8 @@ def build_rows(reports, limits, timings, flat, scans, xcheck, own):
 
     # Clock gates and clock slew
     gates = {}
-    for report in (tile, top):
-        worst = gate_slacks(report)
+    for report, timing in ((tile, tile_timing), (top, top_timing)):
+        worst = timing.gate_slacks()
         parts = []
         for mode in MODES:
             (setup, _), gate_count = worst[(mode, "max")]

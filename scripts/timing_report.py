@@ -436,6 +436,7 @@ def main():
                 raise Failure("%s %s: sign-off recorded no clock gate enable" % (level, mode))
             rows.append([level, mode, len(setup), ps(min(setup)[0]), "``%s``" % min(setup)[1], ps(min(hold)[0]),
                          "``%s``" % min(hold)[1]])
+    own_gates = {row[0]: row[2] for row in rows}
     for mode in MODES:
         setup, hold = flat[(mode, "SS")]["gating"]["setup"], flat[(mode, "FF")]["gating"]["hold"]
         rows.append(["flat, both levels", mode, setup[1], ps(setup[0]), "``%s``" % setup[2], ps(hold[0]),
@@ -443,7 +444,8 @@ def main():
     out += table("Clock gating checks (ps)", ["Level", "Mode", "Gates", "Setup SS", "At", "Hold FF", "At"], rows)
     out += ["Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches",
             "before the registers it serves. A level's own sign-off sees its own gates, so the top counts",
-            "only the 154 of the top, and flat timing all 258.", ""]
+            "only the %d of the top, and flat timing all %d." % (own_gates["mde_top"],
+                                                                 flat[("func", "SS")]["gating"]["setup"][1]), ""]
 
     # Clock arrival at the registers
     rows = []
