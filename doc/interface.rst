@@ -337,8 +337,9 @@ are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase is
 the next cycle. Every transfer ends OKAY with no wait state, except that a data
 phase waits while the AHB side's synchronized reset is still asserted (see
 "Resets"). Only word transfers (``ahb_hsize`` = 2) write; a narrower write has
-no effect. Reads return the whole word at any size. A write to an unmapped or
-read-only address has no effect, and a read of it returns zero.
+no effect. Reads return the whole word at any size. A write to a read-only
+register (``STATUS``, ``ID``) or to an unmapped address has no effect, and a
+read of an unmapped address returns zero.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +388,8 @@ Registers
 ---------
 
 All registers are 32 bits wide, at word addresses, and reset to zero by an AHB
-reset. Fields not listed read as zero.
+reset, except ``ID``, which has no reset and always reads the same value.
+Fields not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +443,21 @@ reset. Fields not listed read as zero.
      - R
      - ``[0]`` ``COMMIT_PENDING``, ``[1]`` ``CORE_IN_RESET``,
        ``[2]`` ``CORE_CFG_NEEDED``, ``[3]`` ``HANDSHAKE_BUSY``
+   * - ``0x148``
+     - ``ID``
+     - R
+     - ``[31:16]`` ``DESIGN_CODE`` = ``0x4D44``, ``[15:8]`` ``MAJOR`` = 1,
+       ``[7:0]`` ``MINOR`` = 2
+
+``ID`` tells one release of the engine from another, and reads
+``0x4D44_0102`` in this release. ``DESIGN_CODE`` is fixed for the engine.
+``MAJOR`` and ``MINOR`` are set by the layout's metal alone (see the
+integration guide), so a later release can change them without a new
+transistor layer. A write to ``ID`` has no effect. A read of ``ID`` whose
+address phase is in the first cycle after ``ahb_rst_n`` is released waits
+like any other transfer there (one or two wait states) and then returns
+``0x4D44_0102``. ``ID`` does not depend on the core, so during a core reset a
+read of it returns ``0x4D44_0102`` with no wait state.
 
 Lambda and the JND constants together are the *configuration*. It passes to
 the core domain by a commit:
