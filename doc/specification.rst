@@ -16,7 +16,8 @@ the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
 and holds again from release 1.1's first full sign-off run (run 18, whose RTL
 is that of commit ``76dff5a``). After it, an RTL
 change needs a reason from a report, a review or a failing test, recorded in
-``runs/``.
+``runs/``. Release 1.2 adds the ``ID`` register with its revision tie pairs
+(see "Revision register and spare cells").
 
 Cost
 ----
@@ -199,6 +200,9 @@ Units
    * - ``rst_sync``, ``sync_bit``, SRAM wrappers
      - both
      - reset synchronizer, bit synchronizer, memories
+   * - ``revision_bit``
+     - top
+     - revision tie pair of one ``ID`` bit
 
 Memories
 --------
@@ -555,10 +559,261 @@ tile (20% below release 1.0) and at most 178 mW for the engine (10% below),
 both measured as above, with every other target of this specification still
 met.
 
+Revision register and spare cells
+---------------------------------
+
+Release 1.2 prepares the engine for releases that change metal alone. The
+``ID`` register (:doc:`interface`, "Registers") tells the releases apart, and
+spare cells in both levels hold the logic that a later change can connect
+without a new base layer.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``DESIGN_CODE`` is a constant of the RTL. Each of the 16 bits of ``MAJOR`` and
+``MINOR`` comes from its own revision tie pair, the wrapper ``revision_bit``
+(``rtl/common/revision_bit.sv``). The wrapper holds one
+``TIEHIx1_ASAP7_75t_R`` and one ``TIELOx1_ASAP7_75t_R`` side by side and
+connects its output to the cell that its parameter names. Both cells are kept
+(dont_touch), so a later release changes a bit by moving one wire from one
+output to the other, on M1 and M2 inside the pair's footprint.
+
+The 16 pairs are placed by script after global placement, in the same step
+as the spare cells. Each pair is abutted and fixed beside the input of the
+read multiplexer that it drives. M1 and M2 over the pair are blocked for
+every other net by routing obstructions over its footprint, with a window
+over each of the two output pins for that pin's own via. The wire that
+changes a bit therefore never has to move another net. Tie cells are used
+only in these pairs and in the ties of the spare clusters, and every other
+restriction on the cells stays as it was. A read of ``ID`` is timed like
+every other AHB read, with the port budget of 800 ps in the 2.0 ns period.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are created after global placement and placed in clusters. A
+cluster holds the following RVT cells of the kit, each at the lowest drive
+that the flow allows:
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Kind in the name
+     - Count
+     - Width of the cells (um)
+   * - ``SDFHx1_ASAP7_75t_R``
+     - ``dff``
+     - 2
+     - 2.700
+   * - ``INVx1_ASAP7_75t_R``
+     - ``inv``
+     - 4
+     - 0.648
+   * - ``BUFx2_ASAP7_75t_R``
+     - ``buf``
+     - 2
+     - 0.540
+   * - ``NAND2x1_ASAP7_75t_R``
+     - ``nand``
+     - 4
+     - 1.296
+   * - ``NOR2x1_ASAP7_75t_R``
+     - ``nor``
+     - 4
+     - 1.296
+   * - ``AOI22x1_ASAP7_75t_R``
+     - ``aoi``
+     - 2
+     - 1.080
+   * - ``OAI22x1_ASAP7_75t_R``
+     - ``oai``
+     - 2
+     - 1.080
+   * - ``XOR2x1_ASAP7_75t_R``
+     - ``xor``
+     - 2
+     - 1.296
+   * - ``TIELOx1_ASAP7_75t_R``, which ties every input of the cluster
+     - ``tie``
+     - 1
+     - 0.162
+   * - cluster
+     -
+     - 23
+     - 10.098
+
+The widths are those of the kit's LEF, and every cell is 0.27 um high, so a
+cluster takes 2.726 um2. Cells are named ``spare_<cluster>_<kind><i>``, the
+tie cell ``spare_<cluster>_tie`` and its net ``spare_<cluster>_low``. Every
+cell of a cluster is kept (dont_touch) except the flops, which the clock tree
+builder must be free to connect.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Flops
+     - Share of the cells of release 1.1
+   * - ``mde_tile``, each copy
+     - 8
+     - 184
+     - 16 on ``core_clk``
+     - 1.4% of 13,432
+   * - ``mde_top``, its own logic
+     - 24
+     - 552
+     - 40 on ``core_clk``, 8 on ``ahb_clk``
+     - 1.6% of 35,405
+   * - engine
+     - 88
+     - 2,024
+     - 176
+     - 1.4% of 142,861
+
+Each cluster serves one unit of the top or one region of the tile. A tile
+region holds the registers whose instance paths the table gives, and the
+control column takes every register of the tile that no other region takes. The two clusters of a
+tile region lie in different quarters of the tile, chosen so that each
+quarter holds two clusters. In the top, ``west_0`` serves the registers at the
+decision ports on the west edge and ``east_0`` those at the AHB ports on the
+east edge. Wrappers and synchronizers (``rst_sync``, ``sync_bit``,
+``clock_gate``, ``revision_bit`` and the SRAM wrappers) have no cluster.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - Clusters
+     - Level
+     - Unit or region
+     - Registers
+     - Clock
+   * - ``lanes_0``, ``lanes_1``
+     - tile
+     - lanes
+     - ``g_lane*``
+     - core
+   * - ``adder_tree_0``, ``adder_tree_1``
+     - tile
+     - adder tree
+     - ``u_adder_tree*``
+     - core
+   * - ``fifo_0``, ``fifo_1``
+     - tile
+     - broadcast FIFO store
+     - ``u_bcast_fifo*``
+     - core
+   * - ``control_0``, ``control_1``
+     - tile
+     - control column: candidate skid, rate term and the tile's own registers
+     - every other register of the tile
+     - core
+   * - ``src_buf_0`` to ``src_buf_2``
+     - top
+     - ``src_buf``
+     - ``u_src_buf*``
+     - core
+   * - ``jnd_build_0`` to ``jnd_build_3``
+     - top
+     - ``jnd_build``
+     - ``u_jnd_build*``
+     - core
+   * - ``bcast_0`` to ``bcast_2``
+     - top
+     - ``bcast``
+     - ``u_bcast*``
+     - core
+   * - ``select_0`` to ``select_3``
+     - top
+     - ``select``
+     - ``u_select*``
+     - core
+   * - ``above_buf_0`` to ``above_buf_2``
+     - top
+     - ``above_buf``
+     - ``u_above_buf*``
+     - core
+   * - ``cfg_core_0``, ``cfg_core_1``
+     - top
+     - ``cfg_core``
+     - ``u_cfg_core*``
+     - core
+   * - ``cfg_ahb_0`` to ``cfg_ahb_2``
+     - top
+     - ``cfg_ahb``
+     - ``u_cfg_ahb*``
+     - AHB
+   * - ``west_0``
+     - top
+     - decision port group
+     - the registers that drive ``dec_*``
+     - core
+   * - ``east_0``
+     - top
+     - AHB port group
+     - the registers at the ``ahb_*`` ports
+     - AHB
+
+Each cluster is placed by query near the registers of its unit. The unit's
+registers, at their positions after global placement, are split into as
+many groups as the unit has clusters, and each cluster is put on free sites
+beside its group. No cluster sits in a channel between tiles. The centre of
+a cluster, the mean of its cells' centres in the final layout, must lie
+within 5 um of the nearest register of its unit in the tile and within
+10 um in the top.
+
+Every input of a spare cell is on the cluster's tie net, the flops' D
+included, except a flop's clock, scan enable and scan input. Gate outputs
+are left open. A spare flop is clocked by a free-running leaf of its domain
+and never by a net below a clock gate. Most ``cfg_ahb`` flops are gated, and
+those gates open only on a write or a commit, so a flop on such a leaf that
+a later change uses for a read response would never load. Below the gate of
+the crossing set, which stays closed in reset, it would not see its reset
+either. Each spare flop is stitched into the scan chains of its partition
+and domain like every other flop, so full scan holds for a flop that a later
+change uses, and the chains stay within the limit given under "Test".
+
+The next release is planned as a change of metal alone. It will answer a
+transfer to an unmapped address with the two-cycle ERROR response of
+AHB-Lite, which takes one or two ``ahb_clk`` flops and about ten gates next
+to the response registers of ``cfg_ahb``. The ``cfg_ahb`` and ``east_0``
+clusters hold 8 such flops and 80 gates for it, which leaves room. The same
+release will read ``MINOR`` as 3, by moving the wire of bit 0 in its
+revision tie pair from the low output to the high one.
+
+Power of the spares
+~~~~~~~~~~~~~~~~~~~
+
+The inputs of every spare gate are tied, so the gates add leakage only. A
+spare flop is clocked in every cycle, and draws at its clock pin the 0.84 uW
+at ``core_clk`` or 0.38 uW at ``ahb_clk`` given under "Power" above, before
+its share of the leaf buffer.
+
+.. list-table:: Clock power of the spare flops, TT
+   :header-rows: 1
+
+   * - Level
+     - Spare flops
+     - Power
+   * - ``mde_tile``, each copy
+     - 16 on ``core_clk``
+     - 13.4 uW
+   * - ``mde_top``, its own logic
+     - 40 on ``core_clk``, 8 on ``ahb_clk``
+     - 36.6 uW
+   * - engine
+     - 176
+     - 144 uW
+
+The power targets of release 1.1 under "Power" still hold with the spares.
+
 Test
 ----
 
 Full scan uses mux-D scan flops, in chains of at most 400 flops, each inside
 one partition and one clock domain, so that no chain needs a lockup latch.
 Each tile has its own K chains, which the top brings out to its scan ports.
+Every spare flop is on a chain of its own level (see "Spare cells").
 ``scan_mode`` holds the synchronized resets inactive during shift.
