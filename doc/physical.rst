@@ -55,12 +55,12 @@ of 1.5 times its planned 34,000 cells.
 Tile
 ----
 
-Release 1.1 sizes the tile from its first synthesis with clock gates. The
-gates replace the multiplexers in front of 3,391 of the tile's 5,003 flops, so
-the synthesized tile fell from 2,892 um2 of cells in release 1.0 to
-2,426 um2, and in release 1.0's outline of 87.48 x 74.25 um it would sit near
-50% utilization instead of 58%. The outline follows from
-these figures:
+Release 1.2 sizes the tile from the routed tile of release 1.1, with the
+spare cells added. In run 19 that tile held 3,236 um2 of cells at 57.8%, on
+rows of 5,644 um2 of which sign-off counts 0.8% as taken (5,599 um2). The 8
+spare clusters add 21.8 um2, which in release 1.1's outline of 253 rows
+would put the tile at 58.2%, above the band of 57% to 58%. The outline
+follows from these figures:
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +71,43 @@ these figures:
      - 2,426 um2
    * - scan flops in place of plain ones, 5,003 flops
      - +365 um2
-   * - growth in repair, clock tree and the gates' subtrees, 15.3%
-     - 3,219 um2
+   * - scan netlist
+     - 2,791 um2
+   * - growth in repair, clock tree and the gates' subtrees, 15.9% as
+       measured in run 19 (3,236 / 2,791 um2)
+     - 3,236 um2
+   * - spare cells, 8 clusters of 2.726 um2
+     - +21.8 um2
+   * - routed tile with its spares
+     - 3,258 um2
    * - free row area for 57.5% utilization, the middle of the 57% to 58% band
-     - 5,598 um2
+     - 5,666 um2
    * - rows, of which sign-off counts 0.8% as taken
-     - 5,643 um2
+     - 5,712 um2
    * - width, 17 columns of 4.86 um (16 lanes and the control logic) and a
        core margin of 0.54 um a side
      - 83.70 um
-   * - height, 253 rows of 0.27 um (5,644 um2) and the same margin
-     - 69.39 um
+   * - row height needed over the core width of 82.62 um (5,712 / 82.62)
+     - 69.13 um
+   * - height, 256 rows of 0.27 um (69.12 um, 5,711 um2) and the same margin
+     - 70.20 um
 
-Release 1.0 grew by 10% from the scan netlist to the routed tile. Release 1.1
-grows by 15.3%, because its clock tree builds a subtree below each of the 13
-gates. Sign-off divides the cell area by the rows' area less about 0.8%, which
-it read on both the release 1.0 tile (6,274 of 6,322 um2) and the release 1.1
-tile (5,599 of 5,644 um2). The tile is 83.70 x 69.39 um (aspect 1.21).
+Release 1.0 grew by 10% from the scan netlist to the routed tile, and
+release 1.1 by 15.9%, because its clock tree builds a subtree below each of
+the 13 gates. Release 1.1's outline had taken 15.3%, which is why run 19
+read 57.8% and not 57.5%. Sign-off divides the cell area by the rows' area
+less about 0.8%, which it read on both the release 1.0 tile (6,274 of
+6,322 um2) and the release 1.1 tile (5,599 of 5,644 um2). The 256 rows fall
+1 um2 short of the figure above, which still puts the tile at 57.5%. The
+tile is 83.70 x 70.20 um (5,876 um2, aspect 1.19), three rows taller than in
+release 1.1.
+
+The spares are created in the placement stage, right after global placement
+(see "Spare cells and revision pairs" below), so every check of the placed
+tile counts them. Sign-off reads the placed tile about 0.4 points below the
+routed one, and the spares are about 0.4 points of the tile, so a placed
+tile without them would read below the band although its outline was
+derived with them.
 
 The lanes run in 16 columns of 4.86 um, eight either side of a middle column
 of the same width for the control logic: the rate term, the accumulator, the
@@ -133,13 +153,40 @@ by ``make doc-pictures``, which also draws the top's picture in the README.
 Top
 ---
 
-The die is 351.97 x 254.34 um (89,521 um2): four tiles and three channels of
-5.724 um across, and up two tile rows, a spine of 110.16 um and an edge row of
-2.7 um along the north and south edges. The channel is the narrowest of at
-least 5.4 um that puts the tile pitch (89.424 um) on a multiple of 0.432 um,
-the common step of the 0.054 um sites and the 0.048 um M5 tracks, because the
-router reaches a tile's pins only where they lie on the top's tracks. Release
-1.0's tile pitch of 92.88 um met that step with channels of 5.4 um.
+The die is four tiles and three channels across, and up two tile rows, a
+spine of 110.16 um and an edge row of 2.7 um along the north and south
+edges. The channel is the narrowest of at least 5.4 um that puts the tile
+pitch on a multiple of 0.432 um, the common step of the 0.054 um sites and
+the 0.048 um M5 tracks, because the router reaches a tile's pins only where
+they lie on the top's tracks. The floorplan script derives the die from the
+tile's abstract, so the top of release 1.2 follows the taller tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - tile pitch
+     - the first multiple of 0.432 um from 83.70 + 5.4 = 89.10 um,
+       207 x 0.432 um
+     - 89.424 um
+   * - channel
+     - 89.424 - 83.70 um
+     - 5.724 um
+   * - width
+     - 4 x 83.70 + 3 x 5.724 um
+     - 351.97 um
+   * - height
+     - 2 x 70.20 + 110.16 + 2 x 2.7 um
+     - 255.96 um
+   * - area
+     - 351.97 x 255.96 um, limit 96,700 um2
+     - 90,091 um2
+
+The tile keeps its width, so the channels and the width are those of release
+1.1, and the die is 1.62 um taller than release 1.1's 351.97 x 254.34 um.
+Release 1.0's tile pitch of 92.88 um met the step with channels of 5.4 um.
 
 The north row is placed R0 and the south row MX, so every tile's candidate edge faces the die edge and its broadcast and
 cost edge faces the spine. The edge rows hold the candidate links' port
