@@ -250,6 +250,105 @@ the specification allows. Release 1.0's worst net, into
 ``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart: the 1.1 core
 clock tree has five level-4 buffers.
 
+Spare cells and revision pairs
+------------------------------
+
+The spare clusters and the revision tie pairs of the specification
+("Revision register and spare cells") are laid out by
+``flow/lib/spares.tcl``. The placement scripts of both levels call it right
+after global placement, once the registers are back on their gated clocks,
+and before the scan chains are stitched. Detailed placement then moves the
+clusters and the other cells onto free, legal sites.
+
+For each cluster the script takes the registers of its unit or region at
+their positions after global placement, splits them into as many groups as
+the unit has clusters, and puts the cluster's 23 cells close together beside
+a register near the middle of its group. In the tile it first chooses the
+quarters of each region's two clusters so that each quarter holds two and
+the clusters cover as many of their regions' registers as they can. In the
+top every cluster is put on the rows of the spine or an edge row, never in
+a channel. The script prints a line for each cluster with its unit, register
+count, position and distance as it runs.
+
+The script connects each spare flop's clock to the free-running root net of
+its domain, its D to the cluster's tie net, its scan enable to the scan
+enable net and its scan input to its own output, as for every flop before
+stitching. The clock tree builder then takes it as an ungated register of
+that domain, and the stitching puts it on a chain of its domain by location.
+In run 19 the tile held 5,003 flops on 16 chains, and the top 8,656 core and
+3,259 AHB flops on 23 and 9 chains, so with the spare flops the chains
+average 314, 378 and 363 flops.
+
+For each of the 16 revision tie pairs in ``cfg_ahb`` the script finds the
+load of the connected output at its position after global placement, puts
+the two tie cells side by side in one row next to it, and fixes them. It
+then adds routing obstructions on M1 and M2 over the pair's footprint, with
+a window over the ``H`` and ``L`` pins just large enough for each pin's via
+to M3. The router reaches the connected pin through its window and runs no
+other net over the pair, and the other pin keeps its window free for the
+wire that flips the bit. The connected net is kept (dont_touch) with the
+two cells.
+
+Checks
+~~~~~~
+
+``make own-checks`` runs the spare-cell check on the final layout of each
+level. It writes the spare-cell report, with every cluster's unit, centre
+and distance and every pair's position, load and distance to the load, and
+ends with a line for each rule. A rule that it cannot judge, for a missing
+file, cell or section, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Fails when
+   * - clusters
+     - a cluster is missing, or does not hold exactly its 23 cells of the
+       right masters
+   * - distance
+     - a cluster's centre lies farther than its stated distance from the
+       nearest register of its unit, or a cluster of the top lies in a
+       channel between tiles
+   * - ties
+     - an input of a spare cell other than a flop's clock, scan enable and
+       scan input is off the cluster's tie net
+   * - scan
+     - a spare flop is on no scan chain
+   * - clock
+     - a spare flop's clock, traced back to its port, passes a clock gate
+       or comes from the other clock
+   * - kept
+     - a spare cell was removed or resized, or a cell was added under the
+       ``spare_`` prefix, after placement
+   * - pairs
+     - the two cells of a pair do not abut or are not fixed, their M1 and
+       M2 obstructions or pin windows are missing, another net has a wire
+       or via on M1 or M2 over them, or the connected output drives no
+       input of the read multiplexer
+   * - tie cells
+     - a tie cell stands outside a ``revision_bit`` wrapper and a spare
+       cluster
+
+``make own-faults`` plants one fault for each rule in a copy of the final
+layout and expects the check to fail on that rule. The positions, distances
+and loads of the release run are in the tables of its run record.
+
+ECO rehearsal
+~~~~~~~~~~~~~
+
+``make eco-rehearsal`` flips a revision bit by metal alone on a copy of the
+routed top in ``build/rehearsal/``, and never writes into ``build/mde_top``.
+``flow/mde_top/rehearsal.tcl`` moves the net of ``MINOR`` bit 0 from the low
+output of its pair to the high one, which makes ``MINOR`` read 3, removes
+that net's wires and routes it again, with global and detailed routing of
+that net alone. The new layout is merged into GDS as the top's final layout
+is, and judged by sign-off's frozen check, which holds the base layers
+(every cell in its place) against the routed top, and by DRC and LVS. The
+target fails unless all three pass. It prints the verdict, the frozen
+check's figures and its own count of changed nets and wire segments, which
+for the release run are in the tables of its run record.
+
 Power integrity
 ---------------
 
