@@ -1,7 +1,7 @@
 Integration guide
 =================
 
-The engine is delivered as one hard macro, ``mde_top``, of 351.97 x 254.34 um
+The engine is delivered as one hard macro, ``mde_top``, of 351.97 x 255.96 um
 with its own power grid up to M9. It holds eight copies of the hardened
 evaluator tile ``mde_tile`` and 15 SRAMs. Two copies of the engine serve the
 encoder, one for each encode pipe. This guide tells you which views you
@@ -97,10 +97,14 @@ near their densest, so the abstract obstructs M1 to M9 over the whole macro.
 Route the chip's signals around the macro, not over it.
 
 Release 1.1 changed the outline from release 1.0's 366.12 x 264.06 um, and
-every pin with it. The table below gives each port group's edge, layer and
+every pin with it. Release 1.2 makes the die 1.62 um taller than release
+1.1's 351.97 x 254.34 um, which moves the west and east pins up by about
+0.81 um with the spine, and the candidate pins of the north edge with the
+die's edge. The table below gives each port group's edge, layer and
 span along its edge, measured from the south-west corner of the die. It is
 written by ``scripts/pin_table.py`` from the routed layout of the run named in
-its title.
+its title, and still holds release 1.1's pins until the release run of 1.2
+writes it again.
 
 .. pin table begins
 
@@ -1492,6 +1496,9 @@ What was not checked
   reset inputs high in shift rests on the tester.
 * The read-back reads the abstracts and Liberty views. It does not read the
   GDS, netlists or SPEF.
+* ``make eco-rehearsal`` judges a flipped revision bit by the frozen check,
+  DRC and LVS alone. The changed layout is neither timed nor simulated, and
+  no change that uses the spare cells has been laid out.
 
 Bring-up
 --------
@@ -1519,3 +1526,115 @@ Hold ``scan_mode`` high for the whole test, which keeps both synchronized
 resets inactive, hold ``core_rst_n`` and ``ahb_rst_n`` high while shifting,
 and shift at up to 100 MHz with ``scan_en`` high. In function both
 ``scan_mode`` and ``scan_en`` are low.
+
+Revision and spare cells
+------------------------
+
+``ID`` (:doc:`interface`, "Registers") gives the engine's design code and its
+major and minor release. Read it at bring-up to check which release the
+chip holds. Each bit of ``MAJOR`` and ``MINOR`` comes from a revision tie
+pair in ``cfg_ahb``, a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``
+abutted and fixed beside the read multiplexer input that the pair drives.
+M1 and M2 over each pair are blocked for every other net, with a window over
+each of the two output pins.
+
+Both levels hold spare cells for later changes of metal alone, in clusters
+of 23 cells: 2 scan flops and 20 gates, with every input tied low by the
+cluster's tie cell. :doc:`specification`, section "Revision register and
+spare cells", gives the cells and the rules they keep. The clusters serve
+these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit or region
+     - Clusters
+     - Clock
+   * - ``mde_tile``, each copy
+     - lanes
+     - ``lanes_0``, ``lanes_1``
+     - ``core_clk``
+   * - ``mde_tile``, each copy
+     - adder tree
+     - ``adder_tree_0``, ``adder_tree_1``
+     - ``core_clk``
+   * - ``mde_tile``, each copy
+     - broadcast FIFO store
+     - ``fifo_0``, ``fifo_1``
+     - ``core_clk``
+   * - ``mde_tile``, each copy
+     - control column (candidate skid, rate term, the tile's own registers)
+     - ``control_0``, ``control_1``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``src_buf``
+     - ``src_buf_0`` to ``src_buf_2``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``jnd_build``
+     - ``jnd_build_0`` to ``jnd_build_3``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``bcast``
+     - ``bcast_0`` to ``bcast_2``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``select``
+     - ``select_0`` to ``select_3``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``above_buf``
+     - ``above_buf_0`` to ``above_buf_2``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``cfg_core``
+     - ``cfg_core_0``, ``cfg_core_1``
+     - ``core_clk``
+   * - ``mde_top``
+     - ``cfg_ahb``
+     - ``cfg_ahb_0`` to ``cfg_ahb_2``
+     - ``ahb_clk``
+   * - ``mde_top``
+     - decision ports, west edge
+     - ``west_0``
+     - ``core_clk``
+   * - ``mde_top``
+     - AHB ports, east edge
+     - ``east_0``
+     - ``ahb_clk``
+
+The cells are named ``spare_<cluster>_<kind><i>``. Their exact positions are
+in the spare-cell report that ``make own-checks`` writes for each level from
+its final layout, and those of the release run are in the tables of its run
+record. The tile's report gives positions in the tile's own coordinates. A
+point at (x, y) in the tile lies at x + 89.424 (t mod 4) um across the die
+in tile ``t``, and up the die at y + 183.06 um in tiles 0 to 3 (R0) and at
+72.90 - y um in tiles 4 to 7 (MX). A change in the tile's layout is made
+once and appears in all eight copies.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later release that changes metal alone keeps every cell in its place and
+every base layer as it is:
+
+1. Take the spare cells that the change needs from the clusters of the unit
+   it changes, and connect them by metal and vias. Move each input that the
+   change uses from the tie net to its new driver, and leave the others on
+   the tie net.
+2. Use a spare flop as it stands. It is already clocked by a free-running
+   leaf of its domain and on a scan chain of its level, so connect only its
+   D and its output, and never move its clock pin, which would unbalance
+   the clock tree.
+3. To flip a revision bit, move the one wire inside the pair's window from
+   one tie output to the other. The blockage over the pair keeps every other
+   net out of the way.
+4. Judge the changed layout by sign-off's frozen check with the base layers
+   kept against the release it changes, and by DRC and LVS, as
+   ``make eco-rehearsal`` does for a flipped revision bit, then sign off
+   both levels again.
+
+The next release is planned this way: an ERROR response to a transfer to an
+unmapped address, built from the ``cfg_ahb`` and ``east_0`` clusters, and
+``MINOR`` read as 3 by moving the wire of bit 0.
