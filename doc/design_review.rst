@@ -337,3 +337,79 @@ requirements alone.
        multiplexers.
      - sign-off's power figures of both levels, the power table by group in
        the run record
+
+Release 1.2: spare cells and a revision register
+------------------------------------------------
+
+Release 1.2 adds spare cells to both levels and a revision register whose
+release bits are set by metal, so that the next release can change metal
+alone. Rows 39 to 43 are the findings of the review of the changed plan.
+Rows from 44 on come from a reading of the changed specification against
+the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 39
+     - Nothing placed the unused half of a revision pair beside its
+       partner. The TIEHI cell of bit 0 has no net, so dont_touch keeps it,
+       but the placer leaves it wherever spreading puts it, possibly tens of
+       um away, and the router can run other nets over the pair. Flipping
+       bit 0 for minor release 3 would then need a long new route that
+       moves other wires.
+     - serious
+     - The pairs are placed by script after global placement, abutted and
+       fixed beside their multiplexer inputs, with M1 and M2 over each pair
+       blocked for other nets.
+     - the spare-cell check (abutment, blockage, output load) and its fault
+       cases; ``make eco-rehearsal``, which flips one bit on a copy of the
+       routed top and is judged by sign-off's frozen check on the base
+       layers, DRC and LVS
+   * - 40
+     - Spare flops on their unit's leaf sat below clock gates, and almost
+       every ``cfg_ahb`` flop, the tile's FIFO store and the core copy are
+       gated since release 1.1. An ERROR-response flop taken from a cluster
+       on a gated leaf would not load on a read of an unmapped address,
+       because the gate opens only on a write or a commit, so no ERROR is
+       given. Below the crossing set's gate, which is not open in reset, it
+       would never see its reset, and ``ahb_hreadyout`` would be unknown.
+       Moving its clock pin later is an unbalanced clock edit.
+     - serious
+     - Every spare flop is clocked by a free-running leaf of its domain,
+       never below a gate.
+     - the spare-cell check, which names each spare flop's clock driver and
+       fails on a gate, and its fault case
+   * - 41
+     - The plan held that spares add leakage only, which is wrong for the
+       flops. A spare flop is clocked in every cycle, about 13 uW for the
+       tile's 16 and 37 uW for the top's 48.
+     - minor
+     - The specification gives the figure. The power targets still hold.
+     - sign-off's power figures of both levels
+   * - 42
+     - CI's placement checks ran before the spares existed. At global
+       placement the tile reads about 0.4 points below its signed-off
+       utilization, so an outline derived with the spares could fail the
+       57% to 58% band there, and the chain check would miss the spare
+       flops.
+     - minor
+     - The spares are created inside the placement stage, right after
+       global placement. The checks that CI runs on the placed tile
+       (``make check-tile`` and the early sign-off run) see them, the
+       outline is derived with them, and the chain check runs on the
+       stitched layout as before.
+     - CI, ``make scan-shift-tile`` and ``make scan-shift-top``
+   * - 43
+     - The unit list for the distance check was loose. ``cfg_core`` had a
+       cluster but no entry in the unit table, and wrappers and
+       synchronizers need none.
+     - minor
+     - The specification lists the regions and units that the check
+       covers.
+     - the spare-cell check
