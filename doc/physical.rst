@@ -266,8 +266,8 @@ the unit has clusters, and puts the cluster's 23 cells close together beside
 a register near the middle of its group. In the tile it first chooses the
 quarters of each region's two clusters so that each quarter holds two and
 the clusters cover as many of their regions' registers as they can. In the
-top every cluster is put on the rows of the spine or an edge row, never in
-a channel. The script prints a line for each cluster with its unit, register
+top every cluster's place lies on a row, and the channels between tiles
+have none, so no cluster lands in a channel. The script prints a line for each cluster with its unit, register
 count, position and distance as it runs.
 
 The script connects each spare flop's clock to the free-running root net of
