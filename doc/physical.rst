@@ -83,13 +83,13 @@ follows from these figures:
    * - free row area for 57.5% utilization, the middle of the 57% to 58% band
      - 5,666 um2
    * - rows, of which sign-off counts 0.8% as taken
-     - 5,712 um2
+     - 5,711 um2
    * - width, 17 columns of 4.86 um (16 lanes and the control logic) and a
        core margin of 0.54 um a side
      - 83.70 um
-   * - row height needed over the core width of 82.62 um (5,712 / 82.62)
+   * - row height needed over the core width of 82.62 um (5,711 / 82.62)
      - 69.13 um
-   * - height, 256 rows of 0.27 um (69.12 um, 5,711 um2) and the same margin
+   * - height, 256 rows of 0.27 um (69.12 um) and the same margin
      - 70.20 um
 
 Release 1.0 grew by 10% from the scan netlist to the routed tile, and
@@ -97,10 +97,9 @@ release 1.1 by 15.9%, because its clock tree builds a subtree below each of
 the 13 gates. Release 1.1's outline had taken 15.3%, which is why run 19
 read 57.8% and not 57.5%. Sign-off divides the cell area by the rows' area
 less about 0.8%, which it read on both the release 1.0 tile (6,274 of
-6,322 um2) and the release 1.1 tile (5,599 of 5,644 um2). The 256 rows fall
-1 um2 short of the figure above, which still puts the tile at 57.5%. The
-tile is 83.70 x 70.20 um (5,876 um2, aspect 1.19), three rows taller than in
-release 1.1.
+6,322 um2) and the release 1.1 tile (5,599 of 5,644 um2). The 256 rows hold
+5,710.7 um2, which puts the tile at 57.5%. The tile is 83.70 x 70.20 um
+(5,876 um2, aspect 1.19), three rows taller than in release 1.1.
 
 The spares are created in the placement stage, right after global placement
 (see "Spare cells and revision pairs" below), so every check of the placed
