@@ -55,12 +55,12 @@ of 1.5 times its planned 34,000 cells.
 Tile
 ----
 
-Release 1.1 sizes the tile from its first synthesis with clock gates. The
-gates replace the multiplexers in front of 3,391 of the tile's 5,003 flops, so
-the synthesized tile fell from 2,892 um2 of cells in release 1.0 to
-2,426 um2, and in release 1.0's outline of 87.48 x 74.25 um it would sit near
-50% utilization instead of 58%. The outline follows from
-these figures:
+Release 1.2 sizes the tile from the routed tile of release 1.1, with the
+spare cells added. In run 19 that tile held 3,236 um2 of cells at 57.8%, on
+rows of 5,644 um2 of which sign-off counts 0.8% as taken (5,599 um2). The 8
+spare clusters add 21.8 um2, which in release 1.1's outline of 253 rows
+would put the tile at 58.2%, above the band of 57% to 58%. The outline
+follows from these figures:
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +71,42 @@ these figures:
      - 2,426 um2
    * - scan flops in place of plain ones, 5,003 flops
      - +365 um2
-   * - growth in repair, clock tree and the gates' subtrees, 15.3%
-     - 3,219 um2
+   * - scan netlist
+     - 2,791 um2
+   * - growth in repair, clock tree and the gates' subtrees, 15.9% as
+       measured in run 19 (3,236 / 2,791 um2)
+     - 3,236 um2
+   * - spare cells, 8 clusters of 2.726 um2
+     - +21.8 um2
+   * - routed tile with its spares
+     - 3,258 um2
    * - free row area for 57.5% utilization, the middle of the 57% to 58% band
-     - 5,598 um2
+     - 5,666 um2
    * - rows, of which sign-off counts 0.8% as taken
-     - 5,643 um2
+     - 5,711 um2
    * - width, 17 columns of 4.86 um (16 lanes and the control logic) and a
        core margin of 0.54 um a side
      - 83.70 um
-   * - height, 253 rows of 0.27 um (5,644 um2) and the same margin
-     - 69.39 um
+   * - row height needed over the core width of 82.62 um (5,711 / 82.62)
+     - 69.13 um
+   * - height, 256 rows of 0.27 um (69.12 um) and the same margin
+     - 70.20 um
 
-Release 1.0 grew by 10% from the scan netlist to the routed tile. Release 1.1
-grows by 15.3%, because its clock tree builds a subtree below each of the 13
-gates. Sign-off divides the cell area by the rows' area less about 0.8%, which
-it read on both the release 1.0 tile (6,274 of 6,322 um2) and the release 1.1
-tile (5,599 of 5,644 um2). The tile is 83.70 x 69.39 um (aspect 1.21).
+Release 1.0 grew by 10% from the scan netlist to the routed tile, and
+release 1.1 by 15.9%, because its clock tree builds a subtree below each of
+the 13 gates. Release 1.1's outline had taken 15.3%, which is why run 19
+read 57.8% and not 57.5%. Sign-off divides the cell area by the rows' area
+less about 0.8%, which it read on both the release 1.0 tile (6,274 of
+6,322 um2) and the release 1.1 tile (5,599 of 5,644 um2). The 256 rows hold
+5,710.7 um2, which puts the tile at 57.5%. The tile is 83.70 x 70.20 um
+(5,876 um2, aspect 1.19), three rows taller than in release 1.1.
+
+The spares are created in the placement stage, right after global placement
+(see "Spare cells and revision pairs" below), so every check of the placed
+tile counts them. Sign-off reads the placed tile about 0.4 points below the
+routed one, and the spares are about 0.4 points of the tile, so a placed
+tile without them would read below the band although its outline was
+derived with them.
 
 The lanes run in 16 columns of 4.86 um, eight either side of a middle column
 of the same width for the control logic: the rate term, the accumulator, the
@@ -133,13 +152,40 @@ by ``make doc-pictures``, which also draws the top's picture in the README.
 Top
 ---
 
-The die is 351.97 x 254.34 um (89,521 um2): four tiles and three channels of
-5.724 um across, and up two tile rows, a spine of 110.16 um and an edge row of
-2.7 um along the north and south edges. The channel is the narrowest of at
-least 5.4 um that puts the tile pitch (89.424 um) on a multiple of 0.432 um,
-the common step of the 0.054 um sites and the 0.048 um M5 tracks, because the
-router reaches a tile's pins only where they lie on the top's tracks. Release
-1.0's tile pitch of 92.88 um met that step with channels of 5.4 um.
+The die is four tiles and three channels across, and up two tile rows, a
+spine of 110.16 um and an edge row of 2.7 um along the north and south
+edges. The channel is the narrowest of at least 5.4 um that puts the tile
+pitch on a multiple of 0.432 um, the common step of the 0.054 um sites and
+the 0.048 um M5 tracks, because the router reaches a tile's pins only where
+they lie on the top's tracks. The floorplan script derives the die from the
+tile's abstract, so the top of release 1.2 follows the taller tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - tile pitch
+     - the first multiple of 0.432 um from 83.70 + 5.4 = 89.10 um,
+       207 x 0.432 um
+     - 89.424 um
+   * - channel
+     - 89.424 - 83.70 um
+     - 5.724 um
+   * - width
+     - 4 x 83.70 + 3 x 5.724 um
+     - 351.97 um
+   * - height
+     - 2 x 70.20 + 110.16 + 2 x 2.7 um
+     - 255.96 um
+   * - area
+     - 351.97 x 255.96 um, limit 96,700 um2
+     - 90,091 um2
+
+The tile keeps its width, so the channels and the width are those of release
+1.1, and the die is 1.62 um taller than release 1.1's 351.97 x 254.34 um.
+Release 1.0's tile pitch of 92.88 um met the step with channels of 5.4 um.
 
 The north row is placed R0 and the south row MX, so every tile's candidate edge faces the die edge and its broadcast and
 cost edge faces the spine. The edge rows hold the candidate links' port
@@ -202,6 +248,105 @@ buffer (``clkbuf_leaf_2__13235_``), 44.6 ps at a level-4 buffer
 the specification allows. Release 1.0's worst net, into
 ``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart: the 1.1 core
 clock tree has five level-4 buffers.
+
+Spare cells and revision pairs
+------------------------------
+
+The spare clusters and the revision tie pairs of the specification
+("Revision register and spare cells") are laid out by
+``flow/lib/spares.tcl``. The placement scripts of both levels call it right
+after global placement, once the registers are back on their gated clocks,
+and before the scan chains are stitched. Detailed placement then moves the
+clusters and the other cells onto free, legal sites.
+
+For each cluster the script takes the registers of its unit or region at
+their positions after global placement, splits them into as many groups as
+the unit has clusters, and puts the cluster's 23 cells close together beside
+a register near the middle of its group. In the tile it first chooses the
+quarters of each region's two clusters so that each quarter holds two and
+the clusters cover as many of their regions' registers as they can. In the
+top every cluster's place lies on a row, and the channels between tiles
+have none, so no cluster lands in a channel. The script prints a line for each cluster with its unit, register
+count, position and distance as it runs.
+
+The script connects each spare flop's clock to the free-running root net of
+its domain, its D to the cluster's tie net, its scan enable to the scan
+enable net and its scan input to its own output, as for every flop before
+stitching. The clock tree builder then takes it as an ungated register of
+that domain, and the stitching puts it on a chain of its domain by location.
+In run 19 the tile held 5,003 flops on 16 chains, and the top 8,656 core and
+3,259 AHB flops on 23 and 9 chains, so with the spare flops the chains
+average 314, 378 and 363 flops.
+
+For each of the 16 revision tie pairs in ``cfg_ahb`` the script finds the
+load of the connected output at its position after global placement, puts
+the two tie cells side by side in one row next to it, and fixes them. It
+then adds routing obstructions on M1 and M2 over the pair's footprint, with
+a window over the ``H`` and ``L`` pins just large enough for each pin's via
+to M3. The router reaches the connected pin through its window and runs no
+other net over the pair, and the other pin keeps its window free for the
+wire that flips the bit. The connected net is kept (dont_touch) with the
+two cells.
+
+Checks
+~~~~~~
+
+``make own-checks`` runs the spare-cell check on the final layout of each
+level. It writes the spare-cell report, with every cluster's unit, centre
+and distance and every pair's position, load and distance to the load, and
+ends with a line for each rule. A rule that it cannot judge, for a missing
+file, cell or section, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Fails when
+   * - clusters
+     - a cluster is missing, or does not hold exactly its 23 cells of the
+       right masters
+   * - distance
+     - a cluster's centre lies farther than its stated distance from the
+       nearest register of its unit, or a cluster of the top lies in a
+       channel between tiles
+   * - ties
+     - an input of a spare cell other than a flop's clock, scan enable and
+       scan input is off the cluster's tie net
+   * - scan
+     - a spare flop is on no scan chain
+   * - clock
+     - a spare flop's clock, traced back to its port, passes a clock gate
+       or comes from the other clock
+   * - kept
+     - a spare cell was removed or resized, or a cell was added under the
+       ``spare_`` prefix, after placement
+   * - pairs
+     - the two cells of a pair do not abut or are not fixed, their M1 and
+       M2 obstructions or pin windows are missing, another net has a wire
+       or via on M1 or M2 over them, or the connected output drives no
+       input of the read multiplexer
+   * - tie cells
+     - a tie cell stands outside a ``revision_bit`` wrapper and a spare
+       cluster
+
+``make own-faults`` plants one fault for each rule in a copy of the final
+layout and expects the check to fail on that rule. The positions, distances
+and loads of the release run are in the tables of its run record.
+
+ECO rehearsal
+~~~~~~~~~~~~~
+
+``make eco-rehearsal`` flips a revision bit by metal alone on a copy of the
+routed top in ``build/rehearsal/``, and never writes into ``build/mde_top``.
+``flow/mde_top/rehearsal.tcl`` moves the net of ``MINOR`` bit 0 from the low
+output of its pair to the high one, which makes ``MINOR`` read 3, removes
+that net's wires and routes it again, with global and detailed routing of
+that net alone. The new layout is merged into GDS as the top's final layout
+is, and judged by sign-off's frozen check, which holds the base layers
+(every cell in its place) against the routed top, and by DRC and LVS. The
+target fails unless all three pass. It prints the verdict, the frozen
+check's figures and its own count of changed nets and wire segments, which
+for the release run are in the tables of its run record.
 
 Power integrity
 ---------------
