@@ -413,3 +413,117 @@ the requirements alone.
      - The specification lists the regions and units that the check
        covers.
      - the spare-cell check
+   * - 44
+     - A bit could not be flipped inside the pair's footprint. With a window
+       over each pin for its own via alone, the bit's net reaches its pin
+       from M3, and moving it to the other pin can need an M3 route over
+       which another net already runs.
+     - serious
+     - The obstructions leave one M2 track open that joins the two output
+       pins, so the net enters the pair on that track and a flip moves one
+       via along it.
+     - the spare-cell check (no other net's wire on M1 or M2 over a pair)
+       and ``make eco-rehearsal``, which counts the wires that the flip
+       changes
+   * - 45
+     - Nothing showed that a flipped bit changes the value read. If
+       synthesis folded a tie's constant into the read logic, moving the
+       wire would change nothing, and LVS of the edited layout against its
+       own netlist would still pass.
+     - serious
+     - Synthesis keeps each pair's output net as a real input of the read
+       logic. The spare-cell check traces each pair's load to the
+       ``ahb_hrdata`` register of its bit.
+     - the spare-cell check and its fault case (a pair's output without
+       load), and the testbench's ``ID`` check, which fails on a copy of
+       the RTL with one revision bit flipped (``make revision-fault``)
+   * - 46
+     - Timing takes a tie output as a constant, so a bit's read gate is
+       timed only for the bit's present value.
+     - minor
+     - Stated. The bits that read 1 share the structure of those that read
+       0, and the read path has most of its 2.0 ns to spare.
+     - sign-off's timing of the ``ahb_hrdata`` paths
+   * - 47
+     - Tie cells were allowed only in the pairs and the spare clusters, but
+       synthesis drives its constant nets (``ahb_hresp`` and the read data
+       bits that no register sets) with tie cells too, and a check of that
+       rule would fail a correct layout.
+     - serious
+     - The rule is dropped. The specification names the constant nets that
+       synthesis ties, and only the pairs and the clusters' ties are placed
+       by the spare-cell step.
+     - the spare-cell check, which counts the pairs' and clusters' ties
+   * - 48
+     - The register map given for release 1.2 said nothing of the decode
+       width or of aliases, and the planned ERROR response needs a full
+       decode.
+     - minor, not serious as first stated: the AHB-Lite section already
+       gave the behaviour at unmapped addresses
+     - The interface now states that all ten word address bits are decoded,
+       so no register appears twice.
+     - ``regs`` (the unmapped address list)
+   * - 49
+     - The two wait-state rules of an ``ID`` read could both apply when the
+       AHB reset ends during a core reset.
+     - minor
+     - The no-wait rule holds only with the AHB side out of reset.
+     - ``resets``
+   * - 50
+     - The control column takes every register that no other region takes,
+       which would include spare flops, so its clusters would pass the
+       distance rule wherever they lie.
+     - minor
+     - Spare flops belong to no unit or region.
+     - the spare-cell check
+   * - 51
+     - "Quarter" was undefined and unchecked.
+     - minor
+     - The quarters are the quadrants about the tile's centre lines, and the
+       check counts two clusters in each.
+     - the spare-cell check
+   * - 52
+     - The scan rule asked only that a spare flop be on some chain.
+     - minor
+     - A spare flop must be on a chain of its own level and clock domain.
+     - the spare-cell check and ``make scan-shift-tile``,
+       ``make scan-shift-top``
+   * - 53
+     - One tie cell drives the 44 inputs of its cluster, and a repair that
+       buffered that net would leave the inputs off the tie net.
+     - minor
+     - The tie net is kept (dont_touch), and the kit gives no fanout limit
+       for the tie cell.
+     - sign-off's ``electrical`` check and the spare-cell check (every
+       input on its tie net)
+   * - 54
+     - The pair rule was not testable as written: "beside" had no distance,
+       the read multiplexer could not be found in a netlist, and the supply
+       rails cross every pair on M1.
+     - minor
+     - The connected pin lies within 5 um of its load's pin, the load is the
+       gate whose output reaches the ``ahb_hrdata`` register of the bit, and
+       the rails are named as crossing the pair.
+     - the spare-cell check
+   * - 55
+     - The spare-cell check would fail on the database of a later change
+       that connects spares.
+     - minor
+     - A later change names the spares that it uses, and the check holds
+       the rest.
+     - the next release's run of the check
+   * - 56
+     - The spare cells serve no function of release 1.2, where every cell
+       should serve the function.
+     - minor
+     - The spares are the only such cells, kept for metal-only changes, and
+       the specification says so. Their area and power are counted in the
+       outline and in the power targets.
+     - sign-off's placement and power figures
+   * - 57
+     - The spare-cell rules and their fault cases are the project's own
+       checks, and could be taken for a second sign-off.
+     - minor
+     - No change. Sign-off judges nothing about spares, so the rules are
+       the project's own, and each is shown to fail on its own fault.
+     - ``make own-checks`` and ``make own-faults``

@@ -339,7 +339,9 @@ phase waits while the AHB side's synchronized reset is still asserted (see
 "Resets"). Only word transfers (``ahb_hsize`` = 2) write; a narrower write has
 no effect. Reads return the whole word at any size. A write to a read-only
 register (``STATUS``, ``ID``) or to an unmapped address has no effect, and a
-read of an unmapped address returns zero.
+read of an unmapped address returns zero. The slave decodes all ten word
+address bits (``ahb_haddr[11:2]``), so no register appears at a second
+address.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,8 +458,9 @@ integration guide), so a later release can change them without a new
 transistor layer. A write to ``ID`` has no effect. A read of ``ID`` whose
 address phase is in the first cycle after ``ahb_rst_n`` is released waits
 like any other transfer there (one or two wait states) and then returns
-``0x4D44_0102``. ``ID`` does not depend on the core, so during a core reset a
-read of it returns ``0x4D44_0102`` with no wait state.
+``0x4D44_0102``. ``ID`` does not depend on the core, so a read of it during
+a core reset, with the AHB side out of reset, returns ``0x4D44_0102`` with no
+wait state.
 
 Lambda and the JND constants together are the *configuration*. It passes to
 the core domain by a commit:

@@ -580,13 +580,25 @@ output to the other, on M1 and M2 inside the pair's footprint.
 
 The 16 pairs are placed by script after global placement, in the same step
 as the spare cells. Each pair is abutted and fixed beside the input of the
-read multiplexer that it drives. M1 and M2 over the pair are blocked for
-every other net by routing obstructions over its footprint, with a window
-over each of the two output pins for that pin's own via. The wire that
-changes a bit therefore never has to move another net. Tie cells are used
-only in these pairs and in the ties of the spare clusters, and every other
-restriction on the cells stays as it was. A read of ``ID`` is timed like
-every other AHB read, with the port budget of 800 ps in the 2.0 ns period.
+read multiplexer that it drives: the connected output pin lies within 5 um
+of the input pin of its load, a gate whose output reaches the ``ahb_hrdata``
+register of the same bit through logic alone. M1 and M2 over the pair are
+blocked for every other net by routing obstructions over its footprint. The
+obstructions leave open the two output pins on M1 and one M2 track that
+joins them, so the bit's net reaches its pin through that track, and a later
+release flips the bit by moving its via from one pin to the other along the
+track. That wire never has to move another net. The supply rails on M1 cross
+the pair as they cross every cell.
+
+Synthesis also uses tie cells, for nets that it holds constant (for example
+``ahb_hresp`` and the read data bits that no register sets). Those ties stay
+as synthesis places them; only the pairs and the clusters' ties are placed by
+the spare-cell step. A read of ``ID`` is timed like every other AHB read, with
+the port budget of 800 ps in the 2.0 ns period. Timing takes a tie output as
+a constant, so a bit's gate is timed only for the value that the bit has.
+The two bits that read 1 (``MAJOR[0]`` and ``MINOR[1]``) share their
+structure with the 14 that read 0, and the read path has most of its 2.0 ns to
+spare, so a flipped bit needs no new timing closure.
 
 Spare cells
 ~~~~~~~~~~~
@@ -675,9 +687,10 @@ builder must be free to connect.
 
 Each cluster serves one unit of the top or one region of the tile. A tile
 region holds the registers whose instance paths the table gives, and the
-control column takes every register of the tile that no other region takes. The two clusters of a
-tile region lie in different quarters of the tile, chosen so that each
-quarter holds two clusters. In the top, ``west_0`` serves the registers at the
+control column takes every register of the tile that no other region takes.
+Spare flops belong to no unit or region. The two clusters of a tile region
+lie in different quarters of the tile, the quadrants about its centre lines,
+chosen so that each quarter holds two clusters. In the top, ``west_0`` serves the registers at the
 decision ports on the west edge and ``east_0`` those at the AHB ports on the
 east edge. Wrappers and synchronizers (``rst_sync``, ``sync_bit``,
 ``clock_gate``, ``revision_bit`` and the SRAM wrappers) have no cluster.
@@ -763,6 +776,11 @@ beside its group. No cluster sits in a channel between tiles. The centre of
 a cluster, the mean of its cells' centres in the final layout, must lie
 within 5 um of the nearest register of its unit in the tile and within
 10 um in the top.
+
+Spare cells serve no function of release 1.2. They are the only such cells,
+and they are there for the metal-only changes below. The spare-cell check
+holds every cluster as placed in release 1.2; a later change that connects
+spares names them, and the check holds the rest.
 
 Every input of a spare cell is on the cluster's tie net, the flops' D
 included, except a flop's clock, scan enable and scan input. Gate outputs
