@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/mde_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/revision_bit.sv",
     "rtl/common/rst_sync.sv",
     "rtl/common/sync_bit.sv",
     "rtl/common/sram_256x32.sv",

@@ -26,6 +26,7 @@
   "bench": {
     "top": "mde_tb",
     "files": [
+      "rtl/common/revision_bit.sv",
       "rtl/common/rst_sync.sv",
       "rtl/common/sync_bit.sv",
       "rtl/common/sram_256x32.sv",
