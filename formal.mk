@@ -55,7 +55,7 @@ gating_sources = rm -rf $(1); mkdir -p $(1)/src; \
 	for file in $(GATING_SHARED); do \
 		git diff --quiet $(GATING_RELEASE) -- $$file || { echo "formal-gating: $$file differs from $(GATING_RELEASE), so both releases cannot share it"; exit 1; }; \
 	done; \
-	cp $(GATING_SHARED) $(GATING_CHANGED) rtl/common/clock_gate.sv $(1)/src/; \
+	cp $(GATING_SHARED) $(GATING_CHANGED) rtl/common/clock_gate.sv rtl/common/revision_bit.sv $(1)/src/; \
 	for file in $(GATING_CHANGED); do \
 		name=$$(basename $$file .sv); \
 		if ! git show $(GATING_RELEASE):$$file > $(1)/src/$$name.1v0; then echo "formal-gating: git cannot give $$file of $(GATING_RELEASE)"; exit 1; fi; \

@@ -4,7 +4,7 @@ include tools/sim.mk
 
 OWN := $(BUILD)/own
 OWN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard tb/models/*.v)) \
-	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 FLAT_SESSIONS := SS:func SS:shift FF:func FF:shift
 
 # Fail when a fault left its file unchanged

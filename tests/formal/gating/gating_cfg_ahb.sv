@@ -21,6 +21,8 @@ module gating_cfg_ahb
 
 `include "gating_hold.svh"
 
+  localparam logic [9:0] ID_ADDR = 10'h052;
+
   logic                        started = 1'b0;
 
   logic                        gated_hreadyout;
@@ -62,6 +64,16 @@ module gating_cfg_ahb
   // mark the first cycle
   always_ff @(posedge ahb_clk) begin
     started <= 1'b1;
+  end
+
+  // Keep the bus off ID, which release 1.0 does not have and which holds no register.
+  // The data phase address is held off it too, because the induction may start anywhere.
+  always_comb begin
+    assume (ahb_haddr[11:2] != ID_ADDR);
+    if (!started) begin
+      assume (gated.data_addr != ID_ADDR);
+    end
+    id_unaddressed: assert (gated.data_addr != ID_ADDR);
   end
 
   // hold the synchronizers equal
