@@ -19,7 +19,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
 OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 formal-gating flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault revision-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -105,6 +105,18 @@ crossing-fault:
 	printf '%s\n' $(subst rtl/top/cfg_ahb.sv,$(OWN)/crossing-fault/cfg_ahb.sv,$(OWN_RTL)) $(CROSSING_BENCH) > $(OWN)/crossing-fault/files.f
 	@$(call own_expect_failure,crossing-fault,$(OWN)/crossing-fault/sim.log,crossing: set changed within the two core edges before load,\
 		$(call simulate,$(OWN)/crossing-fault/files.f,mde_tb) +test=commit +seed=9)
+
+# Flip the tie pair of MINOR bit 0 in a copy of the RTL, which the testbench's ID read must find
+revision-fault:
+	rm -rf $(OWN)/revision-fault
+	mkdir -p $(OWN)/revision-fault
+	cp -r rtl $(OWN)/revision-fault/rtl
+	sed -f tests/cases/revision_bit_flip.sed rtl/top/cfg_ahb.sv > $(OWN)/revision-fault/rtl/top/cfg_ahb.sv
+	$(call own_planted,rtl/top/cfg_ahb.sv,$(OWN)/revision-fault/rtl/top/cfg_ahb.sv)
+	printf '%s\n' $(patsubst rtl/%,$(OWN)/revision-fault/rtl/%,$(OWN_RTL)) model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv \
+		> $(OWN)/revision-fault/files.f
+	@$(call own_expect_failure,revision-fault,$(OWN)/revision-fault/sim.log,MISMATCH: ID: register 148 reads 4d440103,\
+		$(call simulate,$(OWN)/revision-fault/files.f,mde_tb) +test=regs +seed=10)
 
 # Load rate of every clock gate and of the larger groups on multiplexers, at the virus load
 LOAD_RATE_BENCH := model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv tests/load_rates.sv
