@@ -12,6 +12,8 @@ export QT_QPA_PLATFORM := offscreen
 
 BUILD := build
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# The slew proc stands outside flow/lib, so only the stages that source it list it
+SLEW_LIB := flow/common/slew.tcl
 COMMON_RTL := rtl/common/mde_pkg.sv $(filter-out rtl/common/mde_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 TILE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL := $(COMMON_RTL) rtl/tile/mde_tile.sv $(sort $(wildcard rtl/top/*.sv))
@@ -106,7 +108,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/route.md5
 # The top takes further ECO rounds, each on the last one's result
 ECO_ROUNDS_mde_tile := 1
 ECO_ROUNDS_mde_top := 4
-EXTRA_ECO_mde_top := $(BUILD)/mde_top/eco_rounds.txt
+EXTRA_ECO_mde_top := $(BUILD)/mde_top/eco_rounds.txt $(SLEW_LIB)
 
 # Keep the top's round count in a file, so that its ECO stage is redone when the count changes
 $(BUILD)/mde_top/eco_rounds.txt: FORCE
@@ -142,7 +144,7 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 		openroad -exit scripts/picture.tcl
 
 # Slew at every clock buffer and gate of the routed top at TT, by tree level
-clock-buffer-slew: $(BUILD)/mde_top/6_final.odb scripts/clock_buffer_slew.tcl
+clock-buffer-slew: $(BUILD)/mde_top/6_final.odb scripts/clock_buffer_slew.tcl $(SLEW_LIB)
 	$(call logged,$(BUILD)/mde_top/clock_buffer_slew.log,$(call layout,scripts/clock_buffer_slew.tcl))
 
 # The committed pictures of both routed levels, made smaller for the documents
@@ -154,7 +156,7 @@ doc-pictures: $(BUILD)/mde_tile/6_final.png $(BUILD)/mde_top/6_final.png
 $(BUILD)/mde_tile/views.sdc: constraints/mde_tile.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(FLOW_LIB) FORCE
+$(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(SLEW_LIB) $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(BUILD)/mde_tile/mde_tile_SS.lib: $(BUILD)/mde_tile/views.md5

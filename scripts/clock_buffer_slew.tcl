@@ -7,6 +7,7 @@
 
 set corners {ss SS tt TT ff FF}
 source flow/mde_top/setup.tcl
+source flow/common/slew.tcl
 load_stage 6_final
 source $platform/setRC.tcl
 extract_for_timing 6_final_clock_buffers
@@ -17,12 +18,11 @@ proc fail {message} {
   exit 1
 }
 
-# Worst of the rise and fall slews that report_slews prints for a pin at TT
-proc worst_slew {pin} {
-  with_output_to_variable text [list report_slews -scenes tt $pin]
-  set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] 0]]
-  if {![llength $values]} { fail "no slew reported at [get_full_name $pin]" }
-  tcl::mathfunc::max {*}$values
+# Give the worst slew at a pin at TT, and fail on a pin that reports none
+proc tt_slew {pin} {
+  set slew [worst_slew $pin -scenes tt]
+  if {$slew eq ""} { fail "no slew reported at [get_full_name $pin]" }
+  return $slew
 }
 
 set levels {}
@@ -33,12 +33,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     set pin [get_pins "[string map {[ \\[ ] \\]} $name]/CLK"]
-    lappend gates [list [worst_slew $pin] [string map {\\[ [ \\] ]} $name]]
+    lappend gates [list [tt_slew $pin] [string map {\\[ [ \\] ]} $name]]
     continue
   }
   if {![regexp {^clkbuf_(\d+|leaf)_} $name -> level]} continue
   set pin [get_pins "[string map {[ \\[ ] \\]} $name]/A"]
-  set slew [worst_slew $pin]
+  set slew [tt_slew $pin]
   dict lappend levels $level [list $slew $name]
   if {$level eq "4"} {
     lappend level4 [list $slew $name [get_full_name [get_nets -of_objects $pin]] $master]

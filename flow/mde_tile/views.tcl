@@ -1,6 +1,7 @@
 # Evaluator tile views for the top
 
 source flow/mde_tile/setup.tcl
+source flow/common/slew.tcl
 load_stage 6_final
 
 # Extract the wires once for this corner
@@ -43,12 +44,10 @@ if {$corner eq "tt"} {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
       incr pins
-      with_output_to_variable text [list report_slews $pin]
-      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] 0]] {
-        if {$value > $worst} {
-          set worst $value
-          set worst_pin [get_full_name $pin]
-        }
+      set slew [worst_slew $pin]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
       }
     }
   }

@@ -3,6 +3,7 @@
 # Load the typical corner too, where the clock pins' slew limit applies
 set corners {ss SS tt TT ff FF}
 source flow/mde_top/setup.tcl
+source flow/common/slew.tcl
 
 # List every clock net's input pins with their worst slew at a scene, worst first
 proc clock_pin_slews {scene} {
@@ -12,11 +13,8 @@ proc clock_pin_slews {scene} {
   }
   set slews {}
   foreach pin [get_pins -of_objects [get_nets $nets] -filter "direction == input"] {
-    with_output_to_variable text [list report_slews -scenes $scene $pin]
-    set worst 0.0
-    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] 0]] {
-      set worst [expr {max($worst, $value)}]
-    }
+    set worst [worst_slew $pin -scenes $scene]
+    if {$worst eq ""} { set worst 0.0 }
     lappend slews [list $worst [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
   }
   lsort -real -decreasing -index 0 $slews
