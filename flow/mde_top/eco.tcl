@@ -169,7 +169,6 @@ global_route -start_incremental
 # net over 250 ps here, 78% of the 320 ps limit, is repaired. So is every
 # signal net routed over 150 um: on a 306 um net that overloaded its
 # inverter, this session read 186 ps where sign-off read 820 ps (run 18).
-set block [ord::get_db_block]
 set_max_transition 250 [current_design]
 with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set repair_nets {}
