@@ -182,9 +182,13 @@ foreach net [$block getNets] {
   }
 }
 set repair_nets [lsort -unique $repair_nets]
+set repaired {}
+foreach net $repair_nets {
+  dict set repaired $net 1
+}
 set held {}
 foreach net [$block getNets] {
-  if {[$net isDoNotTouch] || [$net getName] in $repair_nets} continue
+  if {[$net isDoNotTouch] || [dict exists $repaired [$net getName]]} continue
   $net setDoNotTouch 1
   lappend held $net
 }
