@@ -13,6 +13,7 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("mde_tile", "mde_top")
+# Enable pin of a clock gate's cell, flat or in a level of its own
 GATE = re.compile(r"(^|[./])u_icg/ENA$")
 POWER_TARGET_MW = {"mde_tile": 10.7, "mde_top": 178.0}
 CORNERS = ("SS", "TT", "FF")

@@ -9,15 +9,14 @@ import os
 import re
 import sys
 
+from targets_table import GATE
+
 LEVELS = ["mde_tile", "mde_top"]
 MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
 FLAT_CORNERS = ["SS", "FF"]
 BEGIN = ".. timing tables begin"
 END = ".. timing tables end"
-
-# Enable pin of a clock gate's cell
-GATE = re.compile(r"(^|[./])u_icg/ENA$")
 
 # Port groups of each level, by the patterns of its SDC
 PORT_GROUPS = {
