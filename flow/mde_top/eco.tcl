@@ -3,6 +3,7 @@
 # Load the typical corner too, where the clock pins' slew limit applies
 set corners {ss SS tt TT ff FF}
 source flow/mde_top/setup.tcl
+source flow/common/slew.tcl
 
 # List every clock net's input pins with their worst slew at a scene, worst first
 proc clock_pin_slews {scene} {
@@ -12,11 +13,8 @@ proc clock_pin_slews {scene} {
   }
   set slews {}
   foreach pin [get_pins -of_objects [get_nets $nets] -filter "direction == input"] {
-    with_output_to_variable text [list report_slews -scenes $scene $pin]
-    set worst 0.0
-    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] 0]] {
-      set worst [expr {max($worst, $value)}]
-    }
+    set worst [worst_slew $pin -scenes $scene]
+    if {$worst eq ""} { set worst 0.0 }
     lappend slews [list $worst [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
   }
   lsort -real -decreasing -index 0 $slews
@@ -171,7 +169,6 @@ global_route -start_incremental
 # net over 250 ps here, 78% of the 320 ps limit, is repaired. So is every
 # signal net routed over 150 um: on a 306 um net that overloaded its
 # inverter, this session read 186 ps where sign-off read 820 ps (run 18).
-set block [ord::get_db_block]
 set_max_transition 250 [current_design]
 with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set repair_nets {}
@@ -185,9 +182,13 @@ foreach net [$block getNets] {
   }
 }
 set repair_nets [lsort -unique $repair_nets]
+set repaired {}
+foreach net $repair_nets {
+  dict set repaired $net 1
+}
 set held {}
 foreach net [$block getNets] {
-  if {[$net isDoNotTouch] || [$net getName] in $repair_nets} continue
+  if {[$net isDoNotTouch] || [dict exists $repaired [$net getName]]} continue
   $net setDoNotTouch 1
   lappend held $net
 }
