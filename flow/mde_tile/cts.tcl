@@ -23,6 +23,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L
   -max_skew 25
 detailed_placement
 
+# Check that every spare flop hangs on the ungated tree
+check_spares mde_tile 4_cts 1
+
 # Time the ports from the tree
 read_modes_behind_tree mde_tile
 widen_candidate_hold

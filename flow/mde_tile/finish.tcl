@@ -26,6 +26,8 @@ check_wiring
 detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
 puts "flow: 6_final [count_markers $build/reports/6_final_drc.rpt] router violations"
 
+# Check the spare clusters once more and write the netlist
+check_spares mde_tile 6_final 1
 write_verilog $build/6_final.v
 save_stage 6_final
 

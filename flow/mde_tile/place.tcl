@@ -26,6 +26,9 @@ set held [hold_gated_clocks]
 global_placement -timing_driven -routability_driven -density 0.62
 restore_gated_clocks $held
 
+# Add the spare clusters, two in each quarter, ahead of the chains that take their flops
+place_spares_by_quarter $spare_plan(mde_tile)
+
 # Stitch sixteen chains by location and buffer their inputs
 # Each chain runs up and down a strip of the tile, so that both of its ends lie
 # at the south edge beside the scan pins. Chains along bands left the top
@@ -41,5 +44,6 @@ detailed_placement
 improve_placement
 
 check_placed 3_place {VDD VSS}
+check_spares mde_tile 3_place 0
 report_stage_timing 3_place
 save_stage 3_place

@@ -63,6 +63,50 @@ expect_stop unconnected_supply "supply pins are not on" {
   check_placed fault_supply {VDD VSS}
 }
 
+# Check the spare clusters as they stand, which must pass
+if {[catch {check_spares mde_tile fault_none 0} error]} {
+  puts "fault: the placed tile's spare clusters fail their check without a fault ($error)"
+  exit 1
+}
+
+# Hang a spare flop on a gated clock
+set flop [$block findInst spare_lanes_0_dff0]
+set clock [[$flop findITerm CLK] getNet]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} break
+}
+[$flop findITerm CLK] connect [[$inst findITerm GCLK] getNet]
+expect_stop gated_spare_flop "does not reach core_clk" {
+  check_spares mde_tile fault_gated 0
+}
+[$flop findITerm CLK] connect $clock
+
+# Move a cluster of the adder tree 30 um south, where the tree has no registers
+set shift [expr {30 * [$block getDbUnitsPerMicron]}]
+set moved {}
+foreach inst [$block getInsts] {
+  if {[string match spare_adder_tree_1_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend moved $inst $x $y
+    $inst setLocation $x [expr {$y - $shift}]
+  }
+}
+expect_stop distant_spare "adder_tree_1 lies" {
+  check_spares mde_tile fault_distant 0
+}
+foreach {inst x y} $moved {
+  $inst setLocation $x $y
+}
+
+# Remove a spare gate
+set spare [$block findInst spare_control_1_xor1]
+$spare setDoNotTouch 0
+[$block findNet spare_control_1_low] setDoNotTouch 0
+odb::dbInst_destroy $spare
+expect_stop missing_spare "spare_control_1_xor1 is missing" {
+  check_spares mde_tile fault_missing 0
+}
+
 puts "fault: $caught caught, $missed missed"
 if {$missed} {
   exit 1
