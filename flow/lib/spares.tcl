@@ -449,8 +449,13 @@ proc check_spares {level stage tree} {
             continue
           }
           lappend cells $inst
+          # Let repair size the flops, which drive their chains' next hops
           set master [[$inst getMaster] getName]
-          if {$master ne "${cell}_ASAP7_75t_R"} {
+          if {$kind eq "dff" && [regexp {^SDFHx[123]_ASAP7_75t_(R|L|SL)$} $master]} {
+            if {$master ne "${cell}_ASAP7_75t_R"} {
+              puts "spares: $name sized to $master by repair"
+            }
+          } elseif {$master ne "${cell}_ASAP7_75t_R"} {
             lappend faults "$name is a $master"
           }
           if {$kind ne "dff" && ![$inst isDoNotTouch]} {

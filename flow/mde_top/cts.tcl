@@ -201,6 +201,9 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 improve_placement
 
+# Check that every spare flop hangs on an ungated tree
+check_spares mde_top 4_cts 1
+
 check_placed 4_cts {VDD VSS}
 report_stage_timing 4_cts
 report_clock_tree 4_cts_ahb ahb_clk

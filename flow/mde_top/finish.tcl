@@ -15,6 +15,8 @@ check_wiring
 detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
 puts "flow: 6_final [count_markers $build/reports/6_final_drc.rpt] router violations"
 
+# Check the spare clusters once more and write the netlist
+check_spares mde_top 6_final 1
 write_verilog $build/6_final.v
 save_stage 6_final
 
