@@ -95,6 +95,33 @@ foreach port [$block getBTerms] {
 
 pdngen
 
+# Take off the V6 rows that the tiles' grid puts on the edges of a strap beside a tile
+# A spine strap within half a micron of a north tile's edge gets a single row
+# of cuts on each of its edges from the tiles' grid, 8 nm from its own cuts,
+# which breaks the cut spacing rule. The strap keeps its own vias.
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mde_tile"} { lappend tile_boxes [$inst getBBox] }
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via6_7_*_48_1_* [[$box getBlockVia] getName]]} continue
+      lassign [$box getViaXY] x y
+      set inside 0
+      foreach tile $tile_boxes {
+        if {$x >= [$tile xMin] && $x <= [$tile xMax] && $y >= [$tile yMin] && $y <= [$tile yMax]} { set inside 1 }
+      }
+      if {!$inside} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "flow: removed $removed single-row V6 vias beside the tiles"
+
 foreach fence $fences {
   odb::dbObstruction_destroy $fence
 }
