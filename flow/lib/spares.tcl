@@ -1,4 +1,4 @@
-# Spare clusters
+# Spare clusters and revision tie pairs
 
 # Cells of a spare cluster, in the order they are laid out
 set spare_kinds {
@@ -505,5 +505,375 @@ proc check_spares {level stage tree} {
   if {[llength $faults]} {
     puts "spares: [join $faults "\nspares: "]"
     error "spares: [llength $faults] faults in the spare clusters, such as [lindex $faults 0]"
+  }
+}
+
+# Revision tie pairs
+
+# Find the revision tie pairs under a pattern, as name, high cell and low cell
+proc revision_pairs {pattern} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![string match $pattern.u_high $name]} continue
+    set low [$block findInst "[string range [$inst getName] 0 end-7].u_low"]
+    if {$low eq "NULL"} {
+      error "spares: $name has no u_low beside it"
+    }
+    lappend pairs [list [string range $name 0 end-7] $inst $low]
+  }
+  if {![llength $pairs]} {
+    error "spares: no revision tie pairs match $pattern"
+  }
+  lsort -dictionary -index 0 $pairs
+}
+
+# Tell which cell of a pair drives a load, and return it, its net and the loads
+proc pair_connection {high low} {
+  set found {}
+  foreach tie [list $high $low] {
+    foreach iterm [$tie getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne $tie} { lappend loads [$other getInst] }
+      }
+      if {[llength $loads]} {
+        lappend found [list $tie [$iterm getNet] $loads]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "spares: [plain_name $high] and its twin drive [llength $found] loaded nets, not one"
+  }
+  lindex $found 0
+}
+
+# Turn a shape of a cell's master into the layout, for the orientations of rows and their flips
+proc cell_shape {inst shape} {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set xlo [$shape xMin]
+  set xhi [$shape xMax]
+  set ylo [$shape yMin]
+  set yhi [$shape yMax]
+  switch [$inst getOrient] {
+    R0 {}
+    MX { lassign [list [expr {$height - $yhi}] [expr {$height - $ylo}]] ylo yhi }
+    MY { lassign [list [expr {$width - $xhi}] [expr {$width - $xlo}]] xlo xhi }
+    R180 {
+      lassign [list [expr {$height - $yhi}] [expr {$height - $ylo}]] ylo yhi
+      lassign [list [expr {$width - $xhi}] [expr {$width - $xlo}]] xlo xhi
+    }
+    default { error "spares: [plain_name $inst] is turned [$inst getOrient]" }
+  }
+  list [expr {$x + $xlo}] [expr {$y + $ylo}] [expr {$x + $xhi}] [expr {$y + $yhi}]
+}
+
+# Give the box of a cell's pin shapes on a layer
+proc pin_box {inst pin layer} {
+  set box {}
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $layer} continue
+      lassign [cell_shape $inst $shape] xlo ylo xhi yhi
+      if {[llength $box]} {
+        lassign $box bxlo bylo bxhi byhi
+        set xlo [expr {min($xlo, $bxlo)}]
+        set ylo [expr {min($ylo, $bylo)}]
+        set xhi [expr {max($xhi, $bxhi)}]
+        set yhi [expr {max($yhi, $byhi)}]
+      }
+      set box [list $xlo $ylo $xhi $yhi]
+    }
+  }
+  return $box
+}
+
+# Find the tallest M1 shape of a pin
+proc pin_bar {inst pin} {
+  set bar {}
+  set tallest 0
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M1" && [$shape getDY] > $tallest} {
+        set tallest [$shape getDY]
+        set bar [cell_shape $inst $shape]
+      }
+    }
+  }
+  return $bar
+}
+
+# Take windows out of a box, leaving the rectangles around them
+proc cut_windows {box windows} {
+  set pieces [list $box]
+  foreach window $windows {
+    lassign $window wxlo wylo wxhi wyhi
+    set next {}
+    foreach piece $pieces {
+      lassign $piece xlo ylo xhi yhi
+      if {$wxlo >= $xhi || $wxhi <= $xlo || $wylo >= $yhi || $wyhi <= $ylo} {
+        lappend next $piece
+        continue
+      }
+      if {$wxlo > $xlo} { lappend next [list $xlo $ylo $wxlo $yhi] }
+      if {$wxhi < $xhi} { lappend next [list $wxhi $ylo $xhi $yhi] }
+      set left [expr {max($xlo, $wxlo)}]
+      set right [expr {min($xhi, $wxhi)}]
+      if {$wylo > $ylo} { lappend next [list $left $ylo $right $wylo] }
+      if {$wyhi < $yhi} { lappend next [list $left $wyhi $right $yhi] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# Find the free sites nearest a point for a pair of cells of the given width
+# Fixed cells and the pairs placed before are kept clear of.
+proc free_pair_site {x y width fixed} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < $width} continue
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + round(($x - $width / 2.0 - [$box xMin]) / double($site)) * $site}]
+    set start [expr {max([$box xMin], min($start, [$box xMax] - $width))}]
+    set dx [expr {$start + $width / 2.0 - $x}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $y}]
+    lappend candidates [list [expr {hypot($dx, $dy)}] $row $start]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance row start
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    for {set step 0} {$step < 200} {incr step} {
+      set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+      set left [expr {$start + $offset}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+      set clear 1
+      foreach other $fixed {
+        lassign $other oxlo oylo oxhi oyhi
+        if {$oxlo < $left + $width && $oxhi > $left && $oylo < [$box yMax] && $oyhi > [$box yMin]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $row $left]
+      }
+    }
+  }
+  error "spares: no free sites for a pair near [microns $x] [microns $y] um"
+}
+
+# Place each revision tie pair abutted and fixed beside the cell that it drives
+# Both cells and the connected net are kept, and M1 and M2 over the pair are
+# blocked to other nets but for a window over each output pin, wide enough
+# for the pin's via to M3 alone. A metal change can then move the connection
+# from one cell to the other without moving another net.
+proc place_revision_pairs {pattern} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+  set m3_tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
+
+  foreach pair [revision_pairs $pattern] {
+    lassign $pair name high low
+    lassign [pair_connection $high $low] tie net loads
+    lassign [centre_of $loads] x y
+    set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+
+    # Put the pair on free sites beside its load and fix it
+    # The second cell is flipped, so that both output pins lie near the
+    # middle of the pair and their vias stay clear of the neighbours' wires.
+    lassign [free_pair_site $x $y $width $fixed] row left
+    set bottom [[$row getBBox] yMin]
+    set flipped [dict get {R0 MY MX R180} [$row getOrient]]
+    foreach inst [list $high $low] orient [list [$row getOrient] $flipped] {
+      $inst setOrient $orient
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus FIRM
+      set left [expr {$left + [[$inst getMaster] getWidth]}]
+    }
+    set footprint [list [lindex [$high getLocation] 0] $bottom $left [expr {$bottom + [[$high getMaster] getHeight]}]]
+    lappend fixed $footprint
+
+    # Keep both cells and the connected net
+    set_dont_touch [get_cells [list [$high getName] [$low getName]]]
+    set_dont_touch [get_nets [$net getName]]
+
+    # Block M1 and M2 over the pair but for a window over each output pin
+    # The M1 window holds the pin's shapes and their spacing. The M2 window
+    # holds the via's landing on the track across the pin's middle, with the
+    # step to the nearest M3 track and the spacing around both.
+    set windows {M1 {} M2 {}}
+    foreach inst [list $high $low] pin {H L} {
+      set spacing [[$tech findLayer M1] getSpacing]
+      lassign [pin_box $inst $pin M1] xlo ylo xhi yhi
+      dict lappend windows M1 [list [expr {$xlo - $spacing}] [expr {$ylo - $spacing}] [expr {$xhi + $spacing}] [expr {$yhi + $spacing}]]
+
+      lassign [pin_bar $inst $pin] bxlo bylo bxhi byhi
+      set centre_x [expr {($bxlo + $bxhi) / 2}]
+      set centre_y [expr {($bylo + $byhi) / 2}]
+      set track_y [lindex [lsort -real -index 1 [lmap track $m2_tracks {list $track [expr {abs($track - $centre_y)}]}]] 0 0]
+      set track_x [lindex [lsort -real -index 1 [lmap track $m3_tracks {list $track [expr {abs($track - $centre_x)}]}]] 0 0]
+      set spacing [[$tech findLayer M2] getSpacing]
+      set wire [[$tech findLayer M2] getWidth]
+      set reach [expr {2 * $wire + $spacing}]
+      dict lappend windows M2 [list [expr {min($centre_x, $track_x) - $reach}] [expr {$track_y - $spacing - $wire / 2}] \
+                                    [expr {max($centre_x, $track_x) + $reach}] [expr {$track_y + $spacing + $wire / 2}]]
+    }
+
+    # Keep each layer's spacing clear at both ends of the pair, where a
+    # neighbour's pin can take its via right at the cell edge
+    set pieces 0
+    dict for {layer list} $windows {
+      lassign $footprint xlo ylo xhi yhi
+      set spacing [[$tech findLayer $layer] getSpacing]
+      foreach piece [cut_windows [list [expr {$xlo + $spacing}] $ylo [expr {$xhi - $spacing}] $yhi] $list] {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece
+        incr pieces
+      }
+    }
+
+    lassign [centre_of $loads] load_x load_y
+    lassign [centre_of [list $high $low]] pair_x pair_y
+    puts [format "spares: %s at %.3f %.3f um, %s drives %s, %d obstructions, %.2f um from %s (%s)" \
+      $name [microns [lindex $footprint 0]] [microns $bottom] [plain_name $tie] [$net getName] $pieces \
+      [microns [expr {hypot($pair_x - $load_x, $pair_y - $load_y)}]] [plain_name [lindex $loads 0]] [[[lindex $loads 0] getMaster] getName]]
+  }
+}
+
+# Give the boxes of a net's wires and vias on some layers, as {layer xlo ylo xhi yhi}
+proc wire_boxes {net layers} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in $layers} {
+          lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {[[$shape getTechLayer] getName] in $layers} {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc boxes_touch {a b} {
+  lassign $a axlo aylo axhi ayhi
+  lassign $b bxlo bylo bxhi byhi
+  expr {$axlo < $bxhi && $bxlo < $axhi && $aylo < $byhi && $bylo < $ayhi}
+}
+
+# Check each revision tie pair: kept, abutted and fixed in one row, M1 and M2
+# blocked over it, and once routed, its connected pin reached by a via of its
+# own net and no other net's wire on M1 or M2 over it
+proc check_revision_pairs {pattern stage routed} {
+  set block [ord::get_db_block]
+  set faults {}
+  set footprints {}
+  set pairs [revision_pairs $pattern]
+  foreach pair $pairs {
+    lassign $pair name high low
+    lassign [pair_connection $high $low] tie net loads
+    foreach inst [list $high $low] cell {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R} {
+      if {[[$inst getMaster] getName] ne $cell} {
+        lappend faults "[plain_name $inst] is a [[$inst getMaster] getName]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+        lappend faults "[plain_name $inst] is not fixed and dont_touch"
+      }
+    }
+    if {![$net isDoNotTouch]} {
+      lappend faults "[$net getName] is not dont_touch"
+    }
+
+    # Check that the two cells abut in one row
+    set one [$high getBBox]
+    set two [$low getBBox]
+    if {[$one yMin] != [$two yMin] || ([$one xMax] != [$two xMin] && [$two xMax] != [$one xMin])} {
+      lappend faults "$name is not abutted in one row"
+    }
+    set footprint [list [expr {min([$one xMin], [$two xMin])}] [$one yMin] [expr {max([$one xMax], [$two xMax])}] [$one yMax]]
+    lappend footprints [list $name $net $footprint]
+
+    # Check the obstructions over the pair
+    foreach layer {M1 M2} {
+      set pieces 0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer &&
+            [boxes_touch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $footprint]} {
+          incr pieces
+        }
+      }
+      if {!$pieces} {
+        lappend faults "$name has no $layer obstruction"
+      }
+    }
+
+    # Check that a via of the connected net lands on the connected pin
+    set pin [expr {$tie eq $high ? "H" : "L"}]
+    if {$routed} {
+      set reached 0
+      foreach box [wire_boxes $net M1] {
+        if {[boxes_touch [lrange $box 1 end] [pin_box $tie $pin M1]]} { set reached 1 }
+      }
+      if {!$reached} {
+        lappend faults "$name/$pin is not reached by [$net getName]"
+      }
+    }
+
+    lassign [centre_of $loads] load_x load_y
+    lassign [centre_of [list $high $low]] x y
+    puts [format "spares: %s %s at %.3f %.3f um, %s on %s, %.2f um from %s (%s)" $stage $name \
+      [microns [lindex $footprint 0]] [microns [lindex $footprint 1]] [plain_name $tie]/$pin [$net getName] \
+      [microns [expr {hypot($x - $load_x, $y - $load_y)}]] [plain_name [lindex $loads 0]] [[[lindex $loads 0] getMaster] getName]]
+  }
+
+  # Look for other nets' wires on M1 and M2 over the pairs
+  if {$routed} {
+    set crossings 0
+    foreach other [$block getNets] {
+      foreach box [wire_boxes $other {M1 M2}] {
+        foreach entry $footprints {
+          lassign $entry name net footprint
+          if {$other ne $net && [boxes_touch [lrange $box 1 end] $footprint]} {
+            lappend faults "[$other getName] has a [lindex $box 0] wire over $name"
+            incr crossings
+          }
+        }
+      }
+    }
+    puts "spares: $stage $crossings wires of other nets on M1 and M2 over the pairs"
+  }
+  puts "spares: $stage [llength $pairs] revision tie pairs"
+  if {[llength $faults]} {
+    puts "spares: [join $faults "\nspares: "]"
+    error "spares: [llength $faults] faults in the revision tie pairs, such as [lindex $faults 0]"
   }
 }

@@ -15,8 +15,9 @@ check_wiring
 detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
 puts "flow: 6_final [count_markers $build/reports/6_final_drc.rpt] router violations"
 
-# Check the spare clusters once more and write the netlist
+# Check the spare clusters and the routed revision tie pairs, and write the netlist
 check_spares mde_top 6_final 1
+check_revision_pairs u_cfg_ahb.g_revision*.u_revision 6_final 1
 write_verilog $build/6_final.v
 save_stage 6_final
 

@@ -29,6 +29,9 @@ restore_gated_clocks $held
 # Add the spare clusters beside the units' registers and the decision and AHB ports
 place_spares_by_group $spare_plan(mde_top)
 
+# Fix the revision tie pairs beside the read multiplexer inputs that they drive
+place_revision_pairs u_cfg_ahb.g_revision*.u_revision
+
 # Stitch the top's own chains, core flops on scan bits 128 to 150 and AHB flops on 151 to 159
 # The constraints time the ports of each chain on its own clock by these bits.
 stitch_scan_chains {{core_clk 128 23} {ahb_clk 151 9}} 400 $build/scan_chains.txt
@@ -42,5 +45,6 @@ improve_placement
 
 check_placed 3_place {VDD VSS}
 check_spares mde_top 3_place 0
+check_revision_pairs u_cfg_ahb.g_revision*.u_revision 3_place 0
 report_stage_timing 3_place
 save_stage 3_place
