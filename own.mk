@@ -19,7 +19,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
 OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 formal-gating flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault pair-faults
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -199,6 +199,11 @@ router-rules-fault:
 	$(call own_planted,$(BUILD)/mde_top/6_final.log,$(OWN)/router-rules-fault/6_final.log)
 	@$(call own_expect_failure,router-rules-fault,$(OWN)/router-rules-fault/run.log,1 router violations in,\
 		python3 scripts/router_markers.py tests/cases/router_marker.rpt $(OWN)/router-rules-fault/6_final.log)
+
+# Plant faults on the finished top's revision tie pairs, which their check must stop on
+pair-faults:
+	@mkdir -p $(OWN)/pair-faults
+	FAULT_DB=$(BUILD)/mde_top/6_final.odb $(call layout,tests/cases/top_pair_faults.tcl) 2>&1 | tee $(OWN)/pair-faults/run.log
 
 # Take the test enable off one clock gate in a copy of the placed tile
 gate-enable-fault:
