@@ -7,6 +7,16 @@ load_stage 2_pdn
 read_constraints constraints/mde_top.func.sdc 3_place
 check_constraints 3_place
 
+# Clock every gate early by the depth of its subtree, as the tree will
+# Once built, the tree reaches a gate's clock pin about 160 ps before the
+# registers behind it, which ideal clocks hide. Without this the placer put
+# the enable logic of the JND builder's gates 150 um east of them.
+set gate_clocks [lmap inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  get_pins [$inst getName]/CLK
+}]
+set_clock_latency -150 $gate_clocks
+
 # Estimate wires
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
