@@ -187,6 +187,57 @@ if {$lag < -5} {
 # spare (run 17).
 lappend delays [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_select.u_half_gate.u_icg/CLK] \
   -buffer_name half_skew -net_name half_skew]
+# Clock each gate whose enable comes late one or two buffers later
+# A gate's clock pin is reached about 160 ps before its registers. The JND
+# builder decodes its line gates' enables from the source ports and the
+# column count, which the placer can leave far apart, and release 1.2's first
+# routed build missed those gates by up to 28 ps. A gate is moved only where
+# every path out of its registers keeps 100 ps after the move, and the hold
+# repair below pays for the later capture.
+proc worst_path_slack {args} {
+  with_output_to_variable text [list report_checks {*}$args -scenes ss -digits 1]
+  if {[regexp {([-0-9.]+)\s+slack} $text -> slack]} { return $slack }
+  return ""
+}
+
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend registers [$load getName]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+estimate_parasitics -placement
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set name [$gate getName]
+  set slack [worst_path_slack -to [get_pins $name/ENA]]
+  if {$slack eq "" || $slack >= 10} continue
+  set steps [expr {$slack < -20 ? 2 : 1}]
+  set spare [worst_path_slack -from [get_cells [gated_registers $gate]]]
+  if {$spare eq "" || $spare < 100 + 30 * $steps} {
+    puts [format "flow: %s enable at %.1f ps, its registers launch with %s ps, left as built" $name $slack $spare]
+    continue
+  }
+  for {set step 0} {$step < $steps} {incr step} {
+    lappend delays [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+      -buffer_name gate_skew -net_name gate_skew]
+  }
+  puts [format "flow: %s enable at %.1f ps, its registers launch with %.1f ps, clocked %d buffers later" $name $slack $spare $steps]
+}
+
 foreach delay $delays {
   set_dont_touch $delay
 }
