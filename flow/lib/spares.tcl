@@ -672,9 +672,9 @@ proc free_pair_site {x y width fixed} {
 
 # Place each revision tie pair abutted and fixed beside the cell that it drives
 # Both cells and the connected net are kept, and M1 and M2 over the pair are
-# blocked to other nets but for a window over each output pin, wide enough
-# for the pin's via to M3 alone. A metal change can then move the connection
-# from one cell to the other without moving another net.
+# blocked to other nets but for the output pins and the M2 track that joins
+# them. A metal change can then move the connection from one cell to the
+# other along that track without moving another net.
 proc place_revision_pairs {pattern} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -713,27 +713,34 @@ proc place_revision_pairs {pattern} {
     set_dont_touch [get_cells [list [$high getName] [$low getName]]]
     set_dont_touch [get_nets [$net getName]]
 
-    # Block M1 and M2 over the pair but for a window over each output pin
-    # The M1 window holds the pin's shapes and their spacing. The M2 window
-    # holds the via's landing on the track across the pin's middle, with the
-    # step to the nearest M3 track and the spacing around both.
+    # Block M1 and M2 over the pair but for its output pins and one M2 track
+    # The M1 windows hold the pins' shapes and their spacing. The M2 window is
+    # the track that crosses both pins, from the via's landing on one pin to
+    # the other's and on to the nearest M3 tracks, with the spacing around it.
+    # A flip then moves the bit's via along that track alone.
     set windows {M1 {} M2 {}}
+    set centres {}
     foreach inst [list $high $low] pin {H L} {
       set spacing [[$tech findLayer M1] getSpacing]
       lassign [pin_box $inst $pin M1] xlo ylo xhi yhi
       dict lappend windows M1 [list [expr {$xlo - $spacing}] [expr {$ylo - $spacing}] [expr {$xhi + $spacing}] [expr {$yhi + $spacing}]]
 
       lassign [pin_bar $inst $pin] bxlo bylo bxhi byhi
-      set centre_x [expr {($bxlo + $bxhi) / 2}]
-      set centre_y [expr {($bylo + $byhi) / 2}]
-      set track_y [lindex [lsort -real -index 1 [lmap track $m2_tracks {list $track [expr {abs($track - $centre_y)}]}]] 0 0]
-      set track_x [lindex [lsort -real -index 1 [lmap track $m3_tracks {list $track [expr {abs($track - $centre_x)}]}]] 0 0]
-      set spacing [[$tech findLayer M2] getSpacing]
-      set wire [[$tech findLayer M2] getWidth]
-      set reach [expr {2 * $wire + $spacing}]
-      dict lappend windows M2 [list [expr {min($centre_x, $track_x) - $reach}] [expr {$track_y - $spacing - $wire / 2}] \
-                                    [expr {max($centre_x, $track_x) + $reach}] [expr {$track_y + $spacing + $wire / 2}]]
+      lappend centres [list [expr {($bxlo + $bxhi) / 2}] [expr {($bylo + $byhi) / 2}]]
     }
+    set centre_y [expr {([lindex $centres 0 1] + [lindex $centres 1 1]) / 2}]
+    set track_y [lindex [lsort -real -index 1 [lmap track $m2_tracks {list $track [expr {abs($track - $centre_y)}]}]] 0 0]
+    set ends {}
+    foreach centre $centres {
+      set centre_x [lindex $centre 0]
+      lappend ends $centre_x [lindex [lsort -real -index 1 [lmap track $m3_tracks {list $track [expr {abs($track - $centre_x)}]}]] 0 0]
+    }
+    set spacing [[$tech findLayer M2] getSpacing]
+    set wire [[$tech findLayer M2] getWidth]
+    set reach [expr {2 * $wire + $spacing}]
+    set west [expr {[tcl::mathfunc::min {*}$ends] - $reach}]
+    set east [expr {[tcl::mathfunc::max {*}$ends] + $reach}]
+    dict lappend windows M2 [list $west [expr {$track_y - $spacing - $wire / 2}] $east [expr {$track_y + $spacing + $wire / 2}]]
 
     # Keep each layer's spacing clear at both ends of the pair, where a
     # neighbour's pin can take its via right at the cell edge
