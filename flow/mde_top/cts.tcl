@@ -187,13 +187,25 @@ if {$lag < -5} {
 # spare (run 17).
 lappend delays [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_select.u_half_gate.u_icg/CLK] \
   -buffer_name half_skew -net_name half_skew]
+foreach delay $delays {
+  set_dont_touch $delay
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_cts core_clk
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin 10
+
 # Clock each gate whose enable comes late one or two buffers later
 # A gate's clock pin is reached about 160 ps before its registers. The JND
 # builder decodes its line gates' enables from the source ports and the
 # column count, which the placer can leave far apart, and release 1.2's first
 # routed build missed those gates by up to 28 ps. A gate is moved only where
 # every path out of its registers keeps 100 ps after the move, and the hold
-# repair below pays for the later capture.
+# repair that follows pays for the later capture. The gates are judged after
+# the first setup repair, which settles most enables on its own.
 proc worst_path_slack {args} {
   with_output_to_variable text [list report_checks {*}$args -scenes ss -digits 1]
   if {[regexp {([-0-9.]+)\s+slack} $text -> slack]} { return $slack }
@@ -224,7 +236,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set name [$gate getName]
   set slack [worst_path_slack -to [get_pins $name/ENA]]
-  if {$slack eq "" || $slack >= 10} continue
+  if {$slack eq "" || $slack >= 5} continue
   set steps [expr {$slack < -20 ? 2 : 1}]
   set spare [worst_path_slack -from [get_cells [gated_registers $gate]]]
   if {$spare eq "" || $spare < 100 + 30 * $steps} {
@@ -232,21 +244,14 @@ foreach gate [$block getInsts] {
     continue
   }
   for {set step 0} {$step < $steps} {incr step} {
-    lappend delays [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+    set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
       -buffer_name gate_skew -net_name gate_skew]
   }
   puts [format "flow: %s enable at %.1f ps, its registers launch with %.1f ps, clocked %d buffers later" $name $slack $spare $steps]
 }
 
-foreach delay $delays {
-  set_dont_touch $delay
-}
 detailed_placement
 estimate_parasitics -placement
-report_clock_tree 4_cts core_clk
-
-# Repair setup at the slow corner and hold at the fast one
-repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
