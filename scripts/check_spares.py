@@ -1,0 +1,735 @@
+#!/usr/bin/env python3
+"""Spare cells and revision tie pairs of a routed level."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+from layout_db import Failure, Layout, Library, overlaps, plain
+
+KINDS = [("dff", "SDFHx1", 2), ("inv", "INVx1", 4), ("buf", "BUFx2", 2), ("nand", "NAND2x1", 4),
+         ("nor", "NOR2x1", 4), ("aoi", "AOI22x1", 2), ("oai", "OAI22x1", 2), ("xor", "XOR2x1", 2)]
+VT = "_ASAP7_75t_R"
+TIE_LOW = "TIELOx1" + VT
+TIE_HIGH = "TIEHIx1" + VT
+
+# Cluster names with the registers they serve and their clock
+TILE_CLUSTERS = {
+    "lanes": ("lanes (g_lane*)", lambda name: name.startswith("g_lane[")),
+    "adder_tree": ("adder tree (u_adder_tree*)", lambda name: name.startswith("u_adder_tree.")),
+    "fifo": ("broadcast FIFO (u_bcast_fifo*)", lambda name: name.startswith("u_bcast_fifo.")),
+    "control": ("control (every other register)",
+                lambda name: not re.match(r"^(g_lane\[|u_adder_tree\.|u_bcast_fifo\.)", name)),
+}
+TOP_UNITS = {"src_buf": 3, "jnd_build": 4, "bcast": 3, "select": 4, "above_buf": 3, "cfg_core": 2, "cfg_ahb": 3}
+LIMIT = {"mde_tile": 5.0, "mde_top": 10.0}
+BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
+LOAD_DEPTH = 12
+WINDOW_MARGIN = 0.036
+
+
+def say(text):
+    print("spares: " + text, flush=True)
+
+
+class Check:
+    def __init__(self):
+        self.results = []
+
+    def rule(self, name, problems, detail):
+        verdict = "FAIL" if problems else "PASS"
+        self.results.append((name, verdict))
+        say("%s %s: %s" % (verdict, name, detail))
+        for problem in problems[:12]:
+            say("  %s" % problem)
+        if len(problems) > 12:
+            say("  and %d more" % (len(problems) - 12))
+
+
+class Design:
+    """Connectivity queries over a read layout."""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.masters = layout.library.masters
+        self.inst_nets = {}
+        for (inst, pin), net in layout.pin_net.items():
+            self.inst_nets.setdefault(inst, {})[pin] = net
+
+    def master(self, inst):
+        return self.masters[self.layout.components[inst].master]
+
+    def is_register(self, inst):
+        component = self.layout.components[inst]
+        return "CLK" in self.masters[component.master].pins and not component.master.startswith("ICG")
+
+    def drivers(self, net):
+        found = []
+        for inst, pin in self.layout.nets.get(net, []):
+            if inst is None:
+                if self.layout.ports.get(pin, ("",))[0] == "INPUT":
+                    found.append((None, pin))
+            elif inst in self.layout.components and pin in self.master(inst).outputs():
+                found.append((inst, pin))
+        return found
+
+    def loads(self, net):
+        found = []
+        for inst, pin in self.layout.nets.get(net, []):
+            if inst is None:
+                if self.layout.ports.get(pin, ("",))[0] == "OUTPUT":
+                    found.append((None, pin))
+            elif inst in self.layout.components and pin in self.master(inst).inputs():
+                found.append((inst, pin))
+        return found
+
+    def net_of(self, inst, pin):
+        return self.layout.pin_net.get((inst, pin))
+
+    def back(self, net):
+        """Follow a net back through buffers and inverters; give the cells passed and the end."""
+        passed = []
+        for _ in range(64):
+            drivers = self.drivers(net) if net else []
+            if len(drivers) != 1:
+                return passed, ("none" if not drivers else "several", net)
+            inst, pin = drivers[0]
+            if inst is None:
+                return passed, ("port", pin)
+            master = self.layout.components[inst].master
+            if BUFFERS.match(master) and "A" in self.master(inst).pins:
+                passed.append(inst)
+                net = self.net_of(inst, "A")
+                continue
+            return passed, ("cell", inst, pin)
+        return passed, ("loop", net)
+
+    def forward(self, net):
+        """Give every load reached from a net through buffers and inverters."""
+        reached = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for inst, pin in self.loads(current):
+                if inst is not None and BUFFERS.match(self.layout.components[inst].master):
+                    queue.append(self.net_of(inst, self.master(inst).outputs()[0]))
+                else:
+                    reached.append((inst, pin))
+        return reached
+
+
+def distance(first, second):
+    return math.hypot(first[0] - second[0], first[1] - second[1])
+
+
+def expected_clusters(level):
+    """Give each expected cluster with its unit's label, register test and clock port."""
+    clusters = {}
+    if level == "mde_tile":
+        for region, (label, test) in TILE_CLUSTERS.items():
+            for index in range(2):
+                clusters["%s_%d" % (region, index)] = (label, test, "core_clk")
+    else:
+        for unit, count in TOP_UNITS.items():
+            prefix = "u_%s." % unit
+            clock = "ahb_clk" if unit == "cfg_ahb" else "core_clk"
+            for index in range(count):
+                clusters["%s_%d" % (unit, index)] = ("u_%s*" % unit, lambda name, prefix=prefix: name.startswith(prefix), clock)
+        clusters["west_0"] = ("registers at the dec_* ports", None, "core_clk")
+        clusters["east_0"] = ("registers at the ahb_* ports", None, "ahb_clk")
+    return clusters
+
+
+def port_registers(design, pattern):
+    """Give the registers that drive output ports of a name pattern through buffers and inverters."""
+    found = set()
+    for port, (direction, net) in design.layout.ports.items():
+        if direction == "OUTPUT" and re.match(pattern, port):
+            _, end = design.back(net)
+            if end[0] == "cell" and design.is_register(end[1]):
+                found.add(end[1])
+    return found
+
+
+def read_chains(path):
+    if not os.path.isfile(path):
+        raise Failure("no chain list %s" % path)
+    chains = {}
+    current = None
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.match(r"^chain (\d+) (\S+) (\S+) (\d+)$", line.rstrip())
+        if match:
+            current = int(match.group(1))
+            chains[current] = []
+        elif line.startswith("  ") and current is not None and len(line.split()) == 1:
+            chains[current].append(plain(line.strip()))
+        else:
+            raise Failure("%s:%d: unread line: %s" % (path, number, line.rstrip()))
+    return chains
+
+
+def spare_cells(components):
+    return {name: component for name, component in components.items() if name.startswith("spare_")}
+
+
+def check_clusters(check, design, level, clusters):
+    """Find each expected cluster with exactly its cells, and place it."""
+    layout = design.layout
+    found = {}
+    problems = []
+    for cluster in clusters:
+        cells = {}
+        for kind, master, count in KINDS:
+            for index in range(count):
+                name = "spare_%s_%s%d" % (cluster, kind, index)
+                component = layout.components.get(name)
+                if component is None:
+                    problems.append("%s: %s missing" % (cluster, name))
+                elif component.master != master + VT:
+                    problems.append("%s: %s is %s, not %s" % (cluster, name, component.master, master + VT))
+                else:
+                    cells[name] = component
+        tie = layout.components.get("spare_%s_tie" % cluster)
+        if tie is None:
+            problems.append("%s: spare_%s_tie missing" % (cluster, cluster))
+        elif tie.master != TIE_LOW:
+            problems.append("%s: spare_%s_tie is %s, not %s" % (cluster, cluster, tie.master, TIE_LOW))
+        else:
+            cells[tie.name] = tie
+        unplaced = [name for name, component in cells.items() if component.x is None]
+        if unplaced:
+            problems.append("%s: unplaced %s" % (cluster, " ".join(unplaced)))
+        elif cells:
+            centres = [layout.centre(component) for component in cells.values()]
+            found[cluster] = {"cells": cells, "centre": (sum(x for x, _ in centres) / len(centres),
+                                                        sum(y for _, y in centres) / len(centres))}
+    names = set("spare_%s_%s%d" % (cluster, kind, index) for cluster in clusters
+                for kind, _, count in KINDS for index in range(count))
+    names.update("spare_%s_tie" % cluster for cluster in clusters)
+    strangers = sorted(set(spare_cells(layout.components)) - names)
+    if strangers:
+        problems.append("%d spare cells beyond the expected ones, such as %s" % (len(strangers), " ".join(strangers[:4])))
+    detail = "%d of %d clusters complete, 23 cells each" % (
+        len([cluster for cluster in found if len(found[cluster]["cells"]) == 23]), len(clusters))
+    if level == "mde_tile" and len(found) == len(clusters):
+        x1, y1, x2, y2 = layout.die
+        quarters = {}
+        for cluster, entry in found.items():
+            x, y = entry["centre"]
+            quarter = ("north" if y >= (y1 + y2) / 2 else "south") + ("-east" if x >= (x1 + x2) / 2 else "-west")
+            entry["quarter"] = quarter
+            quarters.setdefault(quarter, []).append(cluster)
+        for quarter in ("north-west", "north-east", "south-west", "south-east"):
+            if len(quarters.get(quarter, [])) != 2:
+                problems.append("the %s quarter holds %s, not two clusters" % (quarter, quarters.get(quarter, "none")))
+        detail += ", two in each quarter"
+    check.rule("clusters", problems, detail)
+    return found
+
+
+def unit_registers(design, level, clusters):
+    registers = {}
+    spare = set(spare_cells(design.layout.components))
+    plain_registers = [name for name in design.layout.components
+                       if name not in spare and design.is_register(name)]
+    for cluster, (label, test, _) in clusters.items():
+        if test is not None:
+            registers[cluster] = [name for name in plain_registers if test(name)]
+    if level == "mde_top":
+        registers["west_0"] = sorted(port_registers(design, r"^dec_"))
+        registers["east_0"] = sorted(port_registers(design, r"^ahb_"))
+    return registers
+
+
+def check_distance(check, design, level, clusters, found, registers):
+    layout = design.layout
+    limit = LIMIT[level]
+    problems = []
+    say("%-13s %-32s %9s %18s %6s %9s  %s" % ("cluster", "unit", "registers", "centre (um)", "cells", "distance",
+                                              "nearest register"))
+    for cluster, (label, _, _) in clusters.items():
+        if cluster not in found:
+            problems.append("%s: not found, no distance" % cluster)
+            continue
+        entry = found[cluster]
+        centre = entry["centre"]
+        candidates = registers.get(cluster, [])
+        if not candidates:
+            problems.append("%s: no registers of %s found" % (cluster, label))
+            continue
+        nearest = min(candidates, key=lambda name: distance(centre, layout.centre(layout.components[name])))
+        gap = distance(centre, layout.centre(layout.components[nearest]))
+        entry["distance"] = gap
+        say("%-13s %-32s %9d %18s %6d %6.2f um  %s" % (cluster, label, len(candidates),
+                                                       "(%.2f, %.2f)" % centre, len(entry["cells"]), gap, nearest))
+        if gap > limit:
+            problems.append("%s: centre (%.2f, %.2f) is %.2f um from %s, over %.0f um"
+                            % (cluster, centre[0], centre[1], gap, nearest, limit))
+    check.rule("distance", problems, "every cluster centre within %.0f um of a register of its unit" % limit)
+
+
+def check_channels(check, design, found):
+    """Keep every cluster out of the gaps between tiles of a row."""
+    layout = design.layout
+    tiles = [component for component in layout.components.values() if component.master == "mde_tile"]
+    rows = {}
+    for tile in tiles:
+        rows.setdefault(round(tile.y, 3), []).append(layout.box(tile))
+    gaps = []
+    for boxes in rows.values():
+        boxes.sort()
+        for left, right in zip(boxes, boxes[1:]):
+            gaps.append((left[2], max(left[1], right[1]), right[0], min(left[3], right[3])))
+    problems = []
+    if len(tiles) != 8 or len(gaps) != 6:
+        problems.append("%d tiles and %d channels found, not 8 and 6" % (len(tiles), len(gaps)))
+    for cluster, entry in found.items():
+        inside = [name for name, component in entry["cells"].items()
+                  if any(overlaps(layout.box(component), gap) for gap in gaps)]
+        if inside:
+            problems.append("%s: %d cells in a channel, such as %s" % (cluster, len(inside), inside[0]))
+    check.rule("channels", problems, "no spare cell in the %d channels between tiles" % len(gaps))
+
+
+def check_tied(check, design, found):
+    problems = []
+    pins = 0
+    for cluster, entry in found.items():
+        tie_net = "spare_%s_low" % cluster
+        drivers = design.drivers(tie_net)
+        if drivers != [("spare_%s_tie" % cluster, "L")]:
+            problems.append("%s: %s is driven by %s, not by spare_%s_tie/L" % (cluster, tie_net, drivers, cluster))
+        for name, component in entry["cells"].items():
+            if name.endswith("_tie"):
+                continue
+            flop = "_dff" in name
+            for pin in design.master(name).inputs():
+                if flop and pin in ("CLK", "SI"):
+                    continue
+                net = design.net_of(name, pin)
+                if flop and pin == "SE":
+                    _, end = design.back(net) if net else ([], ("none", None))
+                    if end != ("port", "scan_en"):
+                        problems.append("%s/SE is on %s, not on the scan enable from scan_en" % (name, net))
+                    continue
+                pins += 1
+                if net != tie_net:
+                    problems.append("%s/%s is on %s, not on %s" % (name, pin, net or "no net", tie_net))
+    check.rule("tied", problems, "%d spare inputs on their cluster's tie net, flops' SE on scan_en" % pins)
+
+
+def check_chains(check, design, found, chains):
+    problems = []
+    listed = {}
+    for chain, flops in chains.items():
+        for index, flop in enumerate(flops):
+            listed[flop] = (chain, index)
+    flops = [name for entry in found.values() for name in entry["cells"] if "_dff" in name]
+    for flop in sorted(flops):
+        if flop not in listed:
+            problems.append("%s is in no chain of the chain list" % flop)
+        si_net = design.net_of(flop, "SI")
+        qn_net = design.net_of(flop, "QN")
+        _, end = design.back(si_net) if si_net else ([], ("none", None))
+        if end[0] == "cell" and end[1] == flop:
+            problems.append("%s/SI loops back to its own QN" % flop)
+        elif not (end[0] == "port" and end[1].startswith("scan_in[")) and \
+                not (end[0] == "cell" and design.is_register(end[1]) and end[2] == "QN"):
+            problems.append("%s/SI is driven by %s, not by a chain" % (flop, end))
+        reached = design.forward(qn_net) if qn_net else []
+        onward = [load for load in reached if load[1] == "SI" and load[0] not in (None, flop)] + \
+                 [load for load in reached if load[0] is None and load[1].startswith("scan_out[")]
+        if not onward:
+            problems.append("%s/QN drives no SI and no scan output" % flop)
+    check.rule("chains", problems, "%d spare flops in the chain list and on a chain from scan_in to scan_out"
+               % len(flops))
+    return listed
+
+
+def check_clocks(check, design, clusters, found, chains, listed):
+    problems = []
+    drivers = []
+    for cluster, entry in found.items():
+        clock = clusters[cluster][2]
+        for flop in sorted(name for name in entry["cells"] if "_dff" in name):
+            net = design.net_of(flop, "CLK")
+            passed, end = design.back(net) if net else ([], ("none", None))
+            driver = passed[0] if passed else end[-1]
+            if passed:
+                drivers.append("%s/CLK on %s from %s (%s), %d buffers from %s" % (
+                    flop, net, driver, design.layout.components[driver].master, len(passed), end[-1]))
+            if end[0] == "cell" and design.layout.components[end[1]].master.startswith("ICG"):
+                problems.append("%s/CLK lies below the clock gate %s" % (flop, end[1]))
+            elif end != ("port", clock):
+                problems.append("%s/CLK comes from %s, not from the port %s" % (flop, end, clock))
+            elif not passed:
+                drivers.append("%s/CLK directly on the port %s" % (flop, clock))
+            if flop in listed:
+                chain, index = listed[flop]
+                for neighbour in chains[chain][max(index - 1, 0):index] + chains[chain][index + 1:index + 2]:
+                    if neighbour not in design.layout.components:
+                        problems.append("chain %d lists %s, which the layout lacks" % (chain, neighbour))
+                        continue
+                    other = design.net_of(neighbour, "CLK")
+                    _, source = design.back(other) if other else ([], ("none", None))
+                    if source[0] == "cell" and design.layout.components[source[1]].master.startswith("ICG"):
+                        _, source = design.back(design.net_of(source[1], "CLK"))
+                    if source != ("port", clock):
+                        problems.append("%s sits in chain %d beside %s of %s" % (flop, chain, neighbour, source))
+    for line in drivers:
+        say("  " + line)
+    check.rule("clocks", problems, "every spare flop on an ungated leaf of its own clock port, "
+               "in a chain of that clock")
+
+
+def check_intact(check, design, initial_path):
+    say("reading spare cells of %s" % initial_path)
+    if not os.path.isfile(initial_path):
+        raise Failure("no initial layout %s" % initial_path)
+    initial = {}
+    inside = False
+    for line in open(initial_path):
+        if line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            words = line.split()
+            if len(words) > 2 and words[0] == "-" and words[1].startswith("spare_"):
+                initial[plain(words[1])] = words[2]
+    if not inside:
+        raise Failure("%s has no COMPONENTS section" % initial_path)
+    final = {name: component.master for name, component in spare_cells(design.layout.components).items()}
+    problems = []
+    for name, master in sorted(initial.items()):
+        if name not in final:
+            problems.append("%s (%s) removed" % (name, master))
+        elif final[name] != master:
+            problems.append("%s resized from %s to %s" % (name, master, final[name]))
+    for name in sorted(set(final) - set(initial)):
+        problems.append("%s (%s) added" % (name, final[name]))
+    if not initial:
+        problems.append("%s holds no spare cell" % initial_path)
+    check.rule("intact", problems, "%d spare cells of %s still present with their masters"
+               % (len(initial), os.path.basename(initial_path)))
+
+
+def find_pairs(design):
+    """Group the tie cells of the revision_bit wrappers by wrapper."""
+    wrappers = {}
+    for name, component in design.layout.components.items():
+        if component.master not in (TIE_LOW, TIE_HIGH) or name.startswith("spare_"):
+            continue
+        match = re.match(r"^(u_cfg_ahb\..*?)\.(?:g_(?:high|low)\.)?u_(high|low)$", name)
+        if match:
+            wrappers.setdefault(match.group(1), {})[match.group(2)] = name
+    pairs = {}
+    for wrapper, cells in wrappers.items():
+        bits = re.findall(r"\[(\d+)\]", wrapper)
+        high = cells.get("high")
+        low = cells.get("low")
+        if high and low and bits and design.layout.components[high].master == TIE_HIGH and \
+                design.layout.components[low].master == TIE_LOW:
+            pairs[wrapper] = {"bit": int(bits[-1]), "high": high, "low": low}
+    return pairs
+
+
+def check_ties(check, design, clusters, pairs):
+    """Allow tie cells in the pairs, the clusters and on the design's own constants alone."""
+    layout = design.layout
+    allowed = set("spare_%s_tie" % cluster for cluster in clusters)
+    guarded = set()
+    for pair in pairs.values():
+        allowed.update((pair["high"], pair["low"]))
+        for _, _, net in connected_output(design, pair):
+            guarded.update(inst for inst, _ in design.loads(net))
+    ties = sorted(name for name, component in layout.components.items() if component.master.startswith("TIE"))
+    constants = []
+    problems = []
+    for name in ties:
+        if name in allowed:
+            continue
+        master = layout.components[name].master
+        pin = design.master(name).outputs()[0]
+        loads = design.loads(design.net_of(name, pin)) if design.net_of(name, pin) else []
+        if name.startswith("spare_") or ".u_revision." in name:
+            problems.append("%s (%s) stands among the spare or revision cells" % (name, master))
+        elif not loads:
+            problems.append("%s (%s) drives nothing" % (name, master))
+        elif any(inst is None or inst.startswith("spare_") or inst in guarded or
+                 layout.components[inst].master.startswith("TIE") for inst, _ in loads):
+            problems.append("%s (%s) drives %s, a spare cell, a revision load, a port or a tie"
+                            % (name, master, " ".join("%s/%s" % load for load in loads[:3])))
+        else:
+            constants.append(name)
+    check.rule("ties", problems, "%d tie cells: %d in spare clusters, %d in revision pairs, %d on the design's "
+               "own constants" % (len(ties), len(clusters), 2 * len(pairs), len(constants)))
+    for name in constants:
+        say("  constant %s (%s)" % (name, layout.components[name].master))
+
+
+def check_pair_placement(check, design, pairs):
+    layout = design.layout
+    problems = []
+    bits = sorted(pair["bit"] for pair in pairs.values())
+    if bits != list(range(16)):
+        problems.append("revision bits %s found, not 0 to 15 once each" % bits)
+    say("%-44s %4s %20s %20s" % ("pair", "bit", "TIEHI at (um)", "TIELO at (um)"))
+    for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
+        high = layout.components[pair["high"]]
+        low = layout.components[pair["low"]]
+        if high.x is None or low.x is None:
+            problems.append("%s: a tie cell is unplaced" % wrapper)
+            continue
+        first, second = layout.box(high), layout.box(low)
+        pair["footprint"] = (min(first[0], second[0]), min(first[1], second[1]),
+                             max(first[2], second[2]), max(first[3], second[3]))
+        say("%-44s %4d %20s %20s" % (wrapper, pair["bit"], "(%.3f, %.3f)" % (high.x, high.y),
+                                     "(%.3f, %.3f)" % (low.x, low.y)))
+        touching = abs(first[2] - second[0]) < 1e-4 or abs(second[2] - first[0]) < 1e-4
+        if abs(first[1] - second[1]) > 1e-4 or not touching:
+            problems.append("%s: %s at (%.3f, %.3f) and %s at (%.3f, %.3f) are not abutted in one row"
+                            % (wrapper, high.name, high.x, high.y, low.name, low.x, low.y))
+            pair["footprint"] = None
+        for component in (high, low):
+            if component.status != "FIXED":
+                problems.append("%s: %s is %s, not FIXED" % (wrapper, component.name, component.status))
+    check.rule("pair_placement", problems, "%d revision pairs, each TIEHI and TIELO abutted in one row and FIXED"
+               % len(pairs))
+
+
+def uncovered(footprint, covers):
+    """Give the pieces of a box that no cover overlaps."""
+    xs = sorted(set([footprint[0], footprint[2]] + [value for box in covers for value in (box[0], box[2])
+                                                    if footprint[0] < value < footprint[2]]))
+    ys = sorted(set([footprint[1], footprint[3]] + [value for box in covers for value in (box[1], box[3])
+                                                    if footprint[1] < value < footprint[3]]))
+    pieces = []
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in covers):
+                pieces.append((x1, y1, x2, y2))
+    return pieces
+
+
+def area(boxes):
+    return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+
+
+def check_pair_obstructions(check, design, pairs):
+    layout = design.layout
+    problems = []
+    for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
+        footprint = pair.get("footprint")
+        if footprint is None:
+            problems.append("%s: no single footprint to judge" % wrapper)
+            continue
+        windows = []
+        for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
+            for x1, y1, x2, y2 in layout.pin_boxes(layout.components[name], pin, "M1"):
+                windows.append((x1 - WINDOW_MARGIN, y1 - WINDOW_MARGIN, x2 + WINDOW_MARGIN, y2 + WINDOW_MARGIN))
+        if not windows:
+            problems.append("%s: no M1 pin shapes of H and L found" % wrapper)
+            continue
+        for layer in ("M1", "M2"):
+            covers = [box for blockage_layer, box in layout.blockages if blockage_layer == layer and overlaps(box, footprint)]
+            if not covers:
+                problems.append("%s: no %s obstruction over the pair" % (wrapper, layer))
+                continue
+            open_pieces = uncovered(footprint, covers)
+            outside = [piece for piece in open_pieces
+                       if not any(window[0] <= piece[0] and piece[2] <= window[2] and
+                                  window[1] <= piece[1] and piece[3] <= window[3] for window in windows)]
+            pair.setdefault("open", {})[layer] = area(open_pieces)
+            if outside:
+                problems.append("%s: %.4f um2 of %s open outside the pin windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
+                                % ((wrapper, area(outside), layer) + outside[0]))
+    check.rule("pair_obstructions", problems, "M1 and M2 obstructions cover every pair but windows within "
+               "%.3f um of the H and L pins" % WINDOW_MARGIN)
+
+
+def connected_output(design, pair):
+    """Give the tie cell and net of a pair that has a load, and any second one."""
+    connected = []
+    for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
+        net = design.net_of(name, pin)
+        if net and any(inst != name for inst, _ in design.layout.nets.get(net, [])):
+            connected.append((name, pin, net))
+    return connected
+
+
+def check_pair_wires(check, design, pairs):
+    problems = []
+    shapes = 0
+    for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
+        footprint = pair.get("footprint")
+        if footprint is None:
+            problems.append("%s: no single footprint to judge" % wrapper)
+            continue
+        own = set(net for _, _, net in connected_output(design, pair))
+        for net, layer, box in design.layout.wires:
+            if layer in ("M1", "V1", "M2") and overlaps(box, footprint):
+                shapes += 1
+                if net not in own:
+                    problems.append("%s: net %s has %s at (%.3f, %.3f)-(%.3f, %.3f) over the pair"
+                                    % ((wrapper, net, layer) + box))
+    check.rule("pair_wires", problems, "no signal net but a pair's own output has M1, V1 or M2 over it "
+               "(%d shapes of their own nets)" % shapes)
+
+
+def reaches_read_register(design, start, bit):
+    """Follow the logic from a cell's outputs to the AHB read data register of a bit."""
+    target = re.compile(r"^u_cfg_ahb\.ahb_hrdata\[%d\]" % bit)
+    frontier = [start]
+    seen = set()
+    for depth in range(1, LOAD_DEPTH + 1):
+        following = []
+        for inst in frontier:
+            if inst in seen:
+                continue
+            seen.add(inst)
+            for pin in design.master(inst).outputs():
+                for load, load_pin in design.loads(design.net_of(inst, pin)):
+                    if load is None:
+                        continue
+                    if design.is_register(load):
+                        if target.match(load) and load_pin == "D":
+                            return load, depth
+                    else:
+                        following.append(load)
+        frontier = following
+    return None, None
+
+
+def check_pair_loads(check, design, pairs):
+    layout = design.layout
+    problems = []
+    say("%-44s %4s %-26s %-30s %9s  %s" % ("pair", "bit", "connected", "load", "distance", "read register"))
+    for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
+        connected = connected_output(design, pair)
+        if len(connected) != 1:
+            problems.append("%s: %d of its tie outputs drive a load, not one" % (wrapper, len(connected)))
+            continue
+        tie, pin, net = connected[0]
+        loads = [load for load in design.loads(net) if load[0] != tie]
+        if not loads:
+            problems.append("%s: %s/%s on %s has no load" % (wrapper, tie, pin, net))
+            continue
+        for load, load_pin in loads:
+            if load is None:
+                problems.append("%s: %s/%s drives the port %s" % (wrapper, tie, pin, load_pin))
+                continue
+            master = layout.components[load].master
+            gap = distance(layout.centre(layout.components[tie]), layout.centre(layout.components[load]))
+            register, depth = (None, None) if master.startswith("TIE") or design.is_register(load) else \
+                reaches_read_register(design, load, pair["bit"])
+            say("%-44s %4d %-26s %-30s %6.2f um  %s" % (wrapper, pair["bit"], "%s/%s" % (tie.split(".")[-1], pin),
+                                                       "%s/%s (%s)" % (load, load_pin, master.replace(VT, "")), gap,
+                                                       "%s, %d levels" % (register, depth) if register else "none"))
+            if master.startswith("TIE"):
+                problems.append("%s: %s/%s drives another tie cell %s" % (wrapper, tie, pin, load))
+            elif register is None:
+                problems.append("%s: the load %s (%s) of %s/%s reaches no D of ahb_hrdata[%d] within %d levels"
+                                % (wrapper, load, master, tie, pin, pair["bit"], LOAD_DEPTH))
+    check.rule("pair_loads", problems, "each pair's connected tie drives read logic into its ahb_hrdata bit")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=("mde_tile", "mde_top"))
+    parser.add_argument("--def", dest="def_path", help="final layout, build/LEVEL/6_final.def by default")
+    parser.add_argument("--initial", help="placed layout with the spare cells as made, build/LEVEL/3_place.def")
+    parser.add_argument("--chains", help="chain list, build/LEVEL/scan_chains.txt by default")
+    parser.add_argument("--tile-lef", default="build/mde_tile/mde_tile.lef")
+    args = parser.parse_args()
+    level = args.level
+    build = os.path.join("build", level)
+    def_path = args.def_path or os.path.join(build, "6_final.def")
+    check = Check()
+    try:
+        platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+        lefs = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef")]
+        lefs += [os.path.join(platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
+        if level == "mde_top":
+            lefs += [os.path.join(platform, "lef/%s.lef" % sram) for sram in ("fakeram7_256x32", "fakeram_256x128")]
+            lefs.append(args.tile_lef)
+        library = Library()
+        for lef in lefs:
+            say("reading %s" % lef)
+            library.read(lef)
+
+        # Read the layout, keeping the wires over the tie cells
+        wanted = None
+        if level == "mde_top":
+            wanted = tie_boxes(library, def_path)
+        layout = Layout(library, def_path, say, wanted)
+        design = Design(layout)
+        say("%s: %d components, %d nets, %d ports, %d blockages, %d wire shapes near tie cells"
+            % (level, len(layout.components), len(layout.nets), len(layout.ports), len(layout.blockages),
+               len(layout.wires)))
+
+        clusters = expected_clusters(level)
+        found = check_clusters(check, design, level, clusters)
+        registers = unit_registers(design, level, clusters)
+        check_distance(check, design, level, clusters, found, registers)
+        if level == "mde_top":
+            check_channels(check, design, found)
+        check_tied(check, design, found)
+        chains = read_chains(args.chains or os.path.join(build, "scan_chains.txt"))
+        listed = check_chains(check, design, found, chains)
+        check_clocks(check, design, clusters, found, chains, listed)
+        check_intact(check, design, args.initial or os.path.join(build, "3_place.def"))
+        pairs = find_pairs(design) if level == "mde_top" else {}
+        if level == "mde_top":
+            check_pair_placement(check, design, pairs)
+            check_pair_obstructions(check, design, pairs)
+            check_pair_wires(check, design, pairs)
+            check_pair_loads(check, design, pairs)
+        else:
+            say("no revision pairs are made in %s" % level)
+        check_ties(check, design, clusters, pairs)
+    except Failure as failure:
+        say("FAIL %s cannot be judged: %s" % (level, failure))
+        return 1
+    failed = [name for name, verdict in check.results if verdict == "FAIL"]
+    if failed:
+        say("%s FAIL: %d of %d rules failed (%s)" % (level, len(failed), len(check.results), " ".join(failed)))
+        return 1
+    say("%s PASS: %d rules" % (level, len(check.results)))
+    return 0
+
+
+def tie_boxes(library, path):
+    """Give the boxes of every placed tie cell of a DEF, read ahead of the whole file."""
+    if not os.path.isfile(path):
+        raise Failure("no DEF %s" % path)
+    boxes = []
+    units = None
+    inside = False
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and " TIE" in line:
+            match = re.search(r"^\s*- \S+ (TIE\S+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match and match.group(1) in library.masters and units:
+                master = library.masters[match.group(1)]
+                x, y = float(match.group(2)) / units, float(match.group(3)) / units
+                boxes.append((x, y, x + master.width, y + master.height))
+    return boxes
+
+
+if __name__ == "__main__":
+    sys.exit(main())
