@@ -219,3 +219,53 @@ floorplan-fault:
 		CHECK_LEVEL=mde_top CHECK_DEF=$(OWN)/floorplan-fault/3_place.def openroad -exit scripts/check_floorplan.tcl)
 
 .PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS) view-compare load-rates
+
+# Spare cells and revision tie pairs of both routed levels
+
+OWN_CHECKS += spare-cells-tile spare-cells-top
+OWN_FAULTS += spare-far-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-gated-fault \
+	spare-resized-fault
+
+spare-cells-tile:
+	python3 scripts/check_spares.py mde_tile
+
+spare-cells-top:
+	python3 scripts/check_spares.py mde_top
+
+# Plant a case in a copy of a level's final layout, which the spare check must fail with the rule's message
+# $(call spare_fault,NAME,LEVEL,CASE,PATTERN)
+define spare_fault
+	rm -rf $(OWN)/$(1)
+	mkdir -p $(OWN)/$(1)
+	sed -f tests/cases/$(3).sed $(BUILD)/$(2)/6_final.def > $(OWN)/$(1)/6_final.def
+	$(call own_planted,$(BUILD)/$(2)/6_final.def,$(OWN)/$(1)/6_final.def)
+	@$(call own_expect_failure,$(1),$(OWN)/$(1)/run.log,$(4),\
+		python3 scripts/check_spares.py $(2) --def $(OWN)/$(1)/6_final.def)
+endef
+
+# Move a tile cluster far from its registers
+spare-far-fault:
+	$(call spare_fault,$@,mde_tile,spare_cluster_far,FAIL distance: )
+
+# Take one spare cell out of a tile cluster
+spare-missing-fault:
+	$(call spare_fault,$@,mde_tile,spare_cell_missing,FAIL clusters: )
+
+# Untie one spare gate input
+spare-untied-fault:
+	$(call spare_fault,$@,mde_tile,spare_input_untied,FAIL tied: )
+
+# Take a spare flop off its chain
+spare-unchained-fault:
+	$(call spare_fault,$@,mde_tile,spare_flop_unchained,FAIL chains: )
+
+# Clock a spare flop below a clock gate
+spare-gated-fault:
+	$(call spare_fault,$@,mde_tile,spare_flop_gated,FAIL clocks: )
+
+# Resize a spare gate
+spare-resized-fault:
+	$(call spare_fault,$@,mde_tile,spare_cell_resized,FAIL intact: )
+
+.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
+	spare-gated-fault spare-resized-fault
