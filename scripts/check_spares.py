@@ -217,7 +217,7 @@ def check_clusters(check, design, level, clusters):
     strangers = sorted(set(spare_cells(layout.components)) - names)
     if strangers:
         problems.append("%d spare cells beyond the expected ones, such as %s" % (len(strangers), " ".join(strangers[:4])))
-    detail = "%d of %d clusters complete, 23 cells each" % (
+    detail = "%d of %d clusters with their 23 cells" % (
         len([cluster for cluster in found if len(found[cluster]["cells"]) == 23]), len(clusters))
     if level == "mde_tile" and len(found) == len(clusters):
         x1, y1, x2, y2 = layout.die
@@ -230,7 +230,8 @@ def check_clusters(check, design, level, clusters):
         for quarter in ("north-west", "north-east", "south-west", "south-east"):
             if len(quarters.get(quarter, [])) != 2:
                 problems.append("the %s quarter holds %s, not two clusters" % (quarter, quarters.get(quarter, "none")))
-        detail += ", two in each quarter"
+        detail += ", clusters by quarter " + ", ".join("%s %d" % (quarter, len(quarters.get(quarter, [])))
+                                                     for quarter in ("north-west", "north-east", "south-west", "south-east"))
     check.rule("clusters", problems, detail)
     return found
 
@@ -273,7 +274,9 @@ def check_distance(check, design, level, clusters, found, registers):
         if gap > limit:
             problems.append("%s: centre (%.2f, %.2f) is %.2f um from %s, over %.0f um"
                             % (cluster, centre[0], centre[1], gap, nearest, limit))
-    check.rule("distance", problems, "every cluster centre within %.0f um of a register of its unit" % limit)
+    gaps = [entry["distance"] for entry in found.values() if "distance" in entry]
+    check.rule("distance", problems, "%d clusters measured, farthest %.2f um from its unit (limit %.0f um)"
+               % (len(gaps), max(gaps) if gaps else float("nan"), limit))
 
 
 def check_channels(check, design, found):
@@ -349,7 +352,7 @@ def check_chains(check, design, found, chains):
                  [load for load in reached if load[0] is None and load[1].startswith("scan_out[")]
         if not onward:
             problems.append("%s/QN drives no SI and no scan output" % flop)
-    check.rule("chains", problems, "%d spare flops in the chain list and on a chain from scan_in to scan_out"
+    check.rule("chains", problems, "%d spare flops, each listed in a chain and wired in it from scan_in to scan_out"
                % len(flops))
     return listed
 
@@ -386,8 +389,8 @@ def check_clocks(check, design, clusters, found, chains, listed):
                         problems.append("%s sits in chain %d beside %s of %s" % (flop, chain, neighbour, source))
     for line in drivers:
         say("  " + line)
-    check.rule("clocks", problems, "every spare flop on an ungated leaf of its own clock port, "
-               "in a chain of that clock")
+    check.rule("clocks", problems, "%d spare flops, each on an ungated leaf of its own clock port and chained "
+               "with that clock's flops" % len(drivers))
 
 
 def check_intact(check, design, initial_path):
