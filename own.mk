@@ -269,3 +269,24 @@ spare-resized-fault:
 
 .PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
 	spare-gated-fault spare-resized-fault
+
+# Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
+# The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target
+# reads the routed top and writes only to its own folder.
+REHEARSAL := $(BUILD)/rehearsal
+
+eco-rehearsal:
+	rm -rf $(REHEARSAL)
+	mkdir -p $(REHEARSAL)
+	cp $(BUILD)/mde_top/6_final.odb $(REHEARSAL)/start.odb
+	cp $(BUILD)/mde_top/6_final.def $(REHEARSAL)/start.def
+	$(call logged,$(REHEARSAL)/rehearsal.log,$(call layout,flow/mde_top/rehearsal.tcl))
+	$(call logged,$(REHEARSAL)/6_final_gds.log,klayout -zz -r scripts/merge_gds.py -rd def=$(REHEARSAL)/6_final.def \
+		-rd out=$(REHEARSAL)/6_final.gds -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(GDS_LEFS_mde_top)" \
+		-rd gds="$(CELL_GDS) $(GDS_CELLS_mde_top)" -rd empty='fakeram.*')
+	signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs -j 4 --out $(REHEARSAL)/signoff 2>&1 \
+		| tee $(REHEARSAL)/signoff.log || true
+	python3 scripts/eco_summary.py $(REHEARSAL)/start.def $(REHEARSAL)/6_final.def --report $(REHEARSAL)/signoff/report.json \
+		| tee $(REHEARSAL)/verdict.txt
+
+.PHONY: eco-rehearsal
