@@ -193,16 +193,16 @@ def check_clusters(check, design, level, clusters):
                 component = layout.components.get(name)
                 if component is None:
                     problems.append("%s: %s missing" % (cluster, name))
-                elif component.master != master + VT:
+                    continue
+                if component.master != master + VT:
                     problems.append("%s: %s is %s, not %s" % (cluster, name, component.master, master + VT))
-                else:
-                    cells[name] = component
+                cells[name] = component
         tie = layout.components.get("spare_%s_tie" % cluster)
         if tie is None:
             problems.append("%s: spare_%s_tie missing" % (cluster, cluster))
-        elif tie.master != TIE_LOW:
-            problems.append("%s: spare_%s_tie is %s, not %s" % (cluster, cluster, tie.master, TIE_LOW))
         else:
+            if tie.master != TIE_LOW:
+                problems.append("%s: spare_%s_tie is %s, not %s" % (cluster, cluster, tie.master, TIE_LOW))
             cells[tie.name] = tie
         unplaced = [name for name, component in cells.items() if component.x is None]
         if unplaced:
@@ -217,8 +217,9 @@ def check_clusters(check, design, level, clusters):
     strangers = sorted(set(spare_cells(layout.components)) - names)
     if strangers:
         problems.append("%d spare cells beyond the expected ones, such as %s" % (len(strangers), " ".join(strangers[:4])))
-    detail = "%d of %d clusters with their 23 cells" % (
-        len([cluster for cluster in found if len(found[cluster]["cells"]) == 23]), len(clusters))
+    faulty = set(problem.split(":")[0] for problem in problems)
+    detail = "%d of %d clusters with their 23 cells of the right masters" % (
+        len([cluster for cluster in found if cluster not in faulty]), len(clusters))
     if level == "mde_tile" and len(found) == len(clusters):
         x1, y1, x2, y2 = layout.die
         quarters = {}
@@ -299,7 +300,8 @@ def check_channels(check, design, found):
                   if any(overlaps(layout.box(component), gap) for gap in gaps)]
         if inside:
             problems.append("%s: %d cells in a channel, such as %s" % (cluster, len(inside), inside[0]))
-    check.rule("channels", problems, "no spare cell in the %d channels between tiles" % len(gaps))
+    inside = sum(int(problem.split(": ")[1].split()[0]) for problem in problems if " in a channel" in problem)
+    check.rule("channels", problems, "%d spare cells in the %d channels between tiles" % (inside, len(gaps)))
 
 
 def check_tied(check, design, found):
@@ -531,6 +533,8 @@ def area(boxes):
 def check_pair_obstructions(check, design, pairs):
     layout = design.layout
     problems = []
+    if len(pairs) != 16:
+        problems.append("%d revision pairs found, not 16" % len(pairs))
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
         footprint = pair.get("footprint")
         if footprint is None:
@@ -572,13 +576,15 @@ def connected_output(design, pair):
 
 def check_pair_wires(check, design, pairs):
     problems = []
+    if len(pairs) != 16:
+        problems.append("%d revision pairs found, not 16" % len(pairs))
     shapes = 0
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
         footprint = pair.get("footprint")
         if footprint is None:
             problems.append("%s: no single footprint to judge" % wrapper)
             continue
-        own = set(net for _, _, net in connected_output(design, pair))
+        own = set(design.net_of(name, pin) for name, pin in ((pair["high"], "H"), (pair["low"], "L"))) - {None}
         for net, layer, box in design.layout.wires:
             if layer in ("M1", "V1", "M2") and overlaps(box, footprint):
                 shapes += 1
@@ -616,6 +622,8 @@ def reaches_read_register(design, start, bit):
 def check_pair_loads(check, design, pairs):
     layout = design.layout
     problems = []
+    if len(pairs) != 16:
+        problems.append("%d revision pairs found, not 16" % len(pairs))
     say("%-44s %4s %-26s %-30s %9s  %s" % ("pair", "bit", "connected", "load", "distance", "read register"))
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
         connected = connected_output(design, pair)
