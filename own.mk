@@ -223,8 +223,9 @@ floorplan-fault:
 # Spare cells and revision tie pairs of both routed levels
 
 OWN_CHECKS += spare-cells-tile spare-cells-top
-OWN_FAULTS += spare-far-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-gated-fault \
-	spare-resized-fault
+OWN_FAULTS += spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
+	spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault pair-load-fault \
+	tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -247,6 +248,10 @@ endef
 spare-far-fault:
 	$(call spare_fault,$@,mde_tile,spare_cluster_far,FAIL distance: )
 
+# Move a top cluster into a channel between tiles
+spare-channel-fault:
+	$(call spare_fault,$@,mde_top,spare_cluster_channel,FAIL channels: )
+
 # Take one spare cell out of a tile cluster
 spare-missing-fault:
 	$(call spare_fault,$@,mde_tile,spare_cell_missing,FAIL clusters: )
@@ -267,8 +272,29 @@ spare-gated-fault:
 spare-resized-fault:
 	$(call spare_fault,$@,mde_tile,spare_cell_resized,FAIL intact: )
 
-.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
-	spare-gated-fault spare-resized-fault
+# Pull a revision pair apart
+pair-apart-fault:
+	$(call spare_fault,$@,mde_top,pair_apart,FAIL pair_placement: )
+
+# Remove the corner obstructions of a revision pair
+pair-obstruction-fault:
+	$(call spare_fault,$@,mde_top,pair_obstruction,FAIL pair_obstructions: )
+
+# Run a wire of another net over a revision pair
+pair-wire-fault:
+	$(call spare_fault,$@,mde_top,pair_wire,FAIL pair_wires: )
+
+# Leave a revision tie output without load
+pair-load-fault:
+	$(call spare_fault,$@,mde_top,pair_load,FAIL pair_loads: )
+
+# Add a tie cell outside the pairs and clusters
+tie-stray-fault:
+	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
+
+.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault \
+	spare-unchained-fault spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault \
+	pair-load-fault tie-stray-fault
 
 # Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
 # The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target

@@ -27,7 +27,13 @@ TOP_UNITS = {"src_buf": 3, "jnd_build": 4, "bcast": 3, "select": 4, "above_buf":
 LIMIT = {"mde_tile": 5.0, "mde_top": 10.0}
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOAD_DEPTH = 12
-WINDOW_MARGIN = 0.036
+
+# Pin windows that a pair's obstructions may leave open, um
+# M1 may open over the box of the pin's shapes and two spacings around it. M2 may open
+# about the middle of the pin's tallest bar for the via down to it, the step
+# to the nearest M3 track and the spacing on both.
+M1_MARGIN = 0.036
+M2_REACH = (0.090, 0.054)
 
 
 def say(text):
@@ -507,8 +513,9 @@ def check_pair_placement(check, design, pairs):
         for component in (high, low):
             if component.status != "FIXED":
                 problems.append("%s: %s is %s, not FIXED" % (wrapper, component.name, component.status))
-    check.rule("pair_placement", problems, "%d revision pairs, each TIEHI and TIELO abutted in one row and FIXED"
-               % len(pairs))
+    apart = set(problem.split(":")[0] for problem in problems if ": " in problem)
+    check.rule("pair_placement", problems, "%d revision pairs, %d of them a TIEHI and a TIELO abutted in one row "
+               "and FIXED" % (len(pairs), len(set(pairs) - apart)))
 
 
 def uncovered(footprint, covers):
@@ -540,11 +547,16 @@ def check_pair_obstructions(check, design, pairs):
         if footprint is None:
             problems.append("%s: no single footprint to judge" % wrapper)
             continue
-        windows = []
+        windows = {"M1": [], "M2": []}
         for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
-            for x1, y1, x2, y2 in layout.pin_boxes(layout.components[name], pin, "M1"):
-                windows.append((x1 - WINDOW_MARGIN, y1 - WINDOW_MARGIN, x2 + WINDOW_MARGIN, y2 + WINDOW_MARGIN))
-        if not windows:
+            shapes = layout.pin_boxes(layout.components[name], pin, "M1")
+            if shapes:
+                windows["M1"].append((min(box[0] for box in shapes) - M1_MARGIN, min(box[1] for box in shapes) - M1_MARGIN,
+                                      max(box[2] for box in shapes) + M1_MARGIN, max(box[3] for box in shapes) + M1_MARGIN))
+                x1, y1, x2, y2 = max(shapes, key=lambda box: box[3] - box[1])
+                x, y = (x1 + x2) / 2, (y1 + y2) / 2
+                windows["M2"].append((x - M2_REACH[0], y - M2_REACH[1], x + M2_REACH[0], y + M2_REACH[1]))
+        if not windows["M2"]:
             problems.append("%s: no M1 pin shapes of H and L found" % wrapper)
             continue
         for layer in ("M1", "M2"):
@@ -555,13 +567,14 @@ def check_pair_obstructions(check, design, pairs):
             open_pieces = uncovered(footprint, covers)
             outside = [piece for piece in open_pieces
                        if not any(window[0] <= piece[0] and piece[2] <= window[2] and
-                                  window[1] <= piece[1] and piece[3] <= window[3] for window in windows)]
+                                  window[1] <= piece[1] and piece[3] <= window[3] for window in windows[layer])]
             pair.setdefault("open", {})[layer] = area(open_pieces)
             if outside:
                 problems.append("%s: %.4f um2 of %s open outside the pin windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
                                 % ((wrapper, area(outside), layer) + outside[0]))
-    check.rule("pair_obstructions", problems, "M1 and M2 obstructions cover every pair but windows within "
-               "%.3f um of the H and L pins" % WINDOW_MARGIN)
+    opened = [pair["open"][layer] for pair in pairs.values() for layer in pair.get("open", {})]
+    check.rule("pair_obstructions", problems, "M1 and M2 obstructions over %d pairs, open only at the H and L pins "
+               "(largest opening %.4f um2 a layer)" % (len(pairs), max(opened) if opened else 0.0))
 
 
 def connected_output(design, pair):
@@ -591,8 +604,9 @@ def check_pair_wires(check, design, pairs):
                 if net not in own:
                     problems.append("%s: net %s has %s at (%.3f, %.3f)-(%.3f, %.3f) over the pair"
                                     % ((wrapper, net, layer) + box))
-    check.rule("pair_wires", problems, "no signal net but a pair's own output has M1, V1 or M2 over it "
-               "(%d shapes of their own nets)" % shapes)
+    others = len([problem for problem in problems if " over the pair" in problem])
+    check.rule("pair_wires", problems, "%d M1, V1 and M2 shapes of other signal nets over the pairs, %d of the pairs' "
+               "own nets" % (others, shapes - others))
 
 
 def reaches_read_register(design, start, bit):
@@ -621,6 +635,7 @@ def reaches_read_register(design, start, bit):
 
 def check_pair_loads(check, design, pairs):
     layout = design.layout
+    values = {}
     problems = []
     if len(pairs) != 16:
         problems.append("%d revision pairs found, not 16" % len(pairs))
@@ -631,6 +646,7 @@ def check_pair_loads(check, design, pairs):
             problems.append("%s: %d of its tie outputs drive a load, not one" % (wrapper, len(connected)))
             continue
         tie, pin, net = connected[0]
+        values[pair["bit"]] = 1 if pin == "H" else 0
         loads = [load for load in design.loads(net) if load[0] != tie]
         if not loads:
             problems.append("%s: %s/%s on %s has no load" % (wrapper, tie, pin, net))
@@ -644,14 +660,18 @@ def check_pair_loads(check, design, pairs):
             register, depth = (None, None) if master.startswith("TIE") or design.is_register(load) else \
                 reaches_read_register(design, load, pair["bit"])
             say("%-44s %4d %-26s %-30s %6.2f um  %s" % (wrapper, pair["bit"], "%s/%s" % (tie.split(".")[-1], pin),
-                                                       "%s/%s (%s)" % (load, load_pin, master.replace(VT, "")), gap,
+                                                       "%s/%s (%s)" % (load, load_pin, master.split("_ASAP7")[0]), gap,
                                                        "%s, %d levels" % (register, depth) if register else "none"))
             if master.startswith("TIE"):
                 problems.append("%s: %s/%s drives another tie cell %s" % (wrapper, tie, pin, load))
             elif register is None:
                 problems.append("%s: the load %s (%s) of %s/%s reaches no D of ahb_hrdata[%d] within %d levels"
                                 % (wrapper, load, master, tie, pin, pair["bit"], LOAD_DEPTH))
-    check.rule("pair_loads", problems, "each pair's connected tie drives read logic into its ahb_hrdata bit")
+    if len(values) == 16:
+        word = sum(value << bit for bit, value in values.items())
+        say("revision pairs read MAJOR %d, MINOR %d (0x%04X)" % (word >> 8, word & 0xFF, word))
+    check.rule("pair_loads", problems, "%d of %d pairs drive read logic into their ahb_hrdata bit"
+               % (len(set(pairs) - set(problem.split(":")[0] for problem in problems)), len(pairs)))
 
 
 def main():
