@@ -15,7 +15,7 @@ VT = "_ASAP7_75t_R"
 TIE_LOW = "TIELOx1" + VT
 TIE_HIGH = "TIEHIx1" + VT
 
-# Cluster names with the registers they serve and their clock
+# Tile regions, each with its label and the test of its registers' names
 TILE_CLUSTERS = {
     "lanes": ("lanes (g_lane*)", lambda name: name.startswith("g_lane[")),
     "adder_tree": ("adder tree (u_adder_tree*)", lambda name: name.startswith("u_adder_tree.")),
@@ -29,9 +29,9 @@ BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOAD_DEPTH = 12
 
 # Pin windows that a pair's obstructions may leave open, um
-# M1 may open over the box of the pin's shapes and two spacings around it. M2 may open
-# about the middle of the pin's tallest bar for the via down to it, the step
-# to the nearest M3 track and the spacing on both.
+# M1 may open over the box of the pin's shapes and two spacings around it.
+# M2 may open about the middle of the pin's tallest bar for the via down to
+# it, the step to the nearest M3 track and the spacing on both.
 M1_MARGIN = 0.036
 M2_REACH = (0.090, 0.054)
 
@@ -60,9 +60,6 @@ class Design:
     def __init__(self, layout):
         self.layout = layout
         self.masters = layout.library.masters
-        self.inst_nets = {}
-        for (inst, pin), net in layout.pin_net.items():
-            self.inst_nets.setdefault(inst, {})[pin] = net
 
     def master(self, inst):
         return self.masters[self.layout.components[inst].master]
