@@ -27,6 +27,7 @@ TOP_UNITS = {"src_buf": 3, "jnd_build": 4, "bcast": 3, "select": 4, "above_buf":
 LIMIT = {"mde_tile": 5.0, "mde_top": 10.0}
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOAD_DEPTH = 12
+EPSILON = 1e-6
 
 # Pin windows that a pair's obstructions may leave open, um
 # M1 may open over the box of the pin's shapes and two spacings around it.
@@ -34,6 +35,7 @@ LOAD_DEPTH = 12
 # it, the step to the nearest M3 track and the spacing on both.
 M1_MARGIN = 0.036
 M2_REACH = (0.090, 0.054)
+END_SPACING = 0.018
 
 
 def say(text):
@@ -556,6 +558,13 @@ def check_pair_obstructions(check, design, pairs):
         if not windows["M2"]:
             problems.append("%s: no M1 pin shapes of H and L found" % wrapper)
             continue
+
+        # Let the obstructions stop one spacing short of both ends of the pair
+        # A neighbour's pin can take its via right at the cell edge. No wire
+        # fits in so narrow a strip, and pair_wires finds any that lies there.
+        x1, y1, x2, y2 = footprint
+        for layer in windows:
+            windows[layer] += [(x1, y1, x1 + END_SPACING, y2), (x2 - END_SPACING, y1, x2, y2)]
         for layer in ("M1", "M2"):
             covers = [box for blockage_layer, box in layout.blockages if blockage_layer == layer and overlaps(box, footprint)]
             if not covers:
@@ -563,8 +572,9 @@ def check_pair_obstructions(check, design, pairs):
                 continue
             open_pieces = uncovered(footprint, covers)
             outside = [piece for piece in open_pieces
-                       if not any(window[0] <= piece[0] and piece[2] <= window[2] and
-                                  window[1] <= piece[1] and piece[3] <= window[3] for window in windows[layer])]
+                       if not any(window[0] - EPSILON <= piece[0] and piece[2] <= window[2] + EPSILON and
+                                  window[1] - EPSILON <= piece[1] and piece[3] <= window[3] + EPSILON
+                                  for window in windows[layer])]
             pair.setdefault("open", {})[layer] = area(open_pieces)
             if outside:
                 problems.append("%s: %.4f um2 of %s open outside the pin windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
