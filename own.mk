@@ -236,3 +236,100 @@ floorplan-fault:
 		CHECK_LEVEL=mde_top CHECK_DEF=$(OWN)/floorplan-fault/3_place.def openroad -exit scripts/check_floorplan.tcl)
 
 .PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS) view-compare load-rates
+
+# Spare cells and revision tie pairs of both routed levels
+
+OWN_CHECKS += spare-cells-tile spare-cells-top
+OWN_FAULTS += spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
+	spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault pair-load-fault \
+	tie-stray-fault
+
+spare-cells-tile:
+	python3 scripts/check_spares.py mde_tile
+
+spare-cells-top:
+	python3 scripts/check_spares.py mde_top
+
+# Plant a case in a copy of a level's final layout, which the spare check must fail with the rule's message
+# $(call spare_fault,NAME,LEVEL,CASE,PATTERN)
+define spare_fault
+	rm -rf $(OWN)/$(1)
+	mkdir -p $(OWN)/$(1)
+	sed -f tests/cases/$(3).sed $(BUILD)/$(2)/6_final.def > $(OWN)/$(1)/6_final.def
+	$(call own_planted,$(BUILD)/$(2)/6_final.def,$(OWN)/$(1)/6_final.def)
+	@$(call own_expect_failure,$(1),$(OWN)/$(1)/run.log,$(4),\
+		python3 scripts/check_spares.py $(2) --def $(OWN)/$(1)/6_final.def)
+endef
+
+# Move a tile cluster far from its registers
+spare-far-fault:
+	$(call spare_fault,$@,mde_tile,spare_cluster_far,FAIL distance: )
+
+# Move a top cluster into a channel between tiles
+spare-channel-fault:
+	$(call spare_fault,$@,mde_top,spare_cluster_channel,FAIL channels: )
+
+# Take one spare cell out of a tile cluster
+spare-missing-fault:
+	$(call spare_fault,$@,mde_tile,spare_cell_missing,FAIL clusters: )
+
+# Untie one spare gate input
+spare-untied-fault:
+	$(call spare_fault,$@,mde_tile,spare_input_untied,FAIL tied: )
+
+# Take a spare flop off its chain
+spare-unchained-fault:
+	$(call spare_fault,$@,mde_tile,spare_flop_unchained,FAIL chains: )
+
+# Clock a spare flop below a clock gate
+spare-gated-fault:
+	$(call spare_fault,$@,mde_tile,spare_flop_gated,FAIL clocks: )
+
+# Resize a spare gate
+spare-resized-fault:
+	$(call spare_fault,$@,mde_tile,spare_cell_resized,FAIL intact: )
+
+# Pull a revision pair apart
+pair-apart-fault:
+	$(call spare_fault,$@,mde_top,pair_apart,FAIL pair_placement: )
+
+# Remove the corner obstructions of a revision pair
+pair-obstruction-fault:
+	$(call spare_fault,$@,mde_top,pair_obstruction,FAIL pair_obstructions: )
+
+# Run a wire of another net over a revision pair
+pair-wire-fault:
+	$(call spare_fault,$@,mde_top,pair_wire,FAIL pair_wires: )
+
+# Leave a revision tie output without load
+pair-load-fault:
+	$(call spare_fault,$@,mde_top,pair_load,FAIL pair_loads: )
+
+# Add a tie cell outside the pairs and clusters
+tie-stray-fault:
+	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
+
+.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault \
+	spare-unchained-fault spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault \
+	pair-load-fault tie-stray-fault
+
+# Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
+# The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target
+# reads the routed top and writes only to its own folder.
+REHEARSAL := $(BUILD)/rehearsal
+
+eco-rehearsal:
+	rm -rf $(REHEARSAL)
+	mkdir -p $(REHEARSAL)
+	cp $(BUILD)/mde_top/6_final.odb $(REHEARSAL)/start.odb
+	cp $(BUILD)/mde_top/6_final.def $(REHEARSAL)/start.def
+	$(call logged,$(REHEARSAL)/rehearsal.log,$(call layout,flow/mde_top/rehearsal.tcl))
+	$(call logged,$(REHEARSAL)/6_final_gds.log,klayout -zz -r scripts/merge_gds.py -rd def=$(REHEARSAL)/6_final.def \
+		-rd out=$(REHEARSAL)/6_final.gds -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(GDS_LEFS_mde_top)" \
+		-rd gds="$(CELL_GDS) $(GDS_CELLS_mde_top)" -rd empty='fakeram.*')
+	signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs -j 4 --out $(REHEARSAL)/signoff 2>&1 \
+		| tee $(REHEARSAL)/signoff.log || true
+	python3 scripts/eco_summary.py $(REHEARSAL)/start.def $(REHEARSAL)/6_final.def --report $(REHEARSAL)/signoff/report.json \
+		| tee $(REHEARSAL)/verdict.txt
+
+.PHONY: eco-rehearsal
