@@ -450,10 +450,13 @@ the requirements alone.
        bits that no register sets) with tie cells too, and a check of that
        rule would fail a correct layout.
      - serious
-     - The rule is dropped. The specification names the constant nets that
+     - The rule is narrowed. The specification names the constant nets that
        synthesis ties, and only the pairs and the clusters' ties are placed
-       by the spare-cell step.
-     - the spare-cell check, which counts the pairs' and clusters' ties
+       by the spare-cell step. The check fails a tie that carries a pair's
+       or a cluster's name outside its place, drives nothing, or drives a
+       spare cell, a pair's load, a port or another tie, and lists the rest
+       as synthesis constants.
+     - the spare-cell check and its stray-tie fault case
    * - 48
      - The register map given for release 1.2 said nothing of the decode
        width or of aliases, and the planned ERROR response needs a full

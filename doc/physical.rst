@@ -224,6 +224,18 @@ buffer after its branch, because the compare tree from the tiles' finished
 bests into it takes most of the period, while the block best after it has
 over 90 ps to spare.
 
+A gate's clock pin is reached about 160 ps before the registers behind it,
+and ideal clocks hide that during placement. In release 1.2's first build the
+placer left the JND builder's enable decode 150 um east of its 48 line gates,
+whose enables come from the source ports on the west edge, and those gates
+missed by up to 110 ps. The top's placement now clocks every gate's pin
+150 ps early, which brought the miss to 30 ps after the clock tree. The
+clock tree stage then moves each gate whose enable has under 25 ps left
+after the first setup repair one buffer later at a time, up to three
+buffers, as long as every path out of its registers keeps 100 ps. Those
+registers have over 150 ps to spare, and the hold repair that follows pays
+for their later capture. The run record lists the gates moved.
+
 The routed top goes through four ECO rounds. Each upsizes the clock drivers
 whose pins come within 3 ps of the 60 ps slew limit at TT, moves the far half
 of a clock net's loads to a buffer of its own where the largest driver is not
