@@ -198,16 +198,16 @@ report_clock_tree 4_cts core_clk
 repair_design
 repair_timing -setup -setup_margin 10
 
-# Clock each gate whose enable comes late one or two buffers later
+# Clock each gate whose enable comes late up to three buffers later
 # A gate's clock pin is reached about 160 ps before its registers. The JND
 # builder decodes its line gates' enables from the source ports and the
 # column count, which the placer can leave far apart, and release 1.2's first
-# routed build missed those gates by up to 28 ps, and routing takes up to
-# 20 ps more off them. A gate within 25 ps is moved by a buffer at a time, up
-# to three, while every path out of its registers keeps 100 ps after the
-# step, and the hold repair that follows pays for the later capture. The
-# gates are judged after the first setup repair, which settles most enables
-# on its own.
+# routed build missed those gates by up to 28 ps. Routing moves these long
+# enable paths by up to 45 ps either way from what this stage reads, so a gate
+# with under 60 ps left after the first setup repair is moved by a buffer at
+# a time, up to three, while every path out of its registers keeps 70 ps
+# after the step. The hold repair that follows pays for the later capture.
+
 proc worst_path_slack {args} {
   with_output_to_variable text [list report_checks {*}$args -scenes ss -digits 1]
   if {[regexp {([-0-9.]+)\s+slack} $text -> slack]} { return $slack }
@@ -238,13 +238,13 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set name [$gate getName]
   set slack [worst_path_slack -to [get_pins $name/ENA]]
-  if {$slack eq "" || $slack >= 25} continue
+  if {$slack eq "" || $slack >= 60} continue
   set registers [get_cells [gated_registers $gate]]
   set before $slack
   set steps 0
-  while {$slack < 25 && $steps < 3} {
+  while {$slack < 60 && $steps < 3} {
     set spare [worst_path_slack -from $registers]
-    if {$spare eq "" || $spare < 130} break
+    if {$spare eq "" || $spare < 100} break
     set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
       -buffer_name gate_skew -net_name gate_skew]
     incr steps
