@@ -14,6 +14,7 @@ BUILD := build
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 # The slew proc stands outside flow/lib, so only the stages that source it list it
 SLEW_LIB := flow/common/slew.tcl
+GATES_LIB := flow/common/gates.tcl
 COMMON_RTL := rtl/common/mde_pkg.sv $(filter-out rtl/common/mde_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 TILE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL := $(COMMON_RTL) rtl/tile/mde_tile.sv $(sort $(wildcard rtl/top/*.sv))
@@ -108,7 +109,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/route.md5
 # The top takes further ECO rounds, each on the last one's result
 ECO_ROUNDS_mde_tile := 1
 ECO_ROUNDS_mde_top := 4
-EXTRA_ECO_mde_top := $(BUILD)/mde_top/eco_rounds.txt $(SLEW_LIB)
+EXTRA_ECO_mde_top := $(BUILD)/mde_top/eco_rounds.txt $(SLEW_LIB) $(GATES_LIB)
 
 # Keep the top's round count in a file, so that its ECO stage is redone when the count changes
 $(BUILD)/mde_top/eco_rounds.txt: FORCE
@@ -178,7 +179,7 @@ $(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/abstract.md5
 
 EXTRA_FLOORPLAN_mde_top := $(BUILD)/mde_tile/mde_tile.lef
 EXTRA_PLACE_mde_top := $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_FF.lib
-EXTRA_CTS_mde_top := $(BUILD)/mde_tile/mde_tile_SS.latency
+EXTRA_CTS_mde_top := $(BUILD)/mde_tile/mde_tile_SS.latency $(GATES_LIB)
 
 # Hold a placed level to its floorplan and scan targets
 check-tile: $(BUILD)/mde_tile/3_place.def scripts/check_floorplan.tcl

@@ -1,6 +1,7 @@
 # Engine top clock tree
 
 source flow/mde_top/setup.tcl
+source flow/common/gates.tcl
 load_stage 3_place
 
 # Read function and shift constraints
@@ -208,50 +209,8 @@ repair_timing -setup -setup_margin 10
 # a time, up to three, while every path out of its registers keeps 70 ps
 # after the step. The hold repair that follows pays for the later capture.
 
-proc worst_path_slack {args} {
-  with_output_to_variable text [list report_checks {*}$args -scenes ss -digits 1]
-  if {[regexp {([-0-9.]+)\s+slack} $text -> slack]} { return $slack }
-  return ""
-}
-
-proc gated_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match SDF* $master]} {
-        lappend registers [$load getName]
-      } elseif {[string match BUF* $master]} {
-        lappend nets [[$load findITerm Y] getNet]
-      }
-    }
-  }
-  return $registers
-}
-
 estimate_parasitics -placement
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set name [$gate getName]
-  set slack [worst_path_slack -to [get_pins $name/ENA]]
-  if {$slack eq "" || $slack >= 60} continue
-  set registers [get_cells [gated_registers $gate]]
-  set before $slack
-  set steps 0
-  while {$slack < 60 && $steps < 3} {
-    set spare [worst_path_slack -from $registers]
-    if {$spare eq "" || $spare < 100} break
-    set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
-      -buffer_name gate_skew -net_name gate_skew]
-    incr steps
-    set slack [worst_path_slack -to [get_pins $name/ENA]]
-  }
-  puts [format "flow: %s enable at %.1f ps, clocked %d buffers later, now %.1f ps" $name $before $steps $slack]
-}
+delay_late_gates 60 70 3
 
 detailed_placement
 estimate_parasitics -placement

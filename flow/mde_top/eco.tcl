@@ -4,6 +4,7 @@
 set corners {ss SS tt TT ff FF}
 source flow/mde_top/setup.tcl
 source flow/common/slew.tcl
+source flow/common/gates.tcl
 
 # List every clock net's input pins with their worst slew at a scene, worst first
 proc clock_pin_slews {scene} {
@@ -160,6 +161,11 @@ foreach net [lsort -unique $split] {
 
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental
+
+# Clock a gate whose enable still comes late one buffer later in each round
+# The routed wires put the long enables of the JND builder's line gates up to
+# 45 ps away from what the clock tree stage read (see there).
+delay_late_gates 5 70 1
 
 # Repair design rules on the nets that come near a limit of the libraries, and on no other
 # repair_design on the whole routed top also buffers every net into or over

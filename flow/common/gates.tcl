@@ -1,0 +1,57 @@
+# Clock gate timing
+
+# Give the worst setup slack at the slow corner of the paths that the options pick
+proc worst_path_slack {args} {
+  with_output_to_variable text [list report_checks {*}$args -scenes ss -digits 1]
+  if {[regexp {([-0-9.]+)\s+slack} $text -> slack]} { return $slack }
+  return ""
+}
+
+# List the registers behind a gate, through the buffers of its subtree
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend registers [$load getName]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# Clock each gate whose enable has less than the margin one buffer later at a time
+# A step is taken only while every path out of the gate's registers keeps the
+# given slack after it, about 30 ps of a step included.
+proc delay_late_gates {margin keep steps} {
+  set moved 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set name [$gate getName]
+    set slack [worst_path_slack -to [get_pins $name/ENA]]
+    if {$slack eq "" || $slack >= $margin} continue
+    set registers [get_cells [gated_registers $gate]]
+    set before $slack
+    set step 0
+    while {$slack < $margin && $step < $steps} {
+      set spare [worst_path_slack -from $registers]
+      if {$spare eq "" || $spare < $keep + 30} break
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+        -buffer_name gate_skew -net_name gate_skew]
+      set_dont_touch $buffer
+      [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      incr step
+      set slack [worst_path_slack -to [get_pins $name/ENA]]
+    }
+    if {$step} { incr moved }
+    puts [format "flow: %s enable at %.1f ps, clocked %d buffers later, now %.1f ps" $name $before $step $slack]
+  }
+  puts "flow: $moved gates clocked later"
+}
