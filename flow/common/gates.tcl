@@ -27,20 +27,25 @@ proc gated_registers {gate} {
   return $registers
 }
 
-# Clock each gate whose enable has less than the margin one buffer later at a time
-# A step is taken only while every path out of the gate's registers keeps the
-# given slack after it, about 30 ps of a step included.
-proc delay_late_gates {margin keep steps} {
+# Clock each gate that comes late one buffer later at a time
+# A gate is late while its enable has less than the first margin, or a path
+# into its registers less than the second. A step is taken only while every
+# path out of its registers keeps the given slack after it, about 30 ps of a
+# step included.
+proc delay_late_gates {enable_margin data_margin keep steps} {
   set moved 0
   foreach gate [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set name [$gate getName]
-    set slack [worst_path_slack -to [get_pins $name/ENA]]
-    if {$slack eq "" || $slack >= $margin} continue
+    set enable [worst_path_slack -to [get_pins $name/ENA]]
+    if {$enable eq ""} continue
     set registers [get_cells [gated_registers $gate]]
-    set before $slack
+    set data [worst_path_slack -to $registers]
+    if {$data eq ""} { set data $data_margin }
+    if {$enable >= $enable_margin && $data >= $data_margin} continue
+    set before [format "enable %.1f ps, data %.1f ps" $enable $data]
     set step 0
-    while {$slack < $margin && $step < $steps} {
+    while {($enable < $enable_margin || $data < $data_margin) && $step < $steps} {
       set spare [worst_path_slack -from $registers]
       if {$spare eq "" || $spare < $keep + 30} break
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
@@ -48,10 +53,11 @@ proc delay_late_gates {margin keep steps} {
       set_dont_touch $buffer
       [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
       incr step
-      set slack [worst_path_slack -to [get_pins $name/ENA]]
+      set enable [worst_path_slack -to [get_pins $name/ENA]]
+      set data [worst_path_slack -to $registers]
     }
     if {$step} { incr moved }
-    puts [format "flow: %s enable at %.1f ps, clocked %d buffers later, now %.1f ps" $name $before $step $slack]
+    puts [format "flow: %s at %s, clocked %d buffers later, now enable %.1f ps, data %s ps" $name $before $step $enable $data]
   }
   puts "flow: $moved gates clocked later"
 }

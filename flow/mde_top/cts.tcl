@@ -199,7 +199,7 @@ report_clock_tree 4_cts core_clk
 repair_design
 repair_timing -setup -setup_margin 10
 
-# Clock each gate whose enable comes late up to three buffers later
+# Clock each gate that comes late up to three buffers later
 # A gate's clock pin is reached about 160 ps before its registers. The JND
 # builder decodes its line gates' enables from the source ports and the
 # column count, which the placer can leave far apart, and release 1.2's first
@@ -207,10 +207,12 @@ repair_timing -setup -setup_margin 10
 # enable paths by up to 45 ps either way from what this stage reads, so a gate
 # with under 60 ps left after the first setup repair is moved by a buffer at
 # a time, up to three, while every path out of its registers keeps 70 ps
-# after the step. The hold repair that follows pays for the later capture.
+# after the step. So is a gate whose registers take a path with under 15 ps,
+# such as the selector's compare chains into its done registers. The hold
+# repair that follows pays for the later capture.
 
 estimate_parasitics -placement
-delay_late_gates 60 70 3
+delay_late_gates 60 15 3
 
 detailed_placement
 estimate_parasitics -placement

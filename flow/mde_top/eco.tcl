@@ -162,10 +162,10 @@ foreach net [lsort -unique $split] {
 # Repair the last misses on the extracted wires and route the touched nets again
 global_route -start_incremental
 
-# Clock a gate whose enable still comes late one buffer later in each round
+# Clock a gate that still comes late one buffer later in each round
 # The routed wires put the long enables of the JND builder's line gates up to
 # 45 ps away from what the clock tree stage read (see there).
-delay_late_gates 5 70 1
+delay_late_gates 5 0 70 1
 
 # Repair design rules on the nets that come near a limit of the libraries, and on no other
 # repair_design on the whole routed top also buffers every net into or over
