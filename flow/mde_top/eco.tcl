@@ -165,7 +165,9 @@ global_route -start_incremental
 # Clock a gate that still comes late one buffer later in each round
 # The routed wires put the long enables of the JND builder's line gates up to
 # 45 ps away from what the clock tree stage read (see there).
-delay_late_gates 5 0 70 1
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 5} {
+  delay_late_gates 5 0 70 1
+}
 
 # Repair design rules on the nets that come near a limit of the libraries, and on no other
 # repair_design on the whole routed top also buffers every net into or over
