@@ -51,7 +51,8 @@ proc delay_late_gates {enable_margin data_margin keep steps} {
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
         -buffer_name gate_skew -net_name gate_skew]
       set_dont_touch $buffer
-      [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
       incr step
       set enable [worst_path_slack -to [get_pins $name/ENA]]
       set data [worst_path_slack -to $registers]
