@@ -164,9 +164,11 @@ global_route -start_incremental
 
 # Clock a gate that still comes late one buffer later in each round
 # The routed wires put the long enables of the JND builder's line gates up to
-# 45 ps away from what the clock tree stage read (see there).
+# 45 ps away from what the clock tree stage read (see there). The paths out of
+# the selector's done registers keep only 40 ps or so, so here a step needs
+# just 10 ps left on them, and the round's own repairs follow it.
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 5} {
-  delay_late_gates 5 0 70 1
+  delay_late_gates 5 0 10 1
 }
 
 # Repair design rules on the nets that come near a limit of the libraries, and on no other
