@@ -83,3 +83,83 @@ must: ``MISMATCH: ID: register 148 reads 4d440103, expected 4d440102``.
 The tile's survivor is release 1.1's, the rate term's lambda register loading
 in every cycle, which the mutant 103 proof shows changes no output. One of
 the top's mutants falls on the new read of ``ID`` and is caught by ``regs``.
+
+Spare cells and revision pairs
+------------------------------
+
+``flow/lib/spares.tcl`` adds the clusters right after global placement at
+both levels, and the revision pairs at the top, as the specification gives.
+Run 21 built both levels with them from the first spares commit and the ID
+register. The tile met every check that was run on it (``equiv``, ``rtl``,
+``structure``, ``crossings``, ``placement``, ``routing``, ``slack``,
+``clocks``, ``electrical``), at +32.4 ps setup and +7.5 ps hold. Equivalence
+takes the spare flops as they are: their D is tied and their outputs reach
+only the scan path, which it holds still. The top failed ``slack`` alone:
+
+.. code-block:: none
+
+   func SS setup -109.4 ps on 36 of 29,242 endpoints
+   src_first -> u_jnd_build.g_line[1].g_group[1].u_gate.u_icg/ENA (clock gating check)
+
+The same top without spares or pairs, built in a scratch folder, missed by
+92.4 ps, and the spares alone, before the ID register's RTL, met at
++18.6 ps. The small change of netlist had moved global placement: the
+enable decode of the JND builder's 48 line gates sat about 150 um east of the
+gates, whose enables come from the source ports on the west edge, and each
+enable crossed the spine and came back (about 480 um of wire). Placement
+saw +18.5 ps, because it clocks every pin ideally, while the clock tree
+reaches a gate's clock pin about 160 ps before the registers behind it.
+
+Four changes closed it, each judged on the routed top:
+
+.. list-table:: Top setup at SS in function mode, flow's timing
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After clock tree (ps)
+     - Routed, last ECO round (ps)
+   * - 21
+     - spares and pairs, release 1.1's flow
+     - -115.8
+     - -112.1
+   * - 22
+     - placement clocks every gate's pin 150 ps early
+     - -30.9
+     - -24.9
+   * - 23
+     - the clock tree stage moves every gate under 10 ps one or two buffers
+       later, before its first setup repair
+     - +5.9
+     - -5.1
+   * - 24
+     - the same after the first setup repair
+     - 0.0
+     - -18.1
+   * - 25
+     - a buffer at a time, up to three, to 25 ps
+     - +2.0
+     - -21.1
+   * - 26
+     - the same to 60 ps
+     - +1.4
+     - -3.1
+   * - 27
+     - the same, and each ECO round moves a gate still late on the routed
+       wires, or one whose registers' incoming paths fail, by one more
+       buffer
+     - +1.4
+     - +3.5
+
+Run 23 moved 51 gates by two buffers each on timing read before any repair,
+which moved the selector's gates needlessly and left its compare chains
+5 ps short. Runs 24 and 25 judged the gates after the first repair, but
+routing moved the long enables by up to 45 ps from that estimate, and two
+gates that had read over 25 ps ended 21 ps short. A placement model of
+200 ps instead of 150 ps was tried once and left the clock tree at -80 ps,
+so it was dropped. In run 27 the clock tree stage moved the 48 line gates
+(three buffers for most), and the first ECO round moved one more line gate
+and the selector's done gate of tile 7, whose compare chain came in 7 ps
+late while the paths out of its registers kept 42 ps. The registers behind
+the line gates launch with over 150 ps to spare, so the moves cost them
+nothing, and the hold repairs pay for the later capture.
