@@ -161,5 +161,5 @@ so it was dropped. In run 27 the clock tree stage moved the 48 line gates
 (three buffers for most), and the first ECO round moved one more line gate
 and the selector's done gate of tile 7, whose compare chain came in 7 ps
 late while the paths out of its registers kept 42 ps. The registers behind
-the line gates launch with over 150 ps to spare, so the moves cost them
-nothing, and the hold repairs pay for the later capture.
+the line gates launched with over 150 ps to spare, so the moves leave them
+over 75 ps, and the hold repairs pay for the later capture.
