@@ -241,8 +241,8 @@ floorplan-fault:
 
 OWN_CHECKS += spare-cells-tile spare-cells-top
 OWN_FAULTS += spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
-	spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault pair-load-fault \
-	tie-stray-fault
+	spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault \
+	pair-load-fault tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -251,11 +251,13 @@ spare-cells-top:
 	python3 scripts/check_spares.py mde_top
 
 # Plant a case in a copy of a level's final layout, which the spare check must fail with the rule's message
+# A case that needs arithmetic is an awk script, the others are sed scripts.
 # $(call spare_fault,NAME,LEVEL,CASE,PATTERN)
 define spare_fault
 	rm -rf $(OWN)/$(1)
 	mkdir -p $(OWN)/$(1)
-	sed -f tests/cases/$(3).sed $(BUILD)/$(2)/6_final.def > $(OWN)/$(1)/6_final.def
+	$(if $(wildcard tests/cases/$(3).awk),awk -f tests/cases/$(3).awk,sed -f tests/cases/$(3).sed) \
+		$(BUILD)/$(2)/6_final.def > $(OWN)/$(1)/6_final.def
 	$(call own_planted,$(BUILD)/$(2)/6_final.def,$(OWN)/$(1)/6_final.def)
 	@$(call own_expect_failure,$(1),$(OWN)/$(1)/run.log,$(4),\
 		python3 scripts/check_spares.py $(2) --def $(OWN)/$(1)/6_final.def)
@@ -297,6 +299,10 @@ pair-apart-fault:
 pair-obstruction-fault:
 	$(call spare_fault,$@,mde_top,pair_obstruction,FAIL pair_obstructions: )
 
+# Open a second M2 track over a revision pair
+pair-opening-fault:
+	$(call spare_fault,$@,mde_top,pair_opening,revision\[6\]\.u_revision: .* of M2 open outside)
+
 # Run a wire of another net over a revision pair
 pair-wire-fault:
 	$(call spare_fault,$@,mde_top,pair_wire,FAIL pair_wires: )
@@ -310,8 +316,8 @@ tie-stray-fault:
 	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
 
 .PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault \
-	spare-unchained-fault spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault \
-	pair-load-fault tie-stray-fault
+	spare-unchained-fault spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-opening-fault \
+	pair-wire-fault pair-load-fault tie-stray-fault
 
 # Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
 # The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target

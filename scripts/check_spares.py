@@ -27,16 +27,10 @@ TOP_UNITS = {"src_buf": 3, "jnd_build": 4, "bcast": 3, "select": 4, "above_buf":
 LIMIT = {"mde_tile": 5.0, "mde_top": 10.0}
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOAD_DEPTH = 12
-EPSILON = 1e-6
 
-# Pin windows that a pair's obstructions may leave open, um
-# M1 may open over the box of the pin's shapes and two spacings around it.
-# M2 may open about the middle of the pin's tallest bar for the via down to
-# it, the step to the nearest M3 track and the spacing on both.
-M1_MARGIN = 0.036
-M2_REACH = (0.090, 0.054)
-END_SPACING = 0.018
-
+# Minimum spacing and width of M1 and M2 in the kit, in DB units of 1 nm
+SPACING = 18
+WIRE = 18
 
 def say(text):
     print("spares: " + text, flush=True)
@@ -518,7 +512,7 @@ def check_pair_placement(check, design, pairs):
 
 
 def uncovered(footprint, covers):
-    """Give the pieces of a box that no cover overlaps."""
+    """Give the pieces of a box, in DB units, that no cover overlaps."""
     xs = sorted(set([footprint[0], footprint[2]] + [value for box in covers for value in (box[0], box[2])
                                                     if footprint[0] < value < footprint[2]]))
     ys = sorted(set([footprint[1], footprint[3]] + [value for box in covers for value in (box[1], box[3])
@@ -536,52 +530,109 @@ def area(boxes):
     return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
 
 
-def check_pair_obstructions(check, design, pairs):
+def inside(piece, boxes):
+    return any(box[0] <= piece[0] and piece[2] <= box[2] and box[1] <= piece[1] and piece[3] <= box[3]
+               for box in boxes)
+
+
+def clip(box, frame):
+    return (max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3]))
+
+
+def nearest(tracks, value):
+    """Give the track nearest a value, the lower one of two at equal distance."""
+    return min(tracks, key=lambda track: abs(track - value))
+
+
+def pair_windows(design, pair, tracks):
+    """Give the openings, in DB units, that the obstructions of a pair must leave.
+
+    M1 opens over each output pin's shapes and one spacing around them. M2
+    opens along the M2 track nearest the middle of the two pins' bars, from
+    the westmost to the eastmost of the bars' middles and their nearest M3
+    tracks, widened by two wires and a spacing at each end and by a spacing
+    above and below the wire. Coordinates are halved as the placement script
+    halves them, in whole DB units.
+    """
     layout = design.layout
+    units = layout.units
+    windows = {"M1": [], "M2": []}
+    bars = []
+    for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
+        shapes = [tuple(int(round(value * units)) for value in box)
+                  for box in layout.pin_boxes(layout.components[name], pin, "M1")]
+        if not shapes:
+            return None, "no M1 shapes of %s/%s" % (name, pin)
+        windows["M1"].append((min(box[0] for box in shapes) - SPACING, min(box[1] for box in shapes) - SPACING,
+                              max(box[2] for box in shapes) + SPACING, max(box[3] for box in shapes) + SPACING))
+        tallest = 0
+        for box in shapes:
+            if box[3] - box[1] > tallest:
+                tallest = box[3] - box[1]
+                bar = box
+        bars.append(bar)
+    middles = [((bar[0] + bar[2]) // 2, (bar[1] + bar[3]) // 2) for bar in bars]
+    track = nearest(tracks["M2"], (middles[0][1] + middles[1][1]) // 2)
+    ends = [value for x, _ in middles for value in (x, nearest(tracks["M3"], x))]
+    reach = 2 * WIRE + SPACING
+    windows["M2"].append((min(ends) - reach, track - SPACING - WIRE // 2, max(ends) + reach, track + SPACING + WIRE // 2))
+    missed = [bar for bar in bars if not bar[1] <= track - WIRE // 2 or not track + WIRE // 2 <= bar[3]]
+    if missed:
+        return windows, "the M2 track at y %.3f um crosses only one of the two pins" % (track / units)
+    return windows, None
+
+
+def check_pair_obstructions(check, design, pairs, tracks):
+    layout = design.layout
+    units = layout.units
     problems = []
     if len(pairs) != 16:
         problems.append("%d revision pairs found, not 16" % len(pairs))
+    openings = []
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
-        footprint = pair.get("footprint")
-        if footprint is None:
+        if pair.get("footprint") is None:
             problems.append("%s: no single footprint to judge" % wrapper)
             continue
-        windows = {"M1": [], "M2": []}
-        for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
-            shapes = layout.pin_boxes(layout.components[name], pin, "M1")
-            if shapes:
-                windows["M1"].append((min(box[0] for box in shapes) - M1_MARGIN, min(box[1] for box in shapes) - M1_MARGIN,
-                                      max(box[2] for box in shapes) + M1_MARGIN, max(box[3] for box in shapes) + M1_MARGIN))
-                x1, y1, x2, y2 = max(shapes, key=lambda box: box[3] - box[1])
-                x, y = (x1 + x2) / 2, (y1 + y2) / 2
-                windows["M2"].append((x - M2_REACH[0], y - M2_REACH[1], x + M2_REACH[0], y + M2_REACH[1]))
-        if not windows["M2"]:
-            problems.append("%s: no M1 pin shapes of H and L found" % wrapper)
+        footprint = tuple(int(round(value * units)) for value in pair["footprint"])
+        windows, fault = pair_windows(design, pair, tracks)
+        if windows is None:
+            problems.append("%s: %s" % (wrapper, fault))
             continue
+        if fault:
+            problems.append("%s: %s" % (wrapper, fault))
+        pair["opening"] = tuple(value / units for value in windows["M2"][0])
 
         # Let the obstructions stop one spacing short of both ends of the pair
         # A neighbour's pin can take its via right at the cell edge. No wire
         # fits in so narrow a strip, and pair_wires finds any that lies there.
         x1, y1, x2, y2 = footprint
-        for layer in windows:
-            windows[layer] += [(x1, y1, x1 + END_SPACING, y2), (x2 - END_SPACING, y1, x2, y2)]
+        inner = (x1 + SPACING, y1, x2 - SPACING, y2)
         for layer in ("M1", "M2"):
-            covers = [box for blockage_layer, box in layout.blockages if blockage_layer == layer and overlaps(box, footprint)]
+            covers = [tuple(int(round(value * units)) for value in box) for blockage_layer, box in layout.blockages
+                      if blockage_layer == layer and overlaps(box, pair["footprint"])]
             if not covers:
                 problems.append("%s: no %s obstruction over the pair" % (wrapper, layer))
                 continue
-            open_pieces = uncovered(footprint, covers)
-            outside = [piece for piece in open_pieces
-                       if not any(window[0] - EPSILON <= piece[0] and piece[2] <= window[2] + EPSILON and
-                                  window[1] - EPSILON <= piece[1] and piece[3] <= window[3] + EPSILON
-                                  for window in windows[layer])]
-            pair.setdefault("open", {})[layer] = area(open_pieces)
+            allowed = [clip(window, inner) for window in windows[layer]]
+            allowed += [(x1, y1, x1 + SPACING, y2), (x2 - SPACING, y1, x2, y2)]
+            outside = [piece for piece in uncovered(footprint, covers) if not inside(piece, allowed)]
             if outside:
-                problems.append("%s: %.4f um2 of %s open outside the pin windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
-                                % ((wrapper, area(outside), layer) + outside[0]))
-    opened = [pair["open"][layer] for pair in pairs.values() for layer in pair.get("open", {})]
-    check.rule("pair_obstructions", problems, "M1 and M2 obstructions over %d pairs, open only at the H and L pins "
-               "(largest opening %.4f um2 a layer)" % (len(pairs), max(opened) if opened else 0.0))
+                problems.append("%s: %.4f um2 of %s open outside its windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
+                                % ((wrapper, area(outside) / units ** 2, layer) +
+                                   tuple(value / units for value in outside[0])))
+            for window in windows[layer]:
+                wanted = clip(window, inner)
+                shut = area([wanted]) - area(uncovered(wanted, covers))
+                if shut > 0:
+                    problems.append("%s: %.4f um2 of the %s window (%.3f, %.3f)-(%.3f, %.3f) is obstructed"
+                                    % ((wrapper, shut / units ** 2, layer) + tuple(value / units for value in wanted)))
+        west, bottom, east, top = windows["M2"][0]
+        openings.append((east - west) / units)
+        say("  %s: M2 open along the track at y %.3f um from x %.3f to %.3f um" % (
+            wrapper, (bottom + top) / 2 / units, west / units, east / units))
+    check.rule("pair_obstructions", problems, "M1 and M2 obstructions over %d pairs, open on M1 at the H and L pins "
+               "and on M2 along one track joining them (openings %.3f to %.3f um long)"
+               % (len(pairs), min(openings) if openings else 0.0, max(openings) if openings else 0.0))
 
 
 def connected_output(design, pair):
@@ -605,8 +656,9 @@ def check_pair_wires(check, design, pairs):
             problems.append("%s: no single footprint to judge" % wrapper)
             continue
         own = set(design.net_of(name, pin) for name, pin in ((pair["high"], "H"), (pair["low"], "L"))) - {None}
+        areas = [footprint] + ([pair["opening"]] if "opening" in pair else [])
         for net, layer, box in design.layout.wires:
-            if layer in ("M1", "V1", "M2") and overlaps(box, footprint):
+            if layer in ("M1", "V1", "M2") and any(overlaps(box, place) for place in areas):
                 shapes += 1
                 if net not in own:
                     problems.append("%s: net %s has %s at (%.3f, %.3f)-(%.3f, %.3f) over the pair"
@@ -706,9 +758,9 @@ def main():
             library.read(lef)
 
         # Read the layout, keeping the wires over the tie cells
-        wanted = None
+        wanted = tracks = None
         if level == "mde_top":
-            wanted = tie_boxes(library, def_path)
+            wanted, tracks = read_ahead(library, def_path)
         layout = Layout(library, def_path, say, wanted)
         design = Design(layout)
         say("%s: %d components, %d nets, %d ports, %d blockages, %d wire shapes near tie cells"
@@ -729,7 +781,7 @@ def main():
         pairs = find_pairs(design) if level == "mde_top" else {}
         if level == "mde_top":
             check_pair_placement(check, design, pairs)
-            check_pair_obstructions(check, design, pairs)
+            check_pair_obstructions(check, design, pairs, tracks)
             check_pair_wires(check, design, pairs)
             check_pair_loads(check, design, pairs)
         else:
@@ -746,16 +798,28 @@ def main():
     return 0
 
 
-def tie_boxes(library, path):
-    """Give the boxes of every placed tie cell of a DEF, read ahead of the whole file."""
+def read_ahead(library, path):
+    """Give the boxes of every placed tie cell of a DEF and its M2 rows and M3 columns of tracks.
+
+    The DEF is read up to its components, ahead of the whole file. Tracks are
+    in DB units.
+    """
     if not os.path.isfile(path):
         raise Failure("no DEF %s" % path)
     boxes = []
+    tracks = {"M2": set(), "M3": set()}
     units = None
     inside = False
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
+        elif line.startswith("TRACKS "):
+            match = re.match(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", line)
+            if not match:
+                raise Failure("%s: unread tracks: %s" % (path, line.strip()))
+            axis, start, count, step, layer = match.groups()
+            if (layer, axis) in (("M2", "Y"), ("M3", "X")):
+                tracks[layer].update(int(start) + index * int(step) for index in range(int(count)))
         elif line.startswith("COMPONENTS "):
             inside = True
         elif line.startswith("END COMPONENTS"):
@@ -766,7 +830,10 @@ def tie_boxes(library, path):
                 master = library.masters[match.group(1)]
                 x, y = float(match.group(2)) / units, float(match.group(3)) / units
                 boxes.append((x, y, x + master.width, y + master.height))
-    return boxes
+    for layer, values in tracks.items():
+        if not values:
+            raise Failure("%s has no %s tracks" % (path, layer))
+    return boxes, {layer: sorted(values) for layer, values in tracks.items()}
 
 
 if __name__ == "__main__":
