@@ -241,8 +241,8 @@ floorplan-fault:
 
 OWN_CHECKS += spare-cells-tile spare-cells-top
 OWN_FAULTS += spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
-	spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault \
-	pair-load-fault tie-stray-fault
+	spare-gated-fault spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault pair-opening-fault \
+	pair-wire-fault pair-load-fault tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -291,6 +291,10 @@ spare-gated-fault:
 spare-resized-fault:
 	$(call spare_fault,$@,mde_tile,spare_cell_resized,FAIL intact: )
 
+# Size a spare flop beyond SDFHx3
+spare-flop-size-fault:
+	$(call spare_fault,$@,mde_tile,spare_flop_size,spare_lanes_0_dff0 is SDFHx4_ASAP7_75t_R)
+
 # Pull a revision pair apart
 pair-apart-fault:
 	$(call spare_fault,$@,mde_top,pair_apart,FAIL pair_placement: )
@@ -316,8 +320,8 @@ tie-stray-fault:
 	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
 
 .PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault \
-	spare-unchained-fault spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-opening-fault \
-	pair-wire-fault pair-load-fault tie-stray-fault
+	spare-unchained-fault spare-gated-fault spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault \
+	pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
 
 # Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
 # The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target

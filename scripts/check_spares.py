@@ -15,6 +15,9 @@ VT = "_ASAP7_75t_R"
 TIE_LOW = "TIELOx1" + VT
 TIE_HIGH = "TIEHIx1" + VT
 
+# Repair may size a spare flop up where its next scan hop is long
+FLOP_SIZES = ["SDFHx%d%s" % (drive, VT) for drive in (1, 2, 3)]
+
 # Tile regions, each with its label and the test of its registers' names
 TILE_CLUSTERS = {
     "lanes": ("lanes (g_lane*)", lambda name: name.startswith("g_lane[")),
@@ -184,6 +187,7 @@ def check_clusters(check, design, level, clusters):
     layout = design.layout
     found = {}
     problems = []
+    sized = []
     for cluster in clusters:
         cells = {}
         for kind, master, count in KINDS:
@@ -193,8 +197,11 @@ def check_clusters(check, design, level, clusters):
                 if component is None:
                     problems.append("%s: %s missing" % (cluster, name))
                     continue
-                if component.master != master + VT:
-                    problems.append("%s: %s is %s, not %s" % (cluster, name, component.master, master + VT))
+                allowed = FLOP_SIZES if kind == "dff" else [master + VT]
+                if component.master not in allowed:
+                    problems.append("%s: %s is %s, not %s" % (cluster, name, component.master, " or ".join(allowed)))
+                elif component.master != master + VT:
+                    sized.append("%s is %s" % (name, component.master))
                 cells[name] = component
         tie = layout.components.get("spare_%s_tie" % cluster)
         if tie is None:
@@ -217,8 +224,8 @@ def check_clusters(check, design, level, clusters):
     if strangers:
         problems.append("%d spare cells beyond the expected ones, such as %s" % (len(strangers), " ".join(strangers[:4])))
     faulty = set(problem.split(":")[0] for problem in problems)
-    detail = "%d of %d clusters with their 23 cells of the right masters" % (
-        len([cluster for cluster in found if cluster not in faulty]), len(clusters))
+    detail = "%d of %d clusters with their 23 cells of the right masters, %d of the flops sized up" % (
+        len([cluster for cluster in found if cluster not in faulty]), len(clusters), len(sized))
     if level == "mde_tile" and len(found) == len(clusters):
         x1, y1, x2, y2 = layout.die
         quarters = {}
@@ -233,6 +240,8 @@ def check_clusters(check, design, level, clusters):
         detail += ", clusters by quarter " + ", ".join("%s %d" % (quarter, len(quarters.get(quarter, [])))
                                                      for quarter in ("north-west", "north-east", "south-west", "south-east"))
     check.rule("clusters", problems, detail)
+    for line in sized:
+        say("  sized up: " + line)
     return found
 
 
@@ -413,17 +422,22 @@ def check_intact(check, design, initial_path):
         raise Failure("%s has no COMPONENTS section" % initial_path)
     final = {name: component.master for name, component in spare_cells(design.layout.components).items()}
     problems = []
+    sized = []
     for name, master in sorted(initial.items()):
         if name not in final:
             problems.append("%s (%s) removed" % (name, master))
-        elif final[name] != master:
+        elif final[name] != master and not (master in FLOP_SIZES and final[name] in FLOP_SIZES):
             problems.append("%s resized from %s to %s" % (name, master, final[name]))
+        elif final[name] != master:
+            sized.append("%s from %s to %s" % (name, master, final[name]))
     for name in sorted(set(final) - set(initial)):
         problems.append("%s (%s) added" % (name, final[name]))
     if not initial:
         problems.append("%s holds no spare cell" % initial_path)
-    check.rule("intact", problems, "%d spare cells of %s still present with their masters"
-               % (len(initial), os.path.basename(initial_path)))
+    check.rule("intact", problems, "%d spare cells of %s still present with their masters, %d of the flops sized up since"
+               % (len(initial), os.path.basename(initial_path), len(sized)))
+    for line in sized:
+        say("  sized up: " + line)
 
 
 def find_pairs(design):
