@@ -240,9 +240,9 @@ floorplan-fault:
 # Spare cells and revision tie pairs of both routed levels
 
 OWN_CHECKS += spare-cells-tile spare-cells-top
-OWN_FAULTS += spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
-	spare-gated-fault spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault pair-opening-fault \
-	pair-wire-fault pair-load-fault tie-stray-fault
+OWN_FAULTS += spare-far-fault spare-control-far-fault spare-quarter-fault spare-channel-fault spare-missing-fault \
+	spare-untied-fault spare-unchained-fault spare-gated-fault spare-resized-fault spare-flop-size-fault pair-apart-fault \
+	pair-obstruction-fault pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -266,6 +266,14 @@ endef
 # Move a tile cluster far from its registers
 spare-far-fault:
 	$(call spare_fault,$@,mde_tile,spare_cluster_far,FAIL distance: )
+
+# Move a control cluster away from the control registers, which must not count its own flops
+spare-control-far-fault:
+	$(call spare_fault,$@,mde_tile,spare_control_far,control_0: centre .* over 5 um)
+
+# Move a tile cluster into the quarter of its region's other cluster
+spare-quarter-fault:
+	$(call spare_fault,$@,mde_tile,spare_cluster_quarter,FAIL quarters: )
 
 # Move a top cluster into a channel between tiles
 spare-channel-fault:
@@ -319,9 +327,10 @@ pair-load-fault:
 tie-stray-fault:
 	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
 
-.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault \
-	spare-unchained-fault spare-gated-fault spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault \
-	pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
+.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-control-far-fault spare-quarter-fault \
+	spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-gated-fault \
+	spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault \
+	pair-load-fault tie-stray-fault
 
 # Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
 # The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target

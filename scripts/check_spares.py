@@ -182,7 +182,7 @@ def spare_cells(components):
     return {name: component for name, component in components.items() if name.startswith("spare_")}
 
 
-def check_clusters(check, design, level, clusters):
+def check_clusters(check, design, clusters):
     """Find each expected cluster with exactly its cells, and place it."""
     layout = design.layout
     found = {}
@@ -226,36 +226,52 @@ def check_clusters(check, design, level, clusters):
     faulty = set(problem.split(":")[0] for problem in problems)
     detail = "%d of %d clusters with their 23 cells of the right masters, %d of the flops sized up" % (
         len([cluster for cluster in found if cluster not in faulty]), len(clusters), len(sized))
-    if level == "mde_tile" and len(found) == len(clusters):
-        x1, y1, x2, y2 = layout.die
-        quarters = {}
-        for cluster, entry in found.items():
-            x, y = entry["centre"]
-            quarter = ("north" if y >= (y1 + y2) / 2 else "south") + ("-east" if x >= (x1 + x2) / 2 else "-west")
-            entry["quarter"] = quarter
-            quarters.setdefault(quarter, []).append(cluster)
-        for quarter in ("north-west", "north-east", "south-west", "south-east"):
-            if len(quarters.get(quarter, [])) != 2:
-                problems.append("the %s quarter holds %s, not two clusters" % (quarter, quarters.get(quarter, "none")))
-        detail += ", clusters by quarter " + ", ".join("%s %d" % (quarter, len(quarters.get(quarter, [])))
-                                                     for quarter in ("north-west", "north-east", "south-west", "south-east"))
     check.rule("clusters", problems, detail)
     for line in sized:
         say("  sized up: " + line)
     return found
 
 
+def check_quarters(check, design, clusters, found):
+    """Count the tile's clusters in the quadrants about its centre lines, and part each region's two."""
+    x1, y1, x2, y2 = design.layout.die
+    names = ("north-west", "north-east", "south-west", "south-east")
+    quarters = {name: [] for name in names}
+    problems = []
+    for cluster in clusters:
+        if cluster not in found:
+            problems.append("%s: not found, in no quarter" % cluster)
+            continue
+        x, y = found[cluster]["centre"]
+        quarter = ("north" if y >= (y1 + y2) / 2 else "south") + ("-east" if x >= (x1 + x2) / 2 else "-west")
+        found[cluster]["quarter"] = quarter
+        quarters[quarter].append(cluster)
+    for quarter in names:
+        if len(quarters[quarter]) != 2:
+            problems.append("the %s quarter holds %s, not two clusters" % (quarter, " ".join(quarters[quarter]) or "none"))
+    regions = {}
+    for cluster in found:
+        regions.setdefault(cluster.rsplit("_", 1)[0], []).append(cluster)
+    for region, members in sorted(regions.items()):
+        places = [found[cluster]["quarter"] for cluster in members if "quarter" in found[cluster]]
+        if len(set(places)) != len(places):
+            problems.append("%s lie together in the %s quarter" % (" and ".join(sorted(members)), places[0]))
+    check.rule("quarters", problems, "clusters about the centre lines at (%.3f, %.3f) um: %s" % (
+        (x1 + x2) / 2, (y1 + y2) / 2, ", ".join("%s %s" % (quarter, " ".join(quarters[quarter]) or "none")
+                                                for quarter in names)))
+
+
 def unit_registers(design, level, clusters):
+    """Give each cluster's unit or region registers, which never hold a spare flop."""
     registers = {}
-    spare = set(spare_cells(design.layout.components))
     plain_registers = [name for name in design.layout.components
-                       if name not in spare and design.is_register(name)]
+                       if not name.startswith("spare_") and design.is_register(name)]
     for cluster, (label, test, _) in clusters.items():
         if test is not None:
             registers[cluster] = [name for name in plain_registers if test(name)]
     if level == "mde_top":
-        registers["west_0"] = sorted(port_registers(design, r"^dec_"))
-        registers["east_0"] = sorted(port_registers(design, r"^ahb_"))
+        registers["west_0"] = sorted(name for name in port_registers(design, r"^dec_") if not name.startswith("spare_"))
+        registers["east_0"] = sorted(name for name in port_registers(design, r"^ahb_") if not name.startswith("spare_"))
     return registers
 
 
@@ -284,8 +300,9 @@ def check_distance(check, design, level, clusters, found, registers):
             problems.append("%s: centre (%.2f, %.2f) is %.2f um from %s, over %.0f um"
                             % (cluster, centre[0], centre[1], gap, nearest, limit))
     gaps = [entry["distance"] for entry in found.values() if "distance" in entry]
-    check.rule("distance", problems, "%d clusters measured, farthest %.2f um from its unit (limit %.0f um)"
-               % (len(gaps), max(gaps) if gaps else float("nan"), limit))
+    spare_flops = len([name for name in design.layout.components if name.startswith("spare_") and design.is_register(name)])
+    check.rule("distance", problems, "%d clusters measured, farthest %.2f um from its unit (limit %.0f um), "
+               "the %d spare flops in no unit" % (len(gaps), max(gaps) if gaps else float("nan"), limit, spare_flops))
 
 
 def check_channels(check, design, found):
@@ -782,7 +799,9 @@ def main():
                len(layout.wires)))
 
         clusters = expected_clusters(level)
-        found = check_clusters(check, design, level, clusters)
+        found = check_clusters(check, design, clusters)
+        if level == "mde_tile":
+            check_quarters(check, design, clusters, found)
         registers = unit_registers(design, level, clusters)
         check_distance(check, design, level, clusters, found, registers)
         if level == "mde_top":
