@@ -241,8 +241,8 @@ floorplan-fault:
 
 OWN_CHECKS += spare-cells-tile spare-cells-top
 OWN_FAULTS += spare-far-fault spare-control-far-fault spare-quarter-fault spare-channel-fault spare-missing-fault \
-	spare-untied-fault spare-unchained-fault spare-gated-fault spare-resized-fault spare-flop-size-fault pair-apart-fault \
-	pair-obstruction-fault pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
+	spare-untied-fault spare-unchained-fault spare-domain-fault spare-gated-fault spare-resized-fault spare-flop-size-fault \
+	pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -291,6 +291,15 @@ spare-untied-fault:
 spare-unchained-fault:
 	$(call spare_fault,$@,mde_tile,spare_flop_unchained,FAIL chains: )
 
+# List a core register in the AHB chain of a spare flop
+spare-domain-fault:
+	rm -rf $(OWN)/$@
+	mkdir -p $(OWN)/$@
+	sed -f tests/cases/spare_chain_domain.sed $(BUILD)/mde_top/scan_chains.txt > $(OWN)/$@/scan_chains.txt
+	$(call own_planted,$(BUILD)/mde_top/scan_chains.txt,$(OWN)/$@/scan_chains.txt)
+	@$(call own_expect_failure,$@,$(OWN)/$@/run.log,spare flops on ahb_clk.* clocked from core_clk,\
+		python3 scripts/check_spares.py mde_top --chains $(OWN)/$@/scan_chains.txt)
+
 # Clock a spare flop below a clock gate
 spare-gated-fault:
 	$(call spare_fault,$@,mde_tile,spare_flop_gated,FAIL clocks: )
@@ -328,7 +337,7 @@ tie-stray-fault:
 	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
 
 .PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-control-far-fault spare-quarter-fault \
-	spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-gated-fault \
+	spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-domain-fault spare-gated-fault \
 	spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault \
 	pair-load-fault tie-stray-fault
 

@@ -108,6 +108,16 @@ class Design:
             return passed, ("cell", inst, pin)
         return passed, ("loop", net)
 
+    def clock_source(self, inst):
+        """Follow a register's clock back through buffers and clock gates to where it starts."""
+        net = self.net_of(inst, "CLK")
+        for _ in range(8):
+            _, end = self.back(net) if net else ([], ("none", None))
+            if end[0] != "cell" or not self.layout.components[end[1]].master.startswith("ICG"):
+                return end
+            net = self.net_of(end[1], "CLK")
+        return ("loop", net)
+
     def forward(self, net):
         """Give every load reached from a net through buffers and inverters."""
         reached = []
@@ -356,7 +366,7 @@ def check_tied(check, design, found):
     check.rule("tied", problems, "%d spare inputs on their cluster's tie net, flops' SE on scan_en" % pins)
 
 
-def check_chains(check, design, found, chains):
+def check_chains(check, design, clusters, found, chains):
     problems = []
     listed = {}
     for chain, flops in chains.items():
@@ -379,8 +389,34 @@ def check_chains(check, design, found, chains):
                  [load for load in reached if load[0] is None and load[1].startswith("scan_out[")]
         if not onward:
             problems.append("%s/QN drives no SI and no scan output" % flop)
-    check.rule("chains", problems, "%d spare flops, each listed in a chain and wired in it from scan_in to scan_out"
-               % len(flops))
+
+    # Check that each spare flop's chain is of this level and of its clock alone
+    domains = {}
+    for flop in sorted(flops):
+        if flop not in listed:
+            continue
+        chain = listed[flop][0]
+        clock = clusters[flop[len("spare_"):].rsplit("_", 1)[0]][2]
+        domains.setdefault(chain, {}).setdefault(clock, []).append(flop)
+    members = 0
+    for chain, by_clock in sorted(domains.items()):
+        if len(by_clock) > 1:
+            problems.append("chain %d holds spare flops of %s" % (chain, " and ".join(sorted(by_clock))))
+        for clock, spares in sorted(by_clock.items()):
+            strangers = []
+            for name in chains[chain]:
+                if name not in design.layout.components or not design.is_register(name):
+                    strangers.append("%s, no register of this level" % name)
+                    continue
+                source = design.clock_source(name)
+                if source != ("port", clock):
+                    strangers.append("%s, clocked from %s" % (name, source[-1]))
+            members += len(chains[chain])
+            if strangers:
+                problems.append("chain %d, with %d spare flops on %s, holds %d flops off that clock or level, such as %s"
+                                % (chain, len(spares), clock, len(strangers), strangers[0]))
+    check.rule("chains", problems, "%d spare flops, each listed in a chain and wired in it from scan_in to scan_out, "
+               "on %d chains whose %d flops were traced to their clock ports" % (len(flops), len(domains), members))
     return listed
 
 
@@ -808,7 +844,7 @@ def main():
             check_channels(check, design, found)
         check_tied(check, design, found)
         chains = read_chains(args.chains or os.path.join(build, "scan_chains.txt"))
-        listed = check_chains(check, design, found, chains)
+        listed = check_chains(check, design, clusters, found, chains)
         check_clocks(check, design, clusters, found, chains, listed)
         check_intact(check, design, args.initial or os.path.join(build, "3_place.def"))
         pairs = find_pairs(design) if level == "mde_top" else {}
