@@ -242,7 +242,7 @@ floorplan-fault:
 OWN_CHECKS += spare-cells-tile spare-cells-top
 OWN_FAULTS += spare-far-fault spare-control-far-fault spare-quarter-fault spare-channel-fault spare-missing-fault \
 	spare-untied-fault spare-unchained-fault spare-domain-fault spare-gated-fault spare-resized-fault spare-flop-size-fault \
-	pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
+	pair-apart-fault pair-far-fault pair-obstruction-fault pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -316,6 +316,10 @@ spare-flop-size-fault:
 pair-apart-fault:
 	$(call spare_fault,$@,mde_top,pair_apart,FAIL pair_placement: )
 
+# Move a revision pair away from its load
+pair-far-fault:
+	$(call spare_fault,$@,mde_top,pair_far,revision\[3\]\.u_revision: .* um from its load)
+
 # Remove the corner obstructions of a revision pair
 pair-obstruction-fault:
 	$(call spare_fault,$@,mde_top,pair_obstruction,FAIL pair_obstructions: )
@@ -338,8 +342,8 @@ tie-stray-fault:
 
 .PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-control-far-fault spare-quarter-fault \
 	spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-domain-fault spare-gated-fault \
-	spare-resized-fault spare-flop-size-fault pair-apart-fault pair-obstruction-fault pair-opening-fault pair-wire-fault \
-	pair-load-fault tie-stray-fault
+	spare-resized-fault spare-flop-size-fault pair-apart-fault pair-far-fault pair-obstruction-fault pair-opening-fault \
+	pair-wire-fault pair-load-fault tie-stray-fault
 
 # Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
 # The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target

@@ -28,6 +28,7 @@ TILE_CLUSTERS = {
 }
 TOP_UNITS = {"src_buf": 3, "jnd_build": 4, "bcast": 3, "select": 4, "above_buf": 3, "cfg_core": 2, "cfg_ahb": 3}
 LIMIT = {"mde_tile": 5.0, "mde_top": 10.0}
+PIN_REACH = 5.0
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOAD_DEPTH = 12
 
@@ -759,13 +760,22 @@ def reaches_read_register(design, start, bit):
     return None, None
 
 
+def pin_centre(layout, inst, pin):
+    boxes = layout.pin_boxes(layout.components[inst], pin, "M1")
+    if not boxes:
+        return None
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+
 def check_pair_loads(check, design, pairs):
     layout = design.layout
     values = {}
+    gaps = []
     problems = []
     if len(pairs) != 16:
         problems.append("%d revision pairs found, not 16" % len(pairs))
-    say("%-44s %4s %-26s %-30s %9s  %s" % ("pair", "bit", "connected", "load", "distance", "read register"))
+    say("%-44s %4s %-26s %-30s %9s  %s" % ("pair", "bit", "connected", "load", "pin gap", "read register"))
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
         connected = connected_output(design, pair)
         if len(connected) != 1:
@@ -782,12 +792,19 @@ def check_pair_loads(check, design, pairs):
                 problems.append("%s: %s/%s drives the port %s" % (wrapper, tie, pin, load_pin))
                 continue
             master = layout.components[load].master
-            gap = distance(layout.centre(layout.components[tie]), layout.centre(layout.components[load]))
+            start, end = pin_centre(layout, tie, pin), pin_centre(layout, load, load_pin)
+            gap = distance(start, end) if start and end else float("nan")
+            gaps.append(gap)
             register, depth = (None, None) if master.startswith("TIE") or design.is_register(load) else \
                 reaches_read_register(design, load, pair["bit"])
             say("%-44s %4d %-26s %-30s %6.2f um  %s" % (wrapper, pair["bit"], "%s/%s" % (tie.split(".")[-1], pin),
                                                        "%s/%s (%s)" % (load, load_pin, master.split("_ASAP7")[0]), gap,
                                                        "%s, %d levels" % (register, depth) if register else "none"))
+            if not start or not end:
+                problems.append("%s: no M1 shapes of %s/%s or %s/%s to measure" % (wrapper, tie, pin, load, load_pin))
+            elif gap > PIN_REACH:
+                problems.append("%s: %s/%s is %.2f um from its load's pin %s/%s, over %.0f um"
+                                % (wrapper, tie, pin, gap, load, load_pin, PIN_REACH))
             if master.startswith("TIE"):
                 problems.append("%s: %s/%s drives another tie cell %s" % (wrapper, tie, pin, load))
             elif register is None:
@@ -796,8 +813,10 @@ def check_pair_loads(check, design, pairs):
     if len(values) == 16:
         word = sum(value << bit for bit, value in values.items())
         say("revision pairs read MAJOR %d, MINOR %d (0x%04X)" % (word >> 8, word & 0xFF, word))
-    check.rule("pair_loads", problems, "%d of %d pairs drive read logic into their ahb_hrdata bit"
-               % (len(set(pairs) - set(problem.split(":")[0] for problem in problems)), len(pairs)))
+    check.rule("pair_loads", problems, "%d of %d pairs drive read logic into their ahb_hrdata bit from a pin at most "
+               "%.2f um from the load's pin (limit %.0f um)"
+               % (len(set(pairs) - set(problem.split(":")[0] for problem in problems)), len(pairs),
+                  max(gaps) if gaps else float("nan"), PIN_REACH))
 
 
 def main():
