@@ -515,19 +515,20 @@ def find_pairs(design):
 
 
 def check_ties(check, design, clusters, pairs):
-    """Allow tie cells in the pairs, the clusters and on the design's own constants alone."""
+    """Allow tie cells in the pairs, the clusters and on synthesis constants alone."""
     layout = design.layout
-    allowed = set("spare_%s_tie" % cluster for cluster in clusters)
+    cluster_ties = set("spare_%s_tie" % cluster for cluster in clusters)
+    pair_ties = set()
     guarded = set()
     for pair in pairs.values():
-        allowed.update((pair["high"], pair["low"]))
+        pair_ties.update((pair["high"], pair["low"]))
         for _, _, net in connected_output(design, pair):
             guarded.update(inst for inst, _ in design.loads(net))
     ties = sorted(name for name, component in layout.components.items() if component.master.startswith("TIE"))
     constants = []
     problems = []
     for name in ties:
-        if name in allowed:
+        if name in cluster_ties or name in pair_ties:
             continue
         master = layout.components[name].master
         pin = design.master(name).outputs()[0]
@@ -542,10 +543,11 @@ def check_ties(check, design, clusters, pairs):
                             % (name, master, " ".join("%s/%s" % load for load in loads[:3])))
         else:
             constants.append(name)
-    check.rule("ties", problems, "%d tie cells: %d in spare clusters, %d in revision pairs, %d on the design's "
-               "own constants" % (len(ties), len(clusters), 2 * len(pairs), len(constants)))
+    check.rule("ties", problems, "%d tie cells: %d of the revision pairs, %d of the spare clusters, %d synthesis "
+               "constants" % (len(ties), len(pair_ties.intersection(ties)), len(cluster_ties.intersection(ties)),
+                              len(constants)))
     for name in constants:
-        say("  constant %s (%s)" % (name, layout.components[name].master))
+        say("  synthesis constant %s (%s)" % (name, layout.components[name].master))
 
 
 def check_pair_placement(check, design, pairs):
