@@ -359,7 +359,7 @@ eco-rehearsal:
 	$(call logged,$(REHEARSAL)/6_final_gds.log,klayout -zz -r scripts/merge_gds.py -rd def=$(REHEARSAL)/6_final.def \
 		-rd out=$(REHEARSAL)/6_final.gds -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(GDS_LEFS_mde_top)" \
 		-rd gds="$(CELL_GDS) $(GDS_CELLS_mde_top)" -rd empty='fakeram.*')
-	signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs -j 4 --out $(REHEARSAL)/signoff 2>&1 \
+	signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs -j 3 --out $(REHEARSAL)/signoff 2>&1 \
 		| tee $(REHEARSAL)/signoff.log || true
 	python3 scripts/eco_summary.py $(REHEARSAL)/start.def $(REHEARSAL)/6_final.def --report $(REHEARSAL)/signoff/report.json \
 		| tee $(REHEARSAL)/verdict.txt

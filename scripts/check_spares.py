@@ -36,6 +36,7 @@ LOAD_DEPTH = 12
 SPACING = 18
 WIRE = 18
 
+
 def say(text):
     print("spares: " + text, flush=True)
 
