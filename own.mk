@@ -240,9 +240,9 @@ floorplan-fault:
 # Spare cells and revision tie pairs of both routed levels
 
 OWN_CHECKS += spare-cells-tile spare-cells-top
-OWN_FAULTS += spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault \
-	spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault pair-load-fault \
-	tie-stray-fault
+OWN_FAULTS += spare-far-fault spare-control-far-fault spare-quarter-fault spare-channel-fault spare-missing-fault \
+	spare-untied-fault spare-unchained-fault spare-domain-fault spare-gated-fault spare-resized-fault spare-flop-size-fault \
+	pair-apart-fault pair-far-fault pair-obstruction-fault pair-opening-fault pair-wire-fault pair-load-fault tie-stray-fault
 
 spare-cells-tile:
 	python3 scripts/check_spares.py mde_tile
@@ -251,11 +251,13 @@ spare-cells-top:
 	python3 scripts/check_spares.py mde_top
 
 # Plant a case in a copy of a level's final layout, which the spare check must fail with the rule's message
+# A case that needs arithmetic is an awk script, the others are sed scripts.
 # $(call spare_fault,NAME,LEVEL,CASE,PATTERN)
 define spare_fault
 	rm -rf $(OWN)/$(1)
 	mkdir -p $(OWN)/$(1)
-	sed -f tests/cases/$(3).sed $(BUILD)/$(2)/6_final.def > $(OWN)/$(1)/6_final.def
+	$(if $(wildcard tests/cases/$(3).awk),awk -f tests/cases/$(3).awk,sed -f tests/cases/$(3).sed) \
+		$(BUILD)/$(2)/6_final.def > $(OWN)/$(1)/6_final.def
 	$(call own_planted,$(BUILD)/$(2)/6_final.def,$(OWN)/$(1)/6_final.def)
 	@$(call own_expect_failure,$(1),$(OWN)/$(1)/run.log,$(4),\
 		python3 scripts/check_spares.py $(2) --def $(OWN)/$(1)/6_final.def)
@@ -264,6 +266,14 @@ endef
 # Move a tile cluster far from its registers
 spare-far-fault:
 	$(call spare_fault,$@,mde_tile,spare_cluster_far,FAIL distance: )
+
+# Move a control cluster away from the control registers, which must not count its own flops
+spare-control-far-fault:
+	$(call spare_fault,$@,mde_tile,spare_control_far,control_0: centre .* over 5 um)
+
+# Move a tile cluster into the quarter of its region's other cluster
+spare-quarter-fault:
+	$(call spare_fault,$@,mde_tile,spare_cluster_quarter,FAIL quarters: )
 
 # Move a top cluster into a channel between tiles
 spare-channel-fault:
@@ -281,6 +291,15 @@ spare-untied-fault:
 spare-unchained-fault:
 	$(call spare_fault,$@,mde_tile,spare_flop_unchained,FAIL chains: )
 
+# List a core register in the AHB chain of a spare flop
+spare-domain-fault:
+	rm -rf $(OWN)/$@
+	mkdir -p $(OWN)/$@
+	sed -f tests/cases/spare_chain_domain.sed $(BUILD)/mde_top/scan_chains.txt > $(OWN)/$@/scan_chains.txt
+	$(call own_planted,$(BUILD)/mde_top/scan_chains.txt,$(OWN)/$@/scan_chains.txt)
+	@$(call own_expect_failure,$@,$(OWN)/$@/run.log,spare flops on ahb_clk.* clocked from core_clk,\
+		python3 scripts/check_spares.py mde_top --chains $(OWN)/$@/scan_chains.txt)
+
 # Clock a spare flop below a clock gate
 spare-gated-fault:
 	$(call spare_fault,$@,mde_tile,spare_flop_gated,FAIL clocks: )
@@ -289,13 +308,25 @@ spare-gated-fault:
 spare-resized-fault:
 	$(call spare_fault,$@,mde_tile,spare_cell_resized,FAIL intact: )
 
+# Size a spare flop beyond SDFHx3
+spare-flop-size-fault:
+	$(call spare_fault,$@,mde_tile,spare_flop_size,spare_lanes_0_dff0 is SDFHx4_ASAP7_75t_R)
+
 # Pull a revision pair apart
 pair-apart-fault:
 	$(call spare_fault,$@,mde_top,pair_apart,FAIL pair_placement: )
 
+# Move a revision pair away from its load
+pair-far-fault:
+	$(call spare_fault,$@,mde_top,pair_far,revision\[3\]\.u_revision: .* um from its load)
+
 # Remove the corner obstructions of a revision pair
 pair-obstruction-fault:
 	$(call spare_fault,$@,mde_top,pair_obstruction,FAIL pair_obstructions: )
+
+# Open a second M2 track over a revision pair
+pair-opening-fault:
+	$(call spare_fault,$@,mde_top,pair_opening,revision\[6\]\.u_revision: .* of M2 open outside)
 
 # Run a wire of another net over a revision pair
 pair-wire-fault:
@@ -309,9 +340,10 @@ pair-load-fault:
 tie-stray-fault:
 	$(call spare_fault,$@,mde_top,tie_stray,FAIL ties: )
 
-.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-channel-fault spare-missing-fault spare-untied-fault \
-	spare-unchained-fault spare-gated-fault spare-resized-fault pair-apart-fault pair-obstruction-fault pair-wire-fault \
-	pair-load-fault tie-stray-fault
+.PHONY: spare-cells-tile spare-cells-top spare-far-fault spare-control-far-fault spare-quarter-fault \
+	spare-channel-fault spare-missing-fault spare-untied-fault spare-unchained-fault spare-domain-fault spare-gated-fault \
+	spare-resized-fault spare-flop-size-fault pair-apart-fault pair-far-fault pair-obstruction-fault pair-opening-fault \
+	pair-wire-fault pair-load-fault tie-stray-fault
 
 # Flip revision bit 0 on a copy of the routed top by metal alone, and judge the copy
 # The bit reads 0 in release 1.2, so MINOR reads 3 after the flip. The target
@@ -327,7 +359,7 @@ eco-rehearsal:
 	$(call logged,$(REHEARSAL)/6_final_gds.log,klayout -zz -r scripts/merge_gds.py -rd def=$(REHEARSAL)/6_final.def \
 		-rd out=$(REHEARSAL)/6_final.gds -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(GDS_LEFS_mde_top)" \
 		-rd gds="$(CELL_GDS) $(GDS_CELLS_mde_top)" -rd empty='fakeram.*')
-	signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs -j 4 --out $(REHEARSAL)/signoff 2>&1 \
+	signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs -j 3 --out $(REHEARSAL)/signoff 2>&1 \
 		| tee $(REHEARSAL)/signoff.log || true
 	python3 scripts/eco_summary.py $(REHEARSAL)/start.def $(REHEARSAL)/6_final.def --report $(REHEARSAL)/signoff/report.json \
 		| tee $(REHEARSAL)/verdict.txt

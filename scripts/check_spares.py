@@ -15,6 +15,9 @@ VT = "_ASAP7_75t_R"
 TIE_LOW = "TIELOx1" + VT
 TIE_HIGH = "TIEHIx1" + VT
 
+# Repair may size a spare flop up where its next scan hop is long
+FLOP_SIZES = ["SDFHx%d%s" % (drive, VT) for drive in (1, 2, 3)]
+
 # Tile regions, each with its label and the test of its registers' names
 TILE_CLUSTERS = {
     "lanes": ("lanes (g_lane*)", lambda name: name.startswith("g_lane[")),
@@ -25,17 +28,13 @@ TILE_CLUSTERS = {
 }
 TOP_UNITS = {"src_buf": 3, "jnd_build": 4, "bcast": 3, "select": 4, "above_buf": 3, "cfg_core": 2, "cfg_ahb": 3}
 LIMIT = {"mde_tile": 5.0, "mde_top": 10.0}
+PIN_REACH = 5.0
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOAD_DEPTH = 12
-EPSILON = 1e-6
 
-# Pin windows that a pair's obstructions may leave open, um
-# M1 may open over the box of the pin's shapes and two spacings around it.
-# M2 may open about the middle of the pin's tallest bar for the via down to
-# it, the step to the nearest M3 track and the spacing on both.
-M1_MARGIN = 0.036
-M2_REACH = (0.090, 0.054)
-END_SPACING = 0.018
+# Minimum spacing and width of M1 and M2 in the kit, in DB units of 1 nm
+SPACING = 18
+WIRE = 18
 
 
 def say(text):
@@ -111,6 +110,16 @@ class Design:
             return passed, ("cell", inst, pin)
         return passed, ("loop", net)
 
+    def clock_source(self, inst):
+        """Follow a register's clock back through buffers and clock gates to where it starts."""
+        net = self.net_of(inst, "CLK")
+        for _ in range(8):
+            _, end = self.back(net) if net else ([], ("none", None))
+            if end[0] != "cell" or not self.layout.components[end[1]].master.startswith("ICG"):
+                return end
+            net = self.net_of(end[1], "CLK")
+        return ("loop", net)
+
     def forward(self, net):
         """Give every load reached from a net through buffers and inverters."""
         reached = []
@@ -185,11 +194,12 @@ def spare_cells(components):
     return {name: component for name, component in components.items() if name.startswith("spare_")}
 
 
-def check_clusters(check, design, level, clusters):
+def check_clusters(check, design, clusters):
     """Find each expected cluster with exactly its cells, and place it."""
     layout = design.layout
     found = {}
     problems = []
+    sized = []
     for cluster in clusters:
         cells = {}
         for kind, master, count in KINDS:
@@ -199,8 +209,11 @@ def check_clusters(check, design, level, clusters):
                 if component is None:
                     problems.append("%s: %s missing" % (cluster, name))
                     continue
-                if component.master != master + VT:
-                    problems.append("%s: %s is %s, not %s" % (cluster, name, component.master, master + VT))
+                allowed = FLOP_SIZES if kind == "dff" else [master + VT]
+                if component.master not in allowed:
+                    problems.append("%s: %s is %s, not %s" % (cluster, name, component.master, " or ".join(allowed)))
+                elif component.master != master + VT:
+                    sized.append("%s is %s" % (name, component.master))
                 cells[name] = component
         tie = layout.components.get("spare_%s_tie" % cluster)
         if tie is None:
@@ -223,36 +236,54 @@ def check_clusters(check, design, level, clusters):
     if strangers:
         problems.append("%d spare cells beyond the expected ones, such as %s" % (len(strangers), " ".join(strangers[:4])))
     faulty = set(problem.split(":")[0] for problem in problems)
-    detail = "%d of %d clusters with their 23 cells of the right masters" % (
-        len([cluster for cluster in found if cluster not in faulty]), len(clusters))
-    if level == "mde_tile" and len(found) == len(clusters):
-        x1, y1, x2, y2 = layout.die
-        quarters = {}
-        for cluster, entry in found.items():
-            x, y = entry["centre"]
-            quarter = ("north" if y >= (y1 + y2) / 2 else "south") + ("-east" if x >= (x1 + x2) / 2 else "-west")
-            entry["quarter"] = quarter
-            quarters.setdefault(quarter, []).append(cluster)
-        for quarter in ("north-west", "north-east", "south-west", "south-east"):
-            if len(quarters.get(quarter, [])) != 2:
-                problems.append("the %s quarter holds %s, not two clusters" % (quarter, quarters.get(quarter, "none")))
-        detail += ", clusters by quarter " + ", ".join("%s %d" % (quarter, len(quarters.get(quarter, [])))
-                                                     for quarter in ("north-west", "north-east", "south-west", "south-east"))
+    detail = "%d of %d clusters with their 23 cells of the right masters, %d of the flops sized up" % (
+        len([cluster for cluster in found if cluster not in faulty]), len(clusters), len(sized))
     check.rule("clusters", problems, detail)
+    for line in sized:
+        say("  sized up: " + line)
     return found
 
 
+def check_quarters(check, design, clusters, found):
+    """Count the tile's clusters in the quadrants about its centre lines, and part each region's two."""
+    x1, y1, x2, y2 = design.layout.die
+    names = ("north-west", "north-east", "south-west", "south-east")
+    quarters = {name: [] for name in names}
+    problems = []
+    for cluster in clusters:
+        if cluster not in found:
+            problems.append("%s: not found, in no quarter" % cluster)
+            continue
+        x, y = found[cluster]["centre"]
+        quarter = ("north" if y >= (y1 + y2) / 2 else "south") + ("-east" if x >= (x1 + x2) / 2 else "-west")
+        found[cluster]["quarter"] = quarter
+        quarters[quarter].append(cluster)
+    for quarter in names:
+        if len(quarters[quarter]) != 2:
+            problems.append("the %s quarter holds %s, not two clusters" % (quarter, " ".join(quarters[quarter]) or "none"))
+    regions = {}
+    for cluster in found:
+        regions.setdefault(cluster.rsplit("_", 1)[0], []).append(cluster)
+    for region, members in sorted(regions.items()):
+        places = [found[cluster]["quarter"] for cluster in members if "quarter" in found[cluster]]
+        if len(set(places)) != len(places):
+            problems.append("%s lie together in the %s quarter" % (" and ".join(sorted(members)), places[0]))
+    check.rule("quarters", problems, "clusters about the centre lines at (%.3f, %.3f) um: %s" % (
+        (x1 + x2) / 2, (y1 + y2) / 2, ", ".join("%s %s" % (quarter, " ".join(quarters[quarter]) or "none")
+                                                for quarter in names)))
+
+
 def unit_registers(design, level, clusters):
+    """Give each cluster's unit or region registers, which never hold a spare flop."""
     registers = {}
-    spare = set(spare_cells(design.layout.components))
     plain_registers = [name for name in design.layout.components
-                       if name not in spare and design.is_register(name)]
+                       if not name.startswith("spare_") and design.is_register(name)]
     for cluster, (label, test, _) in clusters.items():
         if test is not None:
             registers[cluster] = [name for name in plain_registers if test(name)]
     if level == "mde_top":
-        registers["west_0"] = sorted(port_registers(design, r"^dec_"))
-        registers["east_0"] = sorted(port_registers(design, r"^ahb_"))
+        registers["west_0"] = sorted(name for name in port_registers(design, r"^dec_") if not name.startswith("spare_"))
+        registers["east_0"] = sorted(name for name in port_registers(design, r"^ahb_") if not name.startswith("spare_"))
     return registers
 
 
@@ -281,8 +312,9 @@ def check_distance(check, design, level, clusters, found, registers):
             problems.append("%s: centre (%.2f, %.2f) is %.2f um from %s, over %.0f um"
                             % (cluster, centre[0], centre[1], gap, nearest, limit))
     gaps = [entry["distance"] for entry in found.values() if "distance" in entry]
-    check.rule("distance", problems, "%d clusters measured, farthest %.2f um from its unit (limit %.0f um)"
-               % (len(gaps), max(gaps) if gaps else float("nan"), limit))
+    spare_flops = len([name for name in design.layout.components if name.startswith("spare_") and design.is_register(name)])
+    check.rule("distance", problems, "%d clusters measured, farthest %.2f um from its unit (limit %.0f um), "
+               "the %d spare flops in no unit" % (len(gaps), max(gaps) if gaps else float("nan"), limit, spare_flops))
 
 
 def check_channels(check, design, found):
@@ -336,7 +368,7 @@ def check_tied(check, design, found):
     check.rule("tied", problems, "%d spare inputs on their cluster's tie net, flops' SE on scan_en" % pins)
 
 
-def check_chains(check, design, found, chains):
+def check_chains(check, design, clusters, found, chains):
     problems = []
     listed = {}
     for chain, flops in chains.items():
@@ -359,8 +391,34 @@ def check_chains(check, design, found, chains):
                  [load for load in reached if load[0] is None and load[1].startswith("scan_out[")]
         if not onward:
             problems.append("%s/QN drives no SI and no scan output" % flop)
-    check.rule("chains", problems, "%d spare flops, each listed in a chain and wired in it from scan_in to scan_out"
-               % len(flops))
+
+    # Check that each spare flop's chain is of this level and of its clock alone
+    domains = {}
+    for flop in sorted(flops):
+        if flop not in listed:
+            continue
+        chain = listed[flop][0]
+        clock = clusters[flop[len("spare_"):].rsplit("_", 1)[0]][2]
+        domains.setdefault(chain, {}).setdefault(clock, []).append(flop)
+    members = 0
+    for chain, by_clock in sorted(domains.items()):
+        if len(by_clock) > 1:
+            problems.append("chain %d holds spare flops of %s" % (chain, " and ".join(sorted(by_clock))))
+        for clock, spares in sorted(by_clock.items()):
+            strangers = []
+            for name in chains[chain]:
+                if name not in design.layout.components or not design.is_register(name):
+                    strangers.append("%s, no register of this level" % name)
+                    continue
+                source = design.clock_source(name)
+                if source != ("port", clock):
+                    strangers.append("%s, clocked from %s" % (name, source[-1]))
+            members += len(chains[chain])
+            if strangers:
+                problems.append("chain %d, with %d spare flops on %s, holds %d flops off that clock or level, such as %s"
+                                % (chain, len(spares), clock, len(strangers), strangers[0]))
+    check.rule("chains", problems, "%d spare flops, each listed in a chain and wired in it from scan_in to scan_out, "
+               "on %d chains whose %d flops were traced to their clock ports" % (len(flops), len(domains), members))
     return listed
 
 
@@ -419,17 +477,22 @@ def check_intact(check, design, initial_path):
         raise Failure("%s has no COMPONENTS section" % initial_path)
     final = {name: component.master for name, component in spare_cells(design.layout.components).items()}
     problems = []
+    sized = []
     for name, master in sorted(initial.items()):
         if name not in final:
             problems.append("%s (%s) removed" % (name, master))
-        elif final[name] != master:
+        elif final[name] != master and not (master in FLOP_SIZES and final[name] in FLOP_SIZES):
             problems.append("%s resized from %s to %s" % (name, master, final[name]))
+        elif final[name] != master:
+            sized.append("%s from %s to %s" % (name, master, final[name]))
     for name in sorted(set(final) - set(initial)):
         problems.append("%s (%s) added" % (name, final[name]))
     if not initial:
         problems.append("%s holds no spare cell" % initial_path)
-    check.rule("intact", problems, "%d spare cells of %s still present with their masters"
-               % (len(initial), os.path.basename(initial_path)))
+    check.rule("intact", problems, "%d spare cells of %s still present with their masters, %d of the flops sized up since"
+               % (len(initial), os.path.basename(initial_path), len(sized)))
+    for line in sized:
+        say("  sized up: " + line)
 
 
 def find_pairs(design):
@@ -453,19 +516,20 @@ def find_pairs(design):
 
 
 def check_ties(check, design, clusters, pairs):
-    """Allow tie cells in the pairs, the clusters and on the design's own constants alone."""
+    """Allow tie cells in the pairs, the clusters and on synthesis constants alone."""
     layout = design.layout
-    allowed = set("spare_%s_tie" % cluster for cluster in clusters)
+    cluster_ties = set("spare_%s_tie" % cluster for cluster in clusters)
+    pair_ties = set()
     guarded = set()
     for pair in pairs.values():
-        allowed.update((pair["high"], pair["low"]))
+        pair_ties.update((pair["high"], pair["low"]))
         for _, _, net in connected_output(design, pair):
             guarded.update(inst for inst, _ in design.loads(net))
     ties = sorted(name for name, component in layout.components.items() if component.master.startswith("TIE"))
     constants = []
     problems = []
     for name in ties:
-        if name in allowed:
+        if name in cluster_ties or name in pair_ties:
             continue
         master = layout.components[name].master
         pin = design.master(name).outputs()[0]
@@ -480,10 +544,11 @@ def check_ties(check, design, clusters, pairs):
                             % (name, master, " ".join("%s/%s" % load for load in loads[:3])))
         else:
             constants.append(name)
-    check.rule("ties", problems, "%d tie cells: %d in spare clusters, %d in revision pairs, %d on the design's "
-               "own constants" % (len(ties), len(clusters), 2 * len(pairs), len(constants)))
+    check.rule("ties", problems, "%d tie cells: %d of the revision pairs, %d of the spare clusters, %d synthesis "
+               "constants" % (len(ties), len(pair_ties.intersection(ties)), len(cluster_ties.intersection(ties)),
+                              len(constants)))
     for name in constants:
-        say("  constant %s (%s)" % (name, layout.components[name].master))
+        say("  synthesis constant %s (%s)" % (name, layout.components[name].master))
 
 
 def check_pair_placement(check, design, pairs):
@@ -518,7 +583,7 @@ def check_pair_placement(check, design, pairs):
 
 
 def uncovered(footprint, covers):
-    """Give the pieces of a box that no cover overlaps."""
+    """Give the pieces of a box, in DB units, that no cover overlaps."""
     xs = sorted(set([footprint[0], footprint[2]] + [value for box in covers for value in (box[0], box[2])
                                                     if footprint[0] < value < footprint[2]]))
     ys = sorted(set([footprint[1], footprint[3]] + [value for box in covers for value in (box[1], box[3])
@@ -536,52 +601,109 @@ def area(boxes):
     return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
 
 
-def check_pair_obstructions(check, design, pairs):
+def inside(piece, boxes):
+    return any(box[0] <= piece[0] and piece[2] <= box[2] and box[1] <= piece[1] and piece[3] <= box[3]
+               for box in boxes)
+
+
+def clip(box, frame):
+    return (max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3]))
+
+
+def nearest(tracks, value):
+    """Give the track nearest a value, the lower one of two at equal distance."""
+    return min(tracks, key=lambda track: abs(track - value))
+
+
+def pair_windows(design, pair, tracks):
+    """Give the openings, in DB units, that the obstructions of a pair must leave.
+
+    M1 opens over each output pin's shapes and one spacing around them. M2
+    opens along the M2 track nearest the middle of the two pins' bars, from
+    the westmost to the eastmost of the bars' middles and their nearest M3
+    tracks, widened by two wires and a spacing at each end and by a spacing
+    above and below the wire. Coordinates are halved as the placement script
+    halves them, in whole DB units.
+    """
     layout = design.layout
+    units = layout.units
+    windows = {"M1": [], "M2": []}
+    bars = []
+    for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
+        shapes = [tuple(int(round(value * units)) for value in box)
+                  for box in layout.pin_boxes(layout.components[name], pin, "M1")]
+        if not shapes:
+            return None, "no M1 shapes of %s/%s" % (name, pin)
+        windows["M1"].append((min(box[0] for box in shapes) - SPACING, min(box[1] for box in shapes) - SPACING,
+                              max(box[2] for box in shapes) + SPACING, max(box[3] for box in shapes) + SPACING))
+        tallest = 0
+        for box in shapes:
+            if box[3] - box[1] > tallest:
+                tallest = box[3] - box[1]
+                bar = box
+        bars.append(bar)
+    middles = [((bar[0] + bar[2]) // 2, (bar[1] + bar[3]) // 2) for bar in bars]
+    track = nearest(tracks["M2"], (middles[0][1] + middles[1][1]) // 2)
+    ends = [value for x, _ in middles for value in (x, nearest(tracks["M3"], x))]
+    reach = 2 * WIRE + SPACING
+    windows["M2"].append((min(ends) - reach, track - SPACING - WIRE // 2, max(ends) + reach, track + SPACING + WIRE // 2))
+    missed = [bar for bar in bars if not bar[1] <= track - WIRE // 2 or not track + WIRE // 2 <= bar[3]]
+    if missed:
+        return windows, "the M2 track at y %.3f um crosses only one of the two pins" % (track / units)
+    return windows, None
+
+
+def check_pair_obstructions(check, design, pairs, tracks):
+    layout = design.layout
+    units = layout.units
     problems = []
     if len(pairs) != 16:
         problems.append("%d revision pairs found, not 16" % len(pairs))
+    openings = []
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
-        footprint = pair.get("footprint")
-        if footprint is None:
+        if pair.get("footprint") is None:
             problems.append("%s: no single footprint to judge" % wrapper)
             continue
-        windows = {"M1": [], "M2": []}
-        for name, pin in ((pair["high"], "H"), (pair["low"], "L")):
-            shapes = layout.pin_boxes(layout.components[name], pin, "M1")
-            if shapes:
-                windows["M1"].append((min(box[0] for box in shapes) - M1_MARGIN, min(box[1] for box in shapes) - M1_MARGIN,
-                                      max(box[2] for box in shapes) + M1_MARGIN, max(box[3] for box in shapes) + M1_MARGIN))
-                x1, y1, x2, y2 = max(shapes, key=lambda box: box[3] - box[1])
-                x, y = (x1 + x2) / 2, (y1 + y2) / 2
-                windows["M2"].append((x - M2_REACH[0], y - M2_REACH[1], x + M2_REACH[0], y + M2_REACH[1]))
-        if not windows["M2"]:
-            problems.append("%s: no M1 pin shapes of H and L found" % wrapper)
+        footprint = tuple(int(round(value * units)) for value in pair["footprint"])
+        windows, fault = pair_windows(design, pair, tracks)
+        if windows is None:
+            problems.append("%s: %s" % (wrapper, fault))
             continue
+        if fault:
+            problems.append("%s: %s" % (wrapper, fault))
+        pair["opening"] = tuple(value / units for value in windows["M2"][0])
 
         # Let the obstructions stop one spacing short of both ends of the pair
         # A neighbour's pin can take its via right at the cell edge. No wire
         # fits in so narrow a strip, and pair_wires finds any that lies there.
         x1, y1, x2, y2 = footprint
-        for layer in windows:
-            windows[layer] += [(x1, y1, x1 + END_SPACING, y2), (x2 - END_SPACING, y1, x2, y2)]
+        inner = (x1 + SPACING, y1, x2 - SPACING, y2)
         for layer in ("M1", "M2"):
-            covers = [box for blockage_layer, box in layout.blockages if blockage_layer == layer and overlaps(box, footprint)]
+            covers = [tuple(int(round(value * units)) for value in box) for blockage_layer, box in layout.blockages
+                      if blockage_layer == layer and overlaps(box, pair["footprint"])]
             if not covers:
                 problems.append("%s: no %s obstruction over the pair" % (wrapper, layer))
                 continue
-            open_pieces = uncovered(footprint, covers)
-            outside = [piece for piece in open_pieces
-                       if not any(window[0] - EPSILON <= piece[0] and piece[2] <= window[2] + EPSILON and
-                                  window[1] - EPSILON <= piece[1] and piece[3] <= window[3] + EPSILON
-                                  for window in windows[layer])]
-            pair.setdefault("open", {})[layer] = area(open_pieces)
+            allowed = [clip(window, inner) for window in windows[layer]]
+            allowed += [(x1, y1, x1 + SPACING, y2), (x2 - SPACING, y1, x2, y2)]
+            outside = [piece for piece in uncovered(footprint, covers) if not inside(piece, allowed)]
             if outside:
-                problems.append("%s: %.4f um2 of %s open outside the pin windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
-                                % ((wrapper, area(outside), layer) + outside[0]))
-    opened = [pair["open"][layer] for pair in pairs.values() for layer in pair.get("open", {})]
-    check.rule("pair_obstructions", problems, "M1 and M2 obstructions over %d pairs, open only at the H and L pins "
-               "(largest opening %.4f um2 a layer)" % (len(pairs), max(opened) if opened else 0.0))
+                problems.append("%s: %.4f um2 of %s open outside its windows, such as (%.3f, %.3f)-(%.3f, %.3f)"
+                                % ((wrapper, area(outside) / units ** 2, layer) +
+                                   tuple(value / units for value in outside[0])))
+            for window in windows[layer]:
+                wanted = clip(window, inner)
+                shut = area([wanted]) - area(uncovered(wanted, covers))
+                if shut > 0:
+                    problems.append("%s: %.4f um2 of the %s window (%.3f, %.3f)-(%.3f, %.3f) is obstructed"
+                                    % ((wrapper, shut / units ** 2, layer) + tuple(value / units for value in wanted)))
+        west, bottom, east, top = windows["M2"][0]
+        openings.append((east - west) / units)
+        say("  %s: M2 open along the track at y %.3f um from x %.3f to %.3f um" % (
+            wrapper, (bottom + top) / 2 / units, west / units, east / units))
+    check.rule("pair_obstructions", problems, "M1 and M2 obstructions over %d pairs, open on M1 at the H and L pins "
+               "and on M2 along one track joining them (openings %.3f to %.3f um long)"
+               % (len(pairs), min(openings) if openings else 0.0, max(openings) if openings else 0.0))
 
 
 def connected_output(design, pair):
@@ -605,8 +727,9 @@ def check_pair_wires(check, design, pairs):
             problems.append("%s: no single footprint to judge" % wrapper)
             continue
         own = set(design.net_of(name, pin) for name, pin in ((pair["high"], "H"), (pair["low"], "L"))) - {None}
+        areas = [footprint] + ([pair["opening"]] if "opening" in pair else [])
         for net, layer, box in design.layout.wires:
-            if layer in ("M1", "V1", "M2") and overlaps(box, footprint):
+            if layer in ("M1", "V1", "M2") and any(overlaps(box, place) for place in areas):
                 shapes += 1
                 if net not in own:
                     problems.append("%s: net %s has %s at (%.3f, %.3f)-(%.3f, %.3f) over the pair"
@@ -640,13 +763,22 @@ def reaches_read_register(design, start, bit):
     return None, None
 
 
+def pin_centre(layout, inst, pin):
+    boxes = layout.pin_boxes(layout.components[inst], pin, "M1")
+    if not boxes:
+        return None
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+
 def check_pair_loads(check, design, pairs):
     layout = design.layout
     values = {}
+    gaps = []
     problems = []
     if len(pairs) != 16:
         problems.append("%d revision pairs found, not 16" % len(pairs))
-    say("%-44s %4s %-26s %-30s %9s  %s" % ("pair", "bit", "connected", "load", "distance", "read register"))
+    say("%-44s %4s %-26s %-30s %9s  %s" % ("pair", "bit", "connected", "load", "pin gap", "read register"))
     for wrapper, pair in sorted(pairs.items(), key=lambda item: item[1]["bit"]):
         connected = connected_output(design, pair)
         if len(connected) != 1:
@@ -663,12 +795,19 @@ def check_pair_loads(check, design, pairs):
                 problems.append("%s: %s/%s drives the port %s" % (wrapper, tie, pin, load_pin))
                 continue
             master = layout.components[load].master
-            gap = distance(layout.centre(layout.components[tie]), layout.centre(layout.components[load]))
+            start, end = pin_centre(layout, tie, pin), pin_centre(layout, load, load_pin)
+            gap = distance(start, end) if start and end else float("nan")
+            gaps.append(gap)
             register, depth = (None, None) if master.startswith("TIE") or design.is_register(load) else \
                 reaches_read_register(design, load, pair["bit"])
             say("%-44s %4d %-26s %-30s %6.2f um  %s" % (wrapper, pair["bit"], "%s/%s" % (tie.split(".")[-1], pin),
                                                        "%s/%s (%s)" % (load, load_pin, master.split("_ASAP7")[0]), gap,
                                                        "%s, %d levels" % (register, depth) if register else "none"))
+            if not start or not end:
+                problems.append("%s: no M1 shapes of %s/%s or %s/%s to measure" % (wrapper, tie, pin, load, load_pin))
+            elif gap > PIN_REACH:
+                problems.append("%s: %s/%s is %.2f um from its load's pin %s/%s, over %.0f um"
+                                % (wrapper, tie, pin, gap, load, load_pin, PIN_REACH))
             if master.startswith("TIE"):
                 problems.append("%s: %s/%s drives another tie cell %s" % (wrapper, tie, pin, load))
             elif register is None:
@@ -677,8 +816,10 @@ def check_pair_loads(check, design, pairs):
     if len(values) == 16:
         word = sum(value << bit for bit, value in values.items())
         say("revision pairs read MAJOR %d, MINOR %d (0x%04X)" % (word >> 8, word & 0xFF, word))
-    check.rule("pair_loads", problems, "%d of %d pairs drive read logic into their ahb_hrdata bit"
-               % (len(set(pairs) - set(problem.split(":")[0] for problem in problems)), len(pairs)))
+    check.rule("pair_loads", problems, "%d of %d pairs drive read logic into their ahb_hrdata bit from a pin at most "
+               "%.2f um from the load's pin (limit %.0f um)"
+               % (len(set(pairs) - set(problem.split(":")[0] for problem in problems)), len(pairs),
+                  max(gaps) if gaps else float("nan"), PIN_REACH))
 
 
 def main():
@@ -706,9 +847,9 @@ def main():
             library.read(lef)
 
         # Read the layout, keeping the wires over the tie cells
-        wanted = None
+        wanted = tracks = None
         if level == "mde_top":
-            wanted = tie_boxes(library, def_path)
+            wanted, tracks = read_ahead(library, def_path)
         layout = Layout(library, def_path, say, wanted)
         design = Design(layout)
         say("%s: %d components, %d nets, %d ports, %d blockages, %d wire shapes near tie cells"
@@ -716,20 +857,22 @@ def main():
                len(layout.wires)))
 
         clusters = expected_clusters(level)
-        found = check_clusters(check, design, level, clusters)
+        found = check_clusters(check, design, clusters)
+        if level == "mde_tile":
+            check_quarters(check, design, clusters, found)
         registers = unit_registers(design, level, clusters)
         check_distance(check, design, level, clusters, found, registers)
         if level == "mde_top":
             check_channels(check, design, found)
         check_tied(check, design, found)
         chains = read_chains(args.chains or os.path.join(build, "scan_chains.txt"))
-        listed = check_chains(check, design, found, chains)
+        listed = check_chains(check, design, clusters, found, chains)
         check_clocks(check, design, clusters, found, chains, listed)
         check_intact(check, design, args.initial or os.path.join(build, "3_place.def"))
         pairs = find_pairs(design) if level == "mde_top" else {}
         if level == "mde_top":
             check_pair_placement(check, design, pairs)
-            check_pair_obstructions(check, design, pairs)
+            check_pair_obstructions(check, design, pairs, tracks)
             check_pair_wires(check, design, pairs)
             check_pair_loads(check, design, pairs)
         else:
@@ -746,16 +889,28 @@ def main():
     return 0
 
 
-def tie_boxes(library, path):
-    """Give the boxes of every placed tie cell of a DEF, read ahead of the whole file."""
+def read_ahead(library, path):
+    """Give the boxes of every placed tie cell of a DEF and its M2 rows and M3 columns of tracks.
+
+    The DEF is read up to its components, ahead of the whole file. Tracks are
+    in DB units.
+    """
     if not os.path.isfile(path):
         raise Failure("no DEF %s" % path)
     boxes = []
+    tracks = {"M2": set(), "M3": set()}
     units = None
     inside = False
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
+        elif line.startswith("TRACKS "):
+            match = re.match(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", line)
+            if not match:
+                raise Failure("%s: unread tracks: %s" % (path, line.strip()))
+            axis, start, count, step, layer = match.groups()
+            if (layer, axis) in (("M2", "Y"), ("M3", "X")):
+                tracks[layer].update(int(start) + index * int(step) for index in range(int(count)))
         elif line.startswith("COMPONENTS "):
             inside = True
         elif line.startswith("END COMPONENTS"):
@@ -766,7 +921,10 @@ def tie_boxes(library, path):
                 master = library.masters[match.group(1)]
                 x, y = float(match.group(2)) / units, float(match.group(3)) / units
                 boxes.append((x, y, x + master.width, y + master.height))
-    return boxes
+    for layer, values in tracks.items():
+        if not values:
+            raise Failure("%s has no %s tracks" % (path, layer))
+    return boxes, {layer: sorted(values) for layer, values in tracks.items()}
 
 
 if __name__ == "__main__":
