@@ -36,9 +36,13 @@ proc gated_registers {gate} {
 # allowed, such a late gate is lifted over its subtree instead.
 proc delay_late_gates {enable_margin data_margin keep steps lift} {
   set moved 0
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set name [$gate getName]
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+  }
+  foreach name $gates {
+    set gate [$block findInst $name]
     set enable [worst_path_slack -to [get_pins $name/ENA]]
     if {$enable eq ""} continue
     set registers [get_cells [gated_registers $gate]]
@@ -47,13 +51,29 @@ proc delay_late_gates {enable_margin data_margin keep steps lift} {
     if {$enable >= $enable_margin && $data >= $data_margin} continue
     set before [format "enable %.1f ps, data %.1f ps" $enable $data]
 
-    # Keep the registers at ports where they are, and lift their gate instead
+    # Keep the registers at ports within 25 ps after the mean, lifting their gate first
+    # Sign-off holds them within 44 ps of the mean at every corner.
     if {[gate_at_port $gate]} {
-      if {$lift && $enable < $enable_margin && [lift_gate $gate]} {
-        incr moved
+      if {!$lift || $enable >= $enable_margin} {
+        puts [format "flow: %s at %s, registers at ports, left as built" $name $before]
+        continue
+      }
+      set lifted [lift_gate $gate]
+      set enable [worst_path_slack -to [get_pins $name/ENA]]
+      set mean [mean_clock_arrival core_clk ss]
+      set step 0
+      while {$enable < $enable_margin && $step < $steps && [latest_pin_arrival $registers] + 30 < $mean + 25} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+          -buffer_name gate_skew -net_name gate_skew]
+        set_dont_touch $buffer
+        set inst [$block findInst [get_full_name $buffer]]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        incr step
         set enable [worst_path_slack -to [get_pins $name/ENA]]
       }
-      puts [format "flow: %s at %s, registers at ports, now enable %.1f ps" $name $before $enable]
+      if {$lifted || $step} { incr moved }
+      puts [format "flow: %s at %s, registers at ports, lifted %d, clocked %d buffers later, now enable %.1f ps, latest register %.1f ps, mean %.1f ps" \
+        $name $before $lifted $step $enable [latest_pin_arrival $registers] $mean]
       continue
     }
 
@@ -85,6 +105,14 @@ proc clock_pin_arrival {register} {
   return $late
 }
 
+proc latest_pin_arrival {registers} {
+  set latest -1e9
+  foreach register $registers {
+    set latest [expr {max($latest, [clock_pin_arrival $register])}]
+  }
+  return $latest
+}
+
 proc mean_pin_arrival {registers} {
   set sum 0.0
   foreach register $registers {
@@ -101,6 +129,10 @@ proc lift_gate {gate} {
   set block [ord::get_db_block]
   set name [$gate getName]
   set registers [gated_registers $gate]
+  if {[llength $registers] > 48} {
+    puts "flow: $name left as built, [llength $registers] registers are too many for one buffer"
+    return 0
+  }
   set before [mean_pin_arrival $registers]
 
   # Take the subtree's buffers out
@@ -120,6 +152,10 @@ proc lift_gate {gate} {
         return 0
       }
     }
+  }
+  if {[llength $buffers] < 2} {
+    puts "flow: $name left as built, its subtree is one buffer"
+    return 0
   }
   set gate_net [[$gate findITerm GCLK] getNet]
   foreach register $registers {
