@@ -62,7 +62,7 @@ proc delay_late_gates {enable_margin data_margin keep steps lift} {
       set enable [worst_path_slack -to [get_pins $name/ENA]]
       set mean [mean_clock_arrival core_clk ss]
       set step 0
-      while {$enable < $enable_margin && $step < $steps && [latest_pin_arrival $registers] + 30 < $mean + 25} {
+      while {$enable < $enable_margin && $step < $steps && [latest_pin_arrival [gated_registers $gate]] + 30 < $mean + 25} {
         set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
           -buffer_name gate_skew -net_name gate_skew]
         set_dont_touch $buffer
@@ -73,7 +73,7 @@ proc delay_late_gates {enable_margin data_margin keep steps lift} {
       }
       if {$lifted || $step} { incr moved }
       puts [format "flow: %s at %s, registers at ports, lifted %d, clocked %d buffers later, now enable %.1f ps, latest register %.1f ps, mean %.1f ps" \
-        $name $before $lifted $step $enable [latest_pin_arrival $registers] $mean]
+        $name $before $lifted $step $enable [latest_pin_arrival [gated_registers $gate]] $mean]
       continue
     }
 
