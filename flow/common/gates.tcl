@@ -211,3 +211,60 @@ proc gate_at_port {gate} {
   set registers [get_cells [gated_registers $gate]]
   expr {[worst_path_slack -from [all_inputs] -to $registers] ne "" || [worst_path_slack -from $registers -to [all_outputs]] ne ""}
 }
+
+# Put the logic that decodes a gate's enable from the input ports beside the gates that it feeds
+# The cone is followed back from each enable to registers, gates and port
+# buffers, at most eight cells deep. A cell that feeds several gates goes to
+# their centre, and the placement's later repairs and legalization follow.
+proc gather_enable_logic {} {
+  set block [ord::get_db_block]
+  set targets {}
+  set gates 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set cone {}
+    set from_port 0
+    set nets [list [list [[$gate findITerm ENA] getNet] 0]]
+    while {[llength $nets]} {
+      set nets [lassign $nets entry]
+      lassign $entry net depth
+      if {[llength [$net getBTerms]]} { set from_port 1; continue }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match SDF* $master] || [string match ICG* $master] || [$cell isBlock] || [dict exists $cone [$cell getName]]} continue
+        set inputs {}
+        set port_buffer 0
+        foreach input [$cell getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          if {[llength [[$input getNet] getBTerms]]} { set port_buffer 1 }
+          lappend inputs [$input getNet]
+        }
+        if {$port_buffer} { set from_port 1; continue }
+        dict set cone [$cell getName] 1
+        if {$depth < 8} {
+          foreach input $inputs { lappend nets [list $input [expr {$depth + 1}]] }
+        }
+      }
+    }
+    if {!$from_port} continue
+    incr gates
+    lassign [$gate getLocation] x y
+    foreach cell [dict keys $cone] {
+      dict lappend targets $cell [list $x $y]
+    }
+  }
+  dict for {cell places} $targets {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    set inst [$block findInst $cell]
+    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "flow: [dict size $targets] cells of the enables of $gates gates fed from ports moved beside their gates"
+}
