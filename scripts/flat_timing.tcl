@@ -68,15 +68,37 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Count the drivers left without parasitics
-# A few unloaded outputs (such as a full adder's CON) have none, so only
-# more than a handful stops the run.
-with_output_to_variable annotation {report_parasitic_annotation}
+# Count the loaded drivers left without parasitics
+# A driver with no load needs none: unloaded outputs (such as a full adder's
+# CON, or the outputs of spare cells) are listed apart, and only more than a
+# handful of loaded ones stops the run.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "flat_timing FAIL: $corner $mode, no annotation summary in: $annotation"
   exit 1
 }
+set listed 0
+set unloaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq ""} continue
+  incr listed
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
+                      ![llength [get_ports -quiet -of_objects $net]])} {
+    incr unloaded
+  }
+}
+if {$listed != $unannotated + $partial} {
+  puts "flat_timing FAIL: $corner $mode, [expr {$unannotated + $partial}] drivers reported without parasitics but $listed read from the listing"
+  exit 1
+}
+puts "flat: $unloaded of them drive no load"
+set unannotated [expr {$unannotated - $unloaded}]
 puts "flat: $unannotated drivers without parasitics, $partial partly without"
 if {$unannotated + $partial > $annotation_limit} {
   puts "flat_timing FAIL: $corner $mode, $unannotated drivers without parasitics and $partial partly without (limit $annotation_limit)"
