@@ -212,7 +212,7 @@ repair_timing -setup -setup_margin 10
 # repair that follows pays for the later capture.
 
 estimate_parasitics -placement
-delay_late_gates 60 15 70 3 0
+delay_late_gates 60 15 70 3
 
 detailed_placement
 estimate_parasitics -placement

@@ -168,7 +168,7 @@ global_route -start_incremental
 # the selector's done registers keep only 40 ps or so, so here a step needs
 # just 10 ps left on them, and the round's own repairs follow it.
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 5} {
-  delay_late_gates 5 0 10 1 0
+  delay_late_gates 5 0 10 1
 }
 
 # Repair design rules on the nets that come near a limit of the libraries, and on no other

@@ -1,7 +1,6 @@
 # Engine top placement
 
 source flow/mde_top/setup.tcl
-source flow/common/gates.tcl
 load_stage 2_pdn
 
 # Check the constraints before placing
@@ -36,11 +35,6 @@ buffer_held_ports {scan_en scan_mode} BUFx4_ASAP7_75t_R
 set held [hold_gated_clocks]
 global_placement -timing_driven -routability_driven -density 0.6
 restore_gated_clocks $held
-
-# Bring the enable logic of the gates fed from ports beside the gates
-# Even with the gates clocked early, the placer left the JND builder's enable
-# decode 100 um east of its line gates, on the far side from the source ports.
-gather_enable_logic
 
 # Add the spare clusters beside the units' registers and the decision and AHB ports
 place_spares_by_group $spare_plan(mde_top)
