@@ -163,3 +163,55 @@ and the selector's done gate of tile 7, whose compare chain came in 7 ps
 late while the paths out of its registers kept 42 ps. The registers behind
 the line gates launched with over 150 ps to spare, so the moves leave them
 over 75 ps, and the hold repairs pay for the later capture.
+
+Sign-off of release 1.2
+-----------------------
+
+Run 28 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``9c08398``, beside the locked limits, with an empty build folder and
+sign-off 1.6d. The tile passed. The top failed ``clocks`` alone:
+
+.. code-block:: none
+
+   SIGNOFF PASS mde_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL mde_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   mde_top clocks port_skew/func/SS/core_clk: 0.096408 ns (at most 0.0444), u_jnd_build.line_q[4]$_DFF_P_/CLK at 0.5164, mean 0.42; 1835 of 2337 port registers over
+   mde_top clocks port_skew/func/TT/core_clk: 0.070437 ns (at most 0.0444), 111 of 2337 port registers over
+   mde_top clocks port_skew/func/FF/core_clk: 0.054838 ns (at most 0.0444), 40 of 2337 port registers over
+   mde_top slack 0.007974 ns (at least 0), scan_in[41] to u_tile2/scan_in[9]
+   mde_tile slack 0.032363 ns (at least 0), g_lane[10].u_lane.excess_q[1]$_DFF_P_/QN to g_lane[10].u_lane.square[19]$_DFF_P_/D
+
+Every register of the JND builder's line buffers takes a source port as its
+input, so sign-off holds its clock within 5% of the period of the mean
+arrival. The clock tree stage had moved their 48 gates up to three buffers
+later to close the gates' enables, which put the registers up to 96 ps after
+the mean at SS. The gates' enables and the port skew cannot both be met with
+the enable decode where the placer leaves it. Two more attempts were made on
+the routed top after run 28, and neither was carried into a sign-off run:
+
+- Run 29 took each late gate whose registers sit at ports over its subtree,
+  driving its 40 registers from one buffer and putting the subtree's delay
+  ahead of the gate, so that the registers keep their arrival. The subtree
+  was only one level deep beside one buffer, so the gate gained about 25 ps,
+  several enables stayed 29 to 34 ps short, and the registers, already about
+  40 ps after the mean as release 1.1 built them, came out 47 to 58 ps after
+  it. The gate with 22 registers and a deeper tree came out 260 ps late.
+- Run 30 moved the cells of every enable cone that starts at a port, 98
+  cells for 50 gates, to the centre of the gates that they feed right after
+  global placement. The decode cells also feed the builder's other logic,
+  and setup after the clock tree fell to -85 ps (-73 ps after routing).
+
+Both were returned to run 28's scripts. The port skew of the line registers
+stays open (``signoff/pending``), with run 28's 96 ps at SS against the
+44 ps limit as the best figure that keeps setup met: run 22, which leaves
+the registers where the tree puts them, misses setup by 25 ps instead.
+The mean over all top registers (0.42 ns) includes the tiles' clock pins,
+whose arrival is balanced to the top's, so the line registers' offset can
+only come down by moving their enables, not the rest of the tree.
+
+The tile's utilization at sign-off is 56.9%, under the 57% to 58% band that
+its outline was derived for: its routed cells came to 3,222 um2 with the
+spares where the derivation expected 3,258 um2, because repair grew the tile
+by 15.0% in run 28 where run 19's grew it by 15.9%. One row fewer (255)
+would put it at 57.1%. That was not run, because a new tile moves the whole
+top, and it stays open with the port skew.
