@@ -205,9 +205,10 @@ Both were returned to run 28's scripts. The port skew of the line registers
 stays open (``signoff/pending``), with run 28's 96 ps at SS against the
 44 ps limit as the best figure that keeps setup met: run 22, which leaves
 the registers where the tree puts them, misses setup by 25 ps instead.
-The mean over all top registers (0.42 ns) includes the tiles' clock pins,
-whose arrival is balanced to the top's, so the line registers' offset can
-only come down by moving their enables, not the rest of the tree.
+Sign-off's mean (0.42 ns at SS) lies below the mean over the top's own
+8,696 core registers that a session of the flow reads on the same layout
+(0.45 ns), so it appears to count the tiles' clock pins too. That was not
+followed further.
 
 The tile's utilization at sign-off is 56.9%, under the 57% to 58% band that
 its outline was derived for: its routed cells came to 3,222 um2 with the
