@@ -151,6 +151,10 @@ Four changes closed it, each judged on the routed top:
      - +1.4
      - +3.5
 
+Run 28, the release run below, built the same top from a clean checkout and
+read the same figures at every stage (+1.4 ps after the clock tree, +3.5 ps
+after the last ECO round, +8.0 ps in sign-off).
+
 Run 23 moved 51 gates by two buffers each on timing read before any repair,
 which moved the selector's gates needlessly and left its compare chains
 5 ps short. Runs 24 and 25 judged the gates after the first repair, but

@@ -220,3 +220,113 @@ Each row names its record.
      - 0
      - 9,492
      - :doc:`008_clock_gating`
+   * - 20
+     - both
+     - ``make signoff`` from a clean checkout of ``471bc1d`` (release 1.1 rebuilt): figures of run 19; tile FAIL (record), top FAIL (levels, record)
+     - +22.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,492
+     - :doc:`009_spares_revision`
+   * - 21
+     - both
+     - routed with spares and revision pairs; tile 9 checks PASS, top ``slack`` FAIL
+     - -109.4
+     - 
+     - +7.2
+     - 0
+     - 0
+     - 
+     - :doc:`009_spares_revision`
+   * - 22
+     - ``mde_top``
+     - routed, gates clocked early during placement
+     - -24.9
+     - 
+     - +7.4
+     - 0
+     - 
+     - 
+     - :doc:`009_spares_revision`
+   * - 23
+     - ``mde_top``
+     - routed, late gates moved before the first repair
+     - -5.1
+     - -10.9
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`009_spares_revision`
+   * - 24
+     - ``mde_top``
+     - routed, late gates moved after the first repair
+     - -18.1
+     - -227.5
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`009_spares_revision`
+   * - 25
+     - ``mde_top``
+     - routed, late gates moved to 25 ps
+     - -21.1
+     - -61.4
+     - +7.3
+     - 0
+     - 
+     - 
+     - :doc:`009_spares_revision`
+   * - 26
+     - ``mde_top``
+     - routed, late gates moved to 60 ps
+     - -3.1
+     - -5.8
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`009_spares_revision`
+   * - 27
+     - ``mde_top``
+     - routed, and ECO rounds move late gates
+     - +3.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 
+     - :doc:`009_spares_revision`
+   * - 28
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``9c08398`` (release 1.2): tile PASS, top FAIL (clocks)
+     - +8.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 9,451
+     - :doc:`009_spares_revision`
+   * - 29
+     - ``mde_top``
+     - clock tree only, gates at ports lifted over their subtrees; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`009_spares_revision`
+   * - 30
+     - ``mde_top``
+     - routed, enable cones moved beside their gates
+     - -73.3
+     - -1408.9
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`009_spares_revision`
