@@ -234,41 +234,41 @@ Each row names its record.
      - both
      - routed with spares and revision pairs; tile 9 checks PASS, top ``slack`` FAIL
      - -109.4
-     - 
+     -
      - +7.2
      - 0
      - 0
-     - 
+     -
      - :doc:`009_spares_revision`
    * - 22
      - ``mde_top``
      - routed, gates clocked early during placement
      - -24.9
-     - 
+     -
      - +7.4
      - 0
-     - 
-     - 
+     -
+     -
      - :doc:`009_spares_revision`
    * - 23
      - ``mde_top``
      - routed, late gates moved before the first repair
      - -5.1
      - -10.9
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - :doc:`009_spares_revision`
    * - 24
      - ``mde_top``
      - routed, late gates moved after the first repair
      - -18.1
      - -227.5
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - :doc:`009_spares_revision`
    * - 25
      - ``mde_top``
@@ -277,18 +277,18 @@ Each row names its record.
      - -61.4
      - +7.3
      - 0
-     - 
-     - 
+     -
+     -
      - :doc:`009_spares_revision`
    * - 26
      - ``mde_top``
      - routed, late gates moved to 60 ps
      - -3.1
      - -5.8
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - :doc:`009_spares_revision`
    * - 27
      - ``mde_top``
@@ -298,7 +298,7 @@ Each row names its record.
      - +6.0
      - 0
      - 0
-     - 
+     -
      - :doc:`009_spares_revision`
    * - 28
      - both
@@ -313,20 +313,20 @@ Each row names its record.
    * - 29
      - ``mde_top``
      - clock tree only, gates at ports lifted over their subtrees; stopped
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - :doc:`009_spares_revision`
    * - 30
      - ``mde_top``
      - routed, enable cones moved beside their gates
      - -73.3
      - -1408.9
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - :doc:`009_spares_revision`
