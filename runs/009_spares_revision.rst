@@ -220,3 +220,223 @@ spares where the derivation expected 3,258 um2, because repair grew the tile
 by 15.0% in run 28 where run 19's grew it by 15.9%. One row fewer (255)
 would put it at 57.1%. That was not run, because a new tile moves the whole
 top, and it stays open with the port skew.
+
+Before and after
+----------------
+
+``make targets-compare BEFORE=8b2f294`` set the README's targets of release
+1.1 (run 19) beside those of release 1.2 (run 28):
+
+.. list-table:: Targets of run 19 (release 1.1) and run 28 (release 1.2)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - core clock, function mode
+     - 0.888 ns, uncertainty 27 ps setup, 10 ps hold
+     - setup +23.5 ps (SS), hold +7.9 ps (FF)
+     - setup +32.4 ps (SS), hold +7.5 ps (FF)
+     - setup +22.5 ps (SS), hold +7.8 ps (FF)
+     - setup +8.0 ps (SS), hold +6.5 ps (FF)
+   * - AHB clock, function mode, asynchronous to core
+     - 2.0 ns, uncertainty 60 ps setup, 10 ps hold
+     - -
+     - -
+     - setup +376.8 ps (SS), hold +12.1 ps (FF)
+     - setup +421.0 ps (SS), hold +10.8 ps (FF)
+   * - core reset and configuration crossings, bounded
+     - 0.888 ns max delay
+     - -
+     - -
+     - worst +67.4 ps (SS), both modes
+     - worst +38.0 ps (SS), both modes
+   * - shift mode, both clocks
+     - 10.0 ns, uncertainty as in function
+     - setup +5253.5 ps (SS), hold +7.9 ps (FF)
+     - setup +5273.7 ps (SS), hold +7.5 ps (FF)
+     - setup +4364.1 ps (SS), hold +7.8 ps (FF)
+     - setup +4504.2 ps (SS), hold +6.5 ps (FF)
+   * - flat timing of both levels
+     - >= 0
+     - -
+     - -
+     - func setup +10.3 ps (SS), hold +4.8 ps (FF); shift setup +581.7 ps (SS), hold +4.8 ps (FF)
+     - func setup +14.2 ps (SS), hold +6.0 ps (FF), FAIL at SS; shift setup +677.1 ps (SS), hold +6.0 ps (FF), FAIL at SS
+   * - core clock skew across the hierarchy
+     - 100 ps
+     - -
+     - -
+     - 67.4 ps (SS), 36.5 ps (FF)
+     - 132.2 ps (SS), 79.4 ps (FF)
+   * - port budget, candidate links
+     - top 400 ps, tile 440 ps
+     - 186 port bits, setup +100.4 ps (SS), hold +44.4 ps (FF)
+     - 186 port bits, setup +136.8 ps (SS), hold +39.4 ps (FF)
+     - 1,488 port bits, setup +47.2 ps (SS), hold +27.3 ps (FF)
+     - 1,488 port bits, setup +91.7 ps (SS), hold +28.1 ps (FF)
+   * - port budget, source link
+     - top 355 ps
+     - -
+     - -
+     - 65 port bits, setup +54.9 ps (SS), hold +32.0 ps (FF)
+     - 65 port bits, setup +14.1 ps (SS), hold +27.4 ps (FF)
+   * - port budget, decision output
+     - top out 445 ps
+     - -
+     - -
+     - 65 port bits, setup +164.1 ps (SS), hold +50.5 ps (FF)
+     - 65 port bits, setup +163.6 ps (SS), hold +51.2 ps (FF)
+   * - port budget, above row
+     - top 480 ps
+     - -
+     - -
+     - 281 port bits, setup +48.7 ps (SS), hold +28.3 ps (FF)
+     - 281 port bits, setup +83.4 ps (SS), hold +23.6 ps (FF)
+   * - port budget, AHB, ahb_rst_n included
+     - top 800 ps
+     - -
+     - -
+     - 94 port bits, setup +376.8 ps (SS), hold +18.4 ps (FF)
+     - 94 port bits, setup +421.0 ps (SS), hold +16.9 ps (FF)
+   * - port budget, tile's broadcast, rst_n, credit, cost
+     - tile 600 ps
+     - 356 port bits, setup +58.5 ps (SS), hold +12.9 ps (FF)
+     - 356 port bits, setup +71.1 ps (SS), hold +9.2 ps (FF)
+     - -
+     - -
+   * - port budget, core_rst_n, scan
+     - top 355 ps, tile 620 ps
+     - 33 port bits, setup +44.2 ps (SS), hold +13.5 ps (FF)
+     - 33 port bits, setup +54.3 ps (SS), hold +10.2 ps (FF)
+     - 323 port bits, setup +22.5 ps (SS), hold +29.6 ps (FF)
+     - 323 port bits, setup +8.0 ps (SS), hold +28.0 ps (FF)
+   * - port budget, every port in shift mode
+     - 40% of the shift period, 4000 ps
+     - 575 port bits, setup +5253.5 ps (SS), hold +12.9 ps (FF)
+     - 575 port bits, setup +5273.7 ps (SS), hold +9.2 ps (FF)
+     - 2,316 port bits, setup +4364.1 ps (SS), hold +18.4 ps (FF)
+     - 2,316 port bits, setup +4504.2 ps (SS), hold +16.9 ps (FF)
+   * - scan chains
+     - tile 16, top ports 160, at most 400 flops each
+     - 16 chains of 5,003 flops, longest 313
+     - 16 chains of 5,019 flops, longest 314
+     - 160 chains of 51,939 flops, longest 377
+     - 160 chains of 52,115 flops, longest 379
+   * - control outputs known after reset
+     - every one
+     - -
+     - -
+     - 16 control outputs known in 1591 core and 709 AHB cycles after reset, 1 decisions
+     - 16 control outputs known in 1591 core and 709 AHB cycles after reset, 1 decisions
+   * - tile aspect ratio
+     - 1.3
+     - 1.21 (83.70 x 69.39 um)
+     - 1.19 (83.70 x 70.20 um)
+     - -
+     - -
+   * - tile utilization
+     - 58%
+     - 57.8%
+     - 56.9%
+     - -
+     - -
+   * - routing layers
+     - tile M1 to M6, top M1 to M7
+     - wire on M2 to M6, 0 nets above M6 (pass)
+     - wire on M2 to M6, 0 nets above M6 (pass)
+     - wire on M2 to M7, 0 nets above M7 (pass)
+     - wire on M2 to M7, 0 nets above M7 (pass)
+   * - M6 tracks over the tile left to the top
+     - 1/3
+     - 603 of 1084 tracks free (55.6%)
+     - 592 of 1097 tracks free (54.0%)
+     - -
+     - -
+   * - channels between tiles
+     - 10 um
+     - -
+     - -
+     - widest channel 5.72 um
+     - widest channel 5.72 um
+   * - SLVT share of cells
+     - 35%
+     - 4.2%
+     - 3.5%
+     - 7.5% (engine 5.5%)
+     - 7.6% (engine 5.1%)
+   * - clock gating checks, every gate's enable
+     - >= 0
+     - 13 gates; func setup +217.6 ps (SS), hold +99.7 ps (FF); shift setup +9329.6 ps (SS), hold +99.7 ps (FF)
+     - 13 gates; func setup +200.4 ps (SS), hold +83.3 ps (FF); shift setup +9312.4 ps (SS), hold +83.3 ps (FF)
+     - 154 gates; func setup +54.9 ps (SS), hold +93.6 ps (FF); shift setup +5521.9 ps (SS), hold +93.6 ps (FF)
+     - 154 gates; func setup +14.1 ps (SS), hold +87.4 ps (FF); shift setup +5481.1 ps (SS), hold +87.4 ps (FF)
+   * - clock slew at TT, every clock pin, gates and buffers included
+     - 60 ps
+     - 47.8 ps at ``clkbuf_leaf_1__05013_/A``, 5,197 pins
+     - 48.8 ps at ``clkbuf_leaf_3__05016_/A``, 5,212 pins
+     - 55.9 ps at ``clkbuf_leaf_2__13235_/A``, 0 of 12,927 pins over
+     - 54.5 ps at ``u_bcast.m_jnd_q[45]$_DFFE_PP_/CLK``, 0 of 13,311 pins over
+   * - power at the virus load, routed netlist, TT
+     - tile 10.7 mW, engine 178 mW
+     - 7.49 mW
+     - 7.44 mW
+     - 140.24 mW
+     - 140.06 mW
+   * - static drop at the virus load, each level's share of all instances
+     - tile 0.9%, top 1.5%
+     - VDD 0.26%, VSS 0.24%
+     - VDD 0.25%, VSS 0.24%
+     - VDD 0.76%, VSS 0.67%
+     - VDD 0.82%, VSS 0.60%
+   * - static drop, each level's share at clock cells, and at the tile pins
+     - tile 0.6%, top 1.0%, tile pins 1.0%
+     - VDD 0.26%, VSS 0.24%
+     - VDD 0.25%, VSS 0.24%
+     - VDD 0.76%, VSS 0.67%; tile pins VDD 0.42%, VSS 0.45%
+     - VDD 0.82%, VSS 0.54%; tile pins VDD 0.42%, VSS 0.48%
+   * - static drop summed on every tile copy, all cells
+     - 2.4%
+     - -
+     - -
+     - worst copy VDD 0.69%, VSS 0.70%
+     - worst copy VDD 0.67%, VSS 0.72%
+   * - static drop summed on every tile copy, clock cells
+     - 1.6%
+     - -
+     - -
+     - worst copy VDD 0.69%, VSS 0.70%
+     - worst copy VDD 0.67%, VSS 0.72%
+   * - block cycles times lanes, sources never stalling
+     - 1,024
+     - 64 x 16 = 1,024
+     - 64 x 16 = 1,024
+     - 64 x 16 = 1,024
+     - 64 x 16 = 1,024
+   * - decision latency, worst of all runs
+     - 14 cycles
+     - 12
+     - 12
+     - 12
+     - 12
+   * - cells
+     - engine about 217,000; tile 50,000, top 34,000 planned
+     - 13,432 each
+     - 13,432 each
+     - 35,405 own, 142,861 in all
+     - 35,475 own, 142,931 in all
+   * - die area
+     - tile 6,500 um2, top 96,700 um2
+     - 5,807.9 um2
+     - 5,875.7 um2
+     - 89,520.6 um2
+     - 90,090.8 um2
+   * - router rule violations, DRC
+     - 0
+     - router 0 violations, DRC 0
+     - router 0 violations, DRC 0
+     - router 0 violations, DRC 0
+     - router 0 violations, DRC 0
