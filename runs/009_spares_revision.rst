@@ -440,3 +440,70 @@ Before and after
      - router 0 violations, DRC 0
      - router 0 violations, DRC 0
      - router 0 violations, DRC 0
+
+.. list-table:: Power at the virus load (TT, routed netlist) and drop, sign-off runs 19 and 28
+   :header-rows: 1
+
+   * - Figure
+     - Tile, run 19
+     - Tile, run 28
+     - Top, run 19
+     - Top, run 28
+   * - power (mW), target 10.7 a tile and 178 for the engine
+     - 7.49
+     - 7.44
+     - 140.24
+     - 140.06
+   * - clock network (mW)
+     - 1.06
+     - 1.05
+     - 3.51
+     - 4.24
+   * - leakage (mW)
+     - 0.013
+     - 0.012
+     - 2.048
+     - 2.059
+   * - static drop (% of 0.7 V), limit 0.9 and 1.5
+     - 0.262
+     - 0.248
+     - 0.755
+     - 0.815
+   * - clock skew (ps)
+     - 16.1
+     - 13.3
+     - 66.4
+     - 129.7
+
+The top's clock network draws 0.73 mW more than in release 1.1: the 144
+buffers that move the JND builder's gates, and the leaves of the 48 spare
+flops, which the specification put at about 37 uW before their leaf
+buffers. The tile's figures moved within the noise of a new layout, and the
+16 spare flops' 13 uW do not show against it.
+
+Spare cells
+~~~~~~~~~~~
+
+``make spare-cells-tile`` and ``make spare-cells-top`` on run 28's build
+(the check as committed after it):
+
+.. code-block:: none
+
+   spares: PASS quarters: ... north-west lanes_0 adder_tree_0, north-east lanes_1 adder_tree_1, south-west fifo_0 control_0, south-east fifo_1 control_1
+   spares: PASS distance: 8 clusters measured, farthest 1.25 um from its unit (limit 5 um), the 16 spare flops in no unit
+   spares: mde_tile PASS: 8 rules
+   spares: PASS clusters: 24 of 24 clusters with their 23 cells of the right masters, 2 of the flops sized up
+   spares: PASS distance: 24 clusters measured, farthest 2.44 um from its unit (limit 10 um), the 48 spare flops in no unit
+   spares: PASS pair_obstructions: M1 and M2 obstructions over 16 pairs, open on M1 at the H and L pins and on M2 along one track joining them (openings 0.162 to 0.180 um long)
+   spares: PASS pair_loads: 16 of 16 pairs drive read logic into their ahb_hrdata bit from a pin at most 1.03 um from the load's pin (limit 5 um)
+   spares: PASS ties: 85 tie cells: 32 of the revision pairs, 24 of the spare clusters, 29 synthesis constants
+   spares: mde_top PASS: 12 rules
+
+The check that ``make signoff`` ran in run 28 was the one at ``9c08398``. It
+failed the top twice on rules that the specification's review had changed:
+it took the spare flops that repair sized up (``spare_src_buf_2_dff1`` to x2,
+``spare_select_2_dff0`` to x3) for wrong masters, and it expected a window on
+M2 over each pin where the pairs now leave one joining track. The check was
+brought to the specification after the run, and every one of its rules fails
+on its own fault case (``make own-faults``: 33 targets, all failing on their
+bad inputs, on the same build).
