@@ -475,7 +475,7 @@ Before and after
      - 66.4
      - 129.7
 
-The top's clock network draws 0.73 mW more than in release 1.1: the 144
+The top's clock network draws 0.73 mW more than in release 1.1: the 142
 buffers that move the JND builder's gates, and the leaves of the 48 spare
 flops, which the specification put at about 37 uW before their leaf
 buffers. The tile's figures moved within the noise of a new layout, and the
