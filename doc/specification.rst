@@ -14,10 +14,11 @@ holds eight copies of the hardened evaluator tile ``mde_tile`` and a spine of
 Release 1.0's RTL was frozen at commit ``c67644d``. The freeze was lifted for
 the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
 and holds again from release 1.1's first full sign-off run (run 18, whose RTL
-is that of commit ``76dff5a``). After it, an RTL
-change needs a reason from a report, a review or a failing test, recorded in
-``runs/``. Release 1.2 adds the ``ID`` register with its revision tie pairs
-(see "Revision register and spare cells").
+is that of commit ``76dff5a``). The freeze was lifted again for release
+1.2's ``ID`` register and its revision tie pairs alone (see "Revision
+register and spare cells"), and holds again from release 1.2's first full
+sign-off run (run 28, at commit ``9c08398``). An RTL change needs a reason
+from a report, a review or a failing test, recorded in ``runs/``.
 
 Cost
 ----

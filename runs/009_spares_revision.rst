@@ -15,7 +15,8 @@ block handed to chip integration must not have:
 The freeze is lifted for the ``ID`` register alone (interface document,
 section "Registers"), whose release fields come from revision tie pairs that
 a later release can change with metal. Nothing else in the RTL changes. The
-RTL is frozen again once release 1.2's first full sign-off run has run.
+RTL is frozen again from run 28, release 1.2's first full sign-off run, at
+the RTL of commit ``9c08398``.
 
 Release 1.1 rebuilt
 -------------------
