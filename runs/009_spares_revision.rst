@@ -508,3 +508,33 @@ M2 over each pin where the pairs now leave one joining track. The check was
 brought to the specification after the run, and every one of its rules fails
 on its own fault case (``make own-faults``: 33 targets, all failing on their
 bad inputs, on the same build).
+
+ECO rehearsal
+~~~~~~~~~~~~~
+
+``make eco-rehearsal`` on run 28's routed top moved the net of ``MINOR``
+bit 0 from the pair's TIELO output to its TIEHI output, routed that net
+alone again, and judged the copy with ``signoff run
+signoff/mde_top.rehearsal.toml --only frozen,drc,lvs`` against run 28's
+routed top:
+
+.. code-block:: none
+
+   rehearsal: _35715_ moved to u_cfg_ahb.g_revision\[0\].u_revision.u_high/H, its wires removed
+   rehearsal: bit 0 reads 1, _35715_ routed on 0.56 um of wire
+   eco: 0 cells added, removed, moved or resized
+   eco: 2 nets rewired: _35715_ _37452_
+   eco: 1 nets rerouted, 2 wire and via segments removed and 2 added: _35715_
+   eco: PASS frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1
+   eco:   pass base_layers: 0 changes
+   eco: PASS drc: drc_violations 0
+   eco: PASS lvs: 0 shorts, 0 of 67860 nets open
+
+The second rewired net is the one that synthesis left on the unused TIEHI
+output, which moves to the TIELO output. Two segments of one net changed,
+inside the pair's M2 opening, so ``MINOR`` would read 3 with every base
+layer and every other wire as they are. This is a rehearsal of the method
+on a copy, not a release. The function of the flipped layout rests on the
+pair's connection to its read logic, which the spare-cell check traces, and
+on ``make revision-fault``, which shows the testbench reading the flipped
+value on the RTL; the flipped layout itself was not simulated.
