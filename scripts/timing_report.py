@@ -172,6 +172,7 @@ def read_flat(folder, corner, mode):
     patterns = [
         (r"^flat: (SS|FF) corner, (func|shift) mode, constraints (\S+)$", "session"),
         (r"^flat: read .*$", None),
+        (r"^flat: (\d+) of them drive no load$", None),
         (r"^flat: (\d+) drivers without parasitics, (\d+) partly without$", "annotation"),
         (r"^flat: (SS|FF) (func|shift) (setup|hold)\s+WNS\s+(-?[\d.]+) ps TNS\s+(-?[\d.]+) ps$", "slack"),
         (r"^flat: (SS|FF) (func|shift) core_clk arrival (-?[\d.]+) to (-?[\d.]+) ps over (\d+) pins "
