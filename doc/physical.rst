@@ -563,37 +563,38 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held
-the sign-off of both levels in run 19, release 1.1's run (tile DEF
-``ca55c23c``, top DEF ``1527ccb3``), and the
+the sign-off of both levels in run 28, release 1.2's run (tile DEF
+``6f2ff09c``, top DEF ``f557a4a6``), in which the top failed its clocks check
+alone and passed the grid, power and drop checks. The
 title of each table names the folder and routed DEF it came from. After a
 new sign-off run, paste the new output in place of these tables and name the
 runs here. The clock cells are those that ``make ir-sum`` finds, and the
 summed drop of a copy adds the drop at its supply pins in the top to the
 tile's worst cell, or worst clock cell, in the tile's own run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Group
      - ``mde_tile``
      - ``mde_top``
    * - logic, sequential and combinational
-     - 6.43
-     - 18.68
+     - 6.39
+     - 18.23
    * - clock network
-     - 1.06
-     - 3.51
+     - 1.05
+     - 4.24
    * - SRAMs, as analysed
      -
-     - 58.12
+     - 58.08
    * - tiles, 8 copies
      -
-     - 59.93
+     - 59.52
    * - total
-     - 7.49
-     - 140.24
+     - 7.44
+     - 140.06
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Macro
@@ -607,21 +608,21 @@ tile's worst cell, or worst clock cell, in the tile's own run.
    * - ``fakeram7_256x32``
      - 10
      - 2.00
-     - 3.17 to 3.19
+     - 3.18 to 3.19
      - 0.00
-     - 3.17 to 3.19
-     - 31.80
-     - +11.80
+     - 3.18 to 3.19
+     - 31.82
+     - +11.82
    * - ``fakeram_256x128``
      - 5
      - 5.00
-     - 3.19 to 3.39
+     - 3.19 to 3.32
      - 2.00
-     - 5.19 to 5.39
-     - 26.32
-     - +1.32
+     - 5.19 to 5.32
+     - 26.26
+     - +1.26
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Check
@@ -637,7 +638,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Level
@@ -648,30 +649,30 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - Limit
    * - ``mde_tile``
      - VDD
-     - 1.83 mV, 0.26% at ``clkbuf_leaf_3_core_clk``
+     - 1.74 mV, 0.25% at ``clkbuf_leaf_10_core_clk``
      - 0.9%
-     - 1.83 mV, 0.26% at ``clkbuf_leaf_3_core_clk``
+     - 1.74 mV, 0.25% at ``clkbuf_leaf_10_core_clk``
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 5.29 mV, 0.76% at ``clkbuf_leaf_52_core_clk``
+     - 5.71 mV, 0.82% at ``clkbuf_0_tile_clock``
      - 1.5%
-     - 5.29 mV, 0.76% at ``clkbuf_leaf_52_core_clk``
+     - 5.71 mV, 0.82% at ``clkbuf_0_tile_clock``
      - 1.0%
    * - ``mde_tile``
      - VSS
-     - 1.70 mV, 0.24% at ``clkbuf_leaf_3_core_clk``
+     - 1.68 mV, 0.24% at ``clkbuf_leaf_10_core_clk``
      - 0.9%
-     - 1.70 mV, 0.24% at ``clkbuf_leaf_3_core_clk``
+     - 1.68 mV, 0.24% at ``clkbuf_leaf_10_core_clk``
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 4.69 mV, 0.67% at ``clkbuf_leaf_1_core_clk``
+     - 4.17 mV, 0.60% at ``u_src_buf.u_bank1_src3.u_ram``
      - 1.5%
-     - 4.69 mV, 0.67% at ``clkbuf_leaf_1_core_clk``
+     - 3.75 mV, 0.54% at ``clkbuf_leaf_188_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Copy
@@ -682,68 +683,68 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - VSS, all cells
      - VSS, clock cells
    * - ``u_tile0``
-     - 0.42
-     - 0.69
-     - 0.69
-     - 0.39
-     - 0.64
-     - 0.64
+     - 0.41
+     - 0.66
+     - 0.66
+     - 0.41
+     - 0.65
+     - 0.65
    * - ``u_tile1``
      - 0.24
-     - 0.50
-     - 0.50
-     - 0.37
-     - 0.61
-     - 0.61
+     - 0.49
+     - 0.49
+     - 0.41
+     - 0.65
+     - 0.65
    * - ``u_tile2``
      - 0.20
-     - 0.46
-     - 0.46
-     - 0.45
-     - 0.69
-     - 0.69
+     - 0.44
+     - 0.44
+     - 0.48
+     - 0.72
+     - 0.72
    * - ``u_tile3``
-     - 0.30
-     - 0.57
-     - 0.57
+     - 0.29
+     - 0.54
+     - 0.54
      - 0.40
      - 0.64
      - 0.64
    * - ``u_tile4``
      - 0.42
-     - 0.68
-     - 0.68
+     - 0.67
+     - 0.67
      - 0.40
-     - 0.65
-     - 0.65
+     - 0.64
+     - 0.64
    * - ``u_tile5``
-     - 0.23
-     - 0.49
-     - 0.49
+     - 0.25
+     - 0.50
+     - 0.50
      - 0.38
      - 0.62
      - 0.62
    * - ``u_tile6``
-     - 0.19
+     - 0.21
+     - 0.46
+     - 0.46
      - 0.45
-     - 0.45
-     - 0.45
-     - 0.70
-     - 0.70
+     - 0.69
+     - 0.69
    * - ``u_tile7``
-     - 0.30
-     - 0.56
-     - 0.56
-     - 0.40
-     - 0.64
-     - 0.64
+     - 0.31
+     - 0.55
+     - 0.55
+     - 0.39
+     - 0.63
+     - 0.63
    * - worst copy
      - 0.42
-     - 0.69
-     - 0.69
-     - 0.45
-     - 0.70
-     - 0.70
+     - 0.67
+     - 0.67
+     - 0.48
+     - 0.72
+     - 0.72
    * - limit
      - 1.0
      - 2.4
@@ -766,6 +767,14 @@ lines under the bar name both. In the top's maps the tiles and SRAMs are
 black, because each shows only as the one point of its supply pins. The
 older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
 run records cite, keep their old scale, full red at 5%.
+
+The maps below are drawn from run 28. The top's worst drop on VDD is 0.82% at
+the tiles' clock root ``clkbuf_0_tile_clock`` near the die's centre. On VSS
+its worst instance is the source SRAM ``u_src_buf.u_bank1_src3.u_ram`` at
+0.60%, whose power is an estimate, and its worst clock cell
+``clkbuf_leaf_188_core_clk`` at 0.54%. The tile's worst cell on both nets is
+the leaf buffer ``clkbuf_leaf_10_core_clk``, at 0.25% on VDD and 0.24% on
+VSS.
 
 .. image:: images/ir_final_top_VDD.png
    :width: 340
