@@ -230,11 +230,27 @@ placer left the JND builder's enable decode 150 um east of its 48 line gates,
 whose enables come from the source ports on the west edge, and those gates
 missed by up to 110 ps. The top's placement now clocks every gate's pin
 150 ps early, which brought the miss to 30 ps after the clock tree. The
-clock tree stage then moves each gate whose enable has under 25 ps left
-after the first setup repair one buffer later at a time, up to three
-buffers, as long as every path out of its registers keeps 100 ps. Those
-registers have over 150 ps to spare, and the hold repair that follows pays
-for their later capture. The run record lists the gates moved.
+clock tree stage then clocks a gate one buffer later at a time, up to three
+buffers, when its enable has under 60 ps left after the first setup repair
+or a path into its registers has under 15 ps, as long as every path out of
+its registers keeps 70 ps after the step. Routing moves the long enables by
+up to 45 ps from what the clock tree stage reads, which is why the margin is
+that wide. Those registers have over 150 ps to spare, and the hold repair
+that follows pays for their later capture. An ECO round (below) that reads
+under 5 ps of setup at SS then moves each gate whose enable is still under
+5 ps, or whose registers take a failing path, by one more buffer while the
+paths out of its registers keep 10 ps.
+
+In run 28 the clock tree stage moved the 48 line gates, 46 of them by three
+buffers and two by one, and the first ECO round moved one line gate again
+and the selector's done gate of tile 7. The later rounds moved none. The
+moves leave the line gates' registers later than the other registers at the
+ports, and run 28 misses sign-off's port skew limit on ``core_clk`` in
+function mode at every corner. At SS ``u_jnd_build.line_q[4]$_DFF_P_`` is
+clocked at 516.4 ps against a mean of 420 ps, 96.4 ps where 44.4 ps is
+allowed, and 1,835 of the 2,337 port registers are over the limit. That is
+the only check of the top that failed. The run record "Release 1.2: spare
+cells and a revision register" gives the cause.
 
 The routed top goes through four ECO rounds. Each upsizes the clock drivers
 whose pins come within 3 ps of the 60 ps slew limit at TT, moves the far half
@@ -254,12 +270,14 @@ register, which the tiles' registers, four fifths of the engine's, put about
 20 ps later at SS than the mean that the tiles' views give.
 
 ``make clock-buffer-slew`` reports the slew at every clock buffer and gate of
-the routed top at TT, by tree level. In run 19 the worst was 55.9 ps at a leaf
-buffer (``clkbuf_leaf_2__13235_``), 44.6 ps at a level-4 buffer
-(``clkbuf_4_4__f_core_clk``) and 46.8 ps at a gate, all within the 60 ps that
-the specification allows. Release 1.0's worst net, into
-``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart: the 1.1 core
-clock tree has five level-4 buffers.
+the routed top at TT, by tree level. In run 28 the worst was 53.4 ps at a leaf
+buffer (``clkbuf_leaf_1__13304_``), 43.1 ps at a level-5 buffer
+(``clkbuf_5_6__f_core_clk``), 23.6 ps at the 14 level-4 buffers and 41.3 ps
+at a gate (``u_src_buf.g_gather[2].u_gate.u_icg``), all within the 60 ps
+that the specification allows. Release 1.0's worst net, into
+``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart in the trees
+since release 1.1. The report is written to
+``build/mde_top/reports/clock_buffer_slew.txt``.
 
 Spare cells and revision pairs
 ------------------------------
