@@ -101,6 +101,13 @@ less about 0.8%, which it read on both the release 1.0 tile (6,274 of
 5,710.7 um2, which puts the tile at 57.5%. The tile is 83.70 x 70.20 um
 (5,876 um2, aspect 1.19), three rows taller than in release 1.1.
 
+The routed tile came out smaller than derived. In run 28, the sign-off run of
+release 1.2, it holds 3,222 um2 of cells on the 5,711 um2 of rows, which
+sign-off reads as 56.9%, below the band (``build/signoff/mde_tile/report.json``
+of that run). Leaving out the spares, it grew by 14.7% from the scan netlist
+((3,222 - 22) / 2,791 um2), where run 19 had grown by 15.9%. The utilization
+is a target that the project's checks report only, so no check fails on it.
+
 The spares are created in the placement stage, right after global placement
 (see "Spare cells and revision pairs" below), so every check of the placed
 tile counts them. Sign-off reads the placed tile about 0.4 points below the
@@ -144,9 +151,9 @@ of half on M6 for the tile's own signals, on top of the supply straps.
 
 .. image:: images/mde_tile.png
    :width: 480
-   :alt: Routed tile of run 19, candidate edge at the top
+   :alt: Routed tile of run 28, candidate edge at the top
 
-The picture is the routed tile of run 19, drawn by the flow and made smaller
+The picture is the routed tile of run 28, drawn by the flow and made smaller
 by ``make doc-pictures``, which also draws the top's picture in the README.
 
 Top
@@ -185,6 +192,9 @@ tile's abstract, so the top of release 1.2 follows the taller tile:
 
 The tile keeps its width, so the channels and the width are those of release
 1.1, and the die is 1.62 um taller than release 1.1's 351.97 x 254.34 um.
+Run 28 read the die at 351.97 x 255.96 um (90,091 um2), which holds
+9,451 um2 of cells and 57,540 um2 of macros at a utilization of 74.5%
+(``build/signoff/mde_top/report.json``).
 Release 1.0's tile pitch of 92.88 um met the step with channels of 5.4 um.
 
 The north row is placed R0 and the south row MX, so every tile's candidate edge faces the die edge and its broadcast and
@@ -304,9 +314,9 @@ its domain, its D to the cluster's tie net, its scan enable to the scan
 enable net and its scan input to its own output, as for every flop before
 stitching. The clock tree builder then takes it as an ungated register of
 that domain, and the stitching puts it on a chain of its domain by location.
-In run 19 the tile held 5,003 flops on 16 chains, and the top 8,656 core and
-3,259 AHB flops on 23 and 9 chains, so with the spare flops the chains
-average 314, 378 and 363 flops.
+In run 28 the tile holds 5,019 flops with its 16 spares on 16 chains of 309
+to 314 flops, and the top 8,696 core and 3,267 AHB flops on 23 and 9
+chains, 378 and 363 flops on average.
 
 For each of the 16 revision tie pairs in ``cfg_ahb`` the script finds the
 load of the connected output at its position after global placement, puts
@@ -361,7 +371,8 @@ file, cell or section, fails.
 
 ``make own-faults`` plants one fault for each rule in a copy of the final
 layout and expects the check to fail on that rule. The positions, distances
-and loads of the release run are in the tables of its run record.
+and loads of the release run are in the integration guide, section
+"Revision and spare cells".
 
 ECO rehearsal
 ~~~~~~~~~~~~~
