@@ -101,6 +101,13 @@ less about 0.8%, which it read on both the release 1.0 tile (6,274 of
 5,710.7 um2, which puts the tile at 57.5%. The tile is 83.70 x 70.20 um
 (5,876 um2, aspect 1.19), three rows taller than in release 1.1.
 
+The routed tile came out smaller than derived. In run 28, the sign-off run of
+release 1.2, it holds 3,222 um2 of cells on the 5,711 um2 of rows, which
+sign-off reads as 56.9%, below the band (``build/signoff/mde_tile/report.json``
+of that run). Leaving out the spares, it grew by 14.7% from the scan netlist
+((3,222 - 22) / 2,791 um2), where run 19 had grown by 15.9%. The utilization
+is a target that the project's checks report only, so no check fails on it.
+
 The spares are created in the placement stage, right after global placement
 (see "Spare cells and revision pairs" below), so every check of the placed
 tile counts them. Sign-off reads the placed tile about 0.4 points below the
@@ -144,9 +151,9 @@ of half on M6 for the tile's own signals, on top of the supply straps.
 
 .. image:: images/mde_tile.png
    :width: 480
-   :alt: Routed tile of run 19, candidate edge at the top
+   :alt: Routed tile of run 28, candidate edge at the top
 
-The picture is the routed tile of run 19, drawn by the flow and made smaller
+The picture is the routed tile of run 28, drawn by the flow and made smaller
 by ``make doc-pictures``, which also draws the top's picture in the README.
 
 Top
@@ -185,6 +192,9 @@ tile's abstract, so the top of release 1.2 follows the taller tile:
 
 The tile keeps its width, so the channels and the width are those of release
 1.1, and the die is 1.62 um taller than release 1.1's 351.97 x 254.34 um.
+Run 28 read the die at 351.97 x 255.96 um (90,091 um2), which holds
+9,451 um2 of cells and 57,540 um2 of macros at a utilization of 74.5%
+(``build/signoff/mde_top/report.json``).
 Release 1.0's tile pitch of 92.88 um met the step with channels of 5.4 um.
 
 The north row is placed R0 and the south row MX, so every tile's candidate edge faces the die edge and its broadcast and
@@ -230,11 +240,27 @@ placer left the JND builder's enable decode 150 um east of its 48 line gates,
 whose enables come from the source ports on the west edge, and those gates
 missed by up to 110 ps. The top's placement now clocks every gate's pin
 150 ps early, which brought the miss to 30 ps after the clock tree. The
-clock tree stage then moves each gate whose enable has under 25 ps left
-after the first setup repair one buffer later at a time, up to three
-buffers, as long as every path out of its registers keeps 100 ps. Those
-registers have over 150 ps to spare, and the hold repair that follows pays
-for their later capture. The run record lists the gates moved.
+clock tree stage then clocks a gate one buffer later at a time, up to three
+buffers, when its enable has under 60 ps left after the first setup repair
+or a path into its registers has under 15 ps, as long as every path out of
+its registers keeps 70 ps after the step. Routing moves the long enables by
+up to 45 ps from what the clock tree stage reads, which is why the margin is
+that wide. Those registers have over 150 ps to spare, and the hold repair
+that follows pays for their later capture. An ECO round (below) that reads
+under 5 ps of setup at SS then moves each gate whose enable is still under
+5 ps, or whose registers take a failing path, by one more buffer while the
+paths out of its registers keep 10 ps.
+
+In run 28 the clock tree stage moved the 48 line gates, 46 of them by three
+buffers and two by one, and the first ECO round moved one line gate again
+and the selector's done gate of tile 7. The later rounds moved none. The
+moves leave the line gates' registers later than the other registers at the
+ports, and run 28 misses sign-off's port skew limit on ``core_clk`` in
+function mode at every corner. At SS ``u_jnd_build.line_q[4]$_DFF_P_`` is
+clocked at 516.4 ps against a mean of 420 ps, 96.4 ps where 44.4 ps is
+allowed, and 1,835 of the 2,337 port registers are over the limit. That is
+the only check of the top that failed. The run record "Release 1.2: spare
+cells and a revision register" gives the cause.
 
 The routed top goes through four ECO rounds. Each upsizes the clock drivers
 whose pins come within 3 ps of the 60 ps slew limit at TT, moves the far half
@@ -254,12 +280,14 @@ register, which the tiles' registers, four fifths of the engine's, put about
 20 ps later at SS than the mean that the tiles' views give.
 
 ``make clock-buffer-slew`` reports the slew at every clock buffer and gate of
-the routed top at TT, by tree level. In run 19 the worst was 55.9 ps at a leaf
-buffer (``clkbuf_leaf_2__13235_``), 44.6 ps at a level-4 buffer
-(``clkbuf_4_4__f_core_clk``) and 46.8 ps at a gate, all within the 60 ps that
-the specification allows. Release 1.0's worst net, into
-``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart: the 1.1 core
-clock tree has five level-4 buffers.
+the routed top at TT, by tree level. In run 28 the worst was 53.4 ps at a leaf
+buffer (``clkbuf_leaf_1__13304_``), 43.1 ps at a level-5 buffer
+(``clkbuf_5_6__f_core_clk``), 23.6 ps at the 14 level-4 buffers and 41.3 ps
+at a gate (``u_src_buf.g_gather[2].u_gate.u_icg``), all within the 60 ps
+that the specification allows. Release 1.0's worst net, into
+``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart in the trees
+since release 1.1. The report is written to
+``build/mde_top/reports/clock_buffer_slew.txt``.
 
 Spare cells and revision pairs
 ------------------------------
@@ -286,9 +314,9 @@ its domain, its D to the cluster's tie net, its scan enable to the scan
 enable net and its scan input to its own output, as for every flop before
 stitching. The clock tree builder then takes it as an ungated register of
 that domain, and the stitching puts it on a chain of its domain by location.
-In run 19 the tile held 5,003 flops on 16 chains, and the top 8,656 core and
-3,259 AHB flops on 23 and 9 chains, so with the spare flops the chains
-average 314, 378 and 363 flops.
+In run 28 the tile holds 5,019 flops with its 16 spares on 16 chains of 309
+to 314 flops, and the top 8,696 core and 3,267 AHB flops on 23 and 9
+chains, 378 and 363 flops on average.
 
 For each of the 16 revision tie pairs in ``cfg_ahb`` the script finds the
 load of the connected output at its position after global placement, puts
@@ -343,7 +371,8 @@ file, cell or section, fails.
 
 ``make own-faults`` plants one fault for each rule in a copy of the final
 layout and expects the check to fail on that rule. The positions, distances
-and loads of the release run are in the tables of its run record.
+and loads of the release run are in the integration guide, section
+"Revision and spare cells".
 
 ECO rehearsal
 ~~~~~~~~~~~~~
@@ -563,37 +592,38 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held
-the sign-off of both levels in run 19, release 1.1's run (tile DEF
-``ca55c23c``, top DEF ``1527ccb3``), and the
+the sign-off of both levels in run 28, release 1.2's run (tile DEF
+``6f2ff09c``, top DEF ``f557a4a6``), in which the top failed its clocks check
+alone and passed the grid, power and drop checks. The
 title of each table names the folder and routed DEF it came from. After a
 new sign-off run, paste the new output in place of these tables and name the
 runs here. The clock cells are those that ``make ir-sum`` finds, and the
 summed drop of a copy adds the drop at its supply pins in the top to the
 tile's worst cell, or worst clock cell, in the tile's own run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Group
      - ``mde_tile``
      - ``mde_top``
    * - logic, sequential and combinational
-     - 6.43
-     - 18.68
+     - 6.39
+     - 18.23
    * - clock network
-     - 1.06
-     - 3.51
+     - 1.05
+     - 4.24
    * - SRAMs, as analysed
      -
-     - 58.12
+     - 58.08
    * - tiles, 8 copies
      -
-     - 59.93
+     - 59.52
    * - total
-     - 7.49
-     - 140.24
+     - 7.44
+     - 140.06
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Macro
@@ -607,21 +637,21 @@ tile's worst cell, or worst clock cell, in the tile's own run.
    * - ``fakeram7_256x32``
      - 10
      - 2.00
-     - 3.17 to 3.19
+     - 3.18 to 3.19
      - 0.00
-     - 3.17 to 3.19
-     - 31.80
-     - +11.80
+     - 3.18 to 3.19
+     - 31.82
+     - +11.82
    * - ``fakeram_256x128``
      - 5
      - 5.00
-     - 3.19 to 3.39
+     - 3.19 to 3.32
      - 2.00
-     - 5.19 to 5.39
-     - 26.32
-     - +1.32
+     - 5.19 to 5.32
+     - 26.26
+     - +1.26
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Check
@@ -637,7 +667,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Level
@@ -648,30 +678,30 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - Limit
    * - ``mde_tile``
      - VDD
-     - 1.83 mV, 0.26% at ``clkbuf_leaf_3_core_clk``
+     - 1.74 mV, 0.25% at ``clkbuf_leaf_10_core_clk``
      - 0.9%
-     - 1.83 mV, 0.26% at ``clkbuf_leaf_3_core_clk``
+     - 1.74 mV, 0.25% at ``clkbuf_leaf_10_core_clk``
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 5.29 mV, 0.76% at ``clkbuf_leaf_52_core_clk``
+     - 5.71 mV, 0.82% at ``clkbuf_0_tile_clock``
      - 1.5%
-     - 5.29 mV, 0.76% at ``clkbuf_leaf_52_core_clk``
+     - 5.71 mV, 0.82% at ``clkbuf_0_tile_clock``
      - 1.0%
    * - ``mde_tile``
      - VSS
-     - 1.70 mV, 0.24% at ``clkbuf_leaf_3_core_clk``
+     - 1.68 mV, 0.24% at ``clkbuf_leaf_10_core_clk``
      - 0.9%
-     - 1.70 mV, 0.24% at ``clkbuf_leaf_3_core_clk``
+     - 1.68 mV, 0.24% at ``clkbuf_leaf_10_core_clk``
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 4.69 mV, 0.67% at ``clkbuf_leaf_1_core_clk``
+     - 4.17 mV, 0.60% at ``u_src_buf.u_bank1_src3.u_ram``
      - 1.5%
-     - 4.69 mV, 0.67% at ``clkbuf_leaf_1_core_clk``
+     - 3.75 mV, 0.54% at ``clkbuf_leaf_188_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF ca55c23c; build/signoff/mde_top, DEF 1527ccb3)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
    :header-rows: 1
 
    * - Copy
@@ -682,68 +712,68 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - VSS, all cells
      - VSS, clock cells
    * - ``u_tile0``
-     - 0.42
-     - 0.69
-     - 0.69
-     - 0.39
-     - 0.64
-     - 0.64
+     - 0.41
+     - 0.66
+     - 0.66
+     - 0.41
+     - 0.65
+     - 0.65
    * - ``u_tile1``
      - 0.24
-     - 0.50
-     - 0.50
-     - 0.37
-     - 0.61
-     - 0.61
+     - 0.49
+     - 0.49
+     - 0.41
+     - 0.65
+     - 0.65
    * - ``u_tile2``
      - 0.20
-     - 0.46
-     - 0.46
-     - 0.45
-     - 0.69
-     - 0.69
+     - 0.44
+     - 0.44
+     - 0.48
+     - 0.72
+     - 0.72
    * - ``u_tile3``
-     - 0.30
-     - 0.57
-     - 0.57
+     - 0.29
+     - 0.54
+     - 0.54
      - 0.40
      - 0.64
      - 0.64
    * - ``u_tile4``
      - 0.42
-     - 0.68
-     - 0.68
+     - 0.67
+     - 0.67
      - 0.40
-     - 0.65
-     - 0.65
+     - 0.64
+     - 0.64
    * - ``u_tile5``
-     - 0.23
-     - 0.49
-     - 0.49
+     - 0.25
+     - 0.50
+     - 0.50
      - 0.38
      - 0.62
      - 0.62
    * - ``u_tile6``
-     - 0.19
+     - 0.21
+     - 0.46
+     - 0.46
      - 0.45
-     - 0.45
-     - 0.45
-     - 0.70
-     - 0.70
+     - 0.69
+     - 0.69
    * - ``u_tile7``
-     - 0.30
-     - 0.56
-     - 0.56
-     - 0.40
-     - 0.64
-     - 0.64
+     - 0.31
+     - 0.55
+     - 0.55
+     - 0.39
+     - 0.63
+     - 0.63
    * - worst copy
      - 0.42
-     - 0.69
-     - 0.69
-     - 0.45
-     - 0.70
-     - 0.70
+     - 0.67
+     - 0.67
+     - 0.48
+     - 0.72
+     - 0.72
    * - limit
      - 1.0
      - 2.4
@@ -766,6 +796,14 @@ lines under the bar name both. In the top's maps the tiles and SRAMs are
 black, because each shows only as the one point of its supply pins. The
 older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
 run records cite, keep their old scale, full red at 5%.
+
+The maps below are drawn from run 28. The top's worst drop on VDD is 0.82% at
+the tiles' clock root ``clkbuf_0_tile_clock`` near the die's centre. On VSS
+its worst instance is the source SRAM ``u_src_buf.u_bank1_src3.u_ram`` at
+0.60%, whose power is an estimate, and its worst clock cell
+``clkbuf_leaf_188_core_clk`` at 0.54%. The tile's worst cell on both nets is
+the leaf buffer ``clkbuf_leaf_10_core_clk``, at 0.25% on VDD and 0.24% on
+VSS.
 
 .. image:: images/ir_final_top_VDD.png
    :width: 340
