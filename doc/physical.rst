@@ -825,7 +825,7 @@ Clock gating
 ~~~~~~~~~~~~
 
 ``make power-compare`` (``scripts/power_compare.py``) sets the power of
-release 1.1 against that of the release before it, from the sign-off runs
+a release against that of the release before it, from the sign-off runs
 of both levels. You name the runs before with ``BEFORE_TILE_RUN`` and
 ``BEFORE_TOP_RUN``, which have no default, and the runs after default to
 ``build/signoff/mde_tile`` and ``build/signoff/mde_top``. All four runs must
@@ -887,8 +887,12 @@ candidate skid register from a copy of the tile's power table and expects
 the script to stop. Release 1.0 set against itself reads 0.00 in every
 change column.
 
-The tables below are what ``make power-compare`` printed with run 10's
-sign-off folders (release 1.0, commit ``a41b6c0``) as the runs before and
+Release 1.0 against release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 added the clock gates. The tables below are what
+``make power-compare`` printed with run 10's sign-off folders (release 1.0,
+commit ``a41b6c0``) as the runs before and
 run 19's (release 1.1, commit ``471bc1d``) as the runs after. The titles
 name the folders on the machine that ran them.
 
@@ -1348,6 +1352,472 @@ buffers and in the gates' enable logic, and these runs do not split the rise
 between them. The top's ``macros`` group holds the eight tiles, each at the
 tile's own figure, and the SRAMs, whose figure did not change.
 
+Release 1.1 against release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tables below are what ``make power-compare`` printed with run 19's
+sign-off folders (release 1.1, commit ``471bc1d``) as the runs before and
+run 28's (release 1.2, commit ``9c08398``) as the runs after, with
+``BEFORE_TILE_RUN=/var/cache/r12/signoff/mde_tile`` and
+``BEFORE_TOP_RUN=/var/cache/r12/signoff/mde_top``. The last column
+of the gated-groups table is the specification's estimated saving of the
+gates against release 1.0, which the script prints with every comparison and
+which does not apply to this one.
+
+.. list-table:: Power by sign-off's groups in mW, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+   :header-rows: 1
+
+   * - Group
+     - ``mde_tile`` before
+     - ``mde_tile`` after
+     - ``mde_tile`` change
+     - ``mde_top`` before
+     - ``mde_top`` after
+     - ``mde_top`` change
+   * - clock network
+     - 1.06
+     - 1.05
+     - -0.01
+     - 3.51
+     - 4.24
+     - +0.73
+   * - sequential
+     - 3.65
+     - 3.68
+     - +0.03
+     - 7.21
+     - 7.26
+     - +0.05
+   * - combinational
+     - 2.78
+     - 2.72
+     - -0.07
+     - 11.47
+     - 10.97
+     - -0.51
+   * - macros
+     - 0.00
+     - 0.00
+     - +0.00
+     - 118.05
+     - 117.59
+     - -0.46
+   * - total
+     - 7.49
+     - 7.44
+     - -0.05
+     - 140.24
+     - 140.06
+     - -0.18
+
+.. list-table:: Gated register groups in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Flops
+     - Before, flops
+     - Before, clock
+     - After, flops
+     - After, gates
+     - After, below the gates
+     - After, other clock buffers
+     - Change
+     - Estimate at the virus load
+   * - broadcast FIFO store entries
+     - ``tile_bcast_fifo``
+     - 3168
+     - 0.41
+     - 0.03
+     - 0.41
+     - 0.00
+     - 0.00
+     - 0.03
+     - +0.01
+     - -4.0
+   * - candidate skid register
+     - ``tile_cand_skid``
+     - 184
+     - 0.04
+     - 0.01
+     - 0.04
+     - 0.00
+     - 0.00
+     - 0.01
+     - +0.00
+     -
+   * - cost output register
+     - ``mde_tile``
+     - 39
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.01
+     - +0.00
+     -
+   * - *candidate skid and cost output, each tile*
+     -
+     - 223
+     - 0.05
+     - 0.02
+     - 0.05
+     - 0.00
+     - 0.00
+     - 0.02
+     - +0.00
+     - -0.3
+   * - **all tile groups, each tile**
+     -
+     - 3391
+     - 0.46
+     - 0.04
+     - 0.46
+     - 0.01
+     - 0.00
+     - 0.05
+     - +0.01
+     - -4.3
+   * - lambda register words
+     - ``cfg_ahb``
+     - 1536
+     - 0.00
+     - 0.10
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.07
+     - -0.01
+     -
+   * - JND registers
+     - ``cfg_ahb``
+     - 65
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     -
+   * - *lambda and JND registers, AHB side*
+     -
+     - 1601
+     - 0.00
+     - 0.10
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.08
+     - -0.01
+     - -0.9
+   * - crossing set
+     - ``cfg_ahb``
+     - 1601
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     - -0.9
+   * - core copy
+     - ``cfg_core``
+     - 1601
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     - -2.0
+   * - spine cost registers
+     - ``select``
+     - 312
+     - 0.04
+     - 0.04
+     - 0.04
+     - 0.00
+     - 0.01
+     - 0.03
+     - +0.00
+     -
+   * - running best of each tile
+     - ``select``
+     - 328
+     - 0.03
+     - 0.04
+     - 0.03
+     - 0.00
+     - 0.01
+     - 0.03
+     - +0.01
+     -
+   * - finished best of each tile
+     - ``select``
+     - 352
+     - 0.01
+     - 0.05
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.03
+     - -0.01
+     -
+   * - best of each row of tiles
+     - ``select``
+     - 88
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     -
+   * - best of the block
+     - ``select``
+     - 44
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - +0.00
+     -
+   * - block queue entries
+     - ``select``
+     - 80
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - +0.00
+     -
+   * - *selector*
+     -
+     - 1204
+     - 0.08
+     - 0.15
+     - 0.09
+     - 0.01
+     - 0.02
+     - 0.11
+     - +0.00
+     - -1.4
+   * - line buffer entries
+     - ``jnd_build``
+     - 1920
+     - 0.60
+     - 0.17
+     - 0.61
+     - 0.02
+     - 0.05
+     - 0.18
+     - +0.09
+     -
+   * - next CTU tag and QP
+     - ``jnd_build``
+     - 22
+     - 0.01
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.01
+     - +0.00
+     -
+   * - CTU configuration, tag and lambda
+     - ``jnd_build``
+     - 105
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     -
+   * - adaptation constants
+     - ``jnd_build``
+     - 42
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     -
+   * - masking constants
+     - ``jnd_build``
+     - 18
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     -
+   * - *JND line buffers and constants*
+     -
+     - 2107
+     - 0.61
+     - 0.18
+     - 0.61
+     - 0.02
+     - 0.05
+     - 0.20
+     - +0.10
+     - -2.5
+   * - block-row staging slots
+     - ``src_buf``
+     - 216
+     - 0.10
+     - 0.08
+     - 0.10
+     - 0.00
+     - 0.08
+     - 0.02
+     - +0.02
+     -
+   * - fill tag and lambda
+     - ``src_buf``
+     - 40
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - +0.00
+     -
+   * - read tag and lambda
+     - ``src_buf``
+     - 40
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - +0.00
+     -
+   * - *source staging, fill and read registers*
+     -
+     - 296
+     - 0.10
+     - 0.09
+     - 0.10
+     - 0.00
+     - 0.08
+     - 0.02
+     - +0.02
+     - -0.3
+   * - **all of the top's own groups**
+     -
+     - 8410
+     - 0.80
+     - 0.53
+     - 0.81
+     - 0.05
+     - 0.16
+     - 0.41
+     - +0.10
+     - -8.0
+
+.. list-table:: Register groups left on multiplexers in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Flops
+     - Before, flops
+     - Before, clock
+     - After, flops
+     - After, clock
+     - Change
+   * - broadcast head register
+     - ``tile_bcast_fifo``
+     - 288
+     - 0.55
+     - 0.15
+     - 0.55
+     - 0.15
+     - +0.00
+   * - candidate input register
+     - ``tile_cand_skid``
+     - 184
+     - 0.36
+     - 0.09
+     - 0.36
+     - 0.09
+     - +0.00
+   * - cost accumulator
+     - ``mde_tile``
+     - 32
+     - 0.06
+     - 0.02
+     - 0.07
+     - 0.02
+     - +0.00
+   * - lambda of the newest round and the rate term's operands
+     - ``tile_bcast_fifo``, ``tile_rate_term``
+     - 64
+     - 0.09
+     - 0.03
+     - 0.09
+     - 0.03
+     - +0.00
+   * - broadcast stage, pair and lambda registers
+     - ``bcast``
+     - 1584
+     - 2.77
+     - 0.96
+     - 2.78
+     - 1.03
+     - +0.08
+   * - window and pipeline registers
+     - ``jnd_build``
+     - 1347
+     - 2.61
+     - 0.74
+     - 2.60
+     - 0.82
+     - +0.07
+   * - request, write data and read data registers
+     - ``above_buf``
+     - 276
+     - 0.63
+     - 0.15
+     - 0.63
+     - 0.15
+     - +0.00
+   * - decision registers
+     - ``select``
+     - 65
+     - 0.09
+     - 0.04
+     - 0.09
+     - 0.04
+     - +0.00
+
+Release 1.2 draws 0.05 mW less in a tile (7.44 mW) and 0.18 mW less in the
+top (140.06 mW). The gated groups change by 0.01 mW in a tile and 0.10 mW
+in the top's own logic. The top's clock network rose by 0.73 mW, with 1,325
+clock cells where release 1.1 had 989, and its combinational power fell by
+0.51 mW. Its ``macros`` group fell by 0.46 mW, most of it the eight tiles at
+7.44 mW each. The spare cells belong to no group of these tables, and
+neither ``make power-report`` nor ``make power-compare`` gives their power
+apart, so it is within the totals of each level.
+
 Light load
 ~~~~~~~~~~
 
@@ -1372,8 +1842,8 @@ writes ``build/signoff-light/mde_top.toml``, which includes the top's light
 configuration and gives the tile's light figure as
 ``power.macro_mw.mde_tile``. ``make power-compare`` takes these folders as
 well, when both releases were measured at the same load. Release 1.0 was
-measured on run 10's build and release 1.1 on run 19's, with
-``make power-light`` after the whole run:
+measured on run 10's build, release 1.1 on run 19's and release 1.2 on run
+28's, with ``make power-light LIGHT_THREADS=4`` after the whole run:
 
 .. list-table:: Power in mW, mode func, corner TT
    :header-rows: 1
@@ -1383,21 +1853,28 @@ measured on run 10's build and release 1.1 on run 19's, with
      - 1.0, ``test=stalls,seed=2``
      - 1.1, ``test=workload,seed=1``
      - 1.1, ``test=stalls,seed=2``
+     - 1.2, ``test=workload,seed=1``
+     - 1.2, ``test=stalls,seed=2``
    * - ``mde_tile``
      - 13.42
      - 11.13
      - 7.49
      - 5.35
+     - 7.44
+     - 5.33
    * - ``mde_top``, with eight tiles
      - 197.66
      - 173.20
      - 140.24
      - 116.49
+     - 140.06
+     - 116.72
 
 In release 1.0 the clock network draws the same at both loads, 2.70 mW a
 tile and 6.46 mW in the top's own logic, because every register is clocked
 in every cycle. At the light load release 1.1 draws 52% less than release 1.0
 in a tile and 33% less for the engine, against 44% and 29% at the virus load.
+Release 1.2 draws within 1% of release 1.1 at both loads.
 
 Timing budgets
 --------------
