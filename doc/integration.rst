@@ -46,8 +46,8 @@ abstract, and links a netlist with one copy of each level.
        pins as routed on M4 and M5, each with an open corridor to its edge,
        one obstruction over the outline on M1 to M3 and M6 to M8, M4 and M5
        blocked but for the corridors, and the supply pins ``VDD`` and ``VSS``
-       as the M9 straps of the grid, with M9 blocked between them (0.47 MB
-       on the release 1.0 layout).
+       as the M9 straps of the grid, with M9 blocked between them. In run 28
+       the top's abstract is 0.47 MB and the tile's 0.12 MB.
    * - timing
      - ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the tile's alike
      - one a file
@@ -84,6 +84,27 @@ shift paths inside the tiles are therefore timed only by the project's flat
 timing of both levels in shift mode at SS and FF (``make flat-timing``), which
 stands in for them. Time the shift mode of a chip from the netlists, SPEF and
 ``mde_top.shift.sdc``, not from the Liberty views.
+
+``make handoff-readback`` on the views of run 28 ends with ``read_views PASS:
+2 abstracts and 6 Liberty views in build/handoff`` and reads the following.
+
+.. list-table:: Views of run 28 as read back
+   :header-rows: 1
+
+   * - View
+     - Outline (um)
+     - Signal pins
+     - Liberty arcs at each corner
+   * - ``mde_tile.lef``, ``mde_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 83.700 x 70.200
+     - 576
+     - 116 clock to output, 516 setup and 516 hold
+   * - ``mde_top.lef``, ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 351.972 x 255.960
+     - 2,318
+     - 796 clock to output, 1,897 setup and 1,897 hold
+
+The netlist of the read-back links one copy of each level to its view.
 
 Placement
 ---------
