@@ -117,19 +117,40 @@ edge. Signals route on M1 to M7 and the supply grid takes M7 to M9, which are
 near their densest, so the abstract obstructs M1 to M9 over the whole macro.
 Route the chip's signals around the macro, not over it.
 
+The outline below is that of run 28's routed layouts and sign-off.
+
+.. list-table:: Outline of run 28
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die of ``mde_top``
+     - 351.97 x 255.96 um (90,091 um2)
+   * - die of ``mde_tile``
+     - 83.70 x 70.20 um
+   * - tile pitch across the die
+     - 89.424 um
+   * - channels between tiles, three across
+     - 5.724 um
+   * - tiles 0 to 3, R0
+     - lower left corners at (89.424 t, 183.06) um
+   * - tiles 4 to 7, MX
+     - lower left corners at (89.424 (t - 4), 2.70) um
+   * - spine between the tile rows
+     - 110.16 um
+
 Release 1.1 changed the outline from release 1.0's 366.12 x 264.06 um, and
 every pin with it. Release 1.2 makes the die 1.62 um taller than release
-1.1's 351.97 x 254.34 um, which moves the west and east pins up by about
-0.81 um with the spine, and the candidate pins of the north edge with the
+1.1's 351.97 x 254.34 um, which moves the west and east pins up by 0.72 to
+0.82 um with the spine, and the candidate pins of the north edge with the
 die's edge. The table below gives each port group's edge, layer and
 span along its edge, measured from the south-west corner of the die. It is
 written by ``scripts/pin_table.py`` from the routed layout of the run named in
-its title, and still holds release 1.1's pins until the release run of 1.2
-writes it again.
+its title (``make pin-table RUN="run 28"``).
 
 .. pin table begins
 
-.. list-table:: Pin positions of run 19 (die 351.97 x 254.34 um)
+.. list-table:: Pin positions of run 28 (die 351.97 x 255.96 um)
    :header-rows: 1
 
    * - Ports
@@ -142,32 +163,32 @@ writes it again.
      - 141
      - west
      - M4
-     - 90.49
-     - 103.93
+     - 91.21
+     - 104.65
    * - ``above_wr_*``
      - 140
      - west
      - M4
-     - 150.49
-     - 163.84
+     - 151.31
+     - 164.65
    * - ``ahb_clk``
      - 1
      - east
      - M4
-     - 127.16
-     - 127.16
+     - 127.88
+     - 127.88
    * - ``ahb_h*``
      - 93
      - east
      - M4
-     - 122.65
-     - 131.68
+     - 123.47
+     - 132.49
    * - ``ahb_rst_n``
      - 1
      - east
      - M4
-     - 127.26
-     - 127.26
+     - 127.98
+     - 127.98
    * - ``cand0_*``
      - 186
      - north
@@ -220,50 +241,50 @@ writes it again.
      - 1
      - west
      - M4
-     - 127.07
-     - 127.07
+     - 127.79
+     - 127.79
    * - ``core_rst_n``
      - 1
      - west
      - M4
-     - 127.16
-     - 127.16
+     - 127.88
+     - 127.88
    * - ``dec_*``
      - 65
      - west
      - M4
-     - 118.14
-     - 124.28
+     - 118.86
+     - 125.00
    * - ``scan_en``
      - 1
      - west
      - M4
-     - 127.26
-     - 127.26
+     - 127.98
+     - 127.98
    * - ``scan_in``
      - 160
      - west
      - M4
-     - 105.47
-     - 126.97
+     - 106.19
+     - 127.69
    * - ``scan_mode``
      - 1
      - west
      - M4
-     - 127.36
-     - 127.36
+     - 128.08
+     - 128.08
    * - ``scan_out``
      - 160
      - west
      - M4
-     - 127.45
-     - 148.96
+     - 128.17
+     - 149.68
    * - ``src_*``
      - 65
      - west
      - M4
-     - 130.14
-     - 136.28
+     - 130.86
+     - 137.00
 
 .. pin table ends
 
