@@ -322,6 +322,14 @@ that delay as their clock tree path. The tiles' registers are clocked later
 than the top's own, and the flat rows of that table give the spread over both
 levels and the SRAMs.
 
+Note that run 28 misses sign-off's port skew limit on ``core_clk`` in
+function mode at SS, TT and FF. The late-gate steps of the top's clock tree
+clocked the JND builder's 48 line gates up to three buffers later, and at SS
+``u_jnd_build.line_q[4]$_DFF_P_`` is clocked at 516.4 ps against a mean
+arrival of 420 ps, 96.4 ps where 44.4 ps is allowed, with 1,835 of the 2,337
+port registers over the limit. The run record "Release 1.2: spare cells and
+a revision register" gives the cause.
+
 ``core_rst_n`` may fall and rise at any time and is synchronized inside. It is
 bounded by one core period into its synchronizer. ``ahb_rst_n`` may fall at
 any time but must rise synchronously to ``ahb_clk``, as AMBA requires, so it
@@ -357,8 +365,18 @@ The tables below are written by ``make timing-tables``
 names the run folder or report it came from, and the table "Runs" gives the
 date and verdict of each run. Sign-off reports are in ns and the flat reports
 in ps. The tables are replaced as a whole when the runs are repeated. The
-tables below are from run 19, ``make signoff`` from a clean checkout of commit
-``471bc1d``, in which both levels gave SIGNOFF PASS (release 1.1).
+sign-off tables below are from run 28, ``make signoff`` from a clean checkout
+of commit ``9c08398`` (release 1.2). The tile gave SIGNOFF PASS with 27
+checks. The top gave SIGNOFF FAIL on its clocks check alone, for the port
+skew above, and met setup by 8.0 ps.
+
+The flat rows come from ``make own-checks`` run again on run 28's build
+after the flat timing was changed to count only the loaded drivers without
+parasitics. In run 28 itself every flat session stopped on 1,852 drivers
+without parasitics, all of them outputs that drive no load. The flat timing
+meets setup and hold in every session but fails its own skew limit of
+100 ps on ``core_clk`` at SS (132.2 ps), whose latest register is
+``u_jnd_build.line_q[4]$_DFF_P_`` again.
 
 .. timing tables begin
 
@@ -376,32 +394,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-24 02:04 UTC
-     - ca55c23cd4ac
+     - 2026-12-24 07:39 UTC
+     - 6f2ff09cae6d
    * - build/signoff/mde_top
-     - PASS
-     - none
-     - 2026-12-24 02:29 UTC
-     - 1527ccb3abad
+     - FAIL
+     - clocks fail
+     - 2026-12-24 08:07 UTC
+     - f557a4a6a5e1
    * - build/own/flat/SS_func.log
-     - flat_timing PASS
+     - flat_timing FAIL
      -  
-     - 2026-12-24 02:36 UTC
+     - 2026-12-24 08:52 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS
      -  
-     - 2026-12-24 02:37 UTC
+     - 2026-12-24 08:53 UTC
      -  
    * - build/own/flat/SS_shift.log
-     - flat_timing PASS
+     - flat_timing FAIL
      -  
-     - 2026-12-24 02:36 UTC
+     - 2026-12-24 08:52 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-24 02:37 UTC
+     - 2026-12-24 08:53 UTC
      -  
 
 Worst slack (ps)
@@ -419,44 +437,44 @@ Worst slack (ps)
      - Run
    * - mde_tile
      - func
-     - 23.5
-     - 112.7
-     - 7.9
-     - 15.7
+     - 32.4
+     - 118.2
+     - 7.5
+     - 15.9
      - build/signoff/mde_tile/timing/func
    * - mde_tile
      - shift
-     - 5253.5
-     - 5487.7
-     - 7.9
-     - 15.7
+     - 5273.7
+     - 5484.2
+     - 7.5
+     - 15.9
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 22.5
-     - 146.2
-     - 7.8
-     - 13.5
+     - 8.0
+     - 128.5
+     - 6.5
+     - 13.2
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 583.0
-     - 687.3
-     - 7.8
-     - 13.5
+     - 683.1
+     - 755.4
+     - 6.5
+     - 13.2
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 10.3
+     - 14.2
      - not run
-     - 4.8
+     - 6.0
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 581.7
+     - 677.1
      - not run
-     - 4.8
+     - 6.0
      - not run
      - build/own/flat
 
@@ -475,85 +493,85 @@ Worst slack by path group (ps)
    * - mde_tile
      - func
      - core_clk
-     - 23.5
-     - 7.9
+     - 32.4
+     - 7.5
      - build/signoff/mde_tile/timing/func/SS/setup.rpt, build/signoff/mde_tile/timing/func/FF/hold.rpt
    * - mde_tile
      - shift
      - core_clk
-     - 5253.5
-     - 7.9
+     - 5273.7
+     - 7.5
      - build/signoff/mde_tile/timing/shift/SS/setup.rpt, build/signoff/mde_tile/timing/shift/FF/hold.rpt
    * - mde_top
      - func
      - ahb_clk
-     - 376.8
-     - 12.1
+     - 421.0
+     - 10.8
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 22.5
-     - 7.8
+     - 8.0
+     - 6.5
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 67.4
+     - 38.0
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 4364.1
-     - 12.1
+     - 4504.2
+     - 10.8
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 4575.3
-     - 7.8
+     - 4720.8
+     - 6.5
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 583.0
+     - 683.1
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 365.3
-     - 12.2
+     - 408.6
+     - 10.9
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 10.3
-     - 4.8
+     - 14.2
+     - 6.0
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 58.2
+     - 48.6
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4342.9
-     - 12.2
+     - 4496.4
+     - 10.9
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 4318.4
-     - 4.8
+     - 4201.5
+     - 6.0
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 581.7
+     - 677.1
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
 
@@ -573,45 +591,45 @@ Clock gating checks (ps)
    * - mde_tile
      - func
      - 13
-     - 217.6
-     - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
-     - 99.7
+     - 200.4
+     - ``u_bcast_fifo.g_store[8].u_gate.u_icg/ENA``
+     - 83.3
      - ``u_cost_gate.u_icg/ENA``
    * - mde_tile
      - shift
      - 13
-     - 9329.6
-     - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
-     - 99.7
+     - 9312.4
+     - ``u_bcast_fifo.g_store[8].u_gate.u_icg/ENA``
+     - 83.3
      - ``u_cost_gate.u_icg/ENA``
    * - mde_top
      - func
      - 154
-     - 54.9
-     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
-     - 93.6
-     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+     - 14.1
+     - ``u_jnd_build.u_next_gate.u_icg/ENA``
+     - 87.4
+     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
    * - mde_top
      - shift
      - 154
-     - 5521.9
-     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
-     - 93.6
-     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+     - 5481.1
+     - ``u_jnd_build.u_next_gate.u_icg/ENA``
+     - 87.4
+     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
    * - flat, both levels
      - func
      - 258
-     - 42.1
-     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
-     - 95.4
-     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+     - 23.1
+     - ``u_jnd_build.g_line[1].g_group[9].u_gate.u_icg/ENA``
+     - 84.2
+     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
    * - flat, both levels
      - shift
      - 258
-     - 5509.1
-     - ``u_jnd_build.g_line[0].g_group[11].u_gate.u_icg/ENA``
-     - 95.4
-     - ``u_select.g_tile_best[4].u_run_gate.u_icg/ENA``
+     - 5490.1
+     - ``u_jnd_build.g_line[1].g_group[9].u_gate.u_icg/ENA``
+     - 84.2
+     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
 
 Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches
 before the registers it serves. A level's own sign-off sees its own gates, so the top counts
@@ -635,101 +653,101 @@ Clock arrival at the registers (ps)
    * - mde_tile
      - core_clk
      - SS
-     - 5003
-     - 159.5
-     - 167.3
-     - 174.5
-     - 15.0
+     - 5019
+     - 167.7
+     - 174.1
+     - 181.0
+     - 13.3
      - build/signoff/mde_tile/timing/func/SS
    * - mde_tile
      - core_clk
      - TT
-     - 5003
-     - 113.9
-     - 122.4
-     - 128.3
-     - 14.4
+     - 5019
+     - 120.8
+     - 127.9
+     - 133.0
+     - 12.2
      - build/signoff/mde_tile/timing/func/TT
    * - mde_tile
      - core_clk
      - FF
-     - 5003
-     - 88.8
-     - 98.0
-     - 104.9
-     - 16.1
+     - 5019
+     - 95.6
+     - 102.9
+     - 107.0
+     - 11.4
      - build/signoff/mde_tile/timing/func/FF
    * - mde_top
      - ahb_clk
      - SS
-     - 3259
-     - 199.2
-     - 204.6
-     - 209.5
+     - 3267
+     - 191.9
+     - 196.8
+     - 202.0
      - 10.2
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
-     - 8656
-     - 373.0
-     - 393.8
-     - 439.4
-     - 66.4
+     - 8696
+     - 386.7
+     - 420.0
+     - 516.4
+     - 129.7
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
-     - 3259
-     - 141.1
-     - 146.3
-     - 150.8
-     - 9.7
+     - 3267
+     - 136.5
+     - 142.0
+     - 145.7
+     - 9.2
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
-     - 8656
-     - 277.7
-     - 292.2
-     - 324.1
-     - 46.4
+     - 8696
+     - 283.4
+     - 310.6
+     - 381.1
+     - 97.7
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
-     - 3259
-     - 109.1
-     - 114.1
-     - 118.8
-     - 9.7
+     - 3267
+     - 105.3
+     - 111.4
+     - 114.7
+     - 9.3
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
-     - 8656
-     - 222.3
-     - 233.7
-     - 257.6
-     - 35.3
+     - 8696
+     - 224.4
+     - 247.7
+     - 302.6
+     - 78.2
      - build/signoff/mde_top/timing/func/FF
-   * - flat (top 8656, tiles 40024, SRAMs 15)
+   * - flat (top 8696, tiles 40152, SRAMs 15)
      - core_clk
      - SS
-     - 48695
-     - 373.3
+     - 48863
+     - 391.4
      -  
-     - 440.7
-     - 67.4
+     - 523.5
+     - 132.2
      - build/own/flat/SS_func.log
-   * - flat (top 8656, tiles 40024, SRAMs 15)
+   * - flat (top 8696, tiles 40152, SRAMs 15)
      - core_clk
      - FF
-     - 48695
-     - 221.5
+     - 48863
+     - 226.3
      -  
-     - 257.9
-     - 36.5
+     - 305.7
+     - 79.4
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -738,197 +756,197 @@ every register, so it bounds the skew between any two of them.
 Worst paths
 ~~~~~~~~~~~
 
-Setup of mde_tile in func at SS: slack 23.5 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_tile in func at SS: slack 32.4 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: g_lane[8].u_lane.excess_q[0]$_DFF_P_
-   Endpoint: g_lane[8].u_lane.square[19]$_DFF_P_
+   Startpoint: g_lane[10].u_lane.excess_q[1]$_DFF_P_
+   Endpoint: g_lane[10].u_lane.square[19]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                           1.0155   data required time
-                                           0.9920   data arrival time
-                                           0.0235   slack (MET)
+                                           1.0056   data required time
+                                           0.9732   data arrival time
+                                           0.0324   slack (MET)
 
-Hold of mde_tile in func at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_tile in func at FF: slack 7.5 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_bcast_fifo.g_store[8].entry[191]$_DFF_P_
-   Endpoint: u_bcast_fifo.g_store[9].entry[191]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[5].entry[133]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[4].entry[133]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1203   data required time
-                                           0.1282   data arrival time
-                                           0.0079   slack (MET)
+                                           0.1210   data required time
+                                           0.1286   data arrival time
+                                           0.0075   slack (MET)
 
-Setup of mde_tile in shift at SS: slack 5253.5 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_tile in shift at SS: slack 5273.7 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
    Startpoint: scan_en (input port clocked by core_clk)
-   Endpoint: u_bcast_fifo.g_store[0].entry[97]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[2].entry[200]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                          10.0541   data required time
-                                           4.8006   data arrival time
-                                           5.2535   slack (MET)
+                                          10.0474   data required time
+                                           4.7738   data arrival time
+                                           5.2737   slack (MET)
 
-Hold of mde_tile in shift at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_tile in shift at FF: slack 7.5 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_bcast_fifo.g_store[8].entry[191]$_DFF_P_
-   Endpoint: u_bcast_fifo.g_store[9].entry[191]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[5].entry[133]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[4].entry[133]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1203   data required time
-                                           0.1282   data arrival time
-                                           0.0079   slack (MET)
+                                           0.1210   data required time
+                                           0.1286   data arrival time
+                                           0.0075   slack (MET)
 
-Setup of mde_top in func at SS: slack 22.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 8.0 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: scan_in[58] (input port clocked by core_clk)
-   Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
+   Startpoint: scan_in[41] (input port clocked by core_clk)
+   Endpoint: u_tile2 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           1.0810   data required time
-                                           1.0585   data arrival time
-                                           0.0225   slack (MET)
+                                           1.1019   data required time
+                                           1.0939   data arrival time
+                                           0.0080   slack (MET)
 
-Hold of mde_top in func at FF: slack 7.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 6.5 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[104]$_DFF_P_
-   Endpoint: u_select.spine_value_q[100]$_DFF_P_
+   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
+   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2434   data required time
-                                           0.2513   data arrival time
-                                           0.0078   slack (MET)
+                                           0.3194   data required time
+                                           0.3259   data arrival time
+                                           0.0065   slack (MET)
 
-Setup of mde_top in shift at SS: slack 583.0 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 683.1 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_jnd[3]$_DFF_P_
-   Endpoint: u_cfg_core.jnd_cfg[3]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_jnd[60]$_DFF_P_
+   Endpoint: u_cfg_core.jnd_cfg[60]$_DFF_P_
    Path Group: path delay
    Path Type: max
-                                           0.8611   data required time
-                                           0.2780   data arrival time
-                                           0.5830   slack (MET)
+                                           0.8549   data required time
+                                           0.1719   data arrival time
+                                           0.6831   slack (MET)
 
-Hold of mde_top in shift at FF: slack 7.8 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 6.5 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[104]$_DFF_P_
-   Endpoint: u_select.spine_value_q[100]$_DFF_P_
+   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
+   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2434   data required time
-                                           0.2513   data arrival time
-                                           0.0078   slack (MET)
+                                           0.3194   data required time
+                                           0.3259   data arrival time
+                                           0.0065   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 376.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 421.0 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: ahb_hready (input port clocked by ahb_clk)
-   Endpoint: u_cfg_ahb.ahb_hrdata[10]$_SDFF_PP0_
+   Startpoint: ahb_hwdata[14] (input port clocked by ahb_clk)
+   Endpoint: u_cfg_ahb.ahb_hrdata[14]$_SDFF_PP0_
    Path Group: ahb_clk
    Path Type: max
-                                           2.1080   data required time
-                                           1.7312   data arrival time
-                                           0.3768   slack (MET)
+                                           2.1051   data required time
+                                           1.6841   data arrival time
+                                           0.4210   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 12.1 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 10.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.lambda_regs[106]$_DFF_P_
-   Endpoint: u_cfg_ahb.lambda_regs[133]$_DFF_P_
+   Startpoint: spare_cfg_ahb_0_dff0
+   Endpoint: u_cfg_ahb.lambda_regs[809]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1284   data required time
-                                           0.1405   data arrival time
-                                           0.0121   slack (MET)
+                                           0.1242   data required time
+                                           0.1350   data arrival time
+                                           0.0108   slack (MET)
 
-Flat setup in func at SS: slack 10.3 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 14.2 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: scan_in[58] (input port clocked by core_clk)
-   Endpoint: u_tile3/u_bcast_fifo.in_beat[236]$_DFF_P_
+   Startpoint: u_select.done_q[317]$_DFF_P_
+   Endpoint: u_select.half_q[1][35]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-          1220.4   data required time
-          1210.1   data arrival time
-            10.3   slack (MET)
+          1265.9   data required time
+          1251.7   data arrival time
+            14.2   slack (MET)
 
-Flat hold in func at FF: slack 4.8 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+Flat hold in func at FF: slack 6.0 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_above_buf.above_rd_data[49]$_DFF_P_
-   Endpoint: above_rd_data[49] (output port clocked by core_clk)
+   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
+   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           272.8   data required time
-           277.6   data arrival time
-             4.8   slack (MET)
+           322.6   data required time
+           328.6   data arrival time
+             6.0   slack (MET)
 
-Flat setup in shift at SS: slack 581.7 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat setup in shift at SS: slack 677.1 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_jnd[3]$_DFF_P_
-   Endpoint: u_cfg_core.jnd_cfg[3]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_jnd[60]$_DFF_P_
+   Endpoint: u_cfg_core.jnd_cfg[60]$_DFF_P_
    Path Group: path delay
    Path Type: max
-           861.3   data required time
-           279.6   data arrival time
-           581.7   slack (MET)
+           854.6   data required time
+           177.5   data arrival time
+           677.1   slack (MET)
 
-Flat hold in shift at FF: slack 4.8 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 6.0 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_above_buf.above_rd_data[49]$_DFF_P_
-   Endpoint: above_rd_data[49] (output port clocked by core_clk)
+   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
+   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           272.8   data required time
-           277.6   data arrival time
-             4.8   slack (MET)
+           322.6   data required time
+           328.6   data arrival time
+             6.0   slack (MET)
 
-Flat setup of a clock gate's enable in func at SS: slack 42.1 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
+Flat setup of a clock gate's enable in func at SS: slack 23.1 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
 
 .. code-block:: none
 
    Startpoint: src_first (input port clocked by core_clk)
-   Endpoint: u_jnd_build.g_line[0].g_group[11].u_gate.u_icg
+   Endpoint: u_jnd_build.g_line[1].g_group[9].u_gate.u_icg
    Path Group: core_clk
    Path Type: max
-          1061.0   data required time
-          1018.9   data arrival time
-            42.1   slack (MET)
+          1146.5   data required time
+          1123.3   data arrival time
+            23.1   slack (MET)
 
-Flat hold of a clock gate's enable in func at FF: slack 95.4 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
+Flat hold of a clock gate's enable in func at FF: slack 84.2 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_valid_q[4]$_DFF_P_
-   Endpoint: u_select.g_tile_best[4].u_run_gate.u_icg
+   Startpoint: u_tile2/cost_valid$_DFF_P_
+   Endpoint: u_select.g_spine[2].u_gate.u_icg
    Path Group: core_clk
    Path Type: min
-           191.9   data required time
-           287.3   data arrival time
-            95.4   slack (MET)
+           210.5   data required time
+           294.7   data arrival time
+            84.2   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -953,9 +971,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 440.0
      - 0.0
-     - 100.4 (cand_valid)
-     - 44.4 (cand_mode[4])
-     - 185, 182
+     - 136.8 (cand_valid)
+     - 39.4 (cand_samples[42])
+     - 164, 184
    * - candidate link
      - func
      - output
@@ -963,8 +981,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 440.0
      - 0.0
-     - 203.5 (cand_ready)
-     - 86.1 (cand_ready)
+     - 171.1 (cand_ready)
+     - 92.3 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - func
@@ -973,8 +991,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 600.0
      - 0.0
-     - 58.5 (bcast_samples[146])
-     - 12.9 (bcast_jnd[110])
+     - 71.1 (bcast_jnd[80])
+     - 9.2 (bcast_samples[85])
      - 315, 315
    * - credit and cost
      - func
@@ -983,8 +1001,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 600.0
      - 0.0
-     - 109.3 (bcast_credit)
-     - 43.3 (cost_value[15])
+     - 112.9 (cost_value[31])
+     - 41.1 (cost_value[28])
      - 41, 41
    * - scan
      - func
@@ -993,8 +1011,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 620.0
      - 0.0
-     - 44.2 (scan_in[8])
-     - 13.5 (scan_in[5])
+     - 54.3 (scan_in[11])
+     - 10.2 (scan_in[6])
      - 16, 16
    * - scan
      - func
@@ -1003,8 +1021,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 620.0
      - 0.0
-     - 109.1 (scan_out[9])
-     - 39.5 (scan_out[6])
+     - 111.8 (scan_out[10])
+     - 35.2 (scan_out[6])
      - 16, 16
    * - clock
      - func
@@ -1023,9 +1041,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 4000.0
      - 0.0
-     - 5652.4 (cand_valid)
-     - 44.4 (cand_mode[4])
-     - 185, 182
+     - 5688.8 (cand_valid)
+     - 39.4 (cand_samples[42])
+     - 185, 184
    * - candidate link
      - shift
      - output
@@ -1033,8 +1051,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5755.5 (cand_ready)
-     - 86.1 (cand_ready)
+     - 5723.1 (cand_ready)
+     - 92.3 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - shift
@@ -1043,8 +1061,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 4000.0
      - 0.0
-     - 5770.5 (bcast_samples[146])
-     - 12.9 (bcast_jnd[110])
+     - 5783.1 (bcast_jnd[80])
+     - 9.2 (bcast_samples[85])
      - 315, 315
    * - credit and cost
      - shift
@@ -1053,8 +1071,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 4000.0
      - 0.0
-     - 5821.3 (bcast_credit)
-     - 43.3 (cost_value[15])
+     - 5824.9 (cost_value[31])
+     - 41.1 (cost_value[28])
      - 41, 41
    * - scan
      - shift
@@ -1063,8 +1081,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 4000.0
      - 0.0
-     - 5253.5 (scan_en)
-     - 13.5 (scan_in[5])
+     - 5273.7 (scan_en)
+     - 10.2 (scan_in[6])
      - 17, 17
    * - scan
      - shift
@@ -1073,8 +1091,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 4000.0
      - 0.0
-     - 5841.1 (scan_out[9])
-     - 39.5 (scan_out[6])
+     - 5843.8 (scan_out[10])
+     - 35.2 (scan_out[6])
      - 16, 16
    * - clock
      - shift
@@ -1112,8 +1130,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 47.2 (cand7_valid)
-     - 27.3 (cand0_samples[5])
+     - 91.7 (cand3_samples[26])
+     - 28.1 (cand7_samples[120])
      - 1480, 1480
    * - candidate links
      - func
@@ -1122,8 +1140,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 205.8 (cand6_ready)
-     - 109.4 (cand5_ready)
+     - 205.5 (cand7_ready)
+     - 106.8 (cand0_ready)
      - 8, 8
    * - source
      - func
@@ -1132,8 +1150,8 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 54.9 (src_first)
-     - 32.0 (src_qp[4])
+     - 14.1 (src_first)
+     - 27.4 (src_tag[8])
      - 63, 64
    * - source
      - func
@@ -1142,8 +1160,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 220.3 (src_ready)
-     - 116.1 (src_ready)
+     - 263.9 (src_ready)
+     - 94.0 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -1152,8 +1170,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 164.1 (dec_slot[0])
-     - 50.5 (dec_tag[4])
+     - 163.6 (dec_cost[19])
+     - 51.2 (dec_cost[4])
      - 65, 65
    * - above row
      - func
@@ -1162,8 +1180,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 48.7 (above_rd_addr[9])
-     - 28.3 (above_wr_data[43])
+     - 83.4 (above_rd_addr[9])
+     - 23.6 (above_wr_data[65])
      - 150, 150
    * - above row
      - func
@@ -1172,8 +1190,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 180.9 (above_rd_data[127])
-     - 49.2 (above_rd_data[49])
+     - 183.4 (above_rd_data[55])
+     - 49.0 (above_rd_data[72])
      - 131, 131
    * - AHB
      - func
@@ -1182,9 +1200,9 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 376.8 (ahb_hready)
-     - 18.4 (ahb_hwdata[5])
-     - 26, 30
+     - 421.0 (ahb_hwdata[14])
+     - 16.9 (ahb_hwdata[12])
+     - 26, 37
    * - AHB
      - func
      - output
@@ -1192,8 +1210,8 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 853.2 (ahb_hrdata[7])
-     - 50.1 (ahb_hrdata[29])
+     - 863.4 (ahb_hrdata[1])
+     - 51.1 (ahb_hrdata[30])
      - 33, 33
    * - core reset, scan enables
      - func
@@ -1202,7 +1220,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 67.4 (core_rst_n)
+     - 38.0 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -1212,8 +1230,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1172.8 (scan_in[155])
-     - 101.5 (scan_in[156])
+     - 1105.6 (scan_in[158])
+     - 104.5 (scan_in[154])
      - 9, 9
    * - scan chains
      - func
@@ -1222,8 +1240,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 22.5 (scan_in[58])
-     - 29.6 (scan_in[71])
+     - 8.0 (scan_in[41])
+     - 28.0 (scan_in[130])
      - 151, 151
    * - scan chains
      - func
@@ -1232,8 +1250,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 911.4 (scan_out[159])
-     - 188.7 (scan_out[157])
+     - 1053.8 (scan_out[155])
+     - 198.8 (scan_out[151])
      - 9, 9
    * - scan chains
      - func
@@ -1242,8 +1260,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 115.5 (scan_out[127])
-     - 85.8 (scan_out[140])
+     - 118.7 (scan_out[117])
+     - 57.6 (scan_out[137])
      - 151, 151
    * - clocks
      - func
@@ -1262,8 +1280,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5559.2 (cand7_valid)
-     - 27.3 (cand0_samples[5])
+     - 5603.7 (cand3_samples[26])
+     - 28.1 (cand7_samples[120])
      - 1480, 1480
    * - candidate links
      - shift
@@ -1272,8 +1290,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5717.8 (cand6_ready)
-     - 109.4 (cand5_ready)
+     - 5717.5 (cand7_ready)
+     - 106.8 (cand0_ready)
      - 8, 8
    * - source
      - shift
@@ -1282,8 +1300,8 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5521.9 (src_first)
-     - 32.0 (src_qp[4])
+     - 5481.1 (src_first)
+     - 27.4 (src_tag[8])
      - 63, 64
    * - source
      - shift
@@ -1292,8 +1310,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5687.3 (src_ready)
-     - 116.1 (src_ready)
+     - 5730.9 (src_ready)
+     - 94.0 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1302,8 +1320,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5721.1 (dec_slot[0])
-     - 50.5 (dec_tag[4])
+     - 5720.6 (dec_cost[19])
+     - 51.2 (dec_cost[4])
      - 65, 65
    * - above row
      - shift
@@ -1312,8 +1330,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5640.7 (above_rd_addr[9])
-     - 28.3 (above_wr_data[43])
+     - 5675.4 (above_rd_addr[9])
+     - 23.6 (above_wr_data[65])
      - 150, 150
    * - above row
      - shift
@@ -1322,8 +1340,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5772.9 (above_rd_data[127])
-     - 49.2 (above_rd_data[49])
+     - 5775.4 (above_rd_data[55])
+     - 49.0 (above_rd_data[72])
      - 131, 131
    * - AHB
      - shift
@@ -1332,9 +1350,9 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5176.8 (ahb_hready)
-     - 18.4 (ahb_hwdata[5])
-     - 26, 37
+     - 5221.0 (ahb_hwdata[14])
+     - 16.9 (ahb_hwdata[12])
+     - 25, 37
    * - AHB
      - shift
      - output
@@ -1342,8 +1360,8 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5653.2 (ahb_hrdata[7])
-     - 50.1 (ahb_hrdata[29])
+     - 5663.4 (ahb_hrdata[1])
+     - 51.1 (ahb_hrdata[30])
      - 33, 33
    * - core reset, scan enables
      - shift
@@ -1352,8 +1370,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 4364.1 (scan_en)
-     - 43.9 (scan_en)
+     - 4504.2 (scan_en)
+     - 37.7 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1362,8 +1380,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5527.8 (scan_in[155])
-     - 101.5 (scan_in[156])
+     - 5460.6 (scan_in[158])
+     - 104.5 (scan_in[154])
      - 9, 9
    * - scan chains
      - shift
@@ -1372,8 +1390,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5489.5 (scan_in[58])
-     - 29.6 (scan_in[71])
+     - 5475.0 (scan_in[41])
+     - 28.0 (scan_in[130])
      - 151, 151
    * - scan chains
      - shift
@@ -1382,8 +1400,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5266.4 (scan_out[159])
-     - 188.7 (scan_out[157])
+     - 5408.8 (scan_out[155])
+     - 198.8 (scan_out[151])
      - 9, 9
    * - scan chains
      - shift
@@ -1392,8 +1410,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5582.5 (scan_out[127])
-     - 85.8 (scan_out[140])
+     - 5585.7 (scan_out[117])
+     - 57.6 (scan_out[137])
      - 151, 151
    * - clocks
      - shift
