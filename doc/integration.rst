@@ -1665,13 +1665,323 @@ these units:
      - ``ahb_clk``
 
 The cells are named ``spare_<cluster>_<kind><i>``. Their exact positions are
-in the spare-cell report that ``make own-checks`` writes for each level from
-its final layout, and those of the release run are in the tables of its run
-record. The tile's report gives positions in the tile's own coordinates. A
-point at (x, y) in the tile lies at x + 89.424 (t mod 4) um across the die
-in tile ``t``, and up the die at y + 183.06 um in tiles 0 to 3 (R0) and at
-72.90 - y um in tiles 4 to 7 (MX). A change in the tile's layout is made
-once and appears in all eight copies.
+in the spare-cell report that ``make spare-cells-tile`` and
+``make spare-cells-top`` print for each level from its final layout
+(``build/<level>/6_final.def``). The tile's report gives positions in the
+tile's own coordinates. A point at (x, y) in the tile lies at
+x + 89.424 (t mod 4) um across the die in tile ``t``, and up the die at
+y + 183.06 um in tiles 0 to 3 (R0) and at 72.90 - y um in tiles 4 to 7 (MX).
+A change in the tile's layout is made once and appears in all eight copies.
+
+The tables below are from both reports on run 28's layouts, in which the
+tile passed its 8 rules and the top its 12. The centre is the middle of a
+cluster's 23 cells, and the distance is from that centre to the nearest
+register of its unit. Every tile cluster lies within 1.25 um of its unit
+(limit 5 um) and every top cluster within 2.44 um (limit 10 um), and no
+top cluster lies in a channel. In the top, repair sized up two spare flops,
+``spare_src_buf_2_dff1`` to ``SDFHx2_ASAP7_75t_R`` and
+``spare_select_2_dff0`` to ``SDFHx3_ASAP7_75t_R``.
+
+.. list-table:: Spare clusters of run 28, from make spare-cells-tile and make spare-cells-top
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Unit
+     - Centre (um)
+     - Distance (um)
+   * - ``mde_tile``
+     - ``lanes_0``
+     - lanes
+     - 20.67, 41.96
+     - 0.29
+   * - ``mde_tile``
+     - ``lanes_1``
+     - lanes
+     - 57.32, 46.82
+     - 0.44
+   * - ``mde_tile``
+     - ``adder_tree_0``
+     - adder tree
+     - 31.83, 42.88
+     - 1.25
+   * - ``mde_tile``
+     - ``adder_tree_1``
+     - adder tree
+     - 51.64, 47.46
+     - 0.99
+   * - ``mde_tile``
+     - ``fifo_0``
+     - broadcast FIFO
+     - 17.30, 17.87
+     - 0.43
+   * - ``mde_tile``
+     - ``fifo_1``
+     - broadcast FIFO
+     - 62.85, 19.22
+     - 0.41
+   * - ``mde_tile``
+     - ``control_0``
+     - control column
+     - 34.51, 19.96
+     - 0.18
+   * - ``mde_tile``
+     - ``control_1``
+     - control column
+     - 46.83, 14.22
+     - 0.32
+   * - ``mde_top``
+     - ``src_buf_0``
+     - ``src_buf``
+     - 118.17, 123.92
+     - 2.01
+   * - ``mde_top``
+     - ``src_buf_1``
+     - ``src_buf``
+     - 180.09, 120.13
+     - 1.01
+   * - ``mde_top``
+     - ``src_buf_2``
+     - ``src_buf``
+     - 245.60, 119.99
+     - 0.95
+   * - ``mde_top``
+     - ``jnd_build_0``
+     - ``jnd_build``
+     - 64.79, 161.83
+     - 0.48
+   * - ``mde_top``
+     - ``jnd_build_1``
+     - ``jnd_build``
+     - 96.77, 137.39
+     - 0.88
+   * - ``mde_top``
+     - ``jnd_build_2``
+     - ``jnd_build``
+     - 109.42, 136.49
+     - 0.81
+   * - ``mde_top``
+     - ``jnd_build_3``
+     - ``jnd_build``
+     - 182.06, 147.93
+     - 0.92
+   * - ``mde_top``
+     - ``bcast_0``
+     - ``bcast``
+     - 90.03, 123.98
+     - 0.98
+   * - ``mde_top``
+     - ``bcast_1``
+     - ``bcast``
+     - 179.99, 112.01
+     - 0.13
+   * - ``mde_top``
+     - ``bcast_2``
+     - ``bcast``
+     - 261.73, 124.03
+     - 0.97
+   * - ``mde_top``
+     - ``select_0``
+     - ``select``
+     - 32.26, 120.04
+     - 0.85
+   * - ``mde_top``
+     - ``select_1``
+     - ``select``
+     - 116.39, 115.77
+     - 1.32
+   * - ``mde_top``
+     - ``select_2``
+     - ``select``
+     - 169.24, 127.68
+     - 1.43
+   * - ``mde_top``
+     - ``select_3``
+     - ``select``
+     - 263.23, 80.42
+     - 1.20
+   * - ``mde_top``
+     - ``above_buf_0``
+     - ``above_buf``
+     - 3.04, 87.30
+     - 0.74
+   * - ``mde_top``
+     - ``above_buf_1``
+     - ``above_buf``
+     - 7.22, 136.17
+     - 1.34
+   * - ``mde_top``
+     - ``above_buf_2``
+     - ``above_buf``
+     - 4.53, 164.00
+     - 0.53
+   * - ``mde_top``
+     - ``cfg_core_0``
+     - ``cfg_core``
+     - 283.30, 132.48
+     - 0.39
+   * - ``mde_top``
+     - ``cfg_core_1``
+     - ``cfg_core``
+     - 316.17, 132.29
+     - 1.03
+   * - ``mde_top``
+     - ``cfg_ahb_0``
+     - ``cfg_ahb``
+     - 277.43, 132.12
+     - 0.36
+   * - ``mde_top``
+     - ``cfg_ahb_1``
+     - ``cfg_ahb``
+     - 301.77, 129.85
+     - 0.47
+   * - ``mde_top``
+     - ``cfg_ahb_2``
+     - ``cfg_ahb``
+     - 322.53, 128.01
+     - 0.55
+   * - ``mde_top``
+     - ``west_0``
+     - registers at the ``dec_*`` ports
+     - 6.71, 94.24
+     - 2.44
+   * - ``mde_top``
+     - ``east_0``
+     - registers at the ``ahb_*`` ports
+     - 319.58, 128.03
+     - 1.45
+
+.. list-table:: Revision tie pairs of run 28, from make spare-cells-top
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - TIEHI at (um)
+     - TIELO at (um)
+     - Connected
+     - Load
+     - Gap (um)
+   * - 0
+     - ``MINOR[0]``
+     - 295.056, 131.220
+     - 295.218, 131.220
+     - ``u_low/L``
+     - ``_59167_`` B3, B2 (AO332x1)
+     - 0.43
+   * - 1
+     - ``MINOR[1]``
+     - 289.440, 131.490
+     - 289.602, 131.490
+     - ``u_high/H``
+     - ``_59252_`` C2 (AO332x1)
+     - 0.33
+   * - 2
+     - ``MINOR[2]``
+     - 289.008, 131.490
+     - 289.170, 131.490
+     - ``u_low/L``
+     - ``_59260_`` B3, B2 (AO332x1)
+     - 0.51
+   * - 3
+     - ``MINOR[3]``
+     - 289.332, 129.600
+     - 289.494, 129.600
+     - ``u_low/L``
+     - ``_59306_`` B3, B2 (AO332x2)
+     - 0.55
+   * - 4
+     - ``MINOR[4]``
+     - 293.328, 130.140
+     - 293.490, 130.140
+     - ``u_low/L``
+     - ``_59350_`` A3 (AO32x1)
+     - 0.40
+   * - 5
+     - ``MINOR[5]``
+     - 293.112, 129.870
+     - 293.274, 129.870
+     - ``u_low/L``
+     - ``_59380_`` A3 (AO32x1)
+     - 0.59
+   * - 6
+     - ``MINOR[6]``
+     - 293.112, 129.330
+     - 293.274, 129.330
+     - ``u_low/L``
+     - ``_59421_`` A3 (AO32x1)
+     - 0.51
+   * - 7
+     - ``MINOR[7]``
+     - 293.112, 130.410
+     - 293.274, 130.410
+     - ``u_low/L``
+     - ``_59463_`` A3 (AO32x1)
+     - 1.03
+   * - 8
+     - ``MAJOR[0]``
+     - 295.866, 130.140
+     - 296.028, 130.140
+     - ``u_high/H``
+     - ``_59471_`` B1 (AO32x1)
+     - 0.68
+   * - 9
+     - ``MAJOR[1]``
+     - 297.108, 129.330
+     - 297.270, 129.330
+     - ``u_low/L``
+     - ``_59585_`` A3, A2 (AO32x1)
+     - 0.40
+   * - 10
+     - ``MAJOR[2]``
+     - 312.714, 126.630
+     - 312.876, 126.630
+     - ``u_low/L``
+     - ``_59611_`` B (AND3x1)
+     - 0.30
+   * - 11
+     - ``MAJOR[3]``
+     - 319.788, 127.980
+     - 319.950, 127.980
+     - ``u_low/L``
+     - ``_59686_`` A3 (AO32x1)
+     - 0.89
+   * - 12
+     - ``MAJOR[4]``
+     - 312.498, 126.900
+     - 312.660, 126.900
+     - ``u_low/L``
+     - ``_59723_`` B1 (AO332x1)
+     - 0.39
+   * - 13
+     - ``MAJOR[5]``
+     - 307.314, 132.030
+     - 307.476, 132.030
+     - ``u_low/L``
+     - ``_59760_`` B1 (AO332x1)
+     - 0.32
+   * - 14
+     - ``MAJOR[6]``
+     - 313.146, 126.090
+     - 313.308, 126.090
+     - ``u_low/L``
+     - ``_59798_`` A3 (AO32x1)
+     - 0.25
+   * - 15
+     - ``MAJOR[7]``
+     - 293.004, 131.760
+     - 293.166, 131.760
+     - ``u_low/L``
+     - ``_59836_`` B1 (AO332x1)
+     - 0.32
+
+Each pair's TIEHI and TIELO are abutted in one row and fixed. The load is the
+read multiplexer cell that the connected output drives, and the gap is the
+distance from that output's pin to the farthest load pin (limit 5 um). The
+pairs read ``MAJOR`` 1 and ``MINOR`` 2 (0x0102). Run 28's own checks, with
+the spare-cell check of commit ``9c08398``, failed the top on the rules
+``clusters`` and ``pair_obstructions``. The check as it now stands accepts a
+spare flop that repair sized up to ``SDFHx3`` and the one M2 track that
+joins each pair's pins, and passes on the same layout.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
