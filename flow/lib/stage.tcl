@@ -219,3 +219,35 @@ proc restore_gated_clocks {held} {
   puts "flow: [llength $held] register clock pins back on their gates"
 }
 
+
+# Fix each gate at the centre of the registers held off its clock
+# The held list pairs each register's clock pin with its gate's clock net.
+proc fix_gates_at_registers {held} {
+  set block [ord::get_db_block]
+  foreach pair $held {
+    lassign $pair iterm net
+    dict lappend registers [$net getName] [$iterm getInst]
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {![dict exists $registers [$net getName]]} continue
+    lassign [centre_of [dict get $registers [$net getName]]] x y
+    set box [$inst getBBox]
+    set x [expr {round($x - ([$box xMax] - [$box xMin]) / 2.0)}]
+    set y [expr {round($y - ([$box yMax] - [$box yMin]) / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend gates $inst
+  }
+  puts "flow: [llength $gates] gates fixed at the centre of their registers"
+  return $gates
+}
+
+# Let the gates move again for legalization and the clock tree
+proc release_gates {gates} {
+  foreach inst $gates {
+    $inst setPlacementStatus PLACED
+  }
+}

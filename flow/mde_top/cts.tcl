@@ -200,16 +200,18 @@ repair_design
 repair_timing -setup -setup_margin 10
 
 # Clock each gate that comes late up to three buffers later
-# A gate's clock pin is reached about 160 ps before its registers. The JND
-# builder decodes its line gates' enables from the source ports and the
-# column count, which the placer can leave far apart, and release 1.2's first
-# routed build missed those gates by up to 28 ps. Routing moves these long
-# enable paths by up to 45 ps either way from what this stage reads, so a gate
-# with under 60 ps left after the first setup repair is moved by a buffer at
-# a time, up to three, while every path out of its registers keeps 70 ps
-# after the step. So is a gate whose registers take a path with under 15 ps,
-# such as the selector's compare chains into its done registers. The hold
-# repair that follows pays for the later capture.
+# A gate's clock pin is reached about 160 ps before its registers. Placement
+# fixes each gate at the centre of its registers before it places the enable
+# logic, so the JND builder's line gates, whose enables start at the source
+# ports, keep about 75 ps (run 31) and none is moved. Routing moves long
+# enable paths by up to 45 ps either way from what this stage reads, so a
+# gate with under 60 ps left after the first setup repair is moved by a
+# buffer at a time, up to three, while every path out of its registers keeps
+# 70 ps after the step. So is a gate whose registers take a path with under
+# 15 ps, such as the selector's compare chains into its done registers. The
+# hold repair that follows pays for the later capture. A moved gate clocks
+# its registers later by the same amount, which those at ports can afford
+# only within the port skew limit.
 
 estimate_parasitics -placement
 delay_late_gates 60 15 70 3

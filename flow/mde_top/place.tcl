@@ -34,6 +34,16 @@ buffer_ports
 buffer_held_ports {scan_en scan_mode} BUFx4_ASAP7_75t_R
 set held [hold_gated_clocks]
 global_placement -timing_driven -routability_driven -density 0.6
+
+# Fix each gate at the centre of its registers and place the rest again
+# With the registers held off, the first pass places a gate by its enable
+# alone, beside its decode logic, and the clock tree then moves it to its
+# registers: the JND builder's line gates went about 110 um west of their
+# decode, whose enables then crossed the builder twice. The second pass
+# places the decode logic against the gates where they will stay.
+set gates [fix_gates_at_registers $held]
+global_placement -timing_driven -routability_driven -density 0.6
+release_gates $gates
 restore_gated_clocks $held
 
 # Add the spare clusters beside the units' registers and the decision and AHB ports
