@@ -5,9 +5,9 @@ source flow/mde_tile/setup.tcl
 read_verilog $build/1_synth.v
 link_design mde_tile
 
-# Size the die for 57.5% of the routed tile with its spare cells
-set die {0 0 83.70 70.20}
-set core {0.54 0.54 83.16 69.66}
+# Size the die for about 57.5% of the routed tile with its spare cells, 255 rows
+set die {0 0 83.70 69.93}
+set core {0.54 0.54 83.16 69.39}
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
