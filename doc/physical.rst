@@ -89,24 +89,35 @@ follows from these figures:
      - 83.70 um
    * - row height needed over the core width of 82.62 um (5,711 / 82.62)
      - 69.13 um
-   * - height, 256 rows of 0.27 um (69.12 um) and the same margin
+   * - first outline, 256 rows of 0.27 um (69.12 um) and the same margin
      - 70.20 um
+   * - routed tile on 256 rows, run 28
+     - 3,222 um2, 56.9%
+   * - outline, 255 rows of 0.27 um (68.85 um) and the same margin
+     - 69.93 um
+   * - routed tile on 255 rows, run 34
+     - 3,238 um2, 57.4%
 
 Release 1.0 grew by 10% from the scan netlist to the routed tile, and
 release 1.1 by 15.9%, because its clock tree builds a subtree below each of
 the 13 gates. Release 1.1's outline had taken 15.3%, which is why run 19
 read 57.8% and not 57.5%. Sign-off divides the cell area by the rows' area
 less about 0.8%, which it read on both the release 1.0 tile (6,274 of
-6,322 um2) and the release 1.1 tile (5,599 of 5,644 um2). The 256 rows hold
-5,710.7 um2, which puts the tile at 57.5%. The tile is 83.70 x 70.20 um
-(5,876 um2, aspect 1.19), three rows taller than in release 1.1.
+6,322 um2) and the release 1.1 tile (5,599 of 5,644 um2).
 
-The routed tile came out smaller than derived. In run 28, the sign-off run of
-release 1.2, it holds 3,222 um2 of cells on the 5,711 um2 of rows, which
-sign-off reads as 56.9%, below the band (``build/signoff/mde_tile/report.json``
-of that run). Leaving out the spares, it grew by 14.7% from the scan netlist
-((3,222 - 22) / 2,791 um2), where run 19 had grown by 15.9%. The utilization
-is a target that the project's checks report only, so no check fails on it.
+The first outline of 256 rows (83.70 x 70.20 um) came out smaller than
+derived. In run 28, release 1.2's first sign-off run, it held 3,222 um2 of
+cells on its 5,711 um2 of rows, which sign-off read as 56.9%, below the
+band. Leaving out the spares, it had grown by 14.7% from the scan netlist
+((3,222 - 22) / 2,791 um2), where run 19 had grown by 15.9%. The growth
+follows the rows: on 254 rows (run 32) repair grew the tile to 3,274 um2,
+which puts it near 58.3%, and on 255 rows (run 33) to 3,238 um2. The tile
+therefore has 255 rows: it is 83.70 x 69.93 um (5,853.1 um2, aspect 1.20),
+two rows taller than in release 1.1, and run 34, the sign-off run of
+release 1.2, reads it at 57.4% (3,238.4 um2 of cells on 5,688.4 um2 of
+core, ``utilisation_pct`` in ``build/signoff/mde_tile/report.json`` of that
+run). The utilization is a target that the project's checks report only, so
+no check fails on it.
 
 The spares are created in the placement stage, right after global placement
 (see "Spare cells and revision pairs" below), so every check of the placed
@@ -184,17 +195,18 @@ tile's abstract, so the top of release 1.2 follows the taller tile:
      - 4 x 83.70 + 3 x 5.724 um
      - 351.97 um
    * - height
-     - 2 x 70.20 + 110.16 + 2 x 2.7 um
-     - 255.96 um
+     - 2 x 69.93 + 110.16 + 2 x 2.7 um
+     - 255.42 um
    * - area
-     - 351.97 x 255.96 um, limit 96,700 um2
-     - 90,091 um2
+     - 351.97 x 255.42 um, limit 96,700 um2
+     - 89,901 um2
 
 The tile keeps its width, so the channels and the width are those of release
-1.1, and the die is 1.62 um taller than release 1.1's 351.97 x 254.34 um.
-Run 28 read the die at 351.97 x 255.96 um (90,091 um2), which holds
-9,451 um2 of cells and 57,540 um2 of macros at a utilization of 74.5%
-(``build/signoff/mde_top/report.json``).
+1.1, and the die is 1.08 um taller than release 1.1's 351.97 x 254.34 um.
+Run 35, the sign-off run of release 1.2, read the die at 351.97 x 255.42 um
+(89,901 um2), which holds 9,345 um2 of cells and 57,359 um2 of macros at a
+utilization of 74.4% (``build/signoff/mde_top/report.json``). Run 28, on the
+first outline of 256-row tiles, had read 351.97 x 255.96 um (90,091 um2).
 Release 1.0's tile pitch of 92.88 um met the step with channels of 5.4 um.
 
 The north row is placed R0 and the south row MX, so every tile's candidate edge faces the die edge and its broadcast and
@@ -235,32 +247,35 @@ bests into it takes most of the period, while the block best after it has
 over 90 ps to spare.
 
 A gate's clock pin is reached about 160 ps before the registers behind it,
-and ideal clocks hide that during placement. In release 1.2's first build the
-placer left the JND builder's enable decode 150 um east of its 48 line gates,
-whose enables come from the source ports on the west edge, and those gates
-missed by up to 110 ps. The top's placement now clocks every gate's pin
-150 ps early, which brought the miss to 30 ps after the clock tree. The
-clock tree stage then clocks a gate one buffer later at a time, up to three
-buffers, when its enable has under 60 ps left after the first setup repair
-or a path into its registers has under 15 ps, as long as every path out of
-its registers keeps 70 ps after the step. Routing moves the long enables by
-up to 45 ps from what the clock tree stage reads, which is why the margin is
-that wide. Those registers have over 150 ps to spare, and the hold repair
-that follows pays for their later capture. An ECO round (below) that reads
-under 5 ps of setup at SS then moves each gate whose enable is still under
-5 ps, or whose registers take a failing path, by one more buffer while the
-paths out of its registers keep 10 ps.
+and ideal clocks hide that during placement, so the top's placement clocks
+every gate's pin 150 ps early. Global placement holds the registers off
+their gated clocks (see the tile above), which leaves each gate placed by
+its enable alone: in release 1.2's first builds the placer put the JND
+builder's 48 line gates beside their decode logic, and the clock tree stage
+then moved each gate about 110 um west to the centre of its 40 registers,
+which lie across the whole line buffer. Their enables, which start at the
+source ports on the west edge, then crossed the builder twice and missed by
+up to 110 ps. The placement stage therefore places twice: after the first
+pass it fixes each gate at the centre of its registers, and the second pass
+places the decode logic, the write counters with it, against the gates where
+they stay. In run 35 the line gates' enables keep about 75 ps after routing,
+and the line registers are clocked within 21 ps of the mean.
 
-In run 28 the clock tree stage moved the 48 line gates, 46 of them by three
-buffers and two by one, and the first ECO round moved one line gate again
-and the selector's done gate of tile 7. The later rounds moved none. The
-moves leave the line gates' registers later than the other registers at the
-ports, and run 28 misses sign-off's port skew limit on ``core_clk`` in
-function mode at every corner. At SS ``u_jnd_build.line_q[4]$_DFF_P_`` is
-clocked at 516.4 ps against a mean of 420 ps, 96.4 ps where 44.4 ps is
-allowed, and 1,835 of the 2,337 port registers are over the limit. That is
-the only check of the top that failed. The run record "Release 1.2: spare
-cells and a revision register" gives the cause.
+The clock tree stage still clocks a gate one buffer later at a time, up to
+three buffers, when its enable has under 60 ps left after the first setup
+repair or a path into its registers has under 15 ps, as long as every path
+out of its registers keeps 70 ps after the step. Routing moves long enables
+by up to 45 ps from what the clock tree stage reads, which is why the margin
+is that wide. An ECO round (below) that reads under 5 ps of setup at SS then
+moves each gate whose enable is still under 5 ps, or whose registers take a
+failing path, by one more buffer while the paths out of its registers keep
+10 ps. In run 35 neither moved any gate. A moved gate clocks its registers
+later too, and those at ports may be only 44.4 ps (5% of the period) from
+the mean: run 28, which placed once, moved 46 line gates by three buffers
+and missed that limit by 52 ps at SS (recorded in "Release 1.2: spare cells
+and a revision register"). In run 35 the worst port register at SS is the
+selector's ``u_select.half_q[1][23]$_DFF_P_``, clocked one buffer late by
+design, 31.5 ps after the mean of 410.9 ps.
 
 The routed top goes through four ECO rounds. Each upsizes the clock drivers
 whose pins come within 3 ps of the 60 ps slew limit at TT, moves the far half
@@ -531,8 +546,8 @@ vias above M6 are spaced as the deck requires.
 A bump's landing shorts every M9 strap under it over its 16 um, so the
 sign-off analysis feeds each strap under a landing at points 2 um apart
 along that length. ``scripts/bumps.py`` writes these points from the routed
-layout into ``[power]`` of ``signoff/mde_top.toml`` (352 for VDD and 312 for
-VSS). If you move the bumps or the M9 straps, rerun it.
+layout into ``[power]`` of ``signoff/mde_top.toml`` (328 for VDD and 368 for
+VSS, from 18 and 17 bumps). If you move the bumps or the M9 straps, rerun it.
 
 Fixes
 ~~~~~

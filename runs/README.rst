@@ -330,3 +330,33 @@ Each row names its record.
      -
      -
      - :doc:`009_spares_revision`
+   * - 31
+     - ``mde_top``
+     - routed, gates fixed at their registers' centre for a second global placement
+     - +21.6
+     - 0
+     - +9.0
+     - 0
+     -
+     -
+     - :doc:`009_spares_revision`
+   * - 32
+     - both
+     - routed, tile of 254 rows
+     - tile +24.8, top +23.1
+     - 0
+     - tile +8.0, top +6.5
+     - 0
+     -
+     - tile 3,274, top 9,253
+     - :doc:`009_spares_revision`
+   * - 33
+     - both
+     - routed, tile of 255 rows; tile signed off alone: PASS, 57.4%
+     - tile +22.5, top +12.1
+     - 0
+     - tile +8.4, top +7.3
+     - 0
+     - 0
+     - tile 3,238, top 9,345
+     - :doc:`009_spares_revision`
