@@ -169,8 +169,8 @@ late while the paths out of its registers kept 42 ps. The registers behind
 the line gates launched with over 150 ps to spare, so the moves leave them
 over 75 ps, and the hold repairs pay for the later capture.
 
-Sign-off of release 1.2
------------------------
+First sign-off of release 1.2
+-----------------------------
 
 Run 28 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit ``9c08398``, beside the locked limits, with an empty build folder and
@@ -206,29 +206,101 @@ the routed top after run 28, and neither was carried into a sign-off run:
   global placement. The decode cells also feed the builder's other logic,
   and setup after the clock tree fell to -85 ps (-73 ps after routing).
 
-Both were returned to run 28's scripts. The port skew of the line registers
-stays open (``signoff/pending``), with run 28's 96 ps at SS against the
-44 ps limit as the best figure that keeps setup met: run 22, which leaves
-the registers where the tree puts them, misses setup by 25 ps instead.
-Sign-off's mean (0.42 ns at SS) lies below the mean over the top's own
-8,696 core registers that a session of the flow reads on the same layout
-(0.45 ns), so it appears to count the tiles' clock pins too. That was not
-followed further.
+Both were returned to run 28's scripts, and the port skew of the line
+registers was listed in ``signoff/pending`` with run 28's 96 ps at SS as its
+best figure. Run 22, which leaves the registers where the tree puts them,
+misses setup by 25 ps instead. Sign-off's mean (0.42 ns at SS) lies below
+the mean over the top's own 8,696 core registers that a session of the flow
+reads on the same layout (0.45 ns): it is the mean of the clock pins' early
+and late arrivals, where the flow's figure was the late one.
 
-The tile's utilization at sign-off is 56.9%, under the 57% to 58% band that
+The tile's utilization at sign-off was 56.9%, under the 57% to 58% band that
 its outline was derived for: its routed cells came to 3,222 um2 with the
 spares where the derivation expected 3,258 um2, because repair grew the tile
-by 15.0% in run 28 where run 19's grew it by 15.9%. One row fewer (255)
-would put it at 57.1%. That was not run, because a new tile moves the whole
-top, and it stays open with the port skew.
+by 15.0% in run 28 where run 19's grew it by 15.9%.
+
+Gates placed with their registers, and a tile of 255 rows
+---------------------------------------------------------
+
+All three attempts above kept the placement of the gates as the placer left
+it. A probe of run 28's layout showed where the enables lost their time: at
+the end of placement the 48 line gates stood at x = 200 to 206 um beside
+their decode logic and the write counters (``in_group_q``, ``in_slot_q``),
+and the routed top had them at x = 88 to 93 um, the centre of their
+registers. Global placement holds the registers off their gated clocks, so
+it placed each gate by its enable alone, and the clock tree moved it. The
+write strobe then ran from the source ports at x = 0 to the decode at
+x = 162 um and back to the gates, 338 ps from the port to a gate's enable
+pin at SS, where the gates' library setup time at the slow enable slew took
+another 53 to 71 ps.
+
+The placement stage now places twice. After the first pass it fixes each
+gate at the centre of the registers held off its clock, the second pass
+places every other cell again, and the gates are released for legalization
+and the clock tree (``fix_gates_at_registers`` in ``flow/lib/stage.tcl``).
+
+- Run 31 built the top so on run 28's tile. The decode and the write
+  counters came to x = 88 um beside the gates, the clock tree stage moved no
+  gate, every line gate's enable kept 76 to 111 ps after routing, and each
+  line gate's registers were clocked on average between 9 ps before and
+  19 ps after the mean of the top's registers (late arrivals at SS), the
+  latest register 22 ps after it. Setup was +21.6 ps at SS after routing.
+- Run 32 added a tile of 254 rows. Its repair grew the cells to 3,274 um2,
+  about 58.3% at sign-off, over the band.
+- Run 33 took 255 rows (83.70 x 69.93 um): 3,238 um2 of cells, which
+  sign-off of that tile alone read as 57.4% (PASS, 28 checks). The top came
+  out at +12.1 ps setup and +7.3 ps hold in the flow's timing, with no gate
+  moved by the clock tree or the ECO rounds.
+
+``scripts/bumps.py`` rewrote the bump feed points from run 33's routed top,
+whose die is 0.54 um shorter; the bumps keep their pitch and count (18 for
+VDD, 17 for VSS).
+
+Second sign-off of release 1.2
+------------------------------
+
+Run 34 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``5ff1cc1``. The tile passed, and the top failed ``clocks`` on one
+item alone: the port skew row that ``signoff/pending`` still held found
+nothing failing under it, and sign-off asks that such a row be removed. Every
+other item of the top passed, the port skew of ``core_clk`` at 31.5 ps at SS
+against the 44.4 ps limit. The run was stopped during the project's own
+checks, the row was removed (commit ``57978fa``), and run 35 repeated it.
+
+Run 35 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``57978fa``, beside the locked limits, with an empty build folder and
+sign-off 1.6d:
+
+.. code-block:: none
+
+   SIGNOFF PASS mde_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mde_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   mde_top clocks port_skew/func/SS/core_clk: 0.031542 ns (at most 0.0444), u_select.half_q[1][23]$_DFF_P_/CLK at 0.4425, mean 0.4109; 0 of 2339 port registers over
+   mde_top slack setup/func/SS 0.013251 ns (at least 0), scan_in[51] to u_tile3/scan_in[3]
+   mde_tile slack setup/func/SS 0.029288 ns (at least 0), u_rate_term.rate_q[1]$_DFFE_PP_/QN to u_rate_term.low_q[22]$_DFF_P_/D
+   mde_top ir drop/VDD 0.746 % (at most 1.5), 5.22 mV at hold50252 (167.697, 146.61)
+   flat_timing PASS: SS func setup WNS 9.4 TNS 0.0, hold WNS 21.8 TNS 0.0, skew 48.4 ps
+   own-checks PASS: 12 targets
+
+Both levels are signed off in one clean run. Run 35 built the same layouts
+as run 34 (the routed DEFs of both levels have the same MD5 sums). Hold is
++7.7 ps in the tile and +7.2 ps in the top at FF, power 7.47 mW a tile and
+139.71 mW for the engine, static drop 0.249% in the tile and 0.746% in the
+top. The flat timing of both levels, which run 28 had failed on its 100 ps
+skew bound (132.2 ps at SS), reads 48.4 ps. ``runs/signoff.csv`` holds run
+35's figures. Release 1.2 is commit ``57978fa``; the RTL is that of
+``9c08398``, frozen from run 28.
+
+``make own-faults`` on run 35's build showed every fault target failing on
+its bad input (``own-faults PASS: 33 targets``).
 
 Before and after
 ----------------
 
 ``make targets-compare BEFORE=8b2f294`` set the README's targets of release
-1.1 (run 19) beside those of release 1.2 (run 28):
+1.1 (run 19) beside those of release 1.2 (run 35):
 
-.. list-table:: Targets of run 19 (release 1.1) and run 28 (release 1.2)
+.. list-table:: Targets of run 19 (release 1.1) and run 35 (release 1.2)
    :header-rows: 1
 
    * - Target
@@ -240,87 +312,87 @@ Before and after
    * - core clock, function mode
      - 0.888 ns, uncertainty 27 ps setup, 10 ps hold
      - setup +23.5 ps (SS), hold +7.9 ps (FF)
-     - setup +32.4 ps (SS), hold +7.5 ps (FF)
+     - setup +29.3 ps (SS), hold +7.7 ps (FF)
      - setup +22.5 ps (SS), hold +7.8 ps (FF)
-     - setup +8.0 ps (SS), hold +6.5 ps (FF)
+     - setup +13.3 ps (SS), hold +7.2 ps (FF)
    * - AHB clock, function mode, asynchronous to core
      - 2.0 ns, uncertainty 60 ps setup, 10 ps hold
      - -
      - -
      - setup +376.8 ps (SS), hold +12.1 ps (FF)
-     - setup +421.0 ps (SS), hold +10.8 ps (FF)
+     - setup +381.5 ps (SS), hold +11.9 ps (FF)
    * - core reset and configuration crossings, bounded
      - 0.888 ns max delay
      - -
      - -
      - worst +67.4 ps (SS), both modes
-     - worst +38.0 ps (SS), both modes
+     - worst +47.4 ps (SS), both modes
    * - shift mode, both clocks
      - 10.0 ns, uncertainty as in function
      - setup +5253.5 ps (SS), hold +7.9 ps (FF)
-     - setup +5273.7 ps (SS), hold +7.5 ps (FF)
+     - setup +5282.0 ps (SS), hold +7.7 ps (FF)
      - setup +4364.1 ps (SS), hold +7.8 ps (FF)
-     - setup +4504.2 ps (SS), hold +6.5 ps (FF)
+     - setup +4337.6 ps (SS), hold +7.2 ps (FF)
    * - flat timing of both levels
      - >= 0
      - -
      - -
      - func setup +10.3 ps (SS), hold +4.8 ps (FF); shift setup +581.7 ps (SS), hold +4.8 ps (FF)
-     - func setup +14.2 ps (SS), hold +6.0 ps (FF), FAIL at SS; shift setup +677.1 ps (SS), hold +6.0 ps (FF), FAIL at SS
+     - func setup +9.4 ps (SS), hold +7.3 ps (FF); shift setup +667.1 ps (SS), hold +7.3 ps (FF)
    * - core clock skew across the hierarchy
      - 100 ps
      - -
      - -
      - 67.4 ps (SS), 36.5 ps (FF)
-     - 132.2 ps (SS), 79.4 ps (FF)
+     - 48.4 ps (SS), 35.2 ps (FF)
    * - port budget, candidate links
      - top 400 ps, tile 440 ps
      - 186 port bits, setup +100.4 ps (SS), hold +44.4 ps (FF)
-     - 186 port bits, setup +136.8 ps (SS), hold +39.4 ps (FF)
+     - 186 port bits, setup +123.2 ps (SS), hold +43.6 ps (FF)
      - 1,488 port bits, setup +47.2 ps (SS), hold +27.3 ps (FF)
-     - 1,488 port bits, setup +91.7 ps (SS), hold +28.1 ps (FF)
+     - 1,488 port bits, setup +64.1 ps (SS), hold +25.1 ps (FF)
    * - port budget, source link
      - top 355 ps
      - -
      - -
      - 65 port bits, setup +54.9 ps (SS), hold +32.0 ps (FF)
-     - 65 port bits, setup +14.1 ps (SS), hold +27.4 ps (FF)
+     - 65 port bits, setup +57.5 ps (SS), hold +22.6 ps (FF)
    * - port budget, decision output
      - top out 445 ps
      - -
      - -
      - 65 port bits, setup +164.1 ps (SS), hold +50.5 ps (FF)
-     - 65 port bits, setup +163.6 ps (SS), hold +51.2 ps (FF)
+     - 65 port bits, setup +181.2 ps (SS), hold +52.2 ps (FF)
    * - port budget, above row
      - top 480 ps
      - -
      - -
      - 281 port bits, setup +48.7 ps (SS), hold +28.3 ps (FF)
-     - 281 port bits, setup +83.4 ps (SS), hold +23.6 ps (FF)
+     - 281 port bits, setup +18.4 ps (SS), hold +18.5 ps (FF)
    * - port budget, AHB, ahb_rst_n included
      - top 800 ps
      - -
      - -
      - 94 port bits, setup +376.8 ps (SS), hold +18.4 ps (FF)
-     - 94 port bits, setup +421.0 ps (SS), hold +16.9 ps (FF)
+     - 94 port bits, setup +381.5 ps (SS), hold +14.3 ps (FF)
    * - port budget, tile's broadcast, rst_n, credit, cost
      - tile 600 ps
      - 356 port bits, setup +58.5 ps (SS), hold +12.9 ps (FF)
-     - 356 port bits, setup +71.1 ps (SS), hold +9.2 ps (FF)
+     - 356 port bits, setup +51.8 ps (SS), hold +7.7 ps (FF)
      - -
      - -
    * - port budget, core_rst_n, scan
      - top 355 ps, tile 620 ps
      - 33 port bits, setup +44.2 ps (SS), hold +13.5 ps (FF)
-     - 33 port bits, setup +54.3 ps (SS), hold +10.2 ps (FF)
+     - 33 port bits, setup +48.7 ps (SS), hold +11.5 ps (FF)
      - 323 port bits, setup +22.5 ps (SS), hold +29.6 ps (FF)
-     - 323 port bits, setup +8.0 ps (SS), hold +28.0 ps (FF)
+     - 323 port bits, setup +13.3 ps (SS), hold +22.8 ps (FF)
    * - port budget, every port in shift mode
      - 40% of the shift period, 4000 ps
      - 575 port bits, setup +5253.5 ps (SS), hold +12.9 ps (FF)
-     - 575 port bits, setup +5273.7 ps (SS), hold +9.2 ps (FF)
+     - 575 port bits, setup +5282.0 ps (SS), hold +7.7 ps (FF)
      - 2,316 port bits, setup +4364.1 ps (SS), hold +18.4 ps (FF)
-     - 2,316 port bits, setup +4504.2 ps (SS), hold +16.9 ps (FF)
+     - 2,316 port bits, setup +4337.6 ps (SS), hold +14.3 ps (FF)
    * - scan chains
      - tile 16, top ports 160, at most 400 flops each
      - 16 chains of 5,003 flops, longest 313
@@ -336,13 +408,13 @@ Before and after
    * - tile aspect ratio
      - 1.3
      - 1.21 (83.70 x 69.39 um)
-     - 1.19 (83.70 x 70.20 um)
+     - 1.20 (83.70 x 69.93 um)
      - -
      - -
    * - tile utilization
      - 58%
      - 57.8%
-     - 56.9%
+     - 57.4%
      - -
      - -
    * - routing layers
@@ -354,7 +426,7 @@ Before and after
    * - M6 tracks over the tile left to the top
      - 1/3
      - 603 of 1084 tracks free (55.6%)
-     - 592 of 1097 tracks free (54.0%)
+     - 591 of 1093 tracks free (54.1%)
      - -
      - -
    * - channels between tiles
@@ -366,51 +438,51 @@ Before and after
    * - SLVT share of cells
      - 35%
      - 4.2%
-     - 3.5%
+     - 3.7%
      - 7.5% (engine 5.5%)
-     - 7.6% (engine 5.1%)
+     - 7.3% (engine 5.1%)
    * - clock gating checks, every gate's enable
      - >= 0
      - 13 gates; func setup +217.6 ps (SS), hold +99.7 ps (FF); shift setup +9329.6 ps (SS), hold +99.7 ps (FF)
-     - 13 gates; func setup +200.4 ps (SS), hold +83.3 ps (FF); shift setup +9312.4 ps (SS), hold +83.3 ps (FF)
+     - 13 gates; func setup +179.3 ps (SS), hold +96.8 ps (FF); shift setup +9291.3 ps (SS), hold +96.8 ps (FF)
      - 154 gates; func setup +54.9 ps (SS), hold +93.6 ps (FF); shift setup +5521.9 ps (SS), hold +93.6 ps (FF)
-     - 154 gates; func setup +14.1 ps (SS), hold +87.4 ps (FF); shift setup +5481.1 ps (SS), hold +87.4 ps (FF)
+     - 154 gates; func setup +57.5 ps (SS), hold +82.2 ps (FF); shift setup +5524.5 ps (SS), hold +82.2 ps (FF)
    * - clock slew at TT, every clock pin, gates and buffers included
      - 60 ps
      - 47.8 ps at ``clkbuf_leaf_1__05013_/A``, 5,197 pins
-     - 48.8 ps at ``clkbuf_leaf_3__05016_/A``, 5,212 pins
+     - 54.5 ps at ``clkbuf_leaf_0__05016_/A``, 5,209 pins
      - 55.9 ps at ``clkbuf_leaf_2__13235_/A``, 0 of 12,927 pins over
-     - 54.5 ps at ``u_bcast.m_jnd_q[45]$_DFFE_PP_/CLK``, 0 of 13,311 pins over
+     - 56.5 ps at ``u_bcast.pair_samples[0]$_DFFE_PP_/CLK``, 0 of 12,999 pins over
    * - power at the virus load, routed netlist, TT
      - tile 10.7 mW, engine 178 mW
      - 7.49 mW
-     - 7.44 mW
+     - 7.47 mW
      - 140.24 mW
-     - 140.06 mW
+     - 139.71 mW
    * - static drop at the virus load, each level's share of all instances
      - tile 0.9%, top 1.5%
      - VDD 0.26%, VSS 0.24%
-     - VDD 0.25%, VSS 0.24%
+     - VDD 0.25%, VSS 0.23%
      - VDD 0.76%, VSS 0.67%
-     - VDD 0.82%, VSS 0.60%
+     - VDD 0.75%, VSS 0.61%
    * - static drop, each level's share at clock cells, and at the tile pins
      - tile 0.6%, top 1.0%, tile pins 1.0%
      - VDD 0.26%, VSS 0.24%
-     - VDD 0.25%, VSS 0.24%
+     - VDD 0.25%, VSS 0.23%
      - VDD 0.76%, VSS 0.67%; tile pins VDD 0.42%, VSS 0.45%
-     - VDD 0.82%, VSS 0.54%; tile pins VDD 0.42%, VSS 0.48%
+     - VDD 0.75%, VSS 0.58%; tile pins VDD 0.43%, VSS 0.45%
    * - static drop summed on every tile copy, all cells
      - 2.4%
      - -
      - -
      - worst copy VDD 0.69%, VSS 0.70%
-     - worst copy VDD 0.67%, VSS 0.72%
+     - worst copy VDD 0.68%, VSS 0.68%
    * - static drop summed on every tile copy, clock cells
      - 1.6%
      - -
      - -
      - worst copy VDD 0.69%, VSS 0.70%
-     - worst copy VDD 0.67%, VSS 0.72%
+     - worst copy VDD 0.68%, VSS 0.68%
    * - block cycles times lanes, sources never stalling
      - 1,024
      - 64 x 16 = 1,024
@@ -432,9 +504,9 @@ Before and after
    * - die area
      - tile 6,500 um2, top 96,700 um2
      - 5,807.9 um2
-     - 5,875.7 um2
+     - 5,853.1 um2
      - 89,520.6 um2
-     - 90,090.8 um2
+     - 89,900.7 um2
    * - router rule violations, DRC
      - 0
      - router 0 violations, DRC 0
@@ -442,93 +514,97 @@ Before and after
      - router 0 violations, DRC 0
      - router 0 violations, DRC 0
 
-.. list-table:: Power at the virus load (TT, routed netlist) and drop, sign-off runs 19 and 28
+.. list-table:: Power at the virus load (TT, routed netlist) and drop, sign-off runs 19 and 35
    :header-rows: 1
 
    * - Figure
      - Tile, run 19
-     - Tile, run 28
+     - Tile, run 35
      - Top, run 19
-     - Top, run 28
+     - Top, run 35
    * - power (mW), target 10.7 a tile and 178 for the engine
      - 7.49
-     - 7.44
+     - 7.47
      - 140.24
-     - 140.06
+     - 139.71
    * - clock network (mW)
      - 1.06
-     - 1.05
+     - 1.03
      - 3.51
-     - 4.24
+     - 3.64
    * - leakage (mW)
      - 0.013
      - 0.012
      - 2.048
-     - 2.059
+     - 2.049
    * - static drop (% of 0.7 V), limit 0.9 and 1.5
      - 0.262
-     - 0.248
+     - 0.249
      - 0.755
-     - 0.815
+     - 0.746
    * - clock skew (ps)
      - 16.1
-     - 13.3
+     - 17.1
      - 66.4
-     - 129.7
+     - 51.2
 
-The top's clock network draws 0.73 mW more than in release 1.1: the 142
-buffers that move the JND builder's gates, and the leaves of the 48 spare
-flops, which the specification put at about 37 uW before their leaf
-buffers. The tile's figures moved within the noise of a new layout, and the
-16 spare flops' 13 uW do not show against it.
+The top's clock network draws 0.13 mW more than in release 1.1, about the
+leaves of the 48 spare flops, which the specification put at about 37 uW
+before their leaf buffers; run 28's 142 buffers that moved the JND builder's
+gates (0.73 mW over release 1.1 in all) are gone. The tile's figures moved
+within the noise of a new layout, and the 16 spare flops' 13 uW do not show
+against it. ``scripts/power_compare.py`` gave the first four rows from both
+runs' sign-off power reports.
 
 Spare cells
 ~~~~~~~~~~~
 
-``make spare-cells-tile`` and ``make spare-cells-top`` on run 28's build
-(the check as committed after it):
+``make own-checks`` in run 35 ran ``spare-cells-tile`` and
+``spare-cells-top`` on the release's final layouts:
 
 .. code-block:: none
 
-   spares: PASS quarters: ... north-west lanes_0 adder_tree_0, north-east lanes_1 adder_tree_1, south-west fifo_0 control_0, south-east fifo_1 control_1
-   spares: PASS distance: 8 clusters measured, farthest 1.25 um from its unit (limit 5 um), the 16 spare flops in no unit
+   spares: PASS quarters: clusters about the centre lines at (41.850, 34.965) um: north-west lanes_0 adder_tree_0, north-east lanes_1 adder_tree_1, south-west fifo_0 control_0, south-east fifo_1 control_1
+   spares: PASS distance: 8 clusters measured, farthest 1.53 um from its unit (limit 5 um), the 16 spare flops in no unit
    spares: mde_tile PASS: 8 rules
-   spares: PASS clusters: 24 of 24 clusters with their 23 cells of the right masters, 2 of the flops sized up
-   spares: PASS distance: 24 clusters measured, farthest 2.44 um from its unit (limit 10 um), the 48 spare flops in no unit
+   spares: PASS clusters: 24 of 24 clusters with their 23 cells of the right masters, 1 of the flops sized up
+   spares: PASS distance: 24 clusters measured, farthest 1.42 um from its unit (limit 10 um), the 48 spare flops in no unit
    spares: PASS pair_obstructions: M1 and M2 obstructions over 16 pairs, open on M1 at the H and L pins and on M2 along one track joining them (openings 0.162 to 0.180 um long)
-   spares: PASS pair_loads: 16 of 16 pairs drive read logic into their ahb_hrdata bit from a pin at most 1.03 um from the load's pin (limit 5 um)
+   spares: PASS pair_loads: 16 of 16 pairs drive read logic into their ahb_hrdata bit from a pin at most 0.73 um from the load's pin (limit 5 um)
    spares: PASS ties: 85 tie cells: 32 of the revision pairs, 24 of the spare clusters, 29 synthesis constants
    spares: mde_top PASS: 12 rules
 
+Repair sized one spare flop up in run 35 (``spare_select_2_dff0`` to x2).
 The check that ``make signoff`` ran in run 28 was the one at ``9c08398``. It
 failed the top twice on rules that the specification's review had changed:
-it took the spare flops that repair sized up (``spare_src_buf_2_dff1`` to x2,
-``spare_select_2_dff0`` to x3) for wrong masters, and it expected a window on
-M2 over each pin where the pairs now leave one joining track. The check was
-brought to the specification after the run, and every one of its rules fails
-on its own fault case (``make own-faults``: 33 targets, all failing on their
-bad inputs, on the same build).
+it took the spare flops that repair sized up for wrong masters, and it
+expected a window on M2 over each pin where the pairs now leave one joining
+track. The check was brought to the specification after that run, and every
+one of its rules fails on its own fault case in ``make own-faults``.
 
 ECO rehearsal
 ~~~~~~~~~~~~~
 
-``make eco-rehearsal`` on run 28's routed top moved the net of ``MINOR``
-bit 0 from the pair's TIELO output to its TIEHI output, routed that net
-alone again, and judged the copy with ``signoff run
-signoff/mde_top.rehearsal.toml --only frozen,drc,lvs`` against run 28's
-routed top:
+``make eco-rehearsal`` on run 34's routed top, whose DEF is the same as run
+35's (same MD5 sum), moved the net of ``MINOR`` bit 0 from the pair's TIELO
+output to its TIEHI output, routed that net alone again, and judged the copy
+with ``signoff run signoff/mde_top.rehearsal.toml --only frozen,drc,lvs``
+against that routed top (45 minutes):
 
 .. code-block:: none
 
    rehearsal: _35715_ moved to u_cfg_ahb.g_revision\[0\].u_revision.u_high/H, its wires removed
-   rehearsal: bit 0 reads 1, _35715_ routed on 0.56 um of wire
+   rehearsal: 0 router violations, 0 of them on _35715_
+   rehearsal: bit 0 reads 1, _35715_ routed on 0.29 um of wire
    eco: 0 cells added, removed, moved or resized
    eco: 2 nets rewired: _35715_ _37452_
    eco: 1 nets rerouted, 2 wire and via segments removed and 2 added: _35715_
    eco: PASS frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1
    eco:   pass base_layers: 0 changes
-   eco: PASS drc: drc_violations 0
-   eco: PASS lvs: 0 shorts, 0 of 67860 nets open
+   eco: PASS drc: drc_violations 0, drc_stock_markers 519966
+   eco: PASS lvs: no figures
+   eco:   pass shorts: 0 shorts
+   eco:   pass opens: 0 of 67142 nets open
 
 The second rewired net is the one that synthesis left on the unused TIEHI
 output, which moves to the TIELO output. Two segments of one net changed,

@@ -302,7 +302,7 @@ Each row names its record.
      - :doc:`009_spares_revision`
    * - 28
      - both
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``9c08398`` (release 1.2): tile PASS, top FAIL (clocks)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``9c08398`` (release 1.2's first sign-off run): tile PASS, top FAIL (clocks)
      - +8.0
      - 0
      - +6.5
@@ -359,4 +359,24 @@ Each row names its record.
      - 0
      - 0
      - tile 3,238, top 9,345
+     - :doc:`009_spares_revision`
+   * - 34
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5ff1cc1``: tile PASS, top FAIL (a stale pending row alone); stopped in the own checks
+     - +13.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,345
+     - :doc:`009_spares_revision`
+   * - 35
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``57978fa`` (release 1.2): tile PASS, top PASS
+     - +13.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,345
      - :doc:`009_spares_revision`
