@@ -95,7 +95,7 @@ follows from these figures:
      - 3,222 um2, 56.9%
    * - outline, 255 rows of 0.27 um (68.85 um) and the same margin
      - 69.93 um
-   * - routed tile on 255 rows, run 34
+   * - routed tile on 255 rows, run 35
      - 3,238 um2, 57.4%
 
 Release 1.0 grew by 10% from the scan netlist to the routed tile, and
@@ -113,7 +113,7 @@ band. Leaving out the spares, it had grown by 14.7% from the scan netlist
 follows the rows: on 254 rows (run 32) repair grew the tile to 3,274 um2,
 which puts it near 58.3%, and on 255 rows (run 33) to 3,238 um2. The tile
 therefore has 255 rows: it is 83.70 x 69.93 um (5,853.1 um2, aspect 1.20),
-two rows taller than in release 1.1, and run 34, the sign-off run of
+two rows taller than in release 1.1, and run 35, the sign-off run of
 release 1.2, reads it at 57.4% (3,238.4 um2 of cells on 5,688.4 um2 of
 core, ``utilisation_pct`` in ``build/signoff/mde_tile/report.json`` of that
 run). The utilization is a target that the project's checks report only, so
@@ -162,9 +162,9 @@ of half on M6 for the tile's own signals, on top of the supply straps.
 
 .. image:: images/mde_tile.png
    :width: 480
-   :alt: Routed tile of run 28, candidate edge at the top
+   :alt: Routed tile of run 35, candidate edge at the top
 
-The picture is the routed tile of run 28, drawn by the flow and made smaller
+The picture is the routed tile of run 35, drawn by the flow and made smaller
 by ``make doc-pictures``, which also draws the top's picture in the README.
 
 Top
@@ -329,7 +329,7 @@ its domain, its D to the cluster's tie net, its scan enable to the scan
 enable net and its scan input to its own output, as for every flop before
 stitching. The clock tree builder then takes it as an ungated register of
 that domain, and the stitching puts it on a chain of its domain by location.
-In run 28 the tile holds 5,019 flops with its 16 spares on 16 chains of 309
+In run 35 the tile holds 5,019 flops with its 16 spares on 16 chains of 309
 to 314 flops, and the top 8,696 core and 3,267 AHB flops on 23 and 9
 chains, 378 and 363 flops on average.
 
@@ -607,38 +607,37 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held
-the sign-off of both levels in run 28, release 1.2's run (tile DEF
-``6f2ff09c``, top DEF ``f557a4a6``), in which the top failed its clocks check
-alone and passed the grid, power and drop checks. The
-title of each table names the folder and routed DEF it came from. After a
+the sign-off of both levels in run 35, the sign-off run of release 1.2
+(commit ``57978fa``, tile DEF ``c1a18e2b``, top DEF ``3d41bf4e``), in which
+both levels passed every check. The title of each table names the folder and routed DEF it came from. After a
 new sign-off run, paste the new output in place of these tables and name the
 runs here. The clock cells are those that ``make ir-sum`` finds, and the
 summed drop of a copy adds the drop at its supply pins in the top to the
 tile's worst cell, or worst clock cell, in the tile's own run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Group
      - ``mde_tile``
      - ``mde_top``
    * - logic, sequential and combinational
-     - 6.39
-     - 18.23
+     - 6.45
+     - 18.22
    * - clock network
-     - 1.05
-     - 4.24
+     - 1.03
+     - 3.64
    * - SRAMs, as analysed
      -
-     - 58.08
+     - 58.07
    * - tiles, 8 copies
      -
-     - 59.52
+     - 59.78
    * - total
-     - 7.44
-     - 140.06
+     - 7.47
+     - 139.71
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Macro
@@ -652,11 +651,11 @@ tile's worst cell, or worst clock cell, in the tile's own run.
    * - ``fakeram7_256x32``
      - 10
      - 2.00
-     - 3.18 to 3.19
+     - 3.17 to 3.19
      - 0.00
-     - 3.18 to 3.19
-     - 31.82
-     - +11.82
+     - 3.17 to 3.19
+     - 31.81
+     - +11.81
    * - ``fakeram_256x128``
      - 5
      - 5.00
@@ -666,7 +665,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 26.26
      - +1.26
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Check
@@ -682,7 +681,7 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Level
@@ -693,30 +692,30 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - Limit
    * - ``mde_tile``
      - VDD
-     - 1.74 mV, 0.25% at ``clkbuf_leaf_10_core_clk``
+     - 1.74 mV, 0.25% at ``clkbuf_leaf_12_core_clk``
      - 0.9%
-     - 1.74 mV, 0.25% at ``clkbuf_leaf_10_core_clk``
+     - 1.74 mV, 0.25% at ``clkbuf_leaf_12_core_clk``
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 5.71 mV, 0.82% at ``clkbuf_0_tile_clock``
+     - 5.22 mV, 0.75% at ``hold50252``
      - 1.5%
-     - 5.71 mV, 0.82% at ``clkbuf_0_tile_clock``
+     - 5.22 mV, 0.75% at ``clkbuf_leaf_21_core_clk``
      - 1.0%
    * - ``mde_tile``
      - VSS
-     - 1.68 mV, 0.24% at ``clkbuf_leaf_10_core_clk``
+     - 1.64 mV, 0.23% at ``total_mode[5]$_DFFE_PP_``
      - 0.9%
-     - 1.68 mV, 0.24% at ``clkbuf_leaf_10_core_clk``
+     - 1.64 mV, 0.23% at ``clkbuf_0_core_clk``
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 4.17 mV, 0.60% at ``u_src_buf.u_bank1_src3.u_ram``
+     - 4.30 mV, 0.61% at ``u_src_buf.u_bank0_src3.u_ram``
      - 1.5%
-     - 3.75 mV, 0.54% at ``clkbuf_leaf_188_core_clk``
+     - 4.08 mV, 0.58% at ``clkbuf_leaf_6_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Copy
@@ -727,38 +726,38 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - VSS, all cells
      - VSS, clock cells
    * - ``u_tile0``
-     - 0.41
-     - 0.66
-     - 0.66
-     - 0.41
-     - 0.65
-     - 0.65
+     - 0.42
+     - 0.67
+     - 0.67
+     - 0.39
+     - 0.62
+     - 0.62
    * - ``u_tile1``
      - 0.24
      - 0.49
      - 0.49
-     - 0.41
-     - 0.65
-     - 0.65
+     - 0.35
+     - 0.59
+     - 0.59
    * - ``u_tile2``
      - 0.20
+     - 0.45
+     - 0.45
      - 0.44
-     - 0.44
-     - 0.48
-     - 0.72
-     - 0.72
+     - 0.67
+     - 0.67
    * - ``u_tile3``
-     - 0.29
-     - 0.54
-     - 0.54
-     - 0.40
-     - 0.64
-     - 0.64
+     - 0.30
+     - 0.55
+     - 0.55
+     - 0.38
+     - 0.62
+     - 0.62
    * - ``u_tile4``
-     - 0.42
-     - 0.67
-     - 0.67
-     - 0.40
+     - 0.43
+     - 0.68
+     - 0.68
+     - 0.41
      - 0.64
      - 0.64
    * - ``u_tile5``
@@ -766,29 +765,29 @@ tile's worst cell, or worst clock cell, in the tile's own run.
      - 0.50
      - 0.50
      - 0.38
-     - 0.62
-     - 0.62
+     - 0.61
+     - 0.61
    * - ``u_tile6``
      - 0.21
      - 0.46
      - 0.46
      - 0.45
-     - 0.69
-     - 0.69
+     - 0.68
+     - 0.68
    * - ``u_tile7``
      - 0.31
-     - 0.55
-     - 0.55
-     - 0.39
+     - 0.56
+     - 0.56
+     - 0.40
      - 0.63
      - 0.63
    * - worst copy
-     - 0.42
-     - 0.67
-     - 0.67
-     - 0.48
-     - 0.72
-     - 0.72
+     - 0.43
+     - 0.68
+     - 0.68
+     - 0.45
+     - 0.68
+     - 0.68
    * - limit
      - 1.0
      - 2.4
@@ -812,13 +811,15 @@ black, because each shows only as the one point of its supply pins. The
 older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
 run records cite, keep their old scale, full red at 5%.
 
-The maps below are drawn from run 28. The top's worst drop on VDD is 0.82% at
-the tiles' clock root ``clkbuf_0_tile_clock`` near the die's centre. On VSS
-its worst instance is the source SRAM ``u_src_buf.u_bank1_src3.u_ram`` at
-0.60%, whose power is an estimate, and its worst clock cell
-``clkbuf_leaf_188_core_clk`` at 0.54%. The tile's worst cell on both nets is
-the leaf buffer ``clkbuf_leaf_10_core_clk``, at 0.25% on VDD and 0.24% on
-VSS.
+The maps below are drawn from run 35. The top's worst drop on VDD is 0.75%
+in the spine near the die's centre, at the leaf buffer
+``clkbuf_leaf_21_core_clk`` and the hold buffer ``hold50252`` beside it. On
+VSS its worst instance is the source SRAM ``u_src_buf.u_bank0_src3.u_ram`` at
+0.61%, whose power is an estimate, and its worst clock cell
+``clkbuf_leaf_6_core_clk`` at 0.58%. The tile's worst cell on VDD is the
+leaf buffer ``clkbuf_leaf_12_core_clk`` at 0.25%, and on VSS the register
+``total_mode[5]$_DFFE_PP_`` and the clock root ``clkbuf_0_core_clk`` beside
+it at 0.23%.
 
 .. image:: images/ir_final_top_VDD.png
    :width: 340
@@ -1372,14 +1373,14 @@ Release 1.1 against release 1.2
 
 The tables below are what ``make power-compare`` printed with run 19's
 sign-off folders (release 1.1, commit ``471bc1d``) as the runs before and
-run 28's (release 1.2, commit ``9c08398``) as the runs after, with
+run 35's (release 1.2, commit ``57978fa``) as the runs after, with
 ``BEFORE_TILE_RUN=/var/cache/r12/signoff/mde_tile`` and
 ``BEFORE_TOP_RUN=/var/cache/r12/signoff/mde_top``. The last column
 of the gated-groups table is the specification's estimated saving of the
 gates against release 1.0, which the script prints with every comparison and
 which does not apply to this one.
 
-.. list-table:: Power by sign-off's groups in mW, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Power by sign-off's groups in mW, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Group
@@ -1391,41 +1392,41 @@ which does not apply to this one.
      - ``mde_top`` change
    * - clock network
      - 1.06
-     - 1.05
-     - -0.01
+     - 1.03
+     - -0.03
      - 3.51
-     - 4.24
-     - +0.73
+     - 3.64
+     - +0.13
    * - sequential
      - 3.65
      - 3.68
-     - +0.03
+     - +0.04
      - 7.21
-     - 7.26
-     - +0.05
+     - 7.27
+     - +0.06
    * - combinational
      - 2.78
-     - 2.72
-     - -0.07
+     - 2.76
+     - -0.02
      - 11.47
-     - 10.97
-     - -0.51
+     - 10.95
+     - -0.52
    * - macros
      - 0.00
      - 0.00
      - +0.00
      - 118.05
-     - 117.59
-     - -0.46
+     - 117.86
+     - -0.19
    * - total
      - 7.49
-     - 7.44
-     - -0.05
+     - 7.47
+     - -0.02
      - 140.24
-     - 140.06
-     - -0.18
+     - 139.71
+     - -0.53
 
-.. list-table:: Gated register groups in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Gated register groups in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Group
@@ -1447,8 +1448,8 @@ which does not apply to this one.
      - 0.41
      - 0.00
      - 0.00
-     - 0.03
-     - +0.01
+     - 0.02
+     - +0.00
      - -4.0
    * - candidate skid register
      - ``tile_cand_skid``
@@ -1469,7 +1470,7 @@ which does not apply to this one.
      - 0.01
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - +0.00
      -
    * - *candidate skid and cost output, each tile*
@@ -1480,7 +1481,7 @@ which does not apply to this one.
      - 0.05
      - 0.00
      - 0.00
-     - 0.02
+     - 0.01
      - +0.00
      - -0.3
    * - **all tile groups, each tile**
@@ -1491,8 +1492,8 @@ which does not apply to this one.
      - 0.46
      - 0.01
      - 0.00
-     - 0.05
-     - +0.01
+     - 0.04
+     - +0.00
      - -4.3
    * - lambda register words
      - ``cfg_ahb``
@@ -1546,7 +1547,7 @@ which does not apply to this one.
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - +0.00
      - -2.0
    * - spine cost registers
@@ -1569,7 +1570,7 @@ which does not apply to this one.
      - 0.00
      - 0.01
      - 0.03
-     - +0.01
+     - +0.00
      -
    * - finished best of each tile
      - ``select``
@@ -1601,7 +1602,7 @@ which does not apply to this one.
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - +0.00
      -
    * - block queue entries
@@ -1631,11 +1632,11 @@ which does not apply to this one.
      - 1920
      - 0.60
      - 0.17
-     - 0.61
+     - 0.60
      - 0.02
      - 0.05
-     - 0.18
-     - +0.09
+     - 0.09
+     - +0.00
      -
    * - next CTU tag and QP
      - ``jnd_build``
@@ -1645,7 +1646,7 @@ which does not apply to this one.
      - 0.01
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - +0.00
      -
    * - CTU configuration, tag and lambda
@@ -1689,8 +1690,8 @@ which does not apply to this one.
      - 0.61
      - 0.02
      - 0.05
-     - 0.20
-     - +0.10
+     - 0.11
+     - +0.00
      - -2.5
    * - block-row staging slots
      - ``src_buf``
@@ -1699,9 +1700,9 @@ which does not apply to this one.
      - 0.08
      - 0.10
      - 0.00
-     - 0.08
-     - 0.02
-     - +0.02
+     - 0.06
+     - 0.01
+     - -0.01
      -
    * - fill tag and lambda
      - ``src_buf``
@@ -1711,7 +1712,7 @@ which does not apply to this one.
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - +0.00
      -
    * - read tag and lambda
@@ -1722,7 +1723,7 @@ which does not apply to this one.
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - +0.00
      -
    * - *source staging, fill and read registers*
@@ -1732,23 +1733,23 @@ which does not apply to this one.
      - 0.09
      - 0.10
      - 0.00
-     - 0.08
+     - 0.06
      - 0.02
-     - +0.02
+     - -0.01
      - -0.3
    * - **all of the top's own groups**
      -
      - 8410
      - 0.80
      - 0.53
-     - 0.81
+     - 0.80
      - 0.05
-     - 0.16
-     - 0.41
-     - +0.10
+     - 0.14
+     - 0.32
+     - -0.02
      - -8.0
 
-.. list-table:: Register groups left on multiplexers in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF 6f2ff09c; build/signoff/mde_top, DEF f557a4a6)
+.. list-table:: Register groups left on multiplexers in mW, each tile and the top's own, test=workload,seed=1, mode func, corner TT (before: /var/cache/r12/signoff/mde_tile, DEF ca55c23c; /var/cache/r12/signoff/mde_top, DEF 1527ccb3; after: build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
 
    * - Group
@@ -1796,16 +1797,16 @@ which does not apply to this one.
      - 1584
      - 2.77
      - 0.96
-     - 2.78
-     - 1.03
-     - +0.08
+     - 2.77
+     - 0.98
+     - +0.02
    * - window and pipeline registers
      - ``jnd_build``
      - 1347
      - 2.61
      - 0.74
-     - 2.60
-     - 0.82
+     - 2.62
+     - 0.81
      - +0.07
    * - request, write data and read data registers
      - ``above_buf``
@@ -1813,7 +1814,7 @@ which does not apply to this one.
      - 0.63
      - 0.15
      - 0.63
-     - 0.15
+     - 0.14
      - +0.00
    * - decision registers
      - ``select``
@@ -1824,12 +1825,12 @@ which does not apply to this one.
      - 0.04
      - +0.00
 
-Release 1.2 draws 0.05 mW less in a tile (7.44 mW) and 0.18 mW less in the
-top (140.06 mW). The gated groups change by 0.01 mW in a tile and 0.10 mW
-in the top's own logic. The top's clock network rose by 0.73 mW, with 1,325
-clock cells where release 1.1 had 989, and its combinational power fell by
-0.51 mW. Its ``macros`` group fell by 0.46 mW, most of it the eight tiles at
-7.44 mW each. The spare cells belong to no group of these tables, and
+Release 1.2 draws 0.02 mW less in a tile (7.47 mW) and 0.53 mW less in the
+top (139.71 mW). The gated groups change by less than 0.01 mW in a tile and
+by 0.02 mW in the top's own logic. The top's clock network rose by 0.13 mW,
+with 1,013 clock cells where release 1.1 had 989, and its combinational power
+fell by 0.52 mW. Its ``macros`` group fell by 0.19 mW, most of it the eight
+tiles at 7.47 mW each. The spare cells belong to no group of these tables, and
 neither ``make power-report`` nor ``make power-compare`` gives their power
 apart, so it is within the totals of each level.
 
