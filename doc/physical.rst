@@ -1859,7 +1859,7 @@ configuration and gives the tile's light figure as
 ``power.macro_mw.mde_tile``. ``make power-compare`` takes these folders as
 well, when both releases were measured at the same load. Release 1.0 was
 measured on run 10's build, release 1.1 on run 19's and release 1.2 on run
-28's, with ``make power-light LIGHT_THREADS=4`` after the whole run:
+35's, with ``make power-light LIGHT_THREADS=4`` after the whole run:
 
 .. list-table:: Power in mW, mode func, corner TT
    :header-rows: 1
@@ -1876,15 +1876,15 @@ measured on run 10's build, release 1.1 on run 19's and release 1.2 on run
      - 11.13
      - 7.49
      - 5.35
-     - 7.44
+     - 7.47
      - 5.33
    * - ``mde_top``, with eight tiles
      - 197.66
      - 173.20
      - 140.24
      - 116.49
-     - 140.06
-     - 116.72
+     - 139.71
+     - 116.19
 
 In release 1.0 the clock network draws the same at both loads, 2.70 mW a
 tile and 6.46 mW in the top's own logic, because every register is clocked
