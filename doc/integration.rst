@@ -1,7 +1,7 @@
 Integration guide
 =================
 
-The engine is delivered as one hard macro, ``mde_top``, of 351.97 x 255.96 um
+The engine is delivered as one hard macro, ``mde_top``, of 351.97 x 255.42 um
 with its own power grid up to M9. It holds eight copies of the hardened
 evaluator tile ``mde_tile`` and 15 SRAMs. Two copies of the engine serve the
 encoder, one for each encode pipe. This guide tells you which views you
@@ -46,7 +46,7 @@ abstract, and links a netlist with one copy of each level.
        pins as routed on M4 and M5, each with an open corridor to its edge,
        one obstruction over the outline on M1 to M3 and M6 to M8, M4 and M5
        blocked but for the corridors, and the supply pins ``VDD`` and ``VSS``
-       as the M9 straps of the grid, with M9 blocked between them. In run 28
+       as the M9 straps of the grid, with M9 blocked between them. In run 35
        the top's abstract is 0.47 MB and the tile's 0.12 MB.
    * - timing
      - ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the tile's alike
@@ -85,10 +85,10 @@ timing of both levels in shift mode at SS and FF (``make flat-timing``), which
 stands in for them. Time the shift mode of a chip from the netlists, SPEF and
 ``mde_top.shift.sdc``, not from the Liberty views.
 
-``make handoff-readback`` on the views of run 28 ends with ``read_views PASS:
+``make handoff-readback`` on the views of run 35 ends with ``read_views PASS:
 2 abstracts and 6 Liberty views in build/handoff`` and reads the following.
 
-.. list-table:: Views of run 28 as read back
+.. list-table:: Views of run 35 as read back
    :header-rows: 1
 
    * - View
@@ -96,11 +96,11 @@ stands in for them. Time the shift mode of a chip from the netlists, SPEF and
      - Signal pins
      - Liberty arcs at each corner
    * - ``mde_tile.lef``, ``mde_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 83.700 x 70.200
+     - 83.700 x 69.930
      - 576
      - 116 clock to output, 516 setup and 516 hold
    * - ``mde_top.lef``, ``mde_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 351.972 x 255.960
+     - 351.972 x 255.420
      - 2,318
      - 796 clock to output, 1,897 setup and 1,897 hold
 
@@ -117,40 +117,40 @@ edge. Signals route on M1 to M7 and the supply grid takes M7 to M9, which are
 near their densest, so the abstract obstructs M1 to M9 over the whole macro.
 Route the chip's signals around the macro, not over it.
 
-The outline below is that of run 28's routed layouts and sign-off.
+The outline below is that of run 35's routed layouts and sign-off.
 
-.. list-table:: Outline of run 28
+.. list-table:: Outline of run 35
    :header-rows: 1
 
    * - Figure
      - Value
    * - die of ``mde_top``
-     - 351.97 x 255.96 um (90,091 um2)
+     - 351.97 x 255.42 um (89,901 um2)
    * - die of ``mde_tile``
-     - 83.70 x 70.20 um
+     - 83.70 x 69.93 um
    * - tile pitch across the die
      - 89.424 um
    * - channels between tiles, three across
      - 5.724 um
    * - tiles 0 to 3, R0
-     - lower left corners at (89.424 t, 183.06) um
+     - lower left corners at (89.424 t, 182.79) um
    * - tiles 4 to 7, MX
      - lower left corners at (89.424 (t - 4), 2.70) um
    * - spine between the tile rows
      - 110.16 um
 
 Release 1.1 changed the outline from release 1.0's 366.12 x 264.06 um, and
-every pin with it. Release 1.2 makes the die 1.62 um taller than release
-1.1's 351.97 x 254.34 um, which moves the west and east pins up by 0.72 to
-0.82 um with the spine, and the candidate pins of the north edge with the
-die's edge. The table below gives each port group's edge, layer and
-span along its edge, measured from the south-west corner of the die. It is
-written by ``scripts/pin_table.py`` from the routed layout of the run named in
-its title (``make pin-table RUN="run 28"``).
+every pin with it. Release 1.2 makes the die 1.08 um taller than release 1.1's
+351.97 x 254.34 um, which moves every west and east pin up by 0.53 um with the
+spine, and the candidate pins of the north edge by 1.08 um with the die's
+edge. The south edge's pins stay where they were. The table below gives each
+port group's edge, layer and span along its edge, measured from the south-west
+corner of the die. It is written by ``scripts/pin_table.py`` from the routed
+layout of the run named in its title (``make pin-table RUN="run 35"``).
 
 .. pin table begins
 
-.. list-table:: Pin positions of run 28 (die 351.97 x 255.96 um)
+.. list-table:: Pin positions of run 35 (die 351.97 x 255.42 um)
    :header-rows: 1
 
    * - Ports
@@ -163,32 +163,32 @@ its title (``make pin-table RUN="run 28"``).
      - 141
      - west
      - M4
-     - 91.21
-     - 104.65
+     - 91.02
+     - 104.46
    * - ``above_wr_*``
      - 140
      - west
      - M4
-     - 151.31
-     - 164.65
+     - 151.02
+     - 164.36
    * - ``ahb_clk``
      - 1
      - east
      - M4
-     - 127.88
-     - 127.88
+     - 127.69
+     - 127.69
    * - ``ahb_h*``
      - 93
      - east
      - M4
-     - 123.47
-     - 132.49
+     - 123.18
+     - 132.20
    * - ``ahb_rst_n``
      - 1
      - east
      - M4
-     - 127.98
-     - 127.98
+     - 127.79
+     - 127.79
    * - ``cand0_*``
      - 186
      - north
@@ -241,50 +241,50 @@ its title (``make pin-table RUN="run 28"``).
      - 1
      - west
      - M4
-     - 127.79
-     - 127.79
+     - 127.60
+     - 127.60
    * - ``core_rst_n``
      - 1
      - west
      - M4
-     - 127.88
-     - 127.88
+     - 127.69
+     - 127.69
    * - ``dec_*``
      - 65
      - west
      - M4
-     - 118.86
-     - 125.00
+     - 118.67
+     - 124.81
    * - ``scan_en``
      - 1
      - west
      - M4
-     - 127.98
-     - 127.98
+     - 127.79
+     - 127.79
    * - ``scan_in``
      - 160
      - west
      - M4
-     - 106.19
-     - 127.69
+     - 106.00
+     - 127.50
    * - ``scan_mode``
      - 1
      - west
      - M4
-     - 128.08
-     - 128.08
+     - 127.88
+     - 127.88
    * - ``scan_out``
      - 160
      - west
      - M4
-     - 128.17
-     - 149.68
+     - 127.98
+     - 149.48
    * - ``src_*``
      - 65
      - west
      - M4
-     - 130.86
-     - 137.00
+     - 130.67
+     - 136.81
 
 .. pin table ends
 
@@ -322,13 +322,13 @@ that delay as their clock tree path. The tiles' registers are clocked later
 than the top's own, and the flat rows of that table give the spread over both
 levels and the SRAMs.
 
-Note that run 28 misses sign-off's port skew limit on ``core_clk`` in
-function mode at SS, TT and FF. The late-gate steps of the top's clock tree
-clocked the JND builder's 48 line gates up to three buffers later, and at SS
-``u_jnd_build.line_q[4]$_DFF_P_`` is clocked at 516.4 ps against a mean
-arrival of 420 ps, 96.4 ps where 44.4 ps is allowed, with 1,835 of the 2,337
-port registers over the limit. The run record "Release 1.2: spare cells and
-a revision register" gives the cause.
+A register at a port may be clocked at most 44.4 ps (5% of the
+``core_clk`` period) from the mean arrival. In run 35 the worst at SS is
+``u_select.half_q[1][23]$_DFF_P_``, clocked 31.5 ps after the mean of
+410.9 ps, and none of the 2,339 port registers is over the limit. The first
+sign-off run of release 1.2 missed this limit on the JND builder's line
+registers, as the run record "Release 1.2: spare cells and a revision
+register" describes.
 
 ``core_rst_n`` may fall and rise at any time and is synchronized inside. It is
 bounded by one core period into its synchronizer. ``ahb_rst_n`` may fall at
@@ -1670,19 +1670,20 @@ in the spare-cell report that ``make spare-cells-tile`` and
 (``build/<level>/6_final.def``). The tile's report gives positions in the
 tile's own coordinates. A point at (x, y) in the tile lies at
 x + 89.424 (t mod 4) um across the die in tile ``t``, and up the die at
-y + 183.06 um in tiles 0 to 3 (R0) and at 72.90 - y um in tiles 4 to 7 (MX).
+y + 182.79 um in tiles 0 to 3 (R0) and at 72.63 - y um in tiles 4 to 7 (MX).
 A change in the tile's layout is made once and appears in all eight copies.
 
-The tables below are from both reports on run 28's layouts, in which the
+The tables below are from both reports on run 35's layouts, in which the
 tile passed its 8 rules and the top its 12. The centre is the middle of a
 cluster's 23 cells, and the distance is from that centre to the nearest
-register of its unit. Every tile cluster lies within 1.25 um of its unit
-(limit 5 um) and every top cluster within 2.44 um (limit 10 um), and no
-top cluster lies in a channel. In the top, repair sized up two spare flops,
-``spare_src_buf_2_dff1`` to ``SDFHx2_ASAP7_75t_R`` and
-``spare_select_2_dff0`` to ``SDFHx3_ASAP7_75t_R``.
+register of its unit. Every tile cluster lies within 1.53 um of its unit
+(limit 5 um) and every top cluster within 1.42 um (limit 10 um), and no
+top cluster lies in a channel. In the top, repair during placement sized up
+two spare flops, ``spare_select_2_dff0`` to ``SDFHx2_ASAP7_75t_R``, which it
+keeps, and ``spare_bcast_2_dff0`` to ``SDFHx3_ASAP7_75t_R``, which a later
+repair set back to ``SDFHx1_ASAP7_75t_R``.
 
-.. list-table:: Spare clusters of run 28, from make spare-cells-tile and make spare-cells-top
+.. list-table:: Spare clusters of run 35, from make spare-cells-tile and make spare-cells-top
    :header-rows: 1
 
    * - Level
@@ -1693,165 +1694,165 @@ top cluster lies in a channel. In the top, repair sized up two spare flops,
    * - ``mde_tile``
      - ``lanes_0``
      - lanes
-     - 20.67, 41.96
-     - 0.29
+     - 22.35, 46.14
+     - 0.18
    * - ``mde_tile``
      - ``lanes_1``
      - lanes
-     - 57.32, 46.82
-     - 0.44
+     - 57.64, 45.41
+     - 0.42
    * - ``mde_tile``
      - ``adder_tree_0``
      - adder tree
-     - 31.83, 42.88
-     - 1.25
+     - 35.27, 44.54
+     - 1.53
    * - ``mde_tile``
      - ``adder_tree_1``
      - adder tree
-     - 51.64, 47.46
-     - 0.99
+     - 50.78, 42.40
+     - 0.86
    * - ``mde_tile``
      - ``fifo_0``
      - broadcast FIFO
-     - 17.30, 17.87
-     - 0.43
+     - 17.32, 17.30
+     - 1.09
    * - ``mde_tile``
      - ``fifo_1``
      - broadcast FIFO
-     - 62.85, 19.22
-     - 0.41
+     - 63.36, 19.31
+     - 0.50
    * - ``mde_tile``
      - ``control_0``
      - control column
-     - 34.51, 19.96
-     - 0.18
+     - 33.60, 20.31
+     - 0.56
    * - ``mde_tile``
      - ``control_1``
      - control column
-     - 46.83, 14.22
-     - 0.32
+     - 46.35, 15.34
+     - 0.98
    * - ``mde_top``
      - ``src_buf_0``
      - ``src_buf``
-     - 118.17, 123.92
-     - 2.01
+     - 138.36, 173.45
+     - 1.15
    * - ``mde_top``
      - ``src_buf_1``
      - ``src_buf``
-     - 180.09, 120.13
-     - 1.01
+     - 176.56, 123.43
+     - 0.46
    * - ``mde_top``
      - ``src_buf_2``
      - ``src_buf``
-     - 245.60, 119.99
-     - 0.95
+     - 245.71, 162.98
+     - 1.42
    * - ``mde_top``
      - ``jnd_build_0``
      - ``jnd_build``
-     - 64.79, 161.83
-     - 0.48
+     - 64.69, 160.95
+     - 0.85
    * - ``mde_top``
      - ``jnd_build_1``
      - ``jnd_build``
-     - 96.77, 137.39
-     - 0.88
+     - 97.37, 139.68
+     - 0.89
    * - ``mde_top``
      - ``jnd_build_2``
      - ``jnd_build``
-     - 109.42, 136.49
-     - 0.81
+     - 110.72, 135.24
+     - 0.95
    * - ``mde_top``
      - ``jnd_build_3``
      - ``jnd_build``
-     - 182.06, 147.93
-     - 0.92
+     - 181.56, 159.79
+     - 0.74
    * - ``mde_top``
      - ``bcast_0``
      - ``bcast``
-     - 90.03, 123.98
-     - 0.98
+     - 96.86, 106.55
+     - 0.89
    * - ``mde_top``
      - ``bcast_1``
      - ``bcast``
-     - 179.99, 112.01
-     - 0.13
+     - 181.64, 102.45
+     - 1.34
    * - ``mde_top``
      - ``bcast_2``
      - ``bcast``
-     - 261.73, 124.03
-     - 0.97
+     - 260.99, 116.96
+     - 0.51
    * - ``mde_top``
      - ``select_0``
      - ``select``
-     - 32.26, 120.04
-     - 0.85
+     - 5.99, 134.24
+     - 0.81
    * - ``mde_top``
      - ``select_1``
      - ``select``
-     - 116.39, 115.77
-     - 1.32
+     - 118.00, 122.48
+     - 0.77
    * - ``mde_top``
      - ``select_2``
      - ``select``
-     - 169.24, 127.68
-     - 1.43
+     - 224.55, 75.05
+     - 0.71
    * - ``mde_top``
      - ``select_3``
      - ``select``
-     - 263.23, 80.42
-     - 1.20
+     - 263.54, 175.32
+     - 0.86
    * - ``mde_top``
      - ``above_buf_0``
      - ``above_buf``
-     - 3.04, 87.30
-     - 0.74
+     - 3.15, 86.86
+     - 0.61
    * - ``mde_top``
      - ``above_buf_1``
      - ``above_buf``
-     - 7.22, 136.17
-     - 1.34
+     - 3.43, 151.62
+     - 0.27
    * - ``mde_top``
      - ``above_buf_2``
      - ``above_buf``
-     - 4.53, 164.00
-     - 0.53
+     - 3.22, 163.24
+     - 0.58
    * - ``mde_top``
      - ``cfg_core_0``
      - ``cfg_core``
-     - 283.30, 132.48
-     - 0.39
+     - 280.66, 127.52
+     - 0.73
    * - ``mde_top``
      - ``cfg_core_1``
      - ``cfg_core``
-     - 316.17, 132.29
-     - 1.03
+     - 314.31, 133.23
+     - 0.57
    * - ``mde_top``
      - ``cfg_ahb_0``
      - ``cfg_ahb``
-     - 277.43, 132.12
-     - 0.36
+     - 273.63, 128.29
+     - 0.47
    * - ``mde_top``
      - ``cfg_ahb_1``
      - ``cfg_ahb``
-     - 301.77, 129.85
-     - 0.47
+     - 297.85, 133.02
+     - 0.83
    * - ``mde_top``
      - ``cfg_ahb_2``
      - ``cfg_ahb``
-     - 322.53, 128.01
-     - 0.55
+     - 319.66, 132.58
+     - 0.68
    * - ``mde_top``
      - ``west_0``
      - registers at the ``dec_*`` ports
-     - 6.71, 94.24
-     - 2.44
+     - 6.11, 119.10
+     - 1.07
    * - ``mde_top``
      - ``east_0``
      - registers at the ``ahb_*`` ports
-     - 319.58, 128.03
-     - 1.45
+     - 319.39, 128.31
+     - 1.35
 
-.. list-table:: Revision tie pairs of run 28, from make spare-cells-top
+.. list-table:: Revision tie pairs of run 35, from make spare-cells-top
    :header-rows: 1
 
    * - Bit
@@ -1863,125 +1864,122 @@ top cluster lies in a channel. In the top, repair sized up two spare flops,
      - Gap (um)
    * - 0
      - ``MINOR[0]``
-     - 295.056, 131.220
-     - 295.218, 131.220
+     - 292.680, 130.140
+     - 292.842, 130.140
      - ``u_low/L``
      - ``_59167_`` B3, B2 (AO332x1)
-     - 0.43
+     - 0.27
    * - 1
      - ``MINOR[1]``
-     - 289.440, 131.490
-     - 289.602, 131.490
+     - 291.546, 132.030
+     - 291.708, 132.030
      - ``u_high/H``
      - ``_59252_`` C2 (AO332x1)
-     - 0.33
+     - 0.29
    * - 2
      - ``MINOR[2]``
-     - 289.008, 131.490
-     - 289.170, 131.490
+     - 291.654, 131.760
+     - 291.816, 131.760
      - ``u_low/L``
      - ``_59260_`` B3, B2 (AO332x1)
-     - 0.51
+     - 0.25
    * - 3
      - ``MINOR[3]``
-     - 289.332, 129.600
-     - 289.494, 129.600
+     - 291.654, 130.950
+     - 291.816, 130.950
      - ``u_low/L``
      - ``_59306_`` B3, B2 (AO332x2)
-     - 0.55
+     - 0.23
    * - 4
      - ``MINOR[4]``
-     - 293.328, 130.140
-     - 293.490, 130.140
+     - 292.680, 132.840
+     - 292.842, 132.840
      - ``u_low/L``
      - ``_59350_`` A3 (AO32x1)
-     - 0.40
+     - 0.47
    * - 5
      - ``MINOR[5]``
-     - 293.112, 129.870
-     - 293.274, 129.870
+     - 292.032, 132.840
+     - 292.194, 132.840
      - ``u_low/L``
      - ``_59380_`` A3 (AO32x1)
-     - 0.59
+     - 0.31
    * - 6
      - ``MINOR[6]``
-     - 293.112, 129.330
-     - 293.274, 129.330
+     - 292.356, 132.840
+     - 292.518, 132.840
      - ``u_low/L``
      - ``_59421_`` A3 (AO32x1)
-     - 0.51
+     - 0.73
    * - 7
      - ``MINOR[7]``
-     - 293.112, 130.410
-     - 293.274, 130.410
+     - 291.708, 132.840
+     - 291.870, 132.840
      - ``u_low/L``
      - ``_59463_`` A3 (AO32x1)
-     - 1.03
+     - 0.69
    * - 8
      - ``MAJOR[0]``
-     - 295.866, 130.140
-     - 296.028, 130.140
+     - 289.170, 131.490
+     - 289.332, 131.490
      - ``u_high/H``
      - ``_59471_`` B1 (AO32x1)
-     - 0.68
+     - 0.28
    * - 9
      - ``MAJOR[1]``
-     - 297.108, 129.330
-     - 297.270, 129.330
+     - 293.112, 130.950
+     - 293.274, 130.950
      - ``u_low/L``
      - ``_59585_`` A3, A2 (AO32x1)
-     - 0.40
+     - 0.26
    * - 10
      - ``MAJOR[2]``
-     - 312.714, 126.630
-     - 312.876, 126.630
+     - 314.280, 126.630
+     - 314.442, 126.630
      - ``u_low/L``
      - ``_59611_`` B (AND3x1)
-     - 0.30
+     - 0.38
    * - 11
      - ``MAJOR[3]``
-     - 319.788, 127.980
-     - 319.950, 127.980
+     - 314.496, 128.250
+     - 314.658, 128.250
      - ``u_low/L``
      - ``_59686_`` A3 (AO32x1)
-     - 0.89
+     - 0.35
    * - 12
      - ``MAJOR[4]``
-     - 312.498, 126.900
-     - 312.660, 126.900
+     - 311.850, 126.360
+     - 312.012, 126.360
      - ``u_low/L``
      - ``_59723_`` B1 (AO332x1)
-     - 0.39
+     - 0.30
    * - 13
      - ``MAJOR[5]``
-     - 307.314, 132.030
-     - 307.476, 132.030
+     - 307.800, 127.170
+     - 307.962, 127.170
      - ``u_low/L``
      - ``_59760_`` B1 (AO332x1)
-     - 0.32
+     - 0.23
    * - 14
      - ``MAJOR[6]``
-     - 313.146, 126.090
-     - 313.308, 126.090
+     - 309.744, 126.630
+     - 309.906, 126.630
      - ``u_low/L``
      - ``_59798_`` A3 (AO32x1)
-     - 0.25
+     - 0.50
    * - 15
      - ``MAJOR[7]``
-     - 293.004, 131.760
-     - 293.166, 131.760
+     - 306.612, 127.170
+     - 306.774, 127.170
      - ``u_low/L``
      - ``_59836_`` B1 (AO332x1)
-     - 0.32
+     - 0.23
 
 Each pair's TIEHI and TIELO are abutted in one row and fixed. The load is the
 read multiplexer cell that the connected output drives, and the gap is the
 distance from that output's pin to the farthest load pin (limit 5 um). The
-pairs read ``MAJOR`` 1 and ``MINOR`` 2 (0x0102). Run 28's own checks, with
-the spare-cell check of commit ``9c08398``, failed the top on the rules
-``clusters`` and ``pair_obstructions``. The check as it now stands accepts a
-spare flop that repair sized up to ``SDFHx3`` and the one M2 track that
-joins each pair's pins, and passes on the same layout.
+pairs read ``MAJOR`` 1 and ``MINOR`` 2 (0x0102). The own checks of run 35
+gave the same result on both levels.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
