@@ -365,18 +365,15 @@ The tables below are written by ``make timing-tables``
 names the run folder or report it came from, and the table "Runs" gives the
 date and verdict of each run. Sign-off reports are in ns and the flat reports
 in ps. The tables are replaced as a whole when the runs are repeated. The
-sign-off tables below are from run 28, ``make signoff`` from a clean checkout
-of commit ``9c08398`` (release 1.2). The tile gave SIGNOFF PASS with 27
-checks. The top gave SIGNOFF FAIL on its clocks check alone, for the port
-skew above, and met setup by 8.0 ps.
+tables below are from run 35, ``make signoff`` from a clean checkout of
+commit ``57978fa`` (release 1.2). The tile gave SIGNOFF PASS with 27 checks
+and the top SIGNOFF PASS with 29, meeting setup by 13.3 ps.
 
-The flat rows come from ``make own-checks`` run again on run 28's build
-after the flat timing was changed to count only the loaded drivers without
-parasitics. In run 28 itself every flat session stopped on 1,852 drivers
-without parasitics, all of them outputs that drive no load. The flat timing
-meets setup and hold in every session but fails its own skew limit of
-100 ps on ``core_clk`` at SS (132.2 ps), whose latest register is
-``u_jnd_build.line_q[4]$_DFF_P_`` again.
+The flat rows come from ``make own-checks`` of the same run, which
+``make signoff`` runs last (its log is ``build/own/own-checks.log``). The
+flat timing meets setup, hold and its own skew limit of 100 ps in all four
+sessions. The spread of ``core_clk`` over the registers of both levels and
+the SRAMs is 48.4 ps at SS and 35.2 ps at FF.
 
 .. timing tables begin
 
@@ -394,32 +391,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-24 07:39 UTC
-     - 6f2ff09cae6d
+     - 2026-12-24 16:47 UTC
+     - c1a18e2b593e
    * - build/signoff/mde_top
-     - FAIL
-     - clocks fail
-     - 2026-12-24 08:07 UTC
-     - f557a4a6a5e1
+     - PASS
+     - none
+     - 2026-12-24 17:19 UTC
+     - 3d41bf4ef8dc
    * - build/own/flat/SS_func.log
-     - flat_timing FAIL
+     - flat_timing PASS
      -  
-     - 2026-12-24 08:52 UTC
+     - 2026-12-24 17:27 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS
      -  
-     - 2026-12-24 08:53 UTC
+     - 2026-12-24 17:28 UTC
      -  
    * - build/own/flat/SS_shift.log
-     - flat_timing FAIL
+     - flat_timing PASS
      -  
-     - 2026-12-24 08:52 UTC
+     - 2026-12-24 17:28 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-24 08:53 UTC
+     - 2026-12-24 17:28 UTC
      -  
 
 Worst slack (ps)
@@ -437,44 +434,44 @@ Worst slack (ps)
      - Run
    * - mde_tile
      - func
-     - 32.4
-     - 118.2
-     - 7.5
-     - 15.9
+     - 29.3
+     - 116.1
+     - 7.7
+     - 14.0
      - build/signoff/mde_tile/timing/func
    * - mde_tile
      - shift
-     - 5273.7
-     - 5484.2
-     - 7.5
-     - 15.9
+     - 5282.0
+     - 5498.6
+     - 7.7
+     - 14.0
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 8.0
-     - 128.5
-     - 6.5
-     - 13.2
+     - 13.3
+     - 131.5
+     - 7.2
+     - 12.7
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 683.1
-     - 755.4
-     - 6.5
-     - 13.2
+     - 670.4
+     - 749.3
+     - 7.2
+     - 12.7
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 14.2
+     - 9.4
      - not run
-     - 6.0
+     - 7.3
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 677.1
+     - 667.1
      - not run
-     - 6.0
+     - 7.3
      - not run
      - build/own/flat
 
@@ -493,85 +490,85 @@ Worst slack by path group (ps)
    * - mde_tile
      - func
      - core_clk
-     - 32.4
-     - 7.5
+     - 29.3
+     - 7.7
      - build/signoff/mde_tile/timing/func/SS/setup.rpt, build/signoff/mde_tile/timing/func/FF/hold.rpt
    * - mde_tile
      - shift
      - core_clk
-     - 5273.7
-     - 7.5
+     - 5282.0
+     - 7.7
      - build/signoff/mde_tile/timing/shift/SS/setup.rpt, build/signoff/mde_tile/timing/shift/FF/hold.rpt
    * - mde_top
      - func
      - ahb_clk
-     - 421.0
-     - 10.8
+     - 381.5
+     - 11.9
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 8.0
-     - 6.5
+     - 13.3
+     - 7.2
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 38.0
+     - 47.4
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 4504.2
-     - 10.8
+     - 4545.0
+     - 11.9
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 4720.8
-     - 6.5
+     - 4337.6
+     - 7.2
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 683.1
+     - 670.4
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 408.6
-     - 10.9
+     - 373.1
+     - 12.0
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 14.2
-     - 6.0
+     - 9.4
+     - 7.3
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 48.6
+     - 42.2
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4496.4
-     - 10.9
+     - 4525.7
+     - 12.0
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 4201.5
-     - 6.0
+     - 4083.2
+     - 7.3
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 677.1
+     - 667.1
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
 
@@ -591,45 +588,45 @@ Clock gating checks (ps)
    * - mde_tile
      - func
      - 13
-     - 200.4
-     - ``u_bcast_fifo.g_store[8].u_gate.u_icg/ENA``
-     - 83.3
+     - 179.3
+     - ``u_bcast_fifo.g_store[5].u_gate.u_icg/ENA``
+     - 96.8
      - ``u_cost_gate.u_icg/ENA``
    * - mde_tile
      - shift
      - 13
-     - 9312.4
-     - ``u_bcast_fifo.g_store[8].u_gate.u_icg/ENA``
-     - 83.3
+     - 9291.3
+     - ``u_bcast_fifo.g_store[5].u_gate.u_icg/ENA``
+     - 96.8
      - ``u_cost_gate.u_icg/ENA``
    * - mde_top
      - func
      - 154
-     - 14.1
-     - ``u_jnd_build.u_next_gate.u_icg/ENA``
-     - 87.4
-     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
+     - 57.5
+     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
+     - 82.2
+     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
    * - mde_top
      - shift
      - 154
-     - 5481.1
-     - ``u_jnd_build.u_next_gate.u_icg/ENA``
-     - 87.4
-     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
+     - 5524.5
+     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
+     - 82.2
+     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
    * - flat, both levels
      - func
      - 258
-     - 23.1
-     - ``u_jnd_build.g_line[1].g_group[9].u_gate.u_icg/ENA``
-     - 84.2
-     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
+     - 51.7
+     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
+     - 80.9
+     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
    * - flat, both levels
      - shift
      - 258
-     - 5490.1
-     - ``u_jnd_build.g_line[1].g_group[9].u_gate.u_icg/ENA``
-     - 84.2
-     - ``u_select.g_spine[2].u_gate.u_icg/ENA``
+     - 5518.7
+     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
+     - 80.9
+     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
 
 Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches
 before the registers it serves. A level's own sign-off sees its own gates, so the top counts
@@ -654,100 +651,100 @@ Clock arrival at the registers (ps)
      - core_clk
      - SS
      - 5019
-     - 167.7
-     - 174.1
-     - 181.0
-     - 13.3
+     - 157.4
+     - 166.6
+     - 174.4
+     - 17.1
      - build/signoff/mde_tile/timing/func/SS
    * - mde_tile
      - core_clk
      - TT
      - 5019
-     - 120.8
-     - 127.9
-     - 133.0
-     - 12.2
+     - 112.3
+     - 121.8
+     - 127.7
+     - 15.5
      - build/signoff/mde_tile/timing/func/TT
    * - mde_tile
      - core_clk
      - FF
      - 5019
-     - 95.6
-     - 102.9
-     - 107.0
-     - 11.4
+     - 87.8
+     - 97.6
+     - 104.5
+     - 16.8
      - build/signoff/mde_tile/timing/func/FF
    * - mde_top
      - ahb_clk
      - SS
      - 3267
-     - 191.9
-     - 196.8
-     - 202.0
-     - 10.2
+     - 190.9
+     - 196.0
+     - 206.5
+     - 15.6
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
      - 8696
-     - 386.7
-     - 420.0
-     - 516.4
-     - 129.7
+     - 394.9
+     - 410.9
+     - 446.1
+     - 51.2
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
      - 3267
-     - 136.5
-     - 142.0
-     - 145.7
-     - 9.2
+     - 135.8
+     - 141.3
+     - 150.5
+     - 14.7
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
      - 8696
-     - 283.4
-     - 310.6
-     - 381.1
-     - 97.7
+     - 289.9
+     - 304.3
+     - 329.6
+     - 39.7
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
      - 3267
-     - 105.3
-     - 111.4
-     - 114.7
-     - 9.3
+     - 104.9
+     - 110.9
+     - 119.9
+     - 15.0
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
      - 8696
-     - 224.4
-     - 247.7
-     - 302.6
-     - 78.2
+     - 228.6
+     - 243.2
+     - 262.5
+     - 34.0
      - build/signoff/mde_top/timing/func/FF
    * - flat (top 8696, tiles 40152, SRAMs 15)
      - core_clk
      - SS
      - 48863
-     - 391.4
+     - 400.8
      -  
-     - 523.5
-     - 132.2
+     - 449.3
+     - 48.4
      - build/own/flat/SS_func.log
    * - flat (top 8696, tiles 40152, SRAMs 15)
      - core_clk
      - FF
      - 48863
-     - 226.3
+     - 230.2
      -  
-     - 305.7
-     - 79.4
+     - 265.4
+     - 35.2
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -756,197 +753,197 @@ every register, so it bounds the skew between any two of them.
 Worst paths
 ~~~~~~~~~~~
 
-Setup of mde_tile in func at SS: slack 32.4 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_tile in func at SS: slack 29.3 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: g_lane[10].u_lane.excess_q[1]$_DFF_P_
-   Endpoint: g_lane[10].u_lane.square[19]$_DFF_P_
+   Startpoint: u_rate_term.rate_q[1]$_DFFE_PP_
+   Endpoint: u_rate_term.low_q[22]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                           1.0056   data required time
-                                           0.9732   data arrival time
-                                           0.0324   slack (MET)
+                                           1.0039   data required time
+                                           0.9746   data arrival time
+                                           0.0293   slack (MET)
 
-Hold of mde_tile in func at FF: slack 7.5 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_tile in func at FF: slack 7.7 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_bcast_fifo.g_store[5].entry[133]$_DFF_P_
-   Endpoint: u_bcast_fifo.g_store[4].entry[133]$_DFF_P_
+   Startpoint: bcast_jnd[120] (input port clocked by core_clk)
+   Endpoint: u_bcast_fifo.in_beat[280]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1210   data required time
-                                           0.1286   data arrival time
-                                           0.0075   slack (MET)
+                                           0.1282   data required time
+                                           0.1358   data arrival time
+                                           0.0077   slack (MET)
 
-Setup of mde_tile in shift at SS: slack 5273.7 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_tile in shift at SS: slack 5282.0 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
    Startpoint: scan_en (input port clocked by core_clk)
-   Endpoint: u_bcast_fifo.g_store[2].entry[200]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[6].entry[58]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                          10.0474   data required time
-                                           4.7738   data arrival time
-                                           5.2737   slack (MET)
+                                          10.0556   data required time
+                                           4.7737   data arrival time
+                                           5.2820   slack (MET)
 
-Hold of mde_tile in shift at FF: slack 7.5 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_tile in shift at FF: slack 7.7 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_bcast_fifo.g_store[5].entry[133]$_DFF_P_
-   Endpoint: u_bcast_fifo.g_store[4].entry[133]$_DFF_P_
+   Startpoint: bcast_jnd[120] (input port clocked by core_clk)
+   Endpoint: u_bcast_fifo.in_beat[280]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1210   data required time
-                                           0.1286   data arrival time
-                                           0.0075   slack (MET)
+                                           0.1282   data required time
+                                           0.1358   data arrival time
+                                           0.0077   slack (MET)
 
-Setup of mde_top in func at SS: slack 8.0 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 13.3 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: scan_in[41] (input port clocked by core_clk)
-   Endpoint: u_tile2 (rising edge-triggered flip-flop clocked by core_clk)
+   Startpoint: scan_in[51] (input port clocked by core_clk)
+   Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           1.1019   data required time
-                                           1.0939   data arrival time
-                                           0.0080   slack (MET)
+                                           1.0803   data required time
+                                           1.0670   data arrival time
+                                           0.0133   slack (MET)
 
-Hold of mde_top in func at FF: slack 6.5 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 7.2 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
-   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
+   Startpoint: u_select.spine_value_q[225]$_DFF_P_
+   Endpoint: u_select.spine_value_q[235]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.3194   data required time
-                                           0.3259   data arrival time
-                                           0.0065   slack (MET)
+                                           0.2459   data required time
+                                           0.2531   data arrival time
+                                           0.0072   slack (MET)
 
-Setup of mde_top in shift at SS: slack 683.1 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 670.4 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_jnd[60]$_DFF_P_
-   Endpoint: u_cfg_core.jnd_cfg[60]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[865]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[865]$_DFF_P_
    Path Group: path delay
    Path Type: max
-                                           0.8549   data required time
-                                           0.1719   data arrival time
-                                           0.6831   slack (MET)
+                                           0.8552   data required time
+                                           0.1849   data arrival time
+                                           0.6704   slack (MET)
 
-Hold of mde_top in shift at FF: slack 6.5 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 7.2 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
-   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
+   Startpoint: u_select.spine_value_q[225]$_DFF_P_
+   Endpoint: u_select.spine_value_q[235]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.3194   data required time
-                                           0.3259   data arrival time
-                                           0.0065   slack (MET)
+                                           0.2459   data required time
+                                           0.2531   data arrival time
+                                           0.0072   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 421.0 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 381.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: ahb_hwdata[14] (input port clocked by ahb_clk)
-   Endpoint: u_cfg_ahb.ahb_hrdata[14]$_SDFF_PP0_
+   Startpoint: ahb_hready (input port clocked by ahb_clk)
+   Endpoint: u_cfg_ahb.ahb_hrdata[11]$_SDFF_PP0_
    Path Group: ahb_clk
    Path Type: max
-                                           2.1051   data required time
-                                           1.6841   data arrival time
-                                           0.4210   slack (MET)
+                                           2.1006   data required time
+                                           1.7191   data arrival time
+                                           0.3815   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 10.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 11.9 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: spare_cfg_ahb_0_dff0
-   Endpoint: u_cfg_ahb.lambda_regs[809]$_DFF_P_
+   Startpoint: u_cfg_ahb.lambda_regs[114]$_DFF_P_
+   Endpoint: u_cfg_ahb.lambda_regs[138]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1242   data required time
-                                           0.1350   data arrival time
-                                           0.0108   slack (MET)
+                                           0.1239   data required time
+                                           0.1358   data arrival time
+                                           0.0119   slack (MET)
 
-Flat setup in func at SS: slack 14.2 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 9.4 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.done_q[317]$_DFF_P_
-   Endpoint: u_select.half_q[1][35]$_DFF_P_
+   Startpoint: scan_in[51] (input port clocked by core_clk)
+   Endpoint: u_tile3/u_bcast_fifo.in_beat[189]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-          1265.9   data required time
-          1251.7   data arrival time
-            14.2   slack (MET)
+          1233.3   data required time
+          1223.8   data arrival time
+             9.4   slack (MET)
 
-Flat hold in func at FF: slack 6.0 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+Flat hold in func at FF: slack 7.3 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
-   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
+   Startpoint: u_select.spine_value_q[225]$_DFF_P_
+   Endpoint: u_select.spine_value_q[235]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           322.6   data required time
-           328.6   data arrival time
-             6.0   slack (MET)
+           245.7   data required time
+           253.0   data arrival time
+             7.3   slack (MET)
 
-Flat setup in shift at SS: slack 677.1 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat setup in shift at SS: slack 667.1 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_jnd[60]$_DFF_P_
-   Endpoint: u_cfg_core.jnd_cfg[60]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[865]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[865]$_DFF_P_
    Path Group: path delay
    Path Type: max
-           854.6   data required time
-           177.5   data arrival time
-           677.1   slack (MET)
+           855.1   data required time
+           188.0   data arrival time
+           667.1   slack (MET)
 
-Flat hold in shift at FF: slack 6.0 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 7.3 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.line_q[684]$_DFF_P_
-   Endpoint: u_jnd_build.line_q[4]$_DFF_P_
+   Startpoint: u_select.spine_value_q[225]$_DFF_P_
+   Endpoint: u_select.spine_value_q[235]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           322.6   data required time
-           328.6   data arrival time
-             6.0   slack (MET)
+           245.7   data required time
+           253.0   data arrival time
+             7.3   slack (MET)
 
-Flat setup of a clock gate's enable in func at SS: slack 23.1 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
+Flat setup of a clock gate's enable in func at SS: slack 51.7 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: src_first (input port clocked by core_clk)
-   Endpoint: u_jnd_build.g_line[1].g_group[9].u_gate.u_icg
+   Startpoint: src_valid (input port clocked by core_clk)
+   Endpoint: u_jnd_build.g_line[2].g_group[8].u_gate.u_icg
    Path Group: core_clk
    Path Type: max
-          1146.5   data required time
-          1123.3   data arrival time
-            23.1   slack (MET)
+          1078.7   data required time
+          1027.0   data arrival time
+            51.7   slack (MET)
 
-Flat hold of a clock gate's enable in func at FF: slack 84.2 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
+Flat hold of a clock gate's enable in func at FF: slack 80.9 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_tile2/cost_valid$_DFF_P_
-   Endpoint: u_select.g_spine[2].u_gate.u_icg
+   Startpoint: u_tile5/cost_valid$_DFF_P_
+   Endpoint: u_select.g_spine[5].u_gate.u_icg
    Path Group: core_clk
    Path Type: min
-           210.5   data required time
-           294.7   data arrival time
-            84.2   slack (MET)
+           218.2   data required time
+           299.1   data arrival time
+            80.9   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -971,9 +968,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 440.0
      - 0.0
-     - 136.8 (cand_valid)
-     - 39.4 (cand_samples[42])
-     - 164, 184
+     - 123.2 (cand_samples[131])
+     - 43.6 (cand_rate[4])
+     - 185, 185
    * - candidate link
      - func
      - output
@@ -981,8 +978,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 440.0
      - 0.0
-     - 171.1 (cand_ready)
-     - 92.3 (cand_ready)
+     - 224.5 (cand_ready)
+     - 79.1 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - func
@@ -991,8 +988,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 600.0
      - 0.0
-     - 71.1 (bcast_jnd[80])
-     - 9.2 (bcast_samples[85])
+     - 51.8 (bcast_samples[48])
+     - 7.7 (bcast_jnd[120])
      - 315, 315
    * - credit and cost
      - func
@@ -1001,8 +998,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 600.0
      - 0.0
-     - 112.9 (cost_value[31])
-     - 41.1 (cost_value[28])
+     - 113.8 (cost_valid)
+     - 40.8 (cost_value[25])
      - 41, 41
    * - scan
      - func
@@ -1011,8 +1008,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 620.0
      - 0.0
-     - 54.3 (scan_in[11])
-     - 10.2 (scan_in[6])
+     - 48.7 (scan_in[3])
+     - 11.5 (scan_in[14])
      - 16, 16
    * - scan
      - func
@@ -1021,8 +1018,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 620.0
      - 0.0
-     - 111.8 (scan_out[10])
-     - 35.2 (scan_out[6])
+     - 104.8 (scan_out[9])
+     - 40.3 (scan_out[7])
      - 16, 16
    * - clock
      - func
@@ -1041,9 +1038,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 4000.0
      - 0.0
-     - 5688.8 (cand_valid)
-     - 39.4 (cand_samples[42])
-     - 185, 184
+     - 5675.2 (cand_samples[131])
+     - 43.6 (cand_rate[4])
+     - 185, 185
    * - candidate link
      - shift
      - output
@@ -1051,8 +1048,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5723.1 (cand_ready)
-     - 92.3 (cand_ready)
+     - 5776.5 (cand_ready)
+     - 79.1 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - shift
@@ -1061,8 +1058,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 4000.0
      - 0.0
-     - 5783.1 (bcast_jnd[80])
-     - 9.2 (bcast_samples[85])
+     - 5763.8 (bcast_samples[48])
+     - 7.7 (bcast_jnd[120])
      - 315, 315
    * - credit and cost
      - shift
@@ -1071,8 +1068,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 4000.0
      - 0.0
-     - 5824.9 (cost_value[31])
-     - 41.1 (cost_value[28])
+     - 5825.8 (cost_valid)
+     - 40.8 (cost_value[25])
      - 41, 41
    * - scan
      - shift
@@ -1081,8 +1078,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 4000.0
      - 0.0
-     - 5273.7 (scan_en)
-     - 10.2 (scan_in[6])
+     - 5282.0 (scan_en)
+     - 11.5 (scan_in[14])
      - 17, 17
    * - scan
      - shift
@@ -1091,8 +1088,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 4000.0
      - 0.0
-     - 5843.8 (scan_out[10])
-     - 35.2 (scan_out[6])
+     - 5836.8 (scan_out[9])
+     - 40.3 (scan_out[7])
      - 16, 16
    * - clock
      - shift
@@ -1130,8 +1127,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 91.7 (cand3_samples[26])
-     - 28.1 (cand7_samples[120])
+     - 64.1 (cand3_samples[14])
+     - 25.1 (cand0_samples[67])
      - 1480, 1480
    * - candidate links
      - func
@@ -1140,8 +1137,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 205.5 (cand7_ready)
-     - 106.8 (cand0_ready)
+     - 225.8 (cand1_ready)
+     - 103.4 (cand6_ready)
      - 8, 8
    * - source
      - func
@@ -1150,8 +1147,8 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 14.1 (src_first)
-     - 27.4 (src_tag[8])
+     - 57.5 (src_valid)
+     - 22.6 (src_samples[23])
      - 63, 64
    * - source
      - func
@@ -1160,8 +1157,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 263.9 (src_ready)
-     - 94.0 (src_ready)
+     - 201.9 (src_ready)
+     - 113.9 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -1170,8 +1167,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 163.6 (dec_cost[19])
-     - 51.2 (dec_cost[4])
+     - 181.2 (dec_cost[22])
+     - 52.2 (dec_tag[14])
      - 65, 65
    * - above row
      - func
@@ -1180,8 +1177,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 83.4 (above_rd_addr[9])
-     - 23.6 (above_wr_data[65])
+     - 18.4 (above_rd_addr[8])
+     - 18.5 (above_wr_data[47])
      - 150, 150
    * - above row
      - func
@@ -1190,8 +1187,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 183.4 (above_rd_data[55])
-     - 49.0 (above_rd_data[72])
+     - 129.6 (above_rd_ready)
+     - 55.9 (above_rd_data[8])
      - 131, 131
    * - AHB
      - func
@@ -1200,8 +1197,8 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 421.0 (ahb_hwdata[14])
-     - 16.9 (ahb_hwdata[12])
+     - 381.5 (ahb_hready)
+     - 14.3 (ahb_hwdata[14])
      - 26, 37
    * - AHB
      - func
@@ -1210,8 +1207,8 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 863.4 (ahb_hrdata[1])
-     - 51.1 (ahb_hrdata[30])
+     - 873.8 (ahb_hrdata[16])
+     - 48.9 (ahb_hrdata[31])
      - 33, 33
    * - core reset, scan enables
      - func
@@ -1220,7 +1217,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 38.0 (core_rst_n)
+     - 47.4 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -1230,8 +1227,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1105.6 (scan_in[158])
-     - 104.5 (scan_in[154])
+     - 1142.7 (scan_in[156])
+     - 108.9 (scan_in[155])
      - 9, 9
    * - scan chains
      - func
@@ -1240,8 +1237,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 8.0 (scan_in[41])
-     - 28.0 (scan_in[130])
+     - 13.3 (scan_in[51])
+     - 22.8 (scan_in[74])
      - 151, 151
    * - scan chains
      - func
@@ -1250,8 +1247,8 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1053.8 (scan_out[155])
-     - 198.8 (scan_out[151])
+     - 1039.7 (scan_out[159])
+     - 189.1 (scan_out[157])
      - 9, 9
    * - scan chains
      - func
@@ -1260,8 +1257,8 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 118.7 (scan_out[117])
-     - 57.6 (scan_out[137])
+     - 99.8 (scan_out[119])
+     - 66.6 (scan_out[144])
      - 151, 151
    * - clocks
      - func
@@ -1280,8 +1277,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5603.7 (cand3_samples[26])
-     - 28.1 (cand7_samples[120])
+     - 5576.1 (cand3_samples[14])
+     - 25.1 (cand0_samples[67])
      - 1480, 1480
    * - candidate links
      - shift
@@ -1290,8 +1287,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5717.5 (cand7_ready)
-     - 106.8 (cand0_ready)
+     - 5737.8 (cand1_ready)
+     - 103.4 (cand6_ready)
      - 8, 8
    * - source
      - shift
@@ -1300,8 +1297,8 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5481.1 (src_first)
-     - 27.4 (src_tag[8])
+     - 5524.5 (src_valid)
+     - 22.6 (src_samples[23])
      - 63, 64
    * - source
      - shift
@@ -1310,8 +1307,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5730.9 (src_ready)
-     - 94.0 (src_ready)
+     - 5668.9 (src_ready)
+     - 113.9 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1320,8 +1317,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5720.6 (dec_cost[19])
-     - 51.2 (dec_cost[4])
+     - 5738.2 (dec_cost[22])
+     - 52.2 (dec_tag[14])
      - 65, 65
    * - above row
      - shift
@@ -1330,8 +1327,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5675.4 (above_rd_addr[9])
-     - 23.6 (above_wr_data[65])
+     - 5610.4 (above_rd_addr[8])
+     - 18.5 (above_wr_data[47])
      - 150, 150
    * - above row
      - shift
@@ -1340,8 +1337,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5775.4 (above_rd_data[55])
-     - 49.0 (above_rd_data[72])
+     - 5721.6 (above_rd_ready)
+     - 55.9 (above_rd_data[8])
      - 131, 131
    * - AHB
      - shift
@@ -1350,8 +1347,8 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5221.0 (ahb_hwdata[14])
-     - 16.9 (ahb_hwdata[12])
+     - 5181.5 (ahb_hready)
+     - 14.3 (ahb_hwdata[14])
      - 25, 37
    * - AHB
      - shift
@@ -1360,8 +1357,8 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5663.4 (ahb_hrdata[1])
-     - 51.1 (ahb_hrdata[30])
+     - 5673.8 (ahb_hrdata[16])
+     - 48.9 (ahb_hrdata[31])
      - 33, 33
    * - core reset, scan enables
      - shift
@@ -1370,8 +1367,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 4504.2 (scan_en)
-     - 37.7 (scan_en)
+     - 4337.6 (scan_en)
+     - 55.4 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1380,8 +1377,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5460.6 (scan_in[158])
-     - 104.5 (scan_in[154])
+     - 5497.7 (scan_in[156])
+     - 108.9 (scan_in[155])
      - 9, 9
    * - scan chains
      - shift
@@ -1390,8 +1387,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5475.0 (scan_in[41])
-     - 28.0 (scan_in[130])
+     - 5480.3 (scan_in[51])
+     - 22.8 (scan_in[74])
      - 151, 151
    * - scan chains
      - shift
@@ -1400,8 +1397,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5408.8 (scan_out[155])
-     - 198.8 (scan_out[151])
+     - 5394.7 (scan_out[159])
+     - 189.1 (scan_out[157])
      - 9, 9
    * - scan chains
      - shift
@@ -1410,8 +1407,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5585.7 (scan_out[117])
-     - 57.6 (scan_out[137])
+     - 5566.8 (scan_out[119])
+     - 66.6 (scan_out[144])
      - 151, 151
    * - clocks
      - shift
