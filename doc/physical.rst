@@ -295,13 +295,13 @@ register, which the tiles' registers, four fifths of the engine's, put about
 20 ps later at SS than the mean that the tiles' views give.
 
 ``make clock-buffer-slew`` reports the slew at every clock buffer and gate of
-the routed top at TT, by tree level. In run 28 the worst was 53.4 ps at a leaf
-buffer (``clkbuf_leaf_1__13304_``), 43.1 ps at a level-5 buffer
-(``clkbuf_5_6__f_core_clk``), 23.6 ps at the 14 level-4 buffers and 41.3 ps
-at a gate (``u_src_buf.g_gather[2].u_gate.u_icg``), all within the 60 ps
-that the specification allows. Release 1.0's worst net, into
-``clkbuf_4_10__f_core_clk`` at 62.5 ps, has no counterpart in the trees
-since release 1.1. The report is written to
+the routed top at TT, by tree level. In run 35 the worst was 56.0 ps at a
+level-2 buffer (``clkbuf_2_0__f__13234_``), 53.3 ps at a gate
+(``u_select.g_tile_best[0].u_done_gate.u_icg``), 48.8 ps at a leaf buffer
+(``clkbuf_leaf_9__13230_``) and 42.5 ps at the 14 level-4 buffers
+(``clkbuf_4_5__f_core_clk``), all within the 60 ps that the specification
+allows. Release 1.0's worst net, into ``clkbuf_4_10__f_core_clk`` at 62.5 ps,
+has no counterpart in the trees since release 1.1. The report is written to
 ``build/mde_top/reports/clock_buffer_slew.txt``.
 
 Spare cells and revision pairs
