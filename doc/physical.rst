@@ -606,14 +606,15 @@ Results
 
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
-``build/signoff/mde_top``. When this guide was written those folders held
-the sign-off of both levels in run 35, the sign-off run of release 1.2
-(commit ``57978fa``, tile DEF ``c1a18e2b``, top DEF ``3d41bf4e``), in which
-both levels passed every check. The title of each table names the folder and routed DEF it came from. After a
-new sign-off run, paste the new output in place of these tables and name the
-runs here. The clock cells are those that ``make ir-sum`` finds, and the
-summed drop of a copy adds the drop at its supply pins in the top to the
-tile's worst cell, or worst clock cell, in the tile's own run.
+``build/signoff/mde_top``. When this guide was written those folders held the
+sign-off of both levels in run 35, the sign-off run of release 1.2 (commit
+``57978fa``, tile DEF ``c1a18e2b``, top DEF ``3d41bf4e``), in which both
+levels passed every check. The title of each table names the folder and routed
+DEF it came from. After a new sign-off run, paste the new output in place of
+these tables and name the runs here. The clock cells are those that ``make
+ir-sum`` finds, and the summed drop of a copy adds the drop at its supply pins
+in the top to the tile's worst cell, or worst clock cell, in the tile's own
+run.
 
 .. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
    :header-rows: 1
