@@ -257,3 +257,4 @@ include own.mk
 include formal.mk
 include handoff.mk
 include ir.mk
+include eco.mk

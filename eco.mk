@@ -1,0 +1,41 @@
+# Release 1.3: the ERROR response as a metal-only change of the routed top
+# The tree's own sources build release 1.2. The RTL, bench and model of
+# release 1.3 are the patches in eco/, applied to a copy under the build folder.
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/models/*.v model/*.sv))
+
+# Copy the sources and apply every patch, failing on any hunk that does not apply exactly
+$(ECO_SRC)/sources.md5: $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(stamp)
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/sources.md5
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
+	rm -f $(ECO_SRC)/tb/pending
+	cp design.json $@.new
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -d $(ECO_SRC) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	mv $@.new $@
+	python3 scripts/eco_design.py $@ $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+# Synthesize the patched copy, the reference for equivalence
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+$(ECO)/synth/mde_top.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk constraints/mde_top.func.sdc
+	@mkdir -p $(ECO)/synth
+	$(call logged,$(ECO)/synth/mde_top.log,MACRO_LIBS="$(SRAM_LIBS)" $(call synthesize,mde_top,constraints/mde_top.func.sdc,$@,$(ECO)/synth/mde_top,mde_tile,$(ECO_TOP_RTL)))
+
+eco-synth: $(ECO)/synth/mde_top.v
+
+# Check that the base is the routed top of release 1.2
+eco-base: $(BUILD)/mde_top/6_final.def $(BUILD)/mde_tile/6_final.def eco/base.sha256
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/eco/base.sha256
+
+.PHONY: eco-src eco-synth eco-base
