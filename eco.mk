@@ -15,12 +15,11 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/sources.md5
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
 	cp -r rtl tb model $(ECO_SRC)/
 	rm -f $(ECO_SRC)/tb/pending
-	cp design.json $@.new
+	cp design.json $@
 	for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$patch"; \
 		patch -p1 -d $(ECO_SRC) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	mv $@.new $@
 	python3 scripts/eco_design.py $@ $(ECO_SRC)
 
 eco-src: $(ECO_SRC)/design.json
