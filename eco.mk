@@ -38,3 +38,24 @@ eco-base: $(BUILD)/mde_top/6_final.def $(BUILD)/mde_tile/6_final.def eco/base.sh
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/eco/base.sha256
 
 .PHONY: eco-src eco-synth eco-base
+
+# Change the routed top of release 1.2 by metal, once its DEFs match release 1.2's checksums
+ECO_SCRIPTS := flow/mde_top/error_response.tcl flow/common/revision.tcl flow/mde_top/setup.tcl $(FLOW_LIB)
+
+$(ECO)/mde_top/stage.md5: $(BUILD)/mde_top/6_final.odb $(BUILD)/mde_tile/mde_tile_SS.lib $(ECO_SCRIPTS) eco/base.sha256 FORCE
+	$(stamp)
+
+$(ECO)/mde_top/6_final.odb: $(ECO)/mde_top/stage.md5
+	$(MAKE) --no-print-directory eco-base
+	$(call logged,$(ECO)/mde_top/6_final.log,$(call layout,flow/mde_top/error_response.tcl))
+
+$(ECO)/mde_top/6_final.def $(ECO)/mde_top/6_final.v $(ECO)/mde_top/spare_map.tsv: $(ECO)/mde_top/6_final.odb ;
+
+$(ECO)/mde_top/6_final.gds: $(ECO)/mde_top/6_final.odb scripts/merge_gds.py $(GDS_CELLS_mde_top)
+	$(call logged,$(ECO)/mde_top/6_final_gds.log,klayout -zz -r scripts/merge_gds.py -rd def=$(ECO)/mde_top/6_final.def \
+		-rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(GDS_LEFS_mde_top)" \
+		-rd gds="$(CELL_GDS) $(GDS_CELLS_mde_top)" -rd empty='fakeram.*')
+
+eco: $(ECO_SRC)/design.json $(ECO)/synth/mde_top.v $(ECO)/mde_top/6_final.gds $(ECO)/mde_top/6_final.png
+
+.PHONY: eco
