@@ -326,7 +326,8 @@ AHB-Lite
    * - ``ahb_hresp``
      - out
      - 1
-     - always 0 (OKAY)
+     - OKAY (0) or ERROR (1); 0 while ``ahb_rst_n`` is low; always 0 in
+       release 1.2
    * - ``ahb_hrdata``
      - out
      - 32
@@ -334,14 +335,112 @@ AHB-Lite
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase is
-the next cycle. Every transfer ends OKAY with no wait state, except that a data
-phase waits while the AHB side's synchronized reset is still asserted (see
-"Resets"). Only word transfers (``ahb_hsize`` = 2) write; a narrower write has
-no effect. Reads return the whole word at any size. A write to a read-only
-register (``STATUS``, ``ID``) or to an unmapped address has no effect, and a
-read of an unmapped address returns zero. The slave decodes all ten word
-address bits (``ahb_haddr[11:2]``), so no register appears at a second
-address.
+the next cycle. A transfer to a mapped word ends OKAY with no wait state,
+except that a data phase waits while the AHB side's synchronized reset is
+still asserted (see "Resets"). Only word transfers (``ahb_hsize`` = 2) write;
+a narrower write has no effect. Reads return the whole word at any size. A
+write to a read-only register (``STATUS``, ``ID``) has no effect.
+
+The slave decodes all ten word address bits (``ahb_haddr[11:2]``), so no
+register appears at a second address. The mapped words are the lambda page
+(``0x000`` to ``0x0FC``), the JND page (``0x100`` to ``0x11C``) and
+``COMMIT``, ``STATUS`` and ``ID`` (``0x140``, ``0x144`` and ``0x148``). The
+words from ``0x120`` to ``0x13C`` and from ``0x14C`` to ``0xFFC`` are
+unmapped.
+
+The tree's own sources build release 1.2, and the RTL of release 1.3 is the
+patch in ``eco/``, applied to a copy of them. Release 1.2 ends a transfer to
+an unmapped word OKAY with no wait state, ignores its write and returns zero
+for its read. Release 1.3 answers it with the two-cycle ERROR response of
+AHB-Lite. In the first cycle of the data phase ``ahb_hreadyout`` is low and
+``ahb_hresp`` is high, and in the second cycle both are high. The write is
+ignored and ``ahb_hrdata`` is zero in both cycles. The second cycle is the
+address phase of the next transfer. The master can cancel that transfer by
+driving IDLE there, or go on with it, in which case it is taken in that cycle
+like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2
+     - Release 1.3
+   * - read of an unmapped word, any ``ahb_hsize``
+     - OKAY with no wait state, ``ahb_hrdata`` zero
+     - the two ERROR cycles, ``ahb_hrdata`` zero
+   * - write of an unmapped word, any ``ahb_hsize``
+     - OKAY with no wait state, no effect
+     - the two ERROR cycles, no effect
+   * - any transfer to a mapped word, writes of any size to ``STATUS``,
+       ``ID`` and ``COMMIT`` included
+     - OKAY as above
+     - as in release 1.2
+   * - next transfer cancelled (IDLE in the second ERROR cycle)
+     - no ERROR is given
+     - the bus is idle after the second cycle, with ``ahb_hresp`` low
+   * - next transfer taken in the second ERROR cycle, to an unmapped word
+     - no ERROR is given
+     - its own two ERROR cycles follow directly
+   * - next transfer taken in the second ERROR cycle, to a mapped word
+     - no ERROR is given
+     - it ends OKAY with no wait state
+   * - burst over mapped and unmapped words
+     - every beat ends OKAY
+     - each beat is decoded alone. A mapped beat ends OKAY and an unmapped
+       beat gets the two ERROR cycles, in the second of which the master can
+       cancel the rest of the burst or go on with it.
+   * - unmapped transfer whose address phase is in the first cycle after
+       ``ahb_rst_n`` is released
+     - two wait states (``ahb_hreadyout`` low, ``ahb_hresp`` low), then OKAY
+     - the same two wait states, then the two ERROR cycles
+   * - unmapped transfer whose address phase is in the second cycle after
+       ``ahb_rst_n`` is released
+     - one wait state, then OKAY
+     - the same wait state, then the two ERROR cycles
+   * - ``ahb_rst_n`` asserted in any cycle of a response, from any state of
+       the response registers and the reset synchronizer, power-up included
+     - ``ahb_hresp`` stays low, and ``ahb_hreadyout`` is high from the first
+       edge with the pin low
+     - ``ahb_hresp`` is low at once, with no clock edge. The response
+       registers clear at the first edge with the pin low, so an ERROR in its
+       first cycle ends without its second, and ``ahb_hreadyout`` is high
+       from that edge.
+   * - ``core_rst_n`` asserted in any cycle of a response
+     - no effect
+     - no effect
+
+Release 1.3 holds the response in two registers on ``ahb_clk``, which take
+four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp`` (``ahb_rst_n`` high)
+   * - idle
+     - no ERROR response under way
+     - as in release 1.2
+     - 0
+   * - pending
+     - a wait state of an unmapped transfer taken while the synchronized
+       reset is still asserted
+     - 0
+     - 0
+   * - first
+     - first ERROR cycle
+     - 0
+     - 1
+   * - second
+     - second ERROR cycle, the address phase of the next transfer
+     - 1
+     - 1
+
+The edge that enters the first state loads ``ahb_hreadyout`` low, because
+the D input of its register is forced low whenever the next state is the
+first. ``ahb_hresp`` is high in the first and second states, gated by the
+pin ``ahb_rst_n``.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,8 +613,8 @@ Resets
      - SRAM contents, the crossing set, every AHB-domain register
    * - ``ahb_rst_n``
      - 4 ``ahb_clk`` cycles
-     - the software registers, ``COMMIT_PENDING``, the request and the
-       acknowledge synchronizer
+     - the software registers, ``COMMIT_PENDING``, the request, the
+       acknowledge synchronizer and, in release 1.3, the ERROR response
      - the crossing set, the core's copy and all core-domain state; the core
        keeps running with its copy
 
@@ -535,6 +634,19 @@ not others, or from copying part of a set into the crossing set. A data phase
 waits (``ahb_hreadyout`` low) while that copy is still asserted, which adds one
 or two wait states to a transfer in the first two cycles after release. While
 ``ahb_rst_n`` is low, ``ahb_hreadyout`` is high.
+
+The ERROR response of release 1.3 takes its reset from the pin as well. Its
+registers are cleared at every rising edge of ``ahb_clk`` at which
+``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp``
+is gated by the pin, so it goes low as soon as ``ahb_rst_n`` is asserted,
+with no clock edge and whatever the registers and the synchronizer hold. The
+synchronized copy cannot serve here because the synchronizer has no reset of
+its own, and its output follows the pin two edges late in both directions.
+Masked by that copy, ``ahb_hresp`` could show ERROR for up to two cycles
+after the pin is asserted, at power-up as well as in mid-response. An
+unmapped transfer taken while the copy is still asserted waits in the
+pending state through the same wait states as in release 1.2, and its two
+ERROR cycles follow them.
 
 A core reset alone in mid-traffic discards every block in flight: no decision
 is given for a block whose candidates were not all accepted before the reset.
