@@ -548,18 +548,19 @@ Fields not listed read as zero.
      - ``ID``
      - R
      - ``[31:16]`` ``DESIGN_CODE`` = ``0x4D44``, ``[15:8]`` ``MAJOR`` = 1,
-       ``[7:0]`` ``MINOR`` = 2
+       ``[7:0]`` ``MINOR`` = 2 in release 1.2 and 3 in release 1.3
 
-``ID`` tells one release of the engine from another, and reads
-``0x4D44_0102`` in this release. ``DESIGN_CODE`` is fixed for the engine.
-``MAJOR`` and ``MINOR`` are set by the layout's metal alone (see the
-integration guide), so a later release can change them without a new
-transistor layer. A write to ``ID`` has no effect. A read of ``ID`` whose
-address phase is in the first cycle after ``ahb_rst_n`` is released waits
-like any other transfer there (one or two wait states) and then returns
-``0x4D44_0102``. ``ID`` does not depend on the core, so a read of it during
-a core reset, with the AHB side out of reset, returns ``0x4D44_0102`` with no
-wait state.
+``ID`` tells one release of the engine from another. It reads
+``0x4D44_0102`` in release 1.2 and ``0x4D44_0103`` in release 1.3, whose
+``MINOR`` bit 0 is moved from the low output of its revision tie pair to the
+high one. ``DESIGN_CODE`` is fixed for the engine. ``MAJOR`` and ``MINOR``
+are set by the layout's metal alone (see the integration guide), so a later
+release can change them without a new transistor layer. A write to ``ID``
+has no effect. A read of ``ID`` whose address phase is in the first cycle
+after ``ahb_rst_n`` is released waits like any other transfer there (one or
+two wait states) and then returns the release's value. ``ID`` does not
+depend on the core, so a read of it during a core reset, with the AHB side
+out of reset, returns that value with no wait state.
 
 Lambda and the JND constants together are the *configuration*. It passes to
 the core domain by a commit:
