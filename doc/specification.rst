@@ -17,8 +17,10 @@ and holds again from release 1.1's first full sign-off run (run 18, whose RTL
 is that of commit ``76dff5a``). The freeze was lifted again for release
 1.2's ``ID`` register and its revision tie pairs alone (see "Revision
 register and spare cells"), and holds again from release 1.2's first full
-sign-off run (run 28, at commit ``9c08398``). An RTL change needs a reason
-from a report, a review or a failing test, recorded in ``runs/``.
+sign-off run (run 28, at commit ``9c08398``). Release 1.3 leaves the freeze
+in place, because its RTL change is a patch applied to a copy of the sources
+(see "Revision register and spare cells"). An RTL change needs a reason from
+a report, a review or a failing test, recorded in ``runs/``.
 
 Cost
 ----
@@ -794,13 +796,15 @@ either. Each spare flop is stitched into the scan chains of its partition
 and domain like every other flop, so full scan holds for a flop that a later
 change uses, and the chains stay within the limit given under "Test".
 
-The next release is planned as a change of metal alone. It will answer a
-transfer to an unmapped address with the two-cycle ERROR response of
-AHB-Lite, which takes one or two ``ahb_clk`` flops and about ten gates next
-to the response registers of ``cfg_ahb``. The ``cfg_ahb`` and ``east_0``
-clusters hold 8 such flops and 80 gates for it, which leaves room. The same
-release will read ``MINOR`` as 3, by moving the wire of bit 0 in its
-revision tie pair from the low output to the high one.
+Release 1.3 is the first change of metal alone, made on the routed top of
+release 1.2. It answers a transfer to an unmapped address with the two-cycle
+ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
+``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
+from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
+80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
+tie pair is moved from the low output to the high one. Its RTL change is a
+patch applied to a copy of the sources, so the tree's own sources still
+build release 1.2.
 
 Power of the spares
 ~~~~~~~~~~~~~~~~~~~
