@@ -269,7 +269,9 @@ and the ``CORE_IN_RESET`` and ``CORE_CFG_NEEDED`` status bits, each bounded by
 a maximum delay of one core period. ``ahb_rst_n`` is released synchronously,
 so it is timed as an input of ``ahb_clk`` with the AHB budget of 800 ps. Its
 two-stage synchronizer only keeps an assertion near a clock edge from
-splitting a register.
+splitting a register. In release 1.3 the pin also gates ``ahb_hresp``, a path
+from input to output that is timed with both AHB budgets of 800 ps, which
+leave it 400 ps of the 2.0 ns period before the clock uncertainty.
 
 Clock gating
 ------------
@@ -594,14 +596,15 @@ track. That wire never has to move another net. The supply rails on M1 cross
 the pair as they cross every cell.
 
 Synthesis also uses tie cells, for nets that it holds constant (for example
-``ahb_hresp`` and the read data bits that no register sets). Those ties stay
-as synthesis places them; only the pairs and the clusters' ties are placed by
-the spare-cell step. A read of ``ID`` is timed like every other AHB read, with
-the port budget of 800 ps in the 2.0 ns period. Timing takes a tie output as
-a constant, so a bit's gate is timed only for the value that the bit has.
-The two bits that read 1 (``MAJOR[0]`` and ``MINOR[1]``) share their
-structure with the 14 that read 0, and the read path has most of its 2.0 ns to
-spare, so a flipped bit needs no new timing closure.
+``ahb_hresp``, which release 1.2 holds at OKAY, and the read data bits that
+no register sets). Those ties stay as synthesis places them; only the pairs
+and the clusters' ties are placed by the spare-cell step. A read of ``ID`` is
+timed like every other AHB read, with the port budget of 800 ps in the
+2.0 ns period. Timing takes a tie output as a constant, so a bit's gate is
+timed only for the value that the bit has. The two bits that read 1 in
+release 1.2 (``MAJOR[0]`` and ``MINOR[1]``) share their structure with the
+14 that read 0, and the read path has most of its 2.0 ns to spare, so a
+flipped bit needs no new timing closure.
 
 Spare cells
 ~~~~~~~~~~~
