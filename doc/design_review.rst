@@ -530,3 +530,72 @@ the requirements alone.
      - No change. Sign-off judges nothing about spares, so the rules are
        the project's own, and each is shown to fail on its own fault.
      - ``make own-checks`` and ``make own-faults``
+
+Release 1.3: AHB ERROR response
+-------------------------------
+
+Release 1.3 answers a transfer to an unmapped address with the ERROR response
+of AHB-Lite, made in metal alone on the routed top of release 1.2. Rows from
+58 on come from one reading of the changed specification against the
+requirements, which covered single, back-to-back, cancelled and burst
+transfers through the ERROR response, each reset alone and in mid-response,
+the cycles after the AHB reset's release, a random start state of the spare
+flops, scan shift, the spare inventory, the budgets of the new paths and the
+method of the change. The decode, the spare inventory of the four clusters,
+the estimate of the input path (0.5 to 0.6 ns of a 1.1 ns window) and the
+normal ERROR sequence were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 58
+     - ``ahb_hresp`` reads 1 while ``ahb_rst_n`` is asserted. With the
+       outputs masked by the synchronized reset alone, an AHB reset asserted
+       in the first ERROR cycle gives a completed ERROR (``ahb_hreadyout`` 1,
+       ``ahb_hresp`` 1) in the next cycle, and at power-up with the pin low a
+       random start state shows ``ahb_hresp`` 1 for up to two cycles.
+     - serious
+     - The ERROR registers are cleared at every edge at which the pin is
+       low, and ``ahb_hresp`` is gated by the pin. The gate is a new path
+       from input to output, timed within the AHB budgets.
+     - ``errors`` (AHB reset in mid-ERROR, and a random start with the pin
+       asserted), sign-off's ``gatesim`` of the changed netlist and its
+       ``slack`` on the new path
+   * - 59
+     - An unmapped transfer in the first two cycles after the AHB reset's
+       release ends OKAY. Registers cleared by the synchronized reset lose
+       the transfer taken at the first or second edge after release.
+       Clearing them on the pin alone gives a one-cycle ERROR in the last
+       wait state, against the rule of AHB-Lite that HRESP stays ERROR in
+       the cycle in which HREADY rises.
+     - serious
+     - The response has four states in two registers (idle, pending, first
+       and second ERROR cycle). It stays pending through the wait states,
+       and the first ERROR cycle forces the D input of the
+       ``ahb_hreadyout`` register low.
+     - ``errors`` (an unmapped transfer in the first and in the second cycle
+       after release)
+   * - 60
+     - The change was made in the frozen design's own files. The
+       requirements ask that the RTL and scripts of the frozen design stay
+       as they are, so that make rebuilds its database, that RTL and test
+       changes stand as patches applied to a copy, and that the change has
+       its own sign-off configuration with the same limits, a ``[frozen]``
+       table and its own targets. Building the base from an old commit also
+       fails on a checkout without that history.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, the flow and the sign-off
+       configuration of release 1.2 keep their content. The changes of
+       release 1.3 are patches in ``eco/``, applied to a copy under
+       ``build/``, and the change has its own configuration. Before the
+       change, the routed DEF of the base is compared with the committed
+       checksum of the release 1.2 run.
+     - sign-off's lock check, the base checksum comparison (``make
+       eco-base``), and the frozen check of the change configuration in the
+       release run
