@@ -10,7 +10,8 @@ proc revision_loaded {iterm} {
 # Move a revision bit's load to the other tie of its pair
 # The pair and its net are dont_touch, under which a pin cannot be moved, so
 # the flags are lifted for the move and set again after it. Returns the net of
-# the load, whose wires are removed, the unread net and the value read before.
+# the load, whose wires are removed, the unread net, the value read before, and
+# the tie outputs that drove the load before and drive it now.
 proc flip_revision_bit {bit} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -60,5 +61,5 @@ proc flip_revision_bit {bit} {
     odb::dbWire_destroy $wire
   }
   puts "revision: [$net getName] moved to [[$to getInst] getName]/[[$to getMTerm] getName], its wires removed"
-  list $net $idle $value
+  list $net $idle $value $from $to
 }

@@ -157,7 +157,10 @@ lassign [inst_centre $hreadyout] home_x home_y
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
   set nets(addr$bit) [port_net "ahb_haddr\[$bit\]"]
 }
-set nets(pin) [nearest_copy [port_net ahb_rst_n] $home_x $home_y]
+
+# Take the reset pin ahead of its repair buffers, because it reaches ahb_hresp
+# through two gates within the AHB budgets
+set nets(pin) [port_net ahb_rst_n]
 
 # Find the transfer-taken term, the AND of select, ready and NONSEQ or SEQ, and its inverse
 set taken_inputs [lsort [lmap port {ahb_hsel ahb_hready ahb_htrans[1]} {[port_net $port] getName}]]
@@ -262,7 +265,8 @@ set gates {
   error_release_n    nand {A pin B released}
   error_hold_n       aoi {A1 released A2 error_go B1 error_state1 B2 error_state0}
   error_next1        nor {A error_pin_n B error_hold_n}
-  error_hresp        nor {A state1_n B error_pin_n}
+  error_hresp_n      nand {A pin B error_state1}
+  error_hresp        inv {A error_hresp_n}
   error_ready_n      oai {A1 error_go_n A2 error_release_n B1 ready_old B2 ready_old}
   error_ready        inv {A error_ready_n}
 }
@@ -302,6 +306,9 @@ puts "eco: [$response_tie getName] is left without a load"
 
 # Read MINOR as 3
 lassign [flip_revision_bit 0] revision_net idle_net value
+if {$value != 0} {
+  error "eco: revision bit 0 read 1 before the change"
+}
 dict set touched [$revision_net getName] $revision_net
 if {$idle_net ne "NULL"} {
   dict set touched [$idle_net getName] $idle_net
