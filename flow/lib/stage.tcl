@@ -224,6 +224,7 @@ proc restore_gated_clocks {held} {
 # The held list pairs each register's clock pin with its gate's clock net.
 proc fix_gates_at_registers {held} {
   set block [ord::get_db_block]
+  set registers {}
   foreach pair $held {
     lassign $pair iterm net
     dict lappend registers [$net getName] [$iterm getInst]
