@@ -404,6 +404,110 @@ target fails unless all three pass. It prints the verdict, the frozen
 check's figures and its own count of changed nets and wire segments, which
 for the release run are in the tables of its run record.
 
+Release 1.3: ERROR response by metal
+-------------------------------------
+
+Release 1.3 adds the AHB ERROR response of the interface specification
+("AHB-Lite") to the routed top of release 1.2 with metal and vias alone.
+``make eco`` checks that both routed DEFs of the build equal release 1.2's
+(``eco/base.sha256``, from run 35), and then runs
+``flow/mde_top/error_response.tcl`` on ``build/mde_top/6_final.odb``. The
+script writes ``build/eco/mde_top`` and never changes the base.
+
+The script finds every net that it needs by query. The address bits are the
+outputs of the input buffers of ``ahb_haddr[11:2]``. The transfer-taken term
+is the output of the three-input AND of the buffered ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]``, and its inverse is taken from the
+inverter that it drives. The synchronized reset is found from the second
+stage of ``u_cfg_ahb.u_rst_sync``, and the reset pin is the buffered
+``ahb_rst_n`` ahead of its repair buffers, because it reaches ``ahb_hresp``
+through two gates within the AHB budgets. The old D net of
+``u_cfg_ahb.ahb_hreadyout`` and the tie that drove the ``ahb_hresp`` buffer
+are found from those cells.
+
+Each gate of the change is a line of a table in the script, with its output
+net, its kind and its inputs. The script gives each gate the free spare of
+its kind nearest the drivers of its inputs, from the ``east_0``,
+``cfg_ahb_2``, ``cfg_ahb_1`` and ``cfg_ahb_0`` clusters only. A spare is free
+while its inputs sit on its cluster's tie net. The two state flops are the
+free spare flops nearest the ``ahb_hreadyout`` register, which sit on the
+same free-running ``ahb_clk`` leaf. The script then moves the D pins of the
+state flops and of ``ahb_hreadyout`` and the input of the ``ahb_hresp``
+buffer onto the new nets, and moves revision bit 0 from its low tie to its
+high tie. The tie that drove ``ahb_hresp`` stays in place without a load.
+
+The script removes the wires of the touched nets only, routes them again
+with global and detailed routing, fails on any router violation on them,
+and writes the map of the spares that it used to
+``build/eco/mde_top/spare_map.tsv``. No cell is added, removed, moved or
+resized.
+
+The map below is from the change on run 35's routed top. The address bits
+are written as the word address ``w = ahb_haddr[11:2]``, and the state bits
+as ``s1`` and ``s0`` (idle 00, pending 01, first 11, second 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Spare
+   * - ``error_low_n``
+     - not (``w[2]`` or ``w[1]`` and ``w[0]``)
+     - ``spare_cfg_ahb_1_aoi0``
+   * - ``error_page_n``
+     - not (``w[6]`` and ``w[4]``)
+     - ``spare_east_0_nand1``
+   * - ``error_page_high``
+     - ``w[6]`` and ``w[4]`` and (``w[2]`` or ``w[1]`` and ``w[0]``)
+     - ``spare_east_0_nor1``
+   * - ``error_jnd_n``
+     - not (``w[6]`` and (``w[5]`` or ``w[3]``))
+     - ``spare_east_0_aoi1``
+   * - ``error_top_n``
+     - not (``w[9]`` or ``w[8]``)
+     - ``spare_east_0_nor0``
+   * - ``error_outer``
+     - ``w[9]`` or ``w[8]`` or ``w[6]`` and (``w[5]`` or ``w[3]``)
+     - ``spare_east_0_nand3``
+   * - ``error_inner_n``
+     - not (``w[7]`` or ``error_page_high``)
+     - ``spare_east_0_nor3``
+   * - ``error_outer_n``
+     - inverse of ``error_outer``
+     - ``spare_east_0_inv3``
+   * - ``error_taken``
+     - an unmapped transfer is taken
+     - ``spare_east_0_aoi0``
+   * - ``error_state0``, ``error_state1``
+     - ``s0``, ``s1``
+     - ``spare_east_0_inv0``, ``spare_east_0_inv2``
+   * - ``error_go_n``, ``error_go``
+     - an ERROR starts or leaves pending (``error_taken`` in idle or second,
+       or pending)
+     - ``spare_cfg_ahb_2_aoi0``, ``spare_cfg_ahb_2_inv1``
+   * - ``error_pin_n``
+     - ``ahb_rst_n`` asserted
+     - ``spare_cfg_ahb_2_inv0``
+   * - ``error_next0``
+     - next ``s0``
+     - ``spare_cfg_ahb_2_nor2``
+   * - ``error_release_n``
+     - not (pin and synchronized reset both released)
+     - ``spare_east_0_nand2``
+   * - ``error_hold_n``, ``error_next1``
+     - next ``s1``
+     - ``spare_cfg_ahb_2_aoi1``, ``spare_cfg_ahb_2_nor0``
+   * - ``error_hresp_n``, ``error_hresp``
+     - ``s1`` gated by the pin, to the ``ahb_hresp`` buffer
+     - ``spare_cfg_ahb_2_nand3``, ``spare_cfg_ahb_2_inv2``
+   * - ``error_ready_n``, ``error_ready``
+     - the old D of ``ahb_hreadyout``, forced low when the next state is first
+     - ``spare_east_0_oai0``, ``spare_east_0_inv1``
+   * - ``error_state0_n``, ``error_state1_n``
+     - the state flops, read on their QN
+     - ``spare_east_0_dff1``, ``spare_east_0_dff0``
+
 Power integrity
 ---------------
 
