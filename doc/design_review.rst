@@ -535,15 +535,17 @@ Release 1.3: AHB ERROR response
 -------------------------------
 
 Release 1.3 answers a transfer to an unmapped address with the ERROR response
-of AHB-Lite, made in metal alone on the routed top of release 1.2. Rows from
-58 on come from one reading of the changed specification against the
+of AHB-Lite, made in metal alone on the routed top of release 1.2. Rows 58
+to 60 come from one reading of the changed specification against the
 requirements, which covered single, back-to-back, cancelled and burst
 transfers through the ERROR response, each reset alone and in mid-response,
 the cycles after the AHB reset's release, a random start state of the spare
 flops, scan shift, the spare inventory, the budgets of the new paths and the
 method of the change. The decode, the spare inventory of the four clusters,
 the estimate of the input path (0.5 to 0.6 ns of a 1.1 ns window) and the
-normal ERROR sequence were found sound.
+normal ERROR sequence were found sound. Rows from 61 on come from a further
+reading of the changed specification against the requirements, which found
+no serious fault.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +601,14 @@ normal ERROR sequence were found sound.
      - sign-off's lock check, the base checksum comparison (``make
        eco-base``), and the frozen check of the change configuration in the
        release run
+   * - 61
+     - Nothing said whether the AHB master and the interconnect share
+       ``ahb_rst_n``. If the pin falls in the second ERROR cycle,
+       ``ahb_hresp`` drops at once while ``ahb_hreadyout`` stays 1, so a
+       running master sees HREADY 1 with HRESP 0 after a first ERROR cycle.
+     - minor
+     - The master and the interconnect are reset by the same ``ahb_rst_n``,
+       as the core side's sources and consumer are by ``core_rst_n``, and
+       the bus protocol is not defined while the pin is low.
+     - the interface, "Resets"; ``errors`` (AHB reset in mid-ERROR), which
+       checks only the slave's outputs

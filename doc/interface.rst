@@ -649,6 +649,13 @@ unmapped transfer taken while the copy is still asserted waits in the
 pending state through the same wait states as in release 1.2, and its two
 ERROR cycles follow them.
 
+The AHB master and the interconnect are reset by the same ``ahb_rst_n`` as
+the slave, and the bus protocol is not defined while the pin is low. A
+master that kept running would see a broken response: if the pin falls in
+the second ERROR cycle, ``ahb_hresp`` drops at once while ``ahb_hreadyout``
+stays high, so the first ERROR cycle is followed by HREADY high with HRESP
+OKAY.
+
 A core reset alone in mid-traffic discards every block in flight: no decision
 is given for a block whose candidates were not all accepted before the reset.
 The sender, the candidate sources and the decision consumer share
