@@ -612,3 +612,15 @@ no serious fault.
        the bus protocol is not defined while the pin is low.
      - the interface, "Resets"; ``errors`` (AHB reset in mid-ERROR), which
        checks only the slave's outputs
+   * - 62
+     - Two reset statements were not qualified for release 1.3. The
+       interface had ``ahb_hreadyout`` high while ``ahb_rst_n`` is low,
+       but it is a register and goes high only at the first edge with the
+       pin low. The specification had every reset acting at a clock edge,
+       while the pin gates ``ahb_hresp`` with no edge.
+     - minor
+     - The interface says that ``ahb_hreadyout`` goes high at the first
+       edge with the pin low, and the clock section of the specification
+       names the gate of ``ahb_hresp`` as the one reset that acts without
+       an edge.
+     - ``errors`` (AHB reset in mid-ERROR)

@@ -633,8 +633,9 @@ taken. Its registers, the commit logic and the request are reset by a copy of
 ``ahb_rst_n`` close to a clock edge from resetting some bits of a register and
 not others, or from copying part of a set into the crossing set. A data phase
 waits (``ahb_hreadyout`` low) while that copy is still asserted, which adds one
-or two wait states to a transfer in the first two cycles after release. While
-``ahb_rst_n`` is low, ``ahb_hreadyout`` is high.
+or two wait states to a transfer in the first two cycles after release.
+``ahb_hreadyout`` is a register, so it goes high at the first edge of
+``ahb_clk`` with the pin low, not as the pin falls.
 
 The ERROR response of release 1.3 takes its reset from the pin as well. Its
 registers are cleared at every rising edge of ``ahb_clk`` at which

@@ -263,15 +263,17 @@ Clocks, resets and modes
      - every flop
 
 The modes are ``func`` and ``shift``. ASAP7's scan flop has no asynchronous
-reset, so no flop uses one and every reset acts at a clock edge. The crossings
-are the core reset input, the commit request, acknowledge and crossing set,
-and the ``CORE_IN_RESET`` and ``CORE_CFG_NEEDED`` status bits, each bounded by
-a maximum delay of one core period. ``ahb_rst_n`` is released synchronously,
-so it is timed as an input of ``ahb_clk`` with the AHB budget of 800 ps. Its
-two-stage synchronizer only keeps an assertion near a clock edge from
-splitting a register. In release 1.3 the pin also gates ``ahb_hresp``, a path
-from input to output that is timed with both AHB budgets of 800 ps, which
-leave it 400 ps of the 2.0 ns period before the clock uncertainty.
+reset, so no flop uses one and every register is reset at a clock edge. The
+one reset that acts without an edge is release 1.3's gate of ``ahb_hresp`` by
+the pin ``ahb_rst_n``. The crossings are the core reset input, the commit
+request, acknowledge and crossing set, and the ``CORE_IN_RESET`` and
+``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one core
+period. ``ahb_rst_n`` is released synchronously, so it is timed as an input of
+``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer only
+keeps an assertion near a clock edge from splitting a register. The gate of
+``ahb_hresp`` is a path from input to output, timed with both AHB budgets of
+800 ps, which leave it 400 ps of the 2.0 ns period before the clock
+uncertainty.
 
 Clock gating
 ------------
