@@ -624,3 +624,12 @@ no serious fault.
        names the gate of ``ahb_hresp`` as the one reset that acts without
        an edge.
      - ``errors`` (AHB reset in mid-ERROR)
+   * - 63
+     - The ``ID`` paragraph gave a read in the first cycle after the AHB
+       reset's release one or two wait states. The rule is two wait states
+       for an address phase in the first cycle after release and one in the
+       second.
+     - minor
+     - The paragraph no longer states the rule and refers to the case table
+       of the AHB-Lite section.
+     - ``resets`` (``ID`` read in the first cycle after an AHB reset)

@@ -556,9 +556,9 @@ Fields not listed read as zero.
 high one. ``DESIGN_CODE`` is fixed for the engine. ``MAJOR`` and ``MINOR``
 are set by the layout's metal alone (see the integration guide), so a later
 release can change them without a new transistor layer. A write to ``ID``
-has no effect. A read of ``ID`` whose address phase is in the first cycle
-after ``ahb_rst_n`` is released waits like any other transfer there (one or
-two wait states) and then returns the release's value. ``ID`` does not
+has no effect. A read of ``ID`` just after ``ahb_rst_n`` is released takes
+the same wait states as any other transfer there (see the case table under
+"AHB-Lite") and then returns the release's value. ``ID`` does not
 depend on the core, so a read of it during a core reset, with the AHB side
 out of reset, returns that value with no wait state.
 
