@@ -633,3 +633,14 @@ no serious fault.
      - The paragraph no longer states the rule and refers to the case table
        of the AHB-Lite section.
      - ``resets`` (``ID`` read in the first cycle after an AHB reset)
+   * - 64
+     - The wait-state rule after the AHB reset's release and the rule that
+       ``ahb_hresp`` is low while ``ahb_rst_n`` is low were each stated in
+       about five places, where the requirements ask that a rule that
+       verification needs is given once.
+     - minor
+     - The case table of the interface's AHB-Lite section is the one
+       statement of both, and its wait-state rows now cover mapped and
+       unmapped transfers. The port table no longer gives them, and the
+       ``ID`` paragraph and the Resets section refer to the table.
+     - ``resets`` (the wait states) and ``errors`` (AHB reset in mid-ERROR)

@@ -326,8 +326,7 @@ AHB-Lite
    * - ``ahb_hresp``
      - out
      - 1
-     - OKAY (0) or ERROR (1); 0 while ``ahb_rst_n`` is low; always 0 in
-       release 1.2
+     - OKAY (0) or ERROR (1); always 0 in release 1.2
    * - ``ahb_hrdata``
      - out
      - 32
@@ -336,8 +335,8 @@ AHB-Lite
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase is
 the next cycle. A transfer to a mapped word ends OKAY with no wait state,
-except that a data phase waits while the AHB side's synchronized reset is
-still asserted (see "Resets"). Only word transfers (``ahb_hsize`` = 2) write;
+except in the first two cycles after an AHB reset (see the table below).
+Only word transfers (``ahb_hsize`` = 2) write;
 a narrower write has no effect. Reads return the whole word at any size. A
 write to a read-only register (``STATUS``, ``ID``) has no effect.
 
@@ -389,19 +388,22 @@ like any other.
      - each beat is decoded alone. A mapped beat ends OKAY and an unmapped
        beat gets the two ERROR cycles, in the second of which the master can
        cancel the rest of the burst or go on with it.
-   * - unmapped transfer whose address phase is in the first cycle after
+   * - any transfer whose address phase is in the first cycle after
        ``ahb_rst_n`` is released
      - two wait states (``ahb_hreadyout`` low, ``ahb_hresp`` low), then OKAY
-     - the same two wait states, then the two ERROR cycles
-   * - unmapped transfer whose address phase is in the second cycle after
+     - the same two wait states, then OKAY to a mapped word and the two
+       ERROR cycles to an unmapped one
+   * - any transfer whose address phase is in the second cycle after
        ``ahb_rst_n`` is released
      - one wait state, then OKAY
-     - the same wait state, then the two ERROR cycles
+     - the same wait state, then OKAY to a mapped word and the two ERROR
+       cycles to an unmapped one
    * - ``ahb_rst_n`` asserted in any cycle of a response, from any state of
        the response registers and the reset synchronizer, power-up included
      - ``ahb_hresp`` stays low, and ``ahb_hreadyout`` is high from the first
        edge with the pin low
-     - ``ahb_hresp`` is low at once, with no clock edge. The response
+     - ``ahb_hresp`` is low at once, with no clock edge, and stays low
+       while the pin is low. The response
        registers clear at the first edge with the pin low, so an ERROR in its
        first cycle ends without its second, and ``ahb_hreadyout`` is high
        from that edge.
@@ -632,30 +634,25 @@ taken. Its registers, the commit logic and the request are reset by a copy of
 ``ahb_rst_n`` through a two-stage synchronizer. This keeps an assertion of
 ``ahb_rst_n`` close to a clock edge from resetting some bits of a register and
 not others, or from copying part of a set into the crossing set. A data phase
-waits (``ahb_hreadyout`` low) while that copy is still asserted, which adds one
-or two wait states to a transfer in the first two cycles after release.
-``ahb_hreadyout`` is a register, so it goes high at the first edge of
-``ahb_clk`` with the pin low, not as the pin falls.
+waits (``ahb_hreadyout`` low) while that copy is still asserted, which gives
+the wait states of the case table under "AHB-Lite". ``ahb_hreadyout`` is a
+register, so it goes high at the first edge of ``ahb_clk`` with the pin low,
+not as the pin falls.
 
 The ERROR response of release 1.3 takes its reset from the pin as well. Its
 registers are cleared at every rising edge of ``ahb_clk`` at which
-``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp``
-is gated by the pin, so it goes low as soon as ``ahb_rst_n`` is asserted,
-with no clock edge and whatever the registers and the synchronizer hold. The
-synchronized copy cannot serve here because the synchronizer has no reset of
-its own, and its output follows the pin two edges late in both directions.
-Masked by that copy, ``ahb_hresp`` could show ERROR for up to two cycles
-after the pin is asserted, at power-up as well as in mid-response. An
-unmapped transfer taken while the copy is still asserted waits in the
-pending state through the same wait states as in release 1.2, and its two
-ERROR cycles follow them.
+``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp`` is
+gated by the pin (see the case table under "AHB-Lite"). The synchronized copy
+cannot serve here because the synchronizer has no reset of its own, and its
+output follows the pin two edges late in both directions. Masked by that copy,
+``ahb_hresp`` could show ERROR for up to two cycles after the pin is asserted,
+at power-up as well as in mid-response.
 
-The AHB master and the interconnect are reset by the same ``ahb_rst_n`` as
-the slave, and the bus protocol is not defined while the pin is low. A
-master that kept running would see a broken response: if the pin falls in
-the second ERROR cycle, ``ahb_hresp`` drops at once while ``ahb_hreadyout``
-stays high, so the first ERROR cycle is followed by HREADY high with HRESP
-OKAY.
+The AHB master and the interconnect are reset by the same ``ahb_rst_n`` as the
+slave, and the bus protocol is not defined while the pin is low. A master that
+kept running could see a broken response. If the pin falls in the second ERROR
+cycle, ``ahb_hresp`` drops at once while ``ahb_hreadyout`` stays high, so the
+first ERROR cycle is followed by HREADY high with HRESP OKAY.
 
 A core reset alone in mid-traffic discards every block in flight: no decision
 is given for a block whose candidates were not all accepted before the reset.
