@@ -644,3 +644,16 @@ no serious fault.
        unmapped transfers. The port table no longer gives them, and the
        ``ID`` paragraph and the Resets section refer to the table.
      - ``resets`` (the wait states) and ``errors`` (AHB reset in mid-ERROR)
+   * - 65
+     - The specification did not name the spares that release 1.3
+       connects, so the spare-cell check of the changed top had no list to
+       hold the rest against. "Power of the spares" had every spare gate
+       tied, which is no longer true of the spares in use.
+     - minor
+     - The physical design guide lists every spare that the change
+       connects, in its section on release 1.3, and the spare-cell check
+       names them and holds the rest. "Power of the spares" is stated for
+       release 1.2, and the spares in use in release 1.3 switch with the
+       AHB transfers.
+     - the spare-cell check of the changed top; sign-off's power figures of
+       the change

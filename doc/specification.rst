@@ -14,12 +14,12 @@ holds eight copies of the hardened evaluator tile ``mde_tile`` and a spine of
 Release 1.0's RTL was frozen at commit ``c67644d``. The freeze was lifted for
 the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
 and holds again from release 1.1's first full sign-off run (run 18, whose RTL
-is that of commit ``76dff5a``). The freeze was lifted again for release
-1.2's ``ID`` register and its revision tie pairs alone (see "Revision
-register and spare cells"), and holds again from release 1.2's first full
-sign-off run (run 28, at commit ``9c08398``). Release 1.3 leaves the freeze
-in place, because its RTL change is a patch applied to a copy of the sources
-(see "Revision register and spare cells"). An RTL change needs a reason from
+is that of commit ``76dff5a``). The freeze was lifted again for release 1.2's
+``ID`` register and its revision tie pairs alone (see "Revision register and
+spare cells"), and holds again from release 1.2's first full sign-off run
+(run 28, at commit ``9c08398``). Release 1.3 leaves the freeze in place, because
+its RTL change is a patch applied to a copy of the sources (see "Release 1.3"
+under "Revision register and spare cells"). An RTL change needs a reason from
 a report, a review or a failing test, recorded in ``runs/``.
 
 Cost
@@ -801,23 +801,15 @@ either. Each spare flop is stitched into the scan chains of its partition
 and domain like every other flop, so full scan holds for a flop that a later
 change uses, and the chains stay within the limit given under "Test".
 
-Release 1.3 is the first change of metal alone, made on the routed top of
-release 1.2. It answers a transfer to an unmapped address with the two-cycle
-ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
-``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
-from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
-80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
-tie pair is moved from the low output to the high one. Its RTL change is a
-patch applied to a copy of the sources, so the tree's own sources still
-build release 1.2.
-
 Power of the spares
 ~~~~~~~~~~~~~~~~~~~
 
-The inputs of every spare gate are tied, so the gates add leakage only. A
-spare flop is clocked in every cycle, and draws at its clock pin the 0.84 uW
-at ``core_clk`` or 0.38 uW at ``ahb_clk`` given under "Power" above, before
-its share of the leaf buffer.
+In release 1.2 the inputs of every spare gate are tied, so the gates add
+leakage only. A spare flop is clocked in every cycle, and draws at its clock
+pin the 0.84 uW at ``core_clk`` or 0.38 uW at ``ahb_clk`` given under "Power"
+above, before its share of the leaf buffer. In release 1.3 the spares that the
+change connects switch with the AHB transfers, and the engine target under
+"Power" is a goal of the change's sign-off.
 
 .. list-table:: Clock power of the spare flops, TT
    :header-rows: 1
@@ -836,6 +828,23 @@ its share of the leaf buffer.
      - 144 uW
 
 The power targets of release 1.1 under "Power" still hold with the spares.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the first change of metal alone, made on the routed top of
+release 1.2. It answers a transfer to an unmapped address with the two-cycle
+ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
+``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
+from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
+80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
+tie pair is moved from the low output to the high one. Its RTL change is a
+patch applied to a copy of the sources, so the tree's own sources still
+build release 1.2.
+
+The spares that the change connects are listed by name in the physical
+design guide, in its section on release 1.3. The spare-cell check of the
+changed top names them and holds every other spare as placed in release 1.2.
 
 Test
 ----
