@@ -657,3 +657,17 @@ no serious fault.
        AHB transfers.
      - the spare-cell check of the changed top; sign-off's power figures of
        the change
+   * - 66
+     - The specification did not say how the change is signed off or give
+       the budgets of its new register paths, so the decode into the state
+       flops and into the D input of the ``ahb_hreadyout`` register had no
+       stated limit.
+     - minor
+     - The release 1.3 text names the change's own sign-off configuration
+       with the same locked limits, its ``[frozen]`` table and its goals of
+       no cell added, removed, moved or resized, and the equivalence of its
+       netlist to the synthesized patched RTL. The new input paths take the
+       AHB input budget, and ``ahb_rst_n`` to ``ahb_hresp`` both AHB
+       budgets.
+     - sign-off of the change configuration (frozen check, goals,
+       ``equiv`` and ``slack``)

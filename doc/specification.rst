@@ -270,10 +270,8 @@ request, acknowledge and crossing set, and the ``CORE_IN_RESET`` and
 ``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one core
 period. ``ahb_rst_n`` is released synchronously, so it is timed as an input of
 ``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer only
-keeps an assertion near a clock edge from splitting a register. The gate of
-``ahb_hresp`` is a path from input to output, timed with both AHB budgets of
-800 ps, which leave it 400 ps of the 2.0 ns period before the clock
-uncertainty.
+keeps an assertion near a clock edge from splitting a register. The budgets of
+release 1.3's new paths are given under "Release 1.3".
 
 Clock gating
 ------------
@@ -845,6 +843,20 @@ build release 1.2.
 The spares that the change connects are listed by name in the physical
 design guide, in its section on release 1.3. The spare-cell check of the
 changed top names them and holds every other spare as placed in release 1.2.
+
+The change is signed off with its own configuration,
+``signoff/mde_top.eco.toml``, which takes the same locked limits as release
+1.2's top. Its ``[frozen]`` table starts from the routed top of release 1.2
+and keeps the base layers, the ports, the pins and their order, the outline
+and the clock tree, and its goals allow no cell to be added, removed, moved
+or resized. The changed netlist is proved equivalent to the synthesized RTL
+of the patched copy. The new paths from ``ahb_haddr[11:2]``, ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` to the two state flops and to the D
+input of the ``ahb_hreadyout`` register are timed like the other AHB input
+paths, with an input delay of 800 ps in the 2.0 ns period and 60 ps of setup
+uncertainty. The path from ``ahb_rst_n`` to ``ahb_hresp`` must fit within
+800 ps at the input and 800 ps at the output, which leaves it 400 ps of the
+period before the clock uncertainty.
 
 Test
 ----
