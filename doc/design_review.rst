@@ -671,3 +671,15 @@ no serious fault.
        budgets.
      - sign-off of the change configuration (frozen check, goals,
        ``equiv`` and ``slack``)
+   * - 67
+     - The port table gave ``ahb_hresp`` as if it were registered, but
+       release 1.3 has a combinational arc from ``ahb_rst_n`` to
+       ``ahb_hresp``, and a Liberty view of the top without it leaves that
+       path untimed in the chip.
+     - minor
+     - The ``ahb_hresp`` row says that release 1.3 gates a response register
+       by the pin, and the AHB-Lite text asks that the top's Liberty view
+       for hand-off carry the arc.
+     - sign-off's ``slack`` on the path from ``ahb_rst_n`` to ``ahb_hresp``.
+       The hand-off read-back reads the top's Liberty view but does not look
+       for the arc.

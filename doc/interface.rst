@@ -326,7 +326,8 @@ AHB-Lite
    * - ``ahb_hresp``
      - out
      - 1
-     - OKAY (0) or ERROR (1); always 0 in release 1.2
+     - OKAY (0) or ERROR (1); always 0 in release 1.2, and in release 1.3
+       a response register gated by the pin ``ahb_rst_n``
    * - ``ahb_hrdata``
      - out
      - 32
@@ -439,10 +440,13 @@ four states:
      - 1
      - 1
 
-The edge that enters the first state loads ``ahb_hreadyout`` low, because
-the D input of its register is forced low whenever the next state is the
-first. ``ahb_hresp`` is high in the first and second states, gated by the
-pin ``ahb_rst_n``.
+The edge that enters the first state loads ``ahb_hreadyout`` low, because the
+D input of its register is forced low whenever the next state is the first.
+``ahb_hresp`` is the output of one response register ANDed with the pin
+``ahb_rst_n``, so release 1.3 has a combinational arc from ``ahb_rst_n`` to
+``ahb_hresp``. The top's Liberty view for hand-off must carry that arc,
+because a view that has ``ahb_hresp`` only as a register output leaves the
+path from the pin untimed in the chip.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
