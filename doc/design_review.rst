@@ -683,3 +683,9 @@ no serious fault.
      - sign-off's ``slack`` on the path from ``ahb_rst_n`` to ``ahb_hresp``.
        The hand-off read-back reads the top's Liberty view but does not look
        for the arc.
+   * - 68
+     - "``ahb_hrdata`` is zero in both cycles" could be read as a rule for
+       the data bus during an unmapped write.
+     - minor
+     - The interface says that ``ahb_hrdata`` is zero for a read.
+     - ``errors`` (unmapped reads)

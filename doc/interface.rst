@@ -353,11 +353,11 @@ patch in ``eco/``, applied to a copy of them. Release 1.2 ends a transfer to
 an unmapped word OKAY with no wait state, ignores its write and returns zero
 for its read. Release 1.3 answers it with the two-cycle ERROR response of
 AHB-Lite. In the first cycle of the data phase ``ahb_hreadyout`` is low and
-``ahb_hresp`` is high, and in the second cycle both are high. The write is
-ignored and ``ahb_hrdata`` is zero in both cycles. The second cycle is the
-address phase of the next transfer. The master can cancel that transfer by
-driving IDLE there, or go on with it, in which case it is taken in that cycle
-like any other.
+``ahb_hresp`` is high, and in the second cycle both are high. A write is
+ignored, and for a read ``ahb_hrdata`` is zero in both cycles. The second
+cycle is the address phase of the next transfer. The master can cancel that
+transfer by driving IDLE there, or go on with it, in which case it is taken in
+that cycle like any other.
 
 .. list-table::
    :header-rows: 1
