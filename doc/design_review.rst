@@ -689,3 +689,14 @@ no serious fault.
      - minor
      - The interface says that ``ahb_hrdata`` is zero for a read.
      - ``errors`` (unmapped reads)
+   * - 69
+     - The decision latency was given as 13 cycles by the budget table and
+       as 12 by the clock gating section, a fault older than release 1.3.
+       The table's 13 held the tile's spare cycle, which the pipeline does
+       not use.
+     - minor
+     - The budget table gives the pipeline's 12 cycles, which the sign-off
+       runs record, apart from the spare cycle, and keeps the budget of 13
+       against the limit of 14. The clock gating section no longer repeats
+       the figure.
+     - ``decision_latency`` over every run

@@ -128,8 +128,9 @@ At ``LANES`` samples a cycle a candidate takes ``256/LANES`` cycles and a block
 stall on any link costs throughput. Throughput is measured with sources that
 never stall.
 
-The decision latency budget is 14 cycles from the last candidate beat at the
-tile's pins to ``dec_valid``:
+The decision latency, from the last candidate beat at the tile's pins to
+``dec_valid`` (:doc:`interface`, "Decision"), is budgeted with one spare cycle
+in the tile:
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +138,19 @@ tile's pins to ``dec_valid``:
    * - Stage
      - Cycles
    * - tile: input register, residual and threshold, square, two adder-tree
-       stages, accumulate and rate term, output register, one spare
-     - 8
+       stages, accumulate and rate term, output register
+     - 7
    * - tile to spine register
      - 1
    * - selector: tile best, two tree stages
      - 3
    * - decision output register
      - 1
-   * - total (limit 14)
+   * - decision latency
+     - 12
+   * - spare cycle in the tile
+     - 1
+   * - budget (limit 14)
      - 13
 
 This holds only while the last candidate beat never waits for its broadcast
@@ -281,16 +286,15 @@ gate is one ``clock_gate`` (``rtl/common/clock_gate.sv``), which wraps the
 kit's integrated clock gate ``ICGx2_ASAP7_75t_R``: a latch that is open while
 the clock is low, followed by an AND. Its test enable is ``scan_en``, so every
 gate is open during shift, and in capture every gate follows its functional
-enable. The enable of each gate is exactly the load condition that the
-group's multiplexer had in release 1.0, so no register loads in a different
-cycle and the decision latency stays at 12 cycles. A group with a synchronous
-reset keeps its gate open while its reset is asserted, because the reset acts
-only at a clock edge. Registers that load in the same cycles share one gate,
-and a gate serves at least 16 flops. The eight JND words have one gate for the
-page, which opens on a write to any of them, and each word keeps its
-multiplexer behind it, so a word that is not written loads its own value.
-Every enable is a function of registers of the gate's own clock, and no valid
-flag is gated.
+enable. The enable of each gate is exactly the load condition that the group's
+multiplexer had in release 1.0, so no register loads in a different cycle and
+the decision latency does not change. A group with a synchronous reset keeps
+its gate open while its reset is asserted, because the reset acts only at a
+clock edge. Registers that load in the same cycles share one gate, and a gate
+serves at least 16 flops. The eight JND words have one gate for the page,
+which opens on a write to any of them, and each word keeps its multiplexer
+behind it, so a word that is not written loads its own value. Every enable is
+a function of registers of the gate's own clock, and no valid flag is gated.
 
 The load rates below were measured on the RTL in the testbench's
 ``workload`` test, the virus load, by ``make load-rates``, which binds a
