@@ -17,10 +17,10 @@ and holds again from release 1.1's first full sign-off run (run 18, whose RTL
 is that of commit ``76dff5a``). The freeze was lifted again for release 1.2's
 ``ID`` register and its revision tie pairs alone (see "Revision register and
 spare cells"), and holds again from release 1.2's first full sign-off run
-(run 28, at commit ``9c08398``). Release 1.3 leaves the freeze in place, because
-its RTL change is a patch applied to a copy of the sources (see "Release 1.3"
-under "Revision register and spare cells"). An RTL change needs a reason from
-a report, a review or a failing test, recorded in ``runs/``.
+(run 28, at commit ``9c08398``). Release 1.3 leaves the freeze in place,
+because its RTL change is a patch applied to a copy of the sources (see
+"Release 1.3" under "Revision register and spare cells"). An RTL change needs
+a reason from a report, a review or a failing test, recorded in ``runs/``.
 
 Cost
 ----
