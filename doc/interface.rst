@@ -334,12 +334,12 @@ AHB-Lite
      - read data; driven by a register
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase is
-the next cycle. A transfer to a mapped word ends OKAY with no wait state,
-except in the first two cycles after an AHB reset (see the table below).
-Only word transfers (``ahb_hsize`` = 2) write;
-a narrower write has no effect. Reads return the whole word at any size. A
-write to a read-only register (``STATUS``, ``ID``) has no effect.
+are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase
+is the next cycle. A transfer to a mapped word ends OKAY with no wait state,
+except in the first two cycles after an AHB reset (see the case table below).
+Only word transfers (``ahb_hsize`` = 2) write, and a narrower write has no
+effect. Reads return the whole word at any size. A write to a read-only
+register (``STATUS``, ``ID``) has no effect.
 
 The slave decodes all ten word address bits (``ahb_haddr[11:2]``), so no
 register appears at a second address. The mapped words are the lambda page
@@ -404,10 +404,9 @@ that cycle like any other.
      - ``ahb_hresp`` stays low, and ``ahb_hreadyout`` is high from the first
        edge with the pin low
      - ``ahb_hresp`` is low at once, with no clock edge, and stays low
-       while the pin is low. The response
-       registers clear at the first edge with the pin low, so an ERROR in its
-       first cycle ends without its second, and ``ahb_hreadyout`` is high
-       from that edge.
+       while the pin is low. The response registers clear at the first edge
+       with the pin low, so an ERROR in its first cycle ends without its
+       second, and ``ahb_hreadyout`` is high from that edge.
    * - ``core_rst_n`` asserted in any cycle of a response
      - no effect
      - no effect
