@@ -695,8 +695,8 @@ no serious fault.
        The table's 13 held the tile's spare cycle, which the pipeline does
        not use.
      - minor
-     - The budget table gives the pipeline's 12 cycles, which the sign-off
-       runs record, apart from the spare cycle, and keeps the budget of 13
-       against the limit of 14. The clock gating section no longer repeats
-       the figure.
+     - The budget table gives the pipeline's 12 cycles and the spare cycle
+       on rows of their own, and keeps the budget of 13 against the limit
+       of 14. The 12 cycles are the figure of the sign-off runs. The clock
+       gating section no longer repeats it.
      - ``decision_latency`` over every run
