@@ -535,15 +535,17 @@ Release 1.3: AHB ERROR response
 -------------------------------
 
 Release 1.3 answers a transfer to an unmapped address with the ERROR response
-of AHB-Lite, made in metal alone on the routed top of release 1.2. Rows from
-58 on come from one reading of the changed specification against the
+of AHB-Lite, made in metal alone on the routed top of release 1.2. Rows 58
+to 60 come from one reading of the changed specification against the
 requirements, which covered single, back-to-back, cancelled and burst
 transfers through the ERROR response, each reset alone and in mid-response,
 the cycles after the AHB reset's release, a random start state of the spare
 flops, scan shift, the spare inventory, the budgets of the new paths and the
 method of the change. The decode, the spare inventory of the four clusters,
 the estimate of the input path (0.5 to 0.6 ns of a 1.1 ns window) and the
-normal ERROR sequence were found sound.
+normal ERROR sequence were found sound. Rows from 61 on come from a further
+reading of the changed specification against the requirements, which found
+no serious fault.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +601,102 @@ normal ERROR sequence were found sound.
      - sign-off's lock check, the base checksum comparison (``make
        eco-base``), and the frozen check of the change configuration in the
        release run
+   * - 61
+     - Nothing said whether the AHB master and the interconnect share
+       ``ahb_rst_n``. If the pin falls in the second ERROR cycle,
+       ``ahb_hresp`` drops at once while ``ahb_hreadyout`` stays 1, so a
+       running master sees HREADY 1 with HRESP 0 after a first ERROR cycle.
+     - minor
+     - The master and the interconnect are reset by the same ``ahb_rst_n``,
+       as the core side's sources and consumer are by ``core_rst_n``, and
+       the bus protocol is not defined while the pin is low.
+     - the interface, "Resets"; ``errors`` (AHB reset in mid-ERROR), which
+       checks only the slave's outputs
+   * - 62
+     - Two reset statements were not qualified for release 1.3. The
+       interface had ``ahb_hreadyout`` high while ``ahb_rst_n`` is low,
+       but it is a register and goes high only at the first edge with the
+       pin low. The specification had every reset acting at a clock edge,
+       while the pin gates ``ahb_hresp`` with no edge.
+     - minor
+     - The interface says that ``ahb_hreadyout`` goes high at the first
+       edge with the pin low, and the clock section of the specification
+       names the gate of ``ahb_hresp`` as the one reset that acts without
+       an edge.
+     - ``errors`` (AHB reset in mid-ERROR)
+   * - 63
+     - The ``ID`` paragraph gave a read in the first cycle after the AHB
+       reset's release one or two wait states. The rule is two wait states
+       for an address phase in the first cycle after release and one in the
+       second.
+     - minor
+     - The paragraph no longer states the rule and refers to the case table
+       of the AHB-Lite section.
+     - ``resets`` (``ID`` read in the first cycle after an AHB reset)
+   * - 64
+     - The wait-state rule after the AHB reset's release and the rule that
+       ``ahb_hresp`` is low while ``ahb_rst_n`` is low were each stated in
+       about five places, where the requirements ask that a rule that
+       verification needs is given once.
+     - minor
+     - The case table of the interface's AHB-Lite section is the one
+       statement of both, and its wait-state rows now cover mapped and
+       unmapped transfers. The port table no longer gives them, and the
+       ``ID`` paragraph and the Resets section refer to the table.
+     - ``resets`` (the wait states) and ``errors`` (AHB reset in mid-ERROR)
+   * - 65
+     - The specification did not name the spares that release 1.3
+       connects, so the spare-cell check of the changed top had no list to
+       hold the rest against. "Power of the spares" had every spare gate
+       tied, which is no longer true of the spares in use.
+     - minor
+     - The physical design guide lists every spare that the change
+       connects, in its section on release 1.3, and the spare-cell check
+       names them and holds the rest. "Power of the spares" is stated for
+       release 1.2, and the spares in use in release 1.3 switch with the
+       AHB transfers.
+     - the spare-cell check of the changed top; sign-off's power figures of
+       the change
+   * - 66
+     - The specification did not say how the change is signed off or give
+       the budgets of its new register paths, so the decode into the state
+       flops and into the D input of the ``ahb_hreadyout`` register had no
+       stated limit.
+     - minor
+     - The release 1.3 text names the change's own sign-off configuration
+       with the same locked limits, its ``[frozen]`` table and its goals of
+       no cell added, removed, moved or resized, and the equivalence of its
+       netlist to the synthesized patched RTL. The new input paths take the
+       AHB input budget, and ``ahb_rst_n`` to ``ahb_hresp`` both AHB
+       budgets.
+     - sign-off of the change configuration (frozen check, goals,
+       ``equiv`` and ``slack``)
+   * - 67
+     - The port table gave ``ahb_hresp`` as if it were registered, but
+       release 1.3 has a combinational arc from ``ahb_rst_n`` to
+       ``ahb_hresp``, and a Liberty view of the top without it leaves that
+       path untimed in the chip.
+     - minor
+     - The ``ahb_hresp`` row says that release 1.3 gates a response register
+       by the pin, and the AHB-Lite text asks that the top's Liberty view
+       for hand-off carry the arc.
+     - sign-off's ``slack`` on the path from ``ahb_rst_n`` to ``ahb_hresp``.
+       The hand-off read-back reads the top's Liberty view but does not look
+       for the arc.
+   * - 68
+     - "``ahb_hrdata`` is zero in both cycles" could be read as a rule for
+       the data bus during an unmapped write.
+     - minor
+     - The interface says that ``ahb_hrdata`` is zero for a read.
+     - ``errors`` (unmapped reads)
+   * - 69
+     - The decision latency was given as 13 cycles by the budget table and
+       as 12 by the clock gating section, a fault older than release 1.3.
+       The table's 13 held the tile's spare cycle, which the pipeline does
+       not use.
+     - minor
+     - The budget table gives the pipeline's 12 cycles and the spare cycle
+       on rows of their own, and keeps the budget of 13 against the limit
+       of 14. The 12 cycles are the figure of the sign-off runs. The clock
+       gating section no longer repeats it.
+     - ``decision_latency`` over every run

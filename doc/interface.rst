@@ -326,20 +326,20 @@ AHB-Lite
    * - ``ahb_hresp``
      - out
      - 1
-     - OKAY (0) or ERROR (1); 0 while ``ahb_rst_n`` is low; always 0 in
-       release 1.2
+     - OKAY (0) or ERROR (1); always 0 in release 1.2, and in release 1.3
+       a response register gated by the pin ``ahb_rst_n``
    * - ``ahb_hrdata``
      - out
      - 32
      - read data; driven by a register
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase is
-the next cycle. A transfer to a mapped word ends OKAY with no wait state,
-except that a data phase waits while the AHB side's synchronized reset is
-still asserted (see "Resets"). Only word transfers (``ahb_hsize`` = 2) write;
-a narrower write has no effect. Reads return the whole word at any size. A
-write to a read-only register (``STATUS``, ``ID``) has no effect.
+are high at a rising edge of ``ahb_clk`` (its address phase). Its data phase
+is the next cycle. A transfer to a mapped word ends OKAY with no wait state,
+except in the first two cycles after an AHB reset (see the case table below).
+Only word transfers (``ahb_hsize`` = 2) write, and a narrower write has no
+effect. Reads return the whole word at any size. A write to a read-only
+register (``STATUS``, ``ID``) has no effect.
 
 The slave decodes all ten word address bits (``ahb_haddr[11:2]``), so no
 register appears at a second address. The mapped words are the lambda page
@@ -353,11 +353,11 @@ patch in ``eco/``, applied to a copy of them. Release 1.2 ends a transfer to
 an unmapped word OKAY with no wait state, ignores its write and returns zero
 for its read. Release 1.3 answers it with the two-cycle ERROR response of
 AHB-Lite. In the first cycle of the data phase ``ahb_hreadyout`` is low and
-``ahb_hresp`` is high, and in the second cycle both are high. The write is
-ignored and ``ahb_hrdata`` is zero in both cycles. The second cycle is the
-address phase of the next transfer. The master can cancel that transfer by
-driving IDLE there, or go on with it, in which case it is taken in that cycle
-like any other.
+``ahb_hresp`` is high, and in the second cycle both are high. A write is
+ignored, and for a read ``ahb_hrdata`` is zero in both cycles. The second
+cycle is the address phase of the next transfer. The master can cancel that
+transfer by driving IDLE there, or go on with it, in which case it is taken in
+that cycle like any other.
 
 .. list-table::
    :header-rows: 1
@@ -389,22 +389,24 @@ like any other.
      - each beat is decoded alone. A mapped beat ends OKAY and an unmapped
        beat gets the two ERROR cycles, in the second of which the master can
        cancel the rest of the burst or go on with it.
-   * - unmapped transfer whose address phase is in the first cycle after
+   * - any transfer whose address phase is in the first cycle after
        ``ahb_rst_n`` is released
      - two wait states (``ahb_hreadyout`` low, ``ahb_hresp`` low), then OKAY
-     - the same two wait states, then the two ERROR cycles
-   * - unmapped transfer whose address phase is in the second cycle after
+     - the same two wait states, then OKAY to a mapped word and the two
+       ERROR cycles to an unmapped one
+   * - any transfer whose address phase is in the second cycle after
        ``ahb_rst_n`` is released
      - one wait state, then OKAY
-     - the same wait state, then the two ERROR cycles
+     - the same wait state, then OKAY to a mapped word and the two ERROR
+       cycles to an unmapped one
    * - ``ahb_rst_n`` asserted in any cycle of a response, from any state of
        the response registers and the reset synchronizer, power-up included
      - ``ahb_hresp`` stays low, and ``ahb_hreadyout`` is high from the first
        edge with the pin low
-     - ``ahb_hresp`` is low at once, with no clock edge. The response
-       registers clear at the first edge with the pin low, so an ERROR in its
-       first cycle ends without its second, and ``ahb_hreadyout`` is high
-       from that edge.
+     - ``ahb_hresp`` is low at once, with no clock edge, and stays low
+       while the pin is low. The response registers clear at the first edge
+       with the pin low, so an ERROR in its first cycle ends without its
+       second, and ``ahb_hreadyout`` is high from that edge.
    * - ``core_rst_n`` asserted in any cycle of a response
      - no effect
      - no effect
@@ -437,10 +439,13 @@ four states:
      - 1
      - 1
 
-The edge that enters the first state loads ``ahb_hreadyout`` low, because
-the D input of its register is forced low whenever the next state is the
-first. ``ahb_hresp`` is high in the first and second states, gated by the
-pin ``ahb_rst_n``.
+The edge that enters the first state loads ``ahb_hreadyout`` low, because the
+D input of its register is forced low whenever the next state is the first.
+``ahb_hresp`` is the output of one response register ANDed with the pin
+``ahb_rst_n``, so release 1.3 has a combinational arc from ``ahb_rst_n`` to
+``ahb_hresp``. The top's Liberty view for hand-off must carry that arc,
+because a view that has ``ahb_hresp`` only as a register output leaves the
+path from the pin untimed in the chip.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,9 +561,9 @@ Fields not listed read as zero.
 high one. ``DESIGN_CODE`` is fixed for the engine. ``MAJOR`` and ``MINOR``
 are set by the layout's metal alone (see the integration guide), so a later
 release can change them without a new transistor layer. A write to ``ID``
-has no effect. A read of ``ID`` whose address phase is in the first cycle
-after ``ahb_rst_n`` is released waits like any other transfer there (one or
-two wait states) and then returns the release's value. ``ID`` does not
+has no effect. A read of ``ID`` just after ``ahb_rst_n`` is released takes
+the same wait states as any other transfer there (see the case table under
+"AHB-Lite") and then returns the release's value. ``ID`` does not
 depend on the core, so a read of it during a core reset, with the AHB side
 out of reset, returns that value with no wait state.
 
@@ -632,22 +637,25 @@ taken. Its registers, the commit logic and the request are reset by a copy of
 ``ahb_rst_n`` through a two-stage synchronizer. This keeps an assertion of
 ``ahb_rst_n`` close to a clock edge from resetting some bits of a register and
 not others, or from copying part of a set into the crossing set. A data phase
-waits (``ahb_hreadyout`` low) while that copy is still asserted, which adds one
-or two wait states to a transfer in the first two cycles after release. While
-``ahb_rst_n`` is low, ``ahb_hreadyout`` is high.
+waits (``ahb_hreadyout`` low) while that copy is still asserted, which gives
+the wait states of the case table under "AHB-Lite". ``ahb_hreadyout`` is a
+register, so it goes high at the first edge of ``ahb_clk`` with the pin low,
+not as the pin falls.
 
 The ERROR response of release 1.3 takes its reset from the pin as well. Its
 registers are cleared at every rising edge of ``ahb_clk`` at which
-``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp``
-is gated by the pin, so it goes low as soon as ``ahb_rst_n`` is asserted,
-with no clock edge and whatever the registers and the synchronizer hold. The
-synchronized copy cannot serve here because the synchronizer has no reset of
-its own, and its output follows the pin two edges late in both directions.
-Masked by that copy, ``ahb_hresp`` could show ERROR for up to two cycles
-after the pin is asserted, at power-up as well as in mid-response. An
-unmapped transfer taken while the copy is still asserted waits in the
-pending state through the same wait states as in release 1.2, and its two
-ERROR cycles follow them.
+``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp`` is
+gated by the pin (see the case table under "AHB-Lite"). The synchronized copy
+cannot serve here because the synchronizer has no reset of its own, and its
+output follows the pin two edges late in both directions. Masked by that copy,
+``ahb_hresp`` could show ERROR for up to two cycles after the pin is asserted,
+at power-up as well as in mid-response.
+
+The AHB master and the interconnect are reset by the same ``ahb_rst_n`` as the
+slave, and the bus protocol is not defined while the pin is low. A master that
+kept running could see a broken response. If the pin falls in the second ERROR
+cycle, ``ahb_hresp`` drops at once while ``ahb_hreadyout`` stays high, so the
+first ERROR cycle is followed by HREADY high with HRESP OKAY.
 
 A core reset alone in mid-traffic discards every block in flight: no decision
 is given for a block whose candidates were not all accepted before the reset.

@@ -14,13 +14,13 @@ holds eight copies of the hardened evaluator tile ``mde_tile`` and a spine of
 Release 1.0's RTL was frozen at commit ``c67644d``. The freeze was lifted for
 the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
 and holds again from release 1.1's first full sign-off run (run 18, whose RTL
-is that of commit ``76dff5a``). The freeze was lifted again for release
-1.2's ``ID`` register and its revision tie pairs alone (see "Revision
-register and spare cells"), and holds again from release 1.2's first full
-sign-off run (run 28, at commit ``9c08398``). Release 1.3 leaves the freeze
-in place, because its RTL change is a patch applied to a copy of the sources
-(see "Revision register and spare cells"). An RTL change needs a reason from
-a report, a review or a failing test, recorded in ``runs/``.
+is that of commit ``76dff5a``). The freeze was lifted again for release 1.2's
+``ID`` register and its revision tie pairs alone (see "Revision register and
+spare cells"), and holds again from release 1.2's first full sign-off run
+(run 28, at commit ``9c08398``). Release 1.3 leaves the freeze in place,
+because its RTL change is a patch applied to a copy of the sources (see
+"Release 1.3" under "Revision register and spare cells"). An RTL change needs
+a reason from a report, a review or a failing test, recorded in ``runs/``.
 
 Cost
 ----
@@ -128,8 +128,9 @@ At ``LANES`` samples a cycle a candidate takes ``256/LANES`` cycles and a block
 stall on any link costs throughput. Throughput is measured with sources that
 never stall.
 
-The decision latency budget is 14 cycles from the last candidate beat at the
-tile's pins to ``dec_valid``:
+The decision latency, from the last candidate beat at the tile's pins to
+``dec_valid`` (:doc:`interface`, "Decision"), is budgeted with one spare cycle
+in the tile:
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +138,19 @@ tile's pins to ``dec_valid``:
    * - Stage
      - Cycles
    * - tile: input register, residual and threshold, square, two adder-tree
-       stages, accumulate and rate term, output register, one spare
-     - 8
+       stages, accumulate and rate term, output register
+     - 7
    * - tile to spine register
      - 1
    * - selector: tile best, two tree stages
      - 3
    * - decision output register
      - 1
-   * - total (limit 14)
+   * - decision latency
+     - 12
+   * - spare cycle in the tile
+     - 1
+   * - budget (limit 14)
      - 13
 
 This holds only while the last candidate beat never waits for its broadcast
@@ -263,15 +268,15 @@ Clocks, resets and modes
      - every flop
 
 The modes are ``func`` and ``shift``. ASAP7's scan flop has no asynchronous
-reset, so no flop uses one and every reset acts at a clock edge. The crossings
-are the core reset input, the commit request, acknowledge and crossing set,
-and the ``CORE_IN_RESET`` and ``CORE_CFG_NEEDED`` status bits, each bounded by
-a maximum delay of one core period. ``ahb_rst_n`` is released synchronously,
-so it is timed as an input of ``ahb_clk`` with the AHB budget of 800 ps. Its
-two-stage synchronizer only keeps an assertion near a clock edge from
-splitting a register. In release 1.3 the pin also gates ``ahb_hresp``, a path
-from input to output that is timed with both AHB budgets of 800 ps, which
-leave it 400 ps of the 2.0 ns period before the clock uncertainty.
+reset, so no flop uses one and every register is reset at a clock edge. The
+one reset that acts without an edge is release 1.3's gate of ``ahb_hresp`` by
+the pin ``ahb_rst_n``. The crossings are the core reset input, the commit
+request, acknowledge and crossing set, and the ``CORE_IN_RESET`` and
+``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one core
+period. ``ahb_rst_n`` is released synchronously, so it is timed as an input of
+``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer only
+keeps an assertion near a clock edge from splitting a register. The budgets of
+release 1.3's new paths are given under "Release 1.3".
 
 Clock gating
 ------------
@@ -281,16 +286,15 @@ gate is one ``clock_gate`` (``rtl/common/clock_gate.sv``), which wraps the
 kit's integrated clock gate ``ICGx2_ASAP7_75t_R``: a latch that is open while
 the clock is low, followed by an AND. Its test enable is ``scan_en``, so every
 gate is open during shift, and in capture every gate follows its functional
-enable. The enable of each gate is exactly the load condition that the
-group's multiplexer had in release 1.0, so no register loads in a different
-cycle and the decision latency stays at 12 cycles. A group with a synchronous
-reset keeps its gate open while its reset is asserted, because the reset acts
-only at a clock edge. Registers that load in the same cycles share one gate,
-and a gate serves at least 16 flops. The eight JND words have one gate for the
-page, which opens on a write to any of them, and each word keeps its
-multiplexer behind it, so a word that is not written loads its own value.
-Every enable is a function of registers of the gate's own clock, and no valid
-flag is gated.
+enable. The enable of each gate is exactly the load condition that the group's
+multiplexer had in release 1.0, so no register loads in a different cycle and
+the decision latency does not change. A group with a synchronous reset keeps
+its gate open while its reset is asserted, because the reset acts only at a
+clock edge. Registers that load in the same cycles share one gate, and a gate
+serves at least 16 flops. The eight JND words have one gate for the page,
+which opens on a write to any of them, and each word keeps its multiplexer
+behind it, so a word that is not written loads its own value. Every enable is
+a function of registers of the gate's own clock, and no valid flag is gated.
 
 The load rates below were measured on the RTL in the testbench's
 ``workload`` test, the virus load, by ``make load-rates``, which binds a
@@ -799,23 +803,15 @@ either. Each spare flop is stitched into the scan chains of its partition
 and domain like every other flop, so full scan holds for a flop that a later
 change uses, and the chains stay within the limit given under "Test".
 
-Release 1.3 is the first change of metal alone, made on the routed top of
-release 1.2. It answers a transfer to an unmapped address with the two-cycle
-ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
-``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
-from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
-80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
-tie pair is moved from the low output to the high one. Its RTL change is a
-patch applied to a copy of the sources, so the tree's own sources still
-build release 1.2.
-
 Power of the spares
 ~~~~~~~~~~~~~~~~~~~
 
-The inputs of every spare gate are tied, so the gates add leakage only. A
-spare flop is clocked in every cycle, and draws at its clock pin the 0.84 uW
-at ``core_clk`` or 0.38 uW at ``ahb_clk`` given under "Power" above, before
-its share of the leaf buffer.
+In release 1.2 the inputs of every spare gate are tied, so the gates add
+leakage only. A spare flop is clocked in every cycle, and draws at its clock
+pin the 0.84 uW at ``core_clk`` or 0.38 uW at ``ahb_clk`` given under "Power"
+above, before its share of the leaf buffer. In release 1.3 the spares that the
+change connects switch with the AHB transfers, and the engine target under
+"Power" is a goal of the change's sign-off.
 
 .. list-table:: Clock power of the spare flops, TT
    :header-rows: 1
@@ -834,6 +830,37 @@ its share of the leaf buffer.
      - 144 uW
 
 The power targets of release 1.1 under "Power" still hold with the spares.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the first change of metal alone, made on the routed top of
+release 1.2. It answers a transfer to an unmapped address with the two-cycle
+ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
+``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
+from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
+80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
+tie pair is moved from the low output to the high one. Its RTL change is a
+patch applied to a copy of the sources, so the tree's own sources still
+build release 1.2.
+
+The spares that the change connects are listed by name in the physical
+design guide, in its section on release 1.3. The spare-cell check of the
+changed top names them and holds every other spare as placed in release 1.2.
+
+The change is signed off with its own configuration,
+``signoff/mde_top.eco.toml``, which takes the same locked limits as release
+1.2's top. Its ``[frozen]`` table starts from the routed top of release 1.2
+and keeps the base layers, the ports, the pins and their order, the outline
+and the clock tree, and its goals allow no cell to be added, removed, moved
+or resized. The changed netlist is proved equivalent to the synthesized RTL
+of the patched copy. The new paths from ``ahb_haddr[11:2]``, ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` to the two state flops and to the D
+input of the ``ahb_hreadyout`` register are timed like the other AHB input
+paths, with an input delay of 800 ps in the 2.0 ns period and 60 ps of setup
+uncertainty. The path from ``ahb_rst_n`` to ``ahb_hresp`` must fit within
+800 ps at the input and 800 ps at the output, which leaves it 400 ps of the
+period before the clock uncertainty.
 
 Test
 ----
