@@ -59,3 +59,18 @@ $(ECO)/mde_top/6_final.gds: $(ECO)/mde_top/6_final.odb scripts/merge_gds.py $(GD
 eco: $(ECO_SRC)/design.json $(ECO)/synth/mde_top.v $(ECO)/mde_top/6_final.gds $(ECO)/mde_top/6_final.png
 
 .PHONY: eco
+
+# Worst new paths of the changed top, from its sign-off parasitics, one corner and mode a session
+ECO_PATHS_RUN ?= $(BUILD)/signoff/mde_top.eco
+
+eco-paths:
+	rm -rf $(ECO)/paths
+	@mkdir -p $(ECO)/paths
+	@failed=0; for session in SS:func SS:shift FF:func FF:shift; do \
+		log=$(ECO)/paths/$${session%:*}_$${session#*:}.log; \
+		PATHS_CORNER=$${session%:*} PATHS_MODE=$${session#*:} PATHS_RUN=$(ECO_PATHS_RUN) PATHS_OUT=$(ECO)/paths \
+			$(call layout,scripts/eco_paths.tcl) > $$log 2>&1 || failed=1; \
+		grep '^eco_paths' $$log || failed=1; \
+	done; test $$failed -eq 0
+
+.PHONY: eco-paths
