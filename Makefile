@@ -260,3 +260,4 @@ include formal.mk
 include handoff.mk
 include ir.mk
 include eco.mk
+include eco_bench.mk
