@@ -566,8 +566,8 @@ no serious fault.
      - The ERROR registers are cleared at every edge at which the pin is
        low, and ``ahb_hresp`` is gated by the pin. The gate is a new path
        from input to output, timed within the AHB budgets.
-     - ``errors`` (AHB reset in mid-ERROR, and a random start with the pin
-       asserted), sign-off's ``gatesim`` of the changed netlist and its
+     - ``error_resets`` (an AHB reset in each cycle of a response, and a
+       start in each state with the pin asserted), sign-off's ``gatesim`` of the changed netlist and its
        ``slack`` on the new path
    * - 59
      - An unmapped transfer in the first two cycles after the AHB reset's
@@ -581,8 +581,8 @@ no serious fault.
        and second ERROR cycle). It stays pending through the wait states,
        and the first ERROR cycle forces the D input of the
        ``ahb_hreadyout`` register low.
-     - ``errors`` (an unmapped transfer in the first and in the second cycle
-       after release)
+     - ``error_resets`` (48 unmapped transfers in the first and in the
+       second cycle after release, of each size and with each follow-up)
    * - 60
      - The change was made in the frozen design's own files. The
        requirements ask that the RTL and scripts of the frozen design stay
@@ -610,8 +610,8 @@ no serious fault.
      - The master and the interconnect are reset by the same ``ahb_rst_n``,
        as the core side's sources and consumer are by ``core_rst_n``, and
        the bus protocol is not defined while the pin is low.
-     - the interface, "Resets"; ``errors`` (AHB reset in mid-ERROR), which
-       checks only the slave's outputs
+     - the interface, "Resets"; ``error_resets`` (AHB reset in mid-ERROR),
+       which checks only the slave's outputs
    * - 62
      - Two reset statements were not qualified for release 1.3. The
        interface had ``ahb_hreadyout`` high while ``ahb_rst_n`` is low,
@@ -623,7 +623,7 @@ no serious fault.
        edge with the pin low, and the clock section of the specification
        names the gate of ``ahb_hresp`` as the one reset that acts without
        an edge.
-     - ``errors`` (AHB reset in mid-ERROR)
+     - ``error_resets`` (AHB reset in mid-ERROR)
    * - 63
      - The ``ID`` paragraph gave a read in the first cycle after the AHB
        reset's release one or two wait states. The rule is two wait states
@@ -643,7 +643,8 @@ no serious fault.
        statement of both, and its wait-state rows now cover mapped and
        unmapped transfers. The port table no longer gives them, and the
        ``ID`` paragraph and the Resets section refer to the table.
-     - ``resets`` (the wait states) and ``errors`` (AHB reset in mid-ERROR)
+     - ``resets`` and ``error_resets`` (the wait states), ``error_resets``
+       (AHB reset in mid-ERROR)
    * - 65
      - The specification did not name the spares that release 1.3
        connects, so the spare-cell check of the changed top had no list to
@@ -688,7 +689,8 @@ no serious fault.
        the data bus during an unmapped write.
      - minor
      - The interface says that ``ahb_hrdata`` is zero for a read.
-     - ``errors`` (unmapped reads)
+     - ``errors`` (unmapped reads of every size at the edges of both
+       unmapped ranges and of every word)
    * - 69
      - The decision latency was given as 13 cycles by the budget table and
        as 12 by the clock gating section, a fault older than release 1.3.
