@@ -69,24 +69,18 @@ class Design:
         component = self.layout.components[inst]
         return "CLK" in self.masters[component.master].pins and not component.master.startswith("ICG")
 
-    def drivers(self, net):
+    def attached(self, net, role):
+        """Give the cell pins and ports of a net that drive it (role "driver") or load it (role "load")."""
+        port_direction = "INPUT" if role == "driver" else "OUTPUT"
         found = []
         for inst, pin in self.layout.nets.get(net, []):
             if inst is None:
-                if self.layout.ports.get(pin, ("",))[0] == "INPUT":
+                if self.layout.ports.get(pin, ("",))[0] == port_direction:
                     found.append((None, pin))
-            elif inst in self.layout.components and pin in self.master(inst).outputs():
-                found.append((inst, pin))
-        return found
-
-    def loads(self, net):
-        found = []
-        for inst, pin in self.layout.nets.get(net, []):
-            if inst is None:
-                if self.layout.ports.get(pin, ("",))[0] == "OUTPUT":
-                    found.append((None, pin))
-            elif inst in self.layout.components and pin in self.master(inst).inputs():
-                found.append((inst, pin))
+            elif inst in self.layout.components:
+                master = self.master(inst)
+                if pin in (master.outputs() if role == "driver" else master.inputs()):
+                    found.append((inst, pin))
         return found
 
     def net_of(self, inst, pin):
@@ -96,7 +90,7 @@ class Design:
         """Follow a net back through buffers and inverters; give the cells passed and the end."""
         passed = []
         for _ in range(64):
-            drivers = self.drivers(net) if net else []
+            drivers = self.attached(net, "driver") if net else []
             if len(drivers) != 1:
                 return passed, ("none" if not drivers else "several", net)
             inst, pin = drivers[0]
@@ -130,7 +124,7 @@ class Design:
             if current in seen or current is None:
                 continue
             seen.add(current)
-            for inst, pin in self.loads(current):
+            for inst, pin in self.attached(current, "load"):
                 if inst is not None and BUFFERS.match(self.layout.components[inst].master):
                     queue.append(self.net_of(inst, self.master(inst).outputs()[0]))
                 else:
@@ -346,7 +340,7 @@ def check_tied(check, design, found):
     pins = 0
     for cluster, entry in found.items():
         tie_net = "spare_%s_low" % cluster
-        drivers = design.drivers(tie_net)
+        drivers = design.attached(tie_net, "driver")
         if drivers != [("spare_%s_tie" % cluster, "L")]:
             problems.append("%s: %s is driven by %s, not by spare_%s_tie/L" % (cluster, tie_net, drivers, cluster))
         for name, component in entry["cells"].items():
@@ -477,22 +471,25 @@ def check_intact(check, design, initial_path):
         raise Failure("%s has no COMPONENTS section" % initial_path)
     final = {name: component.master for name, component in spare_cells(design.layout.components).items()}
     problems = []
-    sized = []
+    resized = {"up": [], "down": []}
     for name, master in sorted(initial.items()):
         if name not in final:
             problems.append("%s (%s) removed" % (name, master))
         elif final[name] != master and not (master in FLOP_SIZES and final[name] in FLOP_SIZES):
             problems.append("%s resized from %s to %s" % (name, master, final[name]))
         elif final[name] != master:
-            sized.append("%s from %s to %s" % (name, master, final[name]))
+            direction = "up" if FLOP_SIZES.index(final[name]) > FLOP_SIZES.index(master) else "down"
+            resized[direction].append("%s from %s to %s" % (name, master, final[name]))
     for name in sorted(set(final) - set(initial)):
         problems.append("%s (%s) added" % (name, final[name]))
     if not initial:
         problems.append("%s holds no spare cell" % initial_path)
-    check.rule("intact", problems, "%d spare cells of %s still present with their masters, %d of the flops sized up since"
-               % (len(initial), os.path.basename(initial_path), len(sized)))
-    for line in sized:
-        say("  sized up: " + line)
+    check.rule("intact", problems, "%d spare cells of %s still present with their masters, %d of the flops sized up "
+               "and %d sized down since" % (len(initial), os.path.basename(initial_path), len(resized["up"]),
+                                            len(resized["down"])))
+    for direction in ("up", "down"):
+        for line in resized[direction]:
+            say("  sized %s: %s" % (direction, line))
 
 
 def find_pairs(design):
@@ -524,7 +521,7 @@ def check_ties(check, design, clusters, pairs):
     for pair in pairs.values():
         pair_ties.update((pair["high"], pair["low"]))
         for _, _, net in connected_output(design, pair):
-            guarded.update(inst for inst, _ in design.loads(net))
+            guarded.update(inst for inst, _ in design.attached(net, "load"))
     ties = sorted(name for name, component in layout.components.items() if component.master.startswith("TIE"))
     constants = []
     problems = []
@@ -533,7 +530,7 @@ def check_ties(check, design, clusters, pairs):
             continue
         master = layout.components[name].master
         pin = design.master(name).outputs()[0]
-        loads = design.loads(design.net_of(name, pin)) if design.net_of(name, pin) else []
+        loads = design.attached(design.net_of(name, pin), "load") if design.net_of(name, pin) else []
         if name.startswith("spare_") or ".u_revision." in name:
             problems.append("%s (%s) stands among the spare or revision cells" % (name, master))
         elif not loads:
@@ -751,7 +748,7 @@ def reaches_read_register(design, start, bit):
                 continue
             seen.add(inst)
             for pin in design.master(inst).outputs():
-                for load, load_pin in design.loads(design.net_of(inst, pin)):
+                for load, load_pin in design.attached(design.net_of(inst, pin), "load"):
                     if load is None:
                         continue
                     if design.is_register(load):
@@ -786,7 +783,7 @@ def check_pair_loads(check, design, pairs):
             continue
         tie, pin, net = connected[0]
         values[pair["bit"]] = 1 if pin == "H" else 0
-        loads = [load for load in design.loads(net) if load[0] != tie]
+        loads = [load for load in design.attached(net, "load") if load[0] != tie]
         if not loads:
             problems.append("%s: %s/%s on %s has no load" % (wrapper, tie, pin, net))
             continue
