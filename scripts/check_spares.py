@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from layout_db import Failure, Layout, Library, overlaps, plain
+from layout_db import Failure, Layout, level_library, overlaps, plain
 
 KINDS = [("dff", "SDFHx1", 2), ("inv", "INVx1", 4), ("buf", "BUFx2", 2), ("nand", "NAND2x1", 4),
          ("nor", "NOR2x1", 4), ("aoi", "AOI22x1", 2), ("oai", "OAI22x1", 2), ("xor", "XOR2x1", 2)]
@@ -832,16 +832,7 @@ def main():
     def_path = args.def_path or os.path.join(build, "6_final.def")
     check = Check()
     try:
-        platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
-        lefs = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef")]
-        lefs += [os.path.join(platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
-        if level == "mde_top":
-            lefs += [os.path.join(platform, "lef/%s.lef" % sram) for sram in ("fakeram7_256x32", "fakeram_256x128")]
-            lefs.append(args.tile_lef)
-        library = Library()
-        for lef in lefs:
-            say("reading %s" % lef)
-            library.read(lef)
+        library = level_library(level, say, args.tile_lef)
 
         # Read the layout, keeping the wires over the tie cells
         wanted = tracks = None

@@ -2,58 +2,23 @@
 """What a metal change altered in a routed DEF, and its sign-off verdict."""
 
 import argparse
-import collections
 import json
 import os
 import sys
+
+from layout_db import Changes, Failure, Layout, level_library
 
 
 def say(text):
     print("eco: " + text, flush=True)
 
 
-def read_def(path):
-    """Give the components and the nets, each with its pins and wire segments, of a DEF."""
-    if not os.path.isfile(path):
-        raise SystemExit("eco: FAIL no DEF %s" % path)
-    say("reading %s" % path)
-    components = {}
-    nets = {}
-    section = None
-    current = None
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] in ("COMPONENTS", "NETS") and section is None:
-            section = words[0]
-            continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-            continue
-        if section == "COMPONENTS" and words[0] == "-":
-            components[words[1]] = " ".join(words[2:])
-        elif section == "NETS":
-            if words[0] == "-":
-                pins = []
-                index = 2
-                while index + 3 < len(words) and words[index] == "(":
-                    pins.append((words[index + 1].replace("\\", ""), words[index + 2]))
-                    index += 4
-                current = {"pins": tuple(sorted(pins)), "segments": []}
-                nets[words[1]] = current
-            elif words[:2] == ["+", "ROUTED"] or words[0] == "NEW":
-                segment = words[2:] if words[0] == "+" else words[1:]
-                current["segments"].append(" ".join(word for word in segment if word != ";"))
-            elif words[0] == "(" and not current["segments"]:
-                pins = list(current["pins"])
-                for index in range(0, len(words) - 3, 4):
-                    if words[index] == "(":
-                        pins.append((words[index + 1].replace("\\", ""), words[index + 2]))
-                current["pins"] = tuple(sorted(pins))
-    if not components or not nets:
-        raise SystemExit("eco: FAIL %s has no components or no nets" % path)
-    return components, nets
+def describe(layout, name):
+    component = layout.components.get(name)
+    if component is None:
+        return "none"
+    return "%s %s at (%.3f, %.3f) %s" % (component.master, component.status, component.x, component.y,
+                                         component.orient)
 
 
 def main():
@@ -62,41 +27,30 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--report", help="sign-off report.json of the final layout")
     parser.add_argument("--checks", default="frozen,drc,lvs")
+    parser.add_argument("--tile-lef", default="build/mde_tile/mde_tile.lef")
     args = parser.parse_args()
 
-    start_components, start_nets = read_def(args.start)
-    final_components, final_nets = read_def(args.final)
+    # Read both layouts with their routing
+    try:
+        library = level_library("mde_top", say, args.tile_lef)
+        start = Layout(library, args.start, say, routes=True)
+        final = Layout(library, args.final, say, routes=True)
+    except Failure as failure:
+        say("FAIL %s" % failure)
+        return 1
 
     # Compare cells and nets
-    cells_changed = [name for name in set(start_components) | set(final_components)
-                     if start_components.get(name) != final_components.get(name)]
-    rewired = []
-    rerouted = []
-    removed = 0
-    added = 0
-    for name in sorted(set(start_nets) | set(final_nets)):
-        before = start_nets.get(name, {"pins": (), "segments": []})
-        after = final_nets.get(name, {"pins": (), "segments": []})
-        if before["pins"] != after["pins"]:
-            rewired.append(name)
-        old = collections.Counter(before["segments"])
-        new = collections.Counter(after["segments"])
-        if old != new:
-            rerouted.append(name)
-            removed += sum((old - new).values())
-            added += sum((new - old).values())
-    say("%d cells added, removed, moved or resized" % len(cells_changed))
-    for name in cells_changed[:5]:
-        say("  cell %s: %s -> %s" % (name, start_components.get(name), final_components.get(name)))
-    say("%d nets rewired: %s" % (len(rewired), " ".join(rewired[:5])))
-    for name in rewired[:5]:
-        before = set(start_nets.get(name, {"pins": ()})["pins"])
-        after = set(final_nets.get(name, {"pins": ()})["pins"])
-        say("  %s: off %s, on %s" % (name, " ".join("%s/%s" % pin for pin in sorted(before - after)) or "nothing",
-                                     " ".join("%s/%s" % pin for pin in sorted(after - before)) or "nothing"))
+    changes = Changes(start, final)
+    say("%d cells added, removed, moved or resized" % len(changes.cells))
+    for name in changes.cells[:5]:
+        say("  cell %s: %s -> %s" % (name, describe(start, name), describe(final, name)))
+    say("%d nets rewired: %s" % (len(changes.rewired), " ".join(changes.rewired[:5])))
+    for name in changes.rewired[:5]:
+        off, on = changes.moved_pins(name)
+        say("  %s: off %s, on %s" % (name, " ".join(off) or "nothing", " ".join(on) or "nothing"))
     say("%d nets rerouted, %d wire and via segments removed and %d added: %s"
-        % (len(rerouted), removed, added, " ".join(rerouted[:5])))
-    status = 0 if not cells_changed else 1
+        % (len(changes.rerouted), changes.removed, changes.added, " ".join(changes.rerouted[:5])))
+    status = 0 if not changes.cells else 1
 
     # Read the verdicts of the checks that judge the change
     if args.report:

@@ -1,5 +1,7 @@
 """Reading of LEF and routed DEF for the layout checks."""
 
+import collections
+import math
 import os
 import re
 
@@ -123,6 +125,21 @@ class Library:
         return index
 
 
+def level_library(level, say, tile_lef="build/mde_tile/mde_tile.lef"):
+    """Read the kit's LEF files, and at the top the SRAMs' and the tile's abstract."""
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    lefs = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
+    if level == "mde_top":
+        lefs += [os.path.join(platform, "lef/%s.lef" % sram) for sram in ("fakeram7_256x32", "fakeram_256x128")]
+        lefs.append(tile_lef)
+    library = Library()
+    for lef in lefs:
+        say("reading %s" % lef)
+        library.read(lef)
+    return library
+
+
 def place_box(box, width, height, orient):
     """Move a box of a cell's own frame to the frame of its placement, at the origin."""
     x1, y1, x2, y2 = box
@@ -156,10 +173,12 @@ class Component:
 class Layout:
     """Components, ports, nets, blockages and the wires near chosen boxes of a DEF.
 
-    Coordinates are in um. Names lose the DEF's escapes.
+    Coordinates are in um. Names lose the DEF's escapes. With routes, every
+    net also keeps its routing as text, one segment a string, and its wire
+    length.
     """
 
-    def __init__(self, library, path, say, wanted=None):
+    def __init__(self, library, path, say, wanted=None, routes=False):
         self.library = library
         self.path = path
         self.units = None
@@ -172,6 +191,9 @@ class Layout:
         self.vias = {}
         self.wires = []
         self.wanted = wanted
+        self.keep_routes = routes
+        self.segments = {}
+        self.lengths = {}
         self.sections = set()
         self.say = say
         self._read()
@@ -296,7 +318,7 @@ class Layout:
                 self.pin_net[(plain(owner), pin)] = name
             index = close + 1
         self.nets[name] = pins
-        if self.wanted:
+        if self.wanted or self.keep_routes:
             self._routes(name, words, index)
 
     def _blockage(self, words):
@@ -364,19 +386,28 @@ class Layout:
             self.near = [(x1 - 1.0, y1 - 1.0, x2 + 1.0, y2 + 1.0) for x1, y1, x2, y2 in self.wanted]
 
     def _keep(self, net, layer, box):
+        if not self.wanted:
+            return
         for near in self.near:
             if overlaps(box, near):
                 self.wires.append((net, layer, box))
                 return
 
     def _routes(self, net, words, index):
-        """Collect the wire and via shapes of a net's routing that lie near a wanted box."""
+        """Read a net's routing, keeping the shapes near a wanted box and, with routes, its segments and length."""
         layer = None
         width = 0.0
         point = None
+        virtual = False
+        segments = []
+        start = None
+        length = 0.0
         while index < len(words):
             word = words[index]
             if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                if start is not None:
+                    segments.append(segment_text(words, start, index))
+                start = index + 1
                 layer = words[index + 1]
                 width = self.library.widths.get(layer, 0.0)
                 point = None
@@ -389,20 +420,30 @@ class Layout:
                 values = words[index + 1:close]
                 x = point[0] if values[0] == "*" else self._um(values[0])
                 y = point[1] if values[1] == "*" else self._um(values[1])
-                if point is not None:
+                if point is not None and not virtual:
+                    length += math.hypot(x - point[0], y - point[1])
                     half = width / 2
                     self._keep(net, layer, (min(point[0], x) - half, min(point[1], y) - half,
                                             max(point[0], x) + half, max(point[1], y) + half))
                 point = (x, y)
+                virtual = False
                 index = close + 1
             elif word == "RECT" and point is not None:
                 dx1, dy1, dx2, dy2 = (self._um(value) for value in words[index + 2:index + 6])
                 self._keep(net, layer, (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2))
                 index += 7
-            elif word in ("MASK", "STYLE", "SHAPE", "TAPERRULE", "USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE",
-                          "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP", "FREQUENCY"):
+            elif word in ("MASK", "STYLE", "SHAPE", "TAPERRULE"):
                 index += 2
-            elif word in ("+", ";", "TAPER", "VIRTUAL"):
+            elif word in ("USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP",
+                          "FIXEDBUMP", "FREQUENCY"):
+                if start is not None:
+                    segments.append(segment_text(words, start, index))
+                    start = None
+                index += 2
+            elif word == "VIRTUAL":
+                virtual = True
+                index += 1
+            elif word in ("+", ";", "TAPER"):
                 index += 1
             elif point is not None and (word in self.vias or word in self.library.vias):
                 shapes = self.vias.get(word, self.library.vias.get(word))
@@ -418,3 +459,52 @@ class Layout:
                 index += 1
             else:
                 raise Failure("%s: unread word '%s' in the routing of net %s" % (self.path, word, net))
+        if start is not None:
+            segments.append(segment_text(words, start, len(words)))
+        if self.keep_routes:
+            self.segments[net] = segments
+            self.lengths[net] = length
+
+
+def segment_text(words, start, end):
+    return " ".join(word for word in words[start:end] if word not in ("+", ";"))
+
+
+def placement(layout, name):
+    component = layout.components.get(name)
+    if component is None:
+        return None
+    return (component.master, component.x, component.y, component.orient, component.status)
+
+
+def pin_list(layout, net):
+    return sorted(("PIN" if owner is None else owner, pin) for owner, pin in layout.nets.get(net, []))
+
+
+class Changes:
+    """Cells, connections and routing that differ between two readings of a level, both read with routes."""
+
+    def __init__(self, before, after):
+        self.before = before
+        self.after = after
+        names = set(before.components) | set(after.components)
+        self.cells = sorted(name for name in names if placement(before, name) != placement(after, name))
+        self.rewired = []
+        self.rerouted = []
+        self.removed = 0
+        self.added = 0
+        for name in sorted(set(before.nets) | set(after.nets)):
+            if pin_list(before, name) != pin_list(after, name):
+                self.rewired.append(name)
+            old = collections.Counter(before.segments.get(name, []))
+            new = collections.Counter(after.segments.get(name, []))
+            if old != new:
+                self.rerouted.append(name)
+                self.removed += sum((old - new).values())
+                self.added += sum((new - old).values())
+
+    def moved_pins(self, net):
+        """Give the pins that a net lost and those it gained, as INSTANCE/PIN or PIN/PORT."""
+        old = set(pin_list(self.before, net))
+        new = set(pin_list(self.after, net))
+        return (["%s/%s" % pin for pin in sorted(old - new)], ["%s/%s" % pin for pin in sorted(new - old)])
