@@ -335,7 +335,7 @@ def check_channels(check, design, found):
     check.rule("channels", problems, "%d spare cells in the %d channels between tiles" % (inside, len(gaps)))
 
 
-def check_tied(check, design, found):
+def check_tied(check, design, found, named=None):
     problems = []
     pins = 0
     for cluster, entry in found.items():
@@ -356,10 +356,121 @@ def check_tied(check, design, found):
                     if end != ("port", "scan_en"):
                         problems.append("%s/SE is on %s, not on the scan enable from scan_en" % (name, net))
                     continue
+                if named is not None and name in named:
+                    continue
                 pins += 1
                 if net != tie_net:
                     problems.append("%s/%s is on %s, not on %s" % (name, pin, net or "no net", tie_net))
-    check.rule("tied", problems, "%d spare inputs on their cluster's tie net, flops' SE on scan_en" % pins)
+    detail = "%d spare inputs on their cluster's tie net, flops' SE on scan_en" % pins
+    if named is not None:
+        detail += ", the %d spares of the spare map left to the used rule" % len(named)
+    check.rule("tied", problems, detail)
+
+
+def spare_kind(cluster, name):
+    return re.sub(r"\d+$", "", name[len("spare_%s_" % cluster):])
+
+
+def chain_hop(load, flop):
+    """Tell whether a load of a spare flop's QN is the next hop of its scan chain."""
+    inst, pin = load
+    return (inst is None and pin.startswith("scan_out[")) or (inst not in (None, flop) and pin == "SI")
+
+
+def spare_use(design, cluster, name):
+    """Give how the connections of a spare differ from those of a free one, nothing for a free spare.
+
+    A free gate has every input on its cluster's tie net and no load. A free
+    flop has D on the tie net, and its QN reaches the next hop of its chain
+    alone.
+    """
+    tie_net = "spare_%s_low" % cluster
+    flop = "_dff" in name
+    master = design.master(name)
+    found = []
+    for pin in master.inputs():
+        if flop and pin != "D":
+            continue
+        net = design.net_of(name, pin)
+        if net != tie_net:
+            found.append("%s on %s" % (pin, net or "no net"))
+    for pin in master.outputs():
+        net = design.net_of(name, pin)
+        if not net:
+            continue
+        if flop:
+            loads = [load for load in design.forward(net) if not chain_hop(load, name)]
+            verb = "reaches %d off its chain" % len(loads)
+        else:
+            loads = design.attached(net, "load")
+            verb = "drives %d" % len(loads)
+        if loads:
+            found.append("%s on %s %s, such as %s/%s" % ((pin, net, verb) + loads[0]))
+    return found
+
+
+def read_spare_map(path):
+    """Give the rows of a spare map as line number, signal, kind and instance."""
+    if not os.path.isfile(path):
+        raise Failure("no spare map %s" % path)
+    lines = open(path).read().split("\n")
+    if lines[-1] == "":
+        lines.pop()
+    if not lines or lines[0].split("\t") != ["signal", "kind", "instance"]:
+        raise Failure("%s does not begin with the header signal, kind, instance" % path)
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(re.match(r"^\S+$", field) for field in fields):
+            raise Failure("%s:%d: unread line: %s" % (path, number, line))
+        rows.append((number, fields[0], fields[1], plain(fields[2])))
+    say("%s names %d spares" % (path, len(rows)))
+    return rows
+
+
+def check_used(check, design, found, rows):
+    """Hold the spares whose connections differ from a free spare's to the spare map, one row each."""
+    spares = {name: cluster for cluster, entry in found.items() for name in entry["cells"] if not name.endswith("_tie")}
+    used = {}
+    for name, cluster in sorted(spares.items()):
+        differences = spare_use(design, cluster, name)
+        if differences:
+            used[name] = differences
+    problems = []
+    named = {}
+    signals = {}
+    for number, signal, kind, instance in rows:
+        if instance in named:
+            problems.append("row %d names %s again, already given to %s" % (number, instance, named[instance]))
+            continue
+        if signal in signals:
+            problems.append("row %d gives %s to %s as well as to %s" % (number, signal, instance, signals[signal]))
+        named[instance] = signal
+        signals[signal] = instance
+        if instance not in spares:
+            problems.append("row %d names %s for %s, which is no spare cell of a cluster" % (number, instance, signal))
+            continue
+        if spare_kind(spares[instance], instance) != kind:
+            problems.append("row %d names %s as a %s spare for %s, but it is a %s spare"
+                            % (number, instance, kind, signal, spare_kind(spares[instance], instance)))
+        if instance not in used:
+            problems.append("row %d names %s for %s, but its connections are those of a free spare"
+                            % (number, instance, signal))
+    for name in sorted(set(used) - set(named)):
+        problems.append("%s is used (%s), but the spare map does not name it" % (name, "; ".join(used[name][:2])))
+
+    # List the used spares by cluster
+    say("%-11s %-22s %-5s %-16s %s" % ("cluster", "spare", "kind", "signal", "connections"))
+    for name in sorted(used, key=lambda name: (spares[name], name)):
+        say("%-11s %-22s %-5s %-16s %s" % (spares[name], name, spare_kind(spares[name], name),
+                                           named.get(name, "(not named)"), "; ".join(used[name])))
+    clusters = sorted(set(spares[name] for name in used))
+    for cluster in clusters:
+        members = [name for name in spares if spares[name] == cluster]
+        taken = [name for name in members if name in used]
+        say("  %s: %d of its %d spares used, %d free" % (cluster, len(taken), len(members), len(members) - len(taken)))
+    check.rule("used", problems, "%d spares used in %d clusters, %d named by the spare map, %d spares free"
+               % (len(used), len(clusters), len(named), len(spares) - len(used)))
 
 
 def check_chains(check, design, clusters, found, chains):
@@ -512,8 +623,12 @@ def find_pairs(design):
     return pairs
 
 
-def check_ties(check, design, clusters, pairs):
-    """Allow tie cells in the pairs, the clusters and on synthesis constants alone."""
+def check_ties(check, design, clusters, pairs, base=None):
+    """Allow tie cells in the pairs, the clusters and on synthesis constants alone.
+
+    A metal change cannot remove the tie cell whose load it moves, so a tie
+    that drove a load in the base layout may drive nothing after the change.
+    """
     layout = design.layout
     cluster_ties = set("spare_%s_tie" % cluster for cluster in clusters)
     pair_ties = set()
@@ -524,6 +639,7 @@ def check_ties(check, design, clusters, pairs):
             guarded.update(inst for inst, _ in design.attached(net, "load"))
     ties = sorted(name for name, component in layout.components.items() if component.master.startswith("TIE"))
     constants = []
+    freed = []
     problems = []
     for name in ties:
         if name in cluster_ties or name in pair_ties:
@@ -533,6 +649,8 @@ def check_ties(check, design, clusters, pairs):
         loads = design.attached(design.net_of(name, pin), "load") if design.net_of(name, pin) else []
         if name.startswith("spare_") or ".u_revision." in name:
             problems.append("%s (%s) stands among the spare or revision cells" % (name, master))
+        elif not loads and base_loads(base, name, master, pin):
+            freed.append((name, base_loads(base, name, master, pin)))
         elif not loads:
             problems.append("%s (%s) drives nothing" % (name, master))
         elif any(inst is None or inst.startswith("spare_") or inst in guarded or
@@ -541,11 +659,24 @@ def check_ties(check, design, clusters, pairs):
                             % (name, master, " ".join("%s/%s" % load for load in loads[:3])))
         else:
             constants.append(name)
-    check.rule("ties", problems, "%d tie cells: %d of the revision pairs, %d of the spare clusters, %d synthesis "
-               "constants" % (len(ties), len(pair_ties.intersection(ties)), len(cluster_ties.intersection(ties)),
-                              len(constants)))
+    detail = "%d tie cells: %d of the revision pairs, %d of the spare clusters, %d synthesis constants" % (
+        len(ties), len(pair_ties.intersection(ties)), len(cluster_ties.intersection(ties)), len(constants))
+    if base:
+        detail += ", %d left without a load by the change" % len(freed)
+    check.rule("ties", problems, detail)
     for name in constants:
         say("  synthesis constant %s (%s)" % (name, layout.components[name].master))
+    for name, loads in freed:
+        say("  left without a load by the change: %s (%s), which drove %s in %s"
+            % (name, layout.components[name].master, " ".join("%s/%s" % load for load in loads), base.layout.path))
+
+
+def base_loads(base, name, master, pin):
+    """Give the loads of a tie cell's output in the layout before the change, if it held the same cell."""
+    if base is None or name not in base.layout.components or base.layout.components[name].master != master:
+        return []
+    net = base.net_of(name, pin)
+    return base.attached(net, "load") if net else []
 
 
 def check_pair_placement(check, design, pairs):
@@ -826,6 +957,8 @@ def main():
     parser.add_argument("--initial", help="placed layout with the spare cells as made, build/LEVEL/3_place.def")
     parser.add_argument("--chains", help="chain list, build/LEVEL/scan_chains.txt by default")
     parser.add_argument("--tile-lef", default="build/mde_tile/mde_tile.lef")
+    parser.add_argument("--spare-map", help="spares that a metal change of the layout uses, one row each")
+    parser.add_argument("--base", help="layout before the change, build/LEVEL/6_final.def by default")
     args = parser.parse_args()
     level = args.level
     build = os.path.join("build", level)
@@ -833,6 +966,7 @@ def main():
     check = Check()
     try:
         library = level_library(level, say, args.tile_lef)
+        rows = read_spare_map(args.spare_map) if args.spare_map else None
 
         # Read the layout, keeping the wires over the tie cells
         wanted = tracks = None
@@ -852,7 +986,9 @@ def main():
         check_distance(check, design, level, clusters, found, registers)
         if level == "mde_top":
             check_channels(check, design, found)
-        check_tied(check, design, found)
+        check_tied(check, design, found, None if rows is None else set(row[3] for row in rows))
+        if rows is not None:
+            check_used(check, design, found, rows)
         chains = read_chains(args.chains or os.path.join(build, "scan_chains.txt"))
         listed = check_chains(check, design, clusters, found, chains)
         check_clocks(check, design, clusters, found, chains, listed)
@@ -865,7 +1001,11 @@ def main():
             check_pair_loads(check, design, pairs)
         else:
             say("no revision pairs are made in %s" % level)
-        check_ties(check, design, clusters, pairs)
+        # Read the layout before the change for the ties it left without a load
+        base = None
+        if rows is not None:
+            base = Design(Layout(library, args.base or os.path.join(build, "6_final.def"), say))
+        check_ties(check, design, clusters, pairs, base)
     except Failure as failure:
         say("FAIL %s cannot be judged: %s" % (level, failure))
         return 1
