@@ -59,3 +59,52 @@ $(ECO)/mde_top/6_final.gds: $(ECO)/mde_top/6_final.odb scripts/merge_gds.py $(GD
 eco: $(ECO_SRC)/design.json $(ECO)/synth/mde_top.v $(ECO)/mde_top/6_final.gds $(ECO)/mde_top/6_final.png
 
 .PHONY: eco
+
+# Spare cells of the changed top, every spare that the change uses named in its map
+# The free spares keep release 1.2's rules, which read release 1.2's placed top and chains.
+ECO_CHECKS := spare-cells-eco
+ECO_FAULTS := spare-unnamed-fault spare-unused-fault spare-stranger-fault tie-stray-eco-fault
+
+spare-cells-eco:
+	python3 scripts/check_spares.py mde_top --def $(ECO)/mde_top/6_final.def --spare-map $(ECO)/mde_top/spare_map.tsv
+
+# Plant a case in a copy of the spare map, which the spare check must fail with the rule's message
+# $(call spare_map_fault,NAME,CASE,PATTERN)
+define spare_map_fault
+	rm -rf $(OWN)/$(1)
+	mkdir -p $(OWN)/$(1)
+	sed -f tests/cases/$(2).sed $(ECO)/mde_top/spare_map.tsv > $(OWN)/$(1)/spare_map.tsv
+	$(call own_planted,$(ECO)/mde_top/spare_map.tsv,$(OWN)/$(1)/spare_map.tsv)
+	@$(call own_expect_failure,$(1),$(OWN)/$(1)/run.log,$(3),\
+		python3 scripts/check_spares.py mde_top --def $(ECO)/mde_top/6_final.def --spare-map $(OWN)/$(1)/spare_map.tsv)
+endef
+
+# Leave the ahb_hresp gate out of the map
+spare-unnamed-fault:
+	$(call spare_map_fault,$@,spare_map_unnamed,spare_east_0_nor2 is used .* but the spare map does not name it)
+
+# Name a free spare in the map
+spare-unused-fault:
+	$(call spare_map_fault,$@,spare_map_unused,names spare_east_0_nand0 for error_spare. but its connections are those of a free spare)
+
+# Name a register of the design in the map
+spare-stranger-fault:
+	$(call spare_map_fault,$@,spare_map_stranger,names u_cfg_ahb.ahb_hreadyout.*which is no spare cell)
+
+# Add a tie cell that drove nothing before the change either
+tie-stray-eco-fault:
+	rm -rf $(OWN)/$@
+	mkdir -p $(OWN)/$@
+	sed -f tests/cases/tie_stray.sed $(ECO)/mde_top/6_final.def > $(OWN)/$@/6_final.def
+	$(call own_planted,$(ECO)/mde_top/6_final.def,$(OWN)/$@/6_final.def)
+	@$(call own_expect_failure,$@,$(OWN)/$@/run.log,stray_tie \(TIEHIx1_ASAP7_75t_R\) drives nothing,\
+		python3 scripts/check_spares.py mde_top --def $(OWN)/$@/6_final.def --spare-map $(ECO)/mde_top/spare_map.tsv)
+
+# All checks of the changed top, and each on its bad input
+eco-checks:
+	@$(call own_run_all,eco-checks,$(ECO_CHECKS))
+
+eco-faults:
+	@$(call own_run_all,eco-faults,$(ECO_FAULTS))
+
+.PHONY: eco-checks eco-faults $(ECO_CHECKS) $(ECO_FAULTS)
