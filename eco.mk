@@ -108,3 +108,13 @@ eco-faults:
 	@$(call own_run_all,eco-faults,$(ECO_FAULTS))
 
 .PHONY: eco-checks eco-faults $(ECO_CHECKS) $(ECO_FAULTS)
+
+# Report the change for integration: spares used and left, nets rerouted and the GDS layers that differ
+# make eco builds the changed top's GDS, and make route-top release 1.2's.
+eco-report:
+	python3 scripts/eco_report.py --before-def $(BUILD)/mde_top/6_final.def --after-def $(ECO)/mde_top/6_final.def \
+		--spare-map $(ECO)/mde_top/spare_map.tsv --before-gds $(BUILD)/mde_top/6_final.gds \
+		--after-gds $(ECO)/mde_top/6_final.gds --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(ECO)/eco_report.txt
+
+.PHONY: eco-report
