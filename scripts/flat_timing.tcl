@@ -16,12 +16,18 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 puts "flat: $corner corner, $mode mode, constraints $sdc"
 
 # Take each level from the flow, or from its sign-off run
+# A top changed by metal alone has a sign-off run of its own, FLAT_TOP_RUN,
+# beside the tile's run in FLAT_SIGNOFF.
 if {[info exists ::env(FLAT_SIGNOFF)]} {
   set signoff $::env(FLAT_SIGNOFF)
+  set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "$signoff/mde_top"}]
   set tile_netlist $signoff/mde_tile/layout/final.v
   set tile_spef $signoff/mde_tile/parasitics/$corner.spef
-  set top_netlist $signoff/mde_top/layout/final.v
-  set top_spef $signoff/mde_top/parasitics/$corner.spef
+  set top_netlist $top_run/layout/final.v
+  set top_spef $top_run/parasitics/$corner.spef
+} elseif {[info exists ::env(FLAT_TOP_RUN)]} {
+  puts "flat_timing FAIL: $corner $mode, FLAT_TOP_RUN is set but FLAT_SIGNOFF, which holds the tile's run, is not"
+  exit 1
 } else {
   set tile_netlist build/mde_tile/6_final.v
   set tile_spef build/mde_tile/6_final.spef
