@@ -41,6 +41,13 @@ module xcheck_tb;
   int stalls = 0;
   int decisions = 0;
 
+  // ERROR responses, counted with +error_response on an RTL that has them
+  bit error_response = 1'b0;
+  bit error_window = 1'b0;
+  int error_cycles = 0;
+  int hresp_raised = 0;
+  int error_faults = 0;
+
   // Count the decisions of the traffic
   always @(posedge core_clk) begin
     if (core_checking && dec_valid === 1'b1) begin
@@ -81,6 +88,12 @@ module xcheck_tb;
       ahb_cycles++;
       note(CORE_OUTPUTS, ahb_hreadyout, ahb_cycles);
       note(CORE_OUTPUTS + 1, ahb_hresp, ahb_cycles);
+      if (error_response && error_window && ahb_hresp === 1'b1) begin
+        error_cycles++;
+      end
+      if (error_response && !error_window && ahb_hresp !== 1'b0) begin
+        hresp_raised++;
+      end
     end
   end
 
@@ -123,6 +136,22 @@ module xcheck_tb;
   task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
     logic [31:0] ignored;
     ahb_transfer(1'b1, addr, data, ignored);
+  endtask
+
+  // Make one transfer to an unmapped word, which must take exactly two ERROR cycles
+  task automatic unmapped_transfer(logic write, logic [11:0] addr);
+    logic [31:0] ignored;
+    int counted;
+    counted = error_cycles;
+    error_window = 1'b1;
+    ahb_transfer(write, addr, 32'hDEAD_0000 | 32'(addr), ignored);
+    error_window = 1'b0;
+    $display("[%0t] xcheck: %s of unmapped 0x%03h answered in %0d ERROR cycles", $realtime,
+             write ? "write" : "read", addr, error_cycles - counted);
+    if (error_cycles - counted != 2) begin
+      error_faults++;
+      $display("xcheck: unmapped 0x%03h took %0d ERROR cycles, 2 expected", addr, error_cycles - counted);
+    end
   endtask
 
   // Load a small configuration and commit it
@@ -205,6 +234,7 @@ module xcheck_tb;
   initial begin
     int failed;
 
+    error_response = $test$plusargs("error_response");
     // Reset both domains together
     $display("[%0t] xcheck: resets asserted", $realtime);
     fork
@@ -241,6 +271,14 @@ module xcheck_tb;
     end
     wait fork;
     $display("[%0t] xcheck: traffic sent", $realtime);
+
+    // Unmapped words below ID, in the JND hole and at the top of the space
+    if (error_response) begin
+      unmapped_transfer(1'b0, 12'h14C);
+      unmapped_transfer(1'b1, 12'h120);
+      unmapped_transfer(1'b0, 12'hFFC);
+      configure();
+    end
     repeat (IDLE_CYCLES) @(posedge core_clk);
 
     // Report
@@ -251,7 +289,15 @@ module xcheck_tb;
         $display("xcheck: %s unknown in %0d cycles, first in cycle %0d after release", names[i], unknown[i], first_unknown[i]);
       end
     end
-    if (failed != 0 || stalls != 0 || decisions == 0) begin
+    if (error_response) begin
+      $display("xcheck: %0d ERROR cycles in the unmapped transfers, %0d other AHB cycles after reset with ahb_hresp not low",
+               error_cycles, hresp_raised);
+      if (hresp_raised != 0) begin
+        error_faults++;
+        $display("xcheck: ahb_hresp not low in %0d AHB cycles outside the unmapped transfers", hresp_raised);
+      end
+    end
+    if (failed != 0 || stalls != 0 || decisions == 0 || error_faults != 0) begin
       $error("xcheck FAIL: %0d of %0d control outputs unknown after reset in %0d core and %0d AHB cycles, %0d transfers never completed, %0d decisions",
              failed, CONTROL_OUTPUTS, core_cycles, ahb_cycles, stalls, decisions);
     end
