@@ -76,6 +76,19 @@ module gating_cfg_ahb
     id_unaddressed: assert (gated.data_addr != ID_ADDR);
   end
 
+`ifdef ERROR_RESPONSE
+  // Keep the bus on the mapped words, below 0x048 and at COMMIT and STATUS.
+  // Release 1.3 answers the other words with ERROR, which release 1.0 lacks,
+  // so its state must stay idle while it answers as release 1.0 does.
+  always_comb begin
+    assume (ahb_haddr[11:2] < 10'h048 || ahb_haddr[11:2] == 10'h050 || ahb_haddr[11:2] == 10'h051);
+    if (!started) begin
+      assume (gated.error_state == 2'b00);
+    end
+    error_idle: assert (gated.error_state == 2'b00);
+  end
+
+`endif
   // hold the synchronizers equal
   always_comb begin
     `HOLD(rst_sync_equal, {gated.u_rst_sync.stage1, gated.u_rst_sync.stage2},
