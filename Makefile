@@ -258,3 +258,4 @@ include formal.mk
 include handoff.mk
 include ir.mk
 include eco.mk
+include eco_own.mk
