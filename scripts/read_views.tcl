@@ -60,7 +60,7 @@ foreach level $levels {
   dict set lef_pins $level [lsort $signal_pins]
 
   # Hold the abstract to the die of the level's final layout
-  set def build/$level/6_final.def
+  set def [expr {[info exists ::env(HANDOFF_DEF_$level)] ? $::env(HANDOFF_DEF_$level) : "build/$level/6_final.def"}]
   set die {}
   set def_units $units
   if {[file readable $def]} {

@@ -1,6 +1,6 @@
 # Engine top abstract
 
-set build build/mde_top
+set build [expr {[info exists ::env(ABSTRACT_BUILD)] ? $::env(ABSTRACT_BUILD) : "build/mde_top"}]
 source flow/lib/stage.tcl
 source flow/common/abstract.tcl
 set_thread_count 4

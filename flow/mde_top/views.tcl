@@ -1,6 +1,6 @@
 # Engine top hand-off views
 
-set build build/mde_top
+set build [expr {[info exists ::env(VIEW_BUILD)] ? $::env(VIEW_BUILD) : "build/mde_top"}]
 set platform $::env(PLATFORM_DIR)
 foreach lib [glob flow/lib/*.tcl] {
   source $lib
@@ -25,7 +25,7 @@ foreach sram {fakeram7_256x32 fakeram_256x128} {
 read_liberty -corner $corner build/mde_tile/mde_tile_$tag.lib
 
 # Extract the wires once for this corner
-set out build/handoff
+set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "build/handoff"}]
 file mkdir $out
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
