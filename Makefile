@@ -259,3 +259,4 @@ include handoff.mk
 include ir.mk
 include eco.mk
 include eco_own.mk
+include eco_handoff.mk
