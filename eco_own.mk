@@ -47,7 +47,7 @@ signoff-runs-eco-fault:
 # formal-m103 reads the tile alone, and formal-gating's tasks other than
 # cfg_ahb read untouched units, so their release 1.2 results stand while the
 # copy matches the tree in every file the patches do not name.
-ECO_PATCHED := $(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES)))
+ECO_PATCHED = $(filter $(ECO_TREE_SOURCES),$(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES))))
 ECO_TREE_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/models/*.v model/*.sv))
 ECO_FORMAL_READS := $(sort rtl/tile/mde_tile.sv rtl/tile/tile_rate_term.sv $(GATING_SHARED) \
 	$(filter-out rtl/top/cfg_ahb.sv,$(GATING_CHANGED)) rtl/common/clock_gate.sv rtl/common/revision_bit.sv)
