@@ -235,6 +235,7 @@ signoff: all handoff eco
 	signoff run $(SIGNOFF_FLAGS) signoff/mde_top.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/mde_top.eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(BUILD)/own/own-checks.log || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco 2>&1 | tee $(BUILD)/own/own-checks-eco.log || status=1; \
 	exit $$status
 
 all: route-tile route-top count
@@ -261,3 +262,5 @@ include handoff.mk
 include ir.mk
 include eco.mk
 include eco_bench.mk
+include eco_own.mk
+include eco_handoff.mk

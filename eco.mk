@@ -115,14 +115,7 @@ tie-stray-eco-fault:
 	@$(call own_expect_failure,$@,$(OWN)/$@/run.log,stray_tie \(TIEHIx1_ASAP7_75t_R\) drives nothing,\
 		python3 scripts/check_spares.py mde_top --def $(OWN)/$@/6_final.def --spare-map $(ECO)/mde_top/spare_map.tsv)
 
-# All checks of the changed top, and each on its bad input
-eco-checks:
-	@$(call own_run_all,eco-checks,$(ECO_CHECKS))
-
-eco-faults:
-	@$(call own_run_all,eco-faults,$(ECO_FAULTS))
-
-.PHONY: eco-checks eco-faults $(ECO_CHECKS) $(ECO_FAULTS)
+.PHONY: $(ECO_CHECKS) $(ECO_FAULTS)
 
 # Report the change for integration: spares used and left, nets rerouted and the GDS layers that differ
 # make eco builds the changed top's GDS, and make route-top release 1.2's.
