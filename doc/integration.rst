@@ -2000,6 +2000,95 @@ every base layer as it is:
    ``make eco-rehearsal`` does for a flipped revision bit, then sign off
    both levels again.
 
-The next release is planned this way: an ERROR response to a transfer to an
-unmapped address, built from the ``cfg_ahb`` and ``east_0`` clusters, and
-``MINOR`` read as 3 by moving the wire of bit 0.
+Release 1.3 was made this way, as the next section describes.
+
+Release 1.3
+-----------
+
+Release 1.3 answers a transfer to an unmapped address with the two-cycle
+AHB-Lite ERROR response, and ``ID`` reads ``0x4D44_0103``. The interface
+specification ("AHB-Lite") gives every case in one table, with the
+behaviour of both releases. Transfers to mapped words end as in release
+1.2. ``ahb_hresp`` is now a response register gated by the ``ahb_rst_n``
+pin, so it is low at once while the pin is low, and the top's Liberty
+views carry a combinational arc from ``ahb_rst_n`` to ``ahb_hresp`` that
+the chip must time within its AHB budgets. The AHB master and interconnect
+must be reset by the same ``ahb_rst_n`` as the engine.
+
+Release 1.3 changes only the top, by metal and vias on release 1.2's
+routed layout. The tile, the floorplan, the pins, the abstract (LEF) and
+the clock tree are those of release 1.2. ``make handoff-eco`` writes the
+changed top's views to ``build/eco/handoff/`` (GDS, LEF, Liberty at SS, TT
+and FF, SPEF, netlist and constraints), and ``make handoff-eco-readback``
+reads them back. Use these in place of the top's views of release 1.2;
+the tile's views do not change.
+
+Masks
+~~~~~
+
+``make eco-report`` compares the GDS of both releases layer by layer. The
+change must make these 12 masks again: M2 to M7 (20/0, 30/0, 40/0, 50/0,
+60/0, 70/0) and V1 to V6 (21/0, 25/0, 35/0, 45/0, 55/0, 65/0). Every layer
+below M2, M1 and V0 included, and every layer from V7 up, is equal in both
+files, as are all label and pin layers.
+
+Spares left
+~~~~~~~~~~~
+
+The change uses 24 spares, 15 of ``east_0``, 8 of ``cfg_ahb_2`` and 1 of
+``cfg_ahb_1``, which the physical design guide lists with their functions.
+504 of the top's 528 spares are left for a later change. Each tile keeps
+its 8 clusters unused.
+
+.. list-table:: Spares left in the top's ``cfg_ahb`` and ``east_0`` clusters (each cluster holds 2 flops, 4 INV, 2 BUF, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI22, 2 XOR2)
+   :header-rows: 1
+
+   * - Cluster
+     - Flops
+     - INV
+     - BUF
+     - NAND2
+     - NOR2
+     - AOI22
+     - OAI22
+     - XOR2
+   * - ``cfg_ahb_0``
+     - 2
+     - 4
+     - 2
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+   * - ``cfg_ahb_1``
+     - 2
+     - 4
+     - 2
+     - 4
+     - 4
+     - 1
+     - 2
+     - 2
+   * - ``cfg_ahb_2``
+     - 2
+     - 1
+     - 2
+     - 3
+     - 2
+     - 0
+     - 2
+     - 2
+   * - ``east_0``
+     - 0
+     - 0
+     - 2
+     - 1
+     - 1
+     - 0
+     - 1
+     - 2
+
+The other 20 clusters of the top are untouched. A later change of the AHB
+slave has no spare flop left in ``east_0`` and should take its flops from
+the ``cfg_ahb`` clusters, which sit on free-running ``ahb_clk`` leaves too.
