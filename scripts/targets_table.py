@@ -86,9 +86,10 @@ def sha256(path):
 class Report:
     """One level's sign-off report.json and its folder."""
 
-    def __init__(self, build, level):
+    def __init__(self, build, level, run=None):
         self.level = level
-        self.folder = os.path.join(build, "signoff", level)
+        self.run = run or level
+        self.folder = os.path.join(build, "signoff", self.run)
         path = os.path.join(self.folder, "report.json")
         if not os.path.isfile(path):
             raise Failure("no sign-off report %s" % path)
@@ -141,18 +142,21 @@ class Report:
         return failed
 
 
-def check_layout(build, report):
+def check_layout(build, report, path=None):
     """Return the routed DEF's short hash and time, after matching it to the report."""
-    path = os.path.join(build, report.level, "6_final.def")
+    path = path or os.path.join(build, report.level, "6_final.def")
     if not os.path.isfile(path):
         raise Failure("no routed layout %s" % path)
+    name = os.path.relpath(path, build)
+    if name.startswith(".."):
+        raise Failure("%s lies outside the build folder %s" % (path, build))
     say("%s: hashing %s" % (report.level, path))
     actual = sha256(path)
-    signed = report.input_hash("%s/6_final.def" % report.level)
+    signed = report.input_hash(name)
     if actual != signed:
         raise Failure("%s is %s, but %s signed off %s, so the own checks would describe another layout"
                       % (path, actual[:8], report.path, signed[:8]))
-    views = [os.path.join(build, report.level, "6_final." + kind) for kind in ("def", "v", "spef")]
+    views = [os.path.join(os.path.dirname(path), "6_final." + kind) for kind in ("def", "v", "spef")]
     return actual[:8], max(os.path.getmtime(view) for view in views if os.path.exists(view))
 
 
@@ -166,7 +170,7 @@ def check_constraints(report):
 
 def check_age(path, layout_time, what):
     if os.path.getmtime(path) < layout_time:
-        raise Failure("%s is older than the routed layout of %s, so it comes from an earlier run; rerun make own-checks"
+        raise Failure("%s is older than the routed layout of %s, so it comes from an earlier run; rerun the own checks"
                       % (path, what))
 
 
@@ -363,12 +367,12 @@ class Timing:
 
 # The project's own checks
 
-def parse_flat(build, layout_time):
+def parse_flat(own_dir, layout_time):
     """Return {(corner, mode): figures} from the flat timing logs."""
     found = {}
     for corner in ("SS", "FF"):
         for mode in MODES:
-            path = os.path.join(build, "own", "flat", "%s_%s.log" % (corner, mode))
+            path = os.path.join(own_dir, "flat", "%s_%s.log" % (corner, mode))
             text = read_text(path)
             check_age(path, layout_time, "both levels")
             prefix = r"^flat: %s %s " % (corner, mode)
@@ -384,8 +388,17 @@ def parse_flat(build, layout_time):
     return found
 
 
-def parse_scan(build, level, layout_time):
-    path = os.path.join(build, "own", "scan_shift", level, "sim.log")
+def check_flat_run(own_dir, run):
+    """Fail unless every flat timing log read the top's parasitics from the named run."""
+    for corner in ("SS", "FF"):
+        for mode in MODES:
+            path = os.path.join(own_dir, "flat", "%s_%s.log" % (corner, mode))
+            if not re.search(r"^flat: read .* and \S*signoff/%s/parasitics/" % re.escape(run), read_text(path), re.M):
+                raise Failure("%s does not read the top from signoff/%s" % (path, run))
+
+
+def parse_scan(own_dir, level, layout_time):
+    path = os.path.join(own_dir, "scan_shift", level, "sim.log")
     text = read_text(path)
     check_age(path, layout_time, level)
     shape = re.search(r"^scan_shift: %s, (\d+) chains of (\d+) flops, longest (\d+)," % level, text, re.M)
@@ -396,8 +409,8 @@ def parse_scan(build, level, layout_time):
     return {"chains": chains, "flops": flops, "longest": longest, "verdict": verdict.group(1)}
 
 
-def parse_xcheck(build):
-    path = os.path.join(build, "own", "xcheck", "sim.log")
+def parse_xcheck(own_dir):
+    path = os.path.join(own_dir, "xcheck", "sim.log")
     match = re.search(r"^xcheck (PASS|FAIL): (.*)$", read_text(path), re.M)
     if not match:
         raise Failure("%s has no verdict" % path)
@@ -724,12 +737,17 @@ def build_rows(reports, limits, timings, flat, scans, xcheck, own):
     rows.append(("decision latency, worst of all runs", "%d cycles" % goals["bench_max_decision_latency"]["max"],
                  "%d" % tile.figure("bench_max_decision_latency"), "%d" % top.figure("bench_max_decision_latency"),
                  "sign-off bench, goals"))
+    # The levels check gives the count of all levels only when it passes
+    levels = top.check("levels")["status"]
+    if "all_levels_cells" in top.data["figures"] or levels == "pass":
+        top_cells = "%s own, %s in all" % (count(top.figure("logic_cells")), count(top.figure("all_levels_cells")))
+    else:
+        top_cells = "%s own, all levels %s" % (count(top.figure("logic_cells")), not_measured(
+            "sign-off's levels check of %s ended with %s" % (top.run, levels)))
     rows.append(("cells",
                  "engine about %s; tile %s, top %s planned" % (count(ENGINE_CELLS), count(limits["mde_tile"]["cells"]),
                                                                 count(limits["mde_top"]["cells"])),
-                 "%s each" % count(tile.figure("logic_cells")),
-                 "%s own, %s in all" % (count(top.figure("logic_cells")), count(top.figure("all_levels_cells"))),
-                 "sign-off size, levels"))
+                 "%s each" % count(tile.figure("logic_cells")), top_cells, "sign-off size, levels"))
     area = {}
     for level, report in (("mde_tile", tile), ("mde_top", top)):
         bound = [goal["max"] for goal in limits[level].get("goal", []) if goal["figure"] == "die_area_um2"]
@@ -779,15 +797,26 @@ def main():
     parser.add_argument("--tile-run", help="the tile's run, when it differs")
     parser.add_argument("--tile-commit", help="the tile's commit, when it differs")
     parser.add_argument("--own-log", help="saved output of make own-checks")
+    parser.add_argument("--top-run", help="the top's sign-off folder under signoff/, such as mde_top.eco")
+    parser.add_argument("--top-def", help="the DEF that the top's run signed off")
+    parser.add_argument("--own-dir", help="the top's own-check outputs (flat/, scan_shift/mde_top/, xcheck/)")
     args = parser.parse_args()
     for commit in filter(None, (args.commit, args.tile_commit)):
         if not re.fullmatch(r"[0-9a-f]{7,40}", commit):
             raise Failure("%r is not a commit hash" % commit)
 
+    # A changed top needs its run, its DEF and its own checks together, so
+    # that none of them is taken from the routed top without notice.
+    changed = (args.top_run, args.top_def, args.own_dir)
+    if any(changed) and not all(changed):
+        raise Failure("--top-run, --top-def and --own-dir go together")
+    own_dir = args.own_dir or os.path.join(args.build, "own")
+
     # Reports and the layouts they signed off
-    reports = {level: Report(args.build, level) for level in LEVELS}
+    reports = {"mde_tile": Report(args.build, "mde_tile"), "mde_top": Report(args.build, "mde_top", args.top_run)}
     limits = {level: read_limits(level) for level in LEVELS}
-    layouts = {level: check_layout(args.build, reports[level]) for level in LEVELS}
+    layouts = {"mde_tile": check_layout(args.build, reports["mde_tile"]),
+               "mde_top": check_layout(args.build, reports["mde_top"], args.top_def)}
     for report in reports.values():
         check_constraints(report)
     newest = max(time for _, time in layouts.values())
@@ -796,11 +825,15 @@ def main():
     timings = {level: Timing(reports[level]) for level in LEVELS}
 
     # Own checks
-    say("own checks under %s" % os.path.join(args.build, "own"))
-    flat = parse_flat(args.build, newest)
-    scans = {"mde_tile": parse_scan(args.build, "mde_tile", layouts["mde_tile"][1]),
-             "mde_top": parse_scan(args.build, "mde_top", newest)}
-    xcheck = parse_xcheck(args.build)
+    say("own checks under %s" % own_dir)
+    if args.own_dir:
+        say("the tile's scan shift under %s" % os.path.join(args.build, "own"))
+    flat = parse_flat(own_dir, newest)
+    if args.top_run:
+        check_flat_run(own_dir, args.top_run)
+    scans = {"mde_tile": parse_scan(os.path.join(args.build, "own"), "mde_tile", layouts["mde_tile"][1]),
+             "mde_top": parse_scan(own_dir, "mde_top", newest)}
+    xcheck = parse_xcheck(own_dir)
     own = None
     if args.own_log:
         say("reading %s" % args.own_log)
@@ -809,6 +842,16 @@ def main():
         cross_check(own, flat, scans)
     else:
         say("no --own-log, so the rows of targets, ir-sum and router-rules stay unmeasured")
+
+    # Take the top's clock slew from the base layout only while the change
+    # leaves every cell and the clock tree where they were
+    if args.top_run:
+        top = reports["mde_top"]
+        changes = {name: top.figure(name) for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved")}
+        tree = top.item("frozen", "clock_tree")
+        if any(changes.values()) or tree.get("status") != "pass":
+            raise Failure("%s: %s, clock tree %s, so the base layout's clock slew no longer holds"
+                          % (top.path, ", ".join("%s %g" % item for item in changes.items()), tree.get("text")))
 
     rows = build_rows(reports, limits, timings, flat, scans, xcheck, own)
 
@@ -821,11 +864,19 @@ def main():
     else:
         source = "Tile from sign-off %s at commit %s, top from sign-off %s at commit %s" % (
             tile_run, tile_commit, args.run, args.commit)
+    if args.top_run:
+        source += ", top from signoff/%s" % args.top_run
     verdicts = "tile %s, top %s" % tuple(reports[level].data["verdict"] for level in LEVELS)
-    failed = ["%s %s" % (level, text) for level in LEVELS for text in reports[level].failed_items()]
+    failed = ["%s %s" % (reports[level].run, text) for level in LEVELS for text in reports[level].failed_items()]
     if failed:
         verdicts += " (%s)" % "; ".join(failed)
-    print_table("%s (%s), %s" % (source, hashes, verdicts), rows)
+    caption = "%s (%s), %s" % (source, hashes, verdicts)
+
+    # Name the base layout as the source of the top's clock slew, which still
+    # holds for a changed top because a metal-only change keeps every cell.
+    if args.top_run:
+        caption += ". The top's clock slew comes from the ECO rounds of the base layout, whose cells the change keeps"
+    print_table(caption, rows)
     unmeasured = sum(cell.startswith("not measured") or " not measured" in cell for row in rows for cell in row)
     say("%d rows, %d cells not measured" % (len(rows), unmeasured))
     return 0
