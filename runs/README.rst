@@ -380,3 +380,43 @@ Each row names its record.
      - 0
      - 9,345
      - :doc:`009_spares_revision`
+   * - 36
+     - top
+     - release 1.3's change on run 35's routed top; sign-off's ``equiv``, ``rtl``, ``frozen`` and ``timing`` only: all pass, ``ahb_rst_n`` to ``ahb_hresp`` +18.9 ps at SS
+     - +13.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,345
+     - :doc:`010_error_response`
+   * - 37
+     - top
+     - the change with the reset pin ahead of its repair buffers and a NAND2 and inverter to ``ahb_hresp``; sign-off's ``timing``: pass, that path +159.4 ps at SS
+     - +13.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,345
+     - :doc:`010_error_response`
+   * - 38
+     - top
+     - whole sign-off of the changed top on the development build: 29 pass, ``levels`` (copied tile run) and ``record`` (no row yet) fail
+     - +13.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,345
+     - :doc:`010_error_response`
+   * - 39
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``444f63e`` (release 1.3): tile PASS, release 1.2 top PASS, changed top PASS
+     - +13.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,345
+     - :doc:`010_error_response`

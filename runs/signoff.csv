@@ -31,3 +31,20 @@ mde_top,setup_slack_ns,0.013251
 mde_top,synth_cells,35543
 mde_top,timed_endpoints,71393
 mde_top,wire_length_um,733870
+mde_top.eco,bench_block_cycles,64
+mde_top.eco,bench_decision_latency,12
+mde_top.eco,bench_lanes,16
+mde_top.eco,block_cycles_x_lanes,1024
+mde_top.eco,cell_area_um2,9344.63
+mde_top.eco,core_area_um2,89900.7
+mde_top.eco,die_area_um2,89900.7
+mde_top.eco,excepted_endpoints,6422
+mde_top.eco,exceptions,17
+mde_top.eco,hold_slack_ns,0.007192
+mde_top.eco,max_delays_ns,0.888
+mde_top.eco,period_ns,0.888
+mde_top.eco,power_mw,139.711
+mde_top.eco,setup_slack_ns,0.013851
+mde_top.eco,synth_cells,35604
+mde_top.eco,timed_endpoints,71400
+mde_top.eco,wire_length_um,734134
