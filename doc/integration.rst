@@ -2000,7 +2000,7 @@ every base layer as it is:
    ``make eco-rehearsal`` does for a flipped revision bit, then sign off
    both levels again.
 
-Release 1.3 was made this way, as the next section describes.
+Release 1.3 was made this way, as the next section describes. Its figures are from run 39.
 
 Release 1.3
 -----------
