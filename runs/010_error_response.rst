@@ -105,8 +105,8 @@ configurations:
    SIGNOFF PASS mde_top.eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 The checkout stood in a folder without the locked limits beside it, so
-sign-off's ``lock`` check had nothing to compare in run 39 ("there is no
-../shared/lock"). ``signoff lock`` and ``signoff run --only lock`` of the
+sign-off's ``lock`` check had nothing to compare in run 39 and reads not
+applicable. ``signoff lock`` and ``signoff run --only lock`` of the
 three configurations on a checkout of the same commit beside the locked
 limits passed (``0 of 29 locked files are missing or changed``), and the
 RTL, testbench and model of that commit are release 1.2's. ``record``
