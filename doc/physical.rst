@@ -442,9 +442,10 @@ and writes the map of the spares that it used to
 ``build/eco/mde_top/spare_map.tsv``. No cell is added, removed, moved or
 resized.
 
-The map below is from run 39, which made the change on release 1.2 rebuilt to run 35's routed top. The address bits
-are written as the word address ``w = ahb_haddr[11:2]``, and the state bits
-as ``s1`` and ``s0`` (idle 00, pending 01, first 11, second 10).
+The map below is from run 39, which made the change on release 1.2 rebuilt
+to run 35's routed top. The address bits are written as the word address
+``w = ahb_haddr[11:2]``, and the state bits as ``s1`` and ``s0`` (idle 00,
+pending 01, first 11, second 10).
 
 .. list-table::
    :header-rows: 1
