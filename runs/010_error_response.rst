@@ -476,10 +476,18 @@ and ``make handoff-eco-readback`` read them back: ``read_views PASS: 2
 abstracts and 6 Liberty views``, and ``ahb_hresp`` is timed from
 ``ahb_clk`` at SS, TT and FF. The abstract equals release 1.2's.
 
+Rehearsal
+~~~~~~~~~
+
+The flip of the rehearsal now uses the proc of the change
+(``flow/common/revision.tcl``), and its summary the shared DEF reader.
+``make eco-rehearsal`` on run 39's routed top gave the same result as on
+run 34's: ``eco: 1 nets rerouted, 2 wire and via segments removed and 2
+added: _35715_``, frozen, DRC (0 violations) and LVS (0 shorts, 0 of 67,142
+nets open) passing, ``eco: PASS``.
+
 Not checked
 ~~~~~~~~~~~
 
 - ``lock`` in run 39 itself, for the reason above.
-- ``make eco-rehearsal`` end to end after its refactoring (README, "Known
-  weaknesses").
 - The one-edge reset pulse and ``ahb_hsize`` 3 cases of the testbench.
