@@ -110,14 +110,7 @@ xcheck-eco-fault:
 crossing-eco:
 	@$(call eco_inputs,crossing-eco,$(ECO_OWN_RTL) $(ECO_CROSSING_BENCH))
 	@$(call eco_header,crossing-eco)
-	@mkdir -p $(ECO_OWN)/crossing
-	@printf '%s\n' $(ECO_OWN_RTL) $(ECO_CROSSING_BENCH) > $(ECO_OWN)/crossing/files.f
-	@failed=0; for run in $(CROSSING_RUNS); do \
-		log=$(ECO_OWN)/crossing/$${run%:*}.log; echo "crossing: +test=$${run%:*} +seed=$${run#*:}, log in $$log"; \
-		$(call simulate,$(ECO_OWN)/crossing/files.f,mde_tb) +test=$${run%:*} +seed=$${run#*:} > $$log 2>&1 || true; \
-		grep -E '^crossing|^BENCH' $$log || echo "crossing: no verdict in $$log"; \
-		{ grep -q '^BENCH PASS' $$log && grep -q '^crossing PASS' $$log; } || failed=$$((failed + 1)); \
-	done; echo "crossing: $$failed of $(words $(CROSSING_RUNS)) runs failed"; test $$failed -eq 0
+	@$(call crossing_runs,$(ECO_OWN)/crossing,$(ECO_OWN_RTL) $(ECO_CROSSING_BENCH))
 
 # Clock gating of the patched AHB slave against release 1.0, on mapped words
 # The other gating tasks read untouched units, which untouched-eco holds to the tree.
@@ -147,16 +140,7 @@ formal-gating-eco-fault:
 
 # Flat timing and skew of the changed top with the tile, from both sign-off runs
 flat-timing-eco:
-	@mkdir -p $(ECO_OWN)/flat
-	@failed=0; for session in $(FLAT_SESSIONS); do \
-		corner=$${session%:*}; mode=$${session#*:}; log=$(ECO_OWN)/flat/$${corner}_$${mode}.log; \
-		echo "flat-timing-eco: $$corner $$mode, log in $$log"; \
-		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(ECO_OWN)/flat FLAT_SIGNOFF=$(ECO_SIGNOFF) FLAT_TOP_RUN=$(ECO_TOP_RUN) \
-			$(call layout,scripts/flat_timing.tcl) > $$log 2>&1 || true; \
-		grep -E '^flat: (SS|FF)|^flat: read|^flat_timing' $$log || echo "flat_timing FAIL: $$corner $$mode gave no verdict"; \
-		grep -q '^flat_timing PASS' $$log || failed=$$((failed + 1)); \
-	done; \
-	echo "flat-timing-eco: $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; test $$failed -eq 0
+	@$(call flat_sessions,flat-timing-eco,$(ECO_OWN)/flat,FLAT_SIGNOFF=$(ECO_SIGNOFF) FLAT_TOP_RUN=$(ECO_TOP_RUN))
 
 # Static drop summed on every tile copy of the changed top
 # The top's netlist is named, so that a run without one cannot fall back to release 1.2's.

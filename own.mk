@@ -86,15 +86,18 @@ xcheck-fault:
 CROSSING_BENCH := model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv tests/crossing_check.sv
 CROSSING_RUNS := resets:7 commit:9
 
-crossing:
-	@mkdir -p $(OWN)/crossing
-	@printf '%s\n' $(OWN_RTL) $(CROSSING_BENCH) > $(OWN)/crossing/files.f
-	@failed=0; for run in $(CROSSING_RUNS); do \
-		log=$(OWN)/crossing/$${run%:*}.log; echo "crossing: +test=$${run%:*} +seed=$${run#*:}, log in $$log"; \
-		$(call simulate,$(OWN)/crossing/files.f,mde_tb) +test=$${run%:*} +seed=$${run#*:} > $$log 2>&1 || true; \
+# Run the crossing bench's tests on a file list in a folder
+# $(call crossing_runs,DIR,FILES)
+crossing_runs = mkdir -p $(1); printf '%s\n' $(2) > $(1)/files.f; \
+	failed=0; for run in $(CROSSING_RUNS); do \
+		log=$(1)/$${run%:*}.log; echo "crossing: +test=$${run%:*} +seed=$${run\#*:}, log in $$log"; \
+		$(call simulate,$(1)/files.f,mde_tb) +test=$${run%:*} +seed=$${run\#*:} > $$log 2>&1 || true; \
 		grep -E '^crossing|^BENCH' $$log || echo "crossing: no verdict in $$log"; \
 		{ grep -q '^BENCH PASS' $$log && grep -q '^crossing PASS' $$log; } || failed=$$((failed + 1)); \
 	done; echo "crossing: $$failed of $(words $(CROSSING_RUNS)) runs failed"; test $$failed -eq 0
+
+crossing:
+	@$(call crossing_runs,$(OWN)/crossing,$(OWN_RTL) $(CROSSING_BENCH))
 
 # Load the crossing set one AHB cycle after the request in a copy of the RTL
 crossing-fault:
@@ -130,16 +133,20 @@ load-rates:
 
 # Flat timing of the whole hierarchy, one corner and mode a session
 
-flat-timing:
-	@mkdir -p $(OWN)/flat
-	@failed=0; for session in $(FLAT_SESSIONS); do \
-		corner=$${session%:*}; mode=$${session#*:}; log=$(OWN)/flat/$${corner}_$${mode}.log; \
-		echo "flat-timing: $$corner $$mode, log in $$log"; \
-		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(OWN)/flat $(call layout,scripts/flat_timing.tcl) > $$log 2>&1 || true; \
-		grep -E '^flat: (SS|FF)|^flat_timing' $$log || echo "flat_timing FAIL: $$corner $$mode gave no verdict"; \
+# Run flat timing in every session into a folder, with further settings of the script
+# $(call flat_sessions,NAME,DIR,SETTINGS)
+flat_sessions = mkdir -p $(2); \
+	failed=0; for session in $(FLAT_SESSIONS); do \
+		corner=$${session%:*}; mode=$${session\#*:}; log=$(2)/$${corner}_$${mode}.log; \
+		echo "$(1): $$corner $$mode, log in $$log"; \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(2) $(3) $(call layout,scripts/flat_timing.tcl) > $$log 2>&1 || true; \
+		grep -E '^flat: (SS|FF)|^flat: read|^flat_timing' $$log || echo "flat_timing FAIL: $$corner $$mode gave no verdict"; \
 		grep -q '^flat_timing PASS' $$log || failed=$$((failed + 1)); \
 	done; \
-	echo "flat-timing: $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; test $$failed -eq 0
+	echo "$(1): $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; test $$failed -eq 0
+
+flat-timing:
+	@$(call flat_sessions,flat-timing,$(OWN)/flat,)
 
 # Time the function mode with a core clock a third faster than specified
 flat-timing-fault:
