@@ -4,12 +4,13 @@
 import argparse
 import fnmatch
 import glob
-import hashlib
 import json
 import os
 import re
 import sys
 import tomllib
+
+from signoff_inputs import sha256
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("mde_tile", "mde_top")
@@ -73,14 +74,6 @@ def read_text(path):
         raise Failure("no file %s" % path)
     with open(path) as file:
         return file.read()
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 class Report:
