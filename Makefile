@@ -156,6 +156,7 @@ doc-pictures: $(BUILD)/mde_tile/6_final.png $(BUILD)/eco/mde_top/6_final.png
 
 # The tile's views for the top, one corner a session
 $(BUILD)/mde_tile/views.sdc: constraints/mde_tile.func.sdc
+	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
 $(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(SLEW_LIB) $(FLOW_LIB) FORCE

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ahb_clk",

@@ -9,7 +9,7 @@ set scan_input 620     ;# scan enable and chain heads, straight from the top's w
 set scan_output 620    ;# chain tails, straight to the top's west ports, likewise
 
 # core clock
-create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name core_clk -period 800 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -1,7 +1,7 @@
 # Engine top level, function mode
 
 # core and AHB clocks
-create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name core_clk -period 800 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 create_clock -name ahb_clk -period 2000 [get_ports ahb_clk]
@@ -91,13 +91,13 @@ set_output_delay {*}$ahb_outside -max 800 $ahb_out
 set_output_delay {*}$ahb_outside -min 0 $ahb_out
 
 # Bound the core reset input by one core period into its synchronizer, because it falls at any time
-set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]
+set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]
 
 # Bound the commit request into its synchronizer by one core period
 set request [get_cells u_cfg_ahb.cross_req*]
 set request_sync [get_cells u_cfg_core.u_req_sync.stage1*]
-set_max_delay 888 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay 800 -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
 
 # Bound the crossing set into the core's copy by one core period
@@ -105,11 +105,11 @@ set_false_path -hold -from $request -to $request_sync
 # the set last changed, so the set is stable when it is taken.
 set crossing_set [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}]
 set core_copy [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]
-set_max_delay 888 -ignore_clock_latency -from $crossing_set -to $core_copy
+set_max_delay 800 -ignore_clock_latency -from $crossing_set -to $core_copy
 set_false_path -hold -from $crossing_set -to $core_copy
 
 # Bound the acknowledge and the two status bits into their synchronizers by one core period
 set core_status [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}]
 set status_sync [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]
-set_max_delay 888 -ignore_clock_latency -from $core_status -to $status_sync
+set_max_delay 800 -ignore_clock_latency -from $core_status -to $status_sync
 set_false_path -hold -from $core_status -to $status_sync

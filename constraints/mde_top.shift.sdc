@@ -64,7 +64,7 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_out
 # Bound the commit request into its synchronizer by one core period
 set request [get_cells u_cfg_ahb.cross_req*]
 set request_sync [get_cells u_cfg_core.u_req_sync.stage1*]
-set_max_delay 888 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay 800 -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
 
 # Bound the crossing set into the core's copy by one core period
@@ -72,11 +72,11 @@ set_false_path -hold -from $request -to $request_sync
 # the set last changed, so the set is stable when it is taken.
 set crossing_set [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}]
 set core_copy [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]
-set_max_delay 888 -ignore_clock_latency -from $crossing_set -to $core_copy
+set_max_delay 800 -ignore_clock_latency -from $crossing_set -to $core_copy
 set_false_path -hold -from $crossing_set -to $core_copy
 
 # Bound the acknowledge and the two status bits into their synchronizers by one core period
 set core_status [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}]
 set status_sync [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]
-set_max_delay 888 -ignore_clock_latency -from $core_status -to $status_sync
+set_max_delay 800 -ignore_clock_latency -from $core_status -to $status_sync
 set_false_path -hold -from $core_status -to $status_sync
