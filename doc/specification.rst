@@ -7,9 +7,18 @@ reports the one of lowest cost, where the cost weighs the distortion that
 exceeds a just-noticeable-difference (JND) threshold against the candidate's
 rate. Two engines serve the encoder, one for each pipe.
 
-The engine is built in ASAP7 at 1.125 GHz as the top level ``mde_top``, which
+The engine is built in ASAP7 at 1.25 GHz as the top level ``mde_top``, which
 holds eight copies of the hardened evaluator tile ``mde_tile`` and a spine of
 15 SRAMs with the shared logic. Ports and registers are in :doc:`interface`.
+
+The tree builds release 2.0, the 1.25 GHz speed grade. Releases 1.0 to 1.3
+run at 1.125 GHz, and releases 1.2 and 1.3 build from their own commits
+(``57978fa`` and ``444f63e``). Release 2.0 is a new layout of every layer,
+and its RTL holds the AHB ERROR response that release 1.3 made in metal. The
+function, the ports, the memories, the partitions, the test scheme and the
+order of the floorplan are those of release 1.3. Where a figure differs
+between the grades, this specification gives both and says which is which,
+and "Release 2.0" below gives the targets of the faster grade.
 
 Release 1.0's RTL was frozen at commit ``c67644d``. The freeze was lifted for
 the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
@@ -17,10 +26,14 @@ and holds again from release 1.1's first full sign-off run (run 18, whose RTL
 is that of commit ``76dff5a``). The freeze was lifted again for release 1.2's
 ``ID`` register and its revision tie pairs alone (see "Revision register and
 spare cells"), and holds again from release 1.2's first full sign-off run
-(run 28, at commit ``9c08398``). Release 1.3 leaves the freeze in place,
-because its RTL change is a patch applied to a copy of the sources (see
-"Release 1.3" under "Revision register and spare cells"). An RTL change needs
-a reason from a report, a review or a failing test, recorded in ``runs/``.
+(run 28, at commit ``9c08398``). Release 1.3 left the freeze in place,
+because its RTL change was a patch applied to a copy of the sources (see
+"Release 1.3" under "Revision register and spare cells"). Release 2.0 lifts
+the freeze for the pipeline changes that its period needs and for the ERROR
+response, which moves from that patch into the RTL (see "Release 2.0"). The
+freeze holds again from release 2.0's first full sign-off run. An RTL change
+needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 Cost
 ----
