@@ -141,30 +141,45 @@ At ``LANES`` samples a cycle a candidate takes ``256/LANES`` cycles and a block
 stall on any link costs throughput. Throughput is measured with sources that
 never stall.
 
-The decision latency, from the last candidate beat at the tile's pins to
-``dec_valid`` (:doc:`interface`, "Decision"), is budgeted with one spare cycle
-in the tile:
+The decision latency is counted from the last candidate beat at the tile's
+pins to ``dec_valid`` (:doc:`interface`, "Decision"), and its limit is 14
+cycles. The stages are:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cycles
-   * - tile: input register, residual and threshold, square, two adder-tree
-       stages, accumulate and rate term, output register
+     - Releases 1.x
+     - Release 2.0
+   * - tile: input register, residual, threshold, square and adder tree,
+       accumulate and rate term, output register
      - 7
+     - 8
    * - tile to spine register
+     - 1
      - 1
    * - selector: tile best, two tree stages
      - 3
+     - 3
    * - decision output register
+     - 1
      - 1
    * - decision latency
      - 12
+     - 13
    * - spare cycle in the tile
      - 1
-   * - budget (limit 14)
+     -
+   * - budget
      - 13
+     - 13
+
+In releases 1.x the residual, threshold, square and adder tree take four
+stages, and 12 cycles is the latency that every sign-off run of them
+measured. The budget of 1.x held a spare tile cycle that the pipeline did not
+use. Release 2.0 spends that cycle on a fifth stage for the threshold, square
+and adder tree, which its period needs (see "Release 2.0"), so its latency is
+13 cycles and the last cycle of the limit is kept in hand.
 
 This holds only while the last candidate beat never waits for its broadcast
 beat. The broadcast runs ahead of the candidates by the FIFO, and the
@@ -266,7 +281,7 @@ Clocks, resets and modes
      - Domain
    * - core
      - ``core_clk``
-     - 0.888 ns
+     - 0.800 ns (0.888 ns in releases 1.x)
      - 27 ps, 10 ps
      - tiles, datapath, SRAMs
    * - AHB
@@ -282,14 +297,17 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift``. ASAP7's scan flop has no asynchronous
 reset, so no flop uses one and every register is reset at a clock edge. The
-one reset that acts without an edge is release 1.3's gate of ``ahb_hresp`` by
-the pin ``ahb_rst_n``. The crossings are the core reset input, the commit
-request, acknowledge and crossing set, and the ``CORE_IN_RESET`` and
-``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one core
-period. ``ahb_rst_n`` is released synchronously, so it is timed as an input of
-``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer only
-keeps an assertion near a clock edge from splitting a register. The budgets of
-release 1.3's new paths are given under "Release 1.3".
+one reset that acts without an edge is the gate of ``ahb_hresp`` by the pin
+``ahb_rst_n`` in the ERROR response. The crossings are the core reset input,
+the commit request, acknowledge and crossing set, and the ``CORE_IN_RESET``
+and ``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one
+core period. ``ahb_rst_n`` is released synchronously, so it is timed as an
+input of ``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer
+only keeps an assertion near a clock edge from splitting a register. The paths
+of the ERROR response are timed like every other AHB path, with 800 ps outside
+the engine at the inputs and at the outputs in the 2.0 ns period, so the path
+from ``ahb_rst_n`` to ``ahb_hresp`` keeps 400 ps of the period before the
+clock uncertainty.
 
 Clock gating
 ------------
