@@ -893,6 +893,180 @@ uncertainty. The path from ``ahb_rst_n`` to ``ahb_hresp`` must fit within
 800 ps at the input and 800 ps at the output, which leaves it 400 ps of the
 period before the clock uncertainty.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade of the same engine. The encoder's next
+part runs its core clock at 1.25 GHz, which gives each engine 11% more blocks
+a second than release 1.3. ``ID`` reads ``0x4D44_0200`` (:doc:`interface`,
+"Registers").
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Releases 1.x
+     - Release 2.0
+   * - core clock
+     - 0.888 ns
+     - 0.800 ns at SS (0.63 V, 100 C), hold at FF, uncertainty 27 ps
+       setup and 10 ps hold
+   * - AHB clock and shift clock
+     - 2.0 ns asynchronous, 10 ns
+     - unchanged
+   * - external delays
+     - candidate links 400 ps in and out, source and every port without a
+       figure of its own 355 ps, above row 480 ps in and out, decision
+       output 445 ps, AHB 800 ps
+     - unchanged
+   * - reset and configuration crossings
+     - at most 0.888 ns
+     - at most 0.800 ns
+   * - decision latency, throughput (``block_cycles * lanes``)
+     - 14 cycles, 1,024
+     - unchanged
+   * - power at the virus load, TT, routed netlist
+     - tile 10.7 mW, engine 178 mW
+     - tile 11.8 mW, engine 197 mW, with leakage below 0.8 mW a tile and
+       7 mW for the engine
+   * - SRAM power for the drop
+     - 2 mW a 256x32, 5 mW a 256x128
+     - 2.22 mW a 256x32, 5.56 mW a 256x128
+   * - static drop, utilization, aspect ratio, routing layers, M6 share,
+       channels, SLVT share, skew, scan chains
+     - as in the requirements
+     - unchanged
+   * - die area
+     - tile 6,500 um2, top 96,700 um2 at most
+     - unchanged
+
+The external delays keep their figures in picoseconds, because they are
+mostly the neighbours' clock-to-output and wires, which do not shrink with
+the period. Every timing budget of release 2.0 is therefore smaller than the
+same budget at 0.888 ns, and hold does not depend on the period, so a design
+that meets release 2.0's timing targets also meets those of release 1.x at
+1.125 GHz.
+
+Power and SRAM power scale with the clock by 1.25/1.125. The power targets
+are release 1.1's with their dynamic part scaled and rounded down. A design at
+the new target draws 0.9 times the target plus 0.1 times its leakage at
+1.125 GHz, so it also meets release 1.1's targets while its leakage stays
+below the figures of the table, which sign-off's power report gives. The SRAM
+models draw about 3.50 mW each at 1.25 GHz (3.03 mW at the clock pin at
+1.125 GHz, scaled, and 0.13 mW of leakage), which covers the 2.22 mW of the
+256x32, so the analysis adds 2.1 mW to each 256x128 and nothing to the
+256x32.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budget that a port leaves to the engine is the core period less the
+27 ps setup uncertainty and the external delay.
+
+.. list-table:: Budget left to the engine (ps)
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - At 0.888 ns
+     - At 0.800 ns
+   * - candidate inputs and ``cand<t>_ready``
+     - 400
+     - 461
+     - 373
+   * - source link
+     - 355
+     - 506
+     - 418
+   * - above-row ports
+     - 480
+     - 381
+     - 293
+   * - decision output
+     - 445
+     - 416
+     - 328
+
+The above-row ports are the hardest. Their worst path used 362 ps in run 39,
+so their registers must sit at the west edge with little more than a buffer
+between each and its pin. The tile's port budgets are derived again from the
+top's wires.
+
+Where the time went at 0.888 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 35's routed layouts, timed again at SS with the same parasitics, show
+where 88 ps less period bites. In the tile, 81 of about 5,000 register inputs
+have less than 88 ps of slack, the worst at +29.3 ps. They are the rate term
+(lambda times rate, a 24 by 16 bit product, into ``u_rate_term.low_q`` and
+``high_q``), the top bits of the lane squarers and the group sums of the
+adder tree. In the top, 290 register inputs have less than 88 ps, the worst
+at +31.5 ps. That path is the selector's cost comparison, a ripple of about
+fifteen AOI and OAI stages from ``u_select.spine_value_q`` into
+``u_select.done_q``, whose launch clock arrives 40 ps after its capture clock,
+with two hold buffers on it. The top's core tree inserts about 400 to 440 ps,
+so the 5% derate on each side costs about 40 ps wherever launch and capture
+share little of the tree.
+
+RTL changes
+~~~~~~~~~~~
+
+These paths are mended in the RTL, before the layout:
+
+* The rate term's product is needed only once a candidate's 16 beats have
+  been summed, so it is pipelined over two or three stages with no added
+  latency.
+* The lane's threshold and square and the adder tree are balanced again
+  across one added tile stage (see "Throughput and latency").
+* The selector's comparison becomes a tree inside its three cycles.
+* The ERROR response of release 1.3 is part of the RTL, and the revision tie
+  pairs give ``MAJOR`` 2 and ``MINOR`` 0.
+
+A stage added to the broadcast path would lengthen the credit round trip, and
+``BCAST_DEPTH`` must still cover it, so that ``block_cycles`` stays 64.
+
+Layout
+~~~~~~
+
+Placement sees ideal clocks, so it shows neither the skew nor the derate on
+the clock paths of the routed layout. The gap between placed and routed worst
+slack at each level is taken from release 1.3's own runs, and placed timing at
+SS, with scan flops, clock gates, derate and uncertainty in, must come within
+about 5% of the period once that gap is subtracted. The first clock tree
+confirms it before the RTL is frozen.
+
+The tile is sized again to 58% from its new synthesis area plus its spares,
+as in release 1.2, and the top is floorplanned again around it by the same
+scripts. The top's clock tree is built for a shorter insertion delay, with its
+first branch point near the middle of the spine but beside the source and JND
+SRAMs, not over them. That block is the spine's hot spot (about 46 mW at
+1.25 GHz), and the top's clock cells have a drop share of 1.0%. Spare cells
+and revision tie pairs are placed as in release 1.2, with every cluster free.
+In release 1.3 the tile's 16 chains hold 5,019 flops (longest 314), so some
+1,300 flops can be added before a chain passes 400.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is locked at release 1.3's content, so the faster engine is
+judged by the same tests, the ``errors`` and ``error_resets`` runs included.
+The model is not locked, because its ``ID`` changes, and that is its only
+change. Coverage stays at 100% and the mutation scores at release 1.3's or
+better.
+
+Sign-off gives every bench run the period of the first clock unless the run
+names its own ``+period_ns`` first. At 0.800 ns the AHB clock's 2.0 ns is
+exactly 5/2 core periods, so its edges meet the core clock at only two
+phases, where 0.888 ns gives 111. The ``workload`` run, which gives the
+activity for power, runs at 0.800 ns. The runs that cross between the clocks
+(``resets``, ``commit``, ``regs``, ``errors`` and ``error_resets``) run at a
+core period within 1% of 0.800 ns that keeps the edges walking, for example
+0.798 ns (1,000 phases on a 1 ps step), and again at 0.888 ns. Each run's log
+shows the period that it used.
+
 Test
 ----
 
