@@ -561,7 +561,7 @@ about half as much again. A gated flop saves that share in every cycle in
 which its group does not load. A gate costs about as much as one flop, which
 is taken off each row. By that measure the groups save:
 
-.. list-table:: Estimated saving at the virus load, TT
+.. list-table:: Estimated saving at the virus load, TT, 1.125 GHz
    :header-rows: 1
 
    * - Group
@@ -597,7 +597,8 @@ load on the routed netlist at TT. The estimate comes to about 9.1 mW a tile
 and 155 mW for the engine. The targets of release 1.1 are at most 10.7 mW a
 tile (20% below release 1.0) and at most 178 mW for the engine (10% below),
 both measured as above, with every other target of this specification still
-met.
+met. These figures are at 1.125 GHz and hold for releases 1.x. Release 2.0's
+targets are given under "Release 2.0".
 
 Revision register and spare cells
 ---------------------------------
@@ -865,33 +866,31 @@ The power targets of release 1.1 under "Power" still hold with the spares.
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 is the first change of metal alone, made on the routed top of
+Release 1.3 was the first change of metal alone, made on the routed top of
 release 1.2. It answers a transfer to an unmapped address with the two-cycle
-ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
+ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which took two
 ``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
 from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
 80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
-tie pair is moved from the low output to the high one. Its RTL change is a
-patch applied to a copy of the sources, so the tree's own sources still
-build release 1.2.
+tie pair was moved from the low output to the high one. Its RTL change was a
+patch applied to a copy of release 1.2's sources, and release 1.3 builds from
+its commit. Release 2.0 holds the same response in its RTL, so it needs no
+patch.
 
-The spares that the change connects are listed by name in the physical
+The spares that the change connected are listed by name in the physical
 design guide, in its section on release 1.3. The spare-cell check of the
-changed top names them and holds every other spare as placed in release 1.2.
+changed top named them and held every other spare as placed in release 1.2.
 
-The change is signed off with its own configuration,
-``signoff/mde_top.eco.toml``, which takes the same locked limits as release
-1.2's top. Its ``[frozen]`` table starts from the routed top of release 1.2
-and keeps the base layers, the ports, the pins and their order, the outline
-and the clock tree, and its goals allow no cell to be added, removed, moved
-or resized. The changed netlist is proved equivalent to the synthesized RTL
-of the patched copy. The new paths from ``ahb_haddr[11:2]``, ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` to the two state flops and to the D
-input of the ``ahb_hreadyout`` register are timed like the other AHB input
-paths, with an input delay of 800 ps in the 2.0 ns period and 60 ps of setup
-uncertainty. The path from ``ahb_rst_n`` to ``ahb_hresp`` must fit within
-800 ps at the input and 800 ps at the output, which leaves it 400 ps of the
-period before the clock uncertainty.
+The change was signed off with its own configuration, which took the same
+locked limits as release 1.2's top. Its ``[frozen]`` table started from the
+routed top of release 1.2 and kept the base layers, the ports, the pins and
+their order, the outline and the clock tree, and its goals allowed no cell to
+be added, removed, moved or resized. The changed netlist was proved
+equivalent to the synthesized RTL of the patched copy. The new paths from
+``ahb_haddr[11:2]``, ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` to
+the two state flops and to the D input of the ``ahb_hreadyout`` register, and
+the path from ``ahb_rst_n`` to ``ahb_hresp``, take the AHB budgets given
+under "Clocks, resets and modes", in both releases.
 
 Release 2.0
 -----------
