@@ -326,8 +326,8 @@ AHB-Lite
    * - ``ahb_hresp``
      - out
      - 1
-     - OKAY (0) or ERROR (1); always 0 in release 1.2, and in release 1.3
-       a response register gated by the pin ``ahb_rst_n``
+     - OKAY (0) or ERROR (1); a response register gated by the pin
+       ``ahb_rst_n`` (always 0 in release 1.2)
    * - ``ahb_hrdata``
      - out
      - 32
@@ -348,23 +348,22 @@ register appears at a second address. The mapped words are the lambda page
 words from ``0x120`` to ``0x13C`` and from ``0x14C`` to ``0xFFC`` are
 unmapped.
 
-The tree's own sources build release 1.2, and the RTL of release 1.3 is the
-patch in ``eco/``, applied to a copy of them. Release 1.2 ends a transfer to
-an unmapped word OKAY with no wait state, ignores its write and returns zero
-for its read. Release 1.3 answers it with the two-cycle ERROR response of
+A transfer to an unmapped word gets the two-cycle ERROR response of
 AHB-Lite. In the first cycle of the data phase ``ahb_hreadyout`` is low and
 ``ahb_hresp`` is high, and in the second cycle both are high. A write is
 ignored, and for a read ``ahb_hrdata`` is zero in both cycles. The second
 cycle is the address phase of the next transfer. The master can cancel that
 transfer by driving IDLE there, or go on with it, in which case it is taken in
-that cycle like any other.
+that cycle like any other. The response is part of the RTL of release 2.0.
+Release 1.3 gave the same response by a change of metal, and release 1.2
+ended such a transfer OKAY with no wait state, as the case table shows.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Release 1.2
-     - Release 1.3
+     - Releases 1.3 and 2.0
    * - read of an unmapped word, any ``ahb_hsize``
      - OKAY with no wait state, ``ahb_hrdata`` zero
      - the two ERROR cycles, ``ahb_hrdata`` zero
@@ -411,8 +410,8 @@ that cycle like any other.
      - no effect
      - no effect
 
-Release 1.3 holds the response in two registers on ``ahb_clk``, which take
-four states:
+The response is held in two registers on ``ahb_clk``, which take four
+states:
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +441,7 @@ four states:
 The edge that enters the first state loads ``ahb_hreadyout`` low, because the
 D input of its register is forced low whenever the next state is the first.
 ``ahb_hresp`` is the output of one response register ANDed with the pin
-``ahb_rst_n``, so release 1.3 has a combinational arc from ``ahb_rst_n`` to
+``ahb_rst_n``, so the top has a combinational arc from ``ahb_rst_n`` to
 ``ahb_hresp``. The top's Liberty view for hand-off must carry that arc,
 because a view that has ``ahb_hresp`` only as a register output leaves the
 path from the pin untimed in the chip.
@@ -460,7 +459,7 @@ Clocks, resets and test
    * - ``core_clk``
      - in
      - 1
-     - 1.125 GHz (0.888 ns)
+     - core clock, at the period of its grade (see "Speed grades")
    * - ``core_rst_n``
      - in
      - 1
@@ -552,13 +551,14 @@ Fields not listed read as zero.
    * - ``0x148``
      - ``ID``
      - R
-     - ``[31:16]`` ``DESIGN_CODE`` = ``0x4D44``, ``[15:8]`` ``MAJOR`` = 1,
-       ``[7:0]`` ``MINOR`` = 2 in release 1.2 and 3 in release 1.3
+     - ``[31:16]`` ``DESIGN_CODE`` = ``0x4D44``, ``[15:8]`` ``MAJOR`` = 2,
+       ``[7:0]`` ``MINOR`` = 0
 
 ``ID`` tells one release of the engine from another. It reads
-``0x4D44_0102`` in release 1.2 and ``0x4D44_0103`` in release 1.3, whose
-``MINOR`` bit 0 is moved from the low output of its revision tie pair to the
-high one. ``DESIGN_CODE`` is fixed for the engine. ``MAJOR`` and ``MINOR``
+``0x4D44_0200`` in release 2.0. Release 1.2 read ``0x4D44_0102``, and
+release 1.3 read ``0x4D44_0103``, because its ``MINOR`` bit 0 was moved from
+the low output of its revision tie pair to the high one. ``DESIGN_CODE`` is
+fixed for the engine. ``MAJOR`` and ``MINOR``
 are set by the layout's metal alone (see the integration guide), so a later
 release can change them without a new transistor layer. A write to ``ID``
 has no effect. A read of ``ID`` just after ``ahb_rst_n`` is released takes
@@ -620,7 +620,7 @@ Resets
    * - ``ahb_rst_n``
      - 4 ``ahb_clk`` cycles
      - the software registers, ``COMMIT_PENDING``, the request, the
-       acknowledge synchronizer and, in release 1.3, the ERROR response
+       acknowledge synchronizer and the ERROR response
      - the crossing set, the core's copy and all core-domain state; the core
        keeps running with its copy
 
@@ -642,7 +642,7 @@ the wait states of the case table under "AHB-Lite". ``ahb_hreadyout`` is a
 register, so it goes high at the first edge of ``ahb_clk`` with the pin low,
 not as the pin falls.
 
-The ERROR response of release 1.3 takes its reset from the pin as well. Its
+The ERROR response takes its reset from the pin as well. Its
 registers are cleared at every rising edge of ``ahb_clk`` at which
 ``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp`` is
 gated by the pin (see the case table under "AHB-Lite"). The synchronized copy
@@ -746,3 +746,39 @@ The broadcast sends a beat only when every tile has a credit. A tile starts
 from reset with ``BCAST_DEPTH`` credits, pairs each accepted candidate beat
 with the oldest FIFO beat, and returns one credit for each FIFO beat that it
 pairs. Costs leave each tile in the order of its candidates.
+
+Speed grades
+------------
+
+Release 2.0 runs the core clock faster than releases 1.x. The external
+delays at the ports keep their figures in picoseconds (see
+:doc:`specification`, "Release 2.0"), so the budget that each port leaves to
+the engine shrinks by the whole change of period. The figures that differ
+between the grades are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.x
+     - Release 2.0
+   * - ``core_clk``
+     - 1.125 GHz (0.888 ns)
+     - 1.25 GHz (0.800 ns)
+   * - budget left to the engine after the 27 ps setup uncertainty:
+       candidate links, source link, above-row ports, decision output
+     - 461, 506, 381 and 416 ps
+     - 373, 418, 293 and 328 ps
+   * - bound of the reset and configuration crossings
+     - 0.888 ns
+     - 0.800 ns
+   * - power at the virus load, TT, tile and engine
+     - 10.7 mW and 178 mW
+     - 11.8 mW and 197 mW
+   * - SRAM power for the drop, 256x32 and 256x128
+     - 2 mW and 5 mW
+     - 2.22 mW and 5.56 mW
+
+Function, ports, registers, reset lengths, the AHB clock and every other
+figure on this page are the same in both grades, except ``ID`` and the
+ERROR response of release 1.2 given above.
