@@ -702,3 +702,99 @@ no serious fault.
        of 14. The 12 cycles are the figure of the sign-off runs. The clock
        gating section no longer repeats it.
      - ``decision_latency`` over every run
+
+Release 2.0: a 1.25 GHz speed grade
+-----------------------------------
+
+Release 2.0 runs the core clock at 0.800 ns in a new layout of every layer,
+and takes release 1.3's ERROR response into the RTL. Rows 70 to 76 come from
+one reading of the changed plan against the requirements, which recomputed
+the port and internal budgets, the latency count, the derate and skew
+arithmetic, the power and SRAM power at 1.25 GHz, the tile's chain capacity
+and the claim that release 2.0 also meets the targets of release 1.x. The
+timing part of that claim, the drop, the SRAM power and the bound of the
+crossings were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 70
+     - The plan scaled the external delays with the period (candidate links
+       361 ps, source 320 ps, above row 433 ps, decision 401 ps). They are
+       mostly the neighbours' clock-to-output and wires, which do not
+       shrink. A candidate source built to 400 ps, feeding an engine signed
+       off at 361 ps, needs 400 + 412 + 27 = 839 ps against 800 ps and
+       fails by 39 ps at SS, and the other groups fail by 35 to 47 ps.
+     - serious
+     - The external delays keep the specification's figures in
+       picoseconds, and the locked limits change only the core period, the
+       crossings' bound and the SRAM power. The engine keeps 373, 418, 293
+       and 328 ps.
+     - sign-off's port budgets at 0.800 ns in the release run
+   * - 71
+     - The claim that release 2.0 also meets release 1.x's targets failed
+       for power. Only dynamic power scales with the clock, so a tile at a
+       target of 11.9 mW draws 0.9 x 11.9 + 0.1 x leakage, 10.71 mW or
+       more, at 1.125 GHz against 10.7 mW, and the engine 178.2 mW or more
+       against 178 mW.
+     - serious
+     - The targets are release 1.1's with their dynamic part scaled and
+       rounded down (11.8 mW and 197 mW), and the claim holds while leakage
+       stays below 0.8 mW a tile and 7 mW for the engine.
+     - sign-off's power figures and leakage at the virus load in the release
+       run
+   * - 72
+     - The testbench runs the AHB clock at 2.0 ns and takes the core period
+       from the run. 2000/800 = 5/2, so the AHB edges meet the core clock at
+       only two phases, where 0.888 ns gives 111, and the reset and crossing
+       tests in each cycle of a transfer between the clocks lose almost all
+       of their phase coverage.
+     - serious
+     - ``workload`` runs at 0.800 ns for the power activity. ``resets``,
+       ``commit``, ``regs``, ``errors`` and ``error_resets`` run at a period
+       within 1% of 0.800 ns that keeps the edges walking, and again at
+       0.888 ns, and each log shows its period.
+     - the bench runs of both design descriptions, with their periods, in CI
+       and the release run
+   * - 73
+     - Placement sees ideal clocks. The selector's path, +31.5 ps routed at
+       0.888 ns with its launch clock 40 ps late and about 40 ps of derate
+       on an unshared tree, shows about +111 ps placed, so +23 ps at
+       0.800 ns. It passes a placed criterion of 5% of the period and then
+       routes at about -57 ps.
+     - serious
+     - The gap between placed and routed worst slack at each level is taken
+       from release 1.3's runs and subtracted before placed timing is
+       judged, and the first clock tree confirms the result before the RTL
+       is frozen.
+     - the placed and first clock-tree timing of both levels in the run
+       records
+   * - 74
+     - Sizing the tile to 58% from its synthesis alone puts it about 0.4
+       points above the band once its 22 um2 of spares are placed, as
+       release 1.2 showed.
+     - minor
+     - The tile is sized from its synthesis area plus the spares.
+     - sign-off's placement figures and the utilization check of the tile
+       (``make check-tile``)
+   * - 75
+     - The clock tree's first branch point could sit in the spine's hot
+       spot, where the source and JND SRAMs draw about 46 mW at 1.25 GHz,
+       against the top's 1.0% share at clock cells.
+     - minor
+     - The first branch point is beside those SRAMs, not over them.
+     - ``make ir-sum`` (summed drop at clock cells) in the release run
+   * - 76
+     - The latency count was ambiguous. The budget of releases 1.x counted a
+       spare tile cycle that the pipeline does not use (row 69), so the
+       added tile stage makes 12 + 1 = 13 of 14, not 14.
+     - minor
+     - The specification gives both grades' stages, spends the spare cycle
+       on the added stage and keeps the last cycle in hand.
+     - ``decision_latency`` over every run

@@ -779,6 +779,5 @@ between the grades are:
      - 2 mW and 5 mW
      - 2.22 mW and 5.56 mW
 
-Function, ports, registers, reset lengths, the AHB clock and every other
-figure on this page are the same in both grades, except ``ID`` and the
-ERROR response of release 1.2 given above.
+Every other figure on this page, the AHB clock and the reset lengths
+included, is the same in both grades.
