@@ -31,7 +31,8 @@ because its RTL change was a patch applied to a copy of the sources (see
 "Release 1.3" under "Revision register and spare cells"). Release 2.0 lifts
 the freeze for the pipeline changes that its period needs and for the ERROR
 response, which moves from that patch into the RTL (see "Release 2.0"). The
-freeze holds again from release 2.0's first full sign-off run. An RTL change
+freeze holds again once the first clock tree of both levels has confirmed the
+placed timing (see "Layout" under "Release 2.0"). An RTL change
 needs a reason from a report, a review or a failing test, recorded in
 ``runs/``.
 
@@ -632,15 +633,15 @@ track. That wire never has to move another net. The supply rails on M1 cross
 the pair as they cross every cell.
 
 Synthesis also uses tie cells, for nets that it holds constant (for example
-``ahb_hresp``, which release 1.2 holds at OKAY, and the read data bits that
-no register sets). Those ties stay as synthesis places them; only the pairs
+the read data bits that no register sets, and in release 1.2 ``ahb_hresp``,
+which it held at OKAY). Those ties stay as synthesis places them; only the pairs
 and the clusters' ties are placed by the spare-cell step. A read of ``ID`` is
 timed like every other AHB read, with the port budget of 800 ps in the
 2.0 ns period. Timing takes a tie output as a constant, so a bit's gate is
-timed only for the value that the bit has. The two bits that read 1 in
-release 1.2 (``MAJOR[0]`` and ``MINOR[1]``) share their structure with the
-14 that read 0, and the read path has most of its 2.0 ns to spare, so a
-flipped bit needs no new timing closure.
+timed only for the value that the bit has. The one bit that reads 1 in
+release 2.0 (``MAJOR[1]``) shares its structure with the 15 that read 0, as
+``MAJOR[0]`` and ``MINOR[1]`` did in release 1.2, and the read path has most
+of its 2.0 ns to spare, so a flipped bit needs no new timing closure.
 
 Spare cells
 ~~~~~~~~~~~
@@ -819,10 +820,11 @@ a cluster, the mean of its cells' centres in the final layout, must lie
 within 5 um of the nearest register of its unit in the tile and within
 10 um in the top.
 
-Spare cells serve no function of release 1.2. They are the only such cells,
-and they are there for the metal-only changes below. The spare-cell check
-holds every cluster as placed in release 1.2; a later change that connects
-spares names them, and the check holds the rest.
+Spare cells serve no function of releases 1.2 and 2.0. They are the only
+such cells, and they are there for metal-only changes such as release 1.3.
+The spare-cell check holds every cluster as placed in the release's own
+layout. A later change that connects spares names them, and the check holds
+the rest.
 
 Every input of a spare cell is on the cluster's tie net, the flops' D
 included, except a flop's clock, scan enable and scan input. Gate outputs
@@ -845,7 +847,7 @@ above, before its share of the leaf buffer. In release 1.3 the spares that the
 change connects switch with the AHB transfers, and the engine target under
 "Power" is a goal of the change's sign-off.
 
-.. list-table:: Clock power of the spare flops, TT
+.. list-table:: Clock power of the spare flops, TT, 1.125 GHz
    :header-rows: 1
 
    * - Level
@@ -862,6 +864,7 @@ change connects switch with the AHB transfers, and the engine target under
      - 144 uW
 
 The power targets of release 1.1 under "Power" still hold with the spares.
+In release 2.0 the spares' clock power on ``core_clk`` scales by 1.25/1.125.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -944,8 +947,9 @@ Targets
 
 The external delays keep their figures in picoseconds, because they are
 mostly the neighbours' clock-to-output and wires, which do not shrink with
-the period. Every timing budget of release 2.0 is therefore smaller than the
-same budget at 0.888 ns, and hold does not depend on the period, so a design
+the period. No timing budget of release 2.0 is therefore larger than the same
+budget at 0.888 ns (those of the AHB clock and of shift mode are equal), and
+hold does not depend on the period, so a design
 that meets release 2.0's timing targets also meets those of release 1.x at
 1.125 GHz.
 
@@ -957,13 +961,17 @@ below the figures of the table, which sign-off's power report gives. The SRAM
 models draw about 3.50 mW each at 1.25 GHz (3.03 mW at the clock pin at
 1.125 GHz, scaled, and 0.13 mW of leakage), which covers the 2.22 mW of the
 256x32, so the analysis adds 2.1 mW to each 256x128 and nothing to the
-256x32.
+256x32. The ten 256x32 are then analysed at about 1.28 mW each above their
+figure, which makes the drop pessimistic by about 13 mW over the source
+block.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budget that a port leaves to the engine is the core period less the
-27 ps setup uncertainty and the external delay.
+27 ps setup uncertainty and the external delay. The last column is what the
+worst path of each group used in run 39, the budget at 0.888 ns less its
+setup slack at SS.
 
 .. list-table:: Budget left to the engine (ps)
    :header-rows: 1
@@ -972,27 +980,41 @@ The budget that a port leaves to the engine is the core period less the
      - External delay
      - At 0.888 ns
      - At 0.800 ns
+     - Used in run 39
    * - candidate inputs and ``cand<t>_ready``
      - 400
      - 461
      - 373
+     - 396
    * - source link
      - 355
      - 506
      - 418
+     - 448
    * - above-row ports
      - 480
      - 381
      - 293
+     - 362
    * - decision output
      - 445
      - 416
      - 328
+     - 235
+   * - scan chains in function mode, ``core_rst_n`` and every other port
+       without a figure of its own
+     - 355
+     - 506
+     - 418
+     - 492
 
-The above-row ports are the hardest. Their worst path used 362 ps in run 39,
-so their registers must sit at the west edge with little more than a buffer
-between each and its pin. The tile's port budgets are derived again from the
-top's wires.
+Every group in the table but the decision output therefore needs a shorter
+worst path than in run 39. Run 39's paths would miss 0.800 ns by the most at
+the scan inputs (74 ps), which reach the far tiles through up to 300 um of
+buffered wire, and next at the above-row ports (69 ps).
+The above-row registers must sit at the west edge with little more than a
+buffer between each and its pin. The tile's port budgets, its scan budget
+included, are derived again from the top's wires.
 
 Where the time went at 0.888 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1032,10 +1054,11 @@ Layout
 
 Placement sees ideal clocks, so it shows neither the skew nor the derate on
 the clock paths of the routed layout. The gap between placed and routed worst
-slack at each level is taken from release 1.3's own runs, and placed timing at
-SS, with scan flops, clock gates, derate and uncertainty in, must come within
-about 5% of the period once that gap is subtracted. The first clock tree
-confirms it before the RTL is frozen.
+slack at each level is taken from release 1.3's own runs. Placed timing at
+SS, with scan flops, clock gates, derate and uncertainty in, is judged with
+that gap subtracted from its worst slack, which must then be no worse than
+5% of the period (-40 ps). The first clock tree confirms it before the RTL is
+frozen.
 
 The tile is sized again to 58% from its new synthesis area plus its spares,
 as in release 1.2, and the top is floorplanned again around it by the same
@@ -1058,13 +1081,14 @@ better.
 
 Sign-off gives every bench run the period of the first clock unless the run
 names its own ``+period_ns`` first. At 0.800 ns the AHB clock's 2.0 ns is
-exactly 5/2 core periods, so its edges meet the core clock at only two
-phases, where 0.888 ns gives 111. The ``workload`` run, which gives the
-activity for power, runs at 0.800 ns. The runs that cross between the clocks
-(``resets``, ``commit``, ``regs``, ``errors`` and ``error_resets``) run at a
-core period within 1% of 0.800 ns that keeps the edges walking, for example
-0.798 ns (1,000 phases on a 1 ps step), and again at 0.888 ns. Each run's log
-shows the period that it used.
+exactly 5/2 core periods, so its edges meet the core clock at only two phases.
+The ``workload`` run, which gives the activity for power, runs at 0.800 ns.
+The runs that cross between the clocks (``resets``, ``commit``, ``regs``,
+``errors`` and ``error_resets``) run at a core period within 1% of 0.800 ns
+that keeps the edges walking, and again at 0.888 ns. At 0.798 ns, for example,
+2.0 ns and 0.798 ns share a factor of 2 ps, so the AHB edges fall at 399
+phases of the core period, 2 ps apart (0.888 ns gives 111 phases, 8 ps apart).
+Each run's log shows the period that it used.
 
 Test
 ----
