@@ -766,9 +766,11 @@ between the grades are:
      - 1.125 GHz (0.888 ns)
      - 1.25 GHz (0.800 ns)
    * - budget left to the engine after the 27 ps setup uncertainty:
-       candidate links, source link, above-row ports, decision output
-     - 461, 506, 381 and 416 ps
-     - 373, 418, 293 and 328 ps
+       candidate links, source link, above-row ports, decision output,
+       and every port without a figure of its own (scan chains in function
+       mode, ``core_rst_n``)
+     - 461, 506, 381, 416 and 506 ps
+     - 373, 418, 293, 328 and 418 ps
    * - bound of the reset and configuration crossings
      - 0.888 ns
      - 0.800 ns
