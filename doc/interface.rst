@@ -554,18 +554,17 @@ Fields not listed read as zero.
      - ``[31:16]`` ``DESIGN_CODE`` = ``0x4D44``, ``[15:8]`` ``MAJOR`` = 2,
        ``[7:0]`` ``MINOR`` = 0
 
-``ID`` tells one release of the engine from another. It reads
-``0x4D44_0200`` in release 2.0. Release 1.2 read ``0x4D44_0102``, and
-release 1.3 read ``0x4D44_0103``, because its ``MINOR`` bit 0 was moved from
-the low output of its revision tie pair to the high one. ``DESIGN_CODE`` is
-fixed for the engine. ``MAJOR`` and ``MINOR``
-are set by the layout's metal alone (see the integration guide), so a later
-release can change them without a new transistor layer. A write to ``ID``
-has no effect. A read of ``ID`` just after ``ahb_rst_n`` is released takes
-the same wait states as any other transfer there (see the case table under
-"AHB-Lite") and then returns the release's value. ``ID`` does not
-depend on the core, so a read of it during a core reset, with the AHB side
-out of reset, returns that value with no wait state.
+``ID`` tells one release of the engine from another. It reads ``0x4D44_0200``
+in release 2.0. Release 1.2 read ``0x4D44_0102``, and release 1.3 read
+``0x4D44_0103``, because its ``MINOR`` bit 0 was moved from the low output of
+its revision tie pair to the high one. ``DESIGN_CODE`` is fixed for the
+engine. ``MAJOR`` and ``MINOR`` are set by the layout's metal alone (see the
+integration guide), so a later release can change them without a new
+transistor layer. A write to ``ID`` has no effect. A read of ``ID`` just after
+``ahb_rst_n`` is released takes the same wait states as any other transfer
+there (see the case table under "AHB-Lite") and then returns the release's
+value. ``ID`` does not depend on the core, so a read of it during a core
+reset, with the AHB side out of reset, returns that value with no wait state.
 
 Lambda and the JND constants together are the *configuration*. It passes to
 the core domain by a commit:
@@ -642,14 +641,14 @@ the wait states of the case table under "AHB-Lite". ``ahb_hreadyout`` is a
 register, so it goes high at the first edge of ``ahb_clk`` with the pin low,
 not as the pin falls.
 
-The ERROR response takes its reset from the pin as well. Its
-registers are cleared at every rising edge of ``ahb_clk`` at which
-``ahb_rst_n`` is low, as the address-phase registers are, and ``ahb_hresp`` is
-gated by the pin (see the case table under "AHB-Lite"). The synchronized copy
-cannot serve here because the synchronizer has no reset of its own, and its
-output follows the pin two edges late in both directions. Masked by that copy,
-``ahb_hresp`` could show ERROR for up to two cycles after the pin is asserted,
-at power-up as well as in mid-response.
+The ERROR response takes its reset from the pin as well. Its registers are
+cleared at every rising edge of ``ahb_clk`` at which ``ahb_rst_n`` is low, as
+the address-phase registers are, and ``ahb_hresp`` is gated by the pin (see
+the case table under "AHB-Lite"). The synchronized copy cannot serve here
+because the synchronizer has no reset of its own, and its output follows the
+pin two edges late in both directions. Masked by that copy, ``ahb_hresp``
+could show ERROR for up to two cycles after the pin is asserted, at power-up
+as well as in mid-response.
 
 The AHB master and the interconnect are reset by the same ``ahb_rst_n`` as the
 slave, and the bus protocol is not defined while the pin is low. A master that
