@@ -713,7 +713,12 @@ the port and internal budgets, the latency count, the derate and skew
 arithmetic, the power and SRAM power at 1.25 GHz, the tile's chain capacity
 and the claim that release 2.0 also meets the targets of release 1.x. The
 timing part of that claim, the drop, the SRAM power and the bound of the
-crossings were found sound.
+crossings were found sound. Rows from 77 on come from a further reading, by
+one reviewer, of the changed specification and interface against the
+requirements and the plan. It recomputed every port budget (800 ps less
+27 ps less the external delay), the latency count, the power scaling by
+1.25/1.125 with its leakage condition and the SRAM power, and compared the
+release 2.0 text with that of the older releases. It found one serious fault.
 
 .. list-table::
    :header-rows: 1
@@ -798,3 +803,89 @@ crossings were found sound.
      - The specification gives both grades' stages, spends the spare cycle
        on the added stage and keeps the last cycle in hand.
      - ``decision_latency`` over every run
+   * - 77
+     - The budget table left out the ports without a figure of their own,
+       which take 355 ps, and named the above-row ports the hardest. Run
+       39's worst port path was ``scan_in[51]`` into ``u_tile3`` in
+       function mode, +13.9 ps with 506 ps left, so it used about 492 ps
+       against the 418 ps of 0.800 ns, a miss of 74 ps against 69 ps at the
+       above-row ports. The count of register inputs under "Where the time
+       went" does not see port paths at all.
+     - serious
+     - The table gives every group with what its worst path used in run 39,
+       shows that every group but the decision output needs a shorter path,
+       names the scan inputs as the worst, and has the tile's scan budget
+       derived again with its other budgets. The interface gives the group's
+       budget in its speed grade table.
+     - sign-off's port budgets at 0.800 ns (the scan chain group in
+       function mode) in the release run, and the placed timing of the
+       scan inputs in the run records
+   * - 78
+     - The freeze was said to hold again from release 2.0's first full
+       sign-off run, while the layout text froze the RTL once the first
+       clock tree had confirmed the placed timing.
+     - minor
+     - The freeze holds again once the first clock tree of both levels has
+       confirmed the placed timing.
+     - the run record of the first clock tree, which names the commit at
+       which the RTL is frozen
+   * - 79
+     - "Within about 5% of the period" gave no sign, so a placed slack of
+       +40 ps and one of -40 ps, each after the gap is subtracted, could
+       both be read as passing or failing.
+     - minor
+     - Placed worst slack less the gap must be no worse than -40 ps (5% of
+       the period).
+     - the placed and first clock-tree timing of both levels in the run
+       records
+   * - 80
+     - "0.798 ns (1,000 phases on a 1 ps step)" was wrong. 2.0 ns and
+       0.798 ns share a factor of 2 ps, so the AHB edges fall at 399
+       phases of the core period, 2 ps apart. Coverage is still far above
+       the 111 phases of 0.888 ns.
+     - minor
+     - The specification gives 399 phases, 2 ps apart. The rule (a period
+       within 1% of 0.800 ns that keeps the edges walking) is unchanged.
+     - the logs of the crossing runs, which show their periods
+   * - 81
+     - Two statements of the revision register held only for release 1.2.
+       The bits that read 1 were ``MAJOR[0]`` and ``MINOR[1]``, where
+       release 2.0 has ``MAJOR[1]`` alone, and ``ahb_hresp`` was named as a
+       net that synthesis ties, which the ERROR response now drives.
+     - minor
+     - Both statements name their release. The synthesis constants of
+       release 2.0 are the read data bits that no register sets.
+     - ``regs`` (the ``ID`` read), ``make revision-fault`` and the
+       spare-cell check's list of synthesis ties with its stray-tie fault
+       case
+   * - 82
+     - The spare text had the spares serving no function of release 1.2
+       and the check holding every cluster as placed in release 1.2, but
+       release 2.0 places its own clusters, all of them free. The clock
+       power of the spare flops was given without its frequency.
+     - minor
+     - The spares serve no function of releases 1.2 and 2.0, the check
+       holds every cluster as placed in the release's own layout, and the
+       spares' power table is marked as at 1.125 GHz, with its core clock
+       part scaling by 1.25/1.125 in release 2.0.
+     - the spare-cell checks of both levels and sign-off's power figures
+       in the release run
+   * - 83
+     - "Every timing budget of release 2.0 is smaller" was not true of the
+       AHB clock and of shift mode, whose budgets are unchanged.
+     - minor
+     - No budget of release 2.0 is larger than at 0.888 ns, and the AHB
+       and shift budgets are equal, which is all that the claim about
+       release 1.x needs.
+     - sign-off's timing of the AHB clock and of shift mode in the release
+       run
+   * - 84
+     - The pessimism of the 256x32 analysis (row 15, about 12 mW over the
+       source block) is a figure of 1.125 GHz. At 1.25 GHz each model draws
+       about 3.50 mW against 2.22 mW.
+     - minor
+     - The specification gives about 13 mW over the source block for
+       release 2.0.
+     - sign-off's power report of the release run, which lists every SRAM
+       instance
+
