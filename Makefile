@@ -179,7 +179,7 @@ $(BUILD)/mde_tile/abstract.md5: $(BUILD)/mde_tile/6_final.odb flow/mde_tile/abst
 $(BUILD)/mde_tile/mde_tile.lef: $(BUILD)/mde_tile/abstract.md5
 	$(call logged,$(BUILD)/mde_tile/abstract.log,ABSTRACT_LEF=$@ $(call layout,flow/mde_tile/abstract.tcl))
 
-EXTRA_FLOORPLAN_mde_top := $(BUILD)/mde_tile/mde_tile.lef
+EXTRA_FLOORPLAN_mde_top := $(BUILD)/mde_tile/mde_tile.lef $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_FF.lib
 EXTRA_PLACE_mde_top := $(BUILD)/mde_tile/mde_tile_SS.lib $(BUILD)/mde_tile/mde_tile_FF.lib
 EXTRA_CTS_mde_top := $(BUILD)/mde_tile/mde_tile_SS.latency $(GATES_LIB)
 
