@@ -3,7 +3,7 @@
 # port budgets in ps after the mean clock arrival
 set cand_input 440     ;# the top's 400 ps link budget plus 40 ps of stub from the die edge
 set cand_output 440    ;# the same link in the other direction
-set spine_input 600    ;# broadcast and reset from the spine's register at each tile pair
+set spine_input 540    ;# broadcast and reset from the spine's register at each tile pair, about 470 ps in release 1.3
 set spine_output 600   ;# credit and cost into the spine's tile register
 set scan_input 620     ;# scan enable and chain heads, straight from the top's west ports, which need 60 ps more than planned for the far tiles
 set scan_output 620    ;# chain tails, straight to the top's west ports, likewise

@@ -54,7 +54,7 @@ output_ns = [0.0, 0.56]
 [[timing.port]]
 name = "bcast*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
@@ -65,9 +65,9 @@ output_ns = [0.0, 0.60]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.54]
 
-# Release 1.1's power target at the virus load, from the specification's clock gating section
+# Power target of the 1.25 GHz grade at the virus load, from the specification's release 2.0 section
 [[goal]]
 figure = "power_mw"
-max = 10.7
+max = 11.8
