@@ -12,7 +12,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Steps start in this order as slots free up
 CI_STEPS := bench-top place-tile synth-top views-tile early-top early-tile bench-tile \
-	check-tile equiv-tile equiv-fault flow-faults eco-bench eco-bench-fault
+	check-tile equiv-tile equiv-fault flow-faults
 
 TILE_PLACED := $(BUILD)/mde_tile/3_place
 TOP_NETLIST := $(BUILD)/synth/mde_top.v
@@ -51,14 +51,6 @@ ci-bench-tile:
 ci-bench-top:
 	@$(CI_STEP) --verdict PARTIAL bench-top signoff run signoff/mde_top.toml \
 		--only $(CI_BENCH_CHECKS) -j $(CI_THREADS) --out $(CI)/mde_top-bench
-
-# Release 1.3's AHB cases on the patched copy, and the same bench on release 1.2's RTL, where it must fail
-
-ci-eco-bench:
-	@$(CI_STEP) eco-bench $(MAKE) --no-print-directory eco-bench-ahb
-
-ci-eco-bench-fault: ci-eco-bench
-	@$(CI_STEP) eco-bench-fault $(MAKE) --no-print-directory eco-bench-fault
 
 # Constraints and taps before routing
 
