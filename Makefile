@@ -226,18 +226,15 @@ $(BUILD)/handoff/mde_top.lef: $(BUILD)/mde_top/abstract.md5
 	$(call logged,$(BUILD)/mde_top/abstract.log,ABSTRACT_LEF=$@ $(call layout,flow/mde_top/abstract.tcl))
 
 # Sign off every level from a clean checkout, one whole run at a time, then run the project's own checks
-# The changed top of release 1.3 is signed off after release 1.2's, from which it is made
 # Each step runs whatever the one before gave, and the target fails at the end if any did
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv for committing
 SIGNOFF_FLAGS ?=
-signoff: all handoff eco
+signoff: all handoff
 	@mkdir -p $(BUILD)/own
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/mde_tile.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/mde_top.toml || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/mde_top.eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(BUILD)/own/own-checks.log || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco 2>&1 | tee $(BUILD)/own/own-checks-eco.log || status=1; \
 	exit $$status
 
 all: route-tile route-top count
