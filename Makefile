@@ -260,6 +260,5 @@ include formal.mk
 include handoff.mk
 include ir.mk
 include eco.mk
-include eco_bench.mk
 include eco_own.mk
 include eco_handoff.mk
