@@ -260,5 +260,4 @@ include formal.mk
 include handoff.mk
 include ir.mk
 include eco.mk
-include eco_own.mk
 include eco_handoff.mk
