@@ -260,4 +260,3 @@ include formal.mk
 include handoff.mk
 include ir.mk
 include eco.mk
-include eco_handoff.mk

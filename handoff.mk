@@ -56,18 +56,10 @@ readme-targets: scripts/targets_table.py
 	python3 scripts/targets_table.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)" \
 		--own-log $(BUILD)/own/own-checks.log
 
-# Targets table of release 1.3, with the changed top's sign-off run and own checks in place of the routed top's
-# ECO_OWN_LOG is the saved output of make own-checks-eco, which make signoff writes.
-ECO_OWN_LOG ?= $(BUILD)/own/own-checks-eco.log
-
-readme-targets-eco: scripts/targets_table.py
-	python3 scripts/targets_table.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)" \
-		--top-run mde_top.eco --top-def $(ECO)/mde_top/6_final.def --own-dir $(ECO_OWN) --own-log $(ECO_OWN_LOG)
-
 # Targets of the release before and of the README as it stands, side by side
 # BEFORE names a commit whose README holds the release before's targets table.
 targets-compare: scripts/targets_compare.py
 	$(if $(BEFORE),,$(error targets-compare needs BEFORE, a commit))
 	python3 scripts/targets_compare.py --before $(BEFORE)
 
-.PHONY: handoff handoff-readback timing-tables readme-targets readme-targets-eco pin-table targets-compare
+.PHONY: handoff handoff-readback timing-tables readme-targets pin-table targets-compare

@@ -381,15 +381,6 @@ def parse_flat(own_dir, layout_time):
     return found
 
 
-def check_flat_run(own_dir, run):
-    """Fail unless every flat timing log read the top's parasitics from the named run."""
-    for corner in ("SS", "FF"):
-        for mode in MODES:
-            path = os.path.join(own_dir, "flat", "%s_%s.log" % (corner, mode))
-            if not re.search(r"^flat: read .* and \S*signoff/%s/parasitics/" % re.escape(run), read_text(path), re.M):
-                raise Failure("%s does not read the top from signoff/%s" % (path, run))
-
-
 def parse_scan(own_dir, level, layout_time):
     path = os.path.join(own_dir, "scan_shift", level, "sim.log")
     text = read_text(path)
@@ -790,26 +781,17 @@ def main():
     parser.add_argument("--tile-run", help="the tile's run, when it differs")
     parser.add_argument("--tile-commit", help="the tile's commit, when it differs")
     parser.add_argument("--own-log", help="saved output of make own-checks")
-    parser.add_argument("--top-run", help="the top's sign-off folder under signoff/, such as mde_top.eco")
-    parser.add_argument("--top-def", help="the DEF that the top's run signed off")
-    parser.add_argument("--own-dir", help="the top's own-check outputs (flat/, scan_shift/mde_top/, xcheck/)")
     args = parser.parse_args()
     for commit in filter(None, (args.commit, args.tile_commit)):
         if not re.fullmatch(r"[0-9a-f]{7,40}", commit):
             raise Failure("%r is not a commit hash" % commit)
 
-    # A changed top needs its run, its DEF and its own checks together, so
-    # that none of them is taken from the routed top without notice.
-    changed = (args.top_run, args.top_def, args.own_dir)
-    if any(changed) and not all(changed):
-        raise Failure("--top-run, --top-def and --own-dir go together")
-    own_dir = args.own_dir or os.path.join(args.build, "own")
+    own_dir = os.path.join(args.build, "own")
 
     # Reports and the layouts they signed off
-    reports = {"mde_tile": Report(args.build, "mde_tile"), "mde_top": Report(args.build, "mde_top", args.top_run)}
+    reports = {level: Report(args.build, level) for level in LEVELS}
     limits = {level: read_limits(level) for level in LEVELS}
-    layouts = {"mde_tile": check_layout(args.build, reports["mde_tile"]),
-               "mde_top": check_layout(args.build, reports["mde_top"], args.top_def)}
+    layouts = {level: check_layout(args.build, reports[level]) for level in LEVELS}
     for report in reports.values():
         check_constraints(report)
     newest = max(time for _, time in layouts.values())
@@ -819,12 +801,8 @@ def main():
 
     # Own checks
     say("own checks under %s" % own_dir)
-    if args.own_dir:
-        say("the tile's scan shift under %s" % os.path.join(args.build, "own"))
     flat = parse_flat(own_dir, newest)
-    if args.top_run:
-        check_flat_run(own_dir, args.top_run)
-    scans = {"mde_tile": parse_scan(os.path.join(args.build, "own"), "mde_tile", layouts["mde_tile"][1]),
+    scans = {"mde_tile": parse_scan(own_dir, "mde_tile", layouts["mde_tile"][1]),
              "mde_top": parse_scan(own_dir, "mde_top", newest)}
     xcheck = parse_xcheck(own_dir)
     own = None
@@ -835,16 +813,6 @@ def main():
         cross_check(own, flat, scans)
     else:
         say("no --own-log, so the rows of targets, ir-sum and router-rules stay unmeasured")
-
-    # Take the top's clock slew from the base layout only while the change
-    # leaves every cell and the clock tree where they were
-    if args.top_run:
-        top = reports["mde_top"]
-        changes = {name: top.figure(name) for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved")}
-        tree = top.item("frozen", "clock_tree")
-        if any(changes.values()) or tree.get("status") != "pass":
-            raise Failure("%s: %s, clock tree %s, so the base layout's clock slew no longer holds"
-                          % (top.path, ", ".join("%s %g" % item for item in changes.items()), tree.get("text")))
 
     rows = build_rows(reports, limits, timings, flat, scans, xcheck, own)
 
@@ -857,18 +825,11 @@ def main():
     else:
         source = "Tile from sign-off %s at commit %s, top from sign-off %s at commit %s" % (
             tile_run, tile_commit, args.run, args.commit)
-    if args.top_run:
-        source += ", top from signoff/%s" % args.top_run
     verdicts = "tile %s, top %s" % tuple(reports[level].data["verdict"] for level in LEVELS)
     failed = ["%s %s" % (reports[level].run, text) for level in LEVELS for text in reports[level].failed_items()]
     if failed:
         verdicts += " (%s)" % "; ".join(failed)
     caption = "%s (%s), %s" % (source, hashes, verdicts)
-
-    # Name the base layout as the source of the top's clock slew, which still
-    # holds for a changed top because a metal-only change keeps every cell.
-    if args.top_run:
-        caption += ". The top's clock slew comes from the ECO rounds of the base layout, whose cells the change keeps"
     print_table(caption, rows)
     unmeasured = sum(cell.startswith("not measured") or " not measured" in cell for row in rows for cell in row)
     say("%d rows, %d cells not measured" % (len(rows), unmeasured))
