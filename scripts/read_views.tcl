@@ -1,10 +1,19 @@
 # Hand-off view read-back
 
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : $handoff}]
 set platform $::env(PLATFORM_DIR)
 set levels {mde_tile mde_top}
 set corners {SS TT FF}
 set failures {}
+
+# Arcs that the integration guide promises, as from pin, to pin and role
+set promised {
+  mde_top {
+    {ahb_clk ahb_hresp {Reg Clk to Q}}
+    {ahb_rst_n ahb_hresp combinational}
+  }
+}
 
 proc fail {message} {
   global failures
@@ -123,11 +132,35 @@ foreach level $levels {
     if {![dict exists $roles setup] || ![dict exists $roles hold] || ![dict exists $roles "Reg Clk to Q"]} {
       fail "${level}_$corner.lib lacks setup, hold or clock-to-output arcs"
     }
+
+    # Find each promised arc by its pins and role
+    if {[dict exists $promised $level]} {
+      foreach arc [dict get $promised $level] {
+        lassign $arc from to role
+        set found 0
+        foreach arc_set [$cell timing_arc_sets] {
+          # Skip the clock tree path and pulse width arcs, which have no from pin
+          set ends [list [$arc_set from] [$arc_set to]]
+          if {"NULL" in $ends} {
+            continue
+          }
+          if {[lmap end $ends {get_name $end}] eq [list $from $to] && [$arc_set role] eq $role} {
+            incr found
+          }
+        }
+        if {$found} {
+          puts "read_views: ${level}_$corner.lib times $to from $from, $found $role arcs"
+        } else {
+          fail "${level}_$corner.lib has no $role arc from $from to $to"
+        }
+      }
+    }
   }
 }
 
 # Link a netlist holding one copy of each level at the slow corner
-set netlist [file join [pwd] $handoff readback.v]
+file mkdir $out
+set netlist [file join [pwd] $out readback.v]
 set file [open $netlist w]
 puts $file "module readback;"
 foreach level $levels {
