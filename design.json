@@ -59,16 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +period_ns=0.8",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=empty +seed=4",
       "+test=extremes +seed=5",
       "+test=above +seed=6",
-      "+test=resets +seed=7",
-      "+test=resets +seed=8",
-      "+test=commit +seed=9",
-      "+test=regs +seed=10"
+      "+test=resets +seed=7 +period_ns=0.798",
+      "+test=resets +seed=8 +period_ns=0.798",
+      "+test=commit +seed=9 +period_ns=0.798",
+      "+test=regs +seed=10 +period_ns=0.798",
+      "+test=errors +seed=11 +period_ns=0.798",
+      "+test=error_resets +seed=12 +period_ns=0.798"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,16 +47,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +period_ns=0.8",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=empty +seed=4",
       "+test=extremes +seed=5",
       "+test=above +seed=6",
-      "+test=resets +seed=7",
-      "+test=resets +seed=8",
-      "+test=commit +seed=9",
-      "+test=regs +seed=10"
+      "+test=resets +seed=13 +period_ns=0.888",
+      "+test=resets +seed=14 +period_ns=0.888",
+      "+test=commit +seed=15 +period_ns=0.888",
+      "+test=regs +seed=16 +period_ns=0.888",
+      "+test=errors +seed=17 +period_ns=0.888",
+      "+test=error_resets +seed=18 +period_ns=0.888"
     ],
     "instance": "dut.u_tile0"
   },
