@@ -7,9 +7,18 @@ reports the one of lowest cost, where the cost weighs the distortion that
 exceeds a just-noticeable-difference (JND) threshold against the candidate's
 rate. Two engines serve the encoder, one for each pipe.
 
-The engine is built in ASAP7 at 1.125 GHz as the top level ``mde_top``, which
+The engine is built in ASAP7 at 1.25 GHz as the top level ``mde_top``, which
 holds eight copies of the hardened evaluator tile ``mde_tile`` and a spine of
 15 SRAMs with the shared logic. Ports and registers are in :doc:`interface`.
+
+The tree builds release 2.0, the 1.25 GHz speed grade. Releases 1.0 to 1.3
+run at 1.125 GHz, and releases 1.2 and 1.3 build from their own commits
+(``57978fa`` and ``444f63e``). Release 2.0 is a new layout of every layer,
+and its RTL holds the AHB ERROR response that release 1.3 made in metal. The
+function, the ports, the memories, the partitions, the test scheme and the
+order of the floorplan are those of release 1.3. Where a figure differs
+between the grades, this specification gives both and says which is which,
+and "Release 2.0" below gives the targets of the faster grade.
 
 Release 1.0's RTL was frozen at commit ``c67644d``. The freeze was lifted for
 the clock gating of release 1.1 alone, for the reason recorded in ``runs/``,
@@ -17,10 +26,15 @@ and holds again from release 1.1's first full sign-off run (run 18, whose RTL
 is that of commit ``76dff5a``). The freeze was lifted again for release 1.2's
 ``ID`` register and its revision tie pairs alone (see "Revision register and
 spare cells"), and holds again from release 1.2's first full sign-off run
-(run 28, at commit ``9c08398``). Release 1.3 leaves the freeze in place,
-because its RTL change is a patch applied to a copy of the sources (see
-"Release 1.3" under "Revision register and spare cells"). An RTL change needs
-a reason from a report, a review or a failing test, recorded in ``runs/``.
+(run 28, at commit ``9c08398``). Release 1.3 left the freeze in place,
+because its RTL change was a patch applied to a copy of the sources (see
+"Release 1.3" under "Revision register and spare cells"). Release 2.0 lifts
+the freeze for the pipeline changes that its period needs and for the ERROR
+response, which moves from that patch into the RTL (see "Release 2.0"). The
+freeze holds again once the first clock tree of both levels has confirmed the
+placed timing (see "Layout" under "Release 2.0"). An RTL change
+needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 Cost
 ----
@@ -128,30 +142,45 @@ At ``LANES`` samples a cycle a candidate takes ``256/LANES`` cycles and a block
 stall on any link costs throughput. Throughput is measured with sources that
 never stall.
 
-The decision latency, from the last candidate beat at the tile's pins to
-``dec_valid`` (:doc:`interface`, "Decision"), is budgeted with one spare cycle
-in the tile:
+The decision latency is counted from the last candidate beat at the tile's
+pins to ``dec_valid`` (:doc:`interface`, "Decision"), and its limit is 14
+cycles. The stages are:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cycles
-   * - tile: input register, residual and threshold, square, two adder-tree
-       stages, accumulate and rate term, output register
+     - Releases 1.x
+     - Release 2.0
+   * - tile: input register, residual, threshold, square and adder tree,
+       accumulate and rate term, output register
      - 7
+     - 8
    * - tile to spine register
+     - 1
      - 1
    * - selector: tile best, two tree stages
      - 3
+     - 3
    * - decision output register
+     - 1
      - 1
    * - decision latency
      - 12
+     - 13
    * - spare cycle in the tile
      - 1
-   * - budget (limit 14)
+     -
+   * - budget
      - 13
+     - 13
+
+In releases 1.x the residual, threshold, square and adder tree take four
+stages, and 12 cycles is the latency that every sign-off run of them
+measured. The budget of 1.x held a spare tile cycle that the pipeline did not
+use. Release 2.0 spends that cycle on a fifth stage for the threshold, square
+and adder tree, which its period needs (see "Release 2.0"), so its latency is
+13 cycles and the last cycle of the limit is kept in hand.
 
 This holds only while the last candidate beat never waits for its broadcast
 beat. The broadcast runs ahead of the candidates by the FIFO, and the
@@ -253,7 +282,7 @@ Clocks, resets and modes
      - Domain
    * - core
      - ``core_clk``
-     - 0.888 ns
+     - 0.800 ns (0.888 ns in releases 1.x)
      - 27 ps, 10 ps
      - tiles, datapath, SRAMs
    * - AHB
@@ -269,14 +298,17 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift``. ASAP7's scan flop has no asynchronous
 reset, so no flop uses one and every register is reset at a clock edge. The
-one reset that acts without an edge is release 1.3's gate of ``ahb_hresp`` by
-the pin ``ahb_rst_n``. The crossings are the core reset input, the commit
-request, acknowledge and crossing set, and the ``CORE_IN_RESET`` and
-``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one core
-period. ``ahb_rst_n`` is released synchronously, so it is timed as an input of
-``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer only
-keeps an assertion near a clock edge from splitting a register. The budgets of
-release 1.3's new paths are given under "Release 1.3".
+one reset that acts without an edge is the gate of ``ahb_hresp`` by the pin
+``ahb_rst_n`` in the ERROR response. The crossings are the core reset input,
+the commit request, acknowledge and crossing set, and the ``CORE_IN_RESET``
+and ``CORE_CFG_NEEDED`` status bits, each bounded by a maximum delay of one
+core period. ``ahb_rst_n`` is released synchronously, so it is timed as an
+input of ``ahb_clk`` with the AHB budget of 800 ps. Its two-stage synchronizer
+only keeps an assertion near a clock edge from splitting a register. The paths
+of the ERROR response are timed like every other AHB path, with 800 ps outside
+the engine at the inputs and at the outputs in the 2.0 ns period, so the path
+from ``ahb_rst_n`` to ``ahb_hresp`` keeps 400 ps of the period before the
+clock uncertainty.
 
 Clock gating
 ------------
@@ -530,7 +562,7 @@ about half as much again. A gated flop saves that share in every cycle in
 which its group does not load. A gate costs about as much as one flop, which
 is taken off each row. By that measure the groups save:
 
-.. list-table:: Estimated saving at the virus load, TT
+.. list-table:: Estimated saving at the virus load, TT, 1.125 GHz
    :header-rows: 1
 
    * - Group
@@ -566,7 +598,8 @@ load on the routed netlist at TT. The estimate comes to about 9.1 mW a tile
 and 155 mW for the engine. The targets of release 1.1 are at most 10.7 mW a
 tile (20% below release 1.0) and at most 178 mW for the engine (10% below),
 both measured as above, with every other target of this specification still
-met.
+met. These figures are at 1.125 GHz and hold for releases 1.x. Release 2.0's
+targets are given under "Release 2.0".
 
 Revision register and spare cells
 ---------------------------------
@@ -600,15 +633,15 @@ track. That wire never has to move another net. The supply rails on M1 cross
 the pair as they cross every cell.
 
 Synthesis also uses tie cells, for nets that it holds constant (for example
-``ahb_hresp``, which release 1.2 holds at OKAY, and the read data bits that
-no register sets). Those ties stay as synthesis places them; only the pairs
+the read data bits that no register sets, and in release 1.2 ``ahb_hresp``,
+which it held at OKAY). Those ties stay as synthesis places them; only the pairs
 and the clusters' ties are placed by the spare-cell step. A read of ``ID`` is
 timed like every other AHB read, with the port budget of 800 ps in the
 2.0 ns period. Timing takes a tie output as a constant, so a bit's gate is
-timed only for the value that the bit has. The two bits that read 1 in
-release 1.2 (``MAJOR[0]`` and ``MINOR[1]``) share their structure with the
-14 that read 0, and the read path has most of its 2.0 ns to spare, so a
-flipped bit needs no new timing closure.
+timed only for the value that the bit has. The one bit that reads 1 in
+release 2.0 (``MAJOR[1]``) shares its structure with the 15 that read 0, as
+``MAJOR[0]`` and ``MINOR[1]`` did in release 1.2, and the read path has most
+of its 2.0 ns to spare, so a flipped bit needs no new timing closure.
 
 Spare cells
 ~~~~~~~~~~~
@@ -787,10 +820,11 @@ a cluster, the mean of its cells' centres in the final layout, must lie
 within 5 um of the nearest register of its unit in the tile and within
 10 um in the top.
 
-Spare cells serve no function of release 1.2. They are the only such cells,
-and they are there for the metal-only changes below. The spare-cell check
-holds every cluster as placed in release 1.2; a later change that connects
-spares names them, and the check holds the rest.
+Spare cells serve no function of releases 1.2 and 2.0. They are the only
+such cells, and they are there for metal-only changes such as release 1.3.
+The spare-cell check holds every cluster as placed in the release's own
+layout. A later change that connects spares names them, and the check holds
+the rest.
 
 Every input of a spare cell is on the cluster's tie net, the flops' D
 included, except a flop's clock, scan enable and scan input. Gate outputs
@@ -813,7 +847,7 @@ above, before its share of the leaf buffer. In release 1.3 the spares that the
 change connects switch with the AHB transfers, and the engine target under
 "Power" is a goal of the change's sign-off.
 
-.. list-table:: Clock power of the spare flops, TT
+.. list-table:: Clock power of the spare flops, TT, 1.125 GHz
    :header-rows: 1
 
    * - Level
@@ -830,37 +864,231 @@ change connects switch with the AHB transfers, and the engine target under
      - 144 uW
 
 The power targets of release 1.1 under "Power" still hold with the spares.
+In release 2.0 the spares' clock power on ``core_clk`` scales by 1.25/1.125.
 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 is the first change of metal alone, made on the routed top of
+Release 1.3 was the first change of metal alone, made on the routed top of
 release 1.2. It answers a transfer to an unmapped address with the two-cycle
-ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which takes two
+ERROR response of AHB-Lite (:doc:`interface`, "AHB-Lite"), which took two
 ``ahb_clk`` flops and gates next to the response registers of ``cfg_ahb``
 from the spares of the ``cfg_ahb`` and ``east_0`` clusters (8 such flops and
 80 gates). It reads ``MINOR`` as 3, because the wire of bit 0 in its revision
-tie pair is moved from the low output to the high one. Its RTL change is a
-patch applied to a copy of the sources, so the tree's own sources still
-build release 1.2.
+tie pair was moved from the low output to the high one. Its RTL change was a
+patch applied to a copy of release 1.2's sources, and release 1.3 builds from
+its commit. Release 2.0 holds the same response in its RTL, so it needs no
+patch.
 
-The spares that the change connects are listed by name in the physical
+The spares that the change connected are listed by name in the physical
 design guide, in its section on release 1.3. The spare-cell check of the
-changed top names them and holds every other spare as placed in release 1.2.
+changed top named them and held every other spare as placed in release 1.2.
 
-The change is signed off with its own configuration,
-``signoff/mde_top.eco.toml``, which takes the same locked limits as release
-1.2's top. Its ``[frozen]`` table starts from the routed top of release 1.2
-and keeps the base layers, the ports, the pins and their order, the outline
-and the clock tree, and its goals allow no cell to be added, removed, moved
-or resized. The changed netlist is proved equivalent to the synthesized RTL
-of the patched copy. The new paths from ``ahb_haddr[11:2]``, ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` to the two state flops and to the D
-input of the ``ahb_hreadyout`` register are timed like the other AHB input
-paths, with an input delay of 800 ps in the 2.0 ns period and 60 ps of setup
-uncertainty. The path from ``ahb_rst_n`` to ``ahb_hresp`` must fit within
-800 ps at the input and 800 ps at the output, which leaves it 400 ps of the
-period before the clock uncertainty.
+The change was signed off with its own configuration, which took the same
+locked limits as release 1.2's top. Its ``[frozen]`` table started from the
+routed top of release 1.2 and kept the base layers, the ports, the pins and
+their order, the outline and the clock tree, and its goals allowed no cell to
+be added, removed, moved or resized. The changed netlist was proved
+equivalent to the synthesized RTL of the patched copy. The new paths from
+``ahb_haddr[11:2]``, ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` to
+the two state flops and to the D input of the ``ahb_hreadyout`` register, and
+the path from ``ahb_rst_n`` to ``ahb_hresp``, take the AHB budgets given
+under "Clocks, resets and modes", in both releases.
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade of the same engine. The encoder's next
+part runs its core clock at 1.25 GHz, which gives each engine 11% more blocks
+a second than release 1.3. ``ID`` reads ``0x4D44_0200`` (:doc:`interface`,
+"Registers").
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Releases 1.x
+     - Release 2.0
+   * - core clock
+     - 0.888 ns
+     - 0.800 ns at SS (0.63 V, 100 C), hold at FF, uncertainty 27 ps
+       setup and 10 ps hold
+   * - AHB clock and shift clock
+     - 2.0 ns asynchronous, 10 ns
+     - unchanged
+   * - external delays
+     - candidate links 400 ps in and out, source and every port without a
+       figure of its own 355 ps, above row 480 ps in and out, decision
+       output 445 ps, AHB 800 ps
+     - unchanged
+   * - reset and configuration crossings
+     - at most 0.888 ns
+     - at most 0.800 ns
+   * - decision latency, throughput (``block_cycles * lanes``)
+     - 14 cycles, 1,024
+     - unchanged
+   * - power at the virus load, TT, routed netlist
+     - tile 10.7 mW, engine 178 mW
+     - tile 11.8 mW, engine 197 mW, with leakage below 0.8 mW a tile and
+       7 mW for the engine
+   * - SRAM power for the drop
+     - 2 mW a 256x32, 5 mW a 256x128
+     - 2.22 mW a 256x32, 5.56 mW a 256x128
+   * - static drop, utilization, aspect ratio, routing layers, M6 share,
+       channels, SLVT share, skew, scan chains
+     - as in the requirements
+     - unchanged
+   * - die area
+     - tile 6,500 um2, top 96,700 um2 at most
+     - unchanged
+
+The external delays keep their figures in picoseconds, because they are
+mostly the neighbours' clock-to-output and wires, which do not shrink with
+the period. No timing budget of release 2.0 is therefore larger than the same
+budget at 0.888 ns (those of the AHB clock and of shift mode are equal), and
+hold does not depend on the period, so a design
+that meets release 2.0's timing targets also meets those of release 1.x at
+1.125 GHz.
+
+Power and SRAM power scale with the clock by 1.25/1.125. The power targets
+are release 1.1's with their dynamic part scaled and rounded down. A design at
+the new target draws 0.9 times the target plus 0.1 times its leakage at
+1.125 GHz, so it also meets release 1.1's targets while its leakage stays
+below the figures of the table, which sign-off's power report gives. The SRAM
+models draw about 3.50 mW each at 1.25 GHz (3.03 mW at the clock pin at
+1.125 GHz, scaled, and 0.13 mW of leakage), which covers the 2.22 mW of the
+256x32, so the analysis adds 2.1 mW to each 256x128 and nothing to the
+256x32. The ten 256x32 are then analysed at about 1.28 mW each above their
+figure, which makes the drop pessimistic by about 13 mW over the source
+block.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budget that a port leaves to the engine is the core period less the
+27 ps setup uncertainty and the external delay. The last column is what the
+worst path of each group used in run 39, the budget at 0.888 ns less its
+setup slack at SS.
+
+.. list-table:: Budget left to the engine (ps)
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - At 0.888 ns
+     - At 0.800 ns
+     - Used in run 39
+   * - candidate inputs and ``cand<t>_ready``
+     - 400
+     - 461
+     - 373
+     - 396
+   * - source link
+     - 355
+     - 506
+     - 418
+     - 448
+   * - above-row ports
+     - 480
+     - 381
+     - 293
+     - 362
+   * - decision output
+     - 445
+     - 416
+     - 328
+     - 235
+   * - scan chains in function mode, ``core_rst_n`` and every other port
+       without a figure of its own
+     - 355
+     - 506
+     - 418
+     - 492
+
+Every group in the table but the decision output therefore needs a shorter
+worst path than in run 39. Run 39's paths would miss 0.800 ns by the most at
+the scan inputs (74 ps), which reach the far tiles through up to 300 um of
+buffered wire, and next at the above-row ports (69 ps).
+The above-row registers must sit at the west edge with little more than a
+buffer between each and its pin. The tile's port budgets, its scan budget
+included, are derived again from the top's wires.
+
+Where the time went at 0.888 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 35's routed layouts, timed again at SS with the same parasitics, show
+where 88 ps less period bites. In the tile, 81 of about 5,000 register inputs
+have less than 88 ps of slack, the worst at +29.3 ps. They are the rate term
+(lambda times rate, a 24 by 16 bit product, into ``u_rate_term.low_q`` and
+``high_q``), the top bits of the lane squarers and the group sums of the
+adder tree. In the top, 290 register inputs have less than 88 ps, the worst
+at +31.5 ps. That path is the selector's cost comparison, a ripple of about
+fifteen AOI and OAI stages from ``u_select.spine_value_q`` into
+``u_select.done_q``, whose launch clock arrives 40 ps after its capture clock,
+with two hold buffers on it. The top's core tree inserts about 400 to 440 ps,
+so the 5% derate on each side costs about 40 ps wherever launch and capture
+share little of the tree.
+
+RTL changes
+~~~~~~~~~~~
+
+These paths are mended in the RTL, before the layout:
+
+* The rate term's product is needed only once a candidate's 16 beats have
+  been summed, so it is pipelined over two or three stages with no added
+  latency.
+* The lane's threshold and square and the adder tree are balanced again
+  across one added tile stage (see "Throughput and latency").
+* The selector's comparison becomes a tree inside its three cycles.
+* The ERROR response of release 1.3 is part of the RTL, and the revision tie
+  pairs give ``MAJOR`` 2 and ``MINOR`` 0.
+
+A stage added to the broadcast path would lengthen the credit round trip, and
+``BCAST_DEPTH`` must still cover it, so that ``block_cycles`` stays 64.
+
+Layout
+~~~~~~
+
+Placement sees ideal clocks, so it shows neither the skew nor the derate on
+the clock paths of the routed layout. The gap between placed and routed worst
+slack at each level is taken from release 1.3's own runs. Placed timing at
+SS, with scan flops, clock gates, derate and uncertainty in, is judged with
+that gap subtracted from its worst slack, which must then be no worse than
+5% of the period (-40 ps). The first clock tree confirms it before the RTL is
+frozen.
+
+The tile is sized again to 58% from its new synthesis area plus its spares,
+as in release 1.2, and the top is floorplanned again around it by the same
+scripts. The top's clock tree is built for a shorter insertion delay, with its
+first branch point near the middle of the spine but beside the source and JND
+SRAMs, not over them. That block is the spine's hot spot (about 46 mW at
+1.25 GHz), and the top's clock cells have a drop share of 1.0%. Spare cells
+and revision tie pairs are placed as in release 1.2, with every cluster free.
+In release 1.3 the tile's 16 chains hold 5,019 flops (longest 314), so some
+1,300 flops can be added before a chain passes 400.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is locked at release 1.3's content, so the faster engine is
+judged by the same tests, the ``errors`` and ``error_resets`` runs included.
+The model is not locked, because its ``ID`` changes, and that is its only
+change. Coverage stays at 100% and the mutation scores at release 1.3's or
+better.
+
+Sign-off gives every bench run the period of the first clock unless the run
+names its own ``+period_ns`` first. At 0.800 ns the AHB clock's 2.0 ns is
+exactly 5/2 core periods, so its edges meet the core clock at only two phases.
+The ``workload`` run, which gives the activity for power, runs at 0.800 ns.
+The runs that cross between the clocks (``resets``, ``commit``, ``regs``,
+``errors`` and ``error_resets``) run at a core period within 1% of 0.800 ns
+that keeps the edges walking, and again at 0.888 ns. At 0.798 ns, for example,
+2.0 ns and 0.798 ns share a factor of 2 ps, so the AHB edges fall at 399
+phases of the core period, 2 ps apart (0.888 ns gives 111 phases, 8 ps apart).
+Each run's log shows the period that it used.
 
 Test
 ----
