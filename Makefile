@@ -155,9 +155,10 @@ doc-pictures: $(BUILD)/mde_tile/6_final.png $(BUILD)/eco/mde_top/6_final.png
 	convert $(BUILD)/eco/mde_top/6_final.png -resize 560x -colors 256 doc/images/mde_top.png
 
 # The tile's views for the top, one corner a session
+# The views keep the scan ports' setup arcs, which the top's shift mode times.
 $(BUILD)/mde_tile/views.sdc: constraints/mde_tile.func.sdc
 	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e 'set_false_path -setup' $< > $@
 
 $(BUILD)/mde_tile/views.md5: $(BUILD)/mde_tile/6_final.odb $(BUILD)/mde_tile/views.sdc flow/mde_tile/setup.tcl flow/mde_tile/views.tcl $(SLEW_LIB) $(FLOW_LIB) FORCE
 	$(stamp)

@@ -50,3 +50,10 @@ set_input_delay {*}$outside -max $scan_input $scan_ports
 set_input_delay {*}$outside -min 0 $scan_ports
 set_output_delay {*}$outside -max $scan_output [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Leave the scan data ports' setup to shift mode
+# With scan_en held low no flop takes its scan input, and the chains' ends
+# leave the engine only in shift. Sign-off's equivalence check proves the
+# first in every run, against RTL that reads no scan input. Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -82,6 +82,14 @@ set_input_delay {*}$ahb_outside -min 0 $ahb_scan_in
 set_output_delay {*}$ahb_outside -max 355 $ahb_scan_out
 set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
 
+# Leave the scan data ports' setup to shift mode
+# With scan_en held low no flop takes its scan input, and no scan output
+# leaves the die in function. Sign-off's equivalence check proves the first
+# in every run: the netlist, chains stitched and scan_en at 0, equals the RTL,
+# which reads no scan input. Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # AHB-Lite and its reset, east edge
 set ahb_in [get_ports -filter "direction == input" {ahb_h* ahb_rst_n}]
 set ahb_out [get_ports -filter "direction == output" ahb_h*]

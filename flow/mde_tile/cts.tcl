@@ -18,8 +18,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFAS
 # a stage to its branch, so the builder balances the tree one level deeper
 # than without gates. The larger buffers take about 30 ps of that back, which
 # the tile's ports need, because the top sees the tile's latency in every
-# path from a tile output.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# path from a tile output. The buffers are SLVT, which cut the insertion delay
+# that the top's register tree is balanced to, and so the top's own latency.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -max_skew 25
 detailed_placement
 

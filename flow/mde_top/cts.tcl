@@ -12,7 +12,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT clock buffers
+# At 0.800 ns the core reset's bound counts the clock's mean arrival at the
+# registers, so the trees must insert well under 400 ps at the slow corner.
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
 # Take the SRAM and tile clock pins off the clock net
 # The tree builder would clock the SRAMs well ahead of the registers, and it
@@ -36,12 +39,12 @@ puts "flow: [llength $srams] SRAM and [llength $tiles] tile clock pins taken off
 
 # Build the register trees
 # No skew limit, so that timing repair keeps the trees as built.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers -max_skew 0
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers -max_skew 0
 set register_root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
 set root_net [[$register_root findITerm Y] getNet]
 
 # Build a tree for the tiles from beside the register tree's root
-set tile_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] tile_clock_root]
+set tile_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] tile_clock_root]
 $tile_root setLocation {*}[$register_root getLocation]
 $tile_root setPlacementStatus PLACED
 set tile_net [odb::dbNet_create $block tile_clock]
@@ -53,8 +56,40 @@ foreach tile $tiles {
 }
 global_connect
 # Its few sinks lie far apart, so the largest buffers keep the way short.
-clock_tree_synthesis -clk_nets tile_clock -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 0
+clock_tree_synthesis -clk_nets tile_clock -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_skew 0
+
+# Move the trees' upper buffers off the source and JND SRAMs
+# That block draws about 46 mW at 1.25 GHz in some 120 x 85 um, and the clock
+# cells have the smallest drop share, so a buffer found over it goes to the
+# nearer channel above or below it, on the same column.
+set hot_x0 1e12
+set hot_y0 1e12
+set hot_x1 -1e12
+set hot_y1 -1e12
+foreach sram $srams {
+  if {![string match u_src_buf.* [$sram getName]]} continue
+  set box [$sram getBBox]
+  set hot_x0 [expr {min($hot_x0, [$box xMin])}]
+  set hot_y0 [expr {min($hot_y0, [$box yMin])}]
+  set hot_x1 [expr {max($hot_x1, [$box xMax])}]
+  set hot_y1 [expr {max($hot_y1, [$box yMax])}]
+}
+set halo [expr {2 * $units}]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[0-2]_.*(core_clk|tile_clock)$} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $hot_x0 - $halo || $x > $hot_x1 + $halo || $y < $hot_y0 - $halo || $y > $hot_y1 + $halo} continue
+  set height [[$inst getMaster] getHeight]
+  if {$y - $hot_y0 < $hot_y1 - $y} {
+    set new_y [expr {$hot_y0 - $halo - $height}]
+  } else {
+    set new_y [expr {$hot_y1 + $halo}]
+  }
+  $inst setLocation $x $new_y
+  $inst setPlacementStatus PLACED
+  puts [format "flow: %s moved off the source SRAMs to %.1f %.1f um" [$inst getName] [expr {$x / double($units)}] [expr {$new_y / double($units)}]]
+}
 
 # Hang each SRAM on an ungated leaf of the core register tree, one SRAM a leaf
 # The closest pairs of SRAM and leaf go first, so that no SRAM is left with a
@@ -95,7 +130,7 @@ foreach pair [lsort -real -index 0 $pairs] {
   # Give a leaf that reaches over 15 um to its SRAM the largest leaf buffer
   if {$distance > 15 * $units} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] }
+      if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] }
     }
   }
 }
@@ -118,7 +153,7 @@ foreach {net driver} [list $root_net $register_root $tile_net $tile_root] {
     }
   }
   if {![llength $far]} continue
-  set repeater [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far \
+  set repeater [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $far \
     -buffer_name trunk_repeater -net_name trunk]
   set inst [$block findInst [get_full_name $repeater]]
   $inst setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
