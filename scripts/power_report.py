@@ -10,8 +10,8 @@ import tomllib
 
 import ir_sum
 
-# SRAM power of the specification, mW a macro
-SRAM_FIGURE_MW = {"fakeram7_256x32": 2.0, "fakeram_256x128": 5.0}
+# SRAM power of the specification at 1.25 GHz, mW a macro
+SRAM_FIGURE_MW = {"fakeram7_256x32": 2.22, "fakeram_256x128": 5.56}
 TILE = "mde_tile"
 
 ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)$")
