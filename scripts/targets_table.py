@@ -16,7 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("mde_tile", "mde_top")
 # Enable pin of a clock gate's cell, flat or in a level of its own
 GATE = re.compile(r"(^|[./])u_icg/ENA$")
-POWER_TARGET_MW = {"mde_tile": 10.7, "mde_top": 178.0}
+POWER_TARGET_MW = {"mde_tile": 11.8, "mde_top": 197.0}
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 
