@@ -149,10 +149,9 @@ clock-buffer-slew: $(BUILD)/mde_top/6_final.odb scripts/clock_buffer_slew.tcl $(
 	$(call logged,$(BUILD)/mde_top/clock_buffer_slew.log,$(call layout,scripts/clock_buffer_slew.tcl))
 
 # The committed pictures of both routed levels, made smaller for the documents
-# The top's picture is of release 1.3's changed top.
-doc-pictures: $(BUILD)/mde_tile/6_final.png $(BUILD)/eco/mde_top/6_final.png
+doc-pictures: $(BUILD)/mde_tile/6_final.png $(BUILD)/mde_top/6_final.png
 	convert $(BUILD)/mde_tile/6_final.png -resize 560x -colors 256 doc/images/mde_tile.png
-	convert $(BUILD)/eco/mde_top/6_final.png -resize 560x -colors 256 doc/images/mde_top.png
+	convert $(BUILD)/mde_top/6_final.png -resize 560x -colors 256 doc/images/mde_top.png
 
 # The tile's views for the top, one corner a session
 # The views keep the scan ports' setup arcs, which the top's shift mode times.
