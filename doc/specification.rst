@@ -150,37 +150,29 @@ cycles. The stages are:
    :header-rows: 1
 
    * - Stage
-     - Releases 1.x
-     - Release 2.0
+     - Cycles
    * - tile: input register, residual, threshold, square and adder tree,
        accumulate and rate term, output register
      - 7
-     - 8
    * - tile to spine register
-     - 1
      - 1
    * - selector: tile best, two tree stages
      - 3
-     - 3
    * - decision output register
-     - 1
      - 1
    * - decision latency
      - 12
-     - 13
    * - spare cycle in the tile
      - 1
-     -
    * - budget
      - 13
-     - 13
 
-In releases 1.x the residual, threshold, square and adder tree take four
-stages, and 12 cycles is the latency that every sign-off run of them
-measured. The budget of 1.x held a spare tile cycle that the pipeline did not
-use. Release 2.0 spends that cycle on a fifth stage for the threshold, square
-and adder tree, which its period needs (see "Release 2.0"), so its latency is
-13 cycles and the last cycle of the limit is kept in hand.
+The residual, threshold, square and adder tree take four stages, and
+12 cycles is the latency that every sign-off run has measured. The budget
+holds a spare tile cycle that the pipeline does not use, and the last cycle
+of the limit is kept in hand. Both speed grades have these stages, because
+release 2.0 shortened its paths without adding one (see "RTL changes" under
+"Release 2.0"), so its latency is 12 cycles, two under the limit.
 
 This holds only while the last candidate beat never waits for its broadcast
 beat. The broadcast runs ahead of the candidates by the FIFO, and the
@@ -844,8 +836,8 @@ In release 1.2 the inputs of every spare gate are tied, so the gates add
 leakage only. A spare flop is clocked in every cycle, and draws at its clock
 pin the 0.84 uW at ``core_clk`` or 0.38 uW at ``ahb_clk`` given under "Power"
 above, before its share of the leaf buffer. In release 1.3 the spares that the
-change connects switch with the AHB transfers, and the engine target under
-"Power" is a goal of the change's sign-off.
+change connected switched with the AHB transfers, and the engine target under
+"Power" was a goal of the change's sign-off.
 
 .. list-table:: Clock power of the spare flops, TT, 1.125 GHz
    :header-rows: 1
@@ -1011,10 +1003,11 @@ setup slack at SS.
 Every group in the table but the decision output therefore needs a shorter
 worst path than in run 39. Run 39's paths would miss 0.800 ns by the most at
 the scan inputs (74 ps), which reach the far tiles through up to 300 um of
-buffered wire, and next at the above-row ports (69 ps).
-The above-row registers must sit at the west edge with little more than a
-buffer between each and its pin. The tile's port budgets, its scan budget
-included, are derived again from the top's wires.
+buffered wire, and next at the above-row ports (69 ps). Release 2.0 times
+the setup of the scan data ports in shift mode only (see "Timing
+constraints" below), so the above-row ports are the hardest group. Their
+registers must sit at the west edge with little more than a buffer between
+each and its pin.
 
 Where the time went at 0.888 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1035,19 +1028,86 @@ share little of the tree.
 RTL changes
 ~~~~~~~~~~~
 
-These paths are mended in the RTL, before the layout:
+These paths are mended in the RTL, before the layout, and no stage is added
+to the decision path.
 
-* The rate term's product is needed only once a candidate's 16 beats have
-  been summed, so it is pipelined over two or three stages with no added
-  latency.
-* The lane's threshold and square and the adder tree are balanced again
-  across one added tile stage (see "Throughput and latency").
-* The selector's comparison becomes a tree inside its three cycles.
-* The ERROR response of release 1.3 is part of the RTL, and the revision tie
-  pairs give ``MAJOR`` 2 and ``MINOR`` 0.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - rate term (``tile_rate_term``)
+     - Each byte of lambda is multiplied by each byte of the rate, six
+       products registered in ``byte_product``. The next stage adds the
+       products of weight 8 (``low_q``) and of weight 16 (``high_q``) apart,
+       and the third joins them into ``rate_term``.
+   * - selector (``select``)
+     - Every comparison of costs and keys is a tree. The operands are
+       compared in 4-bit groups, and the groups' less-than and equal flags
+       are merged in a tree of log depth. The best of each row of four
+       tiles compares all six pairs at once.
+   * - JND builder (``jnd_build``)
+     - The masking product is split into slope quarters. Each of the 16
+       registers ``d_cm_part_q`` (four quarters for each of four samples)
+       takes one 12-bit carry-lookahead add, and ``e_cm_q`` adds the four
+       terms, where the product was held in eight 14-bit halves.
+   * - AHB slave (``cfg_ahb``)
+     - The ERROR response of release 1.3 is part of the RTL, and the
+       revision tie pairs give ``MAJOR`` 2 and ``MINOR`` 0.
+
+The rate term's operands are loaded with a candidate's first beat, and the
+term settles one cycle before the accumulator reads it, so its added stage
+costs no latency. The selector's tree fits inside its three cycles,
+and the masking product's quarters inside the builder's existing stages.
+
+The lane's threshold and square and the adder tree are not split. Every
+split that was tried cost 4 to 7% more tile area and gave worse slack after
+placement and after routing, because synthesis then chose smaller, slower
+adders and placement resized them to the same margin. With the square split
+into partial products the tile placed at +31.0 ps against +40.4 ps without,
+and it routed at 61.5% utilization against the 57.5% for which the outline
+is sized. The adder tree over three stages placed at +14 to +19 ps. After
+the rate term change the tile placed at +40.4 ps, and the worst internal
+path of a trial route was +23.4 ps, in a lane square. The decision latency
+therefore stays at 12 cycles, two under the limit of 14.
 
 A stage added to the broadcast path would lengthen the credit round trip, and
 ``BCAST_DEPTH`` must still cover it, so that ``block_cycles`` stays 64.
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+The tile's broadcast and reset inputs (``bcast_*`` and ``rst_n``) have
+540 ps, where releases 1.x gave them 600 ps. In release 1.3 the top's spine
+registers reached the tile pins about 470 ps after the tiles' mean clock
+arrival, with 187 ps of slack from end to end, while the tile's own side
+kept 52 ps at 0.888 ns and would miss by 36 ps at 0.800 ns. The other tile
+budgets are unchanged (:doc:`physical`, "Timing budgets").
+
+In function mode the setup of the scan data ports is a false path
+(``set_false_path -setup`` from ``scan_in`` and to ``scan_out``), at both
+levels, and their hold is still timed. ``scan_en`` is held low in function,
+so no flop takes its scan input. Sign-off's equivalence check proves that in
+every run: the netlist, with its chains stitched and ``scan_en`` at 0,
+equals RTL that reads no scan input. Shift mode times those paths in full.
+The tile's Liberty views keep the scan setup arcs, because the top's shift
+mode times the tiles by them.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock trees of both levels are built from SLVT buffers, and a buffer of
+the top's first three tree levels that lands over the source and JND SRAMs
+is moved to the channel beside them. That block is the spine's hot spot
+(about 46 mW at 1.25 GHz), and the top's clock cells have a drop share of
+1.0%.
+
+The insertion delay is bounded by the core reset. Its bound into the
+synchronizer (``set_max_delay`` of one period, ignoring clock latency)
+starts from the input delay of 355 ps, which counts from the registers' mean
+clock arrival. At 0.800 ns the mean late arrival at SS must therefore stay
+under about 399 ps (800 ps less 355 ps, about 17 ps of wire and about
+29 ps of setup). Release 1.3's tree inserted 400 to 440 ps.
 
 Layout
 ~~~~~~
@@ -1060,15 +1120,12 @@ that gap subtracted from its worst slack, which must then be no worse than
 5% of the period (-40 ps). The first clock tree confirms it before the RTL is
 frozen.
 
-The tile is sized again to 58% from its new synthesis area plus its spares,
-as in release 1.2, and the top is floorplanned again around it by the same
-scripts. The top's clock tree is built for a shorter insertion delay, with its
-first branch point near the middle of the spine but beside the source and JND
-SRAMs, not over them. That block is the spine's hot spot (about 46 mW at
-1.25 GHz), and the top's clock cells have a drop share of 1.0%. Spare cells
-and revision tie pairs are placed as in release 1.2, with every cluster free.
-In release 1.3 the tile's 16 chains hold 5,019 flops (longest 314), so some
-1,300 flops can be added before a chain passes 400.
+The tile's outline of 83.70 x 69.93 um (255 rows) was checked against
+release 2.0's synthesis area and stays (:doc:`physical`, "Tile"), and the
+top is floorplanned around it by the same scripts. Spare cells and revision
+tie pairs are placed as in release 1.2, with every cluster free. In release
+1.3 the tile's 16 chains hold 5,019 flops (longest 314), so some 1,300 flops
+can be added before a chain passes 400.
 
 Verification
 ~~~~~~~~~~~~
@@ -1080,15 +1137,56 @@ change. Coverage stays at 100% and the mutation scores at release 1.3's or
 better.
 
 Sign-off gives every bench run the period of the first clock unless the run
-names its own ``+period_ns`` first. At 0.800 ns the AHB clock's 2.0 ns is
-exactly 5/2 core periods, so its edges meet the core clock at only two phases.
-The ``workload`` run, which gives the activity for power, runs at 0.800 ns.
-The runs that cross between the clocks (``resets``, ``commit``, ``regs``,
-``errors`` and ``error_resets``) run at a core period within 1% of 0.800 ns
-that keeps the edges walking, and again at 0.888 ns. At 0.798 ns, for example,
-2.0 ns and 0.798 ns share a factor of 2 ps, so the AHB edges fall at 399
-phases of the core period, 2 ps apart (0.888 ns gives 111 phases, 8 ps apart).
-Each run's log shows the period that it used.
+names its own ``+period_ns`` first, and it allows at most twelve runs in a
+design description. At 0.800 ns the AHB clock's 2.0 ns is exactly 5/2 core
+periods, so its edges meet the core clock at only two phases. The runs that
+cross between the clocks therefore run at other periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Top's description
+     - Tile's description
+   * - ``workload``
+     - 0.800 ns, given in the run (seed 1)
+     - the same
+   * - ``stalls`` twice, ``empty``, ``extremes``, ``above``
+     - 0.800 ns, added by sign-off (seeds 2 to 6)
+     - the same
+   * - ``resets`` twice, ``commit``, ``regs``, ``errors``, ``error_resets``
+     - 0.798 ns (seeds 7 to 12)
+     - 0.888 ns (seeds 13 to 18)
+
+The tile's bench runs the whole top too, so every crossing run covers the
+engine at both periods. The ``workload`` run gives the activity for power.
+At 0.798 ns the AHB edges walk through 399 phases of the core period, 2 ps
+apart, because 2.0 ns and 0.798 ns share a factor of 2 ps (0.888 ns gives
+111 phases, 8 ps apart). A period such as 0.799 ns cannot be used, because
+the testbench's precision of 1 ps must hold half a period. Each log's
+power-up line shows the period::
+
+    power-up: test resets, seed 7, core period 0.798 ns
+
+The tile keeps one mutant that no test at its ports can reach
+(``u_rate_term.load`` stuck at 1, as in releases 1.1 to 1.3). Sign-off bench
+runs of the present RTL give these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught
+     - Lines covered
+     - Branches covered
+   * - ``mde_top``
+     - 30 of 30 and 20 of 20
+     - 747 of 747
+     - 312 of 312
+   * - ``mde_tile``
+     - 30 of 30 and 19 of 20
+     - 139 of 139
+     - 56 of 56
 
 Test
 ----
