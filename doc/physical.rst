@@ -119,6 +119,11 @@ core, ``utilisation_pct`` in ``build/signoff/mde_tile/report.json`` of that
 run). The utilization is a target that the project's checks report only, so
 no check fails on it.
 
+Release 2.0 keeps this outline. Its synthesis area was checked against it:
+the rate term change added 41.5 um2 at synthesis (2,440.5 to 2,482.0 um2),
+and a trial route of the tile on 255 rows read 57.8%, inside the band of 57%
+to 58%.
+
 The spares are created in the placement stage, right after global placement
 (see "Spare cells and revision pairs" below), so every check of the placed
 tile counts them. Sign-off reads the placed tile about 0.4 points below the
@@ -240,6 +245,17 @@ buffer delays the tiles where the steps left them early, so that the tiles
 are clocked 0 to 14 ps after the top's registers. Tiles clocked early left the
 scan inputs of the far tiles short, whose wires cross the die from the west
 edge.
+
+In release 2.0 both levels build their trees from SLVT buffers, because the
+core reset's bound into its synchronizer holds the mean clock arrival at SS
+under about 399 ps at 0.800 ns, where release 1.3's tree inserted 400 to
+440 ps (:doc:`specification`, "Clock trees" under "Release 2.0"). At the
+first clock tree on release 1.3's RTL the SLVT buffers took the clock at the
+tiles' pins from 262 to 230 ps. The top's clock tree stage then looks for
+buffers of the first three tree levels, of the register tree and of the
+tiles' tree, over the source and JND SRAMs, which draw about 46 mW at
+1.25 GHz, and moves each to the channel beside the block, above or below it
+in the same column. It prints a line for each buffer that it moves.
 
 One gate has a deliberate skew: the selector's row-best gate is clocked one
 buffer after its branch, because the compare tree from the tiles' finished
@@ -404,43 +420,51 @@ target fails unless all three pass. It prints the verdict, the frozen
 check's figures and its own count of changed nets and wire segments, which
 for the release run are in the tables of its run record.
 
+``make spare-cells-eco`` runs the spare-cell check of a changed top on the
+rehearsal's flipped top, with the rules above and one more: every spare that
+the change uses must be named in its spare map. The flip uses no spare, so
+the map holds its header alone until a change of release 2.0 connects
+spares. ``make spare-faults-eco`` plants a case for each rule of the map
+check and expects it to fail.
+
 Release 1.3: ERROR response by metal
 -------------------------------------
 
-Release 1.3 adds the AHB ERROR response of the interface specification
-("AHB-Lite") to the routed top of release 1.2 with metal and vias alone.
-``make eco`` checks that both routed DEFs of the build equal release 1.2's
-(``eco/base.sha256``, from run 35), and then runs
-``flow/mde_top/error_response.tcl`` on ``build/mde_top/6_final.odb``. The
-script writes ``build/eco/mde_top`` and never changes the base.
+Release 1.3 added the AHB ERROR response of the interface specification
+("AHB-Lite") to the routed top of release 1.2 with metal and vias alone. It
+was built from commit ``444f63e``, whose ``make eco`` checked that both
+routed DEFs of the build equalled run 35's and then ran a change script on
+the routed top of release 1.2. The script wrote the changed top apart from
+the base and never changed the base. Release 2.0 holds the same response in
+its RTL, so the tree no longer carries the script, and what follows records
+how release 1.3 was made.
 
-The script finds every net that it needs by query. The address bits are the
-outputs of the input buffers of ``ahb_haddr[11:2]``. The transfer-taken term
-is the output of the three-input AND of the buffered ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]``, and its inverse is taken from the
-inverter that it drives. The synchronized reset is found from the second
-stage of ``u_cfg_ahb.u_rst_sync``, and the reset pin is the buffered
-``ahb_rst_n`` ahead of its repair buffers, because it reaches ``ahb_hresp``
+The script found every net that it needed by query. The address bits were
+the outputs of the input buffers of ``ahb_haddr[11:2]``. The transfer-taken
+term was the output of the three-input AND of the buffered ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]``, and its inverse was taken from the
+inverter that it drove. The synchronized reset was found from the second
+stage of ``u_cfg_ahb.u_rst_sync``, and the reset pin was the buffered
+``ahb_rst_n`` ahead of its repair buffers, because it reached ``ahb_hresp``
 through two gates within the AHB budgets. The old D net of
 ``u_cfg_ahb.ahb_hreadyout`` and the tie that drove the ``ahb_hresp`` buffer
-are found from those cells.
+were found from those cells.
 
-Each gate of the change is a line of a table in the script, with its output
-net, its kind and its inputs. The script gives each gate the free spare of
-its kind nearest the drivers of its inputs, from the ``east_0``,
-``cfg_ahb_2``, ``cfg_ahb_1`` and ``cfg_ahb_0`` clusters only. A spare is free
-while its inputs sit on its cluster's tie net. The two state flops are the
-free spare flops nearest the ``ahb_hreadyout`` register, which sit on the
-same free-running ``ahb_clk`` leaf. The script then moves the D pins of the
+Each gate of the change was a line of a table in the script, with its
+output net, its kind and its inputs. The script gave each gate the free
+spare of its kind nearest the drivers of its inputs, from the ``east_0``,
+``cfg_ahb_2``, ``cfg_ahb_1`` and ``cfg_ahb_0`` clusters only. A spare was
+free while its inputs sat on its cluster's tie net. The two state flops were
+the free spare flops nearest the ``ahb_hreadyout`` register, which sat on the
+same free-running ``ahb_clk`` leaf. The script then moved the D pins of the
 state flops and of ``ahb_hreadyout`` and the input of the ``ahb_hresp``
-buffer onto the new nets, and moves revision bit 0 from its low tie to its
-high tie. The tie that drove ``ahb_hresp`` stays in place without a load.
+buffer onto the new nets, and moved revision bit 0 from its low tie to its
+high tie. The tie that drove ``ahb_hresp`` stayed in place without a load.
 
-The script removes the wires of the touched nets only, routes them again
-with global and detailed routing, fails on any router violation on them,
-and writes the map of the spares that it used to
-``build/eco/mde_top/spare_map.tsv``. No cell is added, removed, moved or
-resized.
+The script removed the wires of the touched nets only, routed them again
+with global and detailed routing, failed on any router violation on them,
+and wrote a map of the spares that it used, which the spare-cell check of
+the changed top read. No cell was added, removed, moved or resized.
 
 The map below is from run 39, which made the change on release 1.2 rebuilt
 to run 35's routed top. The address bits are written as the word address
@@ -2034,27 +2058,45 @@ request and acknowledge, the crossing set and the two status bits) are each
 bounded by one core period with ``set_max_delay -ignore_clock_latency``, and
 their hold checks are removed.
 
-The tile's own budgets follow from the top's wires.
+The tile's own budgets follow from the top's wires. At 0.800 ns they are:
 
-.. list-table::
+.. list-table:: Tile port budgets at 0.800 ns
    :header-rows: 1
 
    * - Tile ports
      - Budget
+     - Releases 1.x
      - Derivation
    * - candidate link, in and out
      - 440 ps
+     - 440 ps
      - the top's 400 ps, plus 40 ps for the port buffer and the stub from the
        die edge to the tile pin
-   * - broadcast, ``rst_n``, credit and cost
+   * - broadcast and ``rst_n``, in
+     - 540 ps
      - 600 ps
      - the spine register at each tile pair, up to 110 um of wire through the
-       spine and the channel
-   * - scan
+       spine and the channel, about 470 ps after the tiles' mean clock
+       arrival in release 1.3
+   * - credit and cost, out
+     - 600 ps
+     - 600 ps
+     - the same wires into the spine's tile register
+   * - scan, in and out
+     - 620 ps, setup false in function
      - 620 ps
      - the top's 355 ps west ports, plus up to 300 um of buffered wire to the
        far tiles
 
+The split of the broadcast path moved by 60 ps because in release 1.3 the
+tile's own side kept 52 ps at 0.888 ns and would miss by 36 ps at 0.800 ns,
+while the path had 187 ps of slack from end to end. In function mode the
+setup of the scan data ports is a false path at both levels, and shift mode
+times them (:doc:`specification`, "Timing constraints" under "Release
+2.0"). The tile's Liberty views keep those setup arcs for the top's shift
+mode, because the views are written without the false paths.
+
 Every tile input is registered at its pin and every output comes from a
-register, so the tile keeps more than 250 ps for the register behind each
-budget.
+register. At 0.800 ns the tile therefore keeps at least 173 ps (800 ps less
+27 ps and 600 ps) for the register and its wire behind each budget that
+function mode times.
