@@ -8,6 +8,10 @@ encoder, one for each encode pipe. This guide tells you which views you
 receive, how to place, supply and clock a copy, which budgets its ports need,
 and what was not checked.
 
+The tree builds release 2.0, whose core clock runs at 1.25 GHz. The figures
+measured in this guide are release 1.2's, from run 35, and section "Release
+2.0" gives every figure that differs in release 2.0.
+
 Hand-off views
 --------------
 
@@ -15,7 +19,10 @@ Hand-off views
 ``make handoff-readback`` reads every abstract and Liberty back in a fresh
 OpenROAD session (``scripts/read_views.tcl``). The read-back holds each
 abstract to the die of its level's final layout and each Liberty's pins to its
-abstract, and links a netlist with one copy of each level.
+abstract, and links a netlist with one copy of each level. It also requires
+two arcs to ``ahb_hresp`` in the top's Liberty at SS, TT and FF: the clock
+arc from ``ahb_clk`` and the combinational arc from ``ahb_rst_n`` (see
+"Release 2.0").
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +317,7 @@ on top of the engine's and is not covered by its analysis.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1.125 GHz (0.888 ns) and ``ahb_clk`` at 500 MHz
+``core_clk`` runs at 1.25 GHz (0.800 ns) and ``ahb_clk`` at 500 MHz
 (2.0 ns), asynchronous to each other. The uncertainties in the SDC are 27 ps
 for setup and 10 ps for hold on ``core_clk``, and 60 ps and 10 ps on
 ``ahb_clk``. In shift mode both clocks run at 10 ns.
@@ -322,8 +329,9 @@ that delay as their clock tree path. The tiles' registers are clocked later
 than the top's own, and the flat rows of that table give the spread over both
 levels and the SRAMs.
 
-A register at a port may be clocked at most 44.4 ps (5% of the
-``core_clk`` period) from the mean arrival. In run 35 the worst at SS is
+A register at a port may be clocked at most 5% of the ``core_clk`` period
+from the mean arrival, which is 40.0 ps at 0.800 ns and was 44.4 ps in
+releases 1.x. In run 35 the worst at SS is
 ``u_select.half_q[1][23]$_DFF_P_``, clocked 31.5 ps after the mean of
 410.9 ps, and none of the 2,339 port registers is over the limit. The first
 sign-off run of release 1.2 missed this limit on the JND builder's line
@@ -350,6 +358,9 @@ following exceptions to the grouping by name:
 * Scan chains 151 to 159 hold the AHB flops, so ``scan_in[151]`` to
   ``scan_in[159]`` and the matching outputs are timed on ``ahb_clk``, and the
   other chains on ``core_clk``.
+* In function mode only the hold of the scan data ports (``scan_in`` and
+  ``scan_out``) is timed, and shift mode times their setup. ``scan_en`` is
+  low in function, so no flop takes its scan input.
 * In shift mode every port has 40% of the 10 ns period.
 
 The tile's own budgets, for a top built around the tile, are in the table
@@ -2000,45 +2011,149 @@ every base layer as it is:
    ``make eco-rehearsal`` does for a flipped revision bit, then sign off
    both levels again.
 
-Release 1.3 was made this way, as the next section describes. Its figures are from run 39.
+Release 1.3 was made this way, from commit ``444f63e``, as its section
+below describes. Its figures are from run 39.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz speed grade of the engine, a new layout of every
+layer. Its ports, pins, memories, test scheme and supply are those of
+release 1.3, and the tile keeps its outline, so the floorplan derives the
+same die. ``ID`` reads ``0x4D44_0200`` (``MAJOR`` 2, ``MINOR`` 0), which tells
+you at bring-up that the chip holds this grade.
+
+The AHB-Lite ERROR response is the RTL's own. A transfer to an unmapped
+address ends with the two-cycle ERROR response, as the interface
+specification gives in its case table ("AHB-Lite"). ``ahb_hresp`` comes from
+a response register gated by the ``ahb_rst_n`` pin, so it is low at once
+while the pin is low, with no clock edge. The top's Liberty views therefore
+carry two arcs to ``ahb_hresp``: the clock arc from ``ahb_clk`` and a
+combinational arc from ``ahb_rst_n``. Time the combinational arc within the
+AHB budgets of 800 ps in and 800 ps out, and reset the AHB master and
+interconnect by the same ``ahb_rst_n`` as the engine. ``make handoff``
+writes the views of release 2.0 to ``build/handoff/`` like those of any
+release, and ``make handoff-readback`` fails unless the top's Liberty holds
+both arcs at SS, TT and FF. ``make handoff-readback-fault`` removes the
+reset arc from a copy of the typical Liberty and expects the read-back to
+fail.
+
+The external delays keep their figures in picoseconds, so the budget that
+each port leaves to the engine shrinks by the whole change of period. The
+engine keeps these budgets after the 27 ps setup uncertainty:
+
+.. list-table:: Budget left to the engine at 0.800 ns (ps)
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left to the engine
+     - Releases 1.x
+   * - candidate inputs and ``cand<t>_ready``
+     - 400
+     - 373
+     - 461
+   * - source link
+     - 355
+     - 418
+     - 506
+   * - above-row ports
+     - 480
+     - 293
+     - 381
+   * - decision output
+     - 445
+     - 328
+     - 416
+   * - ``core_rst_n``, ``scan_en`` and every other port without a figure of
+       its own
+     - 355
+     - 418
+     - 506
+   * - AHB on the 2.0 ns ``ahb_clk``, ``ahb_rst_n`` included
+     - 800
+     - 1,140
+     - 1,140
+
+The figures that differ from releases 1.x are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.x
+     - Release 2.0
+   * - ``core_clk``
+     - 1.125 GHz (0.888 ns)
+     - 1.25 GHz (0.800 ns) at SS (0.63 V, 100 C), hold at FF
+   * - budgets left to the engine on ``core_clk`` ports
+     - as in the table above
+     - as in the table above
+   * - bound of the reset and configuration crossings
+     - 0.888 ns
+     - 0.800 ns
+   * - port register's clock arrival from the mean, at most
+     - 44.4 ps
+     - 40.0 ps
+   * - setup of the scan data ports in function mode
+     - timed with 355 ps outside
+     - not timed, setup timed in shift mode
+   * - tile's broadcast and ``rst_n`` inputs, for a top built around the
+       tile
+     - 600 ps
+     - 540 ps
+   * - power at the virus load, TT, routed netlist
+     - tile 10.7 mW, engine 178 mW
+     - tile 11.8 mW, engine 197 mW, with leakage below 0.8 mW a tile and
+       7 mW for the engine
+   * - SRAM power for the drop analysis
+     - 2 mW a 256x32, 5 mW a 256x128
+     - 2.22 mW a 256x32, 5.56 mW a 256x128
+   * - ``ID``
+     - ``0x4D44_0102`` (1.2), ``0x4D44_0103`` (1.3)
+     - ``0x4D44_0200``
+
+The AHB and shift clocks, their budgets, the reset lengths, the decision
+latency of 12 cycles against the limit of 14, the throughput, the static
+drop limits, the outline and the pins are the same in both grades. Because
+no budget of release 2.0 is larger than at 0.888 ns, and hold does not
+depend on the period, an engine of release 2.0 also meets release 1.x's
+timing at 1.125 GHz. It also meets release 1.x's power targets there while
+its leakage stays below the figures above.
 
 Release 1.3
 -----------
 
-Release 1.3 answers a transfer to an unmapped address with the two-cycle
-AHB-Lite ERROR response, and ``ID`` reads ``0x4D44_0103``. The interface
-specification ("AHB-Lite") gives every case in one table, with the
-behaviour of both releases. Transfers to mapped words end as in release
-1.2. ``ahb_hresp`` is now a response register gated by the ``ahb_rst_n``
-pin, so it is low at once while the pin is low, and the top's Liberty
-views carry a combinational arc from ``ahb_rst_n`` to ``ahb_hresp`` that
-the chip must time within its AHB budgets. The AHB master and interconnect
-must be reset by the same ``ahb_rst_n`` as the engine.
+Release 1.3 answered a transfer to an unmapped address with the two-cycle
+AHB-Lite ERROR response, and ``ID`` read ``0x4D44_0103``. Transfers to
+mapped words ended as in release 1.2. ``ahb_hresp`` became a response
+register gated by the ``ahb_rst_n`` pin, with the combinational arc from
+``ahb_rst_n`` that release 2.0 keeps.
 
-Release 1.3 changes only the top, by metal and vias on release 1.2's
-routed layout. The tile, the floorplan, the pins, the abstract (LEF) and
-the clock tree are those of release 1.2. ``make handoff-eco`` writes the
-changed top's views to ``build/eco/handoff/`` (GDS, LEF, Liberty at SS, TT
-and FF, SPEF, netlist and constraints), and ``make handoff-eco-readback``
-reads them back. Use these in place of the top's views of release 1.2;
-the tile's views do not change.
+Release 1.3 changed only the top, by metal and vias on release 1.2's routed
+layout, and was built from commit ``444f63e``. The tile, the floorplan, the
+pins, the abstract (LEF) and the clock tree were those of release 1.2. That
+commit wrote the changed top's views (GDS, LEF, Liberty at SS, TT and FF,
+SPEF, netlist and constraints) apart from release 1.2's, to be used in
+their place, and the tile's views did not change.
 
 Masks
 ~~~~~
 
-``make eco-report`` compares the GDS of both releases layer by layer. The
-change must make these 12 masks again: M2 to M7 (20/0, 30/0, 40/0, 50/0,
-60/0, 70/0) and V1 to V6 (21/0, 25/0, 35/0, 45/0, 55/0, 65/0). Every layer
-below M2, M1 and V0 included, and every layer from V7 up, is equal in both
-files, as are all label and pin layers.
+The change report of run 39 compared the GDS of both releases layer by
+layer. The change made these 12 masks again: M2 to M7 (20/0, 30/0, 40/0,
+50/0, 60/0, 70/0) and V1 to V6 (21/0, 25/0, 35/0, 45/0, 55/0, 65/0). Every
+layer below M2, M1 and V0 included, and every layer from V7 up, was equal in
+both files, as were all label and pin layers.
 
 Spares left
 ~~~~~~~~~~~
 
-The change uses 24 spares, 15 of ``east_0``, 8 of ``cfg_ahb_2`` and 1 of
+The change used 24 spares, 15 of ``east_0``, 8 of ``cfg_ahb_2`` and 1 of
 ``cfg_ahb_1``, which the physical design guide lists with their functions.
-504 of the top's 528 spares are left for a later change. Each tile keeps
-its 8 clusters unused.
+504 of the top's 528 spares were left for a later change of release 1.3,
+and each tile kept its 8 clusters unused. Release 2.0 places its own
+clusters, and all of them are free.
 
 .. list-table:: Spares left in the top's ``cfg_ahb`` and ``east_0`` clusters (each cluster holds 2 flops, 4 INV, 2 BUF, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI22, 2 XOR2)
    :header-rows: 1
@@ -2089,6 +2204,7 @@ its 8 clusters unused.
      - 1
      - 2
 
-The other 20 clusters of the top are untouched. A later change of the AHB
-slave has no spare flop left in ``east_0`` and should take its flops from
-the ``cfg_ahb`` clusters, which sit on free-running ``ahb_clk`` leaves too.
+The other 20 clusters of the top were untouched. A later change of release
+1.3's AHB slave would have found no spare flop left in ``east_0`` and would
+take its flops from the ``cfg_ahb`` clusters, which sit on free-running
+``ahb_clk`` leaves too.
