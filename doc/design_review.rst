@@ -592,15 +592,15 @@ no serious fault.
        table and its own targets. Building the base from an old commit also
        fails on a checkout without that history.
      - serious
-     - ``rtl/``, ``tb/``, ``model/``, the flow and the sign-off
-       configuration of release 1.2 keep their content. The changes of
-       release 1.3 are patches in ``eco/``, applied to a copy under
-       ``build/``, and the change has its own configuration. Before the
-       change, the routed DEF of the base is compared with the committed
-       checksum of the release 1.2 run.
-     - sign-off's lock check, the base checksum comparison (``make
-       eco-base``), and the frozen check of the change configuration in the
-       release run
+     - In commit ``444f63e``, ``rtl/``, ``tb/``, ``model/``, the flow and
+       the sign-off configuration of release 1.2 kept their content. The
+       changes of release 1.3 were patches applied to a copy of the sources,
+       and the change had its own configuration. Before the change, the
+       routed DEF of the base was compared with the committed checksum of
+       the release 1.2 run. Release 2.0 holds the change in its RTL and no
+       longer carries the patches.
+     - sign-off's lock check, the base checksum comparison and the frozen
+       check of the change configuration in run 39
    * - 61
      - Nothing said whether the AHB master and the interconnect share
        ``ahb_rst_n``. If the pin falls in the second ERROR cycle,
@@ -800,8 +800,10 @@ release 2.0 text with that of the older releases. It found one serious fault.
        spare tile cycle that the pipeline does not use (row 69), so the
        added tile stage makes 12 + 1 = 13 of 14, not 14.
      - minor
-     - The specification gives both grades' stages, spends the spare cycle
-       on the added stage and keeps the last cycle in hand.
+     - The specification gives the stages with the spare tile cycle on a
+       row of its own. Release 2.0 shortened its paths without adding a
+       stage, because every split of the lane or the adder tree that was
+       tried placed and routed worse, so its latency stays at 12 cycles.
      - ``decision_latency`` over every run
    * - 77
      - The budget table left out the ports without a figure of their own,
