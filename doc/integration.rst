@@ -2008,8 +2008,9 @@ every base layer as it is:
    net out of the way.
 4. Judge the changed layout by sign-off's frozen check with the base layers
    kept against the release it changes, and by DRC and LVS, as
-   ``make eco-rehearsal`` does for a flipped revision bit, then sign off
-   both levels again.
+   ``make eco-rehearsal`` does for a flipped revision bit. Name every spare
+   that the change uses in its spare map for the spare-cell check of the
+   changed top (``make spare-cells-eco``), then sign off both levels again.
 
 Release 1.3 was made this way, from commit ``444f63e``, as its section
 below describes. Its figures are from run 39.
