@@ -766,10 +766,13 @@ between the grades are:
      - 1.25 GHz (0.800 ns)
    * - budget left to the engine after the 27 ps setup uncertainty:
        candidate links, source link, above-row ports, decision output,
-       and every port without a figure of its own (scan chains in function
-       mode, ``core_rst_n``)
+       and every port without a figure of its own (``core_rst_n``,
+       ``scan_en``)
      - 461, 506, 381, 416 and 506 ps
      - 373, 418, 293, 328 and 418 ps
+   * - setup of the scan data ports in function mode
+     - 506 ps, as a port without a figure of its own
+     - not timed, because ``scan_en`` is low (shift mode times it)
    * - bound of the reset and configuration crossings
      - 0.888 ns
      - 0.800 ns
