@@ -1039,8 +1039,8 @@ to the decision path.
    * - rate term (``tile_rate_term``)
      - Each byte of lambda is multiplied by each byte of the rate, six
        products registered in ``byte_product``. The next stage adds the
-       products of weight 8 (``low_q``) and of weight 16 (``high_q``) apart,
-       and the third joins them into ``rate_term``.
+       products of weight 2^8 (``low_q``) and of weight 2^16 (``high_q``)
+       apart, and the third joins them into ``rate_term``.
    * - selector (``select``)
      - Every comparison of costs and keys is a tree. The operands are
        compared in 4-bit groups, and the groups' less-than and equal flags
