@@ -188,12 +188,17 @@ set register_loads [lmap iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal] || [$iterm getInst] eq $tile_root} continue
   get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }]
+# The top's registers stop about one step ahead of the tiles', because the
+# gates moved later further down lift the top's mean arrival by about as much
+# (25 ps in run 41's first tree), and the core reset's bound pays for every
+# picosecond of that mean.
+set tile_lead 24
 set delays [list $tile_root]
 for {set step 0} {$step < 8} {incr step} {
   set lag [tile_lag $tiles $tile_latency]
   puts [format "flow: tile registers %.1f ps after the top's at the slow corner" $lag]
-  if {abs($lag) < 12} break
-  if {$lag > 0} {
+  if {abs($lag - $tile_lead) < 12} break
+  if {$lag > $tile_lead} {
     set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_loads -load_pins_on_diff_nets \
       -buffer_name register_delay -net_name register_delay]
     set register_loads [list [get_full_name $delay]/A]
@@ -209,7 +214,7 @@ for {set step 0} {$step < 8} {incr step} {
 # clocked 10 ps before the top's registers left the scan inputs of the far
 # tiles short. Tiles clocked a little late cost the paths out of them less.
 set lag [tile_lag $tiles $tile_latency]
-if {$lag < -5} {
+if {$lag < $tile_lead - 17} {
   set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tile_root getName]/A] \
     -buffer_name tile_trim -net_name tile_trim]
   lappend delays $delay
@@ -262,6 +267,7 @@ improve_placement
 check_spares mde_top 4_cts 1
 
 check_placed 4_cts {VDD VSS}
+puts [format "flow: tile registers %.1f ps after the top's at the slow corner, after repair" [tile_lag $tiles $tile_latency]]
 report_stage_timing 4_cts
 report_clock_tree 4_cts_ahb ahb_clk
 save_stage 4_cts
