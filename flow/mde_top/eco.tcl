@@ -102,7 +102,7 @@ set_opt_config -area_per_period 40
 # The repairs leave clock nets alone, and a leaf that carries a distant SRAM
 # clock pin can drift over the limit as its neighbours grow. Each round does
 # it ahead of its repairs, so that they time the new clock.
-set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ladder {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 set resized {}
 set split {}
 foreach entry $clock_slews {
@@ -112,8 +112,12 @@ foreach entry $clock_slews {
   set name [get_full_name $driver]
   if {$name in $resized} continue
   set master [get_property $driver ref_name]
-  set size [lsearch $ladder $master]
+  regexp {^(.*)_ASAP7_75t_(.*)$} $master -> family vt
+  set size [lsearch $ladder $family]
   set next [lindex $ladder [expr {$size + 1}]]
+  if {$next ne ""} {
+    set next ${next}_ASAP7_75t_$vt
+  }
   if {$size < 0 || $next eq ""} {
     puts [format "flow: clock net %s at %.1f ps, driver %s (%s) has no larger size" $net $slew $name $master]
     lappend split $net
@@ -144,13 +148,14 @@ foreach net [lsort -unique $split] {
   }
   set loads [lsort -real -decreasing -index 0 $loads]
   set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  if {![llength $far]} continue
   set sum_x 0
   set sum_y 0
   foreach load $far {
     set sum_x [expr {$sum_x + [lindex $load 2]}]
     set sum_y [expr {$sum_y + [lindex $load 3]}]
   }
-  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 1}] \
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [lmap load $far {lindex $load 1}] \
     -buffer_name clock_split -net_name clock_split]
   set inst [$block findInst [get_full_name $buffer]]
   $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
