@@ -88,6 +88,10 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation $x $new_y
   $inst setPlacementStatus PLACED
+
+  # Drive the longer wire with the largest buffer of the same threshold voltage
+  regexp {_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> vt
+  $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
   puts [format "flow: %s moved off the source SRAMs to %.1f %.1f um" [$inst getName] [expr {$x / double($units)}] [expr {$new_y / double($units)}]]
 }
 

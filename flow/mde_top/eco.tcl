@@ -102,7 +102,7 @@ set_opt_config -area_per_period 40
 # The repairs leave clock nets alone, and a leaf that carries a distant SRAM
 # clock pin can drift over the limit as its neighbours grow. Each round does
 # it ahead of its repairs, so that they time the new clock.
-set ladder {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set ladder {BUFx4 BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
 set resized {}
 set split {}
 foreach entry $clock_slews {
