@@ -139,6 +139,11 @@ puts "flow: [llength $resized] clock drivers upsized"
 # time.
 set block [ord::get_db_block]
 foreach net [lsort -unique $split] {
+  # A split on the tiles' tree would clock some tiles later than the others
+  if {[string match *tile_clock* $net]} {
+    puts "flow: clock net $net of the tiles' tree left whole"
+    continue
+  }
   set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
   lassign [[$block findInst $driver] getLocation] driver_x driver_y
   set loads {}
