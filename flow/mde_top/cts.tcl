@@ -59,13 +59,15 @@ global_connect
 clock_tree_synthesis -clk_nets tile_clock -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_skew 0
 
-# Move the register tree's upper buffers off the source and JND SRAMs
+# Move the register tree's first branches off the source and JND SRAMs
 # That block draws about 46 mW at 1.25 GHz in some 120 x 85 um, and the clock
 # cells have the smallest drop share, so a buffer found over it goes to the
-# nearer channel above or below it, on the same column. The tiles' tree keeps
-# its first branch in the gap between the source SRAM columns: moved to the
-# channel in run 43, its net to the tile pairs broke the clock slew limit, and
-# each repair round's split of it then clocked one tile pair later.
+# nearer channel above or below it, on the same column. Only the first two
+# levels move: a level-2 buffer moved in run 44 stretched its parent net over
+# the slew limit. The tiles' tree keeps its first branch in the gap between
+# the source SRAM columns: moved to the channel in run 43, its net to the tile
+# pairs broke the clock slew limit, and each repair round's split of it then
+# clocked one tile pair later.
 set hot_x0 1e12
 set hot_y0 1e12
 set hot_x1 -1e12
@@ -80,7 +82,7 @@ foreach sram $srams {
 }
 set halo [expr {2 * $units}]
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_[0-2]_.*core_clk$} [$inst getName]]} continue
+  if {![regexp {^clkbuf_[0-1]_.*core_clk$} [$inst getName]]} continue
   lassign [$inst getLocation] x y
   if {$x < $hot_x0 - $halo || $x > $hot_x1 + $halo || $y < $hot_y0 - $halo || $y > $hot_y1 + $halo} continue
   set height [[$inst getMaster] getHeight]

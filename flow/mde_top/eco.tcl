@@ -139,9 +139,17 @@ puts "flow: [llength $resized] clock drivers upsized"
 # time.
 set block [ord::get_db_block]
 foreach net [lsort -unique $split] {
-  # A split on the tiles' tree would clock some tiles later than the others
-  if {[string match *tile_clock* $net]} {
-    puts "flow: clock net $net of the tiles' tree left whole"
+  # Split leaf nets alone
+  # A split above the leaves clocks a whole branch later: on the tiles' tree
+  # some tiles against the others, and on the register tree it lifted the
+  # mean clock arrival by 12 ps in run 44, which the core reset's bound pays.
+  set upper 0
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set upper 1 }
+  }
+  if {$upper || [string match *tile_clock* $net]} {
+    puts "flow: clock net $net drives tree buffers and is left whole"
     continue
   }
   set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
