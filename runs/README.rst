@@ -420,3 +420,83 @@ Each row names its record.
      - 0
      - 9,345
      - :doc:`010_error_response`
+   * - 40
+     - tile
+     - release 1.3's RTL with the 0.800 ns constraints: routed, the broadcast inputs short of hold
+     - +0.2
+     - 0
+     - -6.5
+     - -
+     - 0
+     - 3,263.5
+     - :doc:`011_speed_grade`
+   * - 40
+     - top
+     - the same, clock tree: the JND builder's gate enable from ``src_first``, the selector and the core reset miss
+     - -64.8
+     - -757.3
+     - +2.1
+     - -
+     - -
+     - 8,877.8
+     - :doc:`011_speed_grade`
+   * - 41
+     - tile
+     - release 2.0's RTL, SLVT tree, broadcast inputs at 540 ps: routed
+     - +11.5
+     - 0
+     - +8.2
+     - 1
+     - 0
+     - 3,257.5
+     - :doc:`011_speed_grade`
+   * - 41
+     - top
+     - release 2.0's RTL, SLVT trees: clock tree, the core reset's bound alone misses
+     - -14.8
+     - -14.8
+     - +3.9
+     - -
+     - -
+     - 8,942.8
+     - :doc:`011_speed_grade`
+   * - 42
+     - top
+     - register tree 24 ps ahead of the tiles: routed and repaired, the tiles' tree split in each round
+     - +8.7
+     - 0
+     - -8.1
+     - -
+     - 0
+     - -
+     - :doc:`011_speed_grade`
+   * - 43
+     - top
+     - the moved tile tree buffer at the largest size: the same splits
+     - +11.2
+     - 0
+     - -23.1
+     - -
+     - 0
+     - -
+     - :doc:`011_speed_grade`
+   * - 44
+     - top
+     - the JND builder's last changes, the tiles' tree whole: the rounds lift the mean clock arrival
+     - -47.6
+     - -60.2
+     - +5.2
+     - -
+     - 0
+     - 9,813.4
+     - :doc:`011_speed_grade`
+   * - 45
+     - top
+     - leaf clock nets alone split: routed and repaired, RTL freeze confirmed
+     - +7.0
+     - 0
+     - +8.2
+     - 10
+     - 0
+     - 9,646.8
+     - :doc:`011_speed_grade`
