@@ -137,6 +137,12 @@ module gating_mde_tile
     `HOLD(rate_equal, gated.u_rate_term.rate_q, ungated.u_rate_term.rate_q)
     `HOLD(rate_low_equal, gated.u_rate_term.low_q, ungated.u_rate_term.low_q)
     `HOLD(rate_high_equal, gated.u_rate_term.high_q, ungated.u_rate_term.high_q)
+    `HOLD(rate_product_00_equal, gated.u_rate_term.byte_product[0][0], ungated.u_rate_term.byte_product[0][0])
+    `HOLD(rate_product_01_equal, gated.u_rate_term.byte_product[0][1], ungated.u_rate_term.byte_product[0][1])
+    `HOLD(rate_product_10_equal, gated.u_rate_term.byte_product[1][0], ungated.u_rate_term.byte_product[1][0])
+    `HOLD(rate_product_11_equal, gated.u_rate_term.byte_product[1][1], ungated.u_rate_term.byte_product[1][1])
+    `HOLD(rate_product_20_equal, gated.u_rate_term.byte_product[2][0], ungated.u_rate_term.byte_product[2][0])
+    `HOLD(rate_product_21_equal, gated.u_rate_term.byte_product[2][1], ungated.u_rate_term.byte_product[2][1])
     `HOLD(rate_term_equal, gated.u_rate_term.rate_term, ungated.u_rate_term.rate_term)
   end
 
