@@ -127,6 +127,7 @@ module gating_cfg_ahb
     if (!started) begin
       response_idle: assume (gated.error_state == 2'b00);
     end
+    response_stays_idle: assert (gated.error_state == 2'b00);
   end
 
   // compare every output
