@@ -44,8 +44,19 @@ proc delay_late_gates {enable_margin data_margin keep steps} {
     if {$data eq ""} { set data $data_margin }
     if {$enable >= $enable_margin && $data >= $data_margin} continue
     set before [format "enable %.1f ps, data %.1f ps" $enable $data]
+
+    # Give a gate of port registers one buffer in all
+    # Port registers must stay within 5% of the period of the mean clock
+    # arrival, and three buffers put the JND builder's line registers 57 ps
+    # after it at SS (run 45).
+    set limit $steps
+    if {[worst_path_slack -from [all_inputs -no_clocks] -to $registers] ne ""
+        || [worst_path_slack -from $registers -to [all_outputs]] ne ""} {
+      set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]]
+      set limit [expr {[string match gate_skew* $driver] ? 0 : min($steps, 1)}]
+    }
     set step 0
-    while {($enable < $enable_margin || $data < $data_margin) && $step < $steps} {
+    while {($enable < $enable_margin || $data < $data_margin) && $step < $limit} {
       set spare [worst_path_slack -from $registers]
       if {$spare eq "" || $spare < $keep + 30} break
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \

@@ -17,6 +17,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4_* DFFLQ* DFFAS
 # registers, so the trees must insert well under 400 ps at the slow corner.
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
+# Build the clock gates in SLVT, as the trees' buffers
+# With RVT gates under an SLVT tree the gated registers came about 50 ps later
+# than the free ones at SS and 30 ps earlier at FF (run 45), a spread that no
+# balance at one corner removes, and that hold repair paid for on the
+# above-row inputs.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
+}
+
 # Take the SRAM and tile clock pins off the clock net
 # The tree builder would clock the SRAMs well ahead of the registers, and it
 # leaves the tiles' own insertion delay unbalanced, so both get a tree of
@@ -197,11 +209,12 @@ set register_loads [lmap iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal] || [$iterm getInst] eq $tile_root} continue
   get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }]
-# The top's registers stop about one step ahead of the tiles', because the
-# gates moved later further down lift the top's mean arrival by about as much
-# (25 ps in run 41's first tree), and the core reset's bound pays for every
-# picosecond of that mean.
-set tile_lead 24
+# The top's registers stop half a step ahead of the tiles'
+# The core reset's bound pays for every picosecond of the top's mean arrival,
+# while flat timing counts the port budgets from a mean that the tiles'
+# registers dominate: run 45, 24 ps ahead, left the core reset 31 ps in the
+# top's timing and the above-row inputs 22 ps short flat.
+set tile_lead 12
 set delays [list $tile_root]
 for {set step 0} {$step < 8} {incr step} {
   set lag [tile_lag $tiles $tile_latency]
@@ -223,7 +236,7 @@ for {set step 0} {$step < 8} {incr step} {
 # clocked 10 ps before the top's registers left the scan inputs of the far
 # tiles short. Tiles clocked a little late cost the paths out of them less.
 set lag [tile_lag $tiles $tile_latency]
-if {$lag < $tile_lead - 17} {
+if {$lag < $tile_lead - 11} {
   set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$tile_root getName]/A] \
     -buffer_name tile_trim -net_name tile_trim]
   lappend delays $delay
