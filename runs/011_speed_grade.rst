@@ -170,6 +170,63 @@ The worst path of the final top is ``above_wr_data[50]`` into
 ``u_above_buf.write_data[50]`` at +7.0 ps, the above-row ports that the
 specification expects to be the hardest.
 
+Run 46: SLVT clock gates
+------------------------
+
+A partial sign-off of run 45 (``signoff run --only`` without the bench,
+equivalence, DRC and LVS checks) passed the tile's 16 checks and found three
+faults at the top::
+
+    fail port_skew/func/SS/core_clk: 0.057285 ns (at most 0.04),
+      u_jnd_build.line_q[1643]$_DFF_P_/CLK at 0.4, mean 0.3427;
+      28 of 2302 port registers over
+    fail unlisted/func: 128 crossings with no [[crossing]] entry:
+      scan_in[127] (asynchronous) to u_tile7.scan_in[15] (core_clk)
+
+The scan data ports, whose setup is now timed in shift mode alone, count as
+asynchronous in function mode and are listed as a static crossing. The own
+flat timing of run 45 missed by 21.9 ps on ``above_wr_data[50]``, whose five
+hold buffers kept 43 ps of hold at FF: with RVT clock gates under an SLVT
+tree, ``u_above_buf.write_data[50]`` was clocked 50 ps before the reference
+register at SS and 30 ps after it at FF, and flat timing counts the port
+budgets from a mean that the tiles' registers dominate, 24 ps after the
+top's.
+
+Run 46 builds the top's 154 clock gates in SLVT, holds the top's registers
+12 ps ahead of the tiles, and gives a gate of port registers at most one
+later buffer. No gate needed a later clock, and the top closed with margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - Hold
+   * - clock tree
+     - +27.8 ps
+     - +6.3 ps
+   * - global route
+     - +33.3 ps
+     - +6.3 ps
+   * - detailed route
+     - +24.4 ps
+     - +4.9 ps
+   * - repair rounds 1 to 4
+     - +23.4, +23.3, +23.2, +23.2 ps
+     - +7.5 ps
+   * - final
+     - +23.4 ps
+     - +7.5 ps
+
+The core reset kept +48.2 ps (reference arrival 353.3 ps at SS), and the
+worst path is ``above_rd_addr[9]`` into ``u_above_buf.read_addr[9]`` at
++23.4 ps. The own flat timing passed at every corner and mode: setup
++11.5 ps and hold +21.9 ps at SS, hold +4.1 ps at FF, core clock skew 50.7 ps
+at SS and 42.6 ps at FF against 100 ps. The flow read 6 clock pins over
+60 ps of slew at TT, the worst 99.7 ps at the input of
+``clkbuf_leaf_4__13540_``, a leaf buffer of a gate's subtree that the repair
+rounds now leave whole.
+
 RTL freeze
 ----------
 

@@ -500,3 +500,13 @@ Each row names its record.
      - 0
      - 9,646.8
      - :doc:`011_speed_grade`
+   * - 46
+     - top
+     - SLVT clock gates, registers 12 ps ahead of the tiles: routed and repaired, own flat timing passes
+     - +23.4
+     - 0
+     - +7.5
+     - -
+     - 0
+     - 9,500.5
+     - :doc:`011_speed_grade`
