@@ -121,8 +121,8 @@ no check fails on it.
 
 Release 2.0 keeps this outline. Its synthesis area was checked against it:
 the rate term change added 41.5 um2 at synthesis (2,440.5 to 2,482.0 um2),
-and a trial route of the tile on 255 rows read 57.8%, inside the band of 57%
-to 58%.
+and the routed tile of run 41 read 57.3% in a partial sign-off (3,257.5 um2
+of cells on 5,688.4 um2 of core), inside the band of 57% to 58%.
 
 The spares are created in the placement stage, right after global placement
 (see "Spare cells and revision pairs" below), so every check of the placed
@@ -251,11 +251,28 @@ core reset's bound into its synchronizer holds the mean clock arrival at SS
 under about 399 ps at 0.800 ns, where release 1.3's tree inserted 400 to
 440 ps (:doc:`specification`, "Clock trees" under "Release 2.0"). At the
 first clock tree on release 1.3's RTL the SLVT buffers took the clock at the
-tiles' pins from 262 to 230 ps. The top's clock tree stage then looks for
-buffers of the first three tree levels, of the register tree and of the
-tiles' tree, over the source and JND SRAMs, which draw about 46 mW at
-1.25 GHz, and moves each to the channel beside the block, above or below it
-in the same column. It prints a line for each buffer that it moves.
+tiles' pins from 262 to 230 ps. The top's 154 clock gates are built in SLVT
+as well: with RVT gates under the SLVT tree, gated registers came about
+50 ps later than free ones at SS and 30 ps earlier at FF (run 45), and hold
+repair paid for the spread on the above-row inputs. The top's clock tree
+stage looks for buffers of the register tree's first two levels over the
+source and JND SRAMs, which draw about 46 mW at 1.25 GHz, and moves each to
+the channel beside the block, above or below it in the same column, with the
+largest size. It prints a line for each buffer that it moves. The tiles'
+tree is left as built: its first branch stands in the gap between the source
+SRAM columns, and both moves of it tried (runs 42 and 43) broke the clock
+slew limit. The repair rounds split leaf clock nets alone, because a split
+higher up clocks a whole branch later and lifts the mean arrival that the
+core reset's bound counts.
+
+The top's registers are balanced 12 ps ahead of the tiles' registers. The
+core reset's bound gains from every picosecond that the top's mean arrival
+loses, while flat timing counts the port budgets from a mean that the tiles'
+40,720 registers dominate, so a larger lead leaves the top's input
+registers short in flat timing (run 45, 24 ps ahead: -21.9 ps on the above
+row). A gate whose registers take a port path is clocked at most one buffer
+after its branch: three put the JND builder's line registers 57 ps after the
+mean at SS in run 45, over the port skew limit of 40 ps.
 
 One gate has a deliberate skew: the selector's row-best gate is clocked one
 buffer after its branch, because the compare tree from the tiles' finished

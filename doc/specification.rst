@@ -1096,11 +1096,18 @@ mode times the tiles by them.
 Clock trees
 ~~~~~~~~~~~
 
-The clock trees of both levels are built from SLVT buffers, and a buffer of
-the top's first three tree levels that lands over the source and JND SRAMs
-is moved to the channel beside them. That block is the spine's hot spot
-(about 46 mW at 1.25 GHz), and the top's clock cells have a drop share of
-1.0%.
+The clock trees of both levels are built from SLVT buffers, and the top's
+154 clock gates are SLVT too, so that gated and free registers keep their
+balance at every corner. A buffer of the register tree's first two levels
+that lands over the source and JND SRAMs is moved to the channel beside
+them. That block is the spine's hot spot (about 46 mW at 1.25 GHz), and the
+top's clock cells have a drop share of 1.0%. The register tree's first
+branch stands beside the west JND SRAM, and the tiles' tree branches first
+in the gap between the source SRAM columns, over no SRAM. The top's
+registers are balanced 12 ps ahead of the tiles' registers, and a gate whose
+registers take a port may be clocked at most one buffer later than its
+branch, so that port registers stay within 5% of the period of the mean
+arrival.
 
 The insertion delay is bounded by the core reset. Its bound into the
 synchronizer (``set_max_delay`` of one period, ignoring clock latency)
