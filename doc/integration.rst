@@ -157,7 +157,7 @@ layout of the run named in its title (``make pin-table RUN="run 35"``).
 
 .. pin table begins
 
-.. list-table:: Pin positions of run 35 (die 351.97 x 255.42 um)
+.. list-table:: Pin positions of  (die 351.97 x 255.42 um)
    :header-rows: 1
 
    * - Ports
@@ -402,32 +402,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-24 16:47 UTC
-     - c1a18e2b593e
+     - 2026-12-25 06:54 UTC
+     - 2b7fe7cce9a2
    * - build/signoff/mde_top
      - PASS
      - none
-     - 2026-12-24 17:19 UTC
-     - 3d41bf4ef8dc
+     - 2026-12-25 07:23 UTC
+     - c2824a02ba06
    * - build/own/flat/SS_func.log
      - flat_timing PASS
      -  
-     - 2026-12-24 17:27 UTC
+     - 2026-12-25 07:28 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS
      -  
-     - 2026-12-24 17:28 UTC
+     - 2026-12-25 07:29 UTC
      -  
    * - build/own/flat/SS_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-24 17:28 UTC
+     - 2026-12-25 07:28 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS
      -  
-     - 2026-12-24 17:28 UTC
+     - 2026-12-25 07:29 UTC
      -  
 
 Worst slack (ps)
@@ -445,44 +445,44 @@ Worst slack (ps)
      - Run
    * - mde_tile
      - func
-     - 29.3
-     - 116.1
-     - 7.7
-     - 14.0
+     - 16.1
+     - 85.7
+     - 7.9
+     - 13.9
      - build/signoff/mde_tile/timing/func
    * - mde_tile
      - shift
-     - 5282.0
-     - 5498.6
-     - 7.7
-     - 14.0
+     - 5159.4
+     - 5419.6
+     - 7.9
+     - 13.9
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 13.3
-     - 131.5
-     - 7.2
-     - 12.7
+     - 25.8
+     - 107.1
+     - 7.4
+     - 13.4
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 670.4
-     - 749.3
-     - 7.2
-     - 12.7
+     - 596.7
+     - 668.5
+     - 7.4
+     - 13.4
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 9.4
+     - 11.5
      - not run
-     - 7.3
+     - 4.1
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 667.1
+     - 595.6
      - not run
-     - 7.3
+     - 4.1
      - not run
      - build/own/flat
 
@@ -501,85 +501,85 @@ Worst slack by path group (ps)
    * - mde_tile
      - func
      - core_clk
-     - 29.3
-     - 7.7
+     - 16.1
+     - 7.9
      - build/signoff/mde_tile/timing/func/SS/setup.rpt, build/signoff/mde_tile/timing/func/FF/hold.rpt
    * - mde_tile
      - shift
      - core_clk
-     - 5282.0
-     - 7.7
+     - 5159.4
+     - 7.9
      - build/signoff/mde_tile/timing/shift/SS/setup.rpt, build/signoff/mde_tile/timing/shift/FF/hold.rpt
    * - mde_top
      - func
      - ahb_clk
-     - 381.5
-     - 11.9
+     - 266.8
+     - 11.0
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 13.3
-     - 7.2
+     - 25.8
+     - 7.4
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 47.4
+     - 49.5
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 4545.0
-     - 11.9
+     - 4177.5
+     - 11.0
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 4337.6
-     - 7.2
+     - 4374.3
+     - 7.4
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 670.4
+     - 596.7
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 373.1
-     - 12.0
+     - 243.4
+     - 7.5
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 9.4
-     - 7.3
+     - 11.5
+     - 4.1
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 42.2
+     - 38.8
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4525.7
-     - 12.0
+     - 4142.4
+     - 11.4
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 4083.2
-     - 7.3
+     - 3979.9
+     - 4.1
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 667.1
+     - 595.6
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
 
@@ -599,45 +599,45 @@ Clock gating checks (ps)
    * - mde_tile
      - func
      - 13
-     - 179.3
-     - ``u_bcast_fifo.g_store[5].u_gate.u_icg/ENA``
-     - 96.8
+     - 220.0
+     - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
+     - 93.4
      - ``u_cost_gate.u_icg/ENA``
    * - mde_tile
      - shift
      - 13
-     - 9291.3
-     - ``u_bcast_fifo.g_store[5].u_gate.u_icg/ENA``
-     - 96.8
+     - 9420.0
+     - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
+     - 93.4
      - ``u_cost_gate.u_icg/ENA``
    * - mde_top
      - func
      - 154
-     - 57.5
-     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
-     - 82.2
-     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
+     - 76.5
+     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
+     - 66.2
+     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
    * - mde_top
      - shift
      - 154
-     - 5524.5
-     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
-     - 82.2
-     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
+     - 5631.5
+     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
+     - 66.2
+     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
    * - flat, both levels
      - func
      - 258
-     - 51.7
-     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
-     - 80.9
-     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
+     - 64.5
+     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
+     - 67.4
+     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
    * - flat, both levels
      - shift
      - 258
-     - 5518.7
-     - ``u_jnd_build.g_line[2].g_group[8].u_gate.u_icg/ENA``
-     - 80.9
-     - ``u_select.g_spine[5].u_gate.u_icg/ENA``
+     - 5619.5
+     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
+     - 67.4
+     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
 
 Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches
 before the registers it serves. A level's own sign-off sees its own gates, so the top counts
@@ -661,101 +661,101 @@ Clock arrival at the registers (ps)
    * - mde_tile
      - core_clk
      - SS
-     - 5019
-     - 157.4
-     - 166.6
-     - 174.4
-     - 17.1
+     - 5090
+     - 135.2
+     - 141.2
+     - 152.7
+     - 17.5
      - build/signoff/mde_tile/timing/func/SS
    * - mde_tile
      - core_clk
      - TT
-     - 5019
-     - 112.3
-     - 121.8
-     - 127.7
-     - 15.5
+     - 5090
+     - 100.0
+     - 106.2
+     - 116.3
+     - 16.4
      - build/signoff/mde_tile/timing/func/TT
    * - mde_tile
      - core_clk
      - FF
-     - 5019
-     - 87.8
-     - 97.6
-     - 104.5
-     - 16.8
+     - 5090
+     - 80.8
+     - 88.1
+     - 97.2
+     - 16.5
      - build/signoff/mde_tile/timing/func/FF
    * - mde_top
      - ahb_clk
      - SS
-     - 3267
-     - 190.9
-     - 196.0
-     - 206.5
-     - 15.6
+     - 3269
+     - 149.5
+     - 153.5
+     - 157.5
+     - 8.0
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
-     - 8696
-     - 394.9
-     - 410.9
-     - 446.1
-     - 51.2
+     - 8910
+     - 311.8
+     - 327.4
+     - 360.9
+     - 49.2
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
-     - 3267
-     - 135.8
-     - 141.3
-     - 150.5
-     - 14.7
+     - 3269
+     - 111.5
+     - 115.2
+     - 117.7
+     - 6.2
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
-     - 8696
-     - 289.9
-     - 304.3
-     - 329.6
-     - 39.7
+     - 8910
+     - 237.8
+     - 250.8
+     - 281.2
+     - 43.4
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
-     - 3267
-     - 104.9
-     - 110.9
-     - 119.9
-     - 15.0
+     - 3269
+     - 91.0
+     - 94.8
+     - 97.2
+     - 6.2
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
-     - 8696
-     - 228.6
-     - 243.2
-     - 262.5
-     - 34.0
+     - 8910
+     - 196.8
+     - 208.7
+     - 237.6
+     - 40.7
      - build/signoff/mde_top/timing/func/FF
-   * - flat (top 8696, tiles 40152, SRAMs 15)
+   * - flat (top 8910, tiles 40720, SRAMs 15)
      - core_clk
      - SS
-     - 48863
-     - 400.8
+     - 49645
+     - 314.2
      -  
-     - 449.3
-     - 48.4
+     - 364.8
+     - 50.7
      - build/own/flat/SS_func.log
-   * - flat (top 8696, tiles 40152, SRAMs 15)
+   * - flat (top 8910, tiles 40720, SRAMs 15)
      - core_clk
      - FF
-     - 48863
-     - 230.2
+     - 49645
+     - 197.3
      -  
-     - 265.4
-     - 35.2
+     - 240.0
+     - 42.6
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -764,197 +764,197 @@ every register, so it bounds the skew between any two of them.
 Worst paths
 ~~~~~~~~~~~
 
-Setup of mde_tile in func at SS: slack 29.3 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_tile in func at SS: slack 16.1 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_rate_term.rate_q[1]$_DFFE_PP_
-   Endpoint: u_rate_term.low_q[22]$_DFF_P_
+   Startpoint: g_lane[13].u_lane.excess_q[1]$_DFF_P_
+   Endpoint: g_lane[13].u_lane.square[18]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                           1.0039   data required time
-                                           0.9746   data arrival time
-                                           0.0293   slack (MET)
+                                           0.8901   data required time
+                                           0.8740   data arrival time
+                                           0.0161   slack (MET)
 
-Hold of mde_tile in func at FF: slack 7.7 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_tile in func at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: bcast_jnd[120] (input port clocked by core_clk)
-   Endpoint: u_bcast_fifo.in_beat[280]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[8].entry[95]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[9].entry[95]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1282   data required time
-                                           0.1358   data arrival time
-                                           0.0077   slack (MET)
+                                           0.1055   data required time
+                                           0.1134   data arrival time
+                                           0.0079   slack (MET)
 
-Setup of mde_tile in shift at SS: slack 5282.0 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_tile in shift at SS: slack 5159.4 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
    Startpoint: scan_en (input port clocked by core_clk)
-   Endpoint: u_bcast_fifo.g_store[6].entry[58]$_DFF_P_
+   Endpoint: u_cand_skid.in_beat[20]$_DFFE_PP_
    Path Group: core_clk
    Path Type: max
-                                          10.0556   data required time
-                                           4.7737   data arrival time
-                                           5.2820   slack (MET)
+                                          10.0231   data required time
+                                           4.8637   data arrival time
+                                           5.1594   slack (MET)
 
-Hold of mde_tile in shift at FF: slack 7.7 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_tile in shift at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: bcast_jnd[120] (input port clocked by core_clk)
-   Endpoint: u_bcast_fifo.in_beat[280]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[8].entry[95]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[9].entry[95]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1282   data required time
-                                           0.1358   data arrival time
-                                           0.0077   slack (MET)
+                                           0.1055   data required time
+                                           0.1134   data arrival time
+                                           0.0079   slack (MET)
 
-Setup of mde_top in func at SS: slack 13.3 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 25.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: scan_in[51] (input port clocked by core_clk)
-   Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
+   Startpoint: above_rd_addr[9] (input port clocked by core_clk)
+   Endpoint: u_above_buf.read_addr[9]$_DFFE_PP_
    Path Group: core_clk
    Path Type: max
-                                           1.0803   data required time
-                                           1.0670   data arrival time
-                                           0.0133   slack (MET)
+                                           1.0867   data required time
+                                           1.0609   data arrival time
+                                           0.0258   slack (MET)
 
-Hold of mde_top in func at FF: slack 7.2 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 7.4 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[225]$_DFF_P_
-   Endpoint: u_select.spine_value_q[235]$_DFF_P_
+   Startpoint: u_jnd_build.d_cm_part_q[0][1][4]$_DFFE_PP_
+   Endpoint: u_jnd_build.d_cm_part_q[0][0][6]$_DFFE_PP_
    Path Group: core_clk
    Path Type: min
-                                           0.2459   data required time
-                                           0.2531   data arrival time
-                                           0.0072   slack (MET)
+                                           0.2164   data required time
+                                           0.2237   data arrival time
+                                           0.0074   slack (MET)
 
-Setup of mde_top in shift at SS: slack 670.4 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 596.7 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[865]$_DFF_P_
-   Endpoint: u_cfg_core.lambda_copy[865]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[1483]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[1483]$_DFF_P_
    Path Group: path delay
    Path Type: max
-                                           0.8552   data required time
-                                           0.1849   data arrival time
-                                           0.6704   slack (MET)
+                                           0.7716   data required time
+                                           0.1749   data arrival time
+                                           0.5967   slack (MET)
 
-Hold of mde_top in shift at FF: slack 7.2 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 7.4 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[225]$_DFF_P_
-   Endpoint: u_select.spine_value_q[235]$_DFF_P_
+   Startpoint: u_jnd_build.d_cm_part_q[0][1][4]$_DFFE_PP_
+   Endpoint: u_jnd_build.d_cm_part_q[0][0][6]$_DFFE_PP_
    Path Group: core_clk
    Path Type: min
-                                           0.2459   data required time
-                                           0.2531   data arrival time
-                                           0.0072   slack (MET)
+                                           0.2164   data required time
+                                           0.2237   data arrival time
+                                           0.0074   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 381.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 266.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: ahb_hready (input port clocked by ahb_clk)
-   Endpoint: u_cfg_ahb.ahb_hrdata[11]$_SDFF_PP0_
+   Startpoint: ahb_rst_n (input port clocked by ahb_clk)
+   Endpoint: ahb_hresp (output port clocked by ahb_clk)
    Path Group: ahb_clk
    Path Type: max
-                                           2.1006   data required time
-                                           1.7191   data arrival time
-                                           0.3815   slack (MET)
+                                           1.3052   data required time
+                                           1.0384   data arrival time
+                                           0.2668   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 11.9 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 11.0 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.lambda_regs[114]$_DFF_P_
-   Endpoint: u_cfg_ahb.lambda_regs[138]$_DFF_P_
+   Startpoint: u_cfg_ahb.lambda_regs[1071]$_DFF_P_
+   Endpoint: u_cfg_ahb.lambda_regs[1037]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1239   data required time
-                                           0.1358   data arrival time
-                                           0.0119   slack (MET)
+                                           0.1107   data required time
+                                           0.1217   data arrival time
+                                           0.0110   slack (MET)
 
-Flat setup in func at SS: slack 9.4 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 11.5 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: scan_in[51] (input port clocked by core_clk)
-   Endpoint: u_tile3/u_bcast_fifo.in_beat[189]$_DFF_P_
+   Startpoint: u_tile7/g_lane[13].u_lane.excess_q[1]$_DFF_P_
+   Endpoint: u_tile7/g_lane[13].u_lane.square[18]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-          1233.3   data required time
-          1223.8   data arrival time
-             9.4   slack (MET)
+          1100.2   data required time
+          1088.7   data arrival time
+            11.5   slack (MET)
 
-Flat hold in func at FF: slack 7.3 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+Flat hold in func at FF: slack 4.1 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[225]$_DFF_P_
-   Endpoint: u_select.spine_value_q[235]$_DFF_P_
+   Startpoint: u_above_buf.above_rd_data[10]$_DFF_P_
+   Endpoint: above_rd_data[10] (output port clocked by core_clk)
    Path Group: core_clk
    Path Type: min
-           245.7   data required time
-           253.0   data arrival time
-             7.3   slack (MET)
+           250.3   data required time
+           254.4   data arrival time
+             4.1   slack (MET)
 
-Flat setup in shift at SS: slack 667.1 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat setup in shift at SS: slack 595.6 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[865]$_DFF_P_
-   Endpoint: u_cfg_core.lambda_copy[865]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[1483]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[1483]$_DFF_P_
    Path Group: path delay
    Path Type: max
-           855.1   data required time
-           188.0   data arrival time
-           667.1   slack (MET)
+           772.0   data required time
+           176.5   data arrival time
+           595.6   slack (MET)
 
-Flat hold in shift at FF: slack 7.3 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 4.1 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[225]$_DFF_P_
-   Endpoint: u_select.spine_value_q[235]$_DFF_P_
+   Startpoint: u_above_buf.above_rd_data[10]$_DFF_P_
+   Endpoint: above_rd_data[10] (output port clocked by core_clk)
    Path Group: core_clk
    Path Type: min
-           245.7   data required time
-           253.0   data arrival time
-             7.3   slack (MET)
+           250.3   data required time
+           254.4   data arrival time
+             4.1   slack (MET)
 
-Flat setup of a clock gate's enable in func at SS: slack 51.7 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
+Flat setup of a clock gate's enable in func at SS: slack 64.5 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
 
 .. code-block:: none
 
    Startpoint: src_valid (input port clocked by core_clk)
-   Endpoint: u_jnd_build.g_line[2].g_group[8].u_gate.u_icg
+   Endpoint: u_jnd_build.g_line[2].g_group[6].u_gate.u_icg
    Path Group: core_clk
    Path Type: max
-          1078.7   data required time
-          1027.0   data arrival time
-            51.7   slack (MET)
+           956.1   data required time
+           891.6   data arrival time
+            64.5   slack (MET)
 
-Flat hold of a clock gate's enable in func at FF: slack 80.9 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
+Flat hold of a clock gate's enable in func at FF: slack 67.4 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_tile5/cost_valid$_DFF_P_
-   Endpoint: u_select.g_spine[5].u_gate.u_icg
+   Startpoint: u_select.spine_valid_q[1]$_DFF_P_
+   Endpoint: u_select.g_tile_best[1].u_run_gate.u_icg
    Path Group: core_clk
    Path Type: min
-           218.2   data required time
-           299.1   data arrival time
-            80.9   slack (MET)
+           175.4   data required time
+           242.9   data arrival time
+            67.4   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -979,9 +979,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 440.0
      - 0.0
-     - 123.2 (cand_samples[131])
-     - 43.6 (cand_rate[4])
-     - 185, 185
+     - 72.8 (cand_samples[45])
+     - 40.6 (cand_samples[35])
+     - 185, 178
    * - candidate link
      - func
      - output
@@ -989,18 +989,18 @@ Port budgets of mde_tile (ps)
      - 1
      - 440.0
      - 0.0
-     - 224.5 (cand_ready)
-     - 79.1 (cand_ready)
+     - 176.7 (cand_ready)
+     - 62.1 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - func
      - input
      - core_clk
      - 315
-     - 600.0
+     - 540.0
      - 0.0
-     - 51.8 (bcast_samples[48])
-     - 7.7 (bcast_jnd[120])
+     - 45.9 (bcast_samples[121])
+     - 8.8 (bcast_samples[138])
      - 315, 315
    * - credit and cost
      - func
@@ -1009,8 +1009,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 600.0
      - 0.0
-     - 113.8 (cost_valid)
-     - 40.8 (cost_value[25])
+     - 46.1 (cost_value[3])
+     - 36.4 (cost_value[30])
      - 41, 41
    * - scan
      - func
@@ -1019,9 +1019,9 @@ Port budgets of mde_tile (ps)
      - 17
      - 620.0
      - 0.0
-     - 48.7 (scan_in[3])
-     - 11.5 (scan_in[14])
-     - 16, 16
+     - no path
+     - 11.3 (scan_in[2])
+     - 0, 16
    * - scan
      - func
      - output
@@ -1029,9 +1029,9 @@ Port budgets of mde_tile (ps)
      - 16
      - 620.0
      - 0.0
-     - 104.8 (scan_out[9])
-     - 40.3 (scan_out[7])
-     - 16, 16
+     - no path
+     - 34.9 (scan_out[7])
+     - 0, 16
    * - clock
      - func
      - input
@@ -1049,9 +1049,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 4000.0
      - 0.0
-     - 5675.2 (cand_samples[131])
-     - 43.6 (cand_rate[4])
-     - 185, 185
+     - 5712.8 (cand_samples[45])
+     - 40.6 (cand_samples[35])
+     - 185, 178
    * - candidate link
      - shift
      - output
@@ -1059,8 +1059,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5776.5 (cand_ready)
-     - 79.1 (cand_ready)
+     - 5816.7 (cand_ready)
+     - 62.1 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - shift
@@ -1069,8 +1069,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 4000.0
      - 0.0
-     - 5763.8 (bcast_samples[48])
-     - 7.7 (bcast_jnd[120])
+     - 5785.9 (bcast_samples[121])
+     - 8.8 (bcast_samples[138])
      - 315, 315
    * - credit and cost
      - shift
@@ -1079,8 +1079,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 4000.0
      - 0.0
-     - 5825.8 (cost_valid)
-     - 40.8 (cost_value[25])
+     - 5846.1 (cost_value[3])
+     - 36.4 (cost_value[30])
      - 41, 41
    * - scan
      - shift
@@ -1089,8 +1089,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 4000.0
      - 0.0
-     - 5282.0 (scan_en)
-     - 11.5 (scan_in[14])
+     - 5159.4 (scan_en)
+     - 11.3 (scan_in[2])
      - 17, 17
    * - scan
      - shift
@@ -1099,8 +1099,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 4000.0
      - 0.0
-     - 5836.8 (scan_out[9])
-     - 40.3 (scan_out[7])
+     - 5786.5 (scan_out[15])
+     - 34.9 (scan_out[7])
      - 16, 16
    * - clock
      - shift
@@ -1138,8 +1138,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 64.1 (cand3_samples[14])
-     - 25.1 (cand0_samples[67])
+     - 32.7 (cand3_samples[45])
+     - 18.0 (cand1_samples[71])
      - 1480, 1480
    * - candidate links
      - func
@@ -1148,8 +1148,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 225.8 (cand1_ready)
-     - 103.4 (cand6_ready)
+     - 161.6 (cand1_ready)
+     - 96.1 (cand5_ready)
      - 8, 8
    * - source
      - func
@@ -1158,9 +1158,9 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 57.5 (src_valid)
-     - 22.6 (src_samples[23])
-     - 63, 64
+     - 61.9 (src_samples[1])
+     - 24.4 (src_samples[33])
+     - 64, 64
    * - source
      - func
      - output
@@ -1168,8 +1168,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 201.9 (src_ready)
-     - 113.9 (src_ready)
+     - 183.8 (src_ready)
+     - 90.2 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -1178,8 +1178,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 181.2 (dec_cost[22])
-     - 52.2 (dec_tag[14])
+     - 112.3 (dec_cost[1])
+     - 50.4 (dec_tag[10])
      - 65, 65
    * - above row
      - func
@@ -1188,8 +1188,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 18.4 (above_rd_addr[8])
-     - 18.5 (above_wr_data[47])
+     - 25.8 (above_rd_addr[9])
+     - 24.6 (above_wr_data[83])
      - 150, 150
    * - above row
      - func
@@ -1198,8 +1198,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 129.6 (above_rd_ready)
-     - 55.9 (above_rd_data[8])
+     - 124.8 (above_rd_data[113])
+     - 48.5 (above_rd_data[10])
      - 131, 131
    * - AHB
      - func
@@ -1208,9 +1208,9 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 381.5 (ahb_hready)
-     - 14.3 (ahb_hwdata[14])
-     - 26, 37
+     - 327.2 (ahb_hready)
+     - 16.9 (ahb_hwdata[6])
+     - 27, 37
    * - AHB
      - func
      - output
@@ -1218,9 +1218,9 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 873.8 (ahb_hrdata[16])
-     - 48.9 (ahb_hrdata[31])
-     - 33, 33
+     - 266.8 (ahb_hresp)
+     - 21.7 (ahb_hresp)
+     - 34, 34
    * - core reset, scan enables
      - func
      - input
@@ -1228,7 +1228,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 47.4 (core_rst_n)
+     - 49.5 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -1238,9 +1238,9 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1142.7 (scan_in[156])
-     - 108.9 (scan_in[155])
-     - 9, 9
+     - no path
+     - 113.5 (scan_in[157])
+     - 0, 9
    * - scan chains
      - func
      - input
@@ -1248,9 +1248,9 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 13.3 (scan_in[51])
-     - 22.8 (scan_in[74])
-     - 151, 151
+     - no path
+     - 21.0 (scan_in[68])
+     - 0, 151
    * - scan chains
      - func
      - output
@@ -1258,9 +1258,9 @@ Port budgets of mde_top (ps)
      - 9
      - 355.0
      - 0.0
-     - 1039.7 (scan_out[159])
-     - 189.1 (scan_out[157])
-     - 9, 9
+     - no path
+     - 209.1 (scan_out[159])
+     - 0, 9
    * - scan chains
      - func
      - output
@@ -1268,9 +1268,9 @@ Port budgets of mde_top (ps)
      - 151
      - 355.0
      - 0.0
-     - 99.8 (scan_out[119])
-     - 66.6 (scan_out[144])
-     - 151, 151
+     - no path
+     - 99.0 (scan_out[142])
+     - 0, 151
    * - clocks
      - func
      - input
@@ -1288,8 +1288,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5576.1 (cand3_samples[14])
-     - 25.1 (cand0_samples[67])
+     - 5632.7 (cand3_samples[45])
+     - 18.0 (cand1_samples[71])
      - 1480, 1480
    * - candidate links
      - shift
@@ -1298,8 +1298,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5737.8 (cand1_ready)
-     - 103.4 (cand6_ready)
+     - 5761.6 (cand1_ready)
+     - 96.1 (cand5_ready)
      - 8, 8
    * - source
      - shift
@@ -1308,9 +1308,9 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5524.5 (src_valid)
-     - 22.6 (src_samples[23])
-     - 63, 64
+     - 5616.9 (src_samples[1])
+     - 24.4 (src_samples[33])
+     - 64, 64
    * - source
      - shift
      - output
@@ -1318,8 +1318,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5668.9 (src_ready)
-     - 113.9 (src_ready)
+     - 5738.8 (src_ready)
+     - 90.2 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1328,8 +1328,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5738.2 (dec_cost[22])
-     - 52.2 (dec_tag[14])
+     - 5757.3 (dec_cost[1])
+     - 50.4 (dec_tag[10])
      - 65, 65
    * - above row
      - shift
@@ -1338,8 +1338,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5610.4 (above_rd_addr[8])
-     - 18.5 (above_wr_data[47])
+     - 5705.8 (above_rd_addr[9])
+     - 24.6 (above_wr_data[83])
      - 150, 150
    * - above row
      - shift
@@ -1348,8 +1348,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5721.6 (above_rd_ready)
-     - 55.9 (above_rd_data[8])
+     - 5804.8 (above_rd_data[113])
+     - 48.5 (above_rd_data[10])
      - 131, 131
    * - AHB
      - shift
@@ -1358,9 +1358,9 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5181.5 (ahb_hready)
-     - 14.3 (ahb_hwdata[14])
-     - 25, 37
+     - 5127.2 (ahb_hready)
+     - 16.9 (ahb_hwdata[6])
+     - 26, 37
    * - AHB
      - shift
      - output
@@ -1368,9 +1368,9 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5673.8 (ahb_hrdata[16])
-     - 48.9 (ahb_hrdata[31])
-     - 33, 33
+     - 5689.8 (ahb_hrdata[7])
+     - 50.5 (ahb_hrdata[31])
+     - 34, 34
    * - core reset, scan enables
      - shift
      - input
@@ -1378,8 +1378,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 4337.6 (scan_en)
-     - 55.4 (scan_en)
+     - 4177.5 (scan_en)
+     - 41.1 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1388,8 +1388,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5497.7 (scan_in[156])
-     - 108.9 (scan_in[155])
+     - 5489.6 (scan_in[158])
+     - 113.5 (scan_in[157])
      - 9, 9
    * - scan chains
      - shift
@@ -1398,8 +1398,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5480.3 (scan_in[51])
-     - 22.8 (scan_in[74])
+     - 4608.3 (scan_in[48])
+     - 21.0 (scan_in[68])
      - 151, 151
    * - scan chains
      - shift
@@ -1408,8 +1408,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5394.7 (scan_out[159])
-     - 189.1 (scan_out[157])
+     - 5388.0 (scan_out[153])
+     - 209.1 (scan_out[159])
      - 9, 9
    * - scan chains
      - shift
@@ -1418,8 +1418,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5566.8 (scan_out[119])
-     - 66.6 (scan_out[144])
+     - 5223.1 (scan_out[59])
+     - 99.0 (scan_out[142])
      - 151, 151
    * - clocks
      - shift
@@ -1457,47 +1457,67 @@ Timing exceptions
      - Hold scan_en low in function, where shift mode times the scan paths
      - The function testbench ties scan_en low (mde_tb), and shift mode times the scan paths.
      - mode
+   * - mde_tile.func.sdc:58
+     - ``set_false_path -setup -from [get_ports scan_in*]``
+     - Leave the scan data ports' setup to shift mode. With scan_en held low no flop takes its scan input, and the chains' ends leave the engine only in shift. Sign-off's equivalence check proves the first in every run, against RTL that reads no scan input. Hold stays timed.
+     - No proof or testbench assertion found.
+     - open
+   * - mde_tile.func.sdc:59
+     - ``set_false_path -setup -to [get_ports scan_out*]``
+     - Leave the scan data ports' setup to shift mode. With scan_en held low no flop takes its scan input, and the chains' ends leave the engine only in shift. Sign-off's equivalence check proves the first in every run, against RTL that reads no scan input. Hold stays timed.
+     - No proof or testbench assertion found.
+     - open
    * - mde_top.func.sdc:13
      - ``set_case_analysis 0 [get_ports {scan_mode scan_en}]``
      - Hold scan_mode and scan_en low in function. The synchronized resets must act, and the scan paths are timed in shift mode.
      - The function testbench ties scan_mode and scan_en low (mde_tb), and shift mode times the scan paths.
      - mode
-   * - mde_top.func.sdc:94
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]``
+   * - mde_top.func.sdc:90
+     - ``set_false_path -setup -from [get_ports scan_in*]``
+     - Leave the scan data ports' setup to shift mode. With scan_en held low no flop takes its scan input, and no scan output leaves the die in function. Sign-off's equivalence check proves the first in every run: the netlist, chains stitched and scan_en at 0, equals the RTL, which reads no scan input. Hold stays timed.
+     - No proof or testbench assertion found.
+     - open
+   * - mde_top.func.sdc:91
+     - ``set_false_path -setup -to [get_ports scan_out*]``
+     - Leave the scan data ports' setup to shift mode. With scan_en held low no flop takes its scan input, and no scan output leaves the die in function. Sign-off's equivalence check proves the first in every run: the netlist, chains stitched and scan_en at 0, equals the RTL, which reads no scan input. Hold stays timed.
+     - No proof or testbench assertion found.
+     - open
+   * - mde_top.func.sdc:102
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]``
      - Bound the core reset input by one core period into its synchronizer, because it falls at any time
      - Sign-off's crossing check finds the two-flop synchronizer (synchroniser/core_rst_n). The testbench moves core_rst_n between clock edges (core_reset_assert) and fails when a ready is still high after 16 cycles of reset (check_in_reset).
      - covered
-   * - mde_top.func.sdc:95
+   * - mde_top.func.sdc:103
      - ``set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_rst_sync.stage1*]``
      - Bound the core reset input by one core period into its synchronizer, because it falls at any time
      - Sign-off's crossing check finds the two-flop synchronizer (synchroniser/core_rst_n). The testbench moves core_rst_n between clock edges (core_reset_assert) and fails when a ready is still high after 16 cycles of reset (check_in_reset).
      - covered
-   * - mde_top.func.sdc:100
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
+   * - mde_top.func.sdc:108
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
      - Bound the commit request into its synchronizer by one core period
      - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
      - covered
-   * - mde_top.func.sdc:101
+   * - mde_top.func.sdc:109
      - ``set_false_path -hold -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
      - Bound the commit request into its synchronizer by one core period
      - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
      - covered
-   * - mde_top.func.sdc:108
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
+   * - mde_top.func.sdc:116
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
      - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
      - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
      - covered
-   * - mde_top.func.sdc:109
+   * - mde_top.func.sdc:117
      - ``set_false_path -hold -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
      - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
      - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
      - covered
-   * - mde_top.func.sdc:114
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
+   * - mde_top.func.sdc:122
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
      - Bound the acknowledge and the two status bits into their synchronizers by one core period
      - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
      - covered
-   * - mde_top.func.sdc:115
+   * - mde_top.func.sdc:123
      - ``set_false_path -hold -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
      - Bound the acknowledge and the two status bits into their synchronizers by one core period
      - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
@@ -1513,7 +1533,7 @@ Timing exceptions
      - Rests on the tester. make scan-shift-top leaves both reset inputs unconnected and every chain still shifts, but nothing checks that a tester holds them high.
      - open
    * - mde_top.shift.sdc:67
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_cells u_cfg_ahb.cross_req*] -to [get_cells u_cfg_core.u_req_sync.stage1*]``
      - Bound the commit request into its synchronizer by one core period
      - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
      - covered
@@ -1523,7 +1543,7 @@ Timing exceptions
      - Sign-off's crossing check finds the synchronizer (synchroniser/u_cfg_ahb.cross_req). The testbench polls STATUS until each commit completes and fails when one never does (wait_commit_done).
      - covered
    * - mde_top.shift.sdc:75
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_cells {u_cfg_ahb.cross_lambda* u_cfg_ahb.cross_jnd*}] -to [get_cells {u_cfg_core.lambda_copy* u_cfg_core.jnd_cfg*}]``
      - Bound the crossing set into the core's copy by one core period. The copy loads only after the synchronized request, two core cycles after the set last changed, so the set is stable when it is taken.
      - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
      - covered
@@ -1533,7 +1553,7 @@ Timing exceptions
      - Sign-off checks the structure (qualified/u_cfg_ahb.cross_lambda). A checker bound into the core's copy (tests/crossing_check.sv, make crossing) fails when the set changes within the two core edges before a load or at the edge after it, and make crossing-fault shows it failing on a set that loads one AHB cycle after the request.
      - covered
    * - mde_top.shift.sdc:81
-     - ``set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
+     - ``set_max_delay 800 -ignore_clock_latency -from [get_cells {u_cfg_core.cross_ack* u_cfg_core.cfg_needed* u_cfg_core.in_reset*}] -to [get_cells {u_cfg_ahb.u_ack_sync.stage1* u_cfg_ahb.u_cfg_needed_sync.stage1* u_cfg_ahb.u_in_reset_sync.stage1*}]``
      - Bound the acknowledge and the two status bits into their synchronizers by one core period
      - Sign-off's crossing check finds the three synchronizers (synchroniser/u_cfg_ahb.cross_req, whose entry lists them). The reset test fails unless STATUS shows CORE_IN_RESET and CORE_CFG_NEEDED around a core reset.
      - covered

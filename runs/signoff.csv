@@ -2,35 +2,35 @@ name,figure,value
 mde_tile,bench_block_cycles,64
 mde_tile,bench_decision_latency,12
 mde_tile,bench_lanes,16
-mde_tile,cell_area_um2,3238.41
+mde_tile,cell_area_um2,3257.54
 mde_tile,core_area_um2,5688.39
 mde_tile,die_area_um2,5853.14
-mde_tile,excepted_endpoints,0
-mde_tile,exceptions,1
-mde_tile,hold_slack_ns,0.00767
-mde_tile,period_ns,0.888
-mde_tile,power_mw,7.47304
-mde_tile,setup_slack_ns,0.029288
-mde_tile,synth_cells,13449
-mde_tile,timed_endpoints,25186
-mde_tile,wire_length_um,80808.1
+mde_tile,excepted_endpoints,32
+mde_tile,exceptions,3
+mde_tile,hold_slack_ns,0.007937
+mde_tile,period_ns,0.8
+mde_tile,power_mw,8.46524
+mde_tile,setup_slack_ns,0.016051
+mde_tile,synth_cells,13820
+mde_tile,timed_endpoints,25509
+mde_tile,wire_length_um,82003.2
 mde_top,bench_block_cycles,64
 mde_top,bench_decision_latency,12
 mde_top,bench_lanes,16
 mde_top,block_cycles_x_lanes,1024
-mde_top,cell_area_um2,9344.63
+mde_top,cell_area_um2,9500.55
 mde_top,core_area_um2,89900.7
 mde_top,die_area_um2,89900.7
-mde_top,excepted_endpoints,6422
-mde_top,exceptions,17
-mde_top,hold_slack_ns,0.007192
-mde_top,max_delays_ns,0.888
-mde_top,period_ns,0.888
-mde_top,power_mw,139.711
-mde_top,setup_slack_ns,0.013251
-mde_top,synth_cells,35543
-mde_top,timed_endpoints,71393
-mde_top,wire_length_um,733870
+mde_top,excepted_endpoints,6742
+mde_top,exceptions,19
+mde_top,hold_slack_ns,0.007354
+mde_top,max_delays_ns,0.8
+mde_top,period_ns,0.8
+mde_top,power_mw,156.967
+mde_top,setup_slack_ns,0.025776
+mde_top,synth_cells,39456
+mde_top,timed_endpoints,72156
+mde_top,wire_length_um,753520
 mde_top.eco,bench_block_cycles,64
 mde_top.eco,bench_decision_latency,12
 mde_top.eco,bench_lanes,16
