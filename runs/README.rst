@@ -510,3 +510,13 @@ Each row names its record.
      - 0
      - 9,500.5
      - :doc:`011_speed_grade`
+   * - 47
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``1930924`` (release 2.0): tile PASS, top PASS, own checks 12 of 12
+     - +25.8
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 9,500.5
+     - :doc:`012_release_2_0`
