@@ -8,9 +8,11 @@ encoder, one for each encode pipe. This guide tells you which views you
 receive, how to place, supply and clock a copy, which budgets its ports need,
 and what was not checked.
 
-The tree builds release 2.0, whose core clock runs at 1.25 GHz. The figures
-measured in this guide are release 1.2's, from run 35, and section "Release
-2.0" gives every figure that differs in release 2.0.
+The tree builds release 2.0, whose core clock runs at 1.25 GHz. The timing
+tables and the pin table are release 2.0's, from its sign-off run 47. Other
+figures measured in this guide are release 1.2's, from run 35, and section
+"Release 2.0" gives every figure that differs in release 2.0, with what run
+47 measured.
 
 Hand-off views
 --------------
@@ -2133,6 +2135,42 @@ The figures that differ from releases 1.x are:
    * - ``ID``
      - ``0x4D44_0102`` (1.2), ``0x4D44_0103`` (1.3)
      - ``0x4D44_0200``
+
+Run 47, the sign-off of release 2.0 at commit ``1930924``, measured:
+
+.. list-table:: Release 2.0 as signed off in run 47
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Engine
+   * - setup, core clock, function mode, SS
+     - +16.1 ps
+     - +25.8 ps
+   * - hold, core clock, FF
+     - +7.9 ps
+     - +7.4 ps
+   * - setup and hold, AHB clock
+     - -
+     - +266.8 ps, +11.0 ps
+   * - core reset and crossings, within 0.800 ns
+     - -
+     - +49.5 ps
+   * - worst port budget slack, setup at SS
+     - +45.9 ps (broadcast, reset, credit, cost)
+     - +25.8 ps (above row)
+   * - port register's clock arrival from the mean, SS
+     - 3.3 ps
+     - 33.6 ps
+   * - power at the virus load, TT
+     - 8.47 mW, of which 0.03 mW leakage
+     - 156.97 mW, of which 2.02 mW leakage in the top's own cells
+   * - static drop at the virus load
+     - 0.33%
+     - 0.97%, summed on the worst tile copy 0.84%
+   * - decision latency
+     - 12 cycles
+     - 12 cycles
 
 The AHB and shift clocks, their budgets, the reset lengths, the decision
 latency of 12 cycles against the limit of 14, the throughput, the static
