@@ -167,9 +167,9 @@ of half on M6 for the tile's own signals, on top of the supply straps.
 
 .. image:: images/mde_tile.png
    :width: 480
-   :alt: Routed tile of run 35, candidate edge at the top
+   :alt: Routed tile of run 47, candidate edge at the top
 
-The picture is the routed tile of run 35, drawn by the flow and made smaller
+The picture is the routed tile of run 47, drawn by the flow and made smaller
 by ``make doc-pictures``, which also draws the top's picture in the README.
 
 Top
@@ -753,8 +753,8 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held the
-sign-off of both levels in run 35, the sign-off run of release 1.2 (commit
-``57978fa``, tile DEF ``c1a18e2b``, top DEF ``3d41bf4e``), in which both
+sign-off of both levels in run 47, the sign-off run of release 2.0 (commit
+``1930924``, tile DEF ``2b7fe7cc``, top DEF ``c2824a02``), in which both
 levels passed every check. The title of each table names the folder and routed
 DEF it came from. After a new sign-off run, paste the new output in place of
 these tables and name the runs here. The clock cells are those that ``make
@@ -762,29 +762,29 @@ ir-sum`` finds, and the summed drop of a copy adds the drop at its supply pins
 in the top to the tile's worst cell, or worst clock cell, in the tile's own
 run.
 
-.. list-table:: Power in mW, test=workload,seed=1, mode func, corner TT (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
+.. list-table:: Power in mW, test=workload,seed=1,period_ns=0.8, mode func, corner TT (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
    :header-rows: 1
 
    * - Group
      - ``mde_tile``
      - ``mde_top``
    * - logic, sequential and combinational
-     - 6.45
-     - 18.22
+     - 7.31
+     - 21.15
    * - clock network
-     - 1.03
-     - 3.64
+     - 1.16
+     - 4.43
    * - SRAMs, as analysed
      -
-     - 58.07
+     - 63.66
    * - tiles, 8 copies
      -
-     - 59.78
+     - 67.72
    * - total
-     - 7.47
-     - 139.71
+     - 8.47
+     - 156.97
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 3d41bf4e)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF c2824a02)
    :header-rows: 1
 
    * - Macro
@@ -797,22 +797,22 @@ run.
      - Over the figures
    * - ``fakeram7_256x32``
      - 10
-     - 2.00
-     - 3.17 to 3.19
+     - 2.22
+     - 3.51 to 3.53
      - 0.00
-     - 3.17 to 3.19
-     - 31.81
-     - +11.81
+     - 3.51 to 3.53
+     - 35.17
+     - +12.97
    * - ``fakeram_256x128``
      - 5
-     - 5.00
-     - 3.19 to 3.32
-     - 2.00
-     - 5.19 to 5.32
-     - 26.26
-     - +1.26
+     - 5.56
+     - 3.53 to 3.68
+     - 2.10
+     - 5.63 to 5.78
+     - 28.49
+     - +0.69
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
    :header-rows: 1
 
    * - Check
@@ -828,7 +828,7 @@ run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
    :header-rows: 1
 
    * - Level
@@ -839,30 +839,30 @@ run.
      - Limit
    * - ``mde_tile``
      - VDD
-     - 1.74 mV, 0.25% at ``clkbuf_leaf_12_core_clk``
+     - 1.96 mV, 0.28% at ``clkbuf_leaf_21_core_clk``
      - 0.9%
-     - 1.74 mV, 0.25% at ``clkbuf_leaf_12_core_clk``
+     - 1.96 mV, 0.28% at ``clkbuf_leaf_21_core_clk``
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 5.22 mV, 0.75% at ``hold50252``
+     - 6.78 mV, 0.97% at ``clkbuf_0_tile_clock``
      - 1.5%
-     - 5.22 mV, 0.75% at ``clkbuf_leaf_21_core_clk``
+     - 6.78 mV, 0.97% at ``clkbuf_0_tile_clock``
      - 1.0%
    * - ``mde_tile``
      - VSS
-     - 1.64 mV, 0.23% at ``total_mode[5]$_DFFE_PP_``
+     - 2.31 mV, 0.33% at ``clkbuf_leaf_2_core_clk``
      - 0.9%
-     - 1.64 mV, 0.23% at ``clkbuf_0_core_clk``
+     - 2.31 mV, 0.33% at ``clkbuf_leaf_2_core_clk``
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 4.30 mV, 0.61% at ``u_src_buf.u_bank0_src3.u_ram``
+     - 4.93 mV, 0.70% at ``u_src_buf.u_bank0_src3.u_ram``
      - 1.5%
-     - 4.08 mV, 0.58% at ``clkbuf_leaf_6_core_clk``
+     - 4.77 mV, 0.68% at ``clkbuf_leaf_95_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF c1a18e2b; build/signoff/mde_top, DEF 3d41bf4e)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
    :header-rows: 1
 
    * - Copy
@@ -873,68 +873,68 @@ run.
      - VSS, all cells
      - VSS, clock cells
    * - ``u_tile0``
-     - 0.42
-     - 0.67
-     - 0.67
-     - 0.39
-     - 0.62
-     - 0.62
+     - 0.47
+     - 0.75
+     - 0.75
+     - 0.43
+     - 0.76
+     - 0.76
    * - ``u_tile1``
-     - 0.24
-     - 0.49
-     - 0.49
-     - 0.35
-     - 0.59
-     - 0.59
+     - 0.26
+     - 0.55
+     - 0.55
+     - 0.39
+     - 0.72
+     - 0.72
    * - ``u_tile2``
-     - 0.20
-     - 0.45
-     - 0.45
-     - 0.44
-     - 0.67
-     - 0.67
+     - 0.23
+     - 0.51
+     - 0.51
+     - 0.51
+     - 0.84
+     - 0.84
    * - ``u_tile3``
-     - 0.30
-     - 0.55
-     - 0.55
-     - 0.38
-     - 0.62
-     - 0.62
+     - 0.35
+     - 0.63
+     - 0.63
+     - 0.44
+     - 0.77
+     - 0.77
    * - ``u_tile4``
-     - 0.43
-     - 0.68
-     - 0.68
-     - 0.41
-     - 0.64
-     - 0.64
+     - 0.48
+     - 0.76
+     - 0.76
+     - 0.46
+     - 0.79
+     - 0.79
    * - ``u_tile5``
-     - 0.25
-     - 0.50
-     - 0.50
-     - 0.38
-     - 0.61
-     - 0.61
+     - 0.28
+     - 0.56
+     - 0.56
+     - 0.42
+     - 0.75
+     - 0.75
    * - ``u_tile6``
-     - 0.21
-     - 0.46
-     - 0.46
-     - 0.45
-     - 0.68
-     - 0.68
+     - 0.24
+     - 0.52
+     - 0.52
+     - 0.51
+     - 0.84
+     - 0.84
    * - ``u_tile7``
-     - 0.31
-     - 0.56
-     - 0.56
-     - 0.40
-     - 0.63
-     - 0.63
-   * - worst copy
-     - 0.43
-     - 0.68
-     - 0.68
+     - 0.36
+     - 0.64
+     - 0.64
      - 0.45
-     - 0.68
-     - 0.68
+     - 0.78
+     - 0.78
+   * - worst copy
+     - 0.48
+     - 0.76
+     - 0.76
+     - 0.51
+     - 0.84
+     - 0.84
    * - limit
      - 1.0
      - 2.4
@@ -958,15 +958,15 @@ black, because each shows only as the one point of its supply pins. The
 older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
 run records cite, keep their old scale, full red at 5%.
 
-The maps below are drawn from run 35. The top's worst drop on VDD is 0.75%
-in the spine near the die's centre, at the leaf buffer
-``clkbuf_leaf_21_core_clk`` and the hold buffer ``hold50252`` beside it. On
-VSS its worst instance is the source SRAM ``u_src_buf.u_bank0_src3.u_ram`` at
-0.61%, whose power is an estimate, and its worst clock cell
-``clkbuf_leaf_6_core_clk`` at 0.58%. The tile's worst cell on VDD is the
-leaf buffer ``clkbuf_leaf_12_core_clk`` at 0.25%, and on VSS the register
-``total_mode[5]$_DFFE_PP_`` and the clock root ``clkbuf_0_core_clk`` beside
-it at 0.23%.
+The maps below are drawn from run 47, release 2.0's sign-off. Release 2.0
+changed nothing in either grid, so these maps stand both before and after
+it. The top's worst drop on VDD is 0.97% at ``clkbuf_0_tile_clock``, the
+first branch of the tiles' clock tree, which stands in the gap between the
+source SRAM columns, within the clock cells' share of 1.0%. On VSS its worst
+instance is the source SRAM ``u_src_buf.u_bank0_src3.u_ram`` at 0.70%, whose
+power is an estimate. The tile's worst cells are the leaf buffers
+``clkbuf_leaf_21_core_clk`` on VDD (0.28%) and ``clkbuf_leaf_2_core_clk`` on
+VSS (0.33%).
 
 .. image:: images/ir_final_top_VDD.png
    :width: 340
