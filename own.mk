@@ -118,7 +118,7 @@ revision-fault:
 	$(call own_planted,rtl/top/cfg_ahb.sv,$(OWN)/revision-fault/rtl/top/cfg_ahb.sv)
 	printf '%s\n' $(patsubst rtl/%,$(OWN)/revision-fault/rtl/%,$(OWN_RTL)) model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv \
 		> $(OWN)/revision-fault/files.f
-	@$(call own_expect_failure,revision-fault,$(OWN)/revision-fault/sim.log,MISMATCH: ID: register 148 reads 4d440103,\
+	@$(call own_expect_failure,revision-fault,$(OWN)/revision-fault/sim.log,MISMATCH: ID: register 148 reads 4d440201,\
 		$(call simulate,$(OWN)/revision-fault/files.f,mde_tb) +test=regs +seed=10)
 
 # Load rate of every clock gate and of the larger groups on multiplexers, at the virus load
