@@ -335,11 +335,24 @@ Power at the virus load
      - 28.49
      - +0.69
 
-What was not run
-----------------
+Own faults
+----------
 
-The own faults (``make own-faults``) were not run on this build; CI runs
-the flow's faults and the formal faults ran on development run 45's build
-(``formal-m103-fault`` and ``formal-gating-fault`` passed, that is, both
-failed as planted). The flow read six clock buffer inputs over 60 ps at TT
-(worst 99.7 ps, README "Known weaknesses").
+``make own-faults`` was not part of run 47. Run on its build afterwards, it
+first failed three cases that still held release 1.x figures:
+``revision-fault`` expected the flipped bit to read ``4d440103``,
+``flat-timing-fault`` planted nothing because its clock was still 888 ps,
+and ``pair-far-fault`` moved revision bit 3 only 4.6 um from its load in the
+new layout. With those three cases carried over to release 2.0, the same
+build gave::
+
+    own-faults PASS: 33 targets
+
+What was not checked
+--------------------
+
+The flow read six clock buffer inputs over 60 ps at TT (worst 99.7 ps on a
+JND line gate's subtree), while sign-off's clock slew at the registers is
+55.3 ps. The tiles' clock root stands in the source SRAMs' block at 0.97% of
+the clock cells' 1.0% share. Both are listed in the README's "Known
+weaknesses".
