@@ -47,7 +47,7 @@ GATING_RELEASE := a41b6c0
 # equivalence and RTL checks, which prove every gate as an enable.
 GATING_TASKS := tile_bcast_fifo tile_cand_skid mde_tile cfg_ahb select src_buf
 GATING_CHANGED := rtl/tile/tile_bcast_fifo.sv rtl/tile/tile_cand_skid.sv rtl/tile/mde_tile.sv \
-	rtl/top/cfg_ahb.sv rtl/top/cfg_core.sv rtl/top/select.sv rtl/top/src_buf.sv rtl/top/jnd_build.sv
+	rtl/top/cfg_ahb.sv rtl/top/select.sv rtl/top/src_buf.sv
 GATING_SHARED := rtl/common/mde_pkg.sv rtl/common/rst_sync.sv rtl/common/sync_bit.sv \
 	rtl/tile/tile_adder_tree.sv rtl/tile/tile_lane.sv
 # Release 2.0's rate term, which has no gate, serves the tiles of both releases
