@@ -54,7 +54,8 @@ GATING_SHARED := rtl/common/mde_pkg.sv rtl/common/rst_sync.sv rtl/common/sync_bi
 GATING_COMMON := rtl/tile/tile_rate_term.sv
 
 # Gather the sources of both releases, with the release 1.0 modules renamed
-# Both releases share a module only where its source is unchanged.
+# Both releases share a module only where its source is unchanged. Release
+# 1.0's candidate ready takes the tile's reset pin too, as the RTL now does.
 # $(call gating_sources,DIR)
 gating_sources = rm -rf $(1); mkdir -p $(1)/src; \
 	if ! git cat-file -e $(GATING_RELEASE)^{commit}; then echo "formal-gating: git cannot give commit $(GATING_RELEASE)"; exit 1; fi; \
@@ -65,9 +66,12 @@ gating_sources = rm -rf $(1); mkdir -p $(1)/src; \
 	for file in $(GATING_CHANGED); do \
 		name=$$(basename $$file .sv); \
 		if ! git show $(GATING_RELEASE):$$file > $(1)/src/$$name.1v0; then echo "formal-gating: git cannot give $$file of $(GATING_RELEASE)"; exit 1; fi; \
-		sed -f tests/formal/gating/release_1v0.sed $(1)/src/$$name.1v0 > $(1)/src/$${name}_1v0.sv; \
+		sed -f tests/formal/gating/release_1v0.sed -f tests/formal/gating/ready_early_1v0.sed $(1)/src/$$name.1v0 > $(1)/src/$${name}_1v0.sv; \
 		grep -q "^module $${name}_1v0" $(1)/src/$${name}_1v0.sv || { echo "formal-gating: module $$name of $(GATING_RELEASE) was not renamed"; exit 1; }; \
 		if grep -q "^ *$$name u_" $(1)/src/*_1v0.sv; then echo "formal-gating: a release 1.0 module instantiates the gated $$name"; exit 1; fi; \
+	done; \
+	for name in tile_cand_skid mde_tile; do \
+		grep -q "reset_early_n" $(1)/src/$${name}_1v0.sv || { echo "formal-gating: the candidate ready's early reset was not given to $$name of $(GATING_RELEASE)"; exit 1; }; \
 	done; \
 	sed -e 's\#@ROOT@\#$(CURDIR)\#' -e 's\#@SOURCES@\#$(abspath $(1))/src\#' tests/formal/gating/gating.sby > $(1)/gating.sby
 

@@ -4,6 +4,7 @@ module gating_tile_cand_skid
 (
   input  logic                 core_clk,
   input  logic                 reset_n,
+  input  logic                 reset_early_n,
   input  logic                 cand_valid,
   input  logic                 cand_first,
   input  logic [10*LANES-1:0]  cand_samples,
