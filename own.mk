@@ -19,7 +19,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
 OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 formal-gating flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault revision-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault pair-faults
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault revision-fault formal-m103-fault formal-gating-fault flat-timing-fault flat-clock-wire-fault flat-wire-count-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault pair-faults
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -157,6 +157,27 @@ flat-timing-fault:
 	@$(call own_expect_failure,flat-timing-fault,$(OWN)/flat-fault/run.log,flat_timing FAIL: SS func setup WNS -,\
 		FLAT_CORNER=SS FLAT_MODE=func FLAT_OUT=$(OWN)/flat-fault FLAT_SDC=$(OWN)/flat-fault/mde_top.func.sdc \
 		$(call layout,scripts/flat_timing.tcl))
+
+# Time the function mode with some of the tile's nets left out of its parasitics
+# The copies stand in a folder laid out as a sign-off run's, which the script can read.
+# $(call flat_wire_fault,NAME,NETS,PATTERN)
+flat_wire_fault = rm -rf $(OWN)/$(1); \
+	mkdir -p $(OWN)/$(1)/mde_tile/layout $(OWN)/$(1)/mde_tile/parasitics $(OWN)/$(1)/mde_top/layout $(OWN)/$(1)/mde_top/parasitics; \
+	ln -s $(abspath $(BUILD))/mde_tile/6_final.v $(OWN)/$(1)/mde_tile/layout/final.v; \
+	ln -s $(abspath $(BUILD))/mde_top/6_final.v $(OWN)/$(1)/mde_top/layout/final.v; \
+	ln -s $(abspath $(BUILD))/mde_top/6_final.spef $(OWN)/$(1)/mde_top/parasitics/SS.spef; \
+	awk -v nets="$(2)" -f tests/cases/flat_spef_drop.awk $(BUILD)/mde_tile/6_final.spef > $(OWN)/$(1)/mde_tile/parasitics/SS.spef; \
+	$(call own_planted,$(BUILD)/mde_tile/6_final.spef,$(OWN)/$(1)/mde_tile/parasitics/SS.spef); \
+	$(call own_expect_failure,$(1),$(OWN)/$(1)/run.log,$(3),\
+		FLAT_CORNER=SS FLAT_MODE=func FLAT_OUT=$(OWN)/$(1) FLAT_SIGNOFF=$(OWN)/$(1) $(call layout,scripts/flat_timing.tcl))
+
+# Leave one leaf of the tile's clock tree without parasitics
+flat-clock-wire-fault:
+	@$(call flat_wire_fault,flat-clock-wire-fault,clknet_leaf_1_core_clk,flat_timing FAIL: SS func. 8 clock drivers without parasitics)
+
+# Leave two of the tile's outputs without parasitics, whose loads stand in the top
+flat-wire-count-fault:
+	@$(call flat_wire_fault,flat-wire-count-fault,cand_ready bcast_credit,flat_timing FAIL: SS func. 16 loaded drivers without parasitics .limit 9.)
 
 # Static drop of both levels on every tile copy
 

@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/own/flat"}]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mde_top.$mode.sdc"}]
 set skew_limit 100.0
-set annotation_limit 200
+set annotation_limit 9
 set tiles 8
 file mkdir $out
 if {$corner ni {SS FF} || $mode ni {func shift}} {
@@ -74,10 +74,36 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# Time the mode behind the built tree
+# The constraints set the port delays from the clock arrival, which needs the
+# wires, and the parasitics are read again behind them, because a load set
+# after them is timed wrongly until then.
+set clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# Tell whether a driver has a load anywhere in the hierarchy
+# A tile's output drives the top's cells through the copy's pin, so the
+# driver's own net segment alone shows no load.
+proc driver_loaded {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  set loaded 0
+  set connected [$net connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    set direction [get_property $other direction]
+    if {[$other is_top_level_port] ? $direction eq "output" : $direction in {input inout}} { set loaded 1 }
+  }
+  $connected finish
+  return $loaded
+}
+
 # Count the loaded drivers left without parasitics
-# A driver with no load needs none: unloaded outputs (such as a full adder's
-# CON, or the outputs of spare cells) are listed apart, and only more than a
-# handful of loaded ones stops the run.
+# A driver with no load needs none, such as a full adder's unused CON or a
+# spare cell's output. Of the loaded ones, a handful may pass, and none may
+# drive a clock net, where a wire without RC would hide skew.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -86,38 +112,42 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 }
 set listed 0
 set unloaded 0
+set missing {}
+set clock_missing {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} continue
-  incr listed
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
-                      ![llength [get_ports -quiet -of_objects $net]])} {
-    incr unloaded
+  if {$pin eq ""} {
+    puts "flat_timing FAIL: $corner $mode, the annotation report lists $name, which is neither pin nor port"
+    exit 1
   }
+  incr listed
+  if {![driver_loaded $pin]} {
+    incr unloaded
+    continue
+  }
+  lappend missing $name
+  if {[llength [get_property $pin clocks]]} { lappend clock_missing $name }
 }
 if {$listed != $unannotated + $partial} {
   puts "flat_timing FAIL: $corner $mode, [expr {$unannotated + $partial}] drivers reported without parasitics but $listed read from the listing"
   exit 1
 }
-puts "flat: $unloaded of them drive no load"
-set unannotated [expr {$unannotated - $unloaded}]
-puts "flat: $unannotated drivers without parasitics, $partial partly without"
-if {$unannotated + $partial > $annotation_limit} {
-  puts "flat_timing FAIL: $corner $mode, $unannotated drivers without parasitics and $partial partly without (limit $annotation_limit)"
+set file [open $out/${corner}_${mode}_unannotated.txt w]
+puts $file [join $missing \n]
+close $file
+puts "flat: $unloaded drivers without parasitics drive no load"
+puts "flat: [llength $missing] loaded drivers without parasitics or partly without ($unannotated and $partial reported in all), [llength $clock_missing] on clock nets, limit $annotation_limit"
+if {[llength $clock_missing]} {
+  puts "flat_timing FAIL: $corner $mode, [llength $clock_missing] clock drivers without parasitics: [join [lrange $clock_missing 0 4] {, }]"
   exit 1
 }
-
-# Time the mode behind the built tree
-# The parasitics are read again behind the constraints, because a load set
-# after them is timed wrongly until then.
-set clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_parasitics
+if {[llength $missing] > $annotation_limit} {
+  puts "flat_timing FAIL: $corner $mode, [llength $missing] loaded drivers without parasitics (limit $annotation_limit): [join [lrange $missing 0 4] {, }]"
+  exit 1
+}
 
 # Setup and hold slack
 set figures {}
