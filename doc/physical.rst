@@ -143,7 +143,11 @@ release 1.0's wider columns had kept them within one.
 Global placement takes the registers off their gated clocks and gives them
 back afterwards. The placer counts a clock net's wire like a data net's, and
 a store entry's gate reaches across all 16 lanes, so it pulled the lanes out
-of their columns.
+of their columns. Even so, the placer leaves a lane's broadcast FIFO
+registers up to 1.3 columns aside, depending on the netlist and the
+placer's seed, so after global placement each lane's store registers are
+moved as a group until their median stands at the centre of the lane's
+column. Legalization and repair follow.
 
 Each gate sits with its registers. The clock tree is built below every gate,
 and the gated and ungated registers are balanced against one insertion delay,

@@ -26,6 +26,32 @@ set held [hold_gated_clocks]
 global_placement -timing_driven -routability_driven -density 0.62
 restore_gated_clocks $held
 
+# Center each lane's broadcast FIFO registers on the lane's column
+# The placer's draw leaves a lane's store registers up to 1.3 columns aside
+# from one netlist to the next. Each lane's group moves as a whole, so that
+# its own spread stays as placed, and legalization follows below.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set column [expr {([[$block getDieArea] dx] / double($units) - 1.08) / 17}]
+set lanes [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_bcast_fifo\.g_store\[\d+\]\.entry\[(\d+)\]} $name -> bit]} {
+    dict lappend lanes [expr {$bit < 160 ? $bit / 10 : ($bit - 160) / 8}] $inst
+  }
+}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set insts [dict get $lanes $lane]
+  set xs [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 0}]]
+  set median [lindex $xs [expr {[llength $xs] / 2}]]
+  set target [expr {round((0.54 + ($lane + ($lane >= 8) + 0.5) * $column) * $units)}]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $target - $median}] $y
+  }
+  puts [format "flow: lane %d FIFO registers moved %.2f um onto their column" $lane [expr {double($target - $median) / $units}]]
+}
+
 # Add the spare clusters, two in each quarter, ahead of the chains that take their flops
 place_spares_by_quarter $spare_plan(mde_tile)
 
