@@ -1581,9 +1581,12 @@ What was not checked
 * An input group's slack counts only the endpoints whose worst recorded path
   starts at that group. The column "Ports on record" shows how many ports of
   the group this covers.
-* The one exception whose status is "open" in the table "Timing
-  exceptions" has no proof or testbench check: that the tester holds both
-  reset inputs high in shift rests on the tester.
+* The five exceptions whose status is "open" in the table "Timing
+  exceptions" have no proof or testbench check. The setup false paths on
+  ``scan_in*`` and ``scan_out*`` in function mode (mde_tile.func.sdc:58 and
+  :59, mde_top.func.sdc:90 and :91) rest on ``scan_en`` being held low in
+  function. The reset inputs held high in shift (mde_top.shift.sdc:17) rest
+  on the tester.
 * The read-back reads the abstracts and Liberty views. It does not read the
   GDS, netlists or SPEF.
 * ``make eco-rehearsal`` judges a flipped revision bit by the frozen check,

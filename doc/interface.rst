@@ -39,6 +39,9 @@ Parameters
 Top ports
 ---------
 
+A sender holds valid and the other fields of a transfer until the transfer is
+accepted.
+
 Candidate links
 ~~~~~~~~~~~~~~~
 
@@ -247,7 +250,8 @@ intra predictor stores the 64 bottom-line samples of a CTU column in five
 words.
 
 Both readies are high except in the cycle after a *collision* and while the
-core is in reset. A collision is a read and a write accepted in the same cycle
+core is in reset. "Resets" gives the fate of requests accepted as a core
+reset begins. A collision is a read and a write accepted in the same cycle
 whose addresses fall in the same SRAM (equal ``addr[9:8]``, both below 768).
 
 .. list-table::
@@ -581,11 +585,18 @@ the core domain by a commit:
    set, clears ``CORE_CFG_NEEDED`` and raises the acknowledge. The AHB side
    then lowers the request, and the core lowers the acknowledge.
    ``HANDSHAKE_BUSY`` is high from the request's rise until the synchronized
-   acknowledge has fallen.
+   acknowledge has fallen. With the core out of reset and no handshake busy,
+   ``COMMIT_PENDING`` and ``HANDSHAKE_BUSY`` read 0 in every ``STATUS`` read
+   whose address phase ends at least 7 ``ahb_clk`` cycles plus 6 ``core_clk``
+   cycles after the end of the ``COMMIT`` write's data phase.
 
 The core uses a loaded configuration from the next CTU that the JND builder
-starts. Every CTU is built and scored with one configuration, and its lambda
-is ``LAMBDA[qp]`` of that configuration.
+starts. The builder starts a CTU once it has read the previous CTU, beats 0
+to 17 of the CTU have been accepted and the source buffer can take its
+output. A configuration that the core has loaded before then applies to the
+whole CTU, and one loaded at the same edge or later applies from the next.
+Every CTU is built and scored with one configuration, and its lambda is
+``LAMBDA[qp]`` of that configuration.
 
 ``CORE_CFG_NEEDED`` rises with a core reset and stays high until the core has
 loaded a configuration. While it is high, ``src_ready`` is low. The AHB side
@@ -596,9 +607,11 @@ happen once more than needed, which reloads the same values. After power-up,
 or after an AHB reset followed by a core reset, software must commit before
 the core takes source samples.
 
-``CORE_IN_RESET`` is the core reset seen through a synchronizer. It reads 1
-from shortly after ``core_rst_n`` falls until shortly after the core has left
-reset.
+``CORE_IN_RESET`` is the core reset seen through a synchronizer.
+``CORE_IN_RESET`` and ``CORE_CFG_NEEDED`` read 1 in every ``STATUS`` read
+whose address phase ends at least 6 ``core_clk`` cycles plus 3 ``ahb_clk``
+cycles after ``core_rst_n`` falls, and ``CORE_IN_RESET`` reads 0 from the
+same time after the pin rises.
 
 Resets
 ------
@@ -612,16 +625,21 @@ Resets
      - Keeps
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - every core-domain register: tiles, source and JND buffers' state, the
-       selector, the above-row requests, the core's configuration copy and the
+     - every core-domain register but the configuration copy: tiles, source
+       and JND buffers' state, the selector, the above-row requests and the
        acknowledge
-     - SRAM contents, the crossing set, every AHB-domain register
+     - SRAM contents, the crossing set, every AHB-domain register, and the
+       core's configuration copy, which ``CORE_CFG_NEEDED`` keeps from use
+       (``src_ready`` low) until the repeated commit reloads it
    * - ``ahb_rst_n``
      - 4 ``ahb_clk`` cycles
-     - the software registers, ``COMMIT_PENDING``, the request, the
-       acknowledge synchronizer and the ERROR response
-     - the crossing set, the core's copy and all core-domain state; the core
-       keeps running with its copy
+     - the software registers, ``COMMIT_PENDING``, the request and the ERROR
+       response
+     - the crossing set, the core's copy and all core-domain state, and the
+       acknowledge synchronizer, which follows the core's acknowledge. The
+       core keeps running with its copy. ``HANDSHAKE_BUSY`` can read 1 right
+       after the reset until the core lowers its acknowledge, and a commit
+       written then waits for that.
 
 ``core_rst_n`` is synchronized by two flip-flops and then distributed through
 registers, so the core leaves reset a fixed number of cycles after the pin
@@ -656,8 +674,20 @@ kept running could see a broken response. If the pin falls in the second ERROR
 cycle, ``ahb_hresp`` drops at once while ``ahb_hreadyout`` stays high, so the
 first ERROR cycle is followed by HREADY high with HRESP OKAY.
 
+Count the rising edges of ``core_clk`` from the first one at which the
+synchronizer takes the low ``core_rst_n`` (the first edge after the fall, or
+the second when the fall comes too close to it). Every ready can still accept
+a transfer up to the 5th edge and is low from then on. Every above-row write
+accepted up to then is written. An above-row read accepted at the 4th or 5th
+edge returns no data, and neither does one held by a collision at the 3rd.
+Candidate and source beats accepted up to the 5th edge are discarded with the
+blocks in flight.
+
 A core reset alone in mid-traffic discards every block in flight: no decision
 is given for a block whose candidates were not all accepted before the reset.
+The selector is reset at the 6th edge, so a decision that would be presented
+after the 5th edge is not given either, even for a block whose candidates
+were all accepted.
 The sender, the candidate sources and the decision consumer share
 ``core_rst_n`` and restart with it. An AHB access during a core reset behaves
 as at any other time, and ``STATUS`` reads ``CORE_IN_RESET`` and

@@ -49,8 +49,9 @@ and thresholds ``jnd`` over the block's 256 samples:
    dist = sum over the block of t * t        28 bits (256 x 1023^2 < 2^28)
    cost = dist + ((lambda * rate) >> 10)     32 bits
 
-Lambda has 24 bits with 6 fraction bits, which covers the lambda of QP 0 to 63
-(about 75,000 at QP 51, or 2^17 times that of QP 0). The rate has 16 bits with
+Lambda has 24 bits with 6 fraction bits, which holds lambda up to 262,143.98,
+the usual lambda of QP 0 to 56 (about 75,000 at QP 51). For higher QPs
+software writes at most that value. The rate has 16 bits with
 4 fraction bits. The product has 40 bits and is kept whole before the shift,
 so the rate term is below 2^30 and the cost below 2^31. No term saturates.
 
