@@ -18,7 +18,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	if ! grep -Eq '$(3)' $(2); then echo "$(1): failed, but not with '$(3)'"; exit 1; fi; \
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
-OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing formal-m103 formal-gating flat-timing ir-sum targets router-rules
+OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing ready-reset formal-m103 formal-gating flat-timing ir-sum targets router-rules
 OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault revision-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault pair-faults
 
 # Run a list of targets past failures and count them at the end
@@ -108,6 +108,25 @@ crossing-fault:
 	printf '%s\n' $(subst rtl/top/cfg_ahb.sv,$(OWN)/crossing-fault/cfg_ahb.sv,$(OWN_RTL)) $(CROSSING_BENCH) > $(OWN)/crossing-fault/files.f
 	@$(call own_expect_failure,crossing-fault,$(OWN)/crossing-fault/sim.log,crossing: set changed within the two core edges before load,\
 		$(call simulate,$(OWN)/crossing-fault/files.f,mde_tb) +test=commit +seed=9)
+
+# Readies low in every cycle of their units' resets
+# The check is bound into the units, so the testbench stays at the ports.
+READY_BENCH := model/mde_model_pkg.sv tb/mde_stim_pkg.sv tb/mde_tb.sv tests/ready_check.sv
+READY_RUNS := 7:0.798 13:0.888
+
+# Run the resets test at each seed and period on a file list in a folder
+# $(call ready_runs,DIR,FILES)
+ready_runs = mkdir -p $(1); printf '%s\n' $(2) > $(1)/files.f; \
+	failed=0; for run in $(READY_RUNS); do \
+		seed=$${run%:*}; period=$${run\#*:}; log=$(1)/resets_$$seed.log; \
+		echo "ready-reset: +test=resets +seed=$$seed +period_ns=$$period, log in $$log"; \
+		status=0; $(call simulate,$(1)/files.f,mde_tb) +test=resets +seed=$$seed +period_ns=$$period > $$log 2>&1 || status=$$?; \
+		grep -E '^ready-reset (PASS|FAIL)|^BENCH' $$log || echo "ready-reset: no verdict in $$log"; \
+		{ [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^ready-reset PASS' $$log; } || failed=$$((failed + 1)); \
+	done; echo "ready-reset: $$failed of $(words $(READY_RUNS)) runs failed"; test $$failed -eq 0
+
+ready-reset:
+	@$(call ready_runs,$(OWN)/ready_reset,$(OWN_RTL) $(READY_BENCH))
 
 # Flip the tie pair of MINOR bit 0 in a copy of the RTL, which the testbench's ID read must find
 revision-fault:
