@@ -19,7 +19,7 @@ own_expect_failure = status=0; { $(4); } > $(2) 2>&1 || status=$$?; tail -n 5 $(
 	echo "$(1): failed on its bad input as it must (exit $$status)"
 
 OWN_CHECKS := scan-shift-tile scan-shift-top xcheck crossing ready-reset formal-m103 formal-gating flat-timing ir-sum targets router-rules
-OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault revision-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault pair-faults
+OWN_FAULTS := scan-shift-fault xcheck-fault crossing-fault ready-reset-fault revision-fault formal-m103-fault formal-gating-fault flat-timing-fault ir-sum-case ir-sum-fault power-compare-fault targets-fault floorplan-fault gate-enable-fault router-rules-fault pair-faults
 
 # Run a list of targets past failures and count them at the end
 # $(call own_run_all,NAME,TARGETS)
@@ -127,6 +127,16 @@ ready_runs = mkdir -p $(1); printf '%s\n' $(2) > $(1)/files.f; \
 
 ready-reset:
 	@$(call ready_runs,$(OWN)/ready_reset,$(OWN_RTL) $(READY_BENCH))
+
+# Clear the above-row readies with the buffer's own reset in a copy of the RTL
+ready-reset-fault:
+	rm -rf $(OWN)/ready-reset-fault
+	mkdir -p $(OWN)/ready-reset-fault
+	sed -f tests/cases/ready_reset_late.sed rtl/top/above_buf.sv > $(OWN)/ready-reset-fault/above_buf.sv
+	$(call own_planted,rtl/top/above_buf.sv,$(OWN)/ready-reset-fault/above_buf.sv)
+	printf '%s\n' $(subst rtl/top/above_buf.sv,$(OWN)/ready-reset-fault/above_buf.sv,$(OWN_RTL)) $(READY_BENCH) > $(OWN)/ready-reset-fault/files.f
+	@$(call own_expect_failure,ready-reset-fault,$(OWN)/ready-reset-fault/sim.log,ready-reset FAIL: mde_tb.dut.u_above_buf.u_write_ready_check: above_wr_ready is 1 in cycle 1 of reset,\
+		$(call simulate,$(OWN)/ready-reset-fault/files.f,mde_tb) +test=resets +seed=7 +period_ns=0.798)
 
 # Flip the tie pair of MINOR bit 0 in a copy of the RTL, which the testbench's ID read must find
 revision-fault:
