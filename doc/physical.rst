@@ -326,10 +326,13 @@ limit, because sign-off's extraction read one 343 um net 40 to 50% slower
 than the flow. Every signal net routed over 150 um is repaired as well,
 because on one 306 um net from an inverter the flow read 186 ps where
 sign-off read 820 ps (run 18). The last round repairs the inputs into the tiles against
-20 ps more delay and the core clock's outputs against 20 ps more hold,
+20 ps more delay and the core clock's outputs against 35 ps more hold,
 because flat timing counts the port budgets from the mean arrival over every
-register, which the tiles' registers, four fifths of the engine's, put about
-20 ps later at SS than the mean that the tiles' views give.
+register, which the tiles' registers, four fifths of the engine's, put later
+than the mean that the tiles' views give. At FF flat timing reads the
+outputs' hold about 31 ps shorter than the top's own timing: its reference
+register, in a tile, is clocked 20 ps later and shares less of the launching
+register's tree.
 
 ``make clock-buffer-slew`` reports the slew at every clock buffer and gate of
 the routed top at TT, by tree level. In run 35 the worst was 56.0 ps at a

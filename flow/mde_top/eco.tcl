@@ -87,8 +87,12 @@ if {$round < $rounds} {
   set_input_delay {*}[at_mean_arrival core_clk] -max 420 \
     [get_ports -filter "direction == input" {cand*_valid cand*_first cand*_samples* cand*_rate* cand*_mode* cand*_empty}]
 
-  # Ask 20 ps more hold of the core clock's outputs for the same reason
-  set_output_delay {*}[at_mean_arrival core_clk] -min 20 \
+  # Ask 35 ps more hold of the core clock's outputs
+  # At FF flat timing reads their hold about 31 ps shorter than this session:
+  # its reference register, in a tile, is clocked 20 ps later and shares less
+  # of the launching register's tree. A negative minimum delay is a longer
+  # hold outside the block.
+  set_output_delay {*}[at_mean_arrival core_clk] -min -35 \
     [get_ports -filter "direction == output" {dec_* above_* src_ready cand*_ready scan_out*}]
 }
 
