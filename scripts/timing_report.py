@@ -172,8 +172,9 @@ def read_flat(folder, corner, mode):
     patterns = [
         (r"^flat: (SS|FF) corner, (func|shift) mode, constraints (\S+)$", "session"),
         (r"^flat: read .*$", None),
-        (r"^flat: (\d+) of them drive no load$", None),
-        (r"^flat: (\d+) drivers without parasitics, (\d+) partly without$", "annotation"),
+        (r"^flat: (\d+) drivers without parasitics drive no load$", None),
+        (r"^flat: (\d+) loaded drivers without parasitics or partly without \((\d+) and (\d+) reported in all\), "
+         r"(\d+) on clock nets, limit (\d+)$", "annotation"),
         (r"^flat: (SS|FF) (func|shift) (setup|hold)\s+WNS\s+(-?[\d.]+) ps TNS\s+(-?[\d.]+) ps$", "slack"),
         (r"^flat: (SS|FF) (func|shift) core_clk arrival (-?[\d.]+) to (-?[\d.]+) ps over (\d+) pins "
          r"\(top (\d+), tiles (\d+), SRAMs (\d+)\)$", "arrival"),
@@ -205,12 +206,14 @@ def read_flat(folder, corner, mode):
             figures["skew"] = float(match.group(3))
         elif name == "verdict":
             figures["verdict"] = match.group(1)
+        elif name == "annotation":
+            figures["unannotated"] = (int(match.group(1)), int(match.group(4)))
         elif name == "gating":
             figures.setdefault("gating", {})[match.group(3)] = (float(match.group(4)), int(match.group(5)),
                                                                 match.group(6))
     if len(figures.get("gating", {})) != 2:
         raise Failure("%s gives no setup and hold of the clock gates" % path)
-    for key in ("setup", "hold", "arrival", "skew", "verdict"):
+    for key in ("setup", "hold", "arrival", "skew", "verdict", "unannotated"):
         if key not in figures:
             raise Failure("%s gives no %s" % (path, key))
     return figures
@@ -384,7 +387,9 @@ def main():
     for mode in MODES:
         for corner in FLAT_CORNERS:
             figures = flat[(mode, corner)]
-            rows.append([figures["log"], "flat_timing " + figures["verdict"], "", stamp(figures["log"]), ""])
+            loaded, clock = figures["unannotated"]
+            rows.append([figures["log"], "flat_timing %s, %d loaded drivers without parasitics, %d of them on clock nets"
+                         % (figures["verdict"], loaded, clock), "", stamp(figures["log"]), ""])
     out += table("Runs", ["Run", "Verdict", "Checks not passed", "Written", "DEF (sha256)"], rows)
 
     # Slack by level and mode
