@@ -8,11 +8,11 @@ encoder, one for each encode pipe. This guide tells you which views you
 receive, how to place, supply and clock a copy, which budgets its ports need,
 and what was not checked.
 
-The tree builds release 2.0, whose core clock runs at 1.25 GHz. The timing
-tables and the pin table are release 2.0's, from its sign-off run 47. Other
-figures measured in this guide are release 1.2's, from run 35, and section
-"Release 2.0" gives every figure that differs in release 2.0, with what run
-47 measured.
+The tree builds release 2.0.1, whose core clock runs at 1.25 GHz. The
+timing tables and the pin table are release 2.0.1's, from its sign-off run
+51. Other figures measured in this guide are release 1.2's, from run 35, and
+section "Release 2.0" gives every figure that differs in releases 2.0 and
+2.0.1, with what run 51 measured.
 
 Hand-off views
 --------------
@@ -159,7 +159,7 @@ layout of the run named in its title (``make pin-table RUN="run 35"``).
 
 .. pin table begins
 
-.. list-table:: Pin positions of  (die 351.97 x 255.42 um)
+.. list-table:: Pin positions of run 51 (die 351.97 x 255.42 um)
    :header-rows: 1
 
    * - Ports
@@ -404,32 +404,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-25 06:54 UTC
-     - 2b7fe7cce9a2
+     - 2026-12-25 18:21 UTC
+     - dd97db993e18
    * - build/signoff/mde_top
      - PASS
      - none
-     - 2026-12-25 07:23 UTC
-     - c2824a02ba06
+     - 2026-12-25 19:22 UTC
+     - 56422fb8fd36
    * - build/own/flat/SS_func.log
-     - flat_timing PASS
+     - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 07:28 UTC
+     - 2026-12-25 19:37 UTC
      -  
    * - build/own/flat/FF_func.log
-     - flat_timing PASS
+     - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 07:29 UTC
+     - 2026-12-25 19:38 UTC
      -  
    * - build/own/flat/SS_shift.log
-     - flat_timing PASS
+     - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 07:28 UTC
+     - 2026-12-25 19:37 UTC
      -  
    * - build/own/flat/FF_shift.log
-     - flat_timing PASS
+     - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 07:29 UTC
+     - 2026-12-25 19:39 UTC
      -  
 
 Worst slack (ps)
@@ -447,44 +447,44 @@ Worst slack (ps)
      - Run
    * - mde_tile
      - func
-     - 16.1
-     - 85.7
-     - 7.9
-     - 13.9
+     - 24.8
+     - 88.1
+     - 7.5
+     - 14.0
      - build/signoff/mde_tile/timing/func
    * - mde_tile
      - shift
-     - 5159.4
-     - 5419.6
-     - 7.9
-     - 13.9
+     - 5211.3
+     - 5444.5
+     - 7.5
+     - 14.0
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 25.8
-     - 107.1
-     - 7.4
-     - 13.4
+     - 16.3
+     - 109.6
+     - 8.1
+     - 15.5
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 596.7
-     - 668.5
-     - 7.4
-     - 13.4
+     - 601.3
+     - 673.0
+     - 8.1
+     - 15.5
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 11.5
-     - not run
      - 4.1
+     - not run
+     - 7.2
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 595.6
+     - 598.8
      - not run
-     - 4.1
+     - 7.2
      - not run
      - build/own/flat
 
@@ -503,85 +503,85 @@ Worst slack by path group (ps)
    * - mde_tile
      - func
      - core_clk
-     - 16.1
-     - 7.9
+     - 24.8
+     - 7.5
      - build/signoff/mde_tile/timing/func/SS/setup.rpt, build/signoff/mde_tile/timing/func/FF/hold.rpt
    * - mde_tile
      - shift
      - core_clk
-     - 5159.4
-     - 7.9
+     - 5211.3
+     - 7.5
      - build/signoff/mde_tile/timing/shift/SS/setup.rpt, build/signoff/mde_tile/timing/shift/FF/hold.rpt
    * - mde_top
      - func
      - ahb_clk
-     - 266.8
-     - 11.0
+     - 218.5
+     - 11.8
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 25.8
-     - 7.4
+     - 16.3
+     - 8.1
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 49.5
+     - 41.6
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 4177.5
-     - 11.0
+     - 4530.5
+     - 11.8
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 4374.3
-     - 7.4
+     - 4688.1
+     - 8.1
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 596.7
+     - 601.3
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 243.4
-     - 7.5
+     - 193.7
+     - 12.3
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 11.5
      - 4.1
+     - 7.2
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 38.8
+     - 33.4
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4142.4
-     - 11.4
+     - 4501.0
+     - 12.3
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 3979.9
-     - 4.1
+     - 4211.8
+     - 7.2
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 595.6
+     - 598.8
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
 
@@ -601,45 +601,45 @@ Clock gating checks (ps)
    * - mde_tile
      - func
      - 13
-     - 220.0
+     - 213.0
      - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
-     - 93.4
+     - 93.1
      - ``u_cost_gate.u_icg/ENA``
    * - mde_tile
      - shift
      - 13
-     - 9420.0
+     - 9413.0
      - ``u_bcast_fifo.g_store[0].u_gate.u_icg/ENA``
-     - 93.4
+     - 93.1
      - ``u_cost_gate.u_icg/ENA``
    * - mde_top
      - func
      - 154
-     - 76.5
-     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
-     - 66.2
-     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
+     - 71.1
+     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
+     - 60.3
+     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
    * - mde_top
      - shift
      - 154
-     - 5631.5
-     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
-     - 66.2
-     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
+     - 5626.1
+     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
+     - 60.3
+     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
    * - flat, both levels
      - func
      - 258
-     - 64.5
-     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
-     - 67.4
-     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
+     - 61.4
+     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
+     - 63.4
+     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
    * - flat, both levels
      - shift
      - 258
-     - 5619.5
-     - ``u_jnd_build.g_line[2].g_group[6].u_gate.u_icg/ENA``
-     - 67.4
-     - ``u_select.g_tile_best[1].u_run_gate.u_icg/ENA``
+     - 5616.4
+     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
+     - 63.4
+     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
 
 Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches
 before the registers it serves. A level's own sign-off sees its own gates, so the top counts
@@ -664,100 +664,100 @@ Clock arrival at the registers (ps)
      - core_clk
      - SS
      - 5090
-     - 135.2
-     - 141.2
-     - 152.7
-     - 17.5
+     - 138.6
+     - 145.6
+     - 151.2
+     - 12.7
      - build/signoff/mde_tile/timing/func/SS
    * - mde_tile
      - core_clk
      - TT
      - 5090
-     - 100.0
-     - 106.2
-     - 116.3
-     - 16.4
+     - 102.1
+     - 109.3
+     - 114.1
+     - 12.0
      - build/signoff/mde_tile/timing/func/TT
    * - mde_tile
      - core_clk
      - FF
      - 5090
-     - 80.8
-     - 88.1
-     - 97.2
-     - 16.5
+     - 82.8
+     - 90.4
+     - 96.8
+     - 14.0
      - build/signoff/mde_tile/timing/func/FF
    * - mde_top
      - ahb_clk
      - SS
      - 3269
-     - 149.5
-     - 153.5
-     - 157.5
-     - 8.0
+     - 150.9
+     - 155.1
+     - 159.5
+     - 8.5
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
      - 8910
-     - 311.8
-     - 327.4
-     - 360.9
-     - 49.2
+     - 313.7
+     - 332.2
+     - 367.2
+     - 53.4
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
      - 3269
-     - 111.5
-     - 115.2
-     - 117.7
-     - 6.2
+     - 112.6
+     - 116.2
+     - 119.3
+     - 6.7
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
      - 8910
-     - 237.8
-     - 250.8
-     - 281.2
-     - 43.4
+     - 238.6
+     - 254.8
+     - 282.5
+     - 43.9
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
      - 3269
-     - 91.0
-     - 94.8
-     - 97.2
+     - 92.5
+     - 95.7
+     - 98.7
      - 6.2
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
      - 8910
-     - 196.8
-     - 208.7
-     - 237.6
-     - 40.7
+     - 196.9
+     - 212.1
+     - 235.5
+     - 38.5
      - build/signoff/mde_top/timing/func/FF
    * - flat (top 8910, tiles 40720, SRAMs 15)
      - core_clk
      - SS
      - 49645
-     - 314.2
+     - 314.8
      -  
-     - 364.8
-     - 50.7
+     - 369.9
+     - 55.1
      - build/own/flat/SS_func.log
    * - flat (top 8910, tiles 40720, SRAMs 15)
      - core_clk
      - FF
      - 49645
-     - 197.3
+     - 197.0
      -  
-     - 240.0
-     - 42.6
+     - 247.3
+     - 50.3
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -766,103 +766,103 @@ every register, so it bounds the skew between any two of them.
 Worst paths
 ~~~~~~~~~~~
 
-Setup of mde_tile in func at SS: slack 16.1 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_tile in func at SS: slack 24.8 ps, from ``build/signoff/mde_tile/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: g_lane[13].u_lane.excess_q[1]$_DFF_P_
-   Endpoint: g_lane[13].u_lane.square[18]$_DFF_P_
+   Startpoint: g_lane[11].u_lane.excess_q[1]$_DFF_P_
+   Endpoint: g_lane[11].u_lane.square[18]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                           0.8901   data required time
-                                           0.8740   data arrival time
-                                           0.0161   slack (MET)
+                                           0.9042   data required time
+                                           0.8794   data arrival time
+                                           0.0248   slack (MET)
 
-Hold of mde_tile in func at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_tile in func at FF: slack 7.5 ps, from ``build/signoff/mde_tile/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_bcast_fifo.g_store[8].entry[95]$_DFF_P_
-   Endpoint: u_bcast_fifo.g_store[9].entry[95]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[9].entry[270]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[7].entry[270]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1055   data required time
-                                           0.1134   data arrival time
-                                           0.0079   slack (MET)
+                                           0.1119   data required time
+                                           0.1194   data arrival time
+                                           0.0075   slack (MET)
 
-Setup of mde_tile in shift at SS: slack 5159.4 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_tile in shift at SS: slack 5211.3 ps, from ``build/signoff/mde_tile/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
    Startpoint: scan_en (input port clocked by core_clk)
-   Endpoint: u_cand_skid.in_beat[20]$_DFFE_PP_
+   Endpoint: u_bcast_fifo.g_store[3].entry[112]$_DFF_P_
    Path Group: core_clk
    Path Type: max
-                                          10.0231   data required time
-                                           4.8637   data arrival time
-                                           5.1594   slack (MET)
+                                          10.0155   data required time
+                                           4.8043   data arrival time
+                                           5.2113   slack (MET)
 
-Hold of mde_tile in shift at FF: slack 7.9 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_tile in shift at FF: slack 7.5 ps, from ``build/signoff/mde_tile/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_bcast_fifo.g_store[8].entry[95]$_DFF_P_
-   Endpoint: u_bcast_fifo.g_store[9].entry[95]$_DFF_P_
+   Startpoint: u_bcast_fifo.g_store[9].entry[270]$_DFF_P_
+   Endpoint: u_bcast_fifo.g_store[7].entry[270]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.1055   data required time
-                                           0.1134   data arrival time
-                                           0.0079   slack (MET)
+                                           0.1119   data required time
+                                           0.1194   data arrival time
+                                           0.0075   slack (MET)
 
-Setup of mde_top in func at SS: slack 25.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 16.3 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: above_rd_addr[9] (input port clocked by core_clk)
-   Endpoint: u_above_buf.read_addr[9]$_DFFE_PP_
+   Startpoint: cand0_samples[41] (input port clocked by core_clk)
+   Endpoint: u_tile0 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           1.0867   data required time
-                                           1.0609   data arrival time
-                                           0.0258   slack (MET)
+                                           0.8470   data required time
+                                           0.8308   data arrival time
+                                           0.0163   slack (MET)
 
-Hold of mde_top in func at FF: slack 7.4 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 8.1 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.d_cm_part_q[0][1][4]$_DFFE_PP_
-   Endpoint: u_jnd_build.d_cm_part_q[0][0][6]$_DFFE_PP_
+   Startpoint: u_select.spine_value_q[162]$_DFF_P_
+   Endpoint: u_select.spine_value_q[163]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2164   data required time
-                                           0.2237   data arrival time
-                                           0.0074   slack (MET)
+                                           0.2136   data required time
+                                           0.2217   data arrival time
+                                           0.0081   slack (MET)
 
-Setup of mde_top in shift at SS: slack 596.7 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 601.3 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[1483]$_DFF_P_
-   Endpoint: u_cfg_core.lambda_copy[1483]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[589]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[589]$_DFF_P_
    Path Group: path delay
    Path Type: max
-                                           0.7716   data required time
-                                           0.1749   data arrival time
-                                           0.5967   slack (MET)
+                                           0.7665   data required time
+                                           0.1652   data arrival time
+                                           0.6013   slack (MET)
 
-Hold of mde_top in shift at FF: slack 7.4 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 8.1 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_jnd_build.d_cm_part_q[0][1][4]$_DFFE_PP_
-   Endpoint: u_jnd_build.d_cm_part_q[0][0][6]$_DFFE_PP_
+   Startpoint: u_select.spine_value_q[162]$_DFF_P_
+   Endpoint: u_select.spine_value_q[163]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2164   data required time
-                                           0.2237   data arrival time
-                                           0.0074   slack (MET)
+                                           0.2136   data required time
+                                           0.2217   data arrival time
+                                           0.0081   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 266.8 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 218.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
@@ -870,93 +870,93 @@ Setup of mde_top on ahb_clk in func at SS: slack 266.8 ps, from ``build/signoff/
    Endpoint: ahb_hresp (output port clocked by ahb_clk)
    Path Group: ahb_clk
    Path Type: max
-                                           1.3052   data required time
-                                           1.0384   data arrival time
-                                           0.2668   slack (MET)
+                                           1.3066   data required time
+                                           1.0882   data arrival time
+                                           0.2185   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 11.0 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 11.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.lambda_regs[1071]$_DFF_P_
-   Endpoint: u_cfg_ahb.lambda_regs[1037]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[1279]$_DFF_P_
+   Endpoint: u_cfg_ahb.cross_lambda[1246]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1107   data required time
-                                           0.1217   data arrival time
-                                           0.0110   slack (MET)
+                                           0.1131   data required time
+                                           0.1249   data arrival time
+                                           0.0118   slack (MET)
 
-Flat setup in func at SS: slack 11.5 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 4.1 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_tile7/g_lane[13].u_lane.excess_q[1]$_DFF_P_
-   Endpoint: u_tile7/g_lane[13].u_lane.square[18]$_DFF_P_
+   Startpoint: u_above_buf.above_rd_data[24]$_DFF_P_
+   Endpoint: above_rd_data[24] (output port clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-          1100.2   data required time
-          1088.7   data arrival time
-            11.5   slack (MET)
-
-Flat hold in func at FF: slack 4.1 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
-
-.. code-block:: none
-
-   Startpoint: u_above_buf.above_rd_data[10]$_DFF_P_
-   Endpoint: above_rd_data[10] (output port clocked by core_clk)
-   Path Group: core_clk
-   Path Type: min
-           250.3   data required time
-           254.4   data arrival time
+           609.7   data required time
+           605.5   data arrival time
              4.1   slack (MET)
 
-Flat setup in shift at SS: slack 595.6 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat hold in func at FF: slack 7.2 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[1483]$_DFF_P_
-   Endpoint: u_cfg_core.lambda_copy[1483]$_DFF_P_
+   Startpoint: u_src_buf.gather_jnd_q[72]$_DFF_P_
+   Endpoint: u_jnd_build.line_q[1091]$_DFF_P_
+   Path Group: core_clk
+   Path Type: min
+           231.0   data required time
+           238.2   data arrival time
+             7.2   slack (MET)
+
+Flat setup in shift at SS: slack 598.8 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+
+.. code-block:: none
+
+   Startpoint: u_cfg_ahb.cross_lambda[589]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[589]$_DFF_P_
    Path Group: path delay
    Path Type: max
-           772.0   data required time
-           176.5   data arrival time
-           595.6   slack (MET)
+           766.8   data required time
+           168.0   data arrival time
+           598.8   slack (MET)
 
-Flat hold in shift at FF: slack 4.1 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 7.2 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_above_buf.above_rd_data[10]$_DFF_P_
-   Endpoint: above_rd_data[10] (output port clocked by core_clk)
+   Startpoint: u_src_buf.gather_jnd_q[72]$_DFF_P_
+   Endpoint: u_jnd_build.line_q[1091]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           250.3   data required time
-           254.4   data arrival time
-             4.1   slack (MET)
+           231.0   data required time
+           238.2   data arrival time
+             7.2   slack (MET)
 
-Flat setup of a clock gate's enable in func at SS: slack 64.5 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
+Flat setup of a clock gate's enable in func at SS: slack 61.4 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
 
 .. code-block:: none
 
    Startpoint: src_valid (input port clocked by core_clk)
-   Endpoint: u_jnd_build.g_line[2].g_group[6].u_gate.u_icg
+   Endpoint: u_jnd_build.g_line[0].g_group[10].u_gate.u_icg
    Path Group: core_clk
    Path Type: max
-           956.1   data required time
-           891.6   data arrival time
-            64.5   slack (MET)
+           959.9   data required time
+           898.5   data arrival time
+            61.4   slack (MET)
 
-Flat hold of a clock gate's enable in func at FF: slack 67.4 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
+Flat hold of a clock gate's enable in func at FF: slack 63.4 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_valid_q[1]$_DFF_P_
-   Endpoint: u_select.g_tile_best[1].u_run_gate.u_icg
+   Startpoint: u_select.round_q[6][1]$_DFFE_PP_
+   Endpoint: u_select.g_tile_best[6].u_run_gate.u_icg
    Path Group: core_clk
    Path Type: min
-           175.4   data required time
-           242.9   data arrival time
-            67.4   slack (MET)
+           188.5   data required time
+           252.0   data arrival time
+            63.4   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -981,9 +981,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 440.0
      - 0.0
-     - 72.8 (cand_samples[45])
-     - 40.6 (cand_samples[35])
-     - 185, 178
+     - 47.6 (cand_samples[17])
+     - 43.3 (cand_samples[67])
+     - 180, 182
    * - candidate link
      - func
      - output
@@ -991,8 +991,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 440.0
      - 0.0
-     - 176.7 (cand_ready)
-     - 62.1 (cand_ready)
+     - 136.5 (cand_ready)
+     - 81.0 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - func
@@ -1001,8 +1001,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 540.0
      - 0.0
-     - 45.9 (bcast_samples[121])
-     - 8.8 (bcast_samples[138])
+     - 37.9 (rst_n)
+     - 12.3 (bcast_jnd[24])
      - 315, 315
    * - credit and cost
      - func
@@ -1011,8 +1011,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 600.0
      - 0.0
-     - 46.1 (cost_value[3])
-     - 36.4 (cost_value[30])
+     - 50.2 (cost_mode[2])
+     - 34.4 (cost_value[19])
      - 41, 41
    * - scan
      - func
@@ -1022,7 +1022,7 @@ Port budgets of mde_tile (ps)
      - 620.0
      - 0.0
      - no path
-     - 11.3 (scan_in[2])
+     - 10.9 (scan_in[5])
      - 0, 16
    * - scan
      - func
@@ -1032,7 +1032,7 @@ Port budgets of mde_tile (ps)
      - 620.0
      - 0.0
      - no path
-     - 34.9 (scan_out[7])
+     - 51.8 (scan_out[7])
      - 0, 16
    * - clock
      - func
@@ -1051,9 +1051,9 @@ Port budgets of mde_tile (ps)
      - 185
      - 4000.0
      - 0.0
-     - 5712.8 (cand_samples[45])
-     - 40.6 (cand_samples[35])
-     - 185, 178
+     - 5687.6 (cand_samples[17])
+     - 43.3 (cand_samples[67])
+     - 185, 182
    * - candidate link
      - shift
      - output
@@ -1061,8 +1061,8 @@ Port budgets of mde_tile (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5816.7 (cand_ready)
-     - 62.1 (cand_ready)
+     - 5776.5 (cand_ready)
+     - 81.0 (cand_ready)
      - 1, 1
    * - broadcast and reset
      - shift
@@ -1071,8 +1071,8 @@ Port budgets of mde_tile (ps)
      - 315
      - 4000.0
      - 0.0
-     - 5785.9 (bcast_samples[121])
-     - 8.8 (bcast_samples[138])
+     - 5780.6 (bcast_jnd[70])
+     - 12.3 (bcast_jnd[24])
      - 315, 315
    * - credit and cost
      - shift
@@ -1081,8 +1081,8 @@ Port budgets of mde_tile (ps)
      - 41
      - 4000.0
      - 0.0
-     - 5846.1 (cost_value[3])
-     - 36.4 (cost_value[30])
+     - 5850.2 (cost_mode[2])
+     - 34.4 (cost_value[19])
      - 41, 41
    * - scan
      - shift
@@ -1091,8 +1091,8 @@ Port budgets of mde_tile (ps)
      - 17
      - 4000.0
      - 0.0
-     - 5159.4 (scan_en)
-     - 11.3 (scan_in[2])
+     - 5211.3 (scan_en)
+     - 10.9 (scan_in[5])
      - 17, 17
    * - scan
      - shift
@@ -1101,8 +1101,8 @@ Port budgets of mde_tile (ps)
      - 16
      - 4000.0
      - 0.0
-     - 5786.5 (scan_out[15])
-     - 34.9 (scan_out[7])
+     - 5776.1 (scan_out[14])
+     - 51.8 (scan_out[7])
      - 16, 16
    * - clock
      - shift
@@ -1140,8 +1140,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 32.7 (cand3_samples[45])
-     - 18.0 (cand1_samples[71])
+     - 16.3 (cand0_samples[41])
+     - 26.5 (cand1_valid)
      - 1480, 1480
    * - candidate links
      - func
@@ -1150,8 +1150,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 161.6 (cand1_ready)
-     - 96.1 (cand5_ready)
+     - 137.2 (cand0_ready)
+     - 105.9 (cand4_ready)
      - 8, 8
    * - source
      - func
@@ -1160,9 +1160,9 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 61.9 (src_samples[1])
-     - 24.4 (src_samples[33])
-     - 64, 64
+     - 20.3 (src_valid)
+     - 21.3 (src_tag[15])
+     - 63, 64
    * - source
      - func
      - output
@@ -1170,8 +1170,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 183.8 (src_ready)
-     - 90.2 (src_ready)
+     - 150.8 (src_ready)
+     - 103.3 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -1180,8 +1180,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 112.3 (dec_cost[1])
-     - 50.4 (dec_tag[10])
+     - 82.6 (dec_cost[31])
+     - 74.7 (dec_cost[30])
      - 65, 65
    * - above row
      - func
@@ -1190,8 +1190,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 25.8 (above_rd_addr[9])
-     - 24.6 (above_wr_data[83])
+     - 31.4 (above_wr_addr[9])
+     - 20.2 (above_wr_data[125])
      - 150, 150
    * - above row
      - func
@@ -1200,8 +1200,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 124.8 (above_rd_data[113])
-     - 48.5 (above_rd_data[10])
+     - 48.9 (above_rd_data[67])
+     - 74.2 (above_rd_data[35])
      - 131, 131
    * - AHB
      - func
@@ -1210,8 +1210,8 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 327.2 (ahb_hready)
-     - 16.9 (ahb_hwdata[6])
+     - 344.1 (ahb_hready)
+     - 17.8 (ahb_hwdata[7])
      - 27, 37
    * - AHB
      - func
@@ -1220,8 +1220,8 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 266.8 (ahb_hresp)
-     - 21.7 (ahb_hresp)
+     - 218.5 (ahb_hresp)
+     - 41.6 (ahb_hresp)
      - 34, 34
    * - core reset, scan enables
      - func
@@ -1230,7 +1230,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 49.5 (core_rst_n)
+     - 41.6 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -1241,7 +1241,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 113.5 (scan_in[157])
+     - 111.7 (scan_in[158])
      - 0, 9
    * - scan chains
      - func
@@ -1251,7 +1251,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 21.0 (scan_in[68])
+     - 19.2 (scan_in[133])
      - 0, 151
    * - scan chains
      - func
@@ -1261,7 +1261,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 209.1 (scan_out[159])
+     - 207.9 (scan_out[154])
      - 0, 9
    * - scan chains
      - func
@@ -1271,7 +1271,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 99.0 (scan_out[142])
+     - 84.0 (scan_out[141])
      - 0, 151
    * - clocks
      - func
@@ -1290,8 +1290,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5632.7 (cand3_samples[45])
-     - 18.0 (cand1_samples[71])
+     - 5616.3 (cand0_samples[41])
+     - 26.5 (cand1_valid)
      - 1480, 1480
    * - candidate links
      - shift
@@ -1300,8 +1300,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5761.6 (cand1_ready)
-     - 96.1 (cand5_ready)
+     - 5737.1 (cand0_ready)
+     - 105.9 (cand4_ready)
      - 8, 8
    * - source
      - shift
@@ -1310,9 +1310,9 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5616.9 (src_samples[1])
-     - 24.4 (src_samples[33])
-     - 64, 64
+     - 5575.3 (src_valid)
+     - 21.3 (src_tag[15])
+     - 63, 64
    * - source
      - shift
      - output
@@ -1320,8 +1320,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5738.8 (src_ready)
-     - 90.2 (src_ready)
+     - 5705.8 (src_ready)
+     - 103.3 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1330,8 +1330,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5757.3 (dec_cost[1])
-     - 50.4 (dec_tag[10])
+     - 5727.6 (dec_cost[31])
+     - 74.7 (dec_cost[30])
      - 65, 65
    * - above row
      - shift
@@ -1340,8 +1340,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5705.8 (above_rd_addr[9])
-     - 24.6 (above_wr_data[83])
+     - 5711.4 (above_wr_addr[9])
+     - 20.2 (above_wr_data[125])
      - 150, 150
    * - above row
      - shift
@@ -1350,8 +1350,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5804.8 (above_rd_data[113])
-     - 48.5 (above_rd_data[10])
+     - 5728.9 (above_rd_data[67])
+     - 74.2 (above_rd_data[35])
      - 131, 131
    * - AHB
      - shift
@@ -1360,9 +1360,9 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5127.2 (ahb_hready)
-     - 16.9 (ahb_hwdata[6])
-     - 26, 37
+     - 5144.1 (ahb_hready)
+     - 17.8 (ahb_hwdata[7])
+     - 26, 36
    * - AHB
      - shift
      - output
@@ -1370,8 +1370,8 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5689.8 (ahb_hrdata[7])
-     - 50.5 (ahb_hrdata[31])
+     - 5690.4 (ahb_hrdata[5])
+     - 52.0 (ahb_hrdata[28])
      - 34, 34
    * - core reset, scan enables
      - shift
@@ -1380,8 +1380,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 4177.5 (scan_en)
-     - 41.1 (scan_en)
+     - 4530.5 (scan_en)
+     - 26.4 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1390,8 +1390,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5489.6 (scan_in[158])
-     - 113.5 (scan_in[157])
+     - 5483.0 (scan_in[153])
+     - 111.7 (scan_in[158])
      - 9, 9
    * - scan chains
      - shift
@@ -1400,8 +1400,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 4608.3 (scan_in[48])
-     - 21.0 (scan_in[68])
+     - 5050.5 (scan_in[44])
+     - 19.2 (scan_in[133])
      - 151, 151
    * - scan chains
      - shift
@@ -1410,8 +1410,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5388.0 (scan_out[153])
-     - 209.1 (scan_out[159])
+     - 5359.0 (scan_out[157])
+     - 207.9 (scan_out[154])
      - 9, 9
    * - scan chains
      - shift
@@ -1420,8 +1420,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5223.1 (scan_out[59])
-     - 99.0 (scan_out[142])
+     - 5214.8 (scan_out[49])
+     - 84.0 (scan_out[141])
      - 151, 151
    * - clocks
      - shift
@@ -1589,6 +1589,10 @@ What was not checked
   on the tester.
 * The read-back reads the abstracts and Liberty views. It does not read the
   GDS, netlists or SPEF.
+* In run 51 revision tie pair 5 stands 5.70 um from the pin of the read
+  logic that it drives, over the reach of 5 um that ``make spare-cells-top``
+  allows, so that check fails, and a metal-only flip of bit 5 needs a longer
+  wire than the other bits.
 * ``make eco-rehearsal`` judges a flipped revision bit by the frozen check,
   DRC and LVS alone. The changed layout is neither timed nor simulated, and
   no change that uses the spare cells has been laid out.
@@ -2049,6 +2053,12 @@ release 1.3, and the tile keeps its outline, so the floorplan derives the
 same die. ``ID`` reads ``0x4D44_0200`` (``MAJOR`` 2, ``MINOR`` 0), which tells
 you at bring-up that the chip holds this grade.
 
+Release 2.0.1 lowers every ready of the core's links in the first cycle of
+its unit's reset, where release 2.0 could accept a transfer that the reset
+then lost (an above-row write accepted there was never written). Its ports,
+budgets and views are release 2.0's, both levels were laid out anew, and
+``ID`` is unchanged, so software cannot tell the two releases apart.
+
 The AHB-Lite ERROR response is the RTL's own. A transfer to an unmapped
 address ends with the two-cycle ERROR response, as the interface
 specification gives in its case table ("AHB-Lite"). ``ahb_hresp`` comes from
@@ -2139,38 +2149,38 @@ The figures that differ from releases 1.x are:
      - ``0x4D44_0102`` (1.2), ``0x4D44_0103`` (1.3)
      - ``0x4D44_0200``
 
-Run 47, the sign-off of release 2.0 at commit ``1930924``, measured:
+Run 51, the sign-off of release 2.0.1 at commit ``22dc50d``, measured:
 
-.. list-table:: Release 2.0 as signed off in run 47
+.. list-table:: Release 2.0.1 as signed off in run 51
    :header-rows: 1
 
    * - Figure
      - Tile
      - Engine
    * - setup, core clock, function mode, SS
-     - +16.1 ps
-     - +25.8 ps
+     - +24.8 ps
+     - +16.3 ps
    * - hold, core clock, FF
-     - +7.9 ps
-     - +7.4 ps
+     - +7.5 ps
+     - +8.1 ps
    * - setup and hold, AHB clock
      - -
-     - +266.8 ps, +11.0 ps
+     - +218.5 ps, +11.8 ps
    * - core reset and crossings, within 0.800 ns
      - -
-     - +49.5 ps
+     - +41.6 ps
    * - worst port budget slack, setup at SS
-     - +45.9 ps (broadcast, reset, credit, cost)
-     - +25.8 ps (above row)
+     - +37.9 ps (broadcast, reset, credit, cost)
+     - +16.3 ps (candidate links)
    * - port register's clock arrival from the mean, SS
-     - 3.3 ps
-     - 33.6 ps
+     - 7.6 ps
+     - 35.0 ps
    * - power at the virus load, TT
-     - 8.47 mW, of which 0.03 mW leakage
-     - 156.97 mW, of which 2.02 mW leakage in the top's own cells
+     - 8.64 mW, of which 0.03 mW leakage
+     - 159.22 mW, of which 2.03 mW leakage in the top's own cells
    * - static drop at the virus load
-     - 0.33%
-     - 0.97%, summed on the worst tile copy 0.84%
+     - 0.32%
+     - 0.85%, summed on the worst tile copy 0.84%
    * - decision latency
      - 12 cycles
      - 12 cycles

@@ -760,8 +760,8 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held the
-sign-off of both levels in run 47, the sign-off run of release 2.0 (commit
-``1930924``, tile DEF ``2b7fe7cc``, top DEF ``c2824a02``), in which both
+sign-off of both levels in run 51, the sign-off run of release 2.0.1 (commit
+``22dc50d``, tile DEF ``dd97db99``, top DEF ``56422fb8``), in which both
 levels passed every check. The title of each table names the folder and routed
 DEF it came from. After a new sign-off run, paste the new output in place of
 these tables and name the runs here. The clock cells are those that ``make
@@ -769,29 +769,29 @@ ir-sum`` finds, and the summed drop of a copy adds the drop at its supply pins
 in the top to the tile's worst cell, or worst clock cell, in the tile's own
 run.
 
-.. list-table:: Power in mW, test=workload,seed=1,period_ns=0.8, mode func, corner TT (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
+.. list-table:: Power in mW, test=workload,seed=1,period_ns=0.8, mode func, corner TT (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
    :header-rows: 1
 
    * - Group
      - ``mde_tile``
      - ``mde_top``
    * - logic, sequential and combinational
-     - 7.31
-     - 21.15
+     - 7.38
+     - 21.87
    * - clock network
-     - 1.16
-     - 4.43
+     - 1.26
+     - 4.58
    * - SRAMs, as analysed
      -
-     - 63.66
+     - 63.65
    * - tiles, 8 copies
      -
-     - 67.72
+     - 69.11
    * - total
-     - 8.47
-     - 156.97
+     - 8.64
+     - 159.22
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF c2824a02)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 56422fb8)
    :header-rows: 1
 
    * - Macro
@@ -808,8 +808,8 @@ run.
      - 3.51 to 3.53
      - 0.00
      - 3.51 to 3.53
-     - 35.17
-     - +12.97
+     - 35.16
+     - +12.96
    * - ``fakeram_256x128``
      - 5
      - 5.56
@@ -819,7 +819,7 @@ run.
      - 28.49
      - +0.69
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
    :header-rows: 1
 
    * - Check
@@ -835,7 +835,7 @@ run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
    :header-rows: 1
 
    * - Level
@@ -846,30 +846,30 @@ run.
      - Limit
    * - ``mde_tile``
      - VDD
-     - 1.96 mV, 0.28% at ``clkbuf_leaf_21_core_clk``
+     - 2.23 mV, 0.32% at ``clkbuf_0_core_clk``
      - 0.9%
-     - 1.96 mV, 0.28% at ``clkbuf_leaf_21_core_clk``
+     - 2.23 mV, 0.32% at ``clkbuf_0_core_clk``
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 6.78 mV, 0.97% at ``clkbuf_0_tile_clock``
+     - 5.97 mV, 0.85% at ``clkbuf_leaf_60_core_clk``
      - 1.5%
-     - 6.78 mV, 0.97% at ``clkbuf_0_tile_clock``
+     - 5.97 mV, 0.85% at ``clkbuf_leaf_60_core_clk``
      - 1.0%
    * - ``mde_tile``
      - VSS
-     - 2.31 mV, 0.33% at ``clkbuf_leaf_2_core_clk``
+     - 2.25 mV, 0.32% at ``clkbuf_0_core_clk``
      - 0.9%
-     - 2.31 mV, 0.33% at ``clkbuf_leaf_2_core_clk``
+     - 2.25 mV, 0.32% at ``clkbuf_0_core_clk``
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 4.93 mV, 0.70% at ``u_src_buf.u_bank0_src3.u_ram``
+     - 4.96 mV, 0.71% at ``clkbuf_leaf_62_core_clk``
      - 1.5%
-     - 4.77 mV, 0.68% at ``clkbuf_leaf_95_core_clk``
+     - 4.96 mV, 0.71% at ``clkbuf_leaf_62_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF 2b7fe7cc; build/signoff/mde_top, DEF c2824a02)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
    :header-rows: 1
 
    * - Copy
@@ -880,66 +880,66 @@ run.
      - VSS, all cells
      - VSS, clock cells
    * - ``u_tile0``
-     - 0.47
-     - 0.75
-     - 0.75
-     - 0.43
+     - 0.48
+     - 0.80
+     - 0.80
+     - 0.44
      - 0.76
      - 0.76
    * - ``u_tile1``
-     - 0.26
-     - 0.55
-     - 0.55
-     - 0.39
+     - 0.27
+     - 0.59
+     - 0.59
+     - 0.40
      - 0.72
      - 0.72
    * - ``u_tile2``
-     - 0.23
-     - 0.51
-     - 0.51
-     - 0.51
+     - 0.24
+     - 0.55
+     - 0.55
+     - 0.52
      - 0.84
      - 0.84
    * - ``u_tile3``
      - 0.35
-     - 0.63
-     - 0.63
-     - 0.44
+     - 0.67
+     - 0.67
+     - 0.45
      - 0.77
      - 0.77
    * - ``u_tile4``
-     - 0.48
-     - 0.76
-     - 0.76
-     - 0.46
+     - 0.49
+     - 0.81
+     - 0.81
+     - 0.47
      - 0.79
      - 0.79
    * - ``u_tile5``
-     - 0.28
-     - 0.56
-     - 0.56
-     - 0.42
+     - 0.29
+     - 0.61
+     - 0.61
+     - 0.43
      - 0.75
      - 0.75
    * - ``u_tile6``
-     - 0.24
+     - 0.25
+     - 0.57
+     - 0.57
      - 0.52
-     - 0.52
-     - 0.51
      - 0.84
      - 0.84
    * - ``u_tile7``
      - 0.36
-     - 0.64
-     - 0.64
-     - 0.45
+     - 0.68
+     - 0.68
+     - 0.46
      - 0.78
      - 0.78
    * - worst copy
-     - 0.48
-     - 0.76
-     - 0.76
-     - 0.51
+     - 0.49
+     - 0.81
+     - 0.81
+     - 0.52
      - 0.84
      - 0.84
    * - limit
@@ -965,15 +965,12 @@ black, because each shows only as the one point of its supply pins. The
 older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
 run records cite, keep their old scale, full red at 5%.
 
-The maps below are drawn from run 47, release 2.0's sign-off. Release 2.0
-changed nothing in either grid, so these maps stand both before and after
-it. The top's worst drop on VDD is 0.97% at ``clkbuf_0_tile_clock``, the
-first branch of the tiles' clock tree, which stands in the gap between the
-source SRAM columns, within the clock cells' share of 1.0%. On VSS its worst
-instance is the source SRAM ``u_src_buf.u_bank0_src3.u_ram`` at 0.70%, whose
-power is an estimate. The tile's worst cells are the leaf buffers
-``clkbuf_leaf_21_core_clk`` on VDD (0.28%) and ``clkbuf_leaf_2_core_clk`` on
-VSS (0.33%).
+The maps below are drawn from run 51, release 2.0.1's sign-off. Releases 2.0
+and 2.0.1 changed nothing in either grid. The top's worst drop is at leaf
+buffers of the register tree: 0.85% on VDD at ``clkbuf_leaf_60_core_clk``
+and 0.71% on VSS at ``clkbuf_leaf_62_core_clk``, within the clock cells'
+share of 1.0%. The tile's worst cell is its clock root ``clkbuf_0_core_clk``
+on both nets (0.32%).
 
 .. image:: images/ir_final_top_VDD.png
    :width: 340

@@ -520,3 +520,43 @@ Each row names its record.
      - 0
      - 9,500.5
      - :doc:`012_release_2_0`
+   * - 48
+     - both
+     - release 2.0 (``2bd4634``) rebuilt on a replaced machine: routed DEFs equal to run 47's; flat timing with the annotation limit of 9 passes
+     - +23.4
+     - 0
+     - +7.5
+     - -
+     - 0
+     - 9,500.5
+     - :doc:`013_ready_reset`
+   * - 49
+     - both
+     - readies cleared a stage ahead: tile's lane columns missed (1.02), FIFO registers centred on their columns; routed top; flat hold at FF -2.5 ps
+     - +19.1
+     - 0
+     - +7.2
+     - -
+     - 0
+     - 9,602.7
+     - :doc:`013_ready_reset`
+   * - 50
+     - top
+     - outputs asked 35 ps more hold in the last repair round: routed and repaired, flat timing passes, sign-off slack of the top passes
+     - +19.1
+     - 0
+     - +7.2
+     - -
+     - 0
+     - 9,638.8
+     - :doc:`013_ready_reset`
+   * - 51
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``22dc50d`` (release 2.0.1): tile PASS, top PASS, own checks 12 of 13 (``spare-cells-top`` failed)
+     - +16.3
+     - 0
+     - +8.1
+     - -
+     - 0
+     - 9,638.8
+     - :doc:`013_ready_reset`

@@ -2,35 +2,35 @@ name,figure,value
 mde_tile,bench_block_cycles,64
 mde_tile,bench_decision_latency,12
 mde_tile,bench_lanes,16
-mde_tile,cell_area_um2,3257.54
+mde_tile,cell_area_um2,3271.3
 mde_tile,core_area_um2,5688.39
 mde_tile,die_area_um2,5853.14
 mde_tile,excepted_endpoints,32
 mde_tile,exceptions,3
-mde_tile,hold_slack_ns,0.007937
+mde_tile,hold_slack_ns,0.007473
 mde_tile,period_ns,0.8
-mde_tile,power_mw,8.46524
-mde_tile,setup_slack_ns,0.016051
-mde_tile,synth_cells,13820
+mde_tile,power_mw,8.63915
+mde_tile,setup_slack_ns,0.024803
+mde_tile,synth_cells,13861
 mde_tile,timed_endpoints,25509
-mde_tile,wire_length_um,82003.2
+mde_tile,wire_length_um,83036.3
 mde_top,bench_block_cycles,64
 mde_top,bench_decision_latency,12
 mde_top,bench_lanes,16
 mde_top,block_cycles_x_lanes,1024
-mde_top,cell_area_um2,9500.55
+mde_top,cell_area_um2,9638.84
 mde_top,core_area_um2,89900.7
 mde_top,die_area_um2,89900.7
 mde_top,excepted_endpoints,6742
 mde_top,exceptions,19
-mde_top,hold_slack_ns,0.007354
+mde_top,hold_slack_ns,0.008108
 mde_top,max_delays_ns,0.8
 mde_top,period_ns,0.8
-mde_top,power_mw,156.967
-mde_top,setup_slack_ns,0.025776
-mde_top,synth_cells,39456
+mde_top,power_mw,159.222
+mde_top,setup_slack_ns,0.016254
+mde_top,synth_cells,39417
 mde_top,timed_endpoints,72156
-mde_top,wire_length_um,753520
+mde_top,wire_length_um,756910
 mde_top.eco,bench_block_cycles,64
 mde_top.eco,bench_decision_latency,12
 mde_top.eco,bench_lanes,16
