@@ -19,9 +19,9 @@ the hierarchy. Both levels were laid out anew.
 
 Run 51 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 commit ``22dc50d``, placed beside the locked limits, with an empty build
-folder (sign-off 1.6d), from 17:34 to 19:44. The top's sign-off took 61 minutes, most of it in
-the audits of its SS sessions. The lines that decided the
-release::
+folder (sign-off 1.6d), from 17:34 to 19:44. The top's sign-off took 61
+minutes, most of it in the audits of its SS sessions. The lines that
+decided the release::
 
     SIGNOFF PASS mde_tile: 27 passed; not applicable: frozen, macros,
       antenna, rebuilt, levels, faults, record
@@ -55,8 +55,9 @@ new annotation rule, on that layout::
 
 So run 47's skew of 50.7 ps and flat setup of +11.5 ps rest on every loaded
 wire. The 1,887 drivers without parasitics drive nothing: 1,760 spare-cell
-outputs with no net, unused full-adder carries, the revision bits' tie cells
-and 14 repair buffers left without a load. The old rule had also judged a
+outputs with no net, unused full-adder carries, the revision bits' tie
+cells, 32 inverters in the tiles and 14 repair buffers in the top, each
+without a load. The old rule had also judged a
 tile output by its own net segment, where its loads do not show, so a tile
 output without parasitics would have passed as unloaded.
 
