@@ -376,12 +376,14 @@ chains, 378 and 363 flops on average.
 For each of the 16 revision tie pairs in ``cfg_ahb`` the script finds the
 load of the connected output at its position after global placement, puts
 the two tie cells side by side in one row next to it, and fixes them. It
-then adds routing obstructions on M1 and M2 over the pair's footprint, with
-a window over the ``H`` and ``L`` pins just large enough for each pin's via
-to M3. The router reaches the connected pin through its window and runs no
-other net over the pair, and the other pin keeps its window free for the
-wire that flips the bit. The connected net is kept (dont_touch) with the
-two cells.
+then moves the load onto the free sites nearest the pair and fixes it as
+well, so that neither legalization nor the repairs after placement can move
+it away from the tie's pin. It then adds routing obstructions on M1 and M2
+over the pair's footprint, with a window over the ``H`` and ``L`` pins just
+large enough for each pin's via to M3. The router reaches the connected pin
+through its window and runs no other net over the pair, and the other pin
+keeps its window free for the wire that flips the bit. The connected net is
+kept (dont_touch) with the two cells and the load.
 
 Checks
 ~~~~~~

@@ -709,8 +709,24 @@ proc place_revision_pairs {pattern} {
     set footprint [list [lindex [$high getLocation] 0] $bottom $left [expr {$bottom + [[$high getMaster] getHeight]}]]
     lappend fixed $footprint
 
-    # Keep both cells and the connected net
-    set_dont_touch [get_cells [list [$high getName] [$low getName]]]
+    # Put each load on the free sites nearest the pair and fix it too
+    # A movable load is legalized off the pair's sites and then moves with
+    # every repair after it, so it could end up farther from the tie's pin
+    # than a metal change of the bit can reach.
+    lassign [centre_of [list $high $low]] pair_x pair_y
+    set loads [lsort -unique $loads]
+    foreach load $loads {
+      set load_width [[$load getMaster] getWidth]
+      lassign [free_pair_site $pair_x $pair_y $load_width $fixed] load_row load_left
+      set load_bottom [[$load_row getBBox] yMin]
+      $load setOrient [$load_row getOrient]
+      $load setLocation $load_left $load_bottom
+      $load setPlacementStatus FIRM
+      lappend fixed [list $load_left $load_bottom [expr {$load_left + $load_width}] [expr {$load_bottom + [[$load getMaster] getHeight]}]]
+    }
+
+    # Keep both cells, their loads and the connected net
+    set_dont_touch [get_cells [lmap inst [list $high $low {*}$loads] {$inst getName}]]
     set_dont_touch [get_nets [$net getName]]
 
     # Block M1 and M2 over the pair but for its output pins and one M2 track
