@@ -85,6 +85,15 @@ timing-tables: scripts/timing_report.py
 pin-table: scripts/pin_table.py $(BUILD)/mde_top/6_final.def
 	python3 scripts/pin_table.py $(BUILD)/mde_top/6_final.def --title "Pin positions of $(RUN)" --splice doc/integration.rst
 
+# Spare clusters and revision pairs of both levels, written into the integration guide
+spare-tables: scripts/spare_tables.py scripts/check_spares.py
+	$(if $(RUN),,$(error spare-tables needs RUN, the run that made the layouts))
+	@mkdir -p $(BUILD)/spare_tables
+	python3 scripts/check_spares.py mde_tile > $(BUILD)/spare_tables/mde_tile.txt
+	python3 scripts/check_spares.py mde_top > $(BUILD)/spare_tables/mde_top.txt
+	python3 scripts/spare_tables.py --tile $(BUILD)/spare_tables/mde_tile.txt --top $(BUILD)/spare_tables/mde_top.txt \
+		--run "$(RUN)" --splice doc/integration.rst
+
 # Targets table of the README from the sign-off runs and the own checks of the same build
 readme-targets: scripts/targets_table.py
 	python3 scripts/targets_table.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)" \
@@ -96,4 +105,4 @@ targets-compare: scripts/targets_compare.py
 	$(if $(BEFORE),,$(error targets-compare needs BEFORE, a commit))
 	python3 scripts/targets_compare.py --before $(BEFORE)
 
-.PHONY: handoff handoff-readback handoff-readback-fault timing-tables readme-targets pin-table targets-compare
+.PHONY: handoff handoff-readback handoff-readback-fault timing-tables readme-targets pin-table spare-tables targets-compare
