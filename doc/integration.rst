@@ -9,10 +9,10 @@ receive, how to place, supply and clock a copy, which budgets its ports need,
 and what was not checked.
 
 The tree builds release 2.0.1, whose core clock runs at 1.25 GHz. The
-timing tables and the pin table are release 2.0.1's, from its sign-off run
-51. Other figures measured in this guide are release 1.2's, from run 35, and
-section "Release 2.0" gives every figure that differs in releases 2.0 and
-2.0.1, with what run 51 measured.
+timing tables, the pin table and the spare-cell tables are release 2.0.1's,
+from its sign-off run 53. Other figures measured in this guide are release
+1.2's, from run 35, and section "Release 2.0" gives every figure that
+differs in releases 2.0 and 2.0.1, with what run 53 measured.
 
 Hand-off views
 --------------
@@ -155,11 +155,11 @@ spine, and the candidate pins of the north edge by 1.08 um with the die's
 edge. The south edge's pins stay where they were. The table below gives each
 port group's edge, layer and span along its edge, measured from the south-west
 corner of the die. It is written by ``scripts/pin_table.py`` from the routed
-layout of the run named in its title (``make pin-table RUN="run 35"``).
+layout of the run named in its title (``make pin-table RUN="run 53"``).
 
 .. pin table begins
 
-.. list-table:: Pin positions of run 51 (die 351.97 x 255.42 um)
+.. list-table:: Pin positions of run 53 (die 351.97 x 255.42 um)
    :header-rows: 1
 
    * - Ports
@@ -378,15 +378,15 @@ The tables below are written by ``make timing-tables``
 names the run folder or report it came from, and the table "Runs" gives the
 date and verdict of each run. Sign-off reports are in ns and the flat reports
 in ps. The tables are replaced as a whole when the runs are repeated. The
-tables below are from run 35, ``make signoff`` from a clean checkout of
-commit ``57978fa`` (release 1.2). The tile gave SIGNOFF PASS with 27 checks
-and the top SIGNOFF PASS with 29, meeting setup by 13.3 ps.
+tables below are from run 53, ``make signoff`` from a clean checkout of
+commit ``ee6b108`` (release 2.0.1). The tile gave SIGNOFF PASS with 27
+checks and the top SIGNOFF PASS with 29, meeting setup by 24.4 ps.
 
 The flat rows come from ``make own-checks`` of the same run, which
 ``make signoff`` runs last (its log is ``build/own/own-checks.log``). The
 flat timing meets setup, hold and its own skew limit of 100 ps in all four
 sessions. The spread of ``core_clk`` over the registers of both levels and
-the SRAMs is 48.4 ps at SS and 35.2 ps at FF.
+the SRAMs is 51.8 ps at SS and 40.2 ps at FF.
 
 .. timing tables begin
 
@@ -404,32 +404,32 @@ Runs
    * - build/signoff/mde_tile
      - PASS
      - none
-     - 2026-12-25 18:21 UTC
+     - 2026-12-25 22:40 UTC
      - dd97db993e18
    * - build/signoff/mde_top
      - PASS
      - none
-     - 2026-12-25 19:22 UTC
-     - 56422fb8fd36
+     - 2026-12-25 23:41 UTC
+     - e27dadf2ced2
    * - build/own/flat/SS_func.log
      - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 19:37 UTC
+     - 2026-12-25 23:51 UTC
      -  
    * - build/own/flat/FF_func.log
      - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 19:38 UTC
+     - 2026-12-25 23:52 UTC
      -  
    * - build/own/flat/SS_shift.log
      - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 19:37 UTC
+     - 2026-12-25 23:51 UTC
      -  
    * - build/own/flat/FF_shift.log
      - flat_timing PASS, 0 loaded drivers without parasitics, 0 of them on clock nets
      -  
-     - 2026-12-25 19:39 UTC
+     - 2026-12-25 23:53 UTC
      -  
 
 Worst slack (ps)
@@ -461,30 +461,30 @@ Worst slack (ps)
      - build/signoff/mde_tile/timing/shift
    * - mde_top
      - func
-     - 16.3
-     - 109.6
-     - 8.1
-     - 15.5
+     - 24.4
+     - 107.7
+     - 8.6
+     - 13.4
      - build/signoff/mde_top/timing/func
    * - mde_top
      - shift
-     - 601.3
-     - 673.0
-     - 8.1
-     - 15.5
+     - 591.5
+     - 666.8
+     - 8.6
+     - 13.4
      - build/signoff/mde_top/timing/shift
    * - flat, both levels
      - func
-     - 4.1
+     - 2.9
      - not run
-     - 7.2
+     - 8.0
      - not run
      - build/own/flat
    * - flat, both levels
      - shift
-     - 598.8
+     - 589.7
      - not run
-     - 7.2
+     - 8.0
      - not run
      - build/own/flat
 
@@ -515,73 +515,73 @@ Worst slack by path group (ps)
    * - mde_top
      - func
      - ahb_clk
-     - 218.5
-     - 11.8
+     - 231.4
+     - 11.6
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - core_clk
-     - 16.3
-     - 8.1
+     - 24.4
+     - 8.6
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - func
      - path delay
-     - 41.6
+     - 48.1
      - none reported
      - build/signoff/mde_top/timing/func/SS/setup.rpt, build/signoff/mde_top/timing/func/FF/hold.rpt
    * - mde_top
      - shift
      - ahb_clk
-     - 4530.5
-     - 11.8
+     - 4268.7
+     - 11.6
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - core_clk
-     - 4688.1
-     - 8.1
+     - 4297.1
+     - 8.6
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - mde_top
      - shift
      - path delay
-     - 601.3
+     - 591.5
      - none reported
      - build/signoff/mde_top/timing/shift/SS/setup.rpt, build/signoff/mde_top/timing/shift/FF/hold.rpt
    * - flat
      - func
      - ahb_clk
-     - 193.7
-     - 12.3
+     - 205.6
+     - 11.7
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - core_clk
-     - 4.1
-     - 7.2
+     - 2.9
+     - 8.0
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - func
      - path delay
-     - 33.4
+     - 40.5
      - none reported
      - build/own/flat/SS_func_setup.rpt, build/own/flat/FF_func_hold.rpt
    * - flat
      - shift
      - ahb_clk
-     - 4501.0
-     - 12.3
+     - 4241.1
+     - 11.7
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - core_clk
-     - 4211.8
-     - 7.2
+     - 3867.3
+     - 8.0
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
    * - flat
      - shift
      - path delay
-     - 598.8
+     - 589.7
      - none reported
      - build/own/flat/SS_shift_setup.rpt, build/own/flat/FF_shift_hold.rpt
 
@@ -615,31 +615,31 @@ Clock gating checks (ps)
    * - mde_top
      - func
      - 154
-     - 71.1
-     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
-     - 60.3
-     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
+     - 89.0
+     - ``u_jnd_build.u_ctu_gate.u_icg/ENA``
+     - 64.5
+     - ``u_select.g_tile_best[3].u_run_gate.u_icg/ENA``
    * - mde_top
      - shift
      - 154
-     - 5626.1
-     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
-     - 60.3
-     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
+     - 5654.7
+     - ``u_jnd_build.g_line[0].g_group[4].u_gate.u_icg/ENA``
+     - 64.5
+     - ``u_select.g_tile_best[3].u_run_gate.u_icg/ENA``
    * - flat, both levels
      - func
      - 258
-     - 61.4
-     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
-     - 63.4
-     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
+     - 79.8
+     - ``u_jnd_build.u_ctu_gate.u_icg/ENA``
+     - 66.3
+     - ``u_select.g_tile_best[3].u_run_gate.u_icg/ENA``
    * - flat, both levels
      - shift
      - 258
-     - 5616.4
-     - ``u_jnd_build.g_line[0].g_group[10].u_gate.u_icg/ENA``
-     - 63.4
-     - ``u_select.g_tile_best[6].u_run_gate.u_icg/ENA``
+     - 5644.5
+     - ``u_jnd_build.g_line[0].g_group[4].u_gate.u_icg/ENA``
+     - 66.3
+     - ``u_select.g_tile_best[3].u_run_gate.u_icg/ENA``
 
 Each gate's enable is timed against the rising edge at its clock pin, which its subtree reaches
 before the registers it serves. A level's own sign-off sees its own gates, so the top counts
@@ -691,73 +691,73 @@ Clock arrival at the registers (ps)
      - ahb_clk
      - SS
      - 3269
-     - 150.9
-     - 155.1
-     - 159.5
-     - 8.5
+     - 154.3
+     - 158.0
+     - 162.6
+     - 8.3
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - core_clk
      - SS
      - 8910
-     - 313.7
-     - 332.2
-     - 367.2
-     - 53.4
+     - 309.1
+     - 328.2
+     - 359.4
+     - 50.4
      - build/signoff/mde_top/timing/func/SS
    * - mde_top
      - ahb_clk
      - TT
      - 3269
-     - 112.6
-     - 116.2
-     - 119.3
-     - 6.7
+     - 115.0
+     - 118.3
+     - 121.2
+     - 6.1
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - core_clk
      - TT
      - 8910
-     - 238.6
-     - 254.8
-     - 282.5
-     - 43.9
+     - 237.1
+     - 252.4
+     - 275.8
+     - 38.7
      - build/signoff/mde_top/timing/func/TT
    * - mde_top
      - ahb_clk
      - FF
      - 3269
-     - 92.5
-     - 95.7
-     - 98.7
-     - 6.2
+     - 93.9
+     - 97.3
+     - 99.6
+     - 5.7
      - build/signoff/mde_top/timing/func/FF
    * - mde_top
      - core_clk
      - FF
      - 8910
-     - 196.9
-     - 212.1
-     - 235.5
-     - 38.5
+     - 196.8
+     - 210.5
+     - 232.9
+     - 36.0
      - build/signoff/mde_top/timing/func/FF
    * - flat (top 8910, tiles 40720, SRAMs 15)
      - core_clk
      - SS
      - 49645
-     - 314.8
+     - 310.2
      -  
-     - 369.9
-     - 55.1
+     - 362.0
+     - 51.8
      - build/own/flat/SS_func.log
    * - flat (top 8910, tiles 40720, SRAMs 15)
      - core_clk
      - FF
      - 49645
-     - 197.0
+     - 196.9
      -  
-     - 247.3
-     - 50.3
+     - 237.1
+     - 40.2
      - build/own/flat/FF_func.log
 
 The arrivals are the same in both modes. The spread is the latest arrival less the earliest over
@@ -814,55 +814,55 @@ Hold of mde_tile in shift at FF: slack 7.5 ps, from ``build/signoff/mde_tile/tim
                                            0.1194   data arrival time
                                            0.0075   slack (MET)
 
-Setup of mde_top in func at SS: slack 16.3 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top in func at SS: slack 24.4 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: cand0_samples[41] (input port clocked by core_clk)
-   Endpoint: u_tile0 (rising edge-triggered flip-flop clocked by core_clk)
+   Startpoint: cand3_rate[2] (input port clocked by core_clk)
+   Endpoint: u_tile3 (rising edge-triggered flip-flop clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-                                           0.8470   data required time
-                                           0.8308   data arrival time
-                                           0.0163   slack (MET)
+                                           0.8593   data required time
+                                           0.8349   data arrival time
+                                           0.0244   slack (MET)
 
-Hold of mde_top in func at FF: slack 8.1 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top in func at FF: slack 8.6 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[162]$_DFF_P_
-   Endpoint: u_select.spine_value_q[163]$_DFF_P_
+   Startpoint: u_select.spine_value_q[35]$_DFF_P_
+   Endpoint: u_select.spine_value_q[41]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2136   data required time
-                                           0.2217   data arrival time
-                                           0.0081   slack (MET)
+                                           0.2171   data required time
+                                           0.2257   data arrival time
+                                           0.0086   slack (MET)
 
-Setup of mde_top in shift at SS: slack 601.3 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
+Setup of mde_top in shift at SS: slack 591.5 ps, from ``build/signoff/mde_top/timing/shift/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[589]$_DFF_P_
-   Endpoint: u_cfg_core.lambda_copy[589]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[309]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[309]$_DFF_P_
    Path Group: path delay
    Path Type: max
-                                           0.7665   data required time
-                                           0.1652   data arrival time
-                                           0.6013   slack (MET)
+                                           0.7667   data required time
+                                           0.1752   data arrival time
+                                           0.5915   slack (MET)
 
-Hold of mde_top in shift at FF: slack 8.1 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
+Hold of mde_top in shift at FF: slack 8.6 ps, from ``build/signoff/mde_top/timing/shift/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_select.spine_value_q[162]$_DFF_P_
-   Endpoint: u_select.spine_value_q[163]$_DFF_P_
+   Startpoint: u_select.spine_value_q[35]$_DFF_P_
+   Endpoint: u_select.spine_value_q[41]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-                                           0.2136   data required time
-                                           0.2217   data arrival time
-                                           0.0081   slack (MET)
+                                           0.2171   data required time
+                                           0.2257   data arrival time
+                                           0.0086   slack (MET)
 
-Setup of mde_top on ahb_clk in func at SS: slack 218.5 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
+Setup of mde_top on ahb_clk in func at SS: slack 231.4 ps, from ``build/signoff/mde_top/timing/func/SS/setup.rpt`` (in ns).
 
 .. code-block:: none
 
@@ -870,93 +870,93 @@ Setup of mde_top on ahb_clk in func at SS: slack 218.5 ps, from ``build/signoff/
    Endpoint: ahb_hresp (output port clocked by ahb_clk)
    Path Group: ahb_clk
    Path Type: max
-                                           1.3066   data required time
-                                           1.0882   data arrival time
-                                           0.2185   slack (MET)
+                                           1.3104   data required time
+                                           1.0790   data arrival time
+                                           0.2314   slack (MET)
 
-Hold of mde_top on ahb_clk in func at FF: slack 11.8 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
+Hold of mde_top on ahb_clk in func at FF: slack 11.6 ps, from ``build/signoff/mde_top/timing/func/FF/hold.rpt`` (in ns).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[1279]$_DFF_P_
-   Endpoint: u_cfg_ahb.cross_lambda[1246]$_DFF_P_
+   Startpoint: u_cfg_ahb.lambda_regs[1060]$_DFF_P_
+   Endpoint: u_cfg_ahb.lambda_regs[868]$_DFF_P_
    Path Group: ahb_clk
    Path Type: min
-                                           0.1131   data required time
-                                           0.1249   data arrival time
-                                           0.0118   slack (MET)
+                                           0.1136   data required time
+                                           0.1251   data arrival time
+                                           0.0116   slack (MET)
 
-Flat setup in func at SS: slack 4.1 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
+Flat setup in func at SS: slack 2.9 ps, from ``build/own/flat/SS_func_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_above_buf.above_rd_data[24]$_DFF_P_
-   Endpoint: above_rd_data[24] (output port clocked by core_clk)
+   Startpoint: u_above_buf.above_rd_data[52]$_DFF_P_
+   Endpoint: above_rd_data[52] (output port clocked by core_clk)
    Path Group: core_clk
    Path Type: max
-           609.7   data required time
-           605.5   data arrival time
-             4.1   slack (MET)
+           606.1   data required time
+           603.2   data arrival time
+             2.9   slack (MET)
 
-Flat hold in func at FF: slack 7.2 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
+Flat hold in func at FF: slack 8.0 ps, from ``build/own/flat/FF_func_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_src_buf.gather_jnd_q[72]$_DFF_P_
-   Endpoint: u_jnd_build.line_q[1091]$_DFF_P_
+   Startpoint: u_tile4/g_lane[14].u_lane.square[1]$_DFF_P_
+   Endpoint: u_tile4/g_lane[11].u_lane.excess_q[5]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           231.0   data required time
-           238.2   data arrival time
-             7.2   slack (MET)
+           237.6   data required time
+           245.6   data arrival time
+             8.0   slack (MET)
 
-Flat setup in shift at SS: slack 598.8 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
+Flat setup in shift at SS: slack 589.7 ps, from ``build/own/flat/SS_shift_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_cfg_ahb.cross_lambda[589]$_DFF_P_
-   Endpoint: u_cfg_core.lambda_copy[589]$_DFF_P_
+   Startpoint: u_cfg_ahb.cross_lambda[309]$_DFF_P_
+   Endpoint: u_cfg_core.lambda_copy[309]$_DFF_P_
    Path Group: path delay
    Path Type: max
-           766.8   data required time
-           168.0   data arrival time
-           598.8   slack (MET)
+           766.9   data required time
+           177.2   data arrival time
+           589.7   slack (MET)
 
-Flat hold in shift at FF: slack 7.2 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
+Flat hold in shift at FF: slack 8.0 ps, from ``build/own/flat/FF_shift_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_src_buf.gather_jnd_q[72]$_DFF_P_
-   Endpoint: u_jnd_build.line_q[1091]$_DFF_P_
+   Startpoint: u_tile4/g_lane[14].u_lane.square[1]$_DFF_P_
+   Endpoint: u_tile4/g_lane[11].u_lane.excess_q[5]$_DFF_P_
    Path Group: core_clk
    Path Type: min
-           231.0   data required time
-           238.2   data arrival time
-             7.2   slack (MET)
+           237.6   data required time
+           245.6   data arrival time
+             8.0   slack (MET)
 
-Flat setup of a clock gate's enable in func at SS: slack 61.4 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
+Flat setup of a clock gate's enable in func at SS: slack 79.8 ps, from ``build/own/flat/SS_func_gating_setup.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: src_valid (input port clocked by core_clk)
-   Endpoint: u_jnd_build.g_line[0].g_group[10].u_gate.u_icg
+   Startpoint: u_jnd_build.rd_row_q[2]$_DFFE_PP_
+   Endpoint: u_jnd_build.u_ctu_gate.u_icg
    Path Group: core_clk
    Path Type: max
-           959.9   data required time
-           898.5   data arrival time
-            61.4   slack (MET)
+           911.4   data required time
+           831.6   data arrival time
+            79.8   slack (MET)
 
-Flat hold of a clock gate's enable in func at FF: slack 63.4 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
+Flat hold of a clock gate's enable in func at FF: slack 66.3 ps, from ``build/own/flat/FF_func_gating_hold.rpt`` (in ps).
 
 .. code-block:: none
 
-   Startpoint: u_select.round_q[6][1]$_DFFE_PP_
-   Endpoint: u_select.g_tile_best[6].u_run_gate.u_icg
+   Startpoint: u_select.spine_valid_q[3]$_DFF_P_
+   Endpoint: u_select.g_tile_best[3].u_run_gate.u_icg
    Path Group: core_clk
    Path Type: min
-           188.5   data required time
-           252.0   data arrival time
-            63.4   slack (MET)
+           182.7   data required time
+           249.0   data arrival time
+            66.3   slack (MET)
 
 Port budgets of mde_tile (ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1140,8 +1140,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 400.0
      - 0.0
-     - 16.3 (cand0_samples[41])
-     - 26.5 (cand1_valid)
+     - 24.4 (cand3_rate[2])
+     - 16.6 (cand4_samples[74])
      - 1480, 1480
    * - candidate links
      - func
@@ -1150,8 +1150,8 @@ Port budgets of mde_top (ps)
      - 8
      - 400.0
      - 0.0
-     - 137.2 (cand0_ready)
-     - 105.9 (cand4_ready)
+     - 139.9 (cand0_ready)
+     - 108.6 (cand2_ready)
      - 8, 8
    * - source
      - func
@@ -1160,9 +1160,9 @@ Port budgets of mde_top (ps)
      - 64
      - 355.0
      - 0.0
-     - 20.3 (src_valid)
-     - 21.3 (src_tag[15])
-     - 63, 64
+     - 78.5 (src_samples[21])
+     - 20.9 (src_first)
+     - 64, 64
    * - source
      - func
      - output
@@ -1170,8 +1170,8 @@ Port budgets of mde_top (ps)
      - 1
      - 355.0
      - 0.0
-     - 150.8 (src_ready)
-     - 103.3 (src_ready)
+     - 149.9 (src_ready)
+     - 109.2 (src_ready)
      - 1, 1
    * - decision
      - func
@@ -1180,8 +1180,8 @@ Port budgets of mde_top (ps)
      - 65
      - 445.0
      - 0.0
-     - 82.6 (dec_cost[31])
-     - 74.7 (dec_cost[30])
+     - 75.0 (dec_cost[22])
+     - 80.5 (dec_tag[14])
      - 65, 65
    * - above row
      - func
@@ -1190,8 +1190,8 @@ Port budgets of mde_top (ps)
      - 150
      - 480.0
      - 0.0
-     - 31.4 (above_wr_addr[9])
-     - 20.2 (above_wr_data[125])
+     - 25.1 (above_wr_data[73])
+     - 20.8 (above_rd_addr[0])
      - 150, 150
    * - above row
      - func
@@ -1200,8 +1200,8 @@ Port budgets of mde_top (ps)
      - 131
      - 480.0
      - 0.0
-     - 48.9 (above_rd_data[67])
-     - 74.2 (above_rd_data[35])
+     - 45.7 (above_rd_data[41])
+     - 79.4 (above_rd_data[40])
      - 131, 131
    * - AHB
      - func
@@ -1210,9 +1210,9 @@ Port budgets of mde_top (ps)
      - 60
      - 800.0
      - 0.0
-     - 344.1 (ahb_hready)
-     - 17.8 (ahb_hwdata[7])
-     - 27, 37
+     - 322.0 (ahb_hready)
+     - 16.2 (ahb_hwdata[4])
+     - 27, 35
    * - AHB
      - func
      - output
@@ -1220,8 +1220,8 @@ Port budgets of mde_top (ps)
      - 34
      - 800.0
      - 0.0
-     - 218.5 (ahb_hresp)
-     - 41.6 (ahb_hresp)
+     - 231.4 (ahb_hresp)
+     - 36.8 (ahb_hresp)
      - 34, 34
    * - core reset, scan enables
      - func
@@ -1230,7 +1230,7 @@ Port budgets of mde_top (ps)
      - 3
      - 355.0
      - 0.0
-     - 41.6 (core_rst_n)
+     - 48.1 (core_rst_n)
      - no path
      - 1, 0
    * - scan chains
@@ -1241,7 +1241,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 111.7 (scan_in[158])
+     - 101.3 (scan_in[158])
      - 0, 9
    * - scan chains
      - func
@@ -1251,7 +1251,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 19.2 (scan_in[133])
+     - 19.4 (scan_in[67])
      - 0, 151
    * - scan chains
      - func
@@ -1261,7 +1261,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 207.9 (scan_out[154])
+     - 198.0 (scan_out[157])
      - 0, 9
    * - scan chains
      - func
@@ -1271,7 +1271,7 @@ Port budgets of mde_top (ps)
      - 355.0
      - 0.0
      - no path
-     - 84.0 (scan_out[141])
+     - 86.5 (scan_out[132])
      - 0, 151
    * - clocks
      - func
@@ -1290,8 +1290,8 @@ Port budgets of mde_top (ps)
      - 1480
      - 4000.0
      - 0.0
-     - 5616.3 (cand0_samples[41])
-     - 26.5 (cand1_valid)
+     - 5624.4 (cand3_rate[2])
+     - 16.6 (cand4_samples[74])
      - 1480, 1480
    * - candidate links
      - shift
@@ -1300,8 +1300,8 @@ Port budgets of mde_top (ps)
      - 8
      - 4000.0
      - 0.0
-     - 5737.1 (cand0_ready)
-     - 105.9 (cand4_ready)
+     - 5739.9 (cand0_ready)
+     - 108.6 (cand2_ready)
      - 8, 8
    * - source
      - shift
@@ -1310,9 +1310,9 @@ Port budgets of mde_top (ps)
      - 64
      - 4000.0
      - 0.0
-     - 5575.3 (src_valid)
-     - 21.3 (src_tag[15])
-     - 63, 64
+     - 5633.5 (src_samples[21])
+     - 20.9 (src_first)
+     - 64, 64
    * - source
      - shift
      - output
@@ -1320,8 +1320,8 @@ Port budgets of mde_top (ps)
      - 1
      - 4000.0
      - 0.0
-     - 5705.8 (src_ready)
-     - 103.3 (src_ready)
+     - 5704.9 (src_ready)
+     - 109.2 (src_ready)
      - 1, 1
    * - decision
      - shift
@@ -1330,8 +1330,8 @@ Port budgets of mde_top (ps)
      - 65
      - 4000.0
      - 0.0
-     - 5727.6 (dec_cost[31])
-     - 74.7 (dec_cost[30])
+     - 5720.0 (dec_cost[22])
+     - 80.5 (dec_tag[14])
      - 65, 65
    * - above row
      - shift
@@ -1340,8 +1340,8 @@ Port budgets of mde_top (ps)
      - 150
      - 4000.0
      - 0.0
-     - 5711.4 (above_wr_addr[9])
-     - 20.2 (above_wr_data[125])
+     - 5705.1 (above_wr_data[73])
+     - 20.8 (above_rd_addr[0])
      - 150, 150
    * - above row
      - shift
@@ -1350,8 +1350,8 @@ Port budgets of mde_top (ps)
      - 131
      - 4000.0
      - 0.0
-     - 5728.9 (above_rd_data[67])
-     - 74.2 (above_rd_data[35])
+     - 5725.7 (above_rd_data[41])
+     - 79.4 (above_rd_data[40])
      - 131, 131
    * - AHB
      - shift
@@ -1360,8 +1360,8 @@ Port budgets of mde_top (ps)
      - 60
      - 4000.0
      - 0.0
-     - 5144.1 (ahb_hready)
-     - 17.8 (ahb_hwdata[7])
+     - 5122.0 (ahb_hready)
+     - 16.2 (ahb_hwdata[4])
      - 26, 36
    * - AHB
      - shift
@@ -1370,8 +1370,8 @@ Port budgets of mde_top (ps)
      - 34
      - 4000.0
      - 0.0
-     - 5690.4 (ahb_hrdata[5])
-     - 52.0 (ahb_hrdata[28])
+     - 5692.1 (ahb_hrdata[6])
+     - 50.0 (ahb_hrdata[28])
      - 34, 34
    * - core reset, scan enables
      - shift
@@ -1380,8 +1380,8 @@ Port budgets of mde_top (ps)
      - 3
      - 4000.0
      - 0.0
-     - 4530.5 (scan_en)
-     - 26.4 (scan_en)
+     - 4268.7 (scan_en)
+     - 26.3 (scan_en)
      - 1, 1
    * - scan chains
      - shift
@@ -1390,8 +1390,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5483.0 (scan_in[153])
-     - 111.7 (scan_in[158])
+     - 5442.5 (scan_in[151])
+     - 101.3 (scan_in[158])
      - 9, 9
    * - scan chains
      - shift
@@ -1400,8 +1400,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5050.5 (scan_in[44])
-     - 19.2 (scan_in[133])
+     - 5025.1 (scan_in[45])
+     - 19.4 (scan_in[67])
      - 151, 151
    * - scan chains
      - shift
@@ -1410,8 +1410,8 @@ Port budgets of mde_top (ps)
      - 9
      - 4000.0
      - 0.0
-     - 5359.0 (scan_out[157])
-     - 207.9 (scan_out[154])
+     - 5255.4 (scan_out[151])
+     - 198.0 (scan_out[157])
      - 9, 9
    * - scan chains
      - shift
@@ -1420,8 +1420,8 @@ Port budgets of mde_top (ps)
      - 151
      - 4000.0
      - 0.0
-     - 5214.8 (scan_out[49])
-     - 84.0 (scan_out[141])
+     - 5174.2 (scan_out[127])
+     - 86.5 (scan_out[132])
      - 151, 151
    * - clocks
      - shift
@@ -1589,10 +1589,6 @@ What was not checked
   on the tester.
 * The read-back reads the abstracts and Liberty views. It does not read the
   GDS, netlists or SPEF.
-* In run 51 revision tie pair 5 stands 5.70 um from the pin of the read
-  logic that it drives, over the reach of 5 um that ``make spare-cells-top``
-  allows, so that check fails, and a metal-only flip of bit 5 needs a longer
-  wire than the other bits.
 * ``make eco-rehearsal`` judges a flipped revision bit by the frozen check,
   DRC and LVS alone. The changed layout is neither timed nor simulated, and
   no change that uses the spare cells has been laid out.
@@ -1709,18 +1705,22 @@ tile's own coordinates. A point at (x, y) in the tile lies at
 x + 89.424 (t mod 4) um across the die in tile ``t``, and up the die at
 y + 182.79 um in tiles 0 to 3 (R0) and at 72.63 - y um in tiles 4 to 7 (MX).
 A change in the tile's layout is made once and appears in all eight copies.
+``make spare-tables RUN="run 53"`` writes the tables below from both
+reports (``scripts/spare_tables.py``).
 
-The tables below are from both reports on run 35's layouts, in which the
-tile passed its 8 rules and the top its 12. The centre is the middle of a
-cluster's 23 cells, and the distance is from that centre to the nearest
-register of its unit. Every tile cluster lies within 1.53 um of its unit
-(limit 5 um) and every top cluster within 1.42 um (limit 10 um), and no
-top cluster lies in a channel. In the top, repair during placement sized up
-two spare flops, ``spare_select_2_dff0`` to ``SDFHx2_ASAP7_75t_R``, which it
-keeps, and ``spare_bcast_2_dff0`` to ``SDFHx3_ASAP7_75t_R``, which a later
-repair set back to ``SDFHx1_ASAP7_75t_R``.
+.. spare tables begin
 
-.. list-table:: Spare clusters of run 35, from make spare-cells-tile and make spare-cells-top
+The tables below are from both reports on the layouts of run 53 (mde_tile
+PASS with 8 rules, mde_top PASS with 12 rules). The centre is the middle of
+a cluster's 23 cells, and the distance is from that centre to the nearest
+register of its unit. Every tile cluster lies within 1.80 um of its unit
+(limit 5 um) and every top cluster within 2.66 um (limit 10 um). Repair
+sized up ``spare_src_buf_2_dff1`` to ``SDFHx3_ASAP7_75t_R``,
+``spare_bcast_0_dff1`` to ``SDFHx2_ASAP7_75t_R``, ``spare_select_3_dff0`` to
+``SDFHx2_ASAP7_75t_R`` and ``spare_above_buf_1_dff1`` to
+``SDFHx2_ASAP7_75t_R``.
+
+.. list-table:: Spare clusters of run 53, from make spare-cells-tile and make spare-cells-top
    :header-rows: 1
 
    * - Level
@@ -1731,165 +1731,165 @@ repair set back to ``SDFHx1_ASAP7_75t_R``.
    * - ``mde_tile``
      - ``lanes_0``
      - lanes
-     - 22.35, 46.14
-     - 0.18
+     - 24.48, 47.82
+     - 0.38
    * - ``mde_tile``
      - ``lanes_1``
      - lanes
-     - 57.64, 45.41
-     - 0.42
+     - 61.59, 44.41
+     - 0.60
    * - ``mde_tile``
      - ``adder_tree_0``
      - adder tree
-     - 35.27, 44.54
-     - 1.53
+     - 34.78, 43.48
+     - 1.80
    * - ``mde_tile``
      - ``adder_tree_1``
      - adder tree
-     - 50.78, 42.40
-     - 0.86
+     - 54.82, 44.16
+     - 1.10
    * - ``mde_tile``
      - ``fifo_0``
      - broadcast FIFO
-     - 17.32, 17.30
-     - 1.09
+     - 17.85, 18.77
+     - 0.06
    * - ``mde_tile``
      - ``fifo_1``
      - broadcast FIFO
-     - 63.36, 19.31
+     - 63.67, 18.15
      - 0.50
    * - ``mde_tile``
      - ``control_0``
-     - control column
-     - 33.60, 20.31
-     - 0.56
+     - control
+     - 33.89, 18.22
+     - 0.61
    * - ``mde_tile``
      - ``control_1``
-     - control column
-     - 46.35, 15.34
-     - 0.98
+     - control
+     - 46.75, 18.32
+     - 0.31
    * - ``mde_top``
      - ``src_buf_0``
      - ``src_buf``
-     - 138.36, 173.45
-     - 1.15
+     - 118.00, 140.72
+     - 2.02
    * - ``mde_top``
      - ``src_buf_1``
      - ``src_buf``
-     - 176.56, 123.43
-     - 0.46
+     - 178.09, 123.85
+     - 1.08
    * - ``mde_top``
      - ``src_buf_2``
      - ``src_buf``
-     - 245.71, 162.98
-     - 1.42
+     - 245.51, 106.67
+     - 1.21
    * - ``mde_top``
      - ``jnd_build_0``
      - ``jnd_build``
-     - 64.69, 160.95
-     - 0.85
+     - 93.24, 151.19
+     - 0.65
    * - ``mde_top``
      - ``jnd_build_1``
      - ``jnd_build``
-     - 97.37, 139.68
-     - 0.89
+     - 131.26, 173.36
+     - 0.33
    * - ``mde_top``
      - ``jnd_build_2``
      - ``jnd_build``
-     - 110.72, 135.24
-     - 0.95
+     - 181.59, 157.23
+     - 0.19
    * - ``mde_top``
      - ``jnd_build_3``
      - ``jnd_build``
-     - 181.56, 159.79
-     - 0.74
+     - 265.53, 152.02
+     - 0.60
    * - ``mde_top``
      - ``bcast_0``
      - ``bcast``
-     - 96.86, 106.55
-     - 0.89
+     - 89.85, 119.93
+     - 0.90
    * - ``mde_top``
      - ``bcast_1``
      - ``bcast``
-     - 181.64, 102.45
+     - 181.57, 99.19
      - 1.34
    * - ``mde_top``
      - ``bcast_2``
      - ``bcast``
-     - 260.99, 116.96
-     - 0.51
+     - 267.92, 87.76
+     - 0.30
    * - ``mde_top``
      - ``select_0``
      - ``select``
-     - 5.99, 134.24
-     - 0.81
+     - 7.57, 124.97
+     - 0.55
    * - ``mde_top``
      - ``select_1``
      - ``select``
-     - 118.00, 122.48
-     - 0.77
+     - 96.60, 135.09
+     - 1.75
    * - ``mde_top``
      - ``select_2``
      - ``select``
-     - 224.55, 75.05
-     - 0.71
+     - 102.29, 128.19
+     - 0.34
    * - ``mde_top``
      - ``select_3``
      - ``select``
-     - 263.54, 175.32
-     - 0.86
+     - 160.88, 75.97
+     - 2.66
    * - ``mde_top``
      - ``above_buf_0``
      - ``above_buf``
-     - 3.15, 86.86
-     - 0.61
+     - 1.87, 87.18
+     - 0.16
    * - ``mde_top``
      - ``above_buf_1``
      - ``above_buf``
-     - 3.43, 151.62
-     - 0.27
+     - 5.81, 139.28
+     - 1.71
    * - ``mde_top``
      - ``above_buf_2``
      - ``above_buf``
-     - 3.22, 163.24
-     - 0.58
+     - 4.61, 162.26
+     - 0.20
    * - ``mde_top``
      - ``cfg_core_0``
      - ``cfg_core``
-     - 280.66, 127.52
-     - 0.73
+     - 307.17, 102.15
+     - 0.18
    * - ``mde_top``
      - ``cfg_core_1``
      - ``cfg_core``
-     - 314.31, 133.23
-     - 0.57
+     - 305.96, 141.80
+     - 1.11
    * - ``mde_top``
      - ``cfg_ahb_0``
      - ``cfg_ahb``
-     - 273.63, 128.29
-     - 0.47
+     - 306.35, 96.22
+     - 0.51
    * - ``mde_top``
      - ``cfg_ahb_1``
      - ``cfg_ahb``
-     - 297.85, 133.02
-     - 0.83
+     - 304.30, 123.16
+     - 0.41
    * - ``mde_top``
      - ``cfg_ahb_2``
      - ``cfg_ahb``
-     - 319.66, 132.58
-     - 0.68
+     - 306.88, 147.52
+     - 1.35
    * - ``mde_top``
      - ``west_0``
      - registers at the ``dec_*`` ports
-     - 6.11, 119.10
-     - 1.07
+     - 5.64, 98.51
+     - 0.78
    * - ``mde_top``
      - ``east_0``
      - registers at the ``ahb_*`` ports
-     - 319.39, 128.31
-     - 1.35
+     - 321.12, 127.23
+     - 1.80
 
-.. list-table:: Revision tie pairs of run 35, from make spare-cells-top
+.. list-table:: Revision tie pairs of run 53, from make spare-cells-top
    :header-rows: 1
 
    * - Bit
@@ -1901,122 +1901,125 @@ repair set back to ``SDFHx1_ASAP7_75t_R``.
      - Gap (um)
    * - 0
      - ``MINOR[0]``
-     - 292.680, 130.140
-     - 292.842, 130.140
+     - 307.422, 127.170
+     - 307.584, 127.170
      - ``u_low/L``
-     - ``_59167_`` B3, B2 (AO332x1)
-     - 0.27
+     - ``_66272_`` B3, B2 (AO332x1)
+     - 0.51
    * - 1
      - ``MINOR[1]``
-     - 291.546, 132.030
-     - 291.708, 132.030
-     - ``u_high/H``
-     - ``_59252_`` C2 (AO332x1)
-     - 0.29
+     - 307.098, 127.440
+     - 307.260, 127.440
+     - ``u_low/L``
+     - ``_66292_`` A1 (AO221x1)
+     - 0.52
    * - 2
      - ``MINOR[2]``
-     - 291.654, 131.760
-     - 291.816, 131.760
+     - 306.990, 127.170
+     - 307.152, 127.170
      - ``u_low/L``
-     - ``_59260_`` B3, B2 (AO332x1)
-     - 0.25
+     - ``_66375_`` C2 (AO332x1)
+     - 0.35
    * - 3
      - ``MINOR[3]``
-     - 291.654, 130.950
-     - 291.816, 130.950
+     - 307.152, 127.980
+     - 307.314, 127.980
      - ``u_low/L``
-     - ``_59306_`` B3, B2 (AO332x2)
-     - 0.23
+     - ``_66421_`` A1 (AO221x1)
+     - 0.52
    * - 4
      - ``MINOR[4]``
-     - 292.680, 132.840
-     - 292.842, 132.840
+     - 307.206, 125.820
+     - 307.368, 125.820
      - ``u_low/L``
-     - ``_59350_`` A3 (AO32x1)
-     - 0.47
+     - ``_66467_`` A3 (AO32x1)
+     - 0.52
    * - 5
      - ``MINOR[5]``
-     - 292.032, 132.840
-     - 292.194, 132.840
+     - 300.132, 147.150
+     - 300.294, 147.150
      - ``u_low/L``
-     - ``_59380_`` A3 (AO32x1)
-     - 0.31
+     - ``_66518_`` B1 (AO221x1)
+     - 0.68
    * - 6
      - ``MINOR[6]``
-     - 292.356, 132.840
-     - 292.518, 132.840
+     - 307.314, 126.630
+     - 307.476, 126.630
      - ``u_low/L``
-     - ``_59421_`` A3 (AO32x1)
-     - 0.73
+     - ``_66523_`` A3 (AO32x1)
+     - 0.52
    * - 7
      - ``MINOR[7]``
-     - 291.708, 132.840
-     - 291.870, 132.840
+     - 302.454, 127.170
+     - 302.616, 127.170
      - ``u_low/L``
-     - ``_59463_`` A3 (AO32x1)
-     - 0.69
+     - ``_66585_`` A1 (AO221x1)
+     - 0.52
    * - 8
      - ``MAJOR[0]``
-     - 289.170, 131.490
-     - 289.332, 131.490
-     - ``u_high/H``
-     - ``_59471_`` B1 (AO32x1)
-     - 0.28
+     - 298.512, 125.010
+     - 298.674, 125.010
+     - ``u_low/L``
+     - ``_66629_`` B2 (AO32x1)
+     - 0.30
    * - 9
      - ``MAJOR[1]``
-     - 293.112, 130.950
-     - 293.274, 130.950
-     - ``u_low/L``
-     - ``_59585_`` A3, A2 (AO32x1)
-     - 0.26
+     - 297.756, 125.010
+     - 297.918, 125.010
+     - ``u_high/H``
+     - ``_66705_`` B1 (AO32x1)
+     - 0.24
    * - 10
      - ``MAJOR[2]``
-     - 314.280, 126.630
-     - 314.442, 126.630
+     - 309.852, 122.580
+     - 310.014, 122.580
      - ``u_low/L``
-     - ``_59611_`` B (AND3x1)
-     - 0.38
+     - ``_66773_`` C1 (AO332x1)
+     - 0.62
    * - 11
      - ``MAJOR[3]``
-     - 314.496, 128.250
-     - 314.658, 128.250
+     - 315.954, 128.250
+     - 316.116, 128.250
      - ``u_low/L``
-     - ``_59686_`` A3 (AO32x1)
-     - 0.35
+     - ``_66811_`` A1 (AO21x1)
+     - 0.49
    * - 12
      - ``MAJOR[4]``
-     - 311.850, 126.360
-     - 312.012, 126.360
+     - 316.224, 119.880
+     - 316.386, 119.880
      - ``u_low/L``
-     - ``_59723_`` B1 (AO332x1)
-     - 0.30
+     - ``_66848_`` C1 (AO332x1)
+     - 0.62
    * - 13
      - ``MAJOR[5]``
-     - 307.800, 127.170
-     - 307.962, 127.170
+     - 315.630, 126.900
+     - 315.792, 126.900
      - ``u_low/L``
-     - ``_59760_`` B1 (AO332x1)
-     - 0.23
+     - ``_66885_`` C1 (AO332x1)
+     - 0.62
    * - 14
      - ``MAJOR[6]``
-     - 309.744, 126.630
-     - 309.906, 126.630
+     - 313.956, 121.500
+     - 314.118, 121.500
      - ``u_low/L``
-     - ``_59798_`` A3 (AO32x1)
-     - 0.50
+     - ``_66923_`` C1 (AO332x1)
+     - 0.62
    * - 15
      - ``MAJOR[7]``
-     - 306.612, 127.170
-     - 306.774, 127.170
+     - 315.630, 129.870
+     - 315.792, 129.870
      - ``u_low/L``
-     - ``_59836_`` B1 (AO332x1)
-     - 0.23
+     - ``_66960_`` C1 (AO332x1)
+     - 0.62
 
-Each pair's TIEHI and TIELO are abutted in one row and fixed. The load is the
-read multiplexer cell that the connected output drives, and the gap is the
-distance from that output's pin to the farthest load pin (limit 5 um). The
-pairs read ``MAJOR`` 1 and ``MINOR`` 2 (0x0102). The own checks of run 35
-gave the same result on both levels.
+The pairs read ``MAJOR`` 2 and ``MINOR`` 0 (0x0200).
+
+.. spare tables end
+
+Each pair's TIEHI and TIELO are abutted in one row and fixed, and so is the
+load. The load is the read multiplexer cell that the connected output
+drives, and the gap is the distance from that output's pin to the farthest
+load pin (limit 5 um).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -2149,9 +2152,9 @@ The figures that differ from releases 1.x are:
      - ``0x4D44_0102`` (1.2), ``0x4D44_0103`` (1.3)
      - ``0x4D44_0200``
 
-Run 51, the sign-off of release 2.0.1 at commit ``22dc50d``, measured:
+Run 53, the sign-off of release 2.0.1 at commit ``ee6b108``, measured:
 
-.. list-table:: Release 2.0.1 as signed off in run 51
+.. list-table:: Release 2.0.1 as signed off in run 53
    :header-rows: 1
 
    * - Figure
@@ -2159,28 +2162,29 @@ Run 51, the sign-off of release 2.0.1 at commit ``22dc50d``, measured:
      - Engine
    * - setup, core clock, function mode, SS
      - +24.8 ps
-     - +16.3 ps
+     - +24.4 ps
    * - hold, core clock, FF
      - +7.5 ps
-     - +8.1 ps
+     - +8.6 ps
    * - setup and hold, AHB clock
      - -
-     - +218.5 ps, +11.8 ps
+     - +231.4 ps, +11.6 ps
    * - core reset and crossings, within 0.800 ns
      - -
-     - +41.6 ps
+     - +48.1 ps
    * - worst port budget slack, setup at SS
      - +37.9 ps (broadcast, reset, credit, cost)
-     - +16.3 ps (candidate links)
+     - +24.4 ps (candidate links)
    * - port register's clock arrival from the mean, SS
      - 7.6 ps
-     - 35.0 ps
+     - 31.3 ps
    * - power at the virus load, TT
      - 8.64 mW, of which 0.03 mW leakage
-     - 159.22 mW, of which 2.03 mW leakage in the top's own cells
+     - 159.07 mW, of which 2.04 mW leakage in the top (1.93 mW in the
+       SRAMs, 0.10 mW in its own cells)
    * - static drop at the virus load
      - 0.32%
-     - 0.85%, summed on the worst tile copy 0.84%
+     - 0.96%, summed on the worst tile copy 0.84%
    * - decision latency
      - 12 cycles
      - 12 cycles

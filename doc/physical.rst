@@ -762,8 +762,8 @@ Results
 The tables below are exactly what ``make power-report``
 (``scripts/power_report.py``) prints from ``build/signoff/mde_tile`` and
 ``build/signoff/mde_top``. When this guide was written those folders held the
-sign-off of both levels in run 51, the sign-off run of release 2.0.1 (commit
-``22dc50d``, tile DEF ``dd97db99``, top DEF ``56422fb8``), in which both
+sign-off of both levels in run 53, the sign-off run of release 2.0.1 (commit
+``ee6b108``, tile DEF ``dd97db99``, top DEF ``e27dadf2``), in which both
 levels passed every check. The title of each table names the folder and routed
 DEF it came from. After a new sign-off run, paste the new output in place of
 these tables and name the runs here. The clock cells are those that ``make
@@ -771,7 +771,7 @@ ir-sum`` finds, and the summed drop of a copy adds the drop at its supply pins
 in the top to the tile's worst cell, or worst clock cell, in the tile's own
 run.
 
-.. list-table:: Power in mW, test=workload,seed=1,period_ns=0.8, mode func, corner TT (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
+.. list-table:: Power in mW, test=workload,seed=1,period_ns=0.8, mode func, corner TT (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF e27dadf2)
    :header-rows: 1
 
    * - Group
@@ -779,10 +779,10 @@ run.
      - ``mde_top``
    * - logic, sequential and combinational
      - 7.38
-     - 21.87
+     - 21.85
    * - clock network
      - 1.26
-     - 4.58
+     - 4.46
    * - SRAMs, as analysed
      -
      - 63.65
@@ -791,9 +791,9 @@ run.
      - 69.11
    * - total
      - 8.64
-     - 159.22
+     - 159.07
 
-.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF 56422fb8)
+.. list-table:: SRAM power in mW (build/signoff/mde_top, DEF e27dadf2)
    :header-rows: 1
 
    * - Macro
@@ -821,7 +821,7 @@ run.
      - 28.49
      - +0.69
 
-.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
+.. list-table:: Sign-off checks (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF e27dadf2)
    :header-rows: 1
 
    * - Check
@@ -837,7 +837,7 @@ run.
      - pass, 2 of 2 items
      - pass, 2 of 2 items
 
-.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
+.. list-table:: Static drop of each level at the virus load (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF e27dadf2)
    :header-rows: 1
 
    * - Level
@@ -854,9 +854,9 @@ run.
      - 0.6%
    * - ``mde_top``
      - VDD
-     - 5.97 mV, 0.85% at ``clkbuf_leaf_60_core_clk``
+     - 6.65 mV, 0.95% at ``clkbuf_0_tile_clock``
      - 1.5%
-     - 5.97 mV, 0.85% at ``clkbuf_leaf_60_core_clk``
+     - 6.65 mV, 0.95% at ``clkbuf_0_tile_clock``
      - 1.0%
    * - ``mde_tile``
      - VSS
@@ -866,12 +866,12 @@ run.
      - 0.6%
    * - ``mde_top``
      - VSS
-     - 4.96 mV, 0.71% at ``clkbuf_leaf_62_core_clk``
+     - 6.70 mV, 0.96% at ``clkbuf_0_core_clk``
      - 1.5%
-     - 4.96 mV, 0.71% at ``clkbuf_leaf_62_core_clk``
+     - 6.70 mV, 0.96% at ``clkbuf_0_core_clk``
      - 1.0%
 
-.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF 56422fb8)
+.. list-table:: Drop summed on every tile copy in % of 0.7 V (build/signoff/mde_tile, DEF dd97db99; build/signoff/mde_top, DEF e27dadf2)
    :header-rows: 1
 
    * - Copy
@@ -952,7 +952,6 @@ run.
      - 2.4
      - 1.6
 
-
 Maps
 ~~~~
 
@@ -967,12 +966,13 @@ black, because each shows only as the one point of its supply pins. The
 older maps ``ir_before_tile_VSS.png`` and ``ir_after_top_*.png``, which the
 run records cite, keep their old scale, full red at 5%.
 
-The maps below are drawn from run 51, release 2.0.1's sign-off. Releases 2.0
-and 2.0.1 changed nothing in either grid. The top's worst drop is at leaf
-buffers of the register tree: 0.85% on VDD at ``clkbuf_leaf_60_core_clk``
-and 0.71% on VSS at ``clkbuf_leaf_62_core_clk``, within the clock cells'
-share of 1.0%. The tile's worst cell is its clock root ``clkbuf_0_core_clk``
-on both nets (0.32%).
+The maps below are drawn from run 53, release 2.0.1's sign-off. Releases 2.0
+and 2.0.1 changed nothing in either grid. The top's worst drop is at the
+roots of its clock trees: 0.95% on VDD at the tiles' first buffer
+``clkbuf_0_tile_clock``, in the spine, and 0.96% on VSS at the core clock's
+root buffer ``clkbuf_0_core_clk``, at the west edge beside the ``core_clk``
+pin, within the clock cells' share of 1.0%. The tile's worst cell is its
+clock root ``clkbuf_0_core_clk`` on both nets (0.32%).
 
 .. image:: images/ir_final_top_VDD.png
    :width: 340

@@ -409,5 +409,5 @@ fixed beside its load (``_66518_``, an input of the ``ahb_hrdata[5]`` read
 logic) at placement, stands 5.70 um from the load's pin against a reach of
 5 um, because the load moved 2.95 um in the placement's repair and 5.61 um
 by the end of the flow. Holding the pairs' loads in place after placement
-would keep them within reach. That needs a new layout of the top and a new
-sign-off, which this record does not hold.
+would keep them within reach. Run 53 made that repair in a new layout of
+the top and signed off both levels again (:doc:`014_revision_loads`).

@@ -560,3 +560,23 @@ Each row names its record.
      - 0
      - 9,638.8
      - :doc:`013_ready_reset`
+   * - 52
+     - top
+     - revision pairs' loads fixed beside their pairs: routed top, ``spare-cells-top`` passes (0.68 um), own checks 13 of 13
+     - +12.7
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 9,764.6
+     - :doc:`014_revision_loads`
+   * - 53
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``ee6b108`` (release 2.0.1): tile PASS, top PASS, own checks 13 of 13
+     - +24.4
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 9,764.6
+     - :doc:`014_revision_loads`

@@ -18,19 +18,19 @@ mde_top,bench_block_cycles,64
 mde_top,bench_decision_latency,12
 mde_top,bench_lanes,16
 mde_top,block_cycles_x_lanes,1024
-mde_top,cell_area_um2,9638.84
+mde_top,cell_area_um2,9764.58
 mde_top,core_area_um2,89900.7
 mde_top,die_area_um2,89900.7
 mde_top,excepted_endpoints,6742
 mde_top,exceptions,19
-mde_top,hold_slack_ns,0.008108
+mde_top,hold_slack_ns,0.008616
 mde_top,max_delays_ns,0.8
 mde_top,period_ns,0.8
-mde_top,power_mw,159.222
-mde_top,setup_slack_ns,0.016254
+mde_top,power_mw,159.073
+mde_top,setup_slack_ns,0.024386
 mde_top,synth_cells,39417
 mde_top,timed_endpoints,72156
-mde_top,wire_length_um,756910
+mde_top,wire_length_um,791281
 mde_top.eco,bench_block_cycles,64
 mde_top.eco,bench_decision_latency,12
 mde_top.eco,bench_lanes,16
