@@ -130,6 +130,18 @@ output of bit 2 left without its load, fails ``pair_loads`` alone::
     spares: mde_top FAIL: 1 of 12 rules failed (pair_loads)
     pair-load-fault: failed on its bad input as it must (exit 1)
 
+Rehearsal of a revision change
+------------------------------
+
+``make eco-rehearsal`` on the same build flipped revision bit 0 on a copy
+of the routed top by metal alone, and judged the copy by sign-off's frozen,
+DRC and LVS checks (one run with its own folder)::
+
+    eco: 0 cells added, removed, moved or resized
+    eco: 1 nets rerouted, 6 wire and via segments removed and 7 added: _39166_
+    SIGNOFF PARTIAL mde_top.rehearsal (not signed off): 3 passed; not run: ...
+    eco: PASS
+
 What was not checked
 --------------------
 
