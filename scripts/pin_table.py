@@ -6,6 +6,8 @@ import re
 import sys
 from collections import OrderedDict
 
+from doc_splice import splice
+
 PIN = re.compile(r"^    - (\S+) \+ NET \S+(?: \+ SPECIAL)? \+ DIRECTION (\w+).*?\+ LAYER (\w+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;",
                  re.S | re.M)
 
@@ -68,14 +70,7 @@ def main():
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.splice:
-        begin, end = ".. pin table begins\n", ".. pin table ends\n"
-        document = open(args.splice).read()
-        if document.count(begin) != 1 or document.count(end) != 1:
-            sys.exit("pin_table: %s needs one pin table begins and one ends marker" % args.splice)
-        head, rest = document.split(begin, 1)
-        tail = rest.split(end, 1)[1]
-        with open(args.splice, "w") as file:
-            file.write(head + begin + "\n" + text + "\n" + end + tail)
+        splice(args.splice, "pin_table", text, ".. pin table begins\n", ".. pin table ends\n")
         print("pin_table: rewrote the table of %s" % args.splice, file=sys.stderr)
     print("pin_table: %d pins in %d groups" % (sum(g["count"] for g in groups.values()), len(groups)), file=sys.stderr)
 

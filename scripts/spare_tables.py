@@ -6,6 +6,8 @@ import re
 import sys
 import textwrap
 
+from doc_splice import splice
+
 CLUSTER = re.compile(r"^spares: (\S+)\s+(.+?)\s+(\d+)\s+\(\s*(-?[\d.]+), (-?[\d.]+)\)\s+(\d+)\s+([\d.]+) um\s+\S+$")
 PAIR_PLACE = re.compile(r"^spares: (\S+\.g_revision\[(\d+)\]\S*)\s+\d+\s+\((-?[\d.]+), (-?[\d.]+)\)\s+\((-?[\d.]+), (-?[\d.]+)\)$")
 PAIR_LOAD = re.compile(r"^spares: (\S+\.g_revision\[(\d+)\]\S*)\s+\d+ (u_high/H|u_low/L)\s+(\S+)/(\S+) \((\S+)\)\s+([\d.]+) um\s")
@@ -137,14 +139,7 @@ def main():
     print(output, end="")
 
     if args.splice:
-        begin, end = ".. spare tables begin\n", ".. spare tables end\n"
-        document = open(args.splice).read()
-        if document.count(begin) != 1 or document.count(end) != 1:
-            sys.exit("spare_tables: %s needs one spare tables begin and one end marker" % args.splice)
-        head, rest = document.split(begin, 1)
-        tail = rest.split(end, 1)[1]
-        with open(args.splice, "w") as file:
-            file.write(head + begin + "\n" + output + "\n" + end + tail)
+        splice(args.splice, "spare_tables", output, ".. spare tables begin\n", ".. spare tables end\n")
         print("spare_tables: rewrote the tables of %s" % args.splice, file=sys.stderr)
 
 
