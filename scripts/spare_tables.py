@@ -88,6 +88,8 @@ def main():
 
     levels = {"mde_tile": read_report(args.tile), "mde_top": read_report(args.top)}
     top = levels["mde_top"]
+    if top["read"] is None:
+        sys.exit("spare_tables: %s gives no word read from the revision pairs" % args.top)
     if sorted(top["places"]) != list(range(16)) or sorted(top["loads"]) != list(range(16)):
         sys.exit("spare_tables: the top's report gives %d pair places and %d pair loads, not 16"
                  % (len(top["places"]), len(top["loads"])))
@@ -133,8 +135,7 @@ def main():
         lines.append(row(["%d" % bit, "``%s``" % field, "%.3f, %.3f" % (high_x, high_y), "%.3f, %.3f" % (low_x, low_y),
                           "``%s``" % connected[0], "``%s`` %s (%s)" % (cells[0], pins, master),
                           "%.2f" % max(float(load[4]) for load in loads)]))
-    if top["read"]:
-        lines += ["", "The pairs read ``MAJOR`` %s and ``MINOR`` %s (%s)." % top["read"]]
+    lines += ["", "The pairs read ``MAJOR`` %s and ``MINOR`` %s (%s)." % top["read"]]
     output = "\n".join(lines) + "\n"
     print(output, end="")
 
