@@ -591,12 +591,12 @@ the core domain by a commit:
    cycles after the end of the ``COMMIT`` write's data phase.
 
 The core uses a loaded configuration from the next CTU that the JND builder
-starts. The builder starts a CTU once it has read the previous CTU, beats 0
-to 17 of the CTU have been accepted and the source buffer can take its
-output. A configuration that the core has loaded before then applies to the
-whole CTU, and one loaded at the same edge or later applies from the next.
-Every CTU is built and scored with one configuration, and its lambda is
-``LAMBDA[qp]`` of that configuration.
+starts. The builder starts a CTU once it has read the previous CTU and beats 0
+to 17 of the CTU have been accepted; it does not wait for the halves of the
+source buffer to swap. A configuration that the core has loaded before then
+applies to the whole CTU, and one loaded at the same edge or later applies
+from the next. Every CTU is built and scored with one configuration, and its
+lambda is ``LAMBDA[qp]`` of that configuration.
 
 ``CORE_CFG_NEEDED`` rises with a core reset and stays high until the core has
 loaded a configuration. While it is high, ``src_ready`` is low. The AHB side
