@@ -34,14 +34,12 @@ def read_report(path):
                 report["clusters"].append((name, unit.strip(), float(x), float(y), float(distance)))
                 continue
             in_clusters = False
-        for pattern, key in ((PAIR_PLACE, "places"), (PAIR_LOAD, "loads")):
-            match = pattern.match(line)
-            if match:
-                bit = int(match.group(2))
-                if key == "places":
-                    report[key][bit] = tuple(float(value) for value in match.groups()[2:])
-                else:
-                    report[key].setdefault(bit, []).append(match.groups()[2:])
+        match = PAIR_PLACE.match(line)
+        if match:
+            report["places"][int(match.group(2))] = tuple(float(value) for value in match.groups()[2:])
+        match = PAIR_LOAD.match(line)
+        if match:
+            report["loads"].setdefault(int(match.group(2)), []).append(match.groups()[2:])
         match = RULE.match(line)
         if match:
             report["rules"].append(match.groups())
